@@ -1,0 +1,531 @@
+..  ==========================================================================
+..  specification.rst    Libourne-BF block specification
+..  ==========================================================================
+
+==================================
+Libourne-BF block specification
+==================================
+
+1. Design
+=========
+
+Libourne-BF is a time-domain uplink MVDR beamformer for eight antennas. It
+takes one 256-bit sample beat at most every 16 cycles of ``clk_core``
+(1.1 GHz), keeps a running inverse of the spatial covariance by rank-one
+Sherman-Morrison updates with a forgetting factor, recomputes the
+distortionless weights of two beams at each symbol edge, and applies them
+sample by sample at a constant latency of 25 cycles. It also accumulates a
+windowed covariance estimate, which software reads over APB and which sets the
+diagonal load when the inverse is reseeded.
+
+The block is hardened as one flat ASAP7 macro named ``libourne_bf``. The RU
+ASIC places four copies, one per 50 MHz carrier and polarization.
+
+The following table lists the main parameters.
+
+================================  ==========================================
+Parameter                         Value
+================================  ==========================================
+Antennas                          8, 16-bit I and Q each (Q1.15)
+Beams                             2, 16-bit I and Q each (Q1.15)
+Sample rate                       61.44 Msps, one beat per sample
+Core clock ``clk_core``           1.1 GHz (0.909 ns)
+Register clock ``pclk``           250 MHz, asynchronous to ``clk_core``
+Sample spacing                    16 ``clk_core`` cycles or more
+Decimation D                      16 to 256 accepted samples per snapshot
+Forgetting factor                 1 - 2^-m, m from 4 to 10
+Covariance window N               1 to 4096 snapshots
+Update lanes (``LANES``)          2
+Update time                       110 cycles or fewer, tick to last write
+Weight job time                   124 cycles or fewer
+Ingress-to-beam latency           25 cycles, constant
+SRAM macros                       5
+================================  ==========================================
+
+2. Arithmetic
+=============
+
+2.1 Conventions
+---------------
+
+All values are two's complement integers. A complex value has an I (real)
+part and a Q (imaginary) part of the same width. Every operation below is
+exact on integers unless a rounding or saturation is named.
+
+``rne(v, n)`` divides ``v`` by ``2^n`` and rounds to the nearest integer,
+ties to even. For ``n = 0`` it returns ``v``. Let ``q = floor(v / 2^n)`` and
+``r = v - q 2^n``. The result is ``q + 1`` if ``r > 2^(n-1)``, or if
+``r = 2^(n-1)`` and ``q`` is odd, and ``q`` otherwise.
+
+``sat(v, w)`` clamps ``v`` to the range of a ``w``-bit signed integer,
+``-2^(w-1)`` to ``2^(w-1) - 1``.
+
+Both are applied to the I and Q parts separately. The complex product
+``a b`` has I part ``aI bI - aQ bQ`` and Q part ``aI bQ + aQ bI``. The product
+``a conj(b)`` has I part ``aI bI + aQ bQ`` and Q part ``aQ bI - aI bQ``.
+
+2.2 Formats
+-----------
+
+The formats are listed in the following table. An integer ``v`` of a format
+with ``f`` fraction bits stands for ``v / 2^f``.
+
+========================  ==============  =================================
+Quantity                  Width (I, Q)    Meaning
+========================  ==============  =================================
+Sample ``x_a``            16, 16          Q1.15
+Steering vector ``a_b``   16, 16          Q1.15
+Covariance product        20, 20          units of 2^-17
+Covariance accumulator    32, 32          units of 2^-17
+Window trace              36              unsigned, units of 2^-17
+Inverse mantissa ``M``    18, 18          integer, scale-free
+Forgetting scalar ``s``   36              unsigned, 8 fraction bits of M
+Vectors ``k``, ``u``      24, 24          units of M
+Gain ``g``                24, 24          scaled by the reciprocal exponent
+Weight ``w``              18, 18          Q2.16
+Beam output               16, 16          Q1.15, saturated
+========================  ==============  =================================
+
+3. Sample path
+==============
+
+3.1 Accepted beats
+------------------
+
+A beat (``s_axis_tvalid`` high) is accepted when the core is out of reset and
+either it is the first beat since reset or at least 16 cycles have passed
+since the previous accepted beat (a beat in cycle ``c`` after an accepted beat
+in cycle ``c - 16`` is accepted). Any other beat is dropped, counted in
+``DROPS`` and sets the sticky flag ``BEAT_DROPPED``. A dropped beat has no
+effect on the samples, edges, ticks or outputs. Accepted samples are numbered
+from 0 after reset.
+
+An accepted beat with ``s_axis_tuser`` high is a symbol edge.
+
+3.2 Per-sample order
+--------------------
+
+For each accepted sample ``n`` the following steps happen in this order.
+
+1. If a weight swap is pending and its countdown is above zero, the
+   countdown falls by one.
+2. If sample ``n`` is an edge and a swap is pending, the halves of the weight
+   memory swap if the countdown is zero (``SWAPS`` counts it, the pending swap
+   ends and the weights become valid). Otherwise the edge is a late edge and
+   ``LATE_SWAPS`` counts it. An edge also sets the edge-pending flag.
+3. The beam outputs of sample ``n`` are computed with the active half after
+   step 2 (section 7).
+4. The decimation counter rises by one. When it reaches D it returns to zero
+   and sample ``n`` is a tick. Its snapshot ``x`` is sample ``n``, and the
+   slot of section 3.3 runs.
+
+The decimation counter is zero after reset.
+
+3.3 Slot of a tick
+------------------
+
+The slot of a tick runs these steps in this order.
+
+1. A commit or command that has reached ``clk_core`` before the tick takes
+   effect (section 8). Its tick index is recorded.
+2. If a reseed is pending, the inverse is reseeded (section 5.2) and the
+   pending reseed ends. Otherwise, if adaptation is enabled and the inverse is
+   valid, the inverse is updated with ``x`` (section 5.3).
+3. If adaptation is enabled, the inverse is valid and the edge-pending flag is
+   set, the weight job of section 6 runs, the edge-pending flag clears, and a
+   swap becomes pending with a countdown of 16.
+4. If adaptation is enabled, ``x`` is added to the covariance window
+   (section 4).
+
+A swap that was already pending is replaced by the new one, so the weights of
+the newest job swap in at the first edge at or after its tick's sample index
+plus 16. Ticks are numbered from 0 after reset (``TICKS``).
+
+Step 4 comes after step 2, so a reseed in the slot of the tick that closes a
+window uses the trace of the window closed before it.
+
+The results of a slot depend on the sample stream and the commands alone.
+The hardware takes at most 110 cycles for an update and 124 for a weight job,
+so a slot ends before the next tick at any spacing.
+
+4. Covariance window
+====================
+
+For each snapshot the accumulator adds the outer product ``x x^H``. Element
+``(i, j)`` adds ``c_ij = rne(x_i conj(x_j), 13)``, a 20-bit value whose
+magnitude is at most 2^18. The first snapshot of a window writes ``c_ij``,
+and each later one adds it to the 32-bit accumulator, which cannot overflow
+within 4096 snapshots.
+
+The window closes on its N-th snapshot, where N is the active window length.
+A window whose count already exceeds a newly committed N closes on its next
+snapshot. On closing, the accumulator banks swap (ping-pong), ``WINDOWS``
+rises by one and is the new window's sequence number, and the trace of the
+closed window is stored:
+
+    ``T = sum over i of I(C_ii)``
+
+``T`` is at most 2^33 and reads as ``TRACE_LO`` and ``TRACE_HI``. It is zero
+after reset.
+
+The closed window is read over APB one element at a time (see the interface
+document, section 4.6). Element ``(i, j)`` sits at word ``8 i + j``. Each word
+is returned with the sequence number of the closed window at the moment it
+was read, so software sees a swap during readout. Before the first window has
+closed since reset, the sequence number is 0 and the data is undefined.
+
+5. Inverse tracking
+===================
+
+5.1 State
+---------
+
+The inverse is held as an 8 x 8 Hermitian matrix of 18-bit mantissas ``M``,
+a forgetting scalar ``s`` and a pending shift ``p`` from 0 to 16. The
+unnormalized inverse is ``M 2^p``. The true inverse is proportional to it,
+and the factor is never stored, because neither the recursion nor the weights
+depend on it. ``M`` and ``s`` scale together: doubling both changes no later
+result but the rounding.
+
+After reset the inverse is invalid. Updates and weight jobs are skipped until
+the first reseed.
+
+5.2 Reseed
+----------
+
+A reseed sets
+
+* ``M_ii = 2^16`` (I part) and every other part to 0,
+* ``p = 0``,
+* ``s = max(LOAD_MIN, T >> LOAD_SHIFT)``, where ``T`` is the trace of the
+  last window closed before the slot,
+
+and marks the inverse valid. ``LOAD_MIN`` is never 0 after reset, so the load
+is defined before any window has closed and for an all-zero window.
+
+5.3 Update
+----------
+
+The update applies one Sherman-Morrison step with snapshot ``x``. With
+``lambda = 1 - 2^-m``, it is the recursion
+``P <- (P - P x x^H P / (lambda + x^H P x)) / lambda`` in unnormalized form, in
+which the division by ``lambda`` becomes a multiplication of ``s``.
+
+1. ``M' = M << p`` on every part, and ``s' = min(s << p, 2^36 - 1)``.
+2. ``s1 = max(s' - (s' >> m), 2^12)``. The floor keeps the forgetting term
+   at least 2^-12 of the largest mantissa, so that a long silent input cannot
+   shrink it to nothing.
+3. ``k_i = rne(sum over j of M'_ij x_j, 15)`` for ``i`` from 0 to 7.
+4. ``alpha = rne(sum over i of (I(x_i) I(k_i) + Q(x_i) Q(k_i)), 15)``.
+5. ``d = s1 + 256 alpha``. If ``d < 2^11`` the update is skipped: ``M``, ``s``
+   and ``p`` keep their values, ``SKIPS`` counts it and the sticky flag
+   ``UPDATE_SKIPPED`` is set.
+6. ``(y, e) = recip(d)`` (section 5.4).
+7. ``g_i = rne(k_i y, 18)`` for each part.
+8. For ``i <= j``: ``N_ij = sat(M'_ij - rne(g_i conj(k_j), e - 8), 18)``.
+   ``Q(N_ii)`` is 0. ``N_ji = conj(N_ij)``.
+9. ``M = N``, ``s = s1``, and ``p`` is the headroom of ``N``: with ``h`` the
+   largest of ``v`` for ``v >= 0`` and ``-v - 1`` for ``v < 0`` over every part
+   of ``N``, ``p = 16 - floor(log2 h)`` for ``h >= 1``, clamped to 0 or more,
+   and ``p = 0`` for ``h = 0``. ``UPDATES`` counts the update.
+
+Only the upper triangle is computed and the lower is its conjugate, because
+independent rounding of ``(i, j)`` and ``(j, i)`` leaves an anti-Hermitian
+error that the forgetting factor amplifies until the inverse diverges.
+
+The shift in step 8 is at least 3, because ``d >= 2^11`` gives ``e >= 11``.
+``k`` fits 23 bits, because ``|M'| < 2^17`` and ``|x| <= 2^15``.
+
+5.4 Reciprocal
+--------------
+
+``recip(v)`` takes an integer ``v >= 1`` and returns a mantissa ``y`` and an
+exponent ``e`` with ``1 / v`` close to ``y 2^-(18 + e)``.
+
+1. ``e = floor(log2 v)``.
+2. ``dm = v >> (e - 17)`` for ``e >= 17``, else ``v << (17 - e)``, so that
+   ``2^17 <= dm < 2^18``.
+3. ``y0 = SEED[(dm >> 11) mod 64]``, with
+   ``SEED[i] = floor(2^25 / (129 + 2 i) + 1/2)``.
+4. Two Newton steps, for ``t`` from 0 to 1:
+   ``y(t+1) = rne(y(t) rne(2^36 - dm y(t), 18), 17)``.
+5. ``y = y2``.
+
+The reciprocal is never given a value below 1: the update skips at
+``d < 2^11`` and the weight job does not divide by ``q <= 0``.
+
+6. Weight job
+=============
+
+The weight job computes, for each beam ``b`` with steering vector ``a_b``:
+
+1. ``u_i = rne(sum over j of M'_ij a_bj, 15)``, with ``M' = M << p`` and the
+   current ``p``, which the job does not change.
+2. ``q = rne(sum over i of (I(a_bi) I(u_i) + Q(a_bi) Q(u_i)), 15)``.
+3. If ``q <= 0`` every weight of the beam is 0 and the sticky flag
+   ``BEAMb_QNONPOS`` is set. Otherwise ``(y, e) = recip(q)`` and
+   ``w_bi = sat(rne(u_i y, e + 2), 18)`` for each part.
+
+These are the distortionless weights ``w = P a / (a^H P a)`` in Q2.16. The
+job writes the 16 weights into the idle half of the weight memory. They are
+used after the swap of section 3.2.
+
+7. Beam apply
+=============
+
+Beam ``b`` of accepted sample ``n`` is
+
+    ``y_b = sat(rne(sum over a of conj(w_ba) x_a, 16), 16)``
+
+with the weights of the active half. Until the first swap after reset, the
+weights are not valid and both beams are 0. Every accepted beat gives exactly
+one output beat, 25 cycles after the cycle in which it was accepted, with
+``m_axis_tuser`` equal to the input's ``s_axis_tuser``.
+
+8. Control
+==========
+
+8.1 Commits and commands
+------------------------
+
+Software writes the configuration and both steering vectors into shadow
+registers in the ``pclk`` domain and commits them. A commit copies the whole
+shadow set to ``clk_core``, where it takes effect in step 1 of the next slot.
+A command carries the adaptation enable and the reseed and clear requests, and
+takes effect at the same point. Commits and commands that arrive in the same
+slot boundary take effect together. ``COMMIT_TICK`` and ``COMMAND_TICK`` hold
+the index of the tick at which the last one took effect.
+
+A commit or command that reaches ``clk_core`` in the cycles just before a tick
+may take effect at that tick or the next one. It is certain to take effect at
+the next tick if it is written at least 64 ``clk_core`` cycles plus the
+crossing time of section 9.3 before that tick.
+
+Reseed sets a pending reseed, which step 2 of the slot consumes. Clear sets
+``DROPS``, ``SKIPS``, ``SWAPS``, ``LATE_SWAPS``, ``UPDATE_CYCLES`` and the
+sticky flags to zero. The enable holds its written value. With adaptation
+disabled, ticks still count and commits, commands and reseeds take effect, but
+no update, weight job or covariance accumulation happens.
+
+8.2 Configuration values
+------------------------
+
+The active configuration after ``rst_core_n`` is the reset value of each
+field. Out-of-range fields are clamped as the following table states.
+
+==================  ============  ==========  =================================
+Field               Meaning       Reset       Range used
+==================  ============  ==========  =================================
+``DECIM_M1``        D - 1         15          15 to 255 (below 15 reads as 15)
+``FORGET_M``        m             4           4 to 10 (clamped)
+``WINDOW_M1``       N - 1         63          0 to 4095
+``LOAD_SHIFT``      trace shift   8           0 to 31
+``LOAD_MIN``        least load    0x10000     any (0 gives a load of at least
+                                              the trace's share)
+``ENABLE``          adaptation    1           0 or 1
+``STEER0``,         steering      0           any
+``STEER1``
+==================  ============  ==========  =================================
+
+A ``LOAD_MIN`` of 0 together with a zero trace gives ``s = 0``, and the first
+update then floors ``s1`` at 2^12.
+
+9. Clocks, resets and crossings
+===============================
+
+9.1 Clocks
+----------
+
+``clk_core`` clocks everything except the APB register file, including both
+ports of all five SRAMs. ``pclk`` clocks the APB slave, the shadow
+registers, the status mirrors and ``irq``. The clocks are asynchronous. Both
+are free-running.
+
+Clock gates sit on each update lane, on the covariance MAC and on the weight
+engine's registers. Each is enabled for its job plus the pipeline drain, and
+is forced open while its domain's reset is asserted. The SRAM clocks and the
+window read port are never gated, so a window read completes whether samples
+arrive or not.
+
+9.2 Resets
+----------
+
+``rst_core_n`` and ``presetn`` are active low and asynchronous at the pins.
+Each passes a two-flop synchronizer of its own domain, and every other flop
+uses the synchronized reset synchronously. Assertion therefore needs a running
+clock.
+
+The minimum reset lengths are given in the following table. Each covers its
+own synchronizer, one cycle of clock-gate latency, the other domain's view of
+the reset through its synchronizer, and the longest handshake that must end.
+
+=================  ==========================  ==================================
+Reset              Minimum length              Derivation
+=================  ==========================  ==================================
+``rst_core_n``     64 ``clk_core`` cycles      3 own cycles, 3 ``pclk`` cycles
+                                               (11 ``clk_core``) for ``pclk`` to
+                                               see it, one handshake (under 40)
+``presetn``        16 ``pclk`` cycles          3 own cycles, 8 ``clk_core``
+                                               cycles, one handshake (under 10
+                                               ``pclk``)
+=================  ==========================  ==================================
+
+A reset of ``clk_core`` alone resets the whole core: the inverse becomes
+invalid, the weights invalid, the covariance windows, counters, flags and
+trace are cleared, and the active configuration returns to its reset values.
+While it lasts, no beat is accepted and ``m_axis_tvalid`` is low. The
+``pclk`` side sees the core in reset, ends any transfer that waits for the
+core at once with ``PSLVERR``, drops a pending commit or command, and shows
+the core's reset values in the status mirrors. Shadow registers keep their
+values, so software commits again after a core reset.
+
+A reset of ``pclk`` alone resets the shadow registers, the status mirrors,
+``IRQ_MASK`` and ``irq``. While it lasts ``apb_pready`` is low. The core keeps
+running with its active configuration. A commit or command whose request has
+not been seen by ``clk_core`` when ``presetn`` asserts is dropped. One that
+has been seen is taken whole, because the commit and command payloads are held
+in registers that no reset clears, and ``clk_core`` copies them within three
+of its cycles of seeing the request.
+
+The registers that hold data across a handshake (the commit and command
+payloads, the window word and the status sample) have no reset. A word
+acknowledged before a reset of its source keeps the value that was read.
+
+9.3 Crossings
+-------------
+
+Every transfer between the domains uses a four-phase request and acknowledge
+handshake through two-flop synchronizers. The source holds multi-bit data
+stable from request to acknowledge, so it crosses as qualified data. No
+multi-bit value passes through a synchronizer.
+
+=============  ===================  ============================================
+Channel        Direction            Content
+=============  ===================  ============================================
+commit         ``pclk`` to core     shadow configuration and steering vectors
+command        ``pclk`` to core     enable, reseed, clear
+status         core to ``pclk``     counters, flags, trace, update cycles, tick
+                                    indexes, sampled continuously
+window read    ``pclk`` to core     one window word with its sequence number
+               and back
+=============  ===================  ============================================
+
+A transfer takes at most 3 ``pclk`` plus 6 ``clk_core`` cycles each way. The
+status channel runs continuously, so a mirror is at most 20 ``pclk`` cycles
+old.
+
+10. Memories
+============
+
+The five SRAMs are the ASAP7 platform's register-file abstracts. Each has one
+read and one write port, both on ``clk_core``. Read data is registered in the
+macro and arrives 0.218 ns after the clock (typical view only). Every SRAM
+output is registered before any logic, and every SRAM input comes from a
+register placed beside its pins.
+
+=================  ==================  ======================================
+Instance           Macro               Contents
+=================  ==================  ======================================
+``u_cov_mem0``,    fakeregfile_64x64   covariance windows (ping-pong), word
+``u_cov_mem1``                         ``8 i + j``, I in bits 31:0, Q in 63:32
+``u_inv_mem0``,    fakeregfile_32x46   inverse, bank ``b`` holds columns
+``u_inv_mem1``                         ``4b`` to ``4b + 3``, word
+                                       ``4 i + (j mod 4)``, I in bits 17:0,
+                                       Q in 35:18, bits 45:36 masked
+``u_wgt_mem``      fakeregfile_32x46   weights, word ``{half, beam, antenna}``,
+                                       I in bits 17:0, Q in 35:18
+=================  ==================  ======================================
+
+A write stores ``wdata`` where ``wmask`` is 1 and keeps the old bit where it is
+0. A read with ``ren`` low leaves the output unknown.
+
+11. Schedule
+============
+
+11.1 Lanes
+----------
+
+The update engine has two complex MAC lanes and one shared reciprocal. Each
+lane multiplies 24-bit by 24-bit complex operands in two pipeline stages and
+closes its 48-bit accumulator in one cycle. One update costs the following.
+
+=======  ====================================================  ==============
+Phase    Work                                                  Cycles
+=======  ====================================================  ==============
+A        ``k = M' x``, each lane over its own bank                32 + pipeline
+B        ``alpha = x^H k``                                        4 + pipeline
+C        ``d`` and its reciprocal                              recip latency
+D        ``g = y k``                                              4 + pipeline
+E        36 upper-triangle elements, each written with its     32 writes a bank
+         mirror, 32 writes into each bank                      + pipeline
+=======  ====================================================  ==============
+
+The update ends 110 cycles or fewer after its tick, against a tick period of
+at least 256 cycles. A weight job takes 124 cycles or fewer. One lane would
+need about 180 cycles for each, which do not fit one tick period together. A
+third lane adds nothing, because two 1R1W banks deliver two elements a cycle.
+
+11.2 Beam path
+--------------
+
+The beam MAC reads one weight per cycle from the active half and multiplies
+it with the held sample, beam 0 in the first eight cycles and beam 1 in the
+next eight. The sample passes one pipeline register on its way east. The
+output leaves 25 cycles after the input beat, against the 28-cycle limit.
+
+12. Floorplan and clocking
+==========================
+
+12.1 Outline
+------------
+
+The outline is a 3:2 rectangle, long side east-west, sized at 54%
+utilization of the projected final area (standard cells, taps, clock tree and
+repair buffers, and 774 um2 of macros). At 50,000 cells this gives about
+146 um by 98 um. The outline is fixed at RTL freeze from the first routed
+layout.
+
+12.2 Regions
+------------
+
+The regions follow the data flow from west to east, as the following table
+shows.
+
+=============  ===============================================================
+Region         Contents
+=============  ===============================================================
+West third     ingress registers beside the sample pins, snapshot register,
+               covariance MAC, ``u_cov_mem0`` and ``u_cov_mem1`` in the
+               north-west corner with pins facing east
+Centre         ``u_inv_mem0`` (mirrored, pins facing east) and ``u_inv_mem1``
+               (pins facing west) facing each other across the lanes, the
+               reciprocal and the sequencers between them
+East third     ``u_wgt_mem`` at the height of the inverse banks, beam MAC in
+               bit slices, output registers beside the beam pins
+North band     APB register file and the ``pclk`` crossings under the APB and
+               scan pins
+=============  ===============================================================
+
+The snapshot is copied once per tick into one register near the covariance
+MAC and one near the lanes. The registers of the lanes, of the inverse read
+and write-back paths and of the beam MAC are placed in bit-order columns
+aligned to the inverse SRAM data pins.
+
+12.3 Clock and power
+--------------------
+
+The ``clk_core`` tree is rooted at the south midpoint and balances the ten
+SRAM clock pins, the clock gates and the registers within 350 ps insertion
+delay and 80 ps skew at every corner (design target 300 ps and 60 ps). The
+``pclk`` tree is local to the north band. Signals use M1 to M7. Power straps
+use M8 and M9 only, cross every macro M4 power stripe, and reach the rails
+and macro pins through multi-cut via stacks. Static drop is at most 2% per
+rail with each SRAM at 2 mW.
+
+13. Test
+========
+
+Full scan uses eight chains (``scan_in[7:0]``, ``scan_out[7:0]``). Each
+chain holds flops of one clock, and the ``pclk`` flops form their own chain.
+Clock gates take ``scan_en`` as their test enable. ASAP7 scan flops have only
+an inverted output, so every chain inverts at each flop.
