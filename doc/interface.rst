@@ -204,6 +204,25 @@ transfer completes with the I part when the word returns, and ``WIN_Q`` and
 ``WIN_SEQ`` then hold the Q part and the sequence number. The read port is on
 the ungated clock, so the read completes with the sample stream stopped.
 
+4.7 Field rules
+---------------
+
+Address bits 11:2 are decoded in full, so no register has an alias. Bits
+outside a register's fields are ignored on write and read as 0. ``LOAD_MIN``
+and the steering registers keep all 32 bits. ``CONTROL`` reads back only
+``ENABLE`` and ``COMMIT`` only its busy bit. Fields that the core clamps
+(``DECIM_M1``, ``FORGET_M``) read back as written, because the clamp acts in
+the core.
+
+``COMMIT_BUSY`` and ``COMMAND_BUSY`` fall when the core has taken the
+payload, which is before the tick at which it takes effect. ``SKIPS`` counts
+only updates skipped for ``d < 2^11``, not ticks at which the inverse is
+invalid or adaptation is disabled. ``UPDATE_CYC`` reads 0 until the first
+update after a core reset or a ``CLEAR``. An edge with no swap pending is not
+a late edge. The edge-pending flag stays set while adaptation is disabled or
+the inverse is invalid, so the first enabled slot with a valid inverse runs
+the weight job.
+
 5. Requests that meet
 =====================
 
@@ -222,6 +241,9 @@ Two commits before one tick                      the second waits until the firs
                                                  if both arrive before the same tick, the
                                                  second one's values stand
 Commit and command before one tick               both take effect at that tick
+Two commands before one tick                     both take effect at that tick: reseed and
+                                                 clear requests add up, the newer ``ENABLE``
+                                                 stands
 Reseed and update in one slot                    the reseed replaces the update
 Reseed in the slot of a window-closing tick      the load uses the window closed before
                                                  that tick

@@ -158,8 +158,8 @@ and each later one adds it to the 32-bit accumulator, which cannot overflow
 within 4096 snapshots.
 
 The window closes on its N-th snapshot, where N is the active window length.
-A window whose count already exceeds a newly committed N closes on its next
-snapshot. On closing, the accumulator banks swap (ping-pong), ``WINDOWS``
+A window whose count already reaches or exceeds a newly committed N closes
+on its next snapshot. On closing, the accumulator banks swap (ping-pong), ``WINDOWS``
 rises by one and is the new window's sequence number, and the trace of the
 closed window is stored:
 
@@ -212,9 +212,10 @@ The update applies one Sherman-Morrison step with snapshot ``x``. With
 which the division by ``lambda`` becomes a multiplication of ``s``.
 
 1. ``M' = M << p`` on every part, and ``s' = min(s << p, 2^36 - 1)``.
-2. ``s1 = max(s' - (s' >> m), 2^12)``. The floor keeps the forgetting term
-   at least 2^-12 of the largest mantissa, so that a long silent input cannot
-   shrink it to nothing.
+2. ``s1 = max(s' - (s' >> m), 2^16)``. The floor keeps the forgetting term
+   at least 2^-8 of the largest mantissa, so that a long silent input cannot
+   shrink it to nothing and a returning signal cannot drive the inverse
+   indefinite.
 3. ``k_i = rne(sum over j of M'_ij x_j, 15)`` for ``i`` from 0 to 7.
 4. ``alpha = rne(sum over i of (I(x_i) I(k_i) + Q(x_i) Q(k_i)), 15)``.
 5. ``d = s1 + 256 alpha``. If ``d < 2^11`` the update is skipped: ``M``, ``s``
@@ -222,8 +223,14 @@ which the division by ``lambda`` becomes a multiplication of ``s``.
    ``UPDATE_SKIPPED`` is set.
 6. ``(y, e) = recip(d)`` (section 5.4).
 7. ``g_i = rne(k_i y, 18)`` for each part.
-8. For ``i <= j``: ``N_ij = sat(M'_ij - rne(g_i conj(k_j), e - 8), 18)``.
-   ``Q(N_ii)`` is 0. ``N_ji = conj(N_ij)``.
+8. For ``i < j``: ``I(N_ij) = sat(I(M'_ij) - I(t_ij), 18)`` and
+   ``Q(N_ij) = min(max(Q(M'_ij) - Q(t_ij), -(2^17 - 1)), 2^17 - 1)``, with
+   ``t_ij = rne(g_i conj(k_j), e - 8)``. The Q part saturates symmetrically
+   so that its conjugate fits 18 bits. ``N_ji = conj(N_ij)``. On the
+   diagonal, ``I(N_ii) = sat(I(M'_ii) - I(t_ii) + 1, 18)`` and ``Q(N_ii) = 0``.
+   The added LSB is a diagonal leakage that keeps the stored inverse positive
+   definite against the rounding of 18-bit mantissas under a strong
+   interferer.
 9. ``M = N``, ``s = s1``, and ``p`` is the headroom of ``N``: with ``h`` the
    largest of ``v`` for ``v >= 0`` and ``-v - 1`` for ``v < 0`` over every part
    of ``N``, ``p = 16 - floor(log2 h)`` for ``h >= 1``, clamped to 0 or more,
@@ -234,6 +241,9 @@ independent rounding of ``(i, j)`` and ``(j, i)`` leaves an anti-Hermitian
 error that the forgetting factor amplifies until the inverse diverges.
 
 The shift in step 8 is at least 3, because ``d >= 2^11`` gives ``e >= 11``.
+A skipped update changes nothing, so an inverse that has become indefinite
+stays so until software reseeds it. Software should reseed when
+``UPDATE_SKIPPED`` is set (it can raise ``irq``).
 ``k`` fits 23 bits, because ``|M'| < 2^17`` and ``|x| <= 2^15``.
 
 5.4 Reciprocal
@@ -328,7 +338,7 @@ Field               Meaning       Reset       Range used
 ==================  ============  ==========  =================================
 
 A ``LOAD_MIN`` of 0 together with a zero trace gives ``s = 0``, and the first
-update then floors ``s1`` at 2^12.
+update then floors ``s1`` at 2^16.
 
 9. Clocks, resets and crossings
 ===============================

@@ -1,0 +1,730 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py    Testbench vectors from the reference model
+# ============================================================================
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import lbf_model as model
+from lbf_model import (
+    ADDR_COMMAND_TICK, ADDR_COMMIT, ADDR_COMMIT_TICK, ADDR_CONFIG, ADDR_CONTROL,
+    ADDR_DROPS, ADDR_ID, ADDR_IRQ_MASK, ADDR_LATE_SWAPS, ADDR_LOAD, ADDR_LOAD_MIN,
+    ADDR_SAMPLES, ADDR_SKIPS, ADDR_STATUS, ADDR_STEER0, ADDR_STEER1, ADDR_SWAPS,
+    ADDR_TICKS, ADDR_TRACE_HI, ADDR_TRACE_LO, ADDR_UPDATE_CYC, ADDR_UPDATES,
+    ADDR_WIN_ADDR, ADDR_WIN_I, ADDR_WIN_Q, ADDR_WIN_SEQ, ADDR_WINDOWS, ANTENNAS,
+)
+from lbf_stimulus import (
+    DESIRED_ANGLE, Scene, quantize, steering, steering_words,
+)
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+DEFAULT_OUTPUT = REPOSITORY / "tests" / "cases"
+
+KIND_WRITE = 1
+KIND_READ = 2
+KIND_READ_ANY = 3
+KIND_READ_ERROR = 4
+
+SPACING = model.SAMPLE_SPACING
+GAP_LIMIT = (1 << 15) - 1
+
+MIRRORS = (
+    ADDR_SAMPLES, ADDR_DROPS, ADDR_TICKS, ADDR_UPDATES, ADDR_SKIPS, ADDR_WINDOWS,
+    ADDR_SWAPS, ADDR_LATE_SWAPS, ADDR_TRACE_LO, ADDR_TRACE_HI, ADDR_UPDATE_CYC,
+    ADDR_COMMIT_TICK, ADDR_COMMAND_TICK, ADDR_STATUS,
+)
+
+ZERO = ([0] * ANTENNAS, [0] * ANTENNAS)
+SECOND_ANGLE = 40.0
+
+
+# ----------------------------------------------------------------------------
+# Case recorder
+# ----------------------------------------------------------------------------
+
+def config_word(decimation_m1, forget, window_m1):
+    return (window_m1 << 16) | (forget << 8) | decimation_m1
+
+
+def pack_sample(x_real, x_imag):
+    data = 0
+    for antenna in range(ANTENNAS):
+        word = (x_imag[antenna] & 0xFFFF) << 16 | (x_real[antenna] & 0xFFFF)
+        data |= word << (32 * antenna)
+    return data
+
+
+class SymbolClock:
+    """Symbol edges from a repeating list of symbol lengths."""
+
+    def __init__(self, lengths):
+        self.lengths = lengths
+        self.index = 0
+        self.position = 0
+
+    def __call__(self):
+        edge = self.position == 0
+        self.position += 1
+        if self.position == self.lengths[self.index]:
+            self.position = 0
+            self.index = (self.index + 1) % len(self.lengths)
+        return edge
+
+
+def no_edges():
+    return False
+
+
+class Case:
+    """Drives the model and records the beats, ops and expected outputs."""
+
+    def __init__(self, name, description):
+        self.name = name
+        self.description = description
+        self.block = model.Block()
+        self.beats = []
+        self.ops = []
+        self.expect = []
+        self.in_group = False
+        self.last_tick_sample = None
+
+    @property
+    def core(self):
+        return self.block.core
+
+    # Stream
+
+    def beat(self, sample, edge=False, gap=SPACING):
+        assert 1 <= gap <= GAP_LIMIT
+        if self.in_group:
+            self.block.end_group()
+            self.in_group = False
+        x_real, x_imag = sample
+        ticks = self.core.ticks
+        output = self.block.beat(gap, x_real, x_imag, edge)
+        self.beats.append((gap, int(edge), pack_sample(x_real, x_imag)))
+        if output is None:
+            return False
+        self.expect.append(output)
+        if self.core.ticks != ticks:
+            self.last_tick_sample = self.core.samples - 1
+        return True
+
+    def stream(self, source, count, edges=no_edges, gap=SPACING):
+        for _ in range(count):
+            self.beat(source(), edges(), gap)
+
+    def run_ticks(self, source, ticks, edges=no_edges):
+        target = self.core.ticks + ticks
+        while self.core.ticks != target:
+            self.beat(source(), edges())
+
+    def offset_from_tick(self):
+        """Accepted samples since the last tick, counting the next one."""
+        return self.core.samples - self.last_tick_sample
+
+    # Register access
+
+    def group(self):
+        if not self.in_group:
+            self.block.begin_group()
+            self.in_group = True
+
+    def write(self, address, data):
+        self.group()
+        # A refused write is also kind 1, its PSLVERR follows from the address
+        self.block.write(address, data)
+        self.ops.append((len(self.beats), KIND_WRITE, address, data & model.MASK32))
+
+    def read(self, address):
+        self.group()
+        result = self.block.read(address)
+        if result.error:
+            kind, data = KIND_READ_ERROR, 0
+        elif result.defined:
+            kind, data = KIND_READ, result.data
+        else:
+            kind, data = KIND_READ_ANY, 0
+        self.ops.append((len(self.beats), kind, address, data))
+        return result.data
+
+    def read_all(self, addresses):
+        for address in addresses:
+            self.read(address)
+
+    def write_steering(self, beam_index, vector):
+        base = ADDR_STEER1 if beam_index else ADDR_STEER0
+        for antenna, word in enumerate(steering_words(vector)):
+            self.write(base + 4 * antenna, word)
+
+    def commit(self, config=None, load_shift=None, load_min=None, steer0=None, steer1=None):
+        if config is not None:
+            self.write(ADDR_CONFIG, config)
+        if load_shift is not None:
+            self.write(ADDR_LOAD, load_shift)
+        if load_min is not None:
+            self.write(ADDR_LOAD_MIN, load_min)
+        if steer0 is not None:
+            self.write_steering(0, steer0)
+        if steer1 is not None:
+            self.write_steering(1, steer1)
+        self.write(ADDR_COMMIT, 1)
+
+    def command(self, enable=1, reseed=0, clear=0):
+        self.write(ADDR_CONTROL, enable | reseed << 1 | clear << 2)
+
+    # Output files
+
+    def save(self, root):
+        folder = root / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        with open(folder / "counts.hex", "w") as handle:
+            handle.write(f"{len(self.beats):08x}\n{len(self.ops):08x}\n{len(self.expect):08x}\n")
+        with open(folder / "beats.hex", "w") as handle:
+            for gap, user, data in self.beats:
+                handle.write(f"{gap << 257 | user << 256 | data:068x}\n")
+        with open(folder / "ops.hex", "w") as handle:
+            for before, kind, address, data in self.ops:
+                handle.write(f"{before << 64 | kind << 48 | address << 32 | data:024x}\n")
+        with open(folder / "expect.hex", "w") as handle:
+            for user, data in self.expect:
+                handle.write(f"{user << 64 | data:017x}\n")
+        with open(folder / "README.txt", "w") as handle:
+            handle.write("generated by model/gen_cases.py, do not edit\n\n")
+            handle.write(self.description.strip() + "\n")
+
+
+def random_source(seed, low=-(1 << 15), high=(1 << 15) - 1):
+    generator = random.Random(seed)
+
+    def source():
+        return ([generator.randint(low, high) for _ in range(ANTENNAS)],
+                [generator.randint(low, high) for _ in range(ANTENNAS)])
+    return source
+
+
+def constant_source(x_real, x_imag):
+    def source():
+        return list(x_real), list(x_imag)
+    return source
+
+
+def scaled_scene(seed, factor, **arguments):
+    scene = Scene(seed, **arguments)
+
+    def source():
+        x_real, x_imag = scene.sample()
+        return ([quantize(factor * value / 32768) for value in x_real],
+                [quantize(factor * value / 32768) for value in x_imag])
+    return source
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def case_workload():
+    case = Case("workload", """
+Sustained traffic at D = 16, m = 4, N = 64, one beat every 16 cycles. A
+desired source at 10 degrees and an interferer 20 dB stronger at -35 degrees
+in noise. Beam 0 is steered at the desired source and beam 1 at 40 degrees.
+Reseed at the start, symbol edges every 72 or 80 samples.
+""")
+    scene = Scene(101)
+
+    # Start
+    case.read_all([ADDR_ID, ADDR_STATUS])
+    case.commit(config=config_word(15, 4, 63), load_shift=8, load_min=0x10000,
+                steer0=steering(DESIRED_ANGLE), steer1=steering(SECOND_ANGLE))
+    case.command(enable=1, reseed=1)
+
+    # Traffic
+    case.stream(scene.sample, 5500, SymbolClock([80, 72, 72, 72, 72, 72, 72]))
+
+    # Mirrors
+    case.read_all(MIRRORS)
+    return case
+
+
+def case_swap_edges():
+    case = Case("swap_edges", """
+Weight swaps against symbol edges 14, 15 and 16 samples after the tick of
+the weight job, at D = 32 and then D = 16. Run at +spacing=16 and
++spacing=18 with the same expected data.
+""")
+    scene = Scene(202)
+
+    case.commit(config=config_word(31, 4, 63), steer0=steering(DESIRED_ANGLE),
+                steer1=steering(30.0))
+    case.command(enable=1, reseed=1)
+
+    # Edge before the first tick, so that the reseed tick runs a weight job
+    case.beat(scene.sample(), edge=True)
+    case.run_ticks(scene.sample, 1)
+
+    # Edge offsets from the tick, one list per tick period
+    periods_d32 = [
+        [14, 15, 16],
+        [15, 17],
+        [16],
+        [14],
+        [32],
+        [1, 16],
+        [20],
+        [],
+        [16],
+        [16],
+        [14, 15, 16, 17],
+    ]
+    periods_d16 = [
+        [16],
+        [16],
+        [16],
+        [15, 16],
+        [14],
+        [16],
+        [14, 15],
+        [],
+        [],
+    ]
+
+    def run_periods(periods, decimation):
+        for offsets in periods:
+            for offset in range(1, decimation + 1):
+                assert case.offset_from_tick() == offset
+                case.beat(scene.sample(), edge=offset in offsets)
+
+    run_periods(periods_d32, 32)
+    case.read_all([ADDR_SWAPS, ADDR_LATE_SWAPS, ADDR_STATUS])
+    case.commit(config=config_word(15, 4, 63))
+    run_periods(periods_d16[:1], 32)
+    run_periods(periods_d16[1:], 16)
+
+    case.read_all(MIRRORS)
+    return case
+
+
+def case_window():
+    case = Case("window", """
+Window readback at N = 1 and D = 16: reset values, a read before any window
+has closed, an address sweep, the same word across window swaps, a window
+held while adaptation is disabled.
+""")
+    source = random_source(303)
+    sweep = [0, 1, 9, 10, 27, 36, 45, 56, 63, 7]
+
+    # Before any window closes
+    case.read_all([ADDR_WIN_ADDR, ADDR_WIN_Q, ADDR_WIN_SEQ, ADDR_WINDOWS])
+    case.write(ADDR_WIN_ADDR, 9)
+    case.read_all([ADDR_WIN_I, ADDR_WIN_Q, ADDR_WIN_SEQ])
+    case.commit(config=config_word(15, 4, 0))
+
+    # First window
+    case.run_ticks(source, 1)
+    case.read_all([ADDR_WINDOWS, ADDR_TRACE_LO, ADDR_TRACE_HI])
+    for address in sweep:
+        case.write(ADDR_WIN_ADDR, address)
+        case.read_all([ADDR_WIN_ADDR, ADDR_WIN_I, ADDR_WIN_Q, ADDR_WIN_SEQ])
+
+    # Same word across swaps
+    for _ in range(3):
+        case.run_ticks(source, 1)
+        case.read_all([ADDR_WIN_Q, ADDR_WIN_SEQ, ADDR_WIN_I, ADDR_WIN_Q, ADDR_WIN_SEQ,
+                       ADDR_WINDOWS, ADDR_TRACE_LO, ADDR_TRACE_HI])
+
+    # Several samples between ticks, one read group in the middle
+    case.stream(source, 9)
+    case.write(ADDR_WIN_ADDR, 0x1C5)
+    case.read_all([ADDR_WIN_ADDR, ADDR_WIN_I, ADDR_WIN_Q, ADDR_WIN_SEQ])
+    case.run_ticks(source, 1)
+    case.read_all([ADDR_WIN_I, ADDR_WIN_Q, ADDR_WIN_SEQ])
+
+    # Adaptation disabled holds the closed window
+    case.command(enable=0)
+    case.run_ticks(source, 3)
+    case.read_all([ADDR_WINDOWS, ADDR_WIN_I, ADDR_WIN_Q, ADDR_WIN_SEQ, ADDR_TRACE_LO])
+    case.command(enable=1)
+    case.run_ticks(source, 2)
+
+    # Final sweep
+    for address in sweep[::-1]:
+        case.write(ADDR_WIN_ADDR, address)
+        case.read_all([ADDR_WIN_I, ADDR_WIN_Q, ADDR_WIN_SEQ])
+    case.read_all(MIRRORS)
+    return case
+
+
+def case_window_long():
+    case = Case("window_long", """
+One full window of N = 4096 snapshots at D = 16. Every snapshot is -32768 on
+both parts of every antenna, so every accumulator word reaches 2^30 and the
+trace reaches 2^33. The other samples carry a two-source scene.
+""")
+    scene = Scene(404)
+    full_scale = ([-(1 << 15)] * ANTENNAS, [-(1 << 15)] * ANTENNAS)
+    edges = SymbolClock([160])
+
+    case.commit(config=config_word(15, 4, 4095), steer0=steering(DESIRED_ANGLE),
+                steer1=steering(SECOND_ANGLE))
+    case.command(enable=1, reseed=1)
+
+    def source():
+        if case.core.decimation_count == case.core.active.decimation - 1:
+            return full_scale
+        return scene.sample()
+
+    # Half a window
+    case.stream(source, 2048 * 16, edges)
+    case.write(ADDR_WIN_ADDR, 0)
+    case.read_all([ADDR_WINDOWS, ADDR_WIN_I, ADDR_WIN_Q, ADDR_WIN_SEQ, ADDR_TRACE_LO,
+                   ADDR_TRACE_HI])
+
+    # Second half closes the window
+    case.stream(source, 2048 * 16, edges)
+    assert case.core.windows == 1 and case.core.trace == 1 << 33
+    for address in [0, 9, 63, 7, 56]:
+        case.write(ADDR_WIN_ADDR, address)
+        case.read_all([ADDR_WIN_I, ADDR_WIN_Q, ADDR_WIN_SEQ])
+    case.read_all(MIRRORS)
+    return case
+
+
+def case_reseed():
+    case = Case("reseed", """
+Reseed before any window has closed (load from LOAD_MIN), after an all-zero
+window with LOAD_MIN = 0, with a zero steering vector for beam 1, and in the
+slot of a window-closing tick after a 20 dB power step. The last part runs at
+D = 256 and m = 10.
+""")
+    quiet = scaled_scene(505, 0.1)
+    loud = scaled_scene(506, 1.0)
+    edges = SymbolClock([40, 56])
+
+    # Reseed before any window has closed
+    case.commit(config=config_word(15, 4, 3), load_shift=0, load_min=0x100,
+                steer0=steering(DESIRED_ANGLE), steer1=steering(SECOND_ANGLE))
+    case.command(enable=1, reseed=1)
+    case.run_ticks(loud, 10, edges)
+    case.read_all([ADDR_WINDOWS, ADDR_TRACE_LO, ADDR_TRACE_HI, ADDR_UPDATES, ADDR_STATUS])
+
+    # All-zero window, then a reseed with LOAD_MIN = 0
+    def zeros():
+        return ZERO
+    while case.core.window_count != 0:
+        case.run_ticks(zeros, 1, edges)
+    case.run_ticks(zeros, 4, edges)
+    assert case.core.trace == 0
+    case.read_all([ADDR_TRACE_LO, ADDR_TRACE_HI, ADDR_WINDOWS])
+    case.commit(load_min=0)
+    case.command(enable=1, reseed=1)
+    case.run_ticks(loud, 12, edges)
+    case.read_all([ADDR_UPDATES, ADDR_SKIPS, ADDR_STATUS])
+
+    # Zero steering vector for beam 1
+    case.commit(steer1=ZERO)
+    case.run_ticks(loud, 8, edges)
+    case.read_all([ADDR_STATUS, ADDR_SWAPS])
+    case.commit(steer1=steering(SECOND_ANGLE))
+    case.run_ticks(loud, 4, edges)
+
+    # Reseed on the tick closing a loud window after a quiet one
+    case.commit(load_min=0x100)
+    while case.core.window_count != 0:
+        case.run_ticks(quiet, 1, edges)
+    case.run_ticks(quiet, 4, edges)
+    quiet_trace = case.core.trace
+    case.run_ticks(loud, 3, edges)
+    case.read_all([ADDR_TRACE_LO, ADDR_TRACE_HI, ADDR_WINDOWS])
+    case.command(enable=1, reseed=1)
+    windows = case.core.windows
+    case.run_ticks(loud, 1, edges)
+    assert case.core.windows == windows + 1
+    assert case.core.inverse.scalar == quiet_trace
+    assert case.core.trace > 50 * quiet_trace
+    case.run_ticks(loud, 6, edges)
+    case.read_all([ADDR_TRACE_LO, ADDR_TRACE_HI, ADDR_WINDOWS, ADDR_COMMAND_TICK])
+
+    # D = 256 and m = 10, with another reseed on a window-closing tick
+    case.commit(config=config_word(255, 10, 1), load_shift=2)
+    case.run_ticks(loud, 2, SymbolClock([200, 312]))
+    while case.core.window_count != 1:
+        case.run_ticks(quiet, 1, edges)
+    case.command(enable=1, reseed=1)
+    windows = case.core.windows
+    case.run_ticks(loud, 1, edges)
+    assert case.core.windows == windows + 1
+    case.run_ticks(loud, 3, SymbolClock([200, 312]))
+    case.read_all(MIRRORS)
+    return case
+
+
+def case_silent():
+    case = Case("silent", """
+Reseed at m = 4 and D = 16, then zero samples for 400 updates, then the
+signal (0.5, 0, ..., 0) for 64 updates, then the two-source scene for 64
+updates.
+""")
+    scene = Scene(606)
+    edges = SymbolClock([80])
+    single = ([1 << 14] + [0] * (ANTENNAS - 1), [0] * ANTENNAS)
+
+    case.commit(config=config_word(15, 4, 63), steer0=steering(DESIRED_ANGLE),
+                steer1=steering(SECOND_ANGLE))
+    case.command(enable=1, reseed=1)
+
+    # Silence
+    case.run_ticks(constant_source(*ZERO), 401, edges)
+    assert case.core.updates == 400
+    case.read_all([ADDR_UPDATES, ADDR_SKIPS, ADDR_STATUS])
+
+    # Signal returns
+    case.run_ticks(constant_source(*single), 64, edges)
+    case.read_all([ADDR_UPDATES, ADDR_SKIPS, ADDR_STATUS])
+    case.run_ticks(scene.sample, 64, edges)
+    assert case.core.skips == 0
+    case.read_all(MIRRORS)
+    return case
+
+
+def case_saturation():
+    case = Case("saturation", """
+Full-scale inputs (+32767 or -32768 on every part) with weights that drive
+both beams into saturation, then beats closer than 16 cycles: drops,
+DROPS, BEAT_DROPPED and IRQ_MASK, cleared by a CLEAR command.
+""")
+    generator = random.Random(707)
+
+    def full_scale():
+        return ([generator.choice((32767, -32768)) for _ in range(ANTENNAS)],
+                [generator.choice((32767, -32768)) for _ in range(ANTENNAS)])
+
+    narrow = ([quantize(0.25)] + [0] * (ANTENNAS - 1), [0] * ANTENNAS)
+    case.write(ADDR_IRQ_MASK, 0x8)
+    case.read(ADDR_IRQ_MASK)
+    case.commit(config=config_word(15, 4, 63), steer0=narrow, steer1=steering(0.0, 0.1))
+    case.command(enable=1, reseed=1)
+    edges = SymbolClock([48])
+    case.run_ticks(full_scale, 12, edges)
+    case.read_all([ADDR_DROPS, ADDR_STATUS])
+
+    # Drops, each measured from the last accepted beat
+    patterns = [
+        [5, 11],
+        [15, 1],
+        [10, 10],
+        [1, 1, 1, 1, 12],
+        [16],
+        [8, 8],
+        [3, 20],
+    ]
+    for gaps in patterns:
+        case.stream(full_scale, 20, edges)
+        for position, gap in enumerate(gaps):
+            case.beat(full_scale(), edge=(position == 0), gap=gap)
+    case.read_all([ADDR_DROPS, ADDR_STATUS, ADDR_IRQ_MASK, ADDR_SAMPLES])
+
+    # Clear at the next tick
+    case.command(enable=1, clear=1)
+    case.run_ticks(full_scale, 1, edges)
+    case.read_all([ADDR_DROPS, ADDR_STATUS, ADDR_SWAPS, ADDR_LATE_SWAPS])
+    case.stream(full_scale, 2, edges)
+    case.beat(full_scale(), gap=4)
+    case.stream(full_scale, 40, edges)
+    case.write(ADDR_IRQ_MASK, 0xFFFFFFF1)
+    case.read_all(MIRRORS + (ADDR_IRQ_MASK,))
+    return case
+
+
+def case_commits():
+    case = Case("commits", """
+Register map and commits while running: reset values, RW readback, APB
+errors, configuration and steering commits (m, D, N, LOAD_SHIFT, LOAD_MIN),
+clamped fields, COMMIT_TICK and COMMAND_TICK, CLEAR, ENABLE off and on.
+""")
+    scene = Scene(808)
+    edges = SymbolClock([56, 40])
+    steer_words = [ADDR_STEER0 + 4 * antenna for antenna in range(2 * ANTENNAS)]
+
+    # Reset values
+    case.read_all([ADDR_ID, ADDR_CONFIG, ADDR_LOAD, ADDR_LOAD_MIN, ADDR_COMMIT, ADDR_CONTROL,
+                   ADDR_IRQ_MASK, ADDR_WIN_ADDR, ADDR_WIN_Q, ADDR_WIN_SEQ])
+    case.read_all(steer_words)
+    case.read_all(MIRRORS)
+
+    # APB errors and address bits 1:0
+    for address in [0x094, 0x098, 0x09C, 0x0B0, 0x100, 0x800, 0xFFC]:
+        case.read(address)
+    for address in [ADDR_ID, ADDR_STATUS, ADDR_SAMPLES, ADDR_TICKS, ADDR_TRACE_LO,
+                    ADDR_UPDATE_CYC, ADDR_COMMIT_TICK, ADDR_WIN_I, ADDR_WIN_SEQ, 0x094, 0xFFC]:
+        case.write(address, 0xFFFFFFFF)
+    case.read_all([ADDR_ID, ADDR_STATUS, ADDR_SAMPLES, 0x003, ADDR_CONFIG | 2])
+
+    # RW readback
+    for address, value in [(ADDR_CONFIG, 0xFFFFFFFF), (ADDR_LOAD, 0xFFFFFFFF),
+                           (ADDR_LOAD_MIN, 0xFFFFFFFF), (ADDR_IRQ_MASK, 0xFFFFFFFF),
+                           (ADDR_WIN_ADDR, 0xFFFFFFFF), (ADDR_CONFIG, 0x5A5A5A5A),
+                           (ADDR_LOAD, 0x5A5A5A5A), (ADDR_LOAD_MIN, 0x5A5A5A5A),
+                           (ADDR_IRQ_MASK, 0x5A5A5A5A), (ADDR_WIN_ADDR, 0x5A5A5A5A)]:
+        case.write(address, value)
+        case.read(address)
+    for index, address in enumerate(steer_words):
+        case.write(address, 0x01234567 * (index + 1))
+    case.read_all(steer_words)
+    case.write(ADDR_WIN_ADDR, 0)
+
+    # First configuration
+    case.write(ADDR_CONFIG | 1, config_word(15, 4, 15))
+    case.commit(load_shift=8, load_min=0x10000, steer0=steering(DESIRED_ANGLE),
+                steer1=steering(SECOND_ANGLE))
+    case.command(enable=1, reseed=1)
+    case.read_all([ADDR_CONFIG, ADDR_CONTROL])
+    case.run_ticks(scene.sample, 10, edges)
+    case.read_all([ADDR_COMMIT_TICK, ADDR_COMMAND_TICK, ADDR_STATUS, ADDR_TICKS,
+                   ADDR_UPDATES, ADDR_COMMIT, ADDR_CONTROL])
+
+    # m = 10, D = 32, N = 8
+    case.commit(config=config_word(31, 10, 7))
+    case.run_ticks(scene.sample, 6, edges)
+    case.read_all([ADDR_COMMIT_TICK, ADDR_COMMAND_TICK, ADDR_WINDOWS, ADDR_TICKS])
+
+    # N below the open window's count
+    while case.core.window_count != 5:
+        case.run_ticks(scene.sample, 1, edges)
+    windows = case.core.windows
+    case.commit(config=config_word(31, 10, 2))
+    case.run_ticks(scene.sample, 1, edges)
+    assert case.core.windows == windows + 1
+    case.read_all([ADDR_WINDOWS, ADDR_COMMIT_TICK, ADDR_TRACE_LO])
+
+    # N equal to the open window's count
+    case.commit(config=config_word(31, 10, 63))
+    while case.core.window_count != 3:
+        case.run_ticks(scene.sample, 1, edges)
+    windows = case.core.windows
+    case.commit(config=config_word(31, 10, 2))
+    case.run_ticks(scene.sample, 1, edges)
+    assert case.core.windows == windows + 1
+    case.read_all([ADDR_WINDOWS, ADDR_COMMIT_TICK])
+
+    # Clamped DECIM_M1 and FORGET_M
+    case.commit(config=config_word(3, 15, 3))
+    case.read(ADDR_CONFIG)
+    case.run_ticks(scene.sample, 3, edges)
+    assert case.core.active.decimation == 16 and case.core.active.forget == 10
+    case.read_all([ADDR_CONFIG, ADDR_COMMIT_TICK, ADDR_TICKS, ADDR_SAMPLES])
+    case.commit(config=config_word(15, 0, 3))
+    case.run_ticks(scene.sample, 3, edges)
+    assert case.core.active.forget == 4
+
+    # Shadow writes after a commit do not join it
+    case.write(ADDR_CONFIG, config_word(15, 6, 3))
+    case.write(ADDR_COMMIT, 1)
+    case.write(ADDR_CONFIG, config_word(15, 8, 3))
+    case.read(ADDR_COMMIT)
+    case.read(ADDR_STATUS)
+    case.run_ticks(scene.sample, 2, edges)
+    assert case.core.active.forget == 6
+    case.read_all([ADDR_CONFIG, ADDR_COMMIT, ADDR_STATUS, ADDR_COMMIT_TICK])
+
+    # Two commits before one tick
+    case.commit(steer0=steering(-60.0))
+    case.commit(steer0=steering(DESIRED_ANGLE), config=config_word(15, 5, 3))
+    case.run_ticks(scene.sample, 4, edges)
+    assert case.core.active.forget == 5
+
+    # Late edge and drops before a clear
+    case.beat(scene.sample(), edge=True)
+    case.run_ticks(scene.sample, 1)
+    case.beat(scene.sample(), edge=True)
+    assert case.core.late_swaps > 0
+    case.beat(scene.sample(), gap=7)
+    case.beat(scene.sample(), gap=9)
+    case.run_ticks(scene.sample, 2, edges)
+    case.read_all([ADDR_DROPS, ADDR_LATE_SWAPS, ADDR_SWAPS, ADDR_STATUS])
+
+    # ENABLE off
+    case.command(enable=0)
+    case.read(ADDR_CONTROL)
+    case.stream(scene.sample, 3)
+    assert case.offset_from_tick() > 1 and case.core.enable
+    case.read_all([ADDR_CONTROL, ADDR_STATUS])
+    case.run_ticks(scene.sample, 1, edges)
+    updates = case.core.updates
+    case.run_ticks(scene.sample, 4, edges)
+    assert case.core.updates == updates
+    case.read_all([ADDR_STATUS, ADDR_UPDATES, ADDR_WINDOWS, ADDR_TICKS, ADDR_COMMAND_TICK,
+                   ADDR_SWAPS])
+
+    # Clear while disabled, so that UPDATE_CYC stays 0
+    case.command(enable=0, clear=1)
+    case.run_ticks(scene.sample, 1, edges)
+    case.read_all([ADDR_DROPS, ADDR_SKIPS, ADDR_SWAPS, ADDR_LATE_SWAPS, ADDR_UPDATE_CYC,
+                   ADDR_STATUS, ADDR_COMMAND_TICK])
+
+    # ENABLE on
+    case.command(enable=1)
+    case.run_ticks(scene.sample, 6, edges)
+    case.read_all([ADDR_STATUS, ADDR_UPDATES, ADDR_COMMAND_TICK, ADDR_UPDATE_CYC])
+
+    # Commit and command at one tick
+    case.commit(load_shift=4, load_min=0x40, config=config_word(15, 4, 3))
+    case.command(enable=1, reseed=1)
+    case.run_ticks(scene.sample, 1, edges)
+    assert case.core.commit_tick == case.core.command_tick
+    case.read_all([ADDR_COMMIT_TICK, ADDR_COMMAND_TICK, ADDR_TRACE_LO, ADDR_TRACE_HI])
+    case.run_ticks(scene.sample, 8, edges)
+
+    # Reseed with LOAD_MIN above the trace share
+    case.commit(load_shift=31, load_min=0x00FF0000)
+    case.command(enable=1, reseed=1)
+    case.run_ticks(scene.sample, 8, edges)
+
+    case.read_all(MIRRORS)
+    case.read_all([ADDR_CONFIG, ADDR_LOAD, ADDR_LOAD_MIN, ADDR_CONTROL])
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "swap_edges": case_swap_edges,
+    "window": case_window,
+    "window_long": case_window_long,
+    "reseed": case_reseed,
+    "silent": case_silent,
+    "saturation": case_saturation,
+    "commits": case_commits,
+}
+
+
+def generate(root, names=None):
+    results = []
+    for name in names or CASES:
+        case = CASES[name]()
+        case.save(root)
+        results.append(case)
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--output", type=Path, default=DEFAULT_OUTPUT)
+    parser.add_argument("names", nargs="*", metavar="NAME", help=", ".join(CASES))
+    arguments = parser.parse_args()
+    unknown = [name for name in arguments.names if name not in CASES]
+    if unknown:
+        parser.error("unknown case " + ", ".join(unknown))
+
+    print(f"{'case':<12} {'beats':>7} {'ops':>5} {'expected':>9} {'cycles':>9}")
+    for case in generate(arguments.output, arguments.names):
+        cycles = sum(gap for gap, _, _ in case.beats) + 600 * len({op[0] for op in case.ops})
+        print(f"{case.name:<12} {len(case.beats):>7} {len(case.ops):>5} "
+              f"{len(case.expect):>9} {cycles:>9}")
+
+
+if __name__ == "__main__":
+    main()
