@@ -1,0 +1,64 @@
+# ============================================================================
+# tools.mk    Tool commands, synthesis and equivalence targets
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+
+SYNTH_THREADS ?= 4
+PNR_THREADS   ?= 6
+SIM_THREADS   ?= 1
+EQUIV_THREADS ?= 4
+
+PNR = laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
+SIM = poppy sim --threads $(SIM_THREADS)
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR     ?= build/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/libourne_bf.v
+SYNTH_SDC     ?= constraints/func.sdc
+SYNTH_VT      ?= R L
+SYNTH_INPUTS   = design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+
+# The stamp changes only when the content of an input, the flavours or the
+# tool version change, so a touched file alone does not rebuild the netlist
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ gatesyn --version; echo "$(SYNTH_VT)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+SYNTH_WORDS = $(SYNTH_SDC) $(PLATFORM_DIR) $(SYNTH_THREADS) "$(SYNTH_VT)"
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_WORDS) flat $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@mkdir -p $(SYNTH_DIR)/units
+	gatesyn tools/synth.tcl $(SYNTH_DIR)/units $(SYNTH_WORDS) units $(RTL_FILES) \
+	  > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/units/synth.log; exit 1; }
+
+synth: $(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR     ?= build/equiv
+EQUIV_WALL_S  ?= 3600
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	python3 tools/equiv/equiv.py --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages --out $(EQUIV_DIR) \
+	  --platform $(PLATFORM_DIR) --flavours "$(SYNTH_VT)" --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(RTL_FILES)
+
+.PHONY: synth equiv FORCE
+FORCE:
