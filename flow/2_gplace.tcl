@@ -1,0 +1,34 @@
+# ============================================================================
+# 2_gplace.tcl    Global placement and scan stitching
+# ============================================================================
+
+source flow/settings.tcl
+set stage_input $build_dir/1_floorplan.odb
+source flow/load.tcl
+
+# ----------------------------------------------------------------------------
+# First placement, for the chain order
+# ----------------------------------------------------------------------------
+
+global_placement -density $place_density -random_seed $place_seed
+
+source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# Repair buffers stay where they were made, some on macro pins, until the
+# cells are legalized; the floorplan check reads this database
+detailed_placement
+
+estimate_parasitics -placement
+report_wns
+report_tns
+report_design_area
+
+write_db      $build_dir/2_gplace.odb
+write_def     $build_dir/2_gplace.def
+write_verilog $build_dir/2_gplace.v
