@@ -1,0 +1,51 @@
+# ============================================================================
+# checks.mk    Scan flush and four-state reset simulations
+# ============================================================================
+
+CHECKS_DIR     ?= build/checks
+CHECKS_THREADS ?= 2
+CHECKS_SEED    ?= 1
+
+CHECKS_SIM = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --timescale 1ns/1ps --seed $(CHECKS_SEED)
+
+MACRO_MODELS = rtl/macros/fakeregfile_32x46.sv rtl/macros/fakeregfile_64x64.sv
+
+# ----------------------------------------------------------------------------
+# Scan flush
+# ----------------------------------------------------------------------------
+
+# The routed netlist once it exists, else the placed one
+SCAN_NETLIST ?= $(firstword $(wildcard $(or $(FLOW_BUILD),build/flow)/final.v) $(or $(FLOW_BUILD),build/flow)/3_place.v)
+SCAN_MARGIN  ?= 64
+
+scan-flush:
+	@python3 tools/checks/scan_flush.py --netlist $(SCAN_NETLIST) --out $(CHECKS_DIR)/scan \
+	  --platform $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7) --macros $(MACRO_MODELS) \
+	  --bench tb/scan_flush_tb.sv --sim "$(CHECKS_SIM)" --margin $(SCAN_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+# A file named in FOURSTATE_REPLACE takes the place of the RTL file of the
+# same name, so that a changed copy can be tried without touching rtl/
+FOURSTATE_REPLACE ?=
+FOURSTATE_ARGS    ?=
+FOURSTATE_RTL      = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(FOURSTATE_REPLACE)),$(file)))
+FOURSTATE_LOG      = $(CHECKS_DIR)/fourstate/fourstate.log
+
+fourstate:
+	@mkdir -p $(dir $(FOURSTATE_LOG))
+	@timeout 600 $(CHECKS_SIM) --top fourstate_tb $(FOURSTATE_RTL) $(MACRO_MODELS) tb/cells/icg_model.sv \
+	  tb/fourstate_tb.sv $(FOURSTATE_ARGS) > $(FOURSTATE_LOG) 2>&1; status=$$?; \
+	  grep -E '^(error|resets)' $(FOURSTATE_LOG) | head -n 12; \
+	  if [ $$status -eq 0 ] && grep -q '^FOURSTATE PASSED' $(FOURSTATE_LOG); then \
+	    grep '^FOURSTATE PASSED' $(FOURSTATE_LOG); \
+	  else \
+	    verdict=$$(grep -o 'FOURSTATE FAILED.*' $(FOURSTATE_LOG) | tail -n 1); \
+	    [ -n "$$verdict" ] || tail -n 5 $(FOURSTATE_LOG); \
+	    echo "$${verdict:-FOURSTATE FAILED: simulation exited with $$status and no verdict} (see $(FOURSTATE_LOG))"; \
+	    exit 1; \
+	  fi
+
+.PHONY: scan-flush fourstate
