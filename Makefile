@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/checks.mk
 
 FLOW_BUILD ?= build/flow
 SDC_FUNC   ?= constraints/func.sdc
@@ -84,6 +85,23 @@ picture: $(PICTURE_DEF)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+SIGNOFF_CONFIG ?= signoff/libourne_bf.toml
+CI_GROUPS      ?= lock,design,bench
+
 ci-flow: synth gplace check-floorplan
 
-.PHONY: floorplan gplace place check-floorplan early-place picture ci-flow
+ci-model:
+	python3 -m pytest -q model/tests
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) --out build/signoff-ci
+
+ci-equiv: ci-flow
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_BUILD)/2_gplace.v
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_gplace.def --out build/signoff-early
+
+ci: ci-model ci-signoff ci-flow ci-equiv ci-early
+
+.PHONY: floorplan gplace place check-floorplan early-place picture ci-flow ci-model ci-signoff ci-equiv ci-early ci
