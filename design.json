@@ -58,7 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=swap_edges +spacing=16",
+      "+test=swap_edges +spacing=18",
+      "+test=window",
+      "+test=window_long",
+      "+test=reseed",
+      "+test=silent",
+      "+test=saturation",
+      "+test=commits",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,338 @@
+..  ==========================================================================
+..  testbench.rst    Test plan of the top-level testbench
+..  ==========================================================================
+
+==============================
+Libourne-BF testbench
+==============================
+
+1. Testbench
+============
+
+The testbench ``lbf_tb`` drives the block ``libourne_bf`` through its pins
+and checks every output in every cycle. It was written from the
+specification and the interface document alone and never refers to signals
+inside the design. The expected beams and most expected register values come
+from the cases in ``tests/cases``, which the reference model writes. The
+testbench adds checks of its own where a case file cannot express them: the
+acceptance of each beat, the APB protocol, ``irq``, the covariance windows,
+and everything around the two resets.
+
+The files are listed in the following table.
+
+==========================  ====================================================
+File                        Contents
+==========================  ====================================================
+``tb/lbf_tb_pkg.sv``        register map, reset values, rounding and covariance
+                            products
+``tb/lbf_tb.sv``            the testbench module
+``tb/cells/icg_model.sv``   model of the kit's clock-gate cell, for simulator
+                            runs outside sign-off only
+==========================  ====================================================
+
+The testbench imports ``lbf_pkg`` for the ``LANES`` figure and nothing else
+from the RTL. It reads the cases with ``$readmemh``, writes no file and uses
+no DPI. It needs a time precision of 1 ps (timescale 1ns/1ps).
+
+1.1 Clocks and timing
+---------------------
+
+``clk_core`` runs at ``+period_ns`` (0.909 ns by default) and ``pclk`` at
+4.0 ns. The phase of ``pclk`` is derived from the run's name and spacing, so
+it differs between runs, and ``+pclk_phase_ns`` can override it. Inputs are
+driven at the falling edge and outputs are sampled at the falling edge. A
+beat driven before rising edge ``c`` is accepted in cycle ``c``, and its
+output must be valid in the cycle closed by rising edge ``c + 25``. Inputs
+that are not valid carry changing values from a shift-register generator.
+
+Both resets are held low from time 0 for 128 ``clk_core`` and 32 ``pclk``
+rising edges. Outputs are not judged in the first 6 ``clk_core`` or 4
+``pclk`` cycles of any reset, so that the random start states of the netlist
+runs never count. A beat is accepted only when the core is out of reset and
+it is the first since reset or at least 16 cycles after the last accepted
+one. The two beats in the cycles after ``rst_core_n`` rises are not
+accepted, because the synchronizer still holds the core. The testbench never
+drives a beat in the cycles whose outcome is not defined, which are the 7
+cycles from a core reset's falling edge and cycles 2 to 15 after its release.
+
+1.2 Checks in every run
+-----------------------
+
+The checks of the following table run in every cycle of every run.
+
+==========================  ==================================================
+Output                      Check
+==========================  ==================================================
+``m_axis_*``                the expected beat exactly 25 cycles after each
+                            accepted beat, all zero in every other cycle
+``apb_pready``              high only in the cycle a transfer completes, and
+                            in the first access cycle for every transfer that
+                            needs nothing from the core
+``apb_prdata``              zero except when a read completes without error
+``apb_pslverr``             zero except when a transfer completes with error,
+                            which must happen exactly where the register map
+                            has no register or the register is read-only
+``irq``                     low while ``IRQ_MASK`` is 0 and during ``pclk``
+                            reset, and equal to the masked sticky flags while
+                            the stream is stopped
+==========================  ==================================================
+
+A transfer that waits more than 64 ``pclk`` cycles fails. A write to a shadow
+register, ``COMMIT`` or ``CONTROL`` may wait during the 24 ``pclk`` cycles
+after the previous write of the same channel, and must complete at once
+after that. The latency of every output beat is measured by matching it to
+the oldest accepted beat still in flight.
+
+Each run starts with a sweep of the registers. It reads the reset value of
+every ``pclk`` register and mirror, writes every read-only and unmapped
+address and reads every unmapped one, each of which must end with
+``PSLVERR``, and then shows that nothing changed.
+
+1.3 Model in the testbench
+--------------------------
+
+The testbench keeps a small model of its own, fed by the beats that it
+judges accepted and by the writes that complete. It covers ``SAMPLES``,
+``DROPS``, ``TICKS``, ``WINDOWS``, ``COMMIT_TICK``, ``COMMAND_TICK``, the
+covariance accumulators of section 4 of the specification and ``TRACE``.
+It keeps the last four closed windows word by word. A commit or command
+written while the stream is stopped takes effect at the next tick in the
+model. At the end of every case the mirrors are read and compared with the
+model, which checks the case files and the testbench against each other as
+well as the design. Beams, the inverse, swaps and updates are not modelled.
+
+1.4 Cases
+---------
+
+A case is played as its file format describes. Before each op group the
+stream is stopped for 300 ``clk_core`` cycles, the ops run in file order and
+the stream resumes 300 cycles later. The testbench reads ``STATUS`` at the
+start of each group to learn the sticky flags for the ``irq`` check. A kind
+1 op expects ``PSLVERR`` exactly where the register map has no writable
+register. With ``+spacing=N`` every gap of 16 or more is scaled by N/16,
+rounded down, and shorter gaps are kept.
+
+2. Runs
+=======
+
+The runs are selected by plusargs as the following table shows. Each run
+gets ``+period_ns=0.909`` appended, and ``+watchdog_us`` changes the
+watchdog from its default of 3000 us of simulated time.
+
+==================================  ===========  ==================================================
+Plusargs                            Case         Content
+==================================  ===========  ==================================================
+``+test=workload``                  workload     the whole case, figures of section 2.1
+``+test=swap_edges +spacing=16``    swap_edges   edges at tick + 14, 15 and 16 samples
+``+test=swap_edges +spacing=18``    swap_edges   the same expected beams and ``LATE_SWAPS`` at
+                                                 18-cycle spacing
+``+test=window``                    window       the case, then window words read while samples
+                                                 arrive (section 2.2)
+``+test=window_long``               window_long  one full window of 4096 snapshots
+``+test=reseed``                    reseed       the case, then the ``irq`` mask probe
+``+test=silent``                    silent       400 updates of zero samples and the return of a
+                                                 signal
+``+test=saturation``                saturation   the case, the ``irq`` mask probe, beats at 15,
+                                                 16 and 17 cycles, the probe again
+``+test=commits``                   commits      readback of every RW register, the case, the
+                                                 ``irq`` mask probe, the commit probe, the
+                                                 register sweep again
+``+test=reset_core``                workload     ``rst_core_n`` alone (section 2.3)
+``+test=reset_apb``                 workload     ``presetn`` alone (section 2.4)
+``+test=reset_both``                workload     both resets together (section 2.5)
+==================================  ===========  ==================================================
+
+The ``irq`` mask probe stops the stream, reads the sticky flags and writes
+each ``IRQ_MASK`` bit alone, all four and none, checking ``irq`` after each.
+The commit probe writes ``CONFIG`` right behind a ``COMMIT``, which must not
+reach the core, and then sends two commits before one tick, of which the
+second stands. Both end with the mirrors compared against the model.
+
+2.1 Workload figures
+--------------------
+
+The workload run prints the figures of the following table.
+
+==========================  ==================================================
+Figure                      Source
+==========================  ==================================================
+``sample_cycles``           smallest distance between accepted beats
+``latency_min_cycles``      smallest measured input-to-output latency
+``latency_max_cycles``      largest measured input-to-output latency
+``update_cycles``           ``UPDATE_CYC`` read at the end, which must lie
+                            from 1 to 110 once an update has happened
+``lanes``                   ``lbf_pkg::LANES``
+==========================  ==================================================
+
+2.2 Window reads in traffic
+---------------------------
+
+After the window case, the core is reset, ``N = 1`` is committed and 160
+beats of the workload's samples are sent while ``WIN_ADDR``, ``WIN_I``,
+``WIN_Q`` and ``WIN_SEQ`` are read in a loop over changing words. With
+``N = 1`` a window closes every 256 cycles, so many reads meet a swap. Each
+``WIN_SEQ`` must lie between the model's window count at the start of the
+read less one and its count at the end, and the word must equal the model's
+word of the window that ``WIN_SEQ`` names. The reads cannot run inside the
+case, because its groups rely on ``WIN_Q`` and ``WIN_SEQ`` holding from one
+group to the next. A fresh core has no weights, so its beams are zero
+whatever the samples.
+
+2.3 Core reset
+--------------
+
+The ``reset_core`` run plays the workload case up to the middle of its first
+stretch of beats (at most beat 1200). It then holds ``rst_core_n`` low for
+exactly 64 rising edges while beats keep arriving every 16 cycles. A shadow
+write and a ``STATUS`` read take place during the reset, and ``STATUS`` must
+show ``CORE_RESET`` with the reset values of the mirrors. Beats are driven
+in both cycles after the release, and a ``COMMIT`` write starts in the first
+``pclk`` cycle after it. That commit may be refused or taken, and the
+mirrors afterwards must agree with the response.
+
+Two sweeps follow. Each step ends with the checks of a fresh core, which are
+``STATUS`` at its reset value, ``COMMIT`` not busy, ``ENABLE`` set and the
+mirrors equal to the model.
+
+* Commit sweep, 24 steps. At step k the reset falls 4k + 2 ``clk_core``
+  cycles after a ``COMMIT`` write is requested. One access during the reset checks
+  a rotating choice of ``COMMIT`` and ``CONTROL`` writes (refused),
+  ``WIN_I`` (refused with data 0), mirrors (0) and ``STATUS``. 48 beats
+  after the reset then show that no commit survived, because a surviving
+  ``N = 1`` would close three windows.
+* Window read sweep. A window of one snapshot is closed, and the reset falls
+  k + 2 ``clk_core`` cycles after a ``WIN_I`` read is requested, for k = 0,
+  1, 2 and so on until the read ends before the reset. A read must end with
+  ``PSLVERR`` and data 0 or with the right word, and ``WIN_Q`` and
+  ``WIN_SEQ`` change only with a completed read. The read at k = 0 must
+  fail, and once one offset completes, every later one must.
+
+The run ends with a replay of the workload case from beat 0 to the same
+point on the reset core, with the same expected beams as the first pass.
+
+2.4 Register reset
+------------------
+
+The ``reset_apb`` run plays the whole workload case and holds ``presetn`` low
+for exactly 16 rising edges in the middle of its first stretch of beats. The
+stream goes on and its beams must stay exact. A ``CONFIG`` read starts in
+the first ``pclk`` cycle after the release and must complete with the reset
+value after 1 to 8 wait states. Every ``pclk`` register must then read its
+reset value, and ``SAMPLES`` must lie within one mirror age (120
+``clk_core`` cycles) of the model. The shadow registers are then written
+back, so that the case's later commits carry the same values.
+
+After the case, ``presetn`` falls 2 to 17 ``pclk`` cycles after a ``COMMIT``
+write completes. The two configurations used differ in D (16 or 32) and N (3
+or 2). After 80 zero beats, ``TICKS``, ``WINDOWS`` and ``COMMIT_TICK`` must
+fit the whole new set or the whole old one. A commit must be taken from 7
+cycles on, when ``clk_core`` has seen the request, and must never be dropped
+after an earlier offset let it through.
+
+2.5 Both resets
+---------------
+
+The ``reset_both`` run plays the workload case to the same middle point,
+drops both resets at the same instant and holds them for exactly 64
+``clk_core`` and 16 ``pclk`` rising edges while beats keep arriving. An
+``ID`` read starts in the first ``pclk`` cycle after ``presetn`` rises. All
+registers and mirrors must then read their reset values, and the workload
+case is replayed from beat 0.
+
+3. Findings and review cases
+============================
+
+The findings and review cases of the design review are covered by the runs
+of the following table.
+
+=====  ==================================================================
+Id     Run and check
+=====  ==================================================================
+R1     ``workload``: exact beams over more than 300 updates at m = 4
+R2     ``swap_edges`` at 16 and 18 cycles, against the same expected beams
+       and ``LATE_SWAPS``
+R3     ``reseed``: a reseed before any window closes, a zero steering vector
+       with ``BEAM1_QNONPOS``. The netlist runs from random starts cover the
+       uninitialized SRAMs
+R4     ``reset_both`` and the netlist runs from random starts
+R5     ``reset_core``, window read sweep: a completed read returns the
+       right word at every reset offset
+R6     ``workload`` figures ``update_cycles`` and ``lanes``
+R7     not a testbench item
+R8     ``workload`` and ``silent``: exact beams over long runs
+R9     ``commits``: ``COMMIT_TICK`` and ``COMMAND_TICK`` compared, and every
+       case keeps commands away from ticks
+R10    every run: latency exactly 25, figures from ``workload``
+R11    not a testbench item
+R12    ``window``: words read in traffic checked against ``WIN_SEQ``
+C1     ``silent``
+C2     ``reset_apb``: ``presetn`` at each cycle of a commit in flight
+C3     ``window``: the case reads the window with the stream stopped
+C4     ``reseed``: a reseed on the window-closing tick
+=====  ==================================================================
+
+4. Results
+==========
+
+The run times of the following table were measured with Verilator 5.046,
+building the bench at ``-O1`` as the sign-off bench check does, one run at a
+time on the shared machine. The runs used the RTL in ``rtl/`` and the cases
+written by ``python3 model/gen_cases.py``. The CPU time is the one that
+Verilator reports at the end of each run.
+
+==================================  ==========  ==============  ========
+Run                                 CPU time    Simulated time  Result
+==================================  ==========  ==============  ========
+``+test=workload``                  0.51 s      82 us           pass
+``+test=swap_edges +spacing=16``    0.09 s      11 us           pass
+``+test=swap_edges +spacing=18``    0.09 s      12 us           pass
+``+test=window``                    0.09 s      14 us           pass
+``+test=window_long``               6.93 s      957 us          pass
+``+test=reseed``                    0.19 s      39 us           pass
+``+test=silent``                    1.06 s      127 us          pass
+``+test=saturation``                0.09 s      11 us           pass
+``+test=commits``                   0.28 s      36 us           pass
+``+test=reset_core``                0.59 s      117 us          pass
+``+test=reset_apb``                 0.62 s      111 us          pass
+``+test=reset_both``                0.22 s      38 us           pass
+Total                               10.8 s
+==================================  ==========  ==============  ========
+
+The workload run printed ``sample_cycles`` 16, ``latency_min_cycles`` and
+``latency_max_cycles`` 25, ``update_cycles`` 107 and ``lanes`` 2. In the
+window read sweep, 24 of 40 offsets completed without ``PSLVERR``. Every
+commit in the ``presetn`` sweep was taken, so the dropped side of that sweep
+was not exercised on this RTL. The runs also passed in the team simulator,
+and in Verilator from random register states (three seeds) and from all
+ones. The netlist runs and the mutation check are made by the sign-off and
+are not reported here.
+
+5. Known limits
+===============
+
+The testbench does not cover the points of the following table.
+
+======================================  ======================================
+Point                                   Reason
+======================================  ======================================
+``scan_out``                            not checked, because the netlist has
+                                        its chains stitched and the same runs
+                                        repeat on it
+Beams of the testbench's own beats      zero data or a core without weights
+                                        is used, so the values are zero
+``UPDATES``, ``SKIPS``, ``SWAPS``,      checked only where a case reads them
+``LATE_SWAPS``, sticky flags
+Mirror age                              checked only for ``SAMPLES`` after
+                                        ``presetn`` in traffic
+``irq`` while samples arrive            only its low level with
+                                        ``IRQ_MASK`` 0
+Payload of a commit under ``presetn``   only D and N of ``CONFIG`` are
+                                        observed, not ``LOAD``, ``LOAD_MIN``
+                                        or the steering vectors
+``presetn`` during the ``COMMIT``       not swept, because a transfer held
+write itself                            through the reset commits the reset
+                                        values
+A beat dropped while a ``CLEAR`` takes  the model clears ``DROPS`` at the
+effect                                  tick's beat, and no run places a drop
+                                        there
+======================================  ======================================
