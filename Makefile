@@ -86,7 +86,7 @@ picture: $(PICTURE_DEF)
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG ?= signoff/libourne_bf.toml
-CI_GROUPS      ?= lock,design,bench
+CI_GROUPS      ?= lock,design,bench,coverage,mutants
 
 ci-flow: synth gplace check-floorplan
 
