@@ -2,25 +2,37 @@
 # Makefile    Build targets of libourne_bf
 # ============================================================================
 
-include tools/tools.mk
-include tools/checks.mk
+PNR_THREADS = 8
 
-FLOW_BUILD ?= build/flow
-SDC_FUNC   ?= constraints/func.sdc
+include tools/tools.mk
+
+FLOW_BUILD  ?= build/flow
+SDC_FUNC    ?= constraints/func.sdc
+SDC_SHIFT   ?= constraints/shift.sdc
+HANDOFF_DIR ?= build/handoff
 
 export NETLIST    = $(SYNTH_NETLIST)
 export SDC_FUNC
+export SDC_SHIFT
 export FLOW_BUILD
+export HANDOFF_DIR
 export PNR_THREADS
 
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-FLOW_COMMON      = flow/settings.tcl flow/libraries.tcl flow/load.tcl
+FLOW_COMMON      = flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/tree_timing.tcl
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/1_floorplan.tcl flow/scan_swap.tcl $(SYNTH_NETLIST) $(SDC_FUNC)
 GPLACE_INPUTS    = $(FLOW_COMMON) flow/2_gplace.tcl flow/scan_stitch.tcl $(FLOW_BUILD)/1_floorplan.odb
 PLACE_INPUTS     = $(FLOW_COMMON) flow/3_place.tcl flow/slice.tcl flow/slice_check.tcl $(FLOW_BUILD)/2_gplace.odb
+CTS_INPUTS       = $(FLOW_COMMON) flow/timing.tcl flow/4_cts.tcl $(SDC_FUNC) $(FLOW_BUILD)/3_place.odb
+ROUTE_INPUTS     = $(FLOW_COMMON) flow/timing.tcl flow/5_route.tcl $(SDC_FUNC) $(FLOW_BUILD)/4_cts.odb
+FINISH_INPUTS    = $(FLOW_COMMON) flow/timing.tcl flow/6_finish.tcl $(SDC_FUNC) $(FLOW_BUILD)/5_route.odb
+ECO_INPUTS       = $(FLOW_COMMON) flow/timing.tcl flow/7_eco.tcl $(SDC_FUNC) $(FLOW_BUILD)/6_finish.odb \
+                   $(FLOW_BUILD)/6_finish.spef
+GDS_INPUTS       = flow/gds_merge.py $(FLOW_BUILD)/final.def
+HANDOFF_INPUTS   = $(FLOW_COMMON) flow/handoff.tcl $(SDC_FUNC) $(FLOW_BUILD)/final.odb
 
 # A stage runs again only when the content of one of its inputs changes:
 # its stamp is rewritten only when the list of input checksums differs
@@ -28,6 +40,14 @@ define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage script and appends its wall time to the log
+define run_stage
+	@echo "stage $(1)"
+	@start=$$(date +%s); \
+	$(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$(1).log; exit 1; }; \
+	echo "stage $(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/$(1).log
 endef
 
 # ----------------------------------------------------------------------------
@@ -38,27 +58,104 @@ $(FLOW_BUILD)/1_floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.sha256
-	$(PNR) flow/1_floorplan.tcl > $(FLOW_BUILD)/1_floorplan.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/1_floorplan.log; exit 1; }
+	$(call run_stage,1_floorplan)
 
 $(FLOW_BUILD)/2_gplace.sha256: $(GPLACE_INPUTS) FORCE
 	$(call stamp,$(GPLACE_INPUTS))
 
 $(FLOW_BUILD)/2_gplace.odb: $(FLOW_BUILD)/2_gplace.sha256
-	$(PNR) flow/2_gplace.tcl > $(FLOW_BUILD)/2_gplace.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/2_gplace.log; exit 1; }
+	$(call run_stage,2_gplace)
 
 $(FLOW_BUILD)/3_place.sha256: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS))
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.sha256
-	$(PNR) flow/3_place.tcl > $(FLOW_BUILD)/3_place.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/3_place.log; exit 1; }
+	$(call run_stage,3_place)
+
+$(FLOW_BUILD)/4_cts.sha256: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.sha256
+	$(call run_stage,4_cts)
+
+$(FLOW_BUILD)/5_route.sha256: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.sha256
+	$(call run_stage,5_route)
+
+$(FLOW_BUILD)/6_finish.sha256: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_INPUTS))
+
+$(FLOW_BUILD)/6_finish.odb: $(FLOW_BUILD)/6_finish.sha256
+	$(call run_stage,6_finish)
+
+$(FLOW_BUILD)/7_eco.sha256: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_eco.sha256
+	$(call run_stage,7_eco)
 
 $(FLOW_BUILD)/1_floorplan.def: $(FLOW_BUILD)/1_floorplan.odb
 $(FLOW_BUILD)/2_gplace.def: $(FLOW_BUILD)/2_gplace.odb
 $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.odb
+$(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/6_finish.spef: $(FLOW_BUILD)/6_finish.odb
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 gplace: $(FLOW_BUILD)/2_gplace.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+finish: $(FLOW_BUILD)/6_finish.odb
+eco: $(FLOW_BUILD)/final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+GDS_FILE   = $(FLOW_BUILD)/libourne_bf.gds
+KIT_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+KIT_GDS    = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/gds.sha256: $(GDS_INPUTS) FORCE
+	$(call stamp,$(GDS_INPUTS))
+
+# The register files have no layout in the kit and stay empty
+$(GDS_FILE): $(FLOW_BUILD)/gds.sha256
+	klayout -zz -r flow/gds_merge.py \
+	  -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS)" \
+	  -rd cell_gds="$(KIT_GDS)" -rd empty_cells='fakeregfile_.*' \
+	  > $(FLOW_BUILD)/gds_merge.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/gds_merge.log; exit 1; }
+	@tail -n 1 $(FLOW_BUILD)/gds_merge.log
+
+gds: $(GDS_FILE)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_CORNERS ?= slow typical fast
+
+$(HANDOFF_DIR)/handoff.sha256: $(HANDOFF_INPUTS) FORCE
+	$(call stamp,$(HANDOFF_INPUTS))
+
+# Timing views come from the functional SDC less its driving cells, which
+# would be counted into every arc of the model, one corner a session
+$(HANDOFF_DIR)/libourne_bf.lef: $(HANDOFF_DIR)/handoff.sha256
+	sed '/^set_driving_cell/d' $(SDC_FUNC) > $(HANDOFF_DIR)/views.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "hand-off $$corner"; \
+	  HANDOFF_CORNER=$$corner SDC_FUNC=$(HANDOFF_DIR)/views.sdc \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+
+handoff: $(HANDOFF_DIR)/libourne_bf.lef
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -71,6 +168,27 @@ check-floorplan: $(CHECK_DEF)
 	$(PNR) flow/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/check_floorplan.log | grep -E '^(PASS|FAIL|FLOORPLAN|  )'; \
 	  grep -q '^FLOORPLAN CHECK PASSED' $(FLOW_BUILD)/check_floorplan.log
 
+check-floorplan-final: $(FLOW_BUILD)/final.def
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_BUILD)/final.def
+
+CLOCK_MODES ?= func shift
+
+check-clocks: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  CHECK_MODE=$$mode $(PNR) flow/check_clocks.tcl > $(FLOW_BUILD)/check_clocks_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(mode|func|shift|CLOCK)' $(FLOW_BUILD)/check_clocks_$$mode.log; \
+	done; \
+	exit $$status
+
+check-vt: $(FLOW_BUILD)/final.v
+	python3 flow/check_vt.py $(FLOW_BUILD)/final.v
+
+check-slices: $(FLOW_BUILD)/final.odb
+	$(PNR) flow/check_slices.tcl > $(FLOW_BUILD)/check_slices.log 2>&1 \
+	  || { tail -n 5 $(FLOW_BUILD)/check_slices.log; exit 1; }
+	@grep '^slice check' $(FLOW_BUILD)/check_slices.log
+
 early-place: $(FLOW_BUILD)/3_place.def
 	signoff run signoff/libourne_bf.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff-early-place
 
@@ -78,15 +196,34 @@ PICTURE_DEF ?= $(FLOW_BUILD)/3_place.def
 PICTURE_PNG ?= runs/libourne_bf_place.png
 export PICTURE_DEF PICTURE_PNG
 
-picture: $(PICTURE_DEF)
+picture: $(PICTURE_DEF) $(FLOW_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/picture.log; exit 1; }
+	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=runs/libourne_bf_route.png PICTURE_VIEW=clock \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/picture_route.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/picture_route.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG  ?= signoff/libourne_bf.toml
+SIGNOFF_THREADS ?= $(PNR_THREADS)
+SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final scan-flush fourstate
+
+# Every check runs, and the target fails if any of them fails
+signoff: $(FLOW_BUILD)/final.def $(GDS_FILE) handoff
+	@status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/libourne_bf || { echo "FAILED: signoff run"; status=1; }; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG ?= signoff/libourne_bf.toml
-CI_GROUPS      ?= lock,design,bench,coverage,mutants
+CI_GROUPS ?= lock,design,bench,coverage,mutants
 
 ci-flow: synth gplace check-floorplan
 
@@ -104,4 +241,6 @@ ci-early: ci-flow
 
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early
 
-.PHONY: floorplan gplace place check-floorplan early-place picture ci-flow ci-model ci-signoff ci-equiv ci-early ci
+.PHONY: floorplan gplace place cts route finish eco gds handoff check-floorplan check-floorplan-final \
+        check-clocks check-vt check-slices early-place picture signoff \
+        ci-flow ci-model ci-signoff ci-equiv ci-early ci

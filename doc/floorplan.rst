@@ -1,10 +1,10 @@
 ..  ==========================================================================
-..  floorplan.rst    Floorplan, power grid and placement of libourne_bf
+..  floorplan.rst    Floorplan, clock trees, routing and hand-off views
 ..  ==========================================================================
 
-==============================
-Libourne-BF floorplan
-==============================
+==================
+Libourne-BF layout
+==================
 
 1. Design
 =========
@@ -18,9 +18,11 @@ register file and the ``pclk`` crossings sit in the north band under their
 pins. Signals are routed on M2 to M7 (M1 inside the cells only) and the supply
 straps use M8 and M9 only.
 
-The layout is built by ``make place`` in three stages, each one Tcl script in
-``flow/`` with its settings in ``flow/settings.tcl``. The tool that runs the
-scripts is named in ``tools/``.
+The layout is built by ``make eco`` in seven stages, each one Tcl script in
+``flow/`` with its settings in ``flow/settings.tcl``, and streamed to GDS by
+``make gds``. ``make signoff`` builds everything from synthesis on, writes the
+hand-off views and runs the checks of section 12 and the sign-off command.
+The tools that run the scripts are named in ``tools/``.
 
 2. Outline
 ==========
@@ -51,9 +53,11 @@ die of 182.250 um by 121.500 um and a core of 181.170 um by 120.420 um
 (21,816.5 um2), so the projection comes to 54.2%.
 
 The outline is fixed at RTL freeze from the area of the first routed layout.
-Until then the floorplan check of section 10 projects the final utilization
-from a placed database by adding 8% to its standard-cell area, the share of
-the clock tree and repair that is still to come after placement.
+Before the clock tree the floorplan check of section 12 projects the final
+utilization from a placed database by adding 8% to its standard-cell area,
+the share of the clock tree and repair that is still to come after
+placement. On the routed layout it measures the utilization, without fill.
+The routed layout of section 11 fills 52.8% of the core.
 
 3. Macros and regions
 =====================
@@ -61,7 +65,7 @@ the clock tree and repair that is still to come after placement.
 Each macro is found by its master and a pattern on its instance path, and is
 placed from the data flow. The fakeregfile pins all lie on the west edge of
 the LEF view on M4, so a mirrored (MY) macro faces east. The placement of the
-run of section 9 is given in the following table.
+run of section 11 is given in the following table.
 
 ================  =================  ======  =====================  ==============
 Instance          Master             Orient  Lower left (um)        Pins face
@@ -135,7 +139,10 @@ M9     north-south  0.600       5.400 for each net, VDD      M2 rails, M8,
 A stack from a rail to M9 cannot pass an M8 strap, because the strap sits in
 its way on M8. The M8 straps therefore lie midway between two rails and are
 0.080 um wide, so that no rail runs under one. Every via array in the stacks
-has a cut pitch of 0.114 um, which keeps the V6 and V8 spacing rules. Each
+has a cut pitch of 0.116 um, which keeps the V6 and V8 spacing rules. At
+0.114 um the five V4 cuts left M5 landings 0.480 um wide, an even multiple
+of the M5 width, which rule M5.W.3 of the kit's deck forbids (6,279 markers
+in the first sign-off run). Each
 stack level carries five or six cuts except V5, where the kit's rule for the
 thin M5 landing allows one. The macros join the grid where their M4 stripes
 cross the M9 pair above them, 11 crossings a net on a 32x46 macro and 18 on a
@@ -156,8 +163,8 @@ The averages do not bound the hot spots. In an earlier run at a pitch of
 (slow corner, default activity, 121 mW with the register files at their
 Liberty power) found 8.5% on VDD and 19.7% on VSS at the east edge, where the
 rails ran 10 um past the last strap of one net. The pitch was therefore set
-to 5.4 um. The results of the run of section 9 are given in the following
-table.
+to 5.4 um. The results of the placement run on the netlist of 63,129 cells
+are given in the following table.
 
 ======  =================  =================  ===================================
 Net     Average drop (mV)  Worst drop (mV)    Cell pins over 2% (12.6 mV)
@@ -167,22 +174,73 @@ VSS     0.64               53.3 (8.5%)        574 of 71,418 (0.8%), x 160-181 um
 ======  =================  =================  ===================================
 
 These figures are estimates, because the register files have a typical view
-only and the activity is not the workload's. The sign-off drop check, with
-the workload's power and 2 mW a register file, decides. The stacks under the
+only and the activity is not the workload's. The sign-off drop check of the
+run of section 11 counts each register file at its Liberty power (6.05 mW at
+the workload) plus the 2 mW of the limits file, 8.05 mW in all, and finds
+the worst drop at the register-file pins, as section 13 states. The stacks under the
 M9 straps block 1.2 um in every 5.4 um of the vertical tracks on M3, M5 and
 M7.
 
-6. Clock plan
-=============
+6. Clock trees
+==============
+
+6.1 Construction
+----------------
 
 The ``clk_core`` pin sits at the south midpoint, so the tree starts in the
-middle of the die. The tree balances the ten SRAM clock pins, the four clock
-gates and about 10,000 flops within 350 ps of insertion delay and 80 ps of
-skew at every corner, and aims at 300 ps and 60 ps. The SRAM clock pins are
-hung on the register tree rather than on a separate macro tree. The ``pclk``
-tree stays in the north band, where the APB register file and the ``pclk``
-side of the crossings are placed. Clocks are routed on M4 to M7. The tree is
-built by a later stage.
+middle of the south edge and reaches the whole die. ``flow/4_cts.tcl`` builds
+both trees from LVT buffers, with a BUFx24 at each root and BUFx12, BUFx8,
+BUFx6f and BUFx4 below it, and bounds the skew to 50 ps. Clock wires are
+estimated with the resistance and capacitance of M5, where the trunk runs
+(19 ohm/um against the platform's mean of 51 ohm/um).
+
+The ten clock pins of the register files are sinks of the register tree.
+The tree builder takes them into the same clusters as the flops, so they are
+balanced with the flops without being disconnected and hung on the tree by
+hand. The check of section 12.2 holds them to the same limits as the flops.
+The four clock gates sit at their branches, and each branch behind a gate is
+balanced against the free branches. The ``pclk`` tree is built from its pin
+on the north edge and stays in the north band with its flops.
+
+Trunk nets are the clock nets that drive only tree buffers and clock gates.
+They are routed on M5 to M7 under the rule ``clock_trunk``, which doubles the
+spacing. The rule keeps the minimum width, because the width tables of M5 to
+M7 hold no double width (M5 allows 0.024 um and then 0.120 um). A rule of
+double width was written by the router as a plain taper, without its spacing,
+on all 4,099 um of the trunk. With spacing alone 34 um near pins are tapered.
+The nets that reach registers or register files (leaves) are routed on M2 to
+M7 like signals.
+
+The trees of the run of section 11 are given in the following table. The
+figures are the tree builder's own estimate at the slow corner.
+
+==========  =========  =======  ================  =========  ==========
+Clock       Sinks      Buffers  Latency (ps)      Skew (ps)  Wire (um)
+==========  =========  =======  ================  =========  ==========
+clk_core    10,060     402      214.1 to 221.8    7.7        14,096
+pclk        1,723      65       134.7 to 136.8    2.0        2,156
+==========  =========  =======  ================  =========  ==========
+
+Of the 469 clock nets, 50 are trunk nets under the rule.
+
+6.2 Measured insertion delay and skew
+-------------------------------------
+
+The insertion delay and skew of ``clk_core`` on the final layout of section
+11, with the extracted parasitics, are given in the following table (section
+12.2 gives the method). Both modes give the same figures, because the clock
+gates pass the clock in either.
+
+======  ==============  =========
+Corner  Insertion (ps)  Skew (ps)
+======  ==============  =========
+SS      214.2           15.0
+TT      156.6           13.4
+FF      124.1           12.5
+======  ==============  =========
+
+All three lie under the limits of 350 ps and 80 ps and under the design
+targets of 300 ps and 60 ps.
 
 7. Scan
 =======
@@ -202,7 +260,7 @@ and back up the east half, so both ends lie near the scan pins. No chain ends
 on the first stage of a synchronizer (``*.meta$*``). Each chain end drives
 its ``scan_out`` through an AND with ``scan_en``, so ``scan_out`` stays at 0
 in functional mode. Repair builds the buffer tree of ``scan_en``. The chains
-of the run of section 9 are given in the following table.
+of the run of section 11 are given in the following table.
 
 =====  ==========  ===========
 Chain  Clock       Flops
@@ -210,6 +268,11 @@ Chain  Clock       Flops
 0-6    clk_core    1,435 or 1,436 each, 10,050 in all
 7      pclk        1,723
 =====  ==========  ===========
+
+Once the chains reach the scan ports, every port that switches gets a
+buffer of its own (312 input and 101 output buffers). This is done before
+timing-driven placement, because a buffer that placement puts on a port net
+would be taken for the port buffer and later be moved or removed by repair.
 
 8. Bit slices
 =============
@@ -230,6 +293,13 @@ offsets. The columns are ordered by their distance from the pins after global
 placement, and spread over the region at most 5.4 um apart. The logic is then
 placed again around the fixed columns.
 
+Every column stands between two pairs of M9 straps. The via stacks under a
+pair block the vertical tracks of M3, so a column under a pair left the
+clock net of its flops no way north or south. With the column pitch equal to
+the strap pitch (5.4 um), every column of the first routed trials sat under a
+pair, and global routing overflowed by one track beside ``u_inv_mem0`` in two
+of three runs.
+
 Vectors of fewer than 8 bits stay where the placer put them. So do the
 partial-product, carry-save and product registers of the multipliers
 (``*.part_*``, ``*.product*``, ``*_sum*``, ``*_carry*``), because bit k of a
@@ -239,78 +309,250 @@ trees.
 
 The script writes ``slice_plan.tsv`` with the planned site of every register,
 and ``flow/slice_check.tcl`` compares it with a database. A register more than
-1.0 um from its plan fails the stage. In the run of section 9 the script
-placed 1,442 registers, 214 of them on bank pins, and none had moved after
-detailed placement.
+1.0 um from its plan fails. In the run of section 11 the script placed 1,443
+registers, 215 of them on bank pins. On the final layout 721 of them lie one
+row (0.270 um) from their plan and the rest on it (section 12.4).
 
-9. Flow and results
-===================
+9. Timing repair and routing
+============================
+
+9.1 Constraints behind the tree
+-------------------------------
+
+After the tree is built, ``flow/tree_timing.tcl`` sets ``clock_tree_built``
+and reads the functional SDC again, so that the clocks are propagated and the
+port budgets count from the mean clock arrival. Every later stage reads the
+constraints through the same file. Two changes to the functional mode let
+repair see the shift paths as well:
+
+* the case analysis on ``scan_en`` is taken off, so that the paths from QN to
+  SI are timed (their setup is met easily at 909 ps),
+* the scan inputs take the hold budget of shift mode (0 ps after the mean
+  clock arrival of their chain) in place of the functional false path.
+
+Without the second change a sign-off run of the timing checks failed hold
+in shift mode by 49 ps at SS on ``scan_in[5]``, which drives the SI pin of
+the first flop of chain 5 with hardly any wire. The flow's own figure for that path was the
+same to within 1 ps.
+
+9.2 Repair settings
+-------------------
+
+Setup and hold are repaired to margins of 10 ps at the slow and the fast
+corner together (SS and FF libraries, the register files'
+typical view in both). Repair adds no SLVT cell and swaps no pins, which also
+leaves the logic cones as synthesis built them, so that the routed netlist
+stays easy to prove equal to the RTL. The ECO stage runs where setup fails or
+hold comes within 3 ps on extracted wires.
+
+9.3 Routing
+-----------
+
+Signals use M2 to M7 and clocks M5 to M7 for the trunk. Global routing must
+end without overflow, or the stage stops before detailed routing. Repair on
+the global routes runs setup repair only where the worst slack is under the
+margin, because a repair of met paths resized thousands of cells. Only the
+nets that repair touches are routed again. ASAP7 has no antenna rules, so
+the antenna check finds nothing and no repair is needed. Detailed routing
+must end with no violation. After routing, every gap in the rows is filled
+with plain filler cells of the flavour of its neighbours, and the taps stay.
+Decap cells are not used, because placed after routing they can break the
+spacing to the wires.
+
+The ECO stage removes the fill, repairs on the extracted parasitics, removes
+the wires of every net at a new, resized or moved cell, routes those nets
+again, refills and checks the rules. It writes the final database, DEF and
+netlist whether or not it repaired anything. The database and the DEF are
+written before extraction, which drops the router's patches.
+
+10. Hand-off views
+==================
+
+``make handoff`` writes the views of the final layout to ``build/handoff``.
+The timing views come from the functional SDC less its ``set_driving_cell``
+lines, which would be counted into every arc of the model. Each corner is
+written in a session of its own, because a model written with several
+corners loaded can take the clock-to-output delay of another corner. The
+files are given in the following table.
+
+==================================  =========================================
+File                                Contents
+==================================  =========================================
+``libourne_bf.lef``                 abstract with pins and obstructions
+``libourne_bf_slow.lib``,           timing model at SS, TT and FF, functional
+``libourne_bf_typical.lib``,        mode
+``libourne_bf_fast.lib``
+``libourne_bf_slow.spef``,          extracted parasitics of each corner (the
+``libourne_bf_typical.spef``,       kit has one set of rules, so the three
+``libourne_bf_fast.spef``           are equal)
+``libourne_bf.v``                   final netlist
+``libourne_bf.sdc``                 the constraints the models were written
+                                    with
+==================================  =========================================
+
+11. Flow and results
+====================
+
+11.1 Stages
+-----------
 
 The stages are given in the following table. A stage runs again only when the
 content of one of its inputs changes, because its stamp file of input
 checksums is rewritten only when a checksum differs. Each stage writes an
-.odb, a DEF and a Verilog netlist to ``build/flow``.
+.odb, a DEF and a Verilog netlist to ``build/flow``. The run times are those
+of the run of this section, with eight threads.
 
 =====================  =========================================================  ========
 Target                 Steps                                                      Run time
 =====================  =========================================================  ========
-``floorplan``          outline, tracks, pins, macros, blockages, taps, grid,      2 s
+``floorplan``          outline, tracks, pins, macros, blockages, taps, grid,      1 s
                        scan swap
-``gplace``             global placement, chains, timing-driven global placement,  12 s
-                       legalization
-``place``              design repair, bit slices, timing-driven placement of the  14 s
+``gplace``             global placement, chains, port buffers, timing-driven      10 s
+                       global placement, legalization
+``place``              design repair, bit slices, timing-driven placement of the  12 s
                        logic, detailed placement, slice check, timing, global
                        routing estimate
-``check-floorplan``    section 10 on ``CHECK_DEF`` (default the ``gplace`` DEF)   1 s
-``early-place``        sign-off's early checks on the ``place`` DEF               5 min
-``picture``            ``runs/libourne_bf_place.png``                             44 s
+``cts``                clock trees, trunk rule, constraints behind the tree,      31 s
+                       setup and hold repair, detailed placement
+``route``              global route, repair, antenna check, detailed route        87 s
+``finish``             fill, rule, antenna and grid checks, extraction, timing    10 s
+``eco``                timing ECO, final database, DEF, netlist and SPEF          17 s
+``gds``                ``libourne_bf.gds`` from the final DEF and the kit's cell
+                       layouts, with KLayout and the platform's layer map
+``handoff``            section 10
+``check-*``            section 12                                                 10 s each
+``picture``            ``runs/libourne_bf_place.png`` and
+                       ``runs/libourne_bf_route.png`` (the clock wiring)
+``signoff``            every stage, the hand-off views, the checks of section 12  24 min
+                       and the sign-off command
+``early-place``        sign-off's early checks on the ``place`` DEF
 ``ci-flow``            synthesis, ``gplace`` and ``check-floorplan``
 =====================  =========================================================  ========
 
-The figures below come from ``make place`` on the netlist of 63,129 cells and
-11,773 flops (the run of this section), with six threads. The placed
-timing is at the slow corner in functional mode, with scan flops, clock gates,
-5% OCV and the constraint file's uncertainty, and with ideal clocks. The
-results are given in the following table.
+The whole build from the netlist to the hand-off views took 3 min 54 s. The
+GDS is written with the register files as empty cells, because the kit has no
+layout for them, so sign-off takes them as black boxes with their LEF pins.
+
+11.2 Results
+------------
+
+The figures below come from ``make signoff`` on the netlist of 62,929 cells
+and 11,773 flops (the run of this section). The flow's timing is in
+functional mode with the shift paths of section 9.1, with 5% OCV and the
+constraint file's uncertainty, on estimated wires up to global routing and on
+extracted wires after it. Worst setup and hold slack in ps, with the total
+negative slack where it is not 0, are given in the following table.
+
+======================  ============  ==========  ============  ==============
+Step                    Setup SS      Setup FF    Hold SS       Hold FF
+======================  ============  ==========  ============  ==============
+Placement (ideal)       +4.3          \-          +36.4         \-
+Clock tree, unrepaired  -12.2 (-30)   +288.9      -27.4 (-79)   -22.3 (-2312)
+Clock tree, repaired    +26.0         +290.7      +29.0         +10.1
+Global route            -3.1 (-5)     +289.6      +27.3         +6.0
+Global route, repaired  +24.2         +289.7      +28.6         +10.4
+Detailed route, filled  +29.3         +289.3      +19.7         +2.4
+ECO (final)             +29.3         +289.3      +35.7         +13.4
+======================  ============  ==========  ============  ==============
+
+The ECO ran because hold at FF was 2.4 ps, under its margin of 3 ps. It
+added 630 hold buffers, routed 1,697 nets again and left no rule violation.
+The sign-off slack is given in section 11.3.
+
+The other figures of the run are given in the following table.
 
 ============================================  =================================
 Figure                                        Value
 ============================================  =================================
-Utilization after placement (cells, taps,     51.0%, projected final 54.8%
-macros over the core)
-Worst setup slack, ``gplace``                 -3.7 ps (TNS -7.3 ps)
-Worst setup slack, ``place``                  -12.1 ps (TNS -34.8 ps, 6 ends)
-Worst hold slack, ``place``                   +19.3 ps
-Global routing estimate                       26.5% of M2 to M7 used, no
-                                              overflow, 3.0% of the die above
-                                              100% locally
-Early sign-off                                SIGNOFF PARTIAL, 5 checks passed
+Utilization, final layout (cells, taps,       52.8% (placed 51%)
+macros over the core, fill left out)
+Global routing                                no overflow, 26.2% of M2 to M7
+                                              used, 3.1% of the die above 100%
+                                              locally (117% at most, over
+                                              ``u_inv_mem0``)
+Detailed routing                              0 violations, 570,869 um of wire,
+                                              816,944 vias
+Rule check of the finished layout             0 violations
+Antenna check                                 0 (the kit has no rules)
+Hold buffers                                  855 after the tree, 7 on global
+                                              routes, 630 in the ECO
+SLVT share of the final netlist               0.0% of 72,068 cells (limit 28%)
+Slices                                        1,443 registers, none moved
 ============================================  =================================
 
-All six failing ends are ``u_sched.u_lane0.part_high``, the first pipeline
-stage of a lane multiplier. The worst path leaves ``operand_b_im[21]``, whose
-QN drives a 5.6 fF wire across the slice band (87 ps), passes an inverter
-that fans out to 40 partial-product gates, and then 24 levels of full adders
-and carry logic. The cells carry 0.6 to 3.8 fF each, so the cause is the
-depth of the multiplier stage in the RTL, with the operand column of the
-slices adding about 40 ps of wire. Before slicing (``gplace``) the same
-stage missed by 3.7 ps. The tightest routing area lies at the south-west
-corner of the pins of ``u_inv_mem1`` (119% of what detailed routing can
-fill).
+The placed setup miss of the earlier netlist (-12.1 ps in
+``u_sched.u_lane0.part_high``) does not occur on this netlist, whose placed
+worst slack is +4.3 ps. Setup after the tree is met by sizing and LVT swaps
+alone, and no SLVT cell or useful skew is needed.
 
-10. Floorplan check
-===================
+11.3 Sign-off
+-------------
+
+The sign-off command ran on the final DEF and GDS of this run with eight
+cores and ended with ``SIGNOFF FAIL``: 27 checks passed, 5 had nothing to
+judge, and ``ir`` and ``record`` failed. The slack of every mode and corner,
+from the sign-off extraction, is given in the following table in ps.
+
+======  ======  ========  ========
+Mode    Corner  Setup     Hold
+======  ======  ========  ========
+func    SS      +37.6     +35.3
+func    TT      +238.9    +21.2
+func    FF      +303.8    +13.1
+shift   SS      +355.6    +35.3
+shift   TT      +543.1    +21.2
+shift   FF      +646.2    +13.1
+======  ======  ========  ========
+
+The worst setup path at SS runs from ``u_sched.u_recip.step_result[3]`` to
+``u_sched.u_recip.g_step[1].partial_1_low[22]``, inside the reciprocal.
+
+The other sign-off figures of the run are given in the following table.
+
+============================================  =================================
+Figure                                        Value
+============================================  =================================
+Mean clock arrival, ``clk_core``              209.7 ps (SS), 152.6 ps (TT),
+                                              120.5 ps (FF)
+Clock skew, largest                           14.9 ps
+Clock slew at the registers, TT               33.7 ps (limit 60 ps)
+Port registers from the mean arrival          6.2 ps (limit 45 ps)
+Router violations, kit's DRC deck             0 and 0 (79,443 markers of rules
+                                              that stock blocks also break are
+                                              not judged)
+Power at the workload                         63.3 mW, 40.3 mW of it in the
+                                              register files
+Static drop                                   3.32% on VDD (23.3 mV) and 3.15%
+                                              on VSS, at ``u_wgt_mem``; limit 2%
+Utilization                                   52.8%
+============================================  =================================
+
+The ``ir`` check fails on both nets. The worst drop lies at the supply pins of
+the register files, because each draws 8.05 mW at sign-off (6.05 mW of
+Liberty power at the workload and the 2 mW of the limits file) through 11
+stacks a net on a 32x46 macro, each with a single V5 cut. The cells stay
+under 2% everywhere. ``record`` fails because ``runs/signoff.csv`` holds no
+row yet. The two checks ``scan-flush`` and ``fourstate`` that ``make
+signoff`` runs have no make target yet, so the target failed on them as
+well.
+
+12. Checks
+==========
+
+12.1 Floorplan
+--------------
 
 ``flow/check_floorplan.tcl`` reads a DEF and the settings and prints one line
 for each rule. It exits 1 if any rule fails, and ``make check-floorplan``
-fails with it. The rules are given in the following table.
+fails with it. ``make check-floorplan-final`` runs it on the final DEF. The
+rules are given in the following table.
 
 ==================  ===========================================================
 Rule                Fails when
 ==================  ===========================================================
 outline             width over height differs from 1.5 by 0.015 or more
-utilization         the projected final utilization is more than 3 points
-                    from 54%
+utilization         the utilization is more than 3 points from 54%, projected
+                    before the clock tree and measured after it
 pin_edges           a port lies off the edge of section 4
 pin_layers          a pin lies above M7
 pin_order           a bus is out of bit order along its edge
@@ -327,6 +569,9 @@ scan_chains         a chain is open, mixes clocks or ends on a synchronizer
 routing_layers      a routing setting or a signal wire reaches above M7
 ==================  ===========================================================
 
+On the final layout of section 11 every rule passed, with the utilization
+measured at 52.8%.
+
 The check was seen to fail on a bad input. ``u_inv_mem1`` was turned to MY in
 a copy of the ``gplace`` DEF::
 
@@ -341,18 +586,66 @@ keep-out by global placement and on chains that it could not trace through
 repair buffers, which led to the legalization at the end of ``gplace`` and to
 the search through buffers and inverters.
 
-11. Open items
+12.2 Clocks
+-----------
+
+``make check-clocks`` runs ``flow/check_clocks.tcl`` once for each mode. It
+reads the final DEF, which holds the netlist, and the extracted SPEF, loads the
+SS, TT and FF libraries as three corners, and reads the mode's SDC with the
+tree built. Its sinks are the clock pins of every flop that ``clk_core``
+reaches, gated branches included, and both clock pins of every register file.
+The clock gates are branch points and not sinks. The arrival of the rising
+edge at a pin is taken midway between its early and late values, which carry
+the 5% derates of the SDC. At each corner the insertion delay is the largest
+arrival and the skew is the largest less the smallest. The check fails at a
+corner where either is over its limit (350 ps and 80 ps, from the settings or
+the variables ``CLOCK_INSERTION_LIMIT`` and ``CLOCK_SKEW_LIMIT``), or where a
+sink has no clock. The SDC sets no ``set_max_transition -clock_path``, so the
+clock slew is left to sign-off (60 ps at TT on ASAP7).
+
+The check was seen to fail on a bad input. With the skew limit set to 1 ps::
+
+    CLOCK_SKEW_LIMIT=1 make check-clocks CLOCK_MODES=func
+
+it printed ``func   SS  214.2  350.0  15.0  1.0  10060  FAIL`` and the same
+for TT and FF, then ``CLOCK CHECK FAILED: func, 3 corners over a limit``, and
+make stopped with an error.
+
+12.3 Vt share
+-------------
+
+``make check-vt`` runs ``flow/check_vt.py`` on the final netlist. It counts
+the cells of each flavour, with fill, tap and decap cells left out, and fails
+where SLVT cells are over 28% of them.
+
+12.4 Slices
+-----------
+
+``make check-slices`` runs ``flow/slice_check.tcl`` on the final database and
+writes ``slice_final.rpt``. It fails where a register of the plan is missing
+or lies more than 1.0 um from its planned site.
+
+13. Open items
 ==============
 
-The open items after placement are listed in the following table.
+The open items after the first routed layout are listed in the following
+table.
 
 =======================================  ========================================
 Item                                     State
 =======================================  ========================================
-Drop in the east strip                   0.5% (VDD) and 0.8% (VSS) of cell pins
-                                         over 2% in the estimate of section 5;
-                                         the sign-off drop check is not run yet
-Single V5 cut in every stack             about 12 ohm a stack, in the estimate
-Setup at placement                       -12.1 ps in one lane multiplier stage
-Clock tree, routing and outline freeze   later stages
+Static drop at the register files        3.32% (VDD) and 3.15% (VSS) against 2%
+                                         in sign-off (section 11.3). The grid
+                                         needs more stacks into the macros. A
+                                         second M9 strap definition is ignored
+                                         by the router's grid generator, and a
+                                         macro grid with its own M9 straps cuts
+                                         the core straps over the macros, so
+                                         neither serves as it stands
+Trunk rule width                         double spacing only, since M5 to M7
+                                         have no double width (section 6.1)
+``scan-flush`` and ``fourstate``         no make target yet
+Sign-off record                          no row in ``runs/signoff.csv`` yet
+Outline freeze                           the routed layout fills 52.8%, within
+                                         the window of the floorplan check
 =======================================  ========================================

@@ -14,6 +14,11 @@ global_placement -density $place_density -random_seed $place_seed
 
 source flow/scan_stitch.tcl
 
+# Every port that switches meets a buffer first, which sign-off asks for.
+# They go in once the chains reach the scan ports and before timing-driven
+# placement, whose buffers on a port net would be taken for port buffers.
+buffer_ports -inputs -outputs
+
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------

@@ -44,23 +44,37 @@ set ratio  [expr {$width / $height}]
 verdict [expr {abs($ratio - 1.5) < 0.015}] outline \
   [format "%.3f x %.3f um, width over height %.3f" $width $height $ratio]
 
+# Fill is no part of the utilization. Behind the clock tree nothing is
+# left to come, so the measured figure is judged.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
+set tree_built 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+  }
   if {[$inst isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set placed    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set projected [expr {100.0 * ($cell_area * (1.0 + $growth_after_place) + $macro_area) / $core_area}]
-verdict [expr {abs($projected - $util_target) <= $util_window}] utilization \
-  [format "%.1f%% placed, %.1f%% projected, target %.1f%% +- %.1f" \
-    $placed $projected $util_target $util_window]
+set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {$tree_built} {
+  verdict [expr {abs($placed - $util_target) <= $util_window}] utilization \
+    [format "%.1f%% measured, target %.1f%% +- %.1f" $placed $util_target $util_window]
+} else {
+  set projected [expr {100.0 * ($cell_area * (1.0 + $growth_after_place) + $macro_area) / $core_area}]
+  verdict [expr {abs($projected - $util_target) <= $util_window}] utilization \
+    [format "%.1f%% placed, %.1f%% projected, target %.1f%% +- %.1f" \
+      $placed $projected $util_target $util_window]
+}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -13,7 +13,11 @@ if {[string match *.odb $stage_input]} {
   link_design $design
 }
 
-read_sdc $sdc_func
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  source flow/tree_timing.tcl
+} else {
+  read_sdc $sdc_func
+}
 source $platform_dir/setRC.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis

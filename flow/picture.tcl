@@ -15,22 +15,34 @@ foreach master $macro_masters {
 }
 read_def $picture_def
 
+set picture_view [flow_setting PICTURE_VIEW density]
+
 # Macros and pins over the placement density in 2 um bins, which stays
-# small as a PNG where the outlines of 60,000 cells would not. The view
-# settings act only inside the viewer, which runs them and closes.
-proc draw_picture {path} {
+# small as a PNG where the outlines of 60,000 cells would not. The routed
+# view shows the clock wiring on the tree layers instead of all 70,000
+# nets. The view settings act only inside the viewer, which runs them and
+# closes.
+proc draw_picture {path view} {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/StdCells/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Layers/M4" visible true
-  gui::set_display_controls "Layers/M5" visible true
-  gui::set_display_controls "Nets/Signal" visible true
-  gui::set_heatmap Placement GridX 2
-  gui::set_heatmap Placement GridY 2
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  if {$view eq "clock"} {
+    foreach layer {M4 M5 M6 M7} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  } else {
+    gui::set_display_controls "Layers/M4" visible true
+    gui::set_display_controls "Layers/M5" visible true
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_heatmap Placement GridX 2
+    gui::set_heatmap Placement GridY 2
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+  }
   save_image -width 900 $path
 }
 
-gui::show "draw_picture [file normalize $picture_png]" false
+gui::show "draw_picture [file normalize $picture_png] $picture_view" false

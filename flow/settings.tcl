@@ -44,6 +44,11 @@ set dont_use_cells {
 # Repair adds no SLVT cell, so their share stays as synthesis left it
 set repair_dont_use {*_ASAP7_75t_SL}
 
+# Library corner of each timing corner. The register files have a typical
+# view only, which every corner reads.
+set corner_libraries {slow SS typical TT fast FF}
+set repair_corners   {slow fast}
+
 # ----------------------------------------------------------------------------
 # Floorplan: outline
 # ----------------------------------------------------------------------------
@@ -125,8 +130,10 @@ set m8_pitch         10.800
 set m8_offset         2.835
 
 # Cut pitch of every via array in the stacks, wide enough for the V6 and
-# V8 spacing rules
-set stack_cut_pitch   0.114
+# V8 spacing rules. At 0.114 um the five cuts of V4 left M5 landings of
+# 0.480 um, an even multiple of the M5 width, which rule M5.W.3 forbids;
+# 0.116 um gives 0.488 um, and M7 stays clear of M7.W.3 at 0.496 um.
+set stack_cut_pitch   0.116
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -139,7 +146,53 @@ set tap_distance     25
 # ----------------------------------------------------------------------------
 
 set signal_layers   M2-M7
-set clock_layers    M4-M7
+set clock_layers    M5-M7
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers, for a shorter tree than RVT gives without adding SLVT cells
+set clock_root_buffer  BUFx24_ASAP7_75t_L
+set clock_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+set clock_rc_layer     M5
+set clock_max_skew     50
+
+set trunk_rule         clock_trunk
+set trunk_rule_layers  M5:M7
+
+# Limits of the clock measurement, in ps
+set insertion_limit    350
+set skew_limit          80
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Slack kept in hand, in ps, for the wires still to come and for the
+# difference between the flow's timing and the sign-off extraction
+set setup_margin       10
+set hold_margin        10
+
+# The ECO on the routed layout runs where setup fails or hold comes closer
+# than this
+set eco_hold_margin     3
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+set route_iterations  64
+
+# Plain fillers only, since decap cells placed after routing can break
+# spacing to the wires. Each gap takes the flavour of its neighbours.
+set fill_cells {}
+foreach flavour $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+set extraction_rules  $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Scan

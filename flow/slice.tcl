@@ -87,6 +87,42 @@ proc place_slice {inst x y direction group bit} {
 }
 
 # ----------------------------------------------------------------------------
+# Supply straps
+# ----------------------------------------------------------------------------
+
+# The via stacks under each VDD-VSS pair of M9 straps block the vertical
+# tracks of M3 there. A column of registers under a pair leaves its clock
+# net no way north or south, which overflowed global routing, so every
+# column stands between two pairs.
+set strap_bands {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        lappend strap_bands [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set strap_bands [lsort -integer -index 0 [lsort -unique $strap_bands]]
+
+# x is the west edge of a column that grows east, or the east edge of one
+# that grows west, as in place_slice
+proc clear_of_straps {x direction} {
+  global strap_bands slice_flop_width dbu
+  set width [expr {round($slice_flop_width * $dbu)}]
+  set bands [expr {$direction > 0 ? $strap_bands : [lreverse $strap_bands]}]
+  foreach band $bands {
+    lassign $band left right
+    set west [expr {$direction > 0 ? $x : $x - $width}]
+    if {$west < $right && $west + $width > $left} {
+      set x [expr {$direction > 0 ? $right : $left}]
+    }
+  }
+  return $x
+}
+
+# ----------------------------------------------------------------------------
 # Register groups
 # ----------------------------------------------------------------------------
 
@@ -281,7 +317,7 @@ proc slice_region {region macro prefixes far_edge} {
     for {set chunk 0} {$chunk < $chunks} {incr chunk} {
       set column [expr {$slot / $slice_rows_per_bit}]
       set offset [expr {$slot % $slice_rows_per_bit}]
-      set x [expr {$first + $direction * $column * $pitch}]
+      set x [clear_of_straps [expr {$first + $direction * $column * $pitch}] $direction]
       set part [lrange $members [expr {$chunk * 2 * $slice_max_rows}] \
         [expr {($chunk + 1) * 2 * $slice_max_rows - 1}]]
       set row 0

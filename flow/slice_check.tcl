@@ -33,7 +33,10 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-set report [open $build_dir/slice.rpt w]
+if {![info exists slice_report]} {
+  set slice_report $build_dir/slice.rpt
+}
+set report [open $slice_report w]
 puts $report [format "%-60s %-28s %3s %9s %9s %9s %9s %7s  %s" \
   register group bit plan_x plan_y final_x final_y delta verdict]
 puts $report [join $rows "\n"]
