@@ -5,6 +5,7 @@
 PNR_THREADS = 8
 
 include tools/tools.mk
+include tools/checks.mk
 
 FLOW_BUILD  ?= build/flow
 SDC_FUNC    ?= constraints/func.sdc
