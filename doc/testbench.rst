@@ -127,9 +127,10 @@ Plusargs                            Case         Content
 ``+test=swap_edges +spacing=18``    swap_edges   the same expected beams and ``LATE_SWAPS`` at
                                                  18-cycle spacing
 ``+test=window``                    window       the case, then window words read while samples
-                                                 arrive (section 2.2)
+                                                 arrive and the swap sweep (section 2.2)
 ``+test=window_long``               window_long  one full window of 4096 snapshots
-``+test=reseed``                    reseed       the case, then the ``irq`` mask probe
+``+test=reseed``                    reseed       the case, with rounding ties of alpha and
+                                                 ``k`` at its end, then the ``irq`` mask probe
 ``+test=silent``                    silent       400 updates of zero samples and the return of a
                                                  signal
 ``+test=saturation``                saturation   the case, the ``irq`` mask probe, beats at 15,
@@ -177,6 +178,16 @@ word of the window that ``WIN_SEQ`` names. The reads cannot run inside the
 case, because its groups rely on ``WIN_Q`` and ``WIN_SEQ`` holding from one
 group to the next. A fresh core has no weights, so its beams are zero
 whatever the samples.
+
+The swap sweep follows on the same core. Each of its 256 steps sends 15
+samples of a window and then the sample that closes it, while a ``WIN_I``
+read starts at the 62nd ``pclk`` falling edge after a reference edge. The
+closing beat is placed 16 + k ``clk_core`` cycles after the reference at
+step k, so over the steps the distance between the beat and the read covers
+a whole tick period one cycle at a time, and some step meets the swap of the
+covariance banks in each cycle of the read. Every word is checked against
+its ``WIN_SEQ`` as above, and the sweep fails unless it saw reads on both
+sides of the swap. The run printed 61 reads before the swap and 195 after.
 
 2.3 Core reset
 --------------
@@ -229,6 +240,14 @@ fit the whole new set or the whole old one. A commit must be taken from 7
 cycles on, when ``clk_core`` has seen the request, and must never be dropped
 after an earlier offset let it through.
 
+The run ends with a long ``presetn`` of 64 ``pclk`` cycles while zero beats
+arrive every 16 cycles, followed by 16 back-to-back reads of ``SAMPLES``, the
+first in the first ``pclk`` cycle after the release. A read may return 0
+until the first status word lands, and from then on every value must lie
+within one mirror age of the model and never fall. A status word sampled
+before or during the reset would be older than the reset itself. The first
+read returned 6798 against 6800 in the model.
+
 2.5 Both resets
 ---------------
 
@@ -271,7 +290,92 @@ C3     ``window``: the case reads the window with the stream stopped
 C4     ``reseed``: a reseed on the window-closing tick
 =====  ==================================================================
 
-4. Results
+4. Mutation check
+=================
+
+The mutation check of the sign-off left seven survivors against the first
+version of the testbench. Each is listed in the following table with the
+test that now catches it, or the section that explains why no test can.
+
+========  =======================================  =============================================
+Survivor  Mutant                                   Outcome
+========  =======================================  =============================================
+11        ``lbf_sync2.sv:15`` in                   caught by ``reset_apb``, long ``presetn``: the
+          ``u_cdc.u_sync_apb_rst``, the core's     first ``SAMPLES`` after the release is older
+          view of ``presetn`` always released      than the reset
+15        ``lbf_update_ctrl.sv:227``, bit 5 of     caught by ``reseed``: an update on a tie of
+          ``Im(M' x)`` inverted before ``k`` is    ``k``, then beams from its weight job
+          rounded
+16        ``lbf_update_ctrl.sv:372``, bank 0 read  none, section 4.1
+          address 8 in place of 0 while its
+          read enable is low
+17        ``lbf_update_ctrl.sv:245``, bit 1 of     caught by ``reseed``: an update on a tie of
+          ``Re(x^H k)`` stuck at 1 before alpha    alpha, then beams from its weight job
+          is rounded
+94        ``lbf_beam.sv:101``, the first stage     none, section 4.1
+          of the beam MAC held valid between
+          samples
+100       ``lbf_update_ctrl.sv:106``, the skip     none, section 4.2
+          for ``d < 2^11`` never taken
+104       ``lbf_cdc.sv:507``, the core side of     caught by ``window``, swap sweep: a read whose
+          the window read never busy, so that a    word and ``WIN_SEQ`` come from different
+          read restarts every second cycle         windows
+========  =======================================  =============================================
+
+The two ties are built by ``model/gen_cases.py`` from the model's inverse at
+the tick. A sum whose low 16 bits are 0x4000 rounds down to an even quotient
+in ``rne(., 15)``, and either mutant makes it round up, so that one part of
+``k`` or alpha is one LSB too high. The alpha tie is the first update after a
+reseed with the load at ``LOAD_MIN``, where ``k = 2 x`` and ``d`` is small
+enough for one LSB of alpha to move the inverse. The ``k`` tie is the update
+after it, with one part of the snapshot solved for the tie. Both samples are
+symbol edges, so the weight job of the same slot carries the error into the
+beams.
+
+After these additions the mutation check (``signoff run
+signoff/libourne_bf.toml --only bench,mutants``) caught 29 of 30 mutants
+drawn over all modules, with one more proved equivalent, and 18 of 20 in
+control logic, against 26 and 17 before. Survivors 16, 94 and 100 remain.
+
+4.1 Survivors without an effect at the ports
+--------------------------------------------
+
+Survivor 16 changes the read address of inverse bank 0 only in cycles in
+which its read enable is low. The macro ignores the address in those cycles,
+and the data of a cycle without a read is never taken, so the mutant changes
+nothing but an idle pin.
+
+Survivor 94 holds the valid of the first beam MAC stage high, so that
+between samples the pipeline runs on index 0. Every register that it loads
+there is loaded again by index 0 of the next sample before it is used, and
+the outputs depend only on the completions of indices 7 and 15. No output
+changes in any cycle.
+
+4.2 Update skip
+---------------
+
+A skip needs ``d = s1 + 256 alpha`` below 2^11. Step 2 of the update keeps
+``s1`` at 2^16 or more whatever the load, and a large ``LOAD_MIN`` only
+raises ``s`` and ``d``, so alpha must be -249 or less. Because ``|x|^2`` is
+at most 2^34 and each part of ``k`` is rounded by at most half an LSB, alpha
+is at least ``16 lambda - 9``, where ``lambda`` is the smallest eigenvalue of
+``M'`` in LSB. A skip therefore needs an eigenvalue of -15 LSB or less. A
+reseed leaves 2^16 on the diagonal, and each update is a rank-one downdate
+that keeps the exact matrix positive definite while ``d`` is positive, to
+which step 8 adds at most half an LSB of rounding an element and one LSB of
+leakage on the diagonal.
+
+A greedy search with the reference model looked for a stimulus anyway. At
+each of 5,000 updates it chose, among 24 random snapshots with most parts at
+full scale and snapshots along the three weakest eigenvectors of ``M'`` at
+five amplitudes, the one that lowered the smallest eigenvalue most. It ran
+for m = 4 with ``LOAD_MIN`` of 0, 2^16 and 2^32 - 1, and for m = 10 with
+2^16. The smallest eigenvalue never fell below 6 LSB, and a full-scale
+snapshot along the weakest eigenvector would never have given a ``d`` below
+69,120. The search is not kept. No stimulus at the ports reaches the skip,
+so survivor 100 stays.
+
+5. Results
 ==========
 
 The run times of the following table were measured with Verilator 5.046,
@@ -283,19 +387,19 @@ Verilator reports at the end of each run.
 ==================================  ==========  ==============  ========
 Run                                 CPU time    Simulated time  Result
 ==================================  ==========  ==============  ========
-``+test=workload``                  0.51 s      82 us           pass
+``+test=workload``                  0.85 s      82 us           pass
 ``+test=swap_edges +spacing=16``    0.09 s      11 us           pass
-``+test=swap_edges +spacing=18``    0.09 s      12 us           pass
-``+test=window``                    0.09 s      14 us           pass
-``+test=window_long``               6.93 s      957 us          pass
-``+test=reseed``                    0.19 s      39 us           pass
-``+test=silent``                    1.06 s      127 us          pass
-``+test=saturation``                0.09 s      11 us           pass
-``+test=commits``                   0.28 s      36 us           pass
-``+test=reset_core``                0.59 s      117 us          pass
-``+test=reset_apb``                 0.62 s      111 us          pass
-``+test=reset_both``                0.22 s      38 us           pass
-Total                               10.8 s
+``+test=swap_edges +spacing=18``    0.10 s      12 us           pass
+``+test=window``                    1.04 s      151 us          pass
+``+test=window_long``               6.98 s      957 us          pass
+``+test=reseed``                    0.38 s      46 us           pass
+``+test=silent``                    0.97 s      127 us          pass
+``+test=saturation``                0.06 s      11 us           pass
+``+test=commits``                   0.22 s      36 us           pass
+``+test=reset_core``                0.58 s      117 us          pass
+``+test=reset_apb``                 0.66 s      112 us          pass
+``+test=reset_both``                0.33 s      38 us           pass
+Total                               12.3 s
 ==================================  ==========  ==============  ========
 
 The workload run printed ``sample_cycles`` 16, ``latency_min_cycles`` and
@@ -304,10 +408,9 @@ window read sweep, 24 of 40 offsets completed without ``PSLVERR``. Every
 commit in the ``presetn`` sweep was taken, so the dropped side of that sweep
 was not exercised on this RTL. The runs also passed in the team simulator,
 and in Verilator from random register states (three seeds) and from all
-ones. The netlist runs and the mutation check are made by the sign-off and
-are not reported here.
+ones. The netlist runs are made by the sign-off and are not reported here.
 
-5. Known limits
+6. Known limits
 ===============
 
 The testbench does not cover the points of the following table.
@@ -323,7 +426,7 @@ Beams of the testbench's own beats      zero data or a core without weights
 ``UPDATES``, ``SKIPS``, ``SWAPS``,      checked only where a case reads them
 ``LATE_SWAPS``, sticky flags
 Mirror age                              checked only for ``SAMPLES`` after
-                                        ``presetn`` in traffic
+                                        each ``presetn`` in traffic
 ``irq`` while samples arrive            only its low level with
                                         ``IRQ_MASK`` 0
 Payload of a commit under ``presetn``   only D and N of ``CONFIG`` are

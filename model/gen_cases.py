@@ -225,6 +225,78 @@ def scaled_scene(seed, factor, **arguments):
 
 
 # ----------------------------------------------------------------------------
+# Snapshots on rounding ties
+# ----------------------------------------------------------------------------
+
+# A sum whose low 16 bits are 0x4000 is a tie of rne(., 15) with an even
+# quotient, so it rounds down, and any change to its low bits moves it.
+TIE = 1 << 14
+LOW_BITS = (1 << 16) - 1
+
+
+def imaginary_row_sums(inverse, x_real, x_imag):
+    """Im(M' x) before the rounding of k."""
+    matrix_real, matrix_imag = inverse.scaled()
+    return [sum(matrix_real[ANTENNAS * row + column] * x_imag[column]
+                + matrix_imag[ANTENNAS * row + column] * x_real[column]
+                for column in range(ANTENNAS))
+            for row in range(ANTENNAS)]
+
+
+def alpha_sum(inverse, x_real, x_imag):
+    """Re(x^H k) before the rounding of alpha."""
+    _, _, k_real, k_imag = inverse.matrix_vector(x_real, x_imag)
+    return sum(x * k for x, k in zip(x_real + x_imag, k_real + k_imag))
+
+
+def alpha_tie_sample(case, radius):
+    """Antenna 0 alone, about radius in magnitude, with alpha on a tie.
+
+    Right after a reseed k = 2 x, so the sum is 2 |x|^2.
+    """
+    inverse = case.core.inverse
+    assert inverse.shift == 0
+    assert inverse.real == [model.RESEED_DIAG if index in model.DIAGONAL else 0
+                            for index in range(model.ELEMENTS)]
+    for real in range(radius, radius // 2, -1):
+        for imag in range(real):
+            if 2 * (real * real + imag * imag) & LOW_BITS == TIE:
+                sample = ([real] + [0] * (ANTENNAS - 1), [imag] + [0] * (ANTENNAS - 1))
+                assert alpha_sum(inverse, *sample) & LOW_BITS == TIE
+                return sample
+    raise ValueError("no alpha tie near the radius")
+
+
+def k_tie_sample(case, base):
+    """base with one part replaced, so that a row of Im(M' x) ends on a tie."""
+    inverse = case.core.inverse
+    matrix_real, matrix_imag = inverse.scaled()
+    for row in range(ANTENNAS):
+        for column in range(ANTENNAS):
+            # An odd coefficient reaches every residue through its own part of x
+            for real_part in (False, True):
+                x_real, x_imag = list(base[0]), list(base[1])
+                element = ANTENNAS * row + column
+                coefficient = matrix_imag[element] if real_part else matrix_real[element]
+                if coefficient % 2 == 0:
+                    continue
+                if real_part:
+                    x_real[column] = 0
+                else:
+                    x_imag[column] = 0
+                rest = imaginary_row_sums(inverse, x_real, x_imag)[row]
+                value = (TIE - rest) * pow(coefficient, -1, 1 << 16) & LOW_BITS
+                value -= (value >> 15) << 16
+                if real_part:
+                    x_real[column] = value
+                else:
+                    x_imag[column] = value
+                assert imaginary_row_sums(inverse, x_real, x_imag)[row] & LOW_BITS == TIE
+                return x_real, x_imag
+    raise ValueError("no odd element in M'")
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -398,8 +470,9 @@ def case_reseed():
     case = Case("reseed", """
 Reseed before any window has closed (load from LOAD_MIN), after an all-zero
 window with LOAD_MIN = 0, with a zero steering vector for beam 1, and in the
-slot of a window-closing tick after a 20 dB power step. The last part runs at
-D = 256 and m = 10.
+slot of a window-closing tick after a 20 dB power step, then at D = 256 and
+m = 10. The last part is a reseed followed by two updates whose snapshots put
+alpha and one element of k exactly on a rounding tie.
 """)
     quiet = scaled_scene(505, 0.1)
     loud = scaled_scene(506, 1.0)
@@ -459,6 +532,20 @@ D = 256 and m = 10.
     case.run_ticks(loud, 1, edges)
     assert case.core.windows == windows + 1
     case.run_ticks(loud, 3, SymbolClock([200, 312]))
+    case.read_all([ADDR_UPDATES, ADDR_SKIPS, ADDR_STATUS])
+
+    # Rounding ties of alpha and of k, each followed by a weight job. A
+    # LOAD_SHIFT of 31 makes the load LOAD_MIN, so d stays small and a
+    # change of alpha by one moves the inverse.
+    case.commit(config=config_word(15, 4, 63), load_shift=31, load_min=0x10000)
+    case.command(enable=1, reseed=1)
+    case.run_ticks(loud, 1, edges)
+    case.stream(loud, case.core.active.decimation - case.offset_from_tick(), edges)
+    case.beat(alpha_tie_sample(case, 2048), edge=True)
+    case.run_ticks(loud, 2, edges)
+    case.stream(loud, case.core.active.decimation - case.offset_from_tick(), edges)
+    case.beat(k_tie_sample(case, loud()), edge=True)
+    case.run_ticks(loud, 6, edges)
     case.read_all(MIRRORS)
     return case
 
