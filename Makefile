@@ -210,6 +210,7 @@ picture: $(PICTURE_DEF) $(FLOW_BUILD)/final.def
 SIGNOFF_CONFIG  ?= signoff/libourne_bf.toml
 SIGNOFF_THREADS ?= $(PNR_THREADS)
 SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final scan-flush fourstate
+SIGNOFF_ARGS    ?=
 
 # Every check runs, and the target fails if any of them fails
 signoff: $(FLOW_BUILD)/final.def $(GDS_FILE) handoff
@@ -217,7 +218,7 @@ signoff: $(FLOW_BUILD)/final.def $(GDS_FILE) handoff
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/libourne_bf || { echo "FAILED: signoff run"; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/libourne_bf || { echo "FAILED: signoff run"; status=1; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
