@@ -109,42 +109,42 @@ The registers are listed in the following table. Offsets are byte addresses.
 RW registers read back what was written. A shadow register is copied to the
 core only by a commit.
 
-======  ==============  ====  ===========  ===============================================
-Offset  Name            Type  Reset        Contents
-======  ==============  ====  ===========  ===============================================
-0x000   ``ID``          RO    0x4C424601   block identifier and version
-0x004   ``CONFIG``      RW    0x003F040F   shadow: ``DECIM_M1`` [7:0], ``FORGET_M``
-                                           [11:8], ``WINDOW_M1`` [27:16]
-0x008   ``LOAD``        RW    0x00000008   shadow: ``LOAD_SHIFT`` [4:0]
-0x00C   ``LOAD_MIN``    RW    0x00010000   shadow: least reseed load, 8 fraction bits
-0x010   ``COMMIT``      RW    0            write: start a commit. Read: [0] commit busy
-0x014   ``CONTROL``     RW    0x00000001   [0] ``ENABLE``, [1] ``RESEED`` and [2]
-                                           ``CLEAR`` (write 1, read 0). Each write
-                                           sends one command with all three bits
-0x018   ``IRQ_MASK``    RW    0            [3:0], one bit per sticky flag
-0x01C   ``STATUS``      RO    see 4.4      mirror and ``pclk`` state
-0x020   ``STEER0_0..7`` RW    0            shadow: beam 0 steering, antenna ``a`` at
-                                           0x020 + 4a, I [15:0], Q [31:16]
-0x040   ``STEER1_0..7`` RW    0            shadow: beam 1 steering, at 0x040 + 4a
-0x060   ``SAMPLES``     RO    0            mirror: accepted samples
-0x064   ``DROPS``       RO    0            mirror: dropped beats
-0x068   ``TICKS``       RO    0            mirror: ticks
-0x06C   ``UPDATES``     RO    0            mirror: completed updates
-0x070   ``SKIPS``       RO    0            mirror: skipped updates
-0x074   ``WINDOWS``     RO    0            mirror: closed windows (sequence number)
-0x078   ``SWAPS``       RO    0            mirror: weight swaps
-0x07C   ``LATE_SWAPS``  RO    0            mirror: late edges
-0x080   ``TRACE_LO``    RO    0            mirror: trace of the last closed window, [31:0]
-0x084   ``TRACE_HI``    RO    0            mirror: trace [35:32] in [3:0]
-0x088   ``UPDATE_CYC``  RO    0            mirror: longest tick-to-last-write of any update
-0x08C   ``COMMIT_TICK`` RO    0            mirror: tick index of the last commit
-0x090   ``COMMAND_TICK`` RO   0            mirror: tick index of the last command
-0x0A0   ``WIN_ADDR``    RW    0            [5:0] window word address ``8 i + j``
-0x0A4   ``WIN_I``       RO    \-           window read: I part of the word, waits for the
-                                           core
-0x0A8   ``WIN_Q``       RO    0            Q part of the word of the last ``WIN_I`` read
-0x0AC   ``WIN_SEQ``     RO    0            sequence number of the last ``WIN_I`` read
-======  ==============  ====  ===========  ===============================================
+======  ==================  ====  ===========  ===============================================
+Offset  Name                Type  Reset        Contents
+======  ==================  ====  ===========  ===============================================
+0x000   ``ID``              RO    0x4C424601   block identifier and version
+0x004   ``CONFIG``          RW    0x003F040F   shadow: ``DECIM_M1`` [7:0], ``FORGET_M``
+                                               [11:8], ``WINDOW_M1`` [27:16]
+0x008   ``LOAD``            RW    0x00000008   shadow: ``LOAD_SHIFT`` [4:0]
+0x00C   ``LOAD_MIN``        RW    0x00010000   shadow: least reseed load, 8 fraction bits
+0x010   ``COMMIT``          RW    0            write: start a commit. Read: [0] commit busy
+0x014   ``CONTROL``         RW    0x00000001   [0] ``ENABLE``, [1] ``RESEED`` and [2]
+                                               ``CLEAR`` (write 1, read 0). Each write
+                                               sends one command with all three bits
+0x018   ``IRQ_MASK``        RW    0            [3:0], one bit per sticky flag
+0x01C   ``STATUS``          RO    see 4.4      mirror and ``pclk`` state
+0x020   ``STEER0_0..7``     RW    0            shadow: beam 0 steering, antenna ``a`` at
+                                               0x020 + 4a, I [15:0], Q [31:16]
+0x040   ``STEER1_0..7``     RW    0            shadow: beam 1 steering, at 0x040 + 4a
+0x060   ``SAMPLES``         RO    0            mirror: accepted samples
+0x064   ``DROPS``           RO    0            mirror: dropped beats
+0x068   ``TICKS``           RO    0            mirror: ticks
+0x06C   ``UPDATES``         RO    0            mirror: completed updates
+0x070   ``SKIPS``           RO    0            mirror: skipped updates
+0x074   ``WINDOWS``         RO    0            mirror: closed windows (sequence number)
+0x078   ``SWAPS``           RO    0            mirror: weight swaps
+0x07C   ``LATE_SWAPS``      RO    0            mirror: late edges
+0x080   ``TRACE_LO``        RO    0            mirror: trace of the last closed window, [31:0]
+0x084   ``TRACE_HI``        RO    0            mirror: trace [35:32] in [3:0]
+0x088   ``UPDATE_CYC``      RO    0            mirror: longest tick-to-last-write of any update
+0x08C   ``COMMIT_TICK``     RO    0            mirror: tick index of the last commit
+0x090   ``COMMAND_TICK``    RO    0            mirror: tick index of the last command
+0x0A0   ``WIN_ADDR``        RW    0            [5:0] window word address ``8 i + j``
+0x0A4   ``WIN_I``           RO    \-           window read: I part of the word, waits for the
+                                               core
+0x0A8   ``WIN_Q``           RO    0            Q part of the word of the last ``WIN_I`` read
+0x0AC   ``WIN_SEQ``         RO    0            sequence number of the last ``WIN_I`` read
+======  ==================  ====  ===========  ===============================================
 
 Counters are 32 bits and wrap. Mirrors are refreshed continuously and are at
 most 20 ``pclk`` cycles old. While the ``pclk`` side sees the core in reset,
