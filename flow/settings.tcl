@@ -53,9 +53,9 @@ set repair_corners   {slow fast}
 # Floorplan: outline
 # ----------------------------------------------------------------------------
 
-# 3:2 die of 450 rows, long side east-west, derived in doc/floorplan.rst
-set die_width       182.250
-set die_height      121.500
+# 3:2 die of 444 rows, long side east-west, derived in doc/floorplan.rst
+set die_width       179.820
+set die_height      119.880
 set core_margin       0.540
 
 set core_left       $core_margin
