@@ -66,7 +66,7 @@ reference model.
      - serious
      - The outline sized from the synthesized area would end near 60% utilization after scan, taps, clock tree and repair.
      - The core is sized from the projected final area over 0.54 and fixed at RTL freeze.
-     - floorplan check on the placed and final layouts (52.8% final)
+     - floorplan check on the placed and final layouts (54.1% final)
    * - R8
      - minor
      - A stored shared exponent falls by about 0.09 bit per update at m = 4 and would wrap.

@@ -9,7 +9,7 @@ Libourne-BF layout
 1. Design
 =========
 
-``libourne_bf`` is one flat ASAP7 block of 182.250 um by 121.500 um with five
+``libourne_bf`` is one flat ASAP7 block of 179.820 um by 119.880 um with five
 register-file macros. The data flow runs from west to east: samples enter on
 the west edge, the covariance memories sit in the north-west, the two
 inverse banks face each other across the update lanes in the centre, and the
@@ -48,16 +48,21 @@ Core at 54%                          21,877
 
 The die is 3:2 with the long side east-west. Its height is a whole number of
 rows (0.270 um) and its width a whole number of sites (0.054 um), which holds
-for any even row count. With a margin of 0.540 um all round, 450 rows give a
-die of 182.250 um by 121.500 um and a core of 181.170 um by 120.420 um
-(21,816.5 um2), so the projection comes to 54.2%.
+for any even row count. With a margin of 0.540 um all round, 450 rows gave
+the first die of 182.250 um by 121.500 um and a core of 181.170 um by
+120.420 um (21,816.5 um2), so the projection came to 54.2%.
 
 The outline is fixed at RTL freeze from the area of the first routed layout.
 Before the clock tree the floorplan check of section 12 projects the final
 utilization from a placed database by adding 8% to its standard-cell area,
 the share of the clock tree and repair that is still to come after
 placement. On the routed layout it measures the utilization, without fill.
-The routed layout of section 11 fills 52.8% of the core.
+
+The first routed layout of the final RTL filled 52.8% of that core: 11,511
+um2 of cells, taps and macros. At 54% this area needs a core of 21,316 um2.
+The outline was fixed at RTL freeze to 444 rows, a die of 179.820 um by
+119.880 um (21,556.8 um2) with a core of 178.740 um by 118.800 um (21,234.3
+um2). The routed layout of section 11 fills 54.1% of it.
 
 3. Macros and regions
 =====================
@@ -436,8 +441,8 @@ layout for them, so sign-off takes them as black boxes with their LEF pins.
 11.2 Results
 ------------
 
-The figures below come from ``make signoff`` on the netlist of 62,929 cells
-and 11,773 flops (the run of this section). The flow's timing is in
+The figures below come from ``make signoff`` on the 444-row outline and the
+netlist of 62,924 cells and 11,773 flops (run signoff-4 of the run table). The flow's timing is in
 functional mode with the shift paths of section 9.1, with 5% OCV and the
 constraint file's uncertainty, on estimated wires up to global routing and on
 extracted wires after it. Worst setup and hold slack in ps, with the total
@@ -446,95 +451,87 @@ negative slack where it is not 0, are given in the following table.
 ======================  ============  ==========  ============  ==============
 Step                    Setup SS      Setup FF    Hold SS       Hold FF
 ======================  ============  ==========  ============  ==============
-Placement (ideal)       +4.3          \-          +36.4         \-
-Clock tree, unrepaired  -12.2 (-30)   +288.9      -27.4 (-79)   -22.3 (-2312)
-Clock tree, repaired    +26.0         +290.7      +29.0         +10.1
-Global route            -3.1 (-5)     +289.6      +27.3         +6.0
-Global route, repaired  +24.2         +289.7      +28.6         +10.4
-Detailed route, filled  +29.3         +289.3      +19.7         +2.4
-ECO (final)             +29.3         +289.3      +35.7         +13.4
+Clock tree, unrepaired  -5.8 (-9)     +284.8      -31.3 (-89)   -27.0 (-2894)
+Clock tree, repaired    +26.7         +284.8      +25.9         +10.0
+Global route            -31.5 (-73)   +283.7      +25.2         +0.2
+Global route, repaired  +26.2         +283.7      +30.1         +10.0
+Detailed route, filled  +24.7         +285.7      +30.8         +8.7
+ECO (final)             +24.7         +285.7      +30.8         +8.7
 ======================  ============  ==========  ============  ==============
 
-The ECO ran because hold at FF was 2.4 ps, under its margin of 3 ps. It
-added 630 hold buffers, routed 1,697 nets again and left no rule violation.
-The sign-off slack is given in section 11.3.
+Hold at FF met its margin of 3 ps after routing, so the ECO stage found
+nothing to repair on this layout. On the first 450-row layout it had added
+630 hold buffers for a hold of 2.4 ps and routed 1,697 nets again. The
+sign-off slack is given in section 11.3.
 
 The other figures of the run are given in the following table.
 
 ============================================  =================================
 Figure                                        Value
 ============================================  =================================
-Utilization, final layout (cells, taps,       52.8% (placed 51%)
+Utilization, final layout (cells, taps,       54.1%
 macros over the core, fill left out)
-Global routing                                no overflow, 26.2% of M2 to M7
-                                              used, 3.1% of the die above 100%
-                                              locally (117% at most, over
-                                              ``u_inv_mem0``)
-Detailed routing                              0 violations, 570,869 um of wire,
-                                              816,944 vias
+Global routing                                no overflow, 21% to 34% of each
+                                              of M2 to M7 used, 3.7% of the die
+                                              above 100% locally (118% at most)
+Detailed routing                              0 violations, 581,940 um of wire,
+                                              837,144 vias
 Rule check of the finished layout             0 violations
 Antenna check                                 0 (the kit has no rules)
-Hold buffers                                  855 after the tree, 7 on global
-                                              routes, 630 in the ECO
-SLVT share of the final netlist               0.0% of 72,068 cells (limit 28%)
+SLVT share of the final netlist               0.0% of 71,713 cells (limit 28%)
 Slices                                        1,443 registers, none moved
 ============================================  =================================
 
-The placed setup miss of the earlier netlist (-12.1 ps in
-``u_sched.u_lane0.part_high``) does not occur on this netlist, whose placed
-worst slack is +4.3 ps. Setup after the tree is met by sizing and LVT swaps
+The placed setup miss of the first netlist (-12.1 ps in
+``u_sched.u_lane0.part_high``) does not occur on the final netlist. Setup after the tree is met by sizing and LVT swaps
 alone, and no SLVT cell or useful skew is needed.
 
 11.3 Sign-off
 -------------
 
 The sign-off command ran on the final DEF and GDS of this run with eight
-cores and ended with ``SIGNOFF FAIL``: 27 checks passed, 5 had nothing to
-judge, and ``ir`` and ``record`` failed. The slack of every mode and corner,
-from the sign-off extraction, is given in the following table in ps.
+cores and ended with ``SIGNOFF OPEN``: 27 checks passed, 6 had nothing to
+judge, and ``ir`` failed and stands in ``signoff/pending``. The slack of
+every mode and corner, from the sign-off extraction, is given in the
+following table in ps.
 
 ======  ======  ========  ========
 Mode    Corner  Setup     Hold
 ======  ======  ========  ========
-func    SS      +37.6     +35.3
-func    TT      +238.9    +21.2
-func    FF      +303.8    +13.1
-shift   SS      +355.6    +35.3
-shift   TT      +543.1    +21.2
-shift   FF      +646.2    +13.1
+func    SS      +37.2     +30.4
+func    TT      +232.8    +17.8
+func    FF      +300.9    +10.0
+shift   SS      +519.8    +30.4
+shift   TT      +643.3    +17.8
+shift   FF      +709.3    +10.0
 ======  ======  ========  ========
-
-The worst setup path at SS runs from ``u_sched.u_recip.step_result[3]`` to
-``u_sched.u_recip.g_step[1].partial_1_low[22]``, inside the reciprocal.
 
 The other sign-off figures of the run are given in the following table.
 
 ============================================  =================================
 Figure                                        Value
 ============================================  =================================
-Mean clock arrival, ``clk_core``              209.7 ps (SS), 152.6 ps (TT),
-                                              120.5 ps (FF)
-Clock skew, largest                           14.9 ps
-Clock slew at the registers, TT               33.7 ps (limit 60 ps)
-Port registers from the mean arrival          6.2 ps (limit 45 ps)
-Router violations, kit's DRC deck             0 and 0 (79,443 markers of rules
+Mean clock arrival, ``clk_core``              217.0 ps (SS), 157.7 ps (TT),
+                                              124.2 ps (FF)
+Clock skew, largest                           15.7 ps
+Clock slew at the registers, TT               33.8 ps (limit 60 ps)
+Port registers from the mean arrival          5.6 ps (limit 45 ps)
+Router violations, kit's DRC deck             0 and 0 (80,331 markers of rules
                                               that stock blocks also break are
                                               not judged)
-Power at the workload                         63.3 mW, 40.3 mW of it in the
+Power at the workload                         63.4 mW, 40.3 mW of it in the
                                               register files
 Static drop                                   3.32% on VDD (23.3 mV) and 3.15%
                                               on VSS, at ``u_wgt_mem``; limit 2%
-Utilization                                   52.8%
+Utilization                                   54.1%
 ============================================  =================================
 
 The ``ir`` check fails on both nets. The worst drop lies at the supply pins of
 the register files, because each draws 8.05 mW at sign-off (6.05 mW of
 Liberty power at the workload and the 2 mW of the limits file) through 11
 stacks a net on a 32x46 macro, each with a single V5 cut. The cells stay
-under 2% everywhere. ``record`` fails because ``runs/signoff.csv`` holds no
-row yet. The two checks ``scan-flush`` and ``fourstate`` that ``make
-signoff`` runs have no make target yet, so the target failed on them as
-well.
+under 2% everywhere. The attempts to add stacks are in the run record of the
+drop (``runs/ir.rst``).
 
 12. Checks
 ==========
@@ -570,7 +567,7 @@ routing_layers      a routing setting or a signal wire reaches above M7
 ==================  ===========================================================
 
 On the final layout of section 11 every rule passed, with the utilization
-measured at 52.8%.
+measured at 54.1%.
 
 The check was seen to fail on a bad input. ``u_inv_mem1`` was turned to MY in
 a copy of the ``gplace`` DEF::
@@ -628,8 +625,7 @@ or lies more than 1.0 um from its planned site.
 13. Open items
 ==============
 
-The open items after the first routed layout are listed in the following
-table.
+The open items of the final layout are listed in the following table.
 
 =======================================  ========================================
 Item                                     State
@@ -638,14 +634,11 @@ Static drop at the register files        3.32% (VDD) and 3.15% (VSS) against 2%
                                          in sign-off (section 11.3). The grid
                                          needs more stacks into the macros. A
                                          second M9 strap definition is ignored
-                                         by the router's grid generator, and a
+                                         by the router's grid generator, a
                                          macro grid with its own M9 straps cuts
-                                         the core straps over the macros, so
-                                         neither serves as it stands
+                                         the core straps over the macros, and
+                                         a finer strap pitch leaves the bit
+                                         slices no sites
 Trunk rule width                         double spacing only, since M5 to M7
                                          have no double width (section 6.1)
-``scan-flush`` and ``fourstate``         no make target yet
-Sign-off record                          no row in ``runs/signoff.csv`` yet
-Outline freeze                           the routed layout fills 52.8%, within
-                                         the window of the floorplan check
 =======================================  ========================================
