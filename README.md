@@ -64,7 +64,6 @@ open tools of the machine (OpenROAD, KLayout, Verilator, Yosys) and Python
 | `make place`, `make route`, `make eco` | layout stages in `build/flow/`, each from the saved database of the one before |
 | `make gds`, `make handoff` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
 | `make signoff` | every stage from a clean checkout, the project's own checks and the whole sign-off run |
-| `make model` | not provided: the block has no coherence or ordering protocol to model-check |
 
 `build/` is a scratch folder and is never committed.
 
