@@ -19,7 +19,7 @@ Times are in ps and loads in fF, the units of the ASAP7 libraries. Both
 files are sourced again after clock tree synthesis with ``clock_tree_built``
 set to 1. The clocks are then propagated, and every port delay is taken
 against the mean clock arrival at the registers of its clock
-(``at_mean_arrival`` of the sign-off helper).
+(``at_mean_arrival`` of the sign-off procedures).
 
 2. Clocks
 =========
