@@ -6,6 +6,8 @@ PNR_THREADS = 8
 
 include tools/tools.mk
 include tools/checks.mk
+include flow/readin.mk
+include formal/formal.mk
 
 FLOW_BUILD  ?= build/flow
 SDC_FUNC    ?= constraints/func.sdc
