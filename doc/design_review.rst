@@ -11,9 +11,12 @@ Libourne-BF design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it: area and pins against the floorplan, timing budgets, clock and
-power plans, and the design's own hazards. Every finding below was fixed in
-the specification before the RTL was written. The last column names the test
-or run that covers the finding. The model tests are in ``model/tests`` and the
+power plans, and the design's own hazards. Findings R1 to R12 came from that
+reading and were fixed in the specification before the RTL was written. C1 to
+C4 came from a second reading of the plan after the RTL had been written, and
+were fixed in the specification and the RTL together. N1 was found by the
+reference model, and its fix went into the specification and the RTL. The
+last column names the test or run that covers the finding. The model tests are in ``model/tests`` and the
 testbench runs are listed in the test plan (testbench document, section 2).
 
 2. Findings
