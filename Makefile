@@ -143,22 +143,64 @@ gds: $(GDS_FILE)
 # ----------------------------------------------------------------------------
 
 HANDOFF_CORNERS ?= slow typical fast
+HANDOFF_MODES   ?= func shift
+HANDOFF_WORK     = $(HANDOFF_DIR)/work
+HANDOFF_SLICE    = flow/slice.tcl flow/3_place.tcl flow/settings.tcl flow/slice_check.tcl
+HANDOFF_INPUTS  += flow/handoff_sdc.tcl flow/handoff_clocks.tcl flow/abstract_lef.py flow/manifest.py \
+                   $(HANDOFF_SLICE) $(SDC_SHIFT) $(FLOW_BUILD)/final.def $(GDS_FILE)
 
-$(HANDOFF_DIR)/handoff.sha256: $(HANDOFF_INPUTS) FORCE
+$(HANDOFF_WORK)/handoff.sha256: $(HANDOFF_INPUTS) FORCE
 	$(call stamp,$(HANDOFF_INPUTS))
 
-# Timing views come from the functional SDC less its driving cells, which
-# would be counted into every arc of the model, one corner a session
-$(HANDOFF_DIR)/libourne_bf.lef: $(HANDOFF_DIR)/handoff.sha256
-	sed '/^set_driving_cell/d' $(SDC_FUNC) > $(HANDOFF_DIR)/views.sdc
+# The folder is emptied first, so the manifest lists this run's files alone
+# and fails on any other. Timing views come from the functional SDC less its
+# driving cells, which would be counted into every arc of the model. Every
+# corner is timed in a session of its own, because with several corners
+# loaded the fast view takes the slow delays and hides hold misses.
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/handoff.sha256
+	@case "$(HANDOFF_DIR)" in build/?*) ;; *) echo "HANDOFF_DIR must lie under build/"; exit 1 ;; esac
+	find $(HANDOFF_DIR) -mindepth 1 -maxdepth 1 ! -name work -exec rm -rf {} +
+	find $(HANDOFF_WORK) -mindepth 1 ! -name handoff.sha256 -delete
+	sed '/^set_driving_cell/d' $(SDC_FUNC) > $(HANDOFF_WORK)/views.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "hand-off $$corner"; \
-	  HANDOFF_CORNER=$$corner SDC_FUNC=$(HANDOFF_DIR)/views.sdc \
-	    $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	  echo "hand-off views $$corner"; \
+	  HANDOFF_CORNER=$$corner SDC_FUNC=$(HANDOFF_WORK)/views.sdc \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
 
-handoff: $(HANDOFF_DIR)/libourne_bf.lef
+	$(PNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/sdc.log; exit 1; }
+	@for sdc in $(HANDOFF_DIR)/libourne_bf_func.sdc $(HANDOFF_DIR)/libourne_bf.sdc; do \
+	  test -s $$sdc || { echo "FAILED: $$sdc is missing or empty"; exit 1; }; \
+	  grep -nE '^[[:space:]]*source[[:space:]]|/opt/' $$sdc; found=$$?; \
+	  test $$found -eq 1 || { echo "FAILED: $$sdc sources or names an installed file"; exit 1; }; \
+	done; \
+	echo "SDC CHECK PASSED: no source line and no /opt path in the two SDC files" | tee $(HANDOFF_WORK)/sdc_check.log
+
+	@for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(PNR) flow/handoff_clocks.tcl \
+	    > $(HANDOFF_WORK)/clocks_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/clocks_$${mode}_$$corner.log; exit 1; }; \
+	  grep -h '^verdict' $(HANDOFF_DIR)/clk_core_$${mode}_$$corner.rpt | sed "s/^/$$mode $$corner /"; \
+	done; done; \
+	echo "CLOCK REPORTS PASSED: $(HANDOFF_MODES) at $(HANDOFF_CORNERS)" > $(HANDOFF_WORK)/clock_check.log
+
+	python3 flow/abstract_lef.py covers $(HANDOFF_WORK)/libourne_bf.lef $(HANDOFF_DIR)/libourne_bf.lef \
+	  --tech $(firstword $(KIT_LEFS)) --def $(FLOW_BUILD)/final.def
+	python3 flow/abstract_lef.py check $(HANDOFF_DIR)/libourne_bf.lef \
+	  --tech $(firstword $(KIT_LEFS)) --def $(FLOW_BUILD)/final.def --cells $(wordlist 2,$(words $(KIT_LEFS)),$(KIT_LEFS)) \
+	  > $(HANDOFF_WORK)/abstract_check.log 2>&1 || { cat $(HANDOFF_WORK)/abstract_check.log; exit 1; }
+	@tail -n 1 $(HANDOFF_WORK)/abstract_check.log
+	@echo "SLICE CHECK PASSED: $$(tail -n 1 $(HANDOFF_DIR)/slice/slice_final.rpt)" > $(HANDOFF_WORK)/slice_check.log
+
+	cp $(GDS_FILE) $(HANDOFF_DIR)/
+	cp $(HANDOFF_SLICE) $(FLOW_BUILD)/2_gplace.def $(FLOW_BUILD)/slice_plan.tsv $(HANDOFF_DIR)/slice/
+	python3 flow/manifest.py --dir $(HANDOFF_DIR) --database $(FLOW_BUILD)/final.odb --inputs $(HANDOFF_INPUTS) \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	  --timing-notes $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/register_files_$(corner).txt) \
+	  --checks $(addprefix $(HANDOFF_WORK)/,abstract_check.log sdc_check.log clock_check.log slice_check.log)
+
+handoff: $(HANDOFF_DIR)/MANIFEST
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
