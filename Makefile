@@ -26,7 +26,7 @@ export PNR_THREADS
 # ----------------------------------------------------------------------------
 
 FLOW_COMMON      = flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/tree_timing.tcl
-FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/1_floorplan.tcl flow/scan_swap.tcl $(SYNTH_NETLIST) $(SDC_FUNC)
+FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/1_floorplan.tcl flow/macro_straps.tcl flow/scan_swap.tcl $(SYNTH_NETLIST) $(SDC_FUNC)
 GPLACE_INPUTS    = $(FLOW_COMMON) flow/2_gplace.tcl flow/scan_stitch.tcl $(FLOW_BUILD)/1_floorplan.odb
 PLACE_INPUTS     = $(FLOW_COMMON) flow/3_place.tcl flow/slice.tcl flow/slice_check.tcl $(FLOW_BUILD)/2_gplace.odb
 CTS_INPUTS       = $(FLOW_COMMON) flow/timing.tcl flow/4_cts.tcl $(SDC_FUNC) $(FLOW_BUILD)/3_place.odb
@@ -237,9 +237,20 @@ check-slices: $(FLOW_BUILD)/final.odb
 early-place: $(FLOW_BUILD)/3_place.def
 	signoff run signoff/libourne_bf.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff-early-place
 
-PICTURE_DEF ?= $(FLOW_BUILD)/3_place.def
-PICTURE_PNG ?= runs/libourne_bf_place.png
-export PICTURE_DEF PICTURE_PNG
+# Static drop of the grid with the register files at their sign-off load,
+# judged at the floorplan before a layout is run
+IR_STAGE ?= 1_floorplan
+
+ir-estimate: $(FLOW_BUILD)/$(IR_STAGE).odb
+	IR_INPUT=$< IR_REPORT=$(FLOW_BUILD)/ir_estimate.rpt $(PNR) flow/ir_estimate.tcl > $(FLOW_BUILD)/ir_estimate.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/ir_estimate.log; exit 1; }
+	@test $$(grep -c '^ir estimate' $(FLOW_BUILD)/ir_estimate.rpt) -eq 2 || { echo "ir estimate: report incomplete"; exit 1; }
+	@cat $(FLOW_BUILD)/ir_estimate.rpt
+
+PICTURE_DEF  ?= $(FLOW_BUILD)/3_place.def
+PICTURE_PNG  ?= runs/libourne_bf_floorplan.png
+PICTURE_VIEW ?= floorplan
+export PICTURE_DEF PICTURE_PNG PICTURE_VIEW
 
 picture: $(PICTURE_DEF) $(FLOW_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/picture.log; exit 1; }
@@ -288,5 +299,5 @@ ci-early: ci-flow
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early
 
 .PHONY: floorplan gplace place cts route finish eco gds handoff check-floorplan check-floorplan-final \
-        check-clocks check-vt check-slices early-place picture signoff \
+        check-clocks check-vt check-slices early-place ir-estimate picture signoff \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci

@@ -209,8 +209,9 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
   -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 
-# Every stack level carries five or six cuts but V5, where the kit's rule
-# for the thin M5 landing allows one (about 12 ohm a stack)
+# Every stack level carries five or six cuts but V5, where the kit's via
+# rule for M5 gives one (about 12 ohm a stack). The register-file stacks get
+# more V5 cuts, and more straps, in macro_straps.tcl.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
@@ -221,6 +222,7 @@ define_pdn_grid -name macros -voltage_domains Core -macro -cells $macro_masters 
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch
 
 pdngen
+source flow/macro_straps.tcl
 
 # ----------------------------------------------------------------------------
 # Scan flops

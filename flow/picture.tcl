@@ -18,9 +18,9 @@ read_def $picture_def
 set picture_view [flow_setting PICTURE_VIEW density]
 
 # Macros and pins over the placement density in 2 um bins, which stays
-# small as a PNG where the outlines of 60,000 cells would not. The routed
-# view shows the clock wiring on the tree layers instead of all 70,000
-# nets. The view settings act only inside the viewer, which runs them and
+# small as a PNG where the outlines of 60,000 cells would not. The floorplan
+# view adds the M9 supply straps, and the routed view shows the clock wiring
+# on the tree layers instead of all 70,000 nets. The view settings act only inside the viewer, which runs them and
 # closes.
 proc draw_picture {path view} {
   gui::fit
@@ -34,6 +34,15 @@ proc draw_picture {path view} {
     }
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Nets/Clock" visible true
+  } elseif {$view eq "floorplan"} {
+    gui::set_heatmap Placement GridX 2
+    gui::set_heatmap Placement GridY 2
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    select -type Inst -name *u_macro -highlight 1
+    gui::set_display_controls "Layers/M9" visible true
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
+    gui::set_display_controls "Shape Types/*" visible true
   } else {
     gui::set_display_controls "Layers/M4" visible true
     gui::set_display_controls "Layers/M5" visible true
@@ -42,7 +51,7 @@ proc draw_picture {path view} {
     gui::set_heatmap Placement GridY 2
     gui::set_display_controls "Heat Maps/Placement Density" visible true
   }
-  save_image -width 900 $path
+  save_image -width [expr {$view eq "floorplan" ? 720 : 900}] $path
 }
 
 gui::show "draw_picture [file normalize $picture_png] $picture_view" false

@@ -135,6 +135,18 @@ set m8_offset         2.835
 # 0.116 um gives 0.488 um, and M7 stays clear of M7.W.3 at 0.496 um.
 set stack_cut_pitch   0.116
 
+# Pitch of the V5 cuts added across the M5 landing of each register-file
+# stack, which the grid generator leaves with one cut; the kit asks for
+# 33 nm between V5 cuts
+set stack_v5_pitch    0.064
+
+# Load of the drop estimate: each register file at its Liberty power of the
+# workload plus the 2 mW of the drop limit, and the block's total power, from
+# the sign-off power analysis of run signoff-4
+set ir_supply         0.700
+set ir_macro_mw       8.05
+set ir_block_mw      63.4
+
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------

@@ -93,14 +93,31 @@ proc place_slice {inst x y direction group bit} {
 # The via stacks under each VDD-VSS pair of M9 straps block the vertical
 # tracks of M3 there. A column of registers under a pair leaves its clock
 # net no way north or south, which overflowed global routing, so every
-# column stands between two pairs.
-set strap_bands {}
+# column stands between two pairs. Straps without stacks to the rails, such
+# as the extra ones over the register files, block nothing.
+set stack_columns {}
+set straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-        lappend strap_bands [list [$wire xMin] [$wire xMax]]
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M3"} {
+          dict set stack_columns [lindex [$wire getViaXY] 0] 1
+        }
+      } elseif {[[$wire getTechLayer] getName] eq "M9"} {
+        lappend straps [list [$wire xMin] [$wire xMax]]
       }
+    }
+  }
+}
+set strap_bands {}
+foreach strap $straps {
+  lassign $strap left right
+  foreach x [dict keys $stack_columns] {
+    if {$x > $left && $x < $right} {
+      lappend strap_bands $strap
+      break
     }
   }
 }
