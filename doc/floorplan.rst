@@ -138,7 +138,8 @@ M2     east-west    0.018       0.270, one rail a row edge   M9 by stacks
 M8     east-west    0.080       10.800, VDD and VSS 5.4      M9
                                 apart
 M9     north-south  0.600       5.400 for each net, VDD      M2 rails, M8,
-                                and VSS 1.2 apart            macro M4 stripes
+                                and VSS 1.2 apart, and more  macro M4 stripes
+                                over the register files
 =====  ===========  ==========  ===========================  ==================
 
 A stack from a rail to M9 cannot pass an M8 strap, because the strap sits in
@@ -147,11 +148,30 @@ its way on M8. The M8 straps therefore lie midway between two rails and are
 has a cut pitch of 0.116 um, which keeps the V6 and V8 spacing rules. At
 0.114 um the five V4 cuts left M5 landings 0.480 um wide, an even multiple
 of the M5 width, which rule M5.W.3 of the kit's deck forbids (6,279 markers
-in the first sign-off run). Each
-stack level carries five or six cuts except V5, where the kit's rule for the
-thin M5 landing allows one. The macros join the grid where their M4 stripes
-cross the M9 pair above them, 11 crossings a net on a 32x46 macro and 18 on a
-64x64 macro.
+in the first sign-off run). Each stack level carries five or six cuts except
+V5, where the grid generator places one cut, because the kit's M5-M6 via
+rule is written for the 24 nm M5 wire.
+
+The register files draw far more current per area than the cells. Each is
+analysed at 8.05 mW (section 11.3), 11.5 mA at 0.7 V, which enters through
+eleven M4 stripes a net on a 32x46 file and nineteen on a 64x64 file. With
+one stack a stripe and a single V5 cut, a stripe dropped about 23 mV (3.3%).
+``flow/macro_straps.tcl`` therefore works on the grid after the generator,
+for each register file:
+
+* every stack under the pair of M9 straps over the macro gets seven V5 cuts
+  at a 64 nm pitch across its M5 landing (the kit asks for 33 nm between V5
+  cuts), which takes the stack from about 19 ohm to about 9 ohm;
+* a stripe that the generator left without a stack, as at the abutting edges
+  of the two covariance files, gets a copy of the nearest stack of its net;
+* more M9 straps of the grid's width and spacing are drawn beside the pair,
+  as far as the stripes reach, and each gets a copy of the stacks of its net.
+
+A 32x46 file then has two stacks a stripe and net, a 64x64 file three. The
+added straps run the height of the die and are block pins, like the grid's
+own, but have no stacks to the rails. The copies keep the generator's via
+geometry and metal patches, which passed the kit's deck. The resulting drop
+is given in section 11.3 and the record of the attempts in ``runs/ir.rst``.
 
 The strap pitch follows from the static drop of the rails and stacks. The
 cells were taken at 90 mW (the placed netlist at the slow corner with the
@@ -179,12 +199,13 @@ VSS     0.64               53.3 (8.5%)        574 of 71,418 (0.8%), x 160-181 um
 ======  =================  =================  ===================================
 
 These figures are estimates, because the register files have a typical view
-only and the activity is not the workload's. The sign-off drop check of the
-run of section 11 counts each register file at its Liberty power (6.05 mW at
-the workload) plus the 2 mW of the limits file, 8.05 mW in all, and finds
-the worst drop at the register-file pins, as section 13 states. The stacks under the
-M9 straps block 1.2 um in every 5.4 um of the vertical tracks on M3, M5 and
-M7.
+only and the activity is not the workload's. The sign-off drop check counts
+each register file at its Liberty power (6.05 mW at the workload) plus the
+2 mW of the limits file, 8.05 mW in all. ``make ir-estimate`` solves the grid
+of a saved stage with that macro load and reads about 10% above the sign-off
+check at the register files (``runs/ir.rst``), so a grid can be judged at the
+floorplan. The stacks under the M9 straps block 1.2 um in every 5.4 um of
+the vertical tracks on M3, M5 and M7.
 
 6. Clock trees
 ==============
@@ -298,8 +319,9 @@ offsets. The columns are ordered by their distance from the pins after global
 placement, and spread over the region at most 5.4 um apart. The logic is then
 placed again around the fixed columns.
 
-Every column stands between two pairs of M9 straps. The via stacks under a
-pair block the vertical tracks of M3, so a column under a pair left the
+Every column stands between two pairs of M9 straps that carry stacks to the
+rails (the extra straps over the register files carry none). The via stacks
+under a pair block the vertical tracks of M3, so a column under a pair left the
 clock net of its flops no way north or south. With the column pitch equal to
 the strap pitch (5.4 um), every column of the first routed trials sat under a
 pair, and global routing overflowed by one track beside ``u_inv_mem0`` in two
