@@ -1,3 +1,24 @@
 # ============================================================================
 # readin.mk    Top-level read-in of the hand-off views
 # ============================================================================
+
+READIN_VIEWS   ?= build/handoff
+READIN_BUILD   ?= build/readin
+READIN_LEF     ?= $(READIN_VIEWS)/libourne_bf.lef
+READIN_THREADS ?= 4
+
+export READIN_VIEWS READIN_BUILD READIN_LEF READIN_THREADS
+
+# The block's own figures come first, from the hand-off netlist and
+# parasitics in a session of their own, since the top links the same name
+# to the Liberty view
+readin: PNR_THREADS = $(READIN_THREADS)
+readin:
+	@mkdir -p $(READIN_BUILD)
+	$(PNR) flow/readin_block.tcl > $(READIN_BUILD)/readin_block.log 2>&1 \
+	  || { tail -n 20 $(READIN_BUILD)/readin_block.log; exit 1; }
+	$(PNR) flow/readin.tcl > $(READIN_BUILD)/readin.log 2>&1; \
+	  grep -E '^(PASS|FAIL|READIN)' $(READIN_BUILD)/readin.log || tail -n 20 $(READIN_BUILD)/readin.log; \
+	  grep -q '^READIN CHECK PASSED' $(READIN_BUILD)/readin.log
+
+.PHONY: readin
