@@ -240,6 +240,48 @@ fit the whole new set or the whole old one. A commit must be taken from 7
 cycles on, when ``clk_core`` has seen the request, and must never be dropped
 after an earlier offset let it through.
 
+A second sweep lets ``presetn`` fall at each falling edge from two ``pclk``
+cycles before the setup phase of a ``COMMIT`` write to two cycles after it,
+which joins the first sweep. Its outcomes follow from the reset timing in
+section 9.2 of the specification and from the commit path of the RTL. The
+reset synchronizer samples the pin at the first rising edge after the fall,
+and every other ``pclk`` flop is reset at the third. The register file decodes
+the write at the rising edge S that ends the setup phase and answers at S + 1
+without a wait state. The start pulse registered at S raises the request
+(``commit_req_p``) at S + 1, unless the flops are in reset at that edge. A
+request that rises stays high until the reset clears it, at least one ``pclk``
+cycle (4.0 ns), which is longer than two ``clk_core`` cycles (1.82 ns), so
+``clk_core`` samples it at any phase of the clocks and takes the commit. The
+expected outcomes are given in the following table.
+
+======  ===========================  ==================  ==========================
+Offset  Flops first reset at edge    ``COMMIT`` write    Commit
+======  ===========================  ==================  ==========================
+-2      S                            held through the    the reset values are
+                                     reset, then         committed and taken
+                                     completes
+-1      S + 1                        completes at once   dropped, the request never
+                                                         rises
+0       S + 2                        completes at once   taken, request high for 1
+                                                         cycle
+1       S + 3                        completes at once   taken, request high for 2
+                                                         cycles
+2       S + 4                        completes at once   taken, request high for 3
+                                                         cycles
+======  ===========================  ==================  ==========================
+
+The offset counts ``pclk`` cycles from the falling edge at which the setup
+phase starts. Each write must complete without ``PSLVERR``, at once or, at
+offset -2, after 16 to 64 wait states. Thirty cycles after the release,
+``COMMIT`` and the ``COMMIT_BUSY`` and ``CORE_RESET`` fields of ``STATUS``
+must read 0. After 80 zero beats, ``TICKS``, ``WINDOWS`` and ``COMMIT_TICK``
+must fit the committed set where the table says taken, and the old set, with
+its ``COMMIT_TICK``, at offset -1. At offsets 0 and 1 the pin falls before
+``clk_core`` has sampled the request and the commit is still taken, because
+the synchronized reset asserts only after the request has risen. A dropped
+commit therefore needs a fall in the cycle before the setup phase, and no
+fall after a completed write can stop one.
+
 The run ends with a long ``presetn`` of 64 ``pclk`` cycles while zero beats
 arrive every 16 cycles, followed by 16 back-to-back reads of ``SAMPLES``, the
 first in the first ``pclk`` cycle after the release. A read may return 0
@@ -285,7 +327,8 @@ R10    every run: latency exactly 25, figures from ``workload``
 R11    not a testbench item
 R12    ``window``: words read in traffic checked against ``WIN_SEQ``
 C1     ``silent``
-C2     ``reset_apb``: ``presetn`` at each cycle of a commit in flight
+C2     ``reset_apb``: ``presetn`` at each cycle of a commit in flight, taken
+       whole from the setup phase on and dropped at one cycle before it
 C3     ``window``: the case reads the window with the stream stopped
 C4     ``reseed``: a reseed on the window-closing tick
 =====  ==================================================================
@@ -336,6 +379,9 @@ After these additions the mutation check (``signoff run
 signoff/libourne_bf.toml --only bench,mutants``) caught 29 of 30 mutants
 drawn over all modules, with one more proved equivalent, and 18 of 20 in
 control logic, against 26 and 17 before. Survivors 16, 94 and 100 remain.
+The testbench with the setup-phase sweep of section 2.4 gave the same
+figures and the same three survivors in ``signoff run
+signoff/libourne_bf.toml -j 2 --only coverage,mutants``.
 
 4.1 Survivors without an effect at the ports
 --------------------------------------------
@@ -375,45 +421,239 @@ snapshot along the weakest eigenvector would never have given a ``d`` below
 69,120. The search is not kept. No stimulus at the ports reaches the skip,
 so survivor 100 stays.
 
-5. Results
+5. Four-state reset simulation
+==============================
+
+``make fourstate`` resets the RTL from an unknown state with idle inputs. Its
+stimulus and its output checks are given in the scan and reset checks
+document, section 2. Besides the outputs, ``tb/fourstate_tb.sv`` samples by
+hierarchical name every register that the RTL resets and both reset
+synchronizers, 196 registers in all, at every falling edge of their own clock
+from the release of their reset pin to the end of the run. A register that is unknown in any sample fails the check and is
+reported once, with its name and time. The block outputs are left to the
+output checks. The check also fails unless exactly 196 registers were
+sampled, so that a list cut short or never sampled cannot pass.
+
+The registers are listed in the following table. A lane stands for both
+``u_sched.u_lane0`` and ``u_sched.u_lane1``, and a synchronizer for its
+``meta`` and ``q`` flops.
+
+===========================  ========  ==============================================
+Unit                         Clock     Registers
+===========================  ========  ==============================================
+``u_core_rst``               clk_core  ``meta``, ``rst_n``
+``u_ingress``                clk_core  ``beat_valid``, ``gap``, ``ready``,
+                                       ``decimation_count``, ``smp_valid``,
+                                       ``smp_edge``, ``smp_tick``, ``st_samples``,
+                                       ``st_drops``, ``st_flag_drop``
+``u_cov_acc``                clk_core  ``run``, ``element``, ``stage_valid``,
+                                       ``pass_first``, ``pass_bank1``,
+                                       ``pass_done``, ``active_bank``,
+                                       ``any_closed``, ``window_count``,
+                                       ``st_windows``, ``closed_trace``,
+                                       ``cov0_ren``, ``cov1_ren``, ``bank0_loaded``,
+                                       ``bank1_loaded``, ``write_bank0``,
+                                       ``write_bank1``, ``read_stage``,
+                                       ``win_rd_done``
+``u_sched``                  clk_core  the active configuration (``cfg_decim_m1``,
+                                       ``forget_m``, ``cfg_window_m1``,
+                                       ``load_shift``, ``load_min``, ``steer0``,
+                                       ``steer1``), ``enabled_q``,
+                                       ``inv_valid_q``, ``edge_pending_q``,
+                                       ``update_start_q``, ``reseed_start_q``,
+                                       ``weight_start_q``, ``weight_pending_q``,
+                                       ``weight_running_q``, ``clear_q``,
+                                       ``slot_cycle_q``, ``write_cycle_q``,
+                                       ``st_ticks``, ``st_updates``,
+                                       ``st_commit_tick``, ``st_command_tick``,
+                                       ``st_skips``, ``st_flag_skip``,
+                                       ``st_update_cycles``, ``inv0_ren``,
+                                       ``inv1_ren``, ``read0_valid_q``,
+                                       ``read1_valid_q``
+lane                         clk_core  ``valid``, ``first``, ``last``, ``conj``,
+                             gated     ``round`` and ``shift`` of the
+                                       ``operand_``, ``part_`` and ``product_``
+                                       stages, ``sum_valid``, ``sum_round``,
+                                       ``sum_shift``, ``shifted_valid``,
+                                       ``round_valid``
+``u_sched.u_recip``          clk_core  ``stage_valid``
+``u_sched.u_update_ctrl``    clk_core  ``updating``, ``reseeding``, ``count``,
+                                       ``inv0_wen``, ``inv1_wen``, ``s_q``, ``p_q``
+``u_sched.u_weight_ctrl``    clk_core  ``busy``, ``count``, ``wgt_wen``,
+                                       ``swap_pending``, ``countdown``,
+                                       ``wgt_half``, ``wgt_valid``, ``swaps``,
+                                       ``late_swaps``, ``flag_q0``, ``flag_q1``
+``u_beam``                   clk_core  ``start``, ``start_edge``, ``read_active``,
+                                       ``read_index``, ``data_valid``,
+                                       ``weight_valid``, ``multiply_valid``,
+                                       ``accumulate_valid``, ``beam0_done``,
+                                       ``beam1_done``, ``beam1_edge``
+``u_cdc``, core side         clk_core  ``status_req_c``, ``commit_ack_c``,
+                                       ``commit_pending``, ``command_ack_c``,
+                                       ``command_pending``, ``command_enable``,
+                                       ``command_reseed``, ``command_clear``,
+                                       ``win_busy_c``, ``win_ack_c``,
+                                       ``win_rd_start``, synchronizers
+                                       ``u_sync_apb_rst``, ``u_sync_status_ack``,
+                                       ``u_sync_commit_req``,
+                                       ``u_sync_command_req``, ``u_sync_win_req``
+``u_apb_rst``                pclk      ``meta``, ``rst_n``
+``u_apb_regs``               pclk      ``settle_count``, ``win_wait``,
+                                       ``win_start_p``, ``win_loaded``, the shadow
+                                       registers (``shadow_decim_m1``,
+                                       ``shadow_forget_m``, ``shadow_window_m1``,
+                                       ``shadow_load_shift``, ``shadow_load_min``,
+                                       ``shadow_steer0``, ``shadow_steer1``),
+                                       ``irq_mask``, ``win_addr_p``,
+                                       ``commit_start_p``, ``command_start_p``,
+                                       ``command_enable_p``, ``command_reseed_p``,
+                                       ``command_clear_p``
+``u_cdc``, pclk side         pclk      ``status_ack_p``, ``status_live_p``,
+                                       ``status_mirror_p``, ``commit_req_p``,
+                                       ``command_req_p``, ``win_wait_p``,
+                                       ``win_req_p``, ``win_done_p``,
+                                       ``win_error_p``, synchronizers
+                                       ``u_sync_core_rst``, ``u_sync_status_req``,
+                                       ``u_sync_commit_ack``,
+                                       ``u_sync_command_ack``, ``u_sync_win_ack``
+===========================  ========  ==============================================
+
+Registers without a reset are left out. The data paths of every unit have
+none, and the other unreset registers are listed with the reason in the
+following table.
+
+===================  ======================================  ========================================
+Group                Registers                               Reason
+===================  ======================================  ========================================
+Handshake data       ``u_cdc``: the commit and command       loaded only with a request or an answer,
+                     payloads (``hold_*`` and the core's     and kept without reset by section 9.2 of
+                     ``commit_*`` copy), ``hold_win_addr``,  the specification, so that a reset of
+                     ``win_rd_addr``, ``status_word_c``,     one side never changes a word that the
+                     ``win_word_c``, ``win_data_p``,         other side is taking
+                     ``win_seq_p``
+Pipeline tags        ``u_beam``: ``read_half``,              carried beside a valid or enable bit
+                     ``read_weights_valid``,                 that is reset, and used only with it
+                     ``sample_edge``,
+                     ``data_weights_valid`` and the index
+                     and edge tags of its stages;
+                     ``u_cov_acc``: ``stage_element``,
+                     ``read_bank1``, ``read_defined``,
+                     ``write_addr``, ``cov0_raddr``,
+                     ``cov1_raddr``; ``u_ingress``:
+                     ``beat_user``
+Job registers        rows, beams, shifts and memory          written while a job runs, and read only
+                     addresses of ``u_update_ctrl``,         under busy, valid or write-enable bits
+                     ``u_weight_ctrl`` and ``u_recip``, and  of that job, which are reset
+                     ``inv0_raddr``, ``inv1_raddr`` of
+                     ``u_sched``
+===================  ======================================  ========================================
+
+5.1 Runs and failures seen
+--------------------------
+
+``make fourstate`` on the RTL passed with 1,334 ``clk_core`` and 302
+``pclk`` cycles checked. Its verdict line was::
+
+    FOURSTATE PASSED: no unknown or wrong output in 302 pclk cycles after reset, 196 registers known
+
+The check was also run on the bad inputs of the following table. The changed
+RTL files were copies in the build folder, given to ``FOURSTATE_REPLACE``,
+and the changed testbench was a copy run by hand with the same simulator
+command.
+
+===========================  =======  ==========  ==========================================
+Change                       Output   Registers   First error
+                             errors   unknown
+===========================  =======  ==========  ==========================================
+``lbf_beam.sv`` without      0        5 of 196    ``u_beam.read_active`` at 58.240 ns, the
+the reset of                                      release of ``rst_core_n``, then
+``read_active``                                   ``data_valid``, ``weight_valid``,
+                                                  ``multiply_valid`` and
+                                                  ``accumulate_valid`` one cycle apart
+``lbf_apb_regs.sv``          5        1 of 196    ``u_apb_regs.win_wait`` at 64.000 ns,
+without the reset of                              before the ``STATUS`` read went wrong
+``win_wait``
+Both resets one cycle long   8        175 of 196  stream outputs and ``u_core_rst.rst_n``
+(``+core_reset_cycles=1``,                        at 0.910 ns
+``+pclk_reset_cycles=1``)
+Testbench expecting 197      1        0 of 196    ``196 registers sampled, expected 197``,
+registers                                         counted among the output errors
+===========================  =======  ==========  ==========================================
+
+Each failing run ended with a verdict line of the form
+``FOURSTATE FAILED: 0 unknown or wrong output samples, 5 of 196 registers
+unknown after reset``.
+
+Before the registers were watched, the copy without the reset of
+``read_active`` passed, because the unknown valid bits reach no output.
+
+6. Results
 ==========
 
-The run times of the following table were measured with Verilator 5.046,
-building the bench at ``-O1`` as the sign-off bench check does, one run at a
-time on the shared machine. The runs used the RTL in ``rtl/`` and the cases
-written by ``python3 model/gen_cases.py``. The CPU time is the one that
-Verilator reports at the end of each run.
+The run times of the following table come from the bench check of
+``signoff run signoff/libourne_bf.toml -j 2 --only design,bench``, which
+builds the bench in Verilator 5.046 at ``-O1``, on the shared machine. The
+runs used the RTL in ``rtl/``, the testbench of the commit that added the
+setup-phase sweep and the cases written by ``python3 model/gen_cases.py``.
+The CPU time is the one that Verilator reports at the end of each run.
 
 ==================================  ==========  ==============  ========
 Run                                 CPU time    Simulated time  Result
 ==================================  ==========  ==============  ========
-``+test=workload``                  0.85 s      82 us           pass
-``+test=swap_edges +spacing=16``    0.09 s      11 us           pass
-``+test=swap_edges +spacing=18``    0.10 s      12 us           pass
-``+test=window``                    1.04 s      151 us          pass
-``+test=window_long``               6.98 s      957 us          pass
-``+test=reseed``                    0.38 s      46 us           pass
-``+test=silent``                    0.97 s      127 us          pass
-``+test=saturation``                0.06 s      11 us           pass
-``+test=commits``                   0.22 s      36 us           pass
-``+test=reset_core``                0.58 s      117 us          pass
-``+test=reset_apb``                 0.66 s      112 us          pass
-``+test=reset_both``                0.33 s      38 us           pass
-Total                               12.3 s
+``+test=workload``                  0.54 s      82 us           pass
+``+test=swap_edges +spacing=16``    0.08 s      11 us           pass
+``+test=swap_edges +spacing=18``    0.09 s      12 us           pass
+``+test=window``                    1.08 s      151 us          pass
+``+test=window_long``               6.20 s      957 us          pass
+``+test=reseed``                    0.26 s      46 us           pass
+``+test=silent``                    0.77 s      127 us          pass
+``+test=saturation``                0.05 s      11 us           pass
+``+test=commits``                   0.17 s      36 us           pass
+``+test=reset_core``                0.61 s      117 us          pass
+``+test=reset_apb``                 0.74 s      121 us          pass
+``+test=reset_both``                0.27 s      38 us           pass
+Total                               10.9 s
 ==================================  ==========  ==============  ========
 
 The workload run printed ``sample_cycles`` 16, ``latency_min_cycles`` and
 ``latency_max_cycles`` 25, ``update_cycles`` 107 and ``lanes`` 2. In the
-window read sweep, 24 of 40 offsets completed without ``PSLVERR``. Every
-commit in the ``presetn`` sweep was taken, so the dropped side of that sweep
-was not exercised on this RTL. The runs also passed in the team simulator,
-and in Verilator from random register states (three seeds) and from all
-ones. The netlist runs are made by the sign-off and are not reported here.
+window read sweep, 24 of 40 offsets completed without ``PSLVERR``. In the
+first ``presetn`` sweep of ``reset_apb`` every commit was taken. In the
+setup-phase sweep the write at offset -2 completed after 22 wait states and
+its commit of the reset values was taken, the commit at offset -1 was
+dropped, and those at offsets 0 to 2 were taken, as section 2.4 expects::
 
-6. Known limits
+    presetn at setup offset -2: COMMIT write after 22 wait states, commit taken
+    presetn at setup offset -1: COMMIT write after 0 wait states, commit dropped
+    presetn at setup offset 0: COMMIT write after 0 wait states, commit taken
+    presetn at setup offset 1: COMMIT write after 0 wait states, commit taken
+    presetn at setup offset 2: COMMIT write after 0 wait states, commit taken
+
+The ``reset_apb`` run gave the same outcome at every offset in the team
+simulator, in Verilator from random register states (seeds 1 to 3) and from
+all ones, and at ``+pclk_phase_ns`` of 0, 0.45, 1.3, 2.2, 3.1 and 3.95. The
+other runs were repeated in those settings only with the testbench before
+the setup-phase sweep, where they passed. The netlist runs are made by the
+sign-off and are not reported here.
+
+The setup-phase check was seen to fail on a copy of ``lbf_cdc.sv`` in the
+build folder whose ``commit_req_p`` has no ``presetn`` reset, so that the
+request is cleared only once the ``pclk`` side sees the core in reset. The
+bench was built by hand in Verilator at ``-O1`` with the copy in place of the
+RTL file. At offset -1 the commit was taken, and ``reset_apb`` ended with::
+
+    ERROR at 114050.462 ns, clk_core cycle 125468, pclk cycle 28513: presetn at setup offset -1: commit taken, expected dropped
+    BENCH FAIL 1 errors
+
+The coverage check of the same testbench (``signoff run
+signoff/libourne_bf.toml -j 2 --only coverage,mutants``) reached 99.5% of
+lines and 99.3% of branches.
+
+7. Known limits
 ===============
 
-The testbench does not cover the points of the following table.
+The testbench and the four-state check do not cover the points of the
+following table.
 
 ======================================  ======================================
 Point                                   Reason
@@ -432,9 +672,17 @@ Mirror age                              checked only for ``SAMPLES`` after
 Payload of a commit under ``presetn``   only D and N of ``CONFIG`` are
                                         observed, not ``LOAD``, ``LOAD_MIN``
                                         or the steering vectors
-``presetn`` during the ``COMMIT``       not swept, because a transfer held
-write itself                            through the reset commits the reset
-                                        values
+``presetn`` more than two cycles        not swept, because the ``pclk`` side
+before a ``COMMIT`` setup phase         is then in reset at the setup phase,
+                                        and the write is held as at offset -2
+``CONTROL`` write under ``presetn``     not swept, so the dropped and taken
+                                        outcomes of a command are not run,
+                                        although its request has the same form
+                                        as the commit's
+A lost reset on a register that is      not seen by the four-state check,
+loaded in every cycle                   because such a register (for example
+                                        ``m_axis_tvalid``) is known before its
+                                        reset releases
 A beat dropped while a ``CLEAR`` takes  the model clears ``DROPS`` at the
 effect                                  tick's beat, and no run places a drop
                                         there
