@@ -154,7 +154,8 @@ module fourstate_tb;
   // Register checks
   // ==========================================================================
 
-  // Every register that the RTL resets, by hierarchical name, outputs aside.
+  // Every register that the RTL resets and both reset synchronizers, by
+  // hierarchical name, outputs aside.
   // Each register is reported once, at the first sample that finds it unknown.
   int register_errors = 0;
   bit register_watched [string];
