@@ -133,6 +133,14 @@ Output                                 Condition
                                        value other than 0x00000004
 =====================================  ===========================================
 
+Besides the outputs, the testbench samples by hierarchical name every
+register that the RTL resets and both reset synchronizers, 196 registers in
+all, at every falling edge of their own clock from the release of their
+reset pin to the end of the run. A register that is unknown in any sample
+fails the check, and so does a run that sampled any other number of
+registers. The registers are listed in the testbench document, section 5,
+with the unreset ones that are left out and why.
+
 A missing file, a simulation that ends without a verdict or one that runs
 longer than 600 s also fails the check.
 
@@ -143,7 +151,7 @@ The run of ``make fourstate`` on the RTL passed in under a second, with 1,334
 ``clk_core`` and 302 ``pclk`` cycles checked. ``STATUS`` read 0x00000004
 (``ENABLED`` set). Its verdict line was::
 
-    FOURSTATE PASSED: no unknown or wrong output in 302 pclk cycles after reset
+    FOURSTATE PASSED: no unknown or wrong output in 302 pclk cycles after reset, 196 registers known
 
 3. Failures seen
 ================
@@ -174,11 +182,14 @@ Four-state  reset of ``win_wait`` taken out of a copy of      ``5 unknown or wro
                                                               an unknown ``apb_pready``.
 ==========  ================================================  =======================================
 
-A copy of ``lbf_beam.sv`` without the reset of ``read_active`` passed the
-four-state check. The unknown value passes along the valid bits of the beam
-pipeline, but every term that reaches an output also compares the pipeline
-index, which follows the reset ``read_index`` and stays false. An unknown
-masked in this way is outside what the check can see.
+Before the registers were sampled, a copy of ``lbf_beam.sv`` without the
+reset of ``read_active`` passed the four-state check, because every term
+that reaches an output also compares the pipeline index, which follows the
+reset ``read_index`` and stays false. With the register samples the same
+copy fails with ``u_beam.read_active unknown after reset`` and four more
+unknown valids of the beam pipeline (testbench document, section 5.1). A lost
+reset on a register that is loaded in every cycle, such as the output valid,
+is known again before its reset ends, so the check cannot see it.
 
 4. Running the checks
 =====================
