@@ -391,10 +391,14 @@ values, so software commits again after a core reset.
 
 A reset of ``pclk`` alone resets the shadow registers, the status mirrors,
 ``IRQ_MASK`` and ``irq``. While it lasts ``apb_pready`` is low. The core keeps
-running with its active configuration. A commit or command whose request has
-not been seen by ``clk_core`` when ``presetn`` asserts is dropped. One that
-has been seen is taken whole, because the commit and command payloads are held
-in registers that no reset clears, and ``clk_core`` copies them within three
+running with its active configuration. ``presetn`` reaches the ``pclk`` flops
+through a reset synchronizer, so it acts at the third rising ``pclk`` edge
+after the pin falls. A commit or command whose request has not risen when
+the synchronized reset acts is dropped, and no request rises after it. A
+request that has risen is held for at least one ``pclk`` cycle, longer than
+two ``clk_core`` cycles, so ``clk_core`` always sees it, and it is taken
+whole, because the commit and command payloads are held in registers that no
+reset clears, and ``clk_core`` copies them within three
 of its cycles of seeing the request.
 
 The registers that hold data across a handshake (the commit and command
