@@ -659,6 +659,35 @@ verdict ports [expr {[llength $unplaced] == 0 && [llength $inside_pins] == 0}] \
 # Supply
 # ----------------------------------------------------------------------------
 
+proc overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  set x1 [expr {max($ax1, $bx1)}]
+  set y1 [expr {max($ay1, $by1)}]
+  set x2 [expr {min($ax2, $bx2)}]
+  set y2 [expr {min($ay2, $by2)}]
+  if {$x1 < $x2 && $y1 < $y2} {
+    return [list $x1 $y1 $x2 $y2]
+  }
+  return {}
+}
+
+proc touches {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
+proc inside {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 >= $bx1 && $ay1 >= $by1 && $ax2 <= $bx2 && $ay2 <= $by2}]
+}
+
+proc box_rect {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -704,6 +733,56 @@ if {[llength $power_columns] < 2 || [llength $ground_columns] < 1} {
     -pitch $top_m8_pitch -offset $top_m8_offset -starts_with POWER -extend_to_boundary
   add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $stack_cut_pitch
   pdngen
+
+  # The grid generator stops 0.5 um short of an instance, but a wide M8
+  # strap needs 1.0 um beside the block's own M8 when the abstract covers
+  # it, so the M8 straps and their vias that come closer are taken out
+  set clearance [expr {round($top_m8_clearance * $dbu)}]
+  set m8 [$tech findLayer M8]
+  set removed_straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        set on_m8 [expr {[$box getTechLayer] eq $m8}]
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          set on_m8 [expr {[$via getBottomLayer] eq $m8 || [$via getTopLayer] eq $m8}]
+        }
+        if {!$on_m8} {
+          continue
+        }
+        foreach instance $instance_names {
+          lassign [box_rect [[$block findInst $instance] getBBox]] x1 y1 x2 y2
+          set near [list [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] \
+            [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
+          if {[overlap [box_rect $box] $near] ne ""} {
+            if {![$box isVia]} {
+              lappend removed_straps [box_rect $box]
+            }
+            odb::dbSBox_destroy $box
+            break
+          }
+        }
+      }
+    }
+  }
+
+  # The pin shapes that the grid generator put at the ends of those straps
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $m8} {
+          continue
+        }
+        foreach strap $removed_straps {
+          if {[touches [box_rect $box] $strap]} {
+            odb::dbBox_destroy $box
+            break
+          }
+        }
+      }
+    }
+  }
 }
 
 # The grid generator keeps its straps clear of the instances, because the
@@ -781,35 +860,6 @@ write_def $readin_dir/$top_design.def
 # ----------------------------------------------------------------------------
 # Geometry of the routed top
 # ----------------------------------------------------------------------------
-
-proc overlap {a b} {
-  lassign $a ax1 ay1 ax2 ay2
-  lassign $b bx1 by1 bx2 by2
-  set x1 [expr {max($ax1, $bx1)}]
-  set y1 [expr {max($ay1, $by1)}]
-  set x2 [expr {min($ax2, $bx2)}]
-  set y2 [expr {min($ay2, $by2)}]
-  if {$x1 < $x2 && $y1 < $y2} {
-    return [list $x1 $y1 $x2 $y2]
-  }
-  return {}
-}
-
-proc touches {a b} {
-  lassign $a ax1 ay1 ax2 ay2
-  lassign $b bx1 by1 bx2 by2
-  return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
-}
-
-proc inside {a b} {
-  lassign $a ax1 ay1 ax2 ay2
-  lassign $b bx1 by1 bx2 by2
-  return [expr {$ax1 >= $bx1 && $ay1 >= $by1 && $ax2 <= $bx2 && $ay2 <= $by2}]
-}
-
-proc box_rect {box} {
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
 
 # Metal shapes of a net's routing, as {layer x1 y1 x2 y2}, vias taken apart
 # into their metal boxes

@@ -44,6 +44,10 @@ set top_m8_spacing   0.600
 set top_m8_pitch     5.400
 set top_m8_offset    1.000
 
+# Distance of the top's M8 from an instance: the spacing of a wide M8 shape
+# (1.0 um from a width of 1.0 um on) to the block's own M8
+set top_m8_clearance 1.000
+
 # Reach of the M9 straps over an instance beyond its outline, past the
 # strap ends that the grid generator leaves 0.5 um short of it
 set top_strap_gap    1.000
