@@ -830,8 +830,8 @@ foreach instance $instance_names {
 foreach net {VDD VSS} {
   set grid_report $readin_dir/readin_grid_$net.rpt
   file delete $grid_report
-  if {[catch {check_power_grid -net $net -error_file $grid_report} message]} {
-    lappend supply_faults "$net: $message, see $grid_report"
+  if {[catch {check_power_grid -net $net -error_file $grid_report}]} {
+    lappend supply_faults "$net is not connected, see $grid_report"
   }
 }
 verdict supply [expr {[llength $supply_faults] == 0}] \
@@ -844,10 +844,10 @@ verdict supply [expr {[llength $supply_faults] == 0}] \
 
 set_routing_layers -signal $top_signal_layers
 set route_error ""
-if {[catch {global_route} message]} {
-  set route_error "global route: $message"
-} elseif {[catch {detailed_route -output_drc $readin_dir/readin_route_drc.rpt -verbose 0} message]} {
-  set route_error "detailed route: $message"
+if {[catch {global_route}]} {
+  set route_error "global routing stopped, see its log"
+} elseif {[catch {detailed_route -output_drc $readin_dir/readin_route_drc.rpt -verbose 0}]} {
+  set route_error "detailed routing stopped, see its log"
 }
 verdict routing [expr {$route_error eq ""}] \
   [expr {$route_error ne "" ? $route_error : "$pin_count top nets routed on $top_signal_layers"}]
