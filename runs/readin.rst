@@ -1,0 +1,193 @@
+..  ==========================================================================
+..  readin.rst    Top-level read-in of the hand-off views
+..  ==========================================================================
+
+=====================================
+Run record: top-level read-in
+=====================================
+
+1. Runs
+=======
+
+``make readin`` places four instances of the abstract in a test top,
+routes a port to every pin and times the top through the Liberty views
+(the integration notes, section 11). The runs are listed in the following
+table. Each took 11 s to 15 s on four threads.
+
+==========  ===================================  =========  ================================
+Run         Views                                Script     Command
+==========  ===================================  =========  ================================
+readin-1    ``build/handoff`` as written from    8da2734    ``make readin``
+            signoff-4 (abstract sha256
+            ``972a0e7d``)
+readin-2    ``build/handoff-dev`` of run         527fa4b    ``make readin
+            handoff-1 (abstract ``b7bbf3fb``,               READIN_VIEWS=build/handoff-dev
+            slow Liberty ``f148c9c2``)                      READIN_BUILD=build/readin/dev``
+==========  ===================================  =========  ================================
+
+The Liberty views, netlist and constraints of both are those of the
+signoff-4 layout, and the timing figures of the two runs are equal. During
+this work ``build/handoff`` was emptied, as the new hand-off target does
+before it writes, so readin-1 could not be repeated with the later script.
+
+2. Signoff-4 views
+==================
+
+Run readin-1 failed two rules.
+
+.. code-block:: text
+
+   FAIL  over_block   110 top shapes inside an outline off their pins: bf0_apb_paddr[3] on M4 at (4.320, 124.176) in u_bf0; ...
+   FAIL  boundary_drc 30 markers at the block boundary, 0 report lines not understood: Lef58EolKeepOut on M4 at (4.4040, 25.9680) net:bf0_s_axis_tdata[41] inst:u_bf0; ...
+   READIN CHECK FAILED: 2 checks (over_block, boundary_drc) on build/handoff/libourne_bf.lef
+
+The abstract held the block's detailed shapes as obstructions, and none of
+them reached the outline. The M4 obstructions stopped at 119.832 um, so the
+outermost M4 track along the north edge (119.856 um to 119.880 um) was free,
+and the router ran top wires along it and along the south edge, with their
+vias, on M3 to M7.
+
+Of the 30 markers, 28 were line-end keep-outs at the inner end of the pins
+``s_axis_tdata[41]``, ``[46]`` and ``[50]`` and of ``rst_core_n`` on every
+instance. There the block's own via landing on the pin's net (M4 from 0.084
+to 0.101 um for ``s_axis_tdata[41]``) was written as an obstruction that
+touches the pin. The other two were M5 spacing markers at ``apb_prdata[12]``
+of the two R0 instances, whose pin lies 0.024 um from the corner of an M5
+obstruction.
+
+A blockage of M2 to M7 over each outline was tried in the test top, and
+left 4,120 markers at the pins, so it was not kept. The abstract of run
+handoff-1 was written with cover obstructions instead.
+
+3. Handoff-1 views
+==================
+
+Run readin-2 passed every rule on the signal nets and failed two on the
+supply.
+
+.. code-block:: text
+
+   PASS  pin_access   1708 signal pins reached on their own layer
+   PASS  over_block   no top metal inside an outline but where it enters a pin of its net
+   FAIL  obstruction  264 top shapes on an obstruction: VDD on M9 at (179.860, 4.320) in u_bf0; ...
+   FAIL  boundary_drc 264 markers at the block boundary, 0 report lines not understood: Short on M9 at (7.0600, 4.3200) net:VDD inst:u_bf0; ...
+   PASS  top_drc      no rule marker away from the blocks
+   READIN CHECK FAILED: 2 checks (obstruction, boundary_drc) on build/handoff-dev/libourne_bf.lef
+
+The cover on M9 spans the whole outline and so lies over the 66 M9 supply
+pins. The top's straps over the pins are the only way to join them on M9,
+and the router's checker reads each of the 264 as a short with the cover
+(``bbox = (7.0600, 4.3200) - (7.6600, 124.2000) on Layer M9``). The signoff-4
+abstract covered the pins with its detailed M9 obstruction too, but the
+checker did not mark the straps there. The fix lies in the abstract, which
+must leave the supply pins out of the M9 cover. It stays open with the
+hand-off views.
+
+The first run on these views also had four M8 spacing markers, where the
+grid generator's M8 straps passed 0.5 um from an outline and the cover made
+the block's M8 a wide shape that needs 1.0 um. The script now takes out the
+M8 straps closer than 1.0 um, as the following table shows.
+
+=================================  =================  =================
+Figure (handoff-1 views)           Before (8da2734)   After (527fa4b)
+=================================  =================  =================
+M8 spacing markers at outlines     4                  0
+M9 shorts on the cover             264                264
+Supply check                       PASS               PASS
+=================================  =================  =================
+
+4. Timing through the models
+============================
+
+Both runs give the same figures. The clock tree paths of the Liberty views,
+derated, meet the block's own earliest and latest register arrival within
+2.1 ps, and the insertion of the netlist and parasitics equals the record of
+signoff-4.
+
+.. code-block:: text
+
+   clock  corner   pin         model_e   model_l     top_e     top_l   block_e   block_l
+   clock  slow     clk_core      181.4     211.2     190.9     243.4     189.3     241.4
+   clock  slow     pclk          109.1     119.6     113.6     137.8     113.0     137.0
+   record corner    recorded     views
+   record slow         224.4     224.4
+   record typical      163.5     163.5
+   record fast         129.5     129.5
+
+At the budgets of the hand-off constraints, with ideal top wires, every
+port's slack through the Liberty views equals the block's own less the
+clock reconvergence credit of its path within 1.3 ps. The credit is 0 on the
+worst input paths and 8.3 ps on the worst beam output at SS, where the port
+register and the budget reference share the first clock buffers. The worst port of each
+group is given below at SS. The group minima of the top and the block may
+come from different ports, as for the hold of ``apb_out``.
+
+.. code-block:: text
+
+   budget corner   group         top_s     top_h   block_s    credit   block_h    credit
+   budget slow     apb_in        889.4      34.7     889.8       0.0      34.9       0.0
+   budget slow     s_axis         90.8      68.6      91.7       0.0      68.6       0.0
+   budget slow     apb_out      1585.4     115.7    1592.6       6.7     128.2       6.7
+   budget slow     m_axis        115.5     128.2     124.3       8.3     137.3       8.3
+
+With the routed top wires the beam outputs of ``u_bf0`` lost 4.8 ps of setup
+slack to the east channel, and the clock pins of the two inner instances
+arrived 24 ps and 28 ps later than those at the die edge (run readin-2).
+
+5. Checks seen failing
+======================
+
+The read-in was run on two broken copies of the handoff-1 abstract, made as
+follows.
+
+.. code-block:: text
+
+   sed 's/RECT  0 48.048 0.084 48.072 ;/RECT  3.000 48.048 3.084 48.072 ;/' \
+     build/handoff-dev/libourne_bf.lef > build/readin/bad_moved.lef
+   awk '/^  PIN s_axis_tdata\[100\]$/,/^  END s_axis_tdata\[100\]$/ {next} {print}' \
+     build/handoff-dev/libourne_bf.lef > build/readin/bad_removed.lef
+   make readin READIN_VIEWS=build/handoff-dev READIN_LEF=build/readin/bad_moved.lef \
+     READIN_BUILD=build/readin/bad_moved
+
+Both failed, and make stopped with an error, as the following table shows.
+
+=====================================  =================================================
+Abstract                               Result
+=====================================  =================================================
+``s_axis_tdata[100]`` removed          ``pin_lists`` failed, with ``s_axis_tdata`` of
+                                       256 bits in the three Liberty views and the
+                                       netlist and with a gap at bit 100 in the LEF
+``s_axis_tdata[100]`` moved 3 um into  ``ports`` failed on the four pins off the
+the obstruction                        outline, and ``routing`` because the global
+                                       router found no track into the pin
+=====================================  =================================================
+
+The first lines of the two reports read as follows.
+
+.. code-block:: text
+
+   FAIL  pin_lists    s_axis_tdata is input 256 in Liberty libourne_bf_slow/libourne_bf, input with gaps in the LEF (s_axis_tdata[100] only in Liberty libourne_bf_slow/libourne_bf); ...
+   READIN CHECK FAILED: 1 checks (pin_lists) on build/readin/bad_removed.lef
+
+   FAIL  ports        4 pins off the outline (bf0_s_axis_tdata[100], bf1_s_axis_tdata[100], bf2_s_axis_tdata[100], bf3_s_axis_tdata[100]), 0 ports unplaced
+   FAIL  routing      global routing stopped, see its log
+   READIN CHECK FAILED: 2 checks (ports, routing) on build/readin/bad_moved.lef
+
+On the signoff-4 abstract the moved pin was reached through the
+obstruction, and ``obstruction`` failed on 24 shapes. In a copy of the
+script that left out the straps over the supply pins, the supply check
+failed on both nets.
+
+6. Open and unchecked
+=====================
+
+* The supply pins under the M9 cover of handoff-1 (section 3).
+* The views of the reworked grid of ``runs/ir.rst`` do not exist yet and
+  were not read.
+* Only the functional mode is timed, because the views hold no other, and
+  the routed top's timing is reported without a limit.
+* The top was checked by the router's checker alone. No DRC deck, LVS or
+  drop analysis ran on it.
+* ``scan_en`` is a top port held at 0 in the timing, not a tie cell.
+* A connection of the supply pins from the Pad layer above M9 was not
+  tried.
