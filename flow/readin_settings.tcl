@@ -83,13 +83,12 @@ set record_tolerance  0.1
 set port_driver     BUFx4_ASAP7_75t_R
 set port_load       5
 
-# Port groups whose budgets the top must meet, each with the clock of its
-# budget
+# Port groups whose budgets the top must meet, for the reports
 set budget_groups {
-  s_axis   {ports {s_axis_*}                                            direction in  clock clk_core}
-  m_axis   {ports {m_axis_*}                                            direction out clock clk_core}
-  apb_in   {ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} direction in  clock pclk}
-  apb_out  {ports {apb_prdata* apb_pready apb_pslverr irq}               direction out clock pclk}
+  s_axis   {s_axis_*}
+  m_axis   {m_axis_*}
+  apb_in   {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
+  apb_out  {apb_prdata* apb_pready apb_pslverr irq}
 }
 
 # ----------------------------------------------------------------------------
@@ -186,8 +185,8 @@ proc group_ports {budgets} {
   set groups {}
   dict for {port budget} $budgets {
     set found other
-    dict for {group spec} $budget_groups {
-      foreach pattern [dict get $spec ports] {
+    dict for {group patterns} $budget_groups {
+      foreach pattern $patterns {
         if {[string match $pattern $port]} {
           set found $group
           break
