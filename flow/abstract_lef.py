@@ -278,6 +278,19 @@ def read_abstract(path):
 
 # The writer leaves cut layers out of the cover obstructions. Each cut layer
 # of the wiring gets a cover over the whole block, as the metal layers have.
+# The supply layer holds nothing but the supply pins, so its cover is taken
+# out: over the pins it would read as a short with every top strap on them.
+def drop_cover(lines, start, end, layer):
+    kept = lines[:start + 1]
+    skipping = False
+    for line in lines[start + 1:end]:
+        if line.strip().startswith("LAYER "):
+            skipping = line.split()[1] == layer
+        if not skipping:
+            kept.append(line)
+    return kept + lines[end:]
+
+
 def add_covers(arguments):
     layers, tech_vias = read_technology(arguments.tech)
     die, pins, masters, used = read_def(arguments.def_file, layers, tech_vias)
@@ -295,9 +308,10 @@ def add_covers(arguments):
     for name in cuts:
         added += [f"    LAYER {name} ;", f"     RECT  0 0 {width:g} {height:g} ;"]
     lines[end:end] = added
+    lines = drop_cover(lines, start, end + len(added), SUPPLY_LAYER)
     with open(arguments.output, "w") as output:
         output.write("\n".join(lines) + "\n")
-    print(f"abstract: cover obstructions added on {' '.join(cuts) or 'no cut layer'}")
+    print(f"abstract: cover obstructions added on {' '.join(cuts) or 'no cut layer'}, none on {SUPPLY_LAYER}")
     return 0
 
 
@@ -372,12 +386,17 @@ def check(arguments):
                 f"USE {pin['use']}, {len(pin['shapes'])} shapes on {' '.join(layers_used) or 'no layer'}"
                 + (", as in the DEF" if same else ", not as in the DEF"))
 
-    # Obstructions
-    needed = [name for name in layers if layers[name] in ("ROUTING", "CUT") and name in used]
+    # Obstructions, on every layer in use but the supply layer, whose pins
+    # the top must be able to strap over
+    needed = [name for name in layers if layers[name] in ("ROUTING", "CUT") and name in used
+              and name != SUPPLY_LAYER]
     missing = [name for name in needed if not macro["obs"].get(name)]
     verdict(not missing, "obstructions",
             f"{len(needed)} layers in use ({needed[0]} to {needed[-1]}), "
             + ("every one obstructed" if not missing else f"none on {' '.join(missing)}"))
+    verdict(not macro["obs"].get(SUPPLY_LAYER), "supply layer",
+            f"no obstruction on {SUPPLY_LAYER}" if not macro["obs"].get(SUPPLY_LAYER)
+            else f"{len(macro['obs'][SUPPLY_LAYER])} obstruction shapes on {SUPPLY_LAYER} over the supply pins")
 
     failures = results.count(False)
     if failures:
