@@ -390,29 +390,31 @@ verdict clock_model [expr {[llength $clock_differences] == 0}] \
      : [format "clock tree paths of the Liberty views give the block's register arrivals within %.1f ps (limit %.1f)" \
           $worst_clock $clock_tolerance]}]
 
-# Insertion delay recorded by the clock check of the layout
+# Insertion delay in the clock reports that come with the views, which the
+# hand-off measured on the routed layout
 set record_differences {}
-if {[catch {open $insertion_record} record_file]} {
-  verdict clock_record 0 "cannot read $insertion_record"
-} else {
+foreach corner $readin_corners {
+  set code   [dict get $corner_libraries $corner]
+  set report [format $insertion_record $corner]
+  if {[catch {open $report} record_file]} {
+    lappend record_differences "cannot read $report"
+    continue
+  }
   set record_text [read $record_file]
   close $record_file
-  foreach corner $readin_corners {
-    set code [dict get $corner_libraries $corner]
-    if {![regexp -line "^func\\s+$code\\s+(\[0-9.\]+)\\s" $record_text -> recorded]} {
-      lappend record_differences "no $code insertion in $insertion_record"
-      continue
-    }
-    set flat [dict get $block_figures $corner clk_core insertion]
-    lappend record_table [list $corner $recorded $flat]
-    if {abs($flat - $recorded) > $record_tolerance} {
-      lappend record_differences [format "%s: views %.1f ps, recorded %.1f ps" $code $flat $recorded]
-    }
+  if {![regexp -line {^insertion delay\s+([0-9.]+)\s} $record_text -> recorded]} {
+    lappend record_differences "no insertion delay in $report"
+    continue
   }
-  verdict clock_record [expr {[llength $record_differences] == 0}] \
-    [expr {[llength $record_differences] ? [join $record_differences {; }] \
-       : "clk_core insertion of the views equals the record of $insertion_record at [llength $readin_corners] corners"}]
+  set flat [dict get $block_figures $corner clk_core insertion]
+  lappend record_table [list $corner $recorded $flat]
+  if {abs($flat - $recorded) > $record_tolerance} {
+    lappend record_differences [format "%s: views %.1f ps, reported %.1f ps" $code $flat $recorded]
+  }
 }
+verdict clock_record [expr {[llength $record_differences] == 0}] \
+  [expr {[llength $record_differences] ? [join $record_differences {; }] \
+     : "clk_core insertion of the views equals the hand-off clock reports at [llength $readin_corners] corners"}]
 
 set budget_differences {}
 set budget_table {}

@@ -71,9 +71,9 @@ set boundary_reach   1.000
 set clock_tolerance   3.0
 set budget_tolerance  1.5
 
-# Insertion of the views against the clock check of the recorded sign-off
-# run, whose figures carry one decimal
-set insertion_record  runs/signoff_final.txt
+# Insertion of the views against the hand-off clock report of each corner,
+# whose figures carry one decimal
+set insertion_record  $views_dir/clk_core_func_%s.rpt
 set record_tolerance  0.1
 
 # ----------------------------------------------------------------------------
