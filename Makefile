@@ -276,6 +276,13 @@ signoff: $(FLOW_BUILD)/final.def $(GDS_FILE) handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/libourne_bf || { echo "FAILED: signoff run"; status=1; }; \
 	exit $$status
 
+# Excerpts of a whole run for runs/, from the saved log of make signoff
+RUN      ?= release-1
+MAKE_LOG ?= build/make_signoff.log
+
+excerpts: $(MAKE_LOG)
+	flow/excerpts.sh $(RUN) $(MAKE_LOG) build
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -299,5 +306,5 @@ ci-early: ci-flow
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early
 
 .PHONY: floorplan gplace place cts route finish eco gds handoff check-floorplan check-floorplan-final \
-        check-clocks check-vt check-slices early-place ir-estimate picture signoff \
+        check-clocks check-vt check-slices early-place ir-estimate picture signoff excerpts \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci
