@@ -395,27 +395,52 @@ written before extraction, which drops the router's patches.
 10. Hand-off views
 ==================
 
-``make handoff`` writes the views of the final layout to ``build/handoff``.
-The timing views come from the functional SDC less its ``set_driving_cell``
-lines, which would be counted into every arc of the model. Each corner is
-written in a session of its own, because a model written with several
+``make handoff`` writes the views of the final layout to ``build/handoff``,
+with a ``MANIFEST`` that gives each file's sha256, the source commit, whether
+the work tree differed from it, and notes measured on the files. Each corner
+is written in a session of its own, because a model written with several
 corners loaded can take the clock-to-output delay of another corner. The
-files are given in the following table.
+timing models come from the functional SDC less its ``set_driving_cell``
+lines, which would be counted into every arc. The files are given in the
+following table.
 
-==================================  =========================================
-File                                Contents
-==================================  =========================================
-``libourne_bf.lef``                 abstract with pins and obstructions
-``libourne_bf_slow.lib``,           timing model at SS, TT and FF, functional
-``libourne_bf_typical.lib``,        mode
+=================================  ===========================================
+File                               Contents
+=================================  ===========================================
+``libourne_bf.gds``                layout with the standard cells; the
+                                   register files are empty cells, because the
+                                   kit has no layout for them
+``libourne_bf.lef``                abstract: signal pins on M4 and M5 at their
+                                   edges, supply pins on M9, cover
+                                   obstructions on M1 to M8 and V1 to V8 and
+                                   none on M9, which holds only the supply pins
+``libourne_bf_slow.lib``,          timing model at SS, TT and FF, functional
+``libourne_bf_typical.lib``,       mode
 ``libourne_bf_fast.lib``
-``libourne_bf_slow.spef``,          extracted parasitics of each corner (the
-``libourne_bf_typical.spef``,       kit has one set of rules, so the three
-``libourne_bf_fast.spef``           are equal)
-``libourne_bf.v``                   final netlist
-``libourne_bf.sdc``                 the constraints the models were written
-                                    with
-==================================  =========================================
+``libourne_bf_slow.spef`` and the  parasitics, extracted once, because the kit
+typical and fast ones              has one set of rules
+``libourne_bf.v``                  netlist with fillers, taps and decaps
+``libourne_bf_logical.v``          netlist without physical-only cells
+``libourne_bf_func.sdc``           functional constraints, self-contained: the
+                                   clock-arrival helper of the sign-off
+                                   procedures is expanded to the reference
+                                   registers it chose on this layout
+``libourne_bf.sdc``                the constraints as the timer wrote them for
+                                   the models
+``clk_core_MODE_CORNER.rpt``       insertion delay and skew of ``clk_core`` in
+                                   func and shift at SS, TT and FF
+``slice/``                         the slice-placement script, the stage and
+                                   settings it runs with, its input placement,
+                                   its plan and the report of planned and final
+                                   sites
+``MANIFEST``                       checksums, source commit and notes
+=================================  ===========================================
+
+The target checks the abstract against the final DEF (pins, edges, layers,
+supply pins on M9, obstructions on every layer in use but M9), that neither
+SDC sources a file or names an installed path, and the clock reports against
+their limits. ``make readin`` then reads the views as a top-level owner
+would (integration notes, section 11).
 
 11. Flow and results
 ====================
