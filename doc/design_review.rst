@@ -88,8 +88,8 @@ reference model.
    * - R11
      - minor
      - Straps chosen from cell current alone can miss macro M4 stripes, and a single-cut stack drops about 13 mV at 3 mA.
-     - Straps of both nets cross every macro stripe.
-     - sign-off grid and ir checks: the drop at the register files is still 3.32% (open, run record ``ir.rst``), because each stripe has one single-cut V5 stack a net
+     - Straps of both nets cross every macro stripe, with two or three stacks a stripe and net and seven V5 cuts a stack (``flow/macro_straps.tcl``).
+     - sign-off grid and ir checks: 1.27% VDD, 1.00% VSS (run signoff-5; run record ``ir.rst``). The first layouts had one single-cut stack a stripe and net and dropped 3.32%
    * - R12
      - minor
      - At N x D below about 176 a readout mixes two windows.
