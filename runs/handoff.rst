@@ -117,11 +117,30 @@ Clock report with a 5 ps skew limit        ``verdict FAIL``, exit 1
 Manifest with an unlisted file             ``MANIFEST FAILED: ... unknown ['notes.txt']``
 =========================================  ===================================================
 
-A plain ``make handoff`` was not run, and the real ``build/handoff`` was not
-written. The slice files of this run are the work-tree copies of
-``flow/settings.tcl`` and ``flow/slice.tcl``, with the uncommitted changes
-that the manifest names, not the versions that placed this layout. The
-abstract was not tried in a top-level floorplan or route. The shift-mode
-SDC still sources the helper and is not part of the hand-off. The file
-table of the layout document (Libourne-BF layout, section 10) still lists
-the earlier views.
+A plain ``make handoff`` was not run in handoff-1, and the real
+``build/handoff`` was not written. The slice files of this run are the
+work-tree copies of ``flow/settings.tcl`` and ``flow/slice.tcl``, with the
+uncommitted changes that the manifest names, not the versions that placed
+this layout. The shift-mode SDC still sources the helper and is not part of
+the hand-off.
+
+2. Supply layer of the abstract
+===============================
+
+The read-in of the handoff-1 views (run readin-2 of ``runs/readin.rst``)
+found a short at each of the 264 top straps laid over the M9 supply pins of
+four instances, because the cover on M9 spanned the whole outline and so
+the pins. M9 holds nothing but the supply pins, so the abstract is now
+written with no obstruction on M9 (commit ``1392794``), and the abstract
+check requires that. The check was run once on the abstract of run
+signoff-5, written before the change, and failed:
+
+.. code-block:: text
+
+   PASS  obstructions       16 layers in use (M1 to V8), every one obstructed
+   FAIL  supply layer       1 obstruction shapes on M9 over the supply pins
+   ABSTRACT CHECK FAILED: 1 checks on .../clean5/build/handoff/libourne_bf.lef
+
+``make handoff`` on the layout of the reworked grid, with the change, gave
+``ABSTRACT CHECK PASSED: 9 checks``, and the read-in of those views passed
+every check. The views of the release are recorded in the run table.
