@@ -1,9 +1,10 @@
 # ============================================================================
-# formal.mk    Equivalence proofs of surviving mutants
+# formal.mk    Proofs and tests of the surviving mutants
 # ============================================================================
 
 FORMAL_DIR      ?= build/formal
 FORMAL_BUDGET_S ?= 1800
+FORMAL_JOBS     ?= 2
 
 # ----------------------------------------------------------------------------
 # Proofs
@@ -22,4 +23,22 @@ prove-mutants-check:
 	python3 formal/mutant_proof.py --out $(FORMAL_DIR)/check-reset --budget $(FORMAL_BUDGET_S) \
 	  --mode bmc --depth 150 --after-reset --no-lemmas --zero-start --expect-counterexample 0 3
 
-.PHONY: prove-mutants prove-mutants-check
+# ----------------------------------------------------------------------------
+# Update skip
+# ----------------------------------------------------------------------------
+
+skip-test: formal/skip_snapshots.txt
+	python3 formal/skip_test.py --out $(FORMAL_DIR)/skip --jobs $(FORMAL_JOBS)
+
+# Mutant 16 changes no output, so the test must report it as not caught
+skip-test-check: formal/skip_snapshots.txt
+	@mkdir -p $(FORMAL_DIR)
+	-python3 formal/skip_test.py --out $(FORMAL_DIR)/skip-check --jobs $(FORMAL_JOBS) --mutant 16 \
+	  | tee $(FORMAL_DIR)/skip-check.log
+	grep -q '^RTL: *BENCH PASS' $(FORMAL_DIR)/skip-check.log
+	grep -q '^SKIP TEST FAILED' $(FORMAL_DIR)/skip-check.log
+
+skip-snapshots:
+	python3 formal/skip_search.py --seed 1 --output formal/skip_snapshots.txt
+
+.PHONY: prove-mutants prove-mutants-check skip-test skip-test-check skip-snapshots
