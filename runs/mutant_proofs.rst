@@ -113,8 +113,8 @@ test reported the mutant as not caught.
 4. Update skip
 ==============
 
-The test plan (Libourne-BF testbench, section 4.2) holds that ``d = s1 + 256 alpha`` never falls
-below 2^11. That does not hold. ``formal/skip_search.py`` chooses each
+The test plan (Libourne-BF testbench, section 4.2) holds that
+``d = s1 + 256 alpha`` never falls below 2^11. That does not hold. ``formal/skip_search.py`` chooses each
 update's snapshot after a reseed so that the smallest eigenvalue of ``M'``
 against ``s1`` ends lowest. It tries 300 candidates (eigenvectors at several
 amplitudes, perturbed eigenvectors and random snapshots) and then 300 small
