@@ -550,30 +550,70 @@ alpha and one element of k exactly on a rounding tie.
     return case
 
 
+SKIP_SNAPSHOTS = REPOSITORY / "formal" / "skip_snapshots.txt"
+
+
+def play_skip_snapshots(case):
+    """Reseed at D = 16 with the m and LOAD_MIN of SKIP_SNAPSHOTS, then one
+    snapshot a tick from it, zero samples between. The last update has d
+    below 2^11 and is skipped."""
+    settings = {}
+    snapshots = []
+    for line in SKIP_SNAPSHOTS.read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "snapshot":
+            values = [int(word) for word in words[1:]]
+            snapshots.append((values[:ANTENNAS], values[ANTENNAS:]))
+        else:
+            settings[words[0]] = int(words[1])
+
+    zero = ([0] * ANTENNAS, [0] * ANTENNAS)
+    updates, skips = case.core.updates, case.core.skips
+    case.commit(config=config_word(15, settings["forget"], 63), load_shift=8,
+                load_min=settings["load"])
+    case.command(enable=1, reseed=1)
+    for sample in [zero] + snapshots:
+        ticks = case.core.ticks
+        case.stream(lambda: zero, 15)
+        case.beat(sample)
+        assert case.core.ticks == ticks + 1
+    assert case.core.updates == updates + len(snapshots) - 1
+    assert case.core.skips == skips + 1
+
+
 def case_silent():
     case = Case("silent", """
-Reseed at m = 4 and D = 16, then zero samples for 400 updates, then the
-signal (0.5, 0, ..., 0) for 64 updates, then the two-source scene for 64
+From reset, the snapshots of formal/skip_snapshots.txt, whose last update is
+skipped. Then a reseed at m = 4 and D = 16, zero samples for 400 updates, the
+signal (0.5, 0, ..., 0) for 64 updates, and the two-source scene for 64
 updates.
 """)
     scene = Scene(606)
     edges = SymbolClock([80])
     single = ([1 << 14] + [0] * (ANTENNAS - 1), [0] * ANTENNAS)
 
+    # Skipped update
+    play_skip_snapshots(case)
+    case.read_all([ADDR_UPDATES, ADDR_SKIPS, ADDR_STATUS])
+    skips = case.core.skips
+
     case.commit(config=config_word(15, 4, 63), steer0=steering(DESIRED_ANGLE),
                 steer1=steering(SECOND_ANGLE))
     case.command(enable=1, reseed=1)
 
     # Silence
+    updates = case.core.updates
     case.run_ticks(constant_source(*ZERO), 401, edges)
-    assert case.core.updates == 400
+    assert case.core.updates == updates + 400
     case.read_all([ADDR_UPDATES, ADDR_SKIPS, ADDR_STATUS])
 
     # Signal returns
     case.run_ticks(constant_source(*single), 64, edges)
     case.read_all([ADDR_UPDATES, ADDR_SKIPS, ADDR_STATUS])
     case.run_ticks(scene.sample, 64, edges)
-    assert case.core.skips == 0
+    assert case.core.skips == skips
     case.read_all(MIRRORS)
     return case
 
