@@ -131,7 +131,9 @@ Plusargs                            Case         Content
 ``+test=window_long``               window_long  one full window of 4096 snapshots
 ``+test=reseed``                    reseed       the case, with rounding ties of alpha and
                                                  ``k`` at its end, then the ``irq`` mask probe
-``+test=silent``                    silent       400 updates of zero samples and the return of a
+``+test=silent``                    silent       from reset, 18 snapshots whose last update is
+                                                 skipped (section 4.2), then after a reseed 400
+                                                 updates of zero samples and the return of a
                                                  signal
 ``+test=saturation``                saturation   the case, the ``irq`` mask probe, beats at 15,
                                                  16 and 17 cycles, the probe again
@@ -349,16 +351,20 @@ Survivor  Mutant                                   Outcome
 15        ``lbf_update_ctrl.sv:227``, bit 5 of     caught by ``reseed``: an update on a tie of
           ``Im(M' x)`` inverted before ``k`` is    ``k``, then beams from its weight job
           rounded
-16        ``lbf_update_ctrl.sv:372``, bank 0 read  none, section 4.1
+16        ``lbf_update_ctrl.sv:372``, bank 0 read  proved equivalent at the boundary of
+                                                   ``lbf_update_ctrl``, section 4.1
           address 8 in place of 0 while its
           read enable is low
 17        ``lbf_update_ctrl.sv:245``, bit 1 of     caught by ``reseed``: an update on a tie of
           ``Re(x^H k)`` stuck at 1 before alpha    alpha, then beams from its weight job
           is rounded
-94        ``lbf_beam.sv:101``, the first stage     none, section 4.1
+94        ``lbf_beam.sv:101``, the first stage     proved equivalent at the boundary of
+                                                   ``lbf_beam``, section 4.1
           of the beam MAC held valid between
           samples
-100       ``lbf_update_ctrl.sv:106``, the skip     none, section 4.2
+100       ``lbf_update_ctrl.sv:106``, the skip     caught by ``silent``: ``UPDATES``, ``SKIPS``
+                                                   and ``STATUS`` after the skipped update,
+                                                   section 4.2
           for ``d < 2^11`` never taken
 104       ``lbf_cdc.sv:507``, the core side of     caught by ``window``, swap sweep: a read whose
           the window read never busy, so that a    word and ``WIN_SEQ`` come from different
@@ -378,48 +384,48 @@ beams.
 After these additions the mutation check (``signoff run
 signoff/libourne_bf.toml --only bench,mutants``) caught 29 of 30 mutants
 drawn over all modules, with one more proved equivalent, and 18 of 20 in
-control logic, against 26 and 17 before. Survivors 16, 94 and 100 remain.
-The testbench with the setup-phase sweep of section 2.4 gave the same
-figures and the same three survivors in ``signoff run
-signoff/libourne_bf.toml -j 2 --only coverage,mutants``.
+control logic, against 26 and 17 before. With the skip snapshots in
+``silent`` (``--only design,bench,coverage,mutants``) it caught 29 of 30 and
+19 of 20, and survivors 16 and 94 remain in its count, both proved
+equivalent at their unit's boundary by the project's own proofs. Line and
+branch coverage rose to 99.7% and 99.4%.
 
-4.1 Survivors without an effect at the ports
---------------------------------------------
+4.1 Survivors proved equivalent
+-------------------------------
 
 Survivor 16 changes the read address of inverse bank 0 only in cycles in
-which its read enable is low. The macro ignores the address in those cycles,
-and the data of a cycle without a read is never taken, so the mutant changes
-nothing but an idle pin.
+which its read enable is low. Survivor 94 holds the valid of the first beam
+MAC stage high, so that between samples the pipeline runs on index 0. Both
+are proved equivalent by SymbiYosys on a miter of their unit and a mutated
+copy (``formal/``, ``make prove-mutants``): both copies have the same inputs
+and the same arbitrary power-up state, the core reset is held for 64 cycles
+and is free after, and every output is compared in every cycle, except that
+the bank 0 read address of 16 is compared only while its read enable is
+high. Survivor 16 was proved by k-induction (smtbmc with z3, 18 s) and 94 by
+pdr (abc, 140 s). The same flow ends in counterexamples on the caught
+mutants 0 and 3 (``make prove-mutants-check``). The record is
+``runs/mutant_proofs.rst``.
 
-Survivor 94 holds the valid of the first beam MAC stage high, so that
-between samples the pipeline runs on index 0. Every register that it loads
-there is loaded again by index 0 of the next sample before it is used, and
-the outputs depend only on the completions of indices 7 and 15. No output
-changes in any cycle.
+The proofs hold at the unit boundary only. The step to the block rests on
+the RTL: the bank 0 address reaches only a register-file pin that the macro
+reads with its read enable high, and the outputs of ``lbf_beam`` drive only
+the ports and the read port of ``u_wgt_mem``. That step was not proved.
 
 4.2 Update skip
 ---------------
 
-A skip needs ``d = s1 + 256 alpha`` below 2^11. Step 2 of the update keeps
-``s1`` at 2^16 or more whatever the load, and a large ``LOAD_MIN`` only
-raises ``s`` and ``d``, so alpha must be -249 or less. Because ``|x|^2`` is
-at most 2^34 and each part of ``k`` is rounded by at most half an LSB, alpha
-is at least ``16 lambda - 9``, where ``lambda`` is the smallest eigenvalue of
-``M'`` in LSB. A skip therefore needs an eigenvalue of -15 LSB or less. A
-reseed leaves 2^16 on the diagonal, and each update is a rank-one downdate
-that keeps the exact matrix positive definite while ``d`` is positive, to
-which step 8 adds at most half an LSB of rounding an element and one LSB of
-leakage on the diagonal.
-
-A greedy search with the reference model looked for a stimulus anyway. At
-each of 5,000 updates it chose, among 24 random snapshots with most parts at
-full scale and snapshots along the three weakest eigenvectors of ``M'`` at
-five amplitudes, the one that lowered the smallest eigenvalue most. It ran
-for m = 4 with ``LOAD_MIN`` of 0, 2^16 and 2^32 - 1, and for m = 10 with
-2^16. The smallest eigenvalue never fell below 6 LSB, and a full-scale
-snapshot along the weakest eigenvector would never have given a ``d`` below
-69,120. The search is not kept. No stimulus at the ports reaches the skip,
-so survivor 100 stays.
+A skip needs ``d = s1 + 256 alpha`` below 2^11. An earlier search with the
+reference model, which lowered the smallest eigenvalue of ``M'`` greedily,
+did not reach it, and this document took the skip as unreachable. A search
+that chooses snapshots against the rounding of step 8
+(``formal/skip_search.py``) found 18 snapshots after a reseed at ``D = 16``,
+``m = 4`` and ``LOAD_MIN`` of 0x10000 whose last update has ``d = -13,622``
+in the model. With 400 updates a seed, ``LOAD_MIN`` of 0x10000 gave skips for
+m = 4 (seeds 1 to 3) and m = 10 (seeds 2 and 3), and 0xFFFFFFFF gave none.
+The snapshots are kept in ``formal/skip_snapshots.txt``, and the ``silent``
+case plays them from reset before its own reseed. The RTL reads ``SKIPS`` 1,
+``UPDATES`` 17 and ``UPDATE_SKIPPED`` set, and survivor 100 reads ``SKIPS``
+0, ``UPDATES`` 0x12 and ``STATUS`` 0x05, so the run fails on it.
 
 5. Four-state reset simulation
 ==============================
