@@ -22,26 +22,25 @@ routed layout. They are listed in the following table.
 ==================================  =============================================
 View                                Contents
 ==================================  =============================================
-``libourne_bf.lef``                 abstract with pins and obstructions
+``libourne_bf.gds``                 layout, register files as empty cells
+``libourne_bf.lef``                 abstract with pins and cover obstructions
 ``libourne_bf_slow.lib``,           timing model of the functional mode at SS,
 ``libourne_bf_typical.lib``,        TT and FF
 ``libourne_bf_fast.lib``
-``libourne_bf.v``                   routed netlist
+``libourne_bf.v``,                  routed netlist, with and without the
+``libourne_bf_logical.v``           physical-only cells
+``libourne_bf_func.sdc``            functional constraints, self-contained
 ``libourne_bf.sdc``                 the constraints the models were written with
 ``libourne_bf_slow.spef`` and the   parasitics of the block's own nets
 other corners
+``clk_core_*.rpt``, ``slice/``,     clock reports, slice-placement script and
+``MANIFEST``                        report, checksums and source commit
 ==================================  =============================================
-
-Run handoff-1 adds a self-contained copy of the functional constraints, a
-netlist without physical-only cells, the GDS, clock reports and a manifest
-(``runs/handoff.rst``).
 
 ``make readin`` reads these views into a test top level and checks them
 (section 11). Every figure in these notes that is not a specification
-value names its run, the sign-off run signoff-4 or a read-in run of
-``runs/readin.rst``. Run readin-1 read the views that ``make handoff`` wrote
-from the layout of signoff-4, and run readin-2 the views of run handoff-1
-from the same layout, whose abstract carries cover obstructions.
+value names its run: the sign-off run release-1 of release 1.0, whose views
+run readin-3 read, or an earlier read-in run of ``runs/readin.rst``.
 
 2. Instance and placement
 =========================
@@ -152,41 +151,40 @@ The two are asynchronous, and every crossing inside the block is a
 handshake, so the top needs no relation between them.
 
 The insertion delay of ``clk_core`` at each corner is given in the following
-table in ps. The recorded figure is the clock check of the layout in run
-signoff-4, taken at the latest register as the midpoint of its early and
-late arrival, with the BUFx4 that the constraints put at the pin (about
-18 ps of it at SS). The Liberty clock tree path is what a top-level timer or
-tree builder reads from the views, without derate (run readin-1). The budget
-reference is the register from whose clock arrival the port budgets of
-section 5 count, measured from the pin, early and late with the 5% derates
-(run readin-1).
+table in ps. The insertion is the clock report of the views, taken at the
+latest register as the midpoint of its early and late arrival, with the
+BUFx4 that the constraints put at the pin. The Liberty clock tree path is
+what a top-level timer or tree builder reads from the views, without derate,
+and the register arrivals are the block's own, early and late with the 5%
+derates (run readin-3). The nominal tap is the mean clock arrival at the
+block's registers, from which the port budgets of section 5 count (run
+release-1).
 
-======  ===================  ===================  ===================  ========
-Corner  Insertion, recorded  Liberty clock tree   Budget reference,    Nominal
-        (signoff-4)          path, min to max     early to late        tap
-======  ===================  ===================  ===================  ========
-SS      224.4                181.4 to 211.2       178.6 to 211.3       195.0
-TT      163.5                133.0 to 156.0       131.2 to 154.5       142.9
-FF      129.5                104.5 to 125.0       104.3 to 122.3       113.3
-======  ===================  ===================  ===================  ========
+======  ===========  ===================  ===================  ========
+Corner  Insertion    Liberty clock tree   Register arrivals,   Nominal
+                     path, min to max     early to late        tap
+======  ===========  ===================  ===================  ========
+SS      211.4        172.7 to 204.5       174.4 to 227.2       201.6
+TT      158.6        126.7 to 155.0       126.6 to 170.3       148.2
+FF      129.4        99.5 to 126.9        99.1 to 138.7        118.6
+======  ===========  ===================  ===================  ========
 
 The DFE's launching registers and the compressor's capturing registers must
-be clocked at the nominal tap, the midpoint of the budget reference, after
-the clock edge at the ``clk_core`` pin. The top's tree builder should balance
-the block's pin against these registers with the Liberty clock tree path,
-which it reads from the views.
+be clocked at the nominal tap after the clock edge at the ``clk_core`` pin.
+The top's tree builder should balance the block's pin against these
+registers with the Liberty clock tree path, which it reads from the views.
 
-The same figures for ``pclk`` are given in the following table in ps (run
-readin-1). The register bus master must launch and capture at the nominal
-tap.
+The same figures for ``pclk`` are given in the following table in ps (runs
+readin-3 and release-1). The register bus master must launch and capture at
+the nominal tap.
 
 ======  ===================  ===================  ========
-Corner  Liberty clock tree   Budget reference,    Nominal
+Corner  Liberty clock tree   Register arrivals,   Nominal
         path, min to max     early to late        tap
 ======  ===================  ===================  ========
-SS      109.1 to 119.6       105.9 to 123.9       114.9
-TT      82.1 to 90.7         79.8 to 93.0         86.4
-FF      66.6 to 74.2         65.0 to 75.5         70.3
+SS      106.1 to 117.5       110.4 to 135.1       124.6
+TT      77.2 to 87.6         79.3 to 99.1         91.4
+FF      61.1 to 71.2         62.3 to 79.9         73.3
 ======  ===================  ===================  ========
 
 4.2 Resets
@@ -240,15 +238,16 @@ shift mode
 ==================================  ========  =============  ==============
 
 The budgets assume a BUFx4 driving every input and 5 fF on every output. In
-the test top of run readin-2 the east channel of 17.3 um cost the beam
-outputs about 5 ps at SS, and a clock wire of about 100 um to an inner
-instance 28 ps of insertion.
+the routed test top of run readin-3 the beam outputs of the inner instances
+kept 98.6 ps of setup slack at SS against 117.5 ps with ideal wires, and the
+clock pins of the inner instances were reached 37 ps and 41 ps after the
+top's clock port, against 14 ps at the die edge.
 
 The Liberty views cannot credit the clock path that a port register shares
-with the reference register, so they read up to 8.3 ps (SS) less slack on
-``m_axis_*`` and 6.7 ps on the APB outputs than the block's own timing.
-Every port agrees with the block's own slack less that credit within 1.3 ps
-(run readin-1).
+with the reference register, so they read up to 7.5 ps (SS) less slack on
+``m_axis_*`` and 6.8 ps on the APB outputs than the block's own timing.
+Every port agrees with the block's own slack less that credit within 0.8 ps
+(run readin-3).
 
 6. Timing at the top
 ====================
@@ -263,9 +262,9 @@ the arrival at the budget reference register, late for the maximum input
 and the minimum output delay and early for the other two.
 
 The timer adds the Liberty clock tree paths without derate, so a top-level
-report of clock latency into the block shows a spread of 181.4 to 211.2 ps
-at SS, where the block's own derated arrivals spread from 172.6 to 222.2 ps
-after the pin (run readin-1).
+report of clock latency into the block shows a spread of 172.7 to 204.5 ps
+at SS, where the block's own derated arrivals spread from 174.4 to 227.2 ps
+after the pin (run readin-3).
 
 7. Supply
 =========
@@ -278,30 +277,33 @@ They are given in the following table, with x from the west edge of the
 outline.
 
 =====  ========  ==========  ================  ==============  ===========
-Net    Straps    Width (um)  First x (um)      Pitch (um)      y (um)
+Net    Straps    Width (um)  West edge x (um)  Pitch (um)      y (um)
 =====  ========  ==========  ================  ==============  ===========
-VDD    33        0.600       2.740 to 3.340    5.400           0.531 to
-                                                               119.349
-VSS    33        0.600       3.940 to 4.540    5.400           0.500 to
-                                                               119.380
+VDD    33 + 5    0.600       2.740, then       5.400           0.531 to
+                             16.540, 21.340,                   119.349
+                             64.540, 118.540,
+                             140.140
+VSS    33 + 5    0.600       3.940, then       5.400           0.500 to
+                             17.740, 22.540,                   119.380
+                             60.940, 114.940,
+                             136.540
 =====  ========  ==========  ================  ==============  ===========
+
+The 33 straps of each net on the 5.4 um pitch carry the grid of the cells.
+The five more of each net lie over the register files, beside the pair of
+the pitch, and feed the macros' M4 stripes only. All 38 are pins.
 
 The top continues each strap on M9 over the pin, with the same width, and
 joins the straps by M8 straps in the channels. M8 must not cross the block,
 which uses it for its own grid, and must keep 1.0 um from the outline, the
 spacing of a wide M8 shape to the block's own M8. R0 and MX keep the straps
 of every instance in one column at the same x, so a column of instances
-shares its straps. The reworked grid of ``runs/ir.rst`` adds straps of the
-same width beside the pairs over the register files, which are pins as
-well and are continued alike.
+shares its straps.
 
-Both abstracts cover the supply pins with an M9 obstruction. The grid
-generator therefore stops its straps 0.5 um short of each instance, and the
-straps over the pins must be drawn as explicit shapes (264 of them in the
-test top). The router's checker accepted them on the detailed obstruction of
-the signoff-4 views, but reads every one as a short on the M9 cover of
-handoff-1 (264 markers in run readin-2). The cover on M9 must leave the
-supply pins free before the top can join them on M9.
+The abstract has no obstruction on M9, which holds nothing but the supply
+pins, so the top's straps may land on them. In run readin-3 the test top
+joined both nets of four instances through 304 M9 straps over the pins with
+no rule marker.
 
 7.2 Static drop
 ---------------
@@ -309,27 +311,24 @@ supply pins free before the top can join them on M9.
 The specification limits the static drop to 2% on each rail. The drop of
 the top grid adds to the block's own, so the two share that limit. The
 block's figure, taken with ideal supplies at its M9 pins, and the share left
-for the top grid are given in the following table. The block's grid is
-being reworked, and this table holds the only copy of its figure in these
-notes.
+for the top grid are given in the following table (run release-1).
 
-=======================================  ======  ===========  ======  =========
-Layout                                   Rail    Block drop   Limit   Top share
-=======================================  ======  ===========  ======  =========
-signoff-4, the layout of the views       VDD     3.32%        2%      none
-                                         VSS     3.15%        2%      none
-flow-ir, trial of the reworked grid      VDD     1.27%        2%      0.73%
-(``runs/ir.rst``)                        VSS     1.00%        2%      1.00%
-=======================================  ======  ===========  ======  =========
+======  ============  ===============  ======  =========
+Rail    Block drop    Worst node       Limit   Top share
+======  ============  ===============  ======  =========
+VDD     1.27%         clock leaf       2%      0.73%
+        (8.9 mV)      buffer
+VSS     1.00%         ``u_wgt_mem``    2%      1.00%
+        (7.0 mV)
+======  ============  ===============  ======  =========
 
-The top's share is the limit less the block's drop. The views of signoff-4
-leave no share for the top grid, because the drop at the supply pins of the
-register files already exceeds the limit. The reworked grid moved the worst
-VDD node to a clock buffer and has no hand-off views yet.
+The top's share is the limit less the block's drop, 5.1 mV on VDD and
+7.0 mV on VSS at 0.7 V. The earlier layout of signoff-4 dropped 3.32% at the
+register files and left no share (``runs/ir.rst``).
 
 The drop analysis takes each register file at its Liberty power at the
-workload plus 2 mW, 8.05 mW in all. The block draws 63.4 mW at the workload,
-40.3 mW of it in the register files (run signoff-4).
+workload plus 2 mW, 8.05 mW in all. The block draws 63.7 mW at the workload,
+40.3 mW of it in the register files (run release-1).
 
 8. Routing, halos and keep-outs
 ===============================
@@ -352,17 +351,17 @@ North and south edges           wires enter the pins on M5 from the channel
 Top cells near the outline      none inside the outline
 ==============================  ==============================================
 
-The cover obstructions of the handoff-1 abstract enforce the first rule.
-In run readin-2 the router reached all 1,708 signal pins of four instances
-with no top metal inside an outline but at the pins, and with no rule
-marker on any signal net. The earlier abstract of signoff-4 did not. Its
+The cover obstructions of the abstract enforce the first rule. In runs
+readin-2 and readin-3 the router reached all 1,708 signal pins of four
+instances with no top metal inside an outline but at the pins, and with no
+rule marker on any signal net. The earlier abstract of signoff-4 did not. Its
 obstructions stopped short of the outline on every signal layer, and the
 router used the free tracks along the north and south edges for 110 shapes
 in run readin-1. A top blockage over the whole outline on M2 to M7 cut the
 pins off in a trial (4,120 rule markers), so an abstract of that kind needs
 a blockage that leaves the pins free.
 
-In runs readin-1 and readin-2 a channel of 18.4 um between two instances
+In runs readin-1 to readin-3 a channel of 18.4 um between two instances
 carried the 202 APB and scan nets of both, and a channel of 9.7 um the
 clocks and resets of two instances, with no rule marker away from the
 blocks.
@@ -424,9 +423,10 @@ Clock pins in the abstract                  ``clk_core`` and ``pclk`` are
                                             marked USE SIGNAL in the LEF
 Register files                              typical view only, derated by 10%
                                             in every corner
-Supply pins in the abstract                 the M9 cover of handoff-1 lies
-                                            over the supply pins
-                                            (section 7.1)
+Shift-mode constraints                      the hand-off SDC is functional;
+                                            the shift-mode file of the block
+                                            sources a helper of the sign-off
+                                            procedures and is not handed off
 ==========================================  =================================
 
 11. Read-in check
@@ -463,8 +463,8 @@ constraints     a clock, an uncertainty, a derate or a port delay of the
 clock_model     the Liberty clock tree paths, derated, differ from the
                 block's earliest and latest register arrival by more than
                 3.0 ps
-clock_record    the insertion delay of the views differs from the recorded
-                one of ``runs/signoff_final.txt`` by more than 0.1 ps
+clock_record    the insertion delay of the views differs from the hand-off
+                clock report of its corner by more than 0.1 ps
 budgets         at the budgets, with the top's wires ideal, a port's slack
                 through the Liberty views differs from the block's own less
                 its reconvergence credit by more than 1.5 ps, or only one of
@@ -500,6 +500,7 @@ readin-1    signoff-4                       ``over_block`` (110 shapes),
 readin-2    handoff-1                       ``obstruction`` and
                                             ``boundary_drc``, the 264 top M9
                                             straps on the M9 cover
+readin-3    release-1                       none
 ==========  ==============================  ==================================
 
 The check was seen to fail on two copies of the handoff-1 abstract, one with

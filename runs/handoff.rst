@@ -106,8 +106,8 @@ failed, as listed in the following table.
 =========================================  ===================================================
 Bad input                                  Result
 =========================================  ===================================================
-Abstract as written, before the cut-layer  ``FAIL obstructions ... none on V1 V2 V3 V4 V5 V6
-covers                                     V7 V8``
+Abstract as written, before the cut-layer  ``FAIL obstructions ... none on V1 ... V8``
+covers
 Abstract with ``apb_paddr[0]`` moved       ``FAIL pin shapes``, ``FAIL pin edges``,
 0.096 um inward and VDD on M8              ``FAIL supply VDD``
 Abstract with an ``ANTENNAMODEL`` line     ``FAIL parse ... unparsed line``
