@@ -621,6 +621,12 @@ Run                                 CPU time    Simulated time  Result
 Total                               10.9 s
 ==================================  ==========  ==============  ========
 
+After the skip snapshots were added to the ``silent`` case, the bench check
+of ``signoff run signoff/libourne_bf.toml -j 8 --only
+design,bench,coverage,mutants``, with other runs on the machine, gave 1.40 s
+of CPU time for ``silent`` and 17.4 s for the twelve runs together, against
+the limit of 40 s. Its simulated time was not read.
+
 The workload run printed ``sample_cycles`` 16, ``latency_min_cycles`` and
 ``latency_max_cycles`` 25, ``update_cycles`` 107 and ``lanes`` 2. In the
 window read sweep, 24 of 40 offsets completed without ``PSLVERR``. In the
