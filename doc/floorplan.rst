@@ -451,8 +451,8 @@ would (integration notes, section 11).
 The stages are given in the following table. A stage runs again only when the
 content of one of its inputs changes, because its stamp file of input
 checksums is rewritten only when a checksum differs. Each stage writes an
-.odb, a DEF and a Verilog netlist to ``build/flow``. The run times are those
-of the run of this section, with eight threads.
+.odb, a DEF and a Verilog netlist to ``build/flow``. The run times were
+measured in run signoff-4, with eight threads.
 
 =====================  =========================================================  ========
 Target                 Steps                                                      Run time
@@ -473,23 +473,27 @@ Target                 Steps                                                    
                        layouts, with KLayout and the platform's layer map
 ``handoff``            section 10
 ``check-*``            section 12                                                 10 s each
-``picture``            ``runs/libourne_bf_place.png`` and
-                       ``runs/libourne_bf_route.png`` (the clock wiring)
-``signoff``            every stage, the hand-off views, the checks of section 12  24 min
+``picture``            ``runs/libourne_bf_floorplan.png`` (density, register
+                       files and M9 straps) and ``runs/libourne_bf_route.png``
+                       (the clock wiring)
+``signoff``            every stage, the hand-off views, the checks of section 12  36 min
                        and the sign-off command
 ``early-place``        sign-off's early checks on the ``place`` DEF
 ``ci-flow``            synthesis, ``gplace`` and ``check-floorplan``
 =====================  =========================================================  ========
 
-The whole build from the netlist to the hand-off views took 3 min 54 s. The
+The whole build from the netlist to the hand-off views took 3 min 54 s in
+signoff-4, and ``make signoff`` from a clean checkout took 36 min in
+release-1, synthesis included. The
 GDS is written with the register files as empty cells, because the kit has no
 layout for them, so sign-off takes them as black boxes with their LEF pins.
 
 11.2 Results
 ------------
 
-The figures below come from ``make signoff`` on the 444-row outline and the
-netlist of 62,924 cells and 11,773 flops (run signoff-4 of the run table). The flow's timing is in
+The figures below come from ``make signoff`` on a clean checkout, on the
+444-row outline and the netlist of 62,924 cells and 11,773 flops (run release-1
+of the run table). The flow's timing is in
 functional mode with the shift paths of section 9.1, with 5% OCV and the
 constraint file's uncertainty, on estimated wires up to global routing and on
 extracted wires after it. Worst setup and hold slack in ps, with the total
@@ -498,15 +502,15 @@ negative slack where it is not 0, are given in the following table.
 ======================  ============  ==========  ============  ==============
 Step                    Setup SS      Setup FF    Hold SS       Hold FF
 ======================  ============  ==========  ============  ==============
-Clock tree, unrepaired  -5.8 (-9)     +284.8      -31.3 (-89)   -27.0 (-2894)
-Clock tree, repaired    +26.7         +284.8      +25.9         +10.0
-Global route            -31.5 (-73)   +283.7      +25.2         +0.2
-Global route, repaired  +26.2         +283.7      +30.1         +10.0
-Detailed route, filled  +24.7         +285.7      +30.8         +8.7
-ECO (final)             +24.7         +285.7      +30.8         +8.7
+Clock tree, unrepaired  -7.6 (-18)    +286.9      -28.1 (-77)   -25.1 (-2574)
+Clock tree, repaired    +22.5         +286.9      +18.5         +10.0
+Global route            -14.6 (-18)   +294.5      +14.8         -15.4 (-874)
+Global route, repaired  +24.3         +292.5      +30.7         +10.6
+Detailed route, filled  +22.1         +290.1      +15.2         +8.4
+ECO (final)             +22.1         +290.1      +15.2         +8.4
 ======================  ============  ==========  ============  ==============
 
-Hold at FF met its margin of 3 ps after routing, so the ECO stage found
+Hold at FF met the ECO margin of 3 ps after routing, so the ECO stage found
 nothing to repair on this layout. On the first 450-row layout it had added
 630 hold buffers for a hold of 2.4 ps and routed 1,697 nets again. The
 sign-off slack is given in section 11.3.
@@ -516,16 +520,16 @@ The other figures of the run are given in the following table.
 ============================================  =================================
 Figure                                        Value
 ============================================  =================================
-Utilization, final layout (cells, taps,       54.1%
+Utilization, final layout (cells, taps,       54.4%
 macros over the core, fill left out)
 Global routing                                no overflow, 21% to 34% of each
-                                              of M2 to M7 used, 3.7% of the die
+                                              of M2 to M7 used, 3.8% of the die
                                               above 100% locally (118% at most)
-Detailed routing                              0 violations, 581,940 um of wire,
-                                              837,144 vias
+Detailed routing                              0 violations, 583,570 um of wire,
+                                              841,558 vias
 Rule check of the finished layout             0 violations
 Antenna check                                 0 (the kit has no rules)
-SLVT share of the final netlist               0.0% of 71,713 cells (limit 28%)
+SLVT share of the final netlist               0.0% of 72,141 cells (limit 28%)
 Slices                                        1,443 registers, none moved
 ============================================  =================================
 
@@ -537,20 +541,20 @@ alone, and no SLVT cell or useful skew is needed.
 -------------
 
 The sign-off command ran on the final DEF and GDS of this run with eight
-cores and ended with ``SIGNOFF OPEN``: 27 checks passed, 6 had nothing to
-judge, and ``ir`` failed and stands in ``signoff/pending``. The slack of
+cores and ended with ``SIGNOFF PASS``: 27 checks passed and the rest had
+nothing to judge. The slack of
 every mode and corner, from the sign-off extraction, is given in the
 following table in ps.
 
 ======  ======  ========  ========
 Mode    Corner  Setup     Hold
 ======  ======  ========  ========
-func    SS      +37.2     +30.4
-func    TT      +232.8    +17.8
-func    FF      +300.9    +10.0
-shift   SS      +519.8    +30.4
-shift   TT      +643.3    +17.8
-shift   FF      +709.3    +10.0
+func    SS      +29.4     +15.2
+func    TT      +238.9    +10.7
+func    FF      +305.1    +8.3
+shift   SS      +511.3    +15.2
+shift   TT      +637.4    +10.7
+shift   FF      +704.0    +8.3
 ======  ======  ========  ========
 
 The other sign-off figures of the run are given in the following table.
@@ -558,27 +562,30 @@ The other sign-off figures of the run are given in the following table.
 ============================================  =================================
 Figure                                        Value
 ============================================  =================================
-Mean clock arrival, ``clk_core``              217.0 ps (SS), 157.7 ps (TT),
-                                              124.2 ps (FF)
-Clock skew, largest                           15.7 ps
-Clock slew at the registers, TT               33.8 ps (limit 60 ps)
-Port registers from the mean arrival          5.6 ps (limit 45 ps)
-Router violations, kit's DRC deck             0 and 0 (80,331 markers of rules
+Mean clock arrival, ``clk_core``              201.6 ps (SS), 148.2 ps (TT),
+                                              118.6 ps (FF)
+Clock skew, largest                           24.8 ps
+Clock slew at the registers, TT               31.2 ps (limit 60 ps)
+Port registers from the mean arrival          14.7 ps (limit 45 ps)
+Router violations, kit's DRC deck             0 and 0 (80,250 markers of rules
                                               that stock blocks also break are
-                                              not judged)
-Power at the workload                         63.4 mW, 40.3 mW of it in the
+                                              not judged); the deck ran on 44
+                                              of 216 windows, and two more
+                                              draws of 44 on the same layout
+                                              also passed
+Power at the workload                         63.7 mW, 40.3 mW of it in the
                                               register files
-Static drop                                   3.32% on VDD (23.3 mV) and 3.15%
-                                              on VSS, at ``u_wgt_mem``; limit 2%
-Utilization                                   54.1%
+Static drop                                   1.27% on VDD (8.9 mV, at a clock
+                                              leaf buffer) and 1.00% on VSS
+                                              (7.0 mV, at ``u_wgt_mem``); limit
+                                              2%
+Utilization                                   54.4%
 ============================================  =================================
 
-The ``ir`` check fails on both nets. The worst drop lies at the supply pins of
-the register files, because each draws 8.05 mW at sign-off (6.05 mW of
-Liberty power at the workload and the 2 mW of the limits file) through 11
-stacks a net on a 32x46 macro, each with a single V5 cut. The cells stay
-under 2% everywhere. The attempts to add stacks are in the run record of the
-drop (``runs/ir.rst``).
+Each register file is analysed at 8.05 mW (6.05 mW of Liberty power at the
+workload and the 2 mW of the limits file). With the straps and stacks of
+section 5 the register files drop 7.2 mV on VDD, below the worst cell node.
+The record of the drop work is ``runs/ir.rst``.
 
 12. Checks
 ==========
@@ -614,7 +621,7 @@ routing_layers      a routing setting or a signal wire reaches above M7
 ==================  ===========================================================
 
 On the final layout of section 11 every rule passed, with the utilization
-measured at 54.1%.
+measured at 54.4%.
 
 The check was seen to fail on a bad input. ``u_inv_mem1`` was turned to MY in
 a copy of the ``gplace`` DEF::
@@ -677,15 +684,15 @@ The open items of the final layout are listed in the following table.
 =======================================  ========================================
 Item                                     State
 =======================================  ========================================
-Static drop at the register files        3.32% (VDD) and 3.15% (VSS) against 2%
-                                         in sign-off (section 11.3). The grid
-                                         needs more stacks into the macros. A
-                                         second M9 strap definition is ignored
-                                         by the router's grid generator, a
-                                         macro grid with its own M9 straps cuts
-                                         the core straps over the macros, and
-                                         a finer strap pitch leaves the bit
-                                         slices no sites
 Trunk rule width                         double spacing only, since M5 to M7
                                          have no double width (section 6.1)
+Register-file views                      the kit has a typical view and no
+                                         layout for the register files, so
+                                         their timing at SS and FF, their power
+                                         and the drop at their pins are
+                                         estimates, and the GDS holds them as
+                                         empty cells
+DRC coverage                             the kit's deck ran in three draws of
+                                         44 of the 216 windows, not on the
+                                         whole die
 =======================================  ========================================

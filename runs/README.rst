@@ -6,25 +6,32 @@
 Libourne-BF runs
 =====================
 
-1. Table
-========
+1. Layout and sign-off runs
+===========================
 
-Each run that decided something is listed in the following table. Slacks are
-at the slow corner in the func mode (hold at the fast corner), in ps. Area is
-standard-cell area without fill, in um2. A dash marks a figure that the stage
-does not give.
+Each layout or sign-off run that decided something is listed in the
+following table. Slacks are at the slow corner in the func mode (hold at the
+fast corner), in ps. Area is standard-cell area without fill, in um2. A dash
+marks a figure that the stage does not give. Sources names the commit that
+the run was built from; runs before signoff-4 did not record it.
 
-================  ==============  ========  ========  ======  ========  =====  ========  =====================
-Run               Stage reached   WNS       TNS       Hold    Overflow  DRC    Area      Record
-================  ==============  ========  ========  ======  ========  =====  ========  =====================
-model-1           model           \-        \-        \-      \-        \-     \-        model_null_depth.rst
-synth-1           synthesis       +5.6      0         \-      \-        \-     9,005.7   tools/logs/synth.log
-place-1           placement       -12.1     -34.8     +19.3   0         \-     \-        place_1.rst
-signoff-1         GDS, sign-off   +28.5     0         +8.9    0         6,279  10,646    signoff_1.rst
-signoff-2         GDS, sign-off   +37.6     0         +13.1   0         0      10,660    signoff_1.rst, ir.rst
-signoff-3         GDS, sign-off   +37.6     0         +13.1   0         0      10,660    signoff_final.rst
-signoff-4         GDS, sign-off   +37.2     0         +10.0   0         0      10,633    signoff_final.rst
-================  ==============  ========  ========  ======  ========  =====  ========  =====================
+================  ==============  =============  ======  ======  ======  ========  =====  ========  =====================
+Run               Stage reached   Sources        WNS     TNS     Hold    Overflow  DRC    Area      Record
+================  ==============  =============  ======  ======  ======  ========  =====  ========  =====================
+model-1           model           not recorded   \-      \-      \-      \-        \-     \-        model_null_depth.rst
+synth-1           synthesis       not recorded   +5.6    0       \-      \-        \-     9,005.7   tools/logs/synth.log
+place-1           placement       not recorded   -12.1   -34.8   +19.3   0         \-     \-        place_1.rst
+signoff-1         GDS, sign-off   not recorded   +28.5   0       +8.9    0         6,279  10,646    signoff_1.rst
+signoff-2         GDS, sign-off   not recorded   +37.6   0       +13.1   0         0      10,660    signoff_1.rst, ir.rst
+signoff-3         GDS, sign-off   not recorded   +37.6   0       +13.1   0         0      10,660    signoff_final.rst
+signoff-4         GDS, sign-off   645db1f        +37.2   0       +10.0   0         0      10,633    signoff_final.rst
+flow-ir           GDS, sign-off   279227e        \-      \-      \-      0         0      \-        ir.rst
+                  grid, power,    (work tree
+                  ir, routing,    before it)
+                  drc
+signoff-5         GDS, sign-off   e7251df        +29.4   0       +8.3    0         0      10,691    signoff_final.rst
+release-1         GDS, sign-off   7254c65        REL_WNS 0       REL_HO  0         0      REL_AR    signoff_final.rst
+================  ==============  =============  ======  ======  ======  ========  =====  ========  =====================
 
 ``synth-1`` is the first synthesis of the full RTL (63,129 cells, slack of
 the layout estimate). ``place-1`` is the first placement (ideal clocks).
@@ -32,14 +39,41 @@ the layout estimate). ``place-1`` is the first placement (ideal clocks).
 first routed layout, before and after the via-pitch fix; their DRC column
 counts the markers that sign-off judges. ``signoff-3`` is the same layout
 flow on the final RTL, and ``signoff-4`` the final layout on the outline
-fixed at RTL freeze (444 rows).
+fixed at RTL freeze (444 rows); its sources are the last commit before it
+that changed a source. ``flow-ir`` is the trial layout of the reworked power
+grid, judged by the sign-off's grid, power, ir, routing and drc checks
+alone. ``signoff-5`` and ``release-1`` are whole runs of ``make signoff`` on
+a clean checkout of the commit named.
 
-2. Excerpts
+2. Other runs
+=============
+
+The runs of the hand-off views, the read-in and the proofs are listed in the
+following table.
+
+================  =============  ==========================================  ==================
+Run               Sources        Result                                      Record
+================  =============  ==========================================  ==================
+handoff-1         36af6a9        views of the signoff-4 layout, every        handoff.rst
+                                 hand-off check passed
+readin-1          8da2734        signoff-4 views: ``over_block`` and         readin.rst
+                                 ``boundary_drc`` failed
+readin-2          527fa4b        handoff-1 views: M9 supply pins under the   readin.rst
+                                 cover, 264 shorts
+readin-3          7254c65        release-1 views, READIN_RESULT              readin.rst
+release-check     7254c65        ``signoff run --release``: RELEASE_RESULT    signoff_final.rst
+proofs-1          e27b64b,       survivors 16 and 94 proved at their unit    mutant_proofs.rst
+                  7433968        boundary, 100 caught by a test
+================  =============  ==========================================  ==================
+
+3. Excerpts
 ===========
 
-``signoff_final.txt`` holds the verdict lines, the project's own checks and
-the figures of signoff-4. ``libourne_bf_route.txt`` holds the per-stage timing, the global-route usage,
-the router and antenna results and the clock, Vt and sign-off excerpts of the
-layout run. ``libourne_bf_slices.txt`` holds the head of the slice report.
-``libourne_bf_place.png`` shows the placement density and
-``libourne_bf_route.png`` the routed clock nets.
+``signoff_release-1.txt`` holds the project's own checks, the verdict lines
+and the figures of release-1, and ``libourne_bf_route.txt`` the per-stage
+timing, the global-route usage and the router, antenna and ECO results of
+its layout. Both, and ``libourne_bf_slices.txt`` with the head of the slice
+report, are written by ``make excerpts`` (``flow/excerpts.sh``) from the log
+of ``make signoff``. ``libourne_bf_floorplan.png`` shows the placed layout
+with the register files and the M9 straps, and ``libourne_bf_route.png`` the
+routed clock nets; both are written by ``make picture``.
