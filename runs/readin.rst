@@ -178,12 +178,32 @@ obstruction, and ``obstruction`` failed on 24 shapes. In a copy of the
 script that left out the straps over the supply pins, the supply check
 failed on both nets.
 
-6. Open and unchecked
+6. Release views
+================
+
+Run readin-3 is ``make readin`` on a clean checkout of ``7254c65``, after
+``make signoff`` of run release-1 had written the views. Its abstract has no
+obstruction on M9, and the clock record is now the hand-off clock report of
+each corner. Every check passed:
+
+.. code-block:: text
+
+   PASS  clock_model  clock tree paths of the Liberty views give the block's register arrivals within 0.9 ps (limit 3.0)
+   PASS  clock_record clk_core insertion of the views equals the hand-off clock reports at 3 corners
+   PASS  budgets      406 ports of 4 instances give the block's slack less its reconvergence credit within 0.8 ps (limit 1.5)
+   PASS  supply       VDD and VSS of 4 instances reach the top M8 and M9 grid through 304 M9 straps over the supply pins
+   PASS  obstruction  no top shape on an obstruction of the abstract but where it covers a pin of its net
+   PASS  boundary_drc no rule marker at the block boundary
+   READIN CHECK PASSED: build/handoff/libourne_bf.lef
+
+The views give a ``clk_core`` insertion of 211.4, 158.6 and 129.4 ps at SS,
+TT and FF. The worst reconvergence credit at SS is 7.5 ps on the beam
+outputs and 6.8 ps on the APB outputs. The integration notes take their
+figures from this run.
+
+7. Open and unchecked
 =====================
 
-* The supply pins under the M9 cover of handoff-1 (section 3).
-* The views of the reworked grid of ``runs/ir.rst`` do not exist yet and
-  were not read.
 * Only the functional mode is timed, because the views hold no other, and
   the routed top's timing is reported without a limit.
 * The top was checked by the router's checker alone. No DRC deck, LVS or
@@ -191,3 +211,7 @@ failed on both nets.
 * ``scan_en`` is a top port held at 0 in the timing, not a tie cell.
 * A connection of the supply pins from the Pad layer above M9 was not
   tried.
+* The budget comparison reads the hand-off SDC in both sessions, so it
+  cannot find a wrong SDC.
+* The clock tolerance of 3.0 ps and the pin-access allowance of 0.060 um
+  were set after the data of readin-1 had been seen.
