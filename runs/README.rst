@@ -30,7 +30,7 @@ flow-ir           GDS, sign-off   279227e        \-      \-      \-      0      
                   ir, routing,    before it)
                   drc
 signoff-5         GDS, sign-off   e7251df        +29.4   0       +8.3    0         0      10,691    signoff_final.rst
-release-1         GDS, sign-off   7254c65        REL_WNS 0       REL_HO  0         0      REL_AR    signoff_final.rst
+release-1         GDS, sign-off   7254c65        +29.4   0       +8.3    0         0      10,691    signoff_final.rst
 ================  ==============  =============  ======  ======  ======  ========  =====  ========  =====================
 
 ``synth-1`` is the first synthesis of the full RTL (63,129 cells, slack of
@@ -60,8 +60,8 @@ readin-1          8da2734        signoff-4 views: ``over_block`` and         rea
                                  ``boundary_drc`` failed
 readin-2          527fa4b        handoff-1 views: M9 supply pins under the   readin.rst
                                  cover, 264 shorts
-readin-3          7254c65        release-1 views, READIN_RESULT              readin.rst
-release-check     7254c65        ``signoff run --release``: RELEASE_RESULT    signoff_final.rst
+readin-3          7254c65        release-1 views, every check passed         readin.rst
+release-check     7254c65        ``signoff run --release``: SIGNOFF PASS     signoff_final.rst
 proofs-1          e27b64b,       survivors 16 and 94 proved at their unit    mutant_proofs.rst
                   7433968        boundary, 100 caught by a test
 ================  =============  ==========================================  ==================
@@ -70,7 +70,7 @@ proofs-1          e27b64b,       survivors 16 and 94 proved at their unit    mut
 ===========
 
 ``signoff_release-1.txt`` holds the project's own checks, the verdict lines
-and the figures of release-1, and ``libourne_bf_route.txt`` the per-stage
+and the figures of release-1, and ``signoff_final.txt`` those of signoff-4, and ``libourne_bf_route.txt`` the per-stage
 timing, the global-route usage and the router, antenna and ECO results of
 its layout. Both, and ``libourne_bf_slices.txt`` with the head of the slice
 report, are written by ``make excerpts`` (``flow/excerpts.sh``) from the log

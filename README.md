@@ -7,63 +7,82 @@ inverse of the spatial covariance by rank-one Sherman-Morrison updates on two
 complex MAC lanes, recomputes the distortionless weights of two beams at each
 symbol edge, and applies them at a constant latency of 25 cycles. A windowed
 covariance estimate is readable over APB3 on its own 250 MHz clock. The block
-holds five register-file macros and about 63,000 standard cells.
+holds five register-file macros and about 63,000 standard cells, on a die of
+179.82 um by 119.88 um.
 
-![Routed layout, clock nets](runs/libourne_bf_route.png)
+![Placed layout: cell density, register files (yellow) and M9 supply straps](runs/libourne_bf_floorplan.png)
 
-**Status: not signed off.** The whole sign-off run ends SIGNOFF OPEN: it
-passes every check but the static drop at the register files (3.32% against
-2%), which stands in `signoff/pending` with its cause (runs/ir.rst). The RTL
-is frozen (section RTL freeze below).
+**Status: release 1.0 is signed off.** `make signoff` on a clean checkout of
+commit `7254c65` ends SIGNOFF PASS with 29 checks passed, every check of the
+project's own passes, and four instances of the abstract read into a test
+top without a violation. `signoff/pending` is empty and has been removed.
+The table at the end lists the weaknesses that remain, none of which a check
+fails on.
 
 ## Targets and results
 
-Every figure below comes from run signoff-4 of the run table
-(`runs/README.rst`), one `make signoff` on the committed sources. `signoff`
-marks the sign-off command's own checks (figures in `runs/signoff.csv`,
-excerpts in `runs/signoff_final.txt`); the `make` targets are the project's
-own checks, which the same `make signoff` runs on the same layout.
+Every figure below comes from run release-1 of the run table
+(`runs/README.rst`), one `make signoff` on a clean checkout of commit
+`7254c65`, the sources of release 1.0. `signoff` marks the sign-off command's own checks (figures in
+`runs/signoff.csv`, excerpts in `runs/signoff_release-1.txt`); the `make`
+targets are the project's own checks, which the same `make signoff` runs on
+the same layout.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| clk_core period, SS | 0.909 ns | setup slack +37.2 ps (func), +519.8 ps (shift) | signoff |
-| Hold, SS and FF | met | +30.4 ps (SS), +10.0 ps (FF) | signoff |
+| clk_core period, SS | 0.909 ns | setup slack +29.4 ps (func), +511.3 ps (shift) | signoff |
+| Hold, SS and FF | met | +15.2 ps (SS), +8.3 ps (FF) | signoff |
 | pclk | 4.0 ns | met in both modes | signoff |
 | Port budgets | 360 ps in, 450 ps out, 2.0 ns APB | met (sdc, slack) | signoff |
-| clk_core insertion delay | 350 ps | 224.4 ps SS, 163.5 ps TT, 129.5 ps FF | make check-clocks |
-| clk_core skew | 80 ps | 19.4 ps SS, 14.2 ps TT, 14.1 ps FF | make check-clocks |
+| clk_core insertion delay | 350 ps | 211.4 ps SS, 158.6 ps TT, 129.4 ps FF | make check-clocks |
+| clk_core skew | 80 ps | 22.5 ps SS, 21.0 ps TT, 22.0 ps FF | make check-clocks |
 | Modes | func, shift | both timed at SS, TT, FF | signoff |
 | Full scan | 8 chains | 8 chains, 11,773 flops, flushed | make scan-flush |
-| Outline | 3:2, long side east-west | 179.82 um x 119.88 um | make check-floorplan-final |
-| Utilization | 54% | 54.1% | make check-floorplan-final |
+| Outline | 3:2, long side east-west, fixed at RTL freeze | 179.82 um x 119.88 um (21,557 um2) | signoff (goals), make check-floorplan-final |
+| Utilization | 54% | 54.4% | make check-floorplan-final |
 | Pin edges | samples W, beams E, APB and scan N | every port on its edge | make check-floorplan-final |
 | Layers | signals M1-M7, power M8-M9 | signals M2-M7, power M8-M9 | signoff (routing) |
 | SLVT share | 28% of cells | 0.0% | make check-vt |
-| Static drop | 2% per rail | **3.32% VDD, 3.15% VSS (open)** | signoff (ir) |
+| Static drop, SRAM at Liberty power + 2 mW | 2% per rail | 1.27% VDD, 1.00% VSS | signoff (ir) |
 | Bit slices | within 1 um | 1,443 registers, none moved beyond 1 um | make check-slices |
 | Sample spacing | 16 cycles | 16 | signoff (bench) |
 | Latency | at most 28, constant | 25 to 25 | signoff (bench) |
 | Update cycles x lanes | 256 | 107 x 2 = 214 | signoff (bench) |
-| Cells | 100,000 planned | 62,924 after synthesis, 71,713 placed | signoff (size, placement) |
-| DRC, LVS, antennas | clean | 0 markers beyond a stock block's, LVS clean | signoff |
-| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | signoff |
-| Mutants | 85% and 70% caught | passed; three survivors argued unreachable in `doc/testbench.rst` | signoff |
-| Power at the workload | \- | 63.4 mW (40.3 mW in the register files) | signoff |
+| Cells | at most 100,000, twice the estimate | 62,924 after synthesis, 72,141 placed | signoff (size, placement) |
+| DRC, LVS, antennas | clean | 0 markers beyond a stock block's, LVS trace clean, no antenna rules in the kit | signoff |
+| Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | signoff |
+| Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 caught; survivors 16 and 94 proved equivalent at their unit boundary (`make prove-mutants`) | signoff |
+| Power at the workload | \- | 63.7 mW (40.3 mW in the register files) | signoff |
+| Top-level read-in of the abstract | no violation | four instances, every check passed (run readin-3) | make readin |
+
+The sign-off DRC runs the kit's deck on 44 of the die's 216 windows, drawn
+by the command. Two more draws on the same layout (`--seed 2` and `3`,
+`--only drc`) also passed.
+
+## Releases
+
+| Release | Sources | Runs | Verdict |
+|---|---|---|---|
+| 1.0 | `7254c65` | release-1 (`make signoff`, SIGNOFF PASS), readin-3 (`make readin`, passed), release-check (`signoff run --release`, SIGNOFF PASS) | signed off |
 
 ## Building
 
 The tools that run each step, and their versions, are listed in
 `tools/README.rst`. Besides them the build needs the `signoff` command, the
-open tools of the machine (OpenROAD, KLayout, Verilator, Yosys) and Python
-3.11 with pytest.
+open tools of the machine (OpenROAD, KLayout, Verilator, Yosys, SymbiYosys)
+and Python 3.11 with pytest.
 
 | Command | Result |
 |---|---|
 | `make ci` | the test command of CI: model tests, sign-off lock, design, bench, coverage and mutants, synthesis through global placement with the floorplan check, equivalence of the placed netlist, early sign-off |
 | `make synth` | netlist in `build/synth/` |
-| `make place`, `make route`, `make eco` | layout stages in `build/flow/`, each from the saved database of the one before |
-| `make gds`, `make handoff` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
-| `make signoff` | every stage from a clean checkout, the project's own checks and the whole sign-off run |
+| `make floorplan`, `make place`, `make route`, `make eco` | layout stages in `build/flow/`, each from the saved database of the one before |
+| `make ir-estimate` | static drop of the grid of a saved stage, judged at the floorplan |
+| `make gds`, `make handoff` | GDS, abstract LEF, Liberty per corner, netlists, SPEF, SDC, clock reports, slice files and a manifest in `build/handoff/` |
+| `make readin` | the hand-off views read into a test top of four instances and checked |
+| `make signoff` | every stage from a clean checkout, the hand-off views, the project's own checks and the whole sign-off run |
+| `make excerpts` | the run excerpts of `runs/` from the log of `make signoff` |
+| `make prove-mutants` | equivalence proofs of surviving mutants (not in CI) |
 
 `build/` is a scratch folder and is never committed.
 
@@ -79,6 +98,7 @@ open tools of the machine (OpenROAD, KLayout, Verilator, Yosys) and Python
 | `doc/constraints.rst` | budgets, margins and every timing exception |
 | `doc/floorplan.rst` | outline, macros, pins, power grid, clock trees, routing and hand-off |
 | `doc/checks.rst` | the scan flush and the four-state reset simulation |
+| `doc/integration.rst` | integration of the block at the top level |
 | `runs/README.rst` | table of runs and their records |
 
 ## RTL freeze
@@ -88,11 +108,19 @@ routed layout of the final RTL (run signoff-3) had 10,660 um2 of standard
 cells, 774.6 um2 of macros and, with the taps, 11,511 um2 in a core of
 21,816 um2 (52.8%). At 54% that area needs a core of 21,316 um2, and the
 outline was fixed to a 3:2 die of 179.82 um by 119.88 um (21,557 um2) with a
-core of 178.74 um by 118.80 um, which the final layout fills to 54.1%. Later
-RTL changes need a reason from a report, a review or a failing test.
+core of 178.74 um by 118.80 um, which the release layout fills to 54.4%.
+Later RTL changes need a reason from a report, a review or a failing test.
 
-## Open items
+## Open items and weaknesses
 
 | Item | State |
 |---|---|
-| Static drop at the register files | 3.32% on VDD and 3.15% on VSS at `u_wgt_mem`, limit 2%. Each file is analysed at 8.05 mW (Liberty 6.05 mW plus the 2 mW of the limits), and each macro stripe has one single-cut V5 stack a net. See runs/ir.rst. |
+| Register-file views | The kit has a typical Liberty view and no layout for the register files. Their timing at SS and FF, their power and the drop at their pins are estimates, and the GDS holds them as empty cells. |
+| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. Three draws on the release layout passed; the whole die was not checked at once. |
+| Clock trunk rule | Double spacing only, because M5 to M7 have no double-width rule. |
+| Mutant proofs | Survivors 16 and 94 are proved equivalent at the boundary of their unit. The step to the whole block rests on reading the RTL (`doc/testbench.rst`, section 4.1). |
+| Update skip | The diagonal leakage does not keep the inverse positive definite against every input: 18 chosen snapshots after a reseed drive `d` negative. The block then skips the update and sets `UPDATE_SKIPPED`, as specified, and software must reseed. |
+| Four-state check | A lost reset on a register that is loaded in every cycle is known again before its reset ends and is not seen. |
+| presetn during a command | The command channel under `presetn` is not swept as the commit channel is. |
+| Read-in | Functional mode only, checked by the router's checker alone, with `scan_en` a top port held at 0. |
+| Hand-off constraints | The shift-mode constraints source a helper of the sign-off procedures and are not handed off. |
