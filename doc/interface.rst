@@ -112,15 +112,16 @@ core only by a commit.
 ======  ==================  ====  ===========  ===============================================
 Offset  Name                Type  Reset        Contents
 ======  ==================  ====  ===========  ===============================================
-0x000   ``ID``              RO    0x4C424601   block identifier and version
+0x000   ``ID``              RO    0x4C424601   block identifier, unchanged in release 1.1
 0x004   ``CONFIG``          RW    0x003F040F   shadow: ``DECIM_M1`` [7:0], ``FORGET_M``
                                                [11:8], ``WINDOW_M1`` [27:16]
 0x008   ``LOAD``            RW    0x00000008   shadow: ``LOAD_SHIFT`` [4:0]
 0x00C   ``LOAD_MIN``        RW    0x00010000   shadow: least reseed load, 8 fraction bits
 0x010   ``COMMIT``          RW    0            write: start a commit. Read: [0] commit busy
 0x014   ``CONTROL``         RW    0x00000001   [0] ``ENABLE``, [1] ``RESEED`` and [2]
-                                               ``CLEAR`` (write 1, read 0). Each write
-                                               sends one command with all three bits
+                                               ``CLEAR`` (write 1, read 0), [3]
+                                               ``AUTO_RESEED`` (release 1.1). Each write
+                                               sends one command with all the bits
 0x018   ``IRQ_MASK``        RW    0            [3:0], one bit per sticky flag
 0x01C   ``STATUS``          RO    see 4.4      mirror and ``pclk`` state
 0x020   ``STEER0_0..7``     RW    0            shadow: beam 0 steering, antenna ``a`` at
@@ -182,18 +183,22 @@ Bits    Field              Meaning
 8       ``COMMIT_BUSY``    a commit is in flight (``pclk``)
 9       ``COMMAND_BUSY``   a command is in flight (``pclk``)
 10      ``CORE_RESET``     the ``pclk`` side sees the core in reset
+11      ``AUTO_RESEED``    the core's active ``AUTO_RESEED`` (mirror,
+                           release 1.1)
 ======  =================  ===============================================
 
 After a core reset the mirror fields read ``ENABLED`` = 1 and 0 otherwise.
+Release 1.0 reads bit 11 as 0.
 
 4.5 Commit and command
 ----------------------
 
 A write to ``COMMIT`` starts a commit, which copies every shadow register
 (``CONFIG``, ``LOAD``, ``LOAD_MIN``, ``STEER0``, ``STEER1``) to the core as
-one set. A write to ``CONTROL`` stores ``ENABLE`` and starts a command. The
-commit or command takes effect at the next tick that follows its arrival in
-the core, and its tick index appears in ``COMMIT_TICK`` or ``COMMAND_TICK``.
+one set. A write to ``CONTROL`` stores ``ENABLE`` and ``AUTO_RESEED`` and
+starts a command. The commit or command takes effect at the next tick that
+follows its arrival in the core, and its tick index appears in
+``COMMIT_TICK`` or ``COMMAND_TICK``.
 
 4.6 Window readback
 -------------------
@@ -210,9 +215,16 @@ the ungated clock, so the read completes with the sample stream stopped.
 Address bits 11:2 are decoded in full, so no register has an alias. Bits
 outside a register's fields are ignored on write and read as 0. ``LOAD_MIN``
 and the steering registers keep all 32 bits. ``CONTROL`` reads back only
-``ENABLE`` and ``COMMIT`` only its busy bit. Fields that the core clamps
-(``DECIM_M1``, ``FORGET_M``) read back as written, because the clamp acts in
-the core.
+``ENABLE`` and ``AUTO_RESEED``, and ``COMMIT`` only its busy bit. Fields that
+the core clamps (``DECIM_M1``, ``FORGET_M``) read back as written, because
+the clamp acts in the core.
+
+Release 1.0 ignores bit 3 of ``CONTROL`` and reads it as 0. The readback
+of bit 3 is the value written, while the core acts on the value of the last
+command that took effect, which ``STATUS`` bit 11 shows. The two differ from
+a write until its command takes effect, and after a reset of one side. A
+core reset alone clears the core's value and keeps the readback, and
+``presetn`` alone clears the readback and keeps the core's value.
 
 ``COMMIT_BUSY`` and ``COMMAND_BUSY`` fall when the core has taken the
 payload, which is before the tick at which it takes effect. ``SKIPS`` counts
@@ -222,6 +234,27 @@ update after a core reset or a ``CLEAR``. An edge with no swap pending is not
 a late edge. The edge-pending flag stays set while adaptation is disabled or
 the inverse is invalid, so the first enabled slot with a valid inverse runs
 the weight job.
+
+4.8 Release probe
+-----------------
+
+``ID`` is the same in both releases, so that a block with ``AUTO_RESEED`` 0
+reads as release 1.0. Software tells release 1.1 by the readback of
+``CONTROL`` bit 3, with the following procedure. No update runs while the
+inverse is invalid, so none can skip, and the probe has no effect on the
+inverse, the weights or the counters.
+
+1. After a core reset, and before it writes the first ``RESEED``, software
+   waits until ``STATUS`` reads ``CORE_RESET`` 0 and ``INV_VALID`` 0.
+2. It writes ``CONTROL`` with bit 3 set and ``ENABLE`` at its wanted value,
+   and checks that ``apb_pslverr`` is low. If it is high, the core is in
+   reset and the probe starts again at step 1.
+3. It reads ``CONTROL``. Bit 3 reads 1 in release 1.1 and 0 in release 1.0.
+4. It sets bit 3 to its wanted value in the ``CONTROL`` write that commands
+   the first reseed.
+
+Once the command of step 4 has taken effect, the block is in the state that
+the same writes with bit 3 at 0 in step 2 would give.
 
 5. Requests that meet
 =====================
@@ -243,8 +276,10 @@ Two commits before one tick                      the second waits until the firs
 Commit and command before one tick               both take effect at that tick
 Two commands before one tick                     both take effect at that tick: reseed and
                                                  clear requests add up, the newer ``ENABLE``
-                                                 stands
+                                                 and ``AUTO_RESEED`` stand
 Reseed and update in one slot                    the reseed replaces the update
+Skipped update with ``AUTO_RESEED`` 1 and any    as section 5.5 of the specification gives
+request before the next tick (release 1.1)
 Reseed in the slot of a window-closing tick      the load uses the window closed before
                                                  that tick
 Edge and tick on one sample                      the edge is handled first: a due swap

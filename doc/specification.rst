@@ -130,7 +130,9 @@ The slot of a tick runs these steps in this order.
    effect (section 8). Its tick index is recorded.
 2. If a reseed is pending, the inverse is reseeded (section 5.2) and the
    pending reseed ends. Otherwise, if adaptation is enabled and the inverse is
-   valid, the inverse is updated with ``x`` (section 5.3).
+   valid, the inverse is updated with ``x`` (section 5.3). A command makes a
+   reseed pending (section 8.1), and from release 1.1 so can a skipped update
+   (section 5.5).
 3. If adaptation is enabled, the inverse is valid and the edge-pending flag is
    set, the weight job of section 6 runs, the edge-pending flag clears, and a
    swap becomes pending with a countdown of 16.
@@ -220,7 +222,8 @@ which the division by ``lambda`` becomes a multiplication of ``s``.
 4. ``alpha = rne(sum over i of (I(x_i) I(k_i) + Q(x_i) Q(k_i)), 15)``.
 5. ``d = s1 + 256 alpha``. If ``d < 2^11`` the update is skipped: ``M``, ``s``
    and ``p`` keep their values, ``SKIPS`` counts it and the sticky flag
-   ``UPDATE_SKIPPED`` is set.
+   ``UPDATE_SKIPPED`` is set. From release 1.1, a skip with ``AUTO_RESEED``
+   set also makes a reseed pending (section 5.5).
 6. ``(y, e) = recip(d)`` (section 5.4).
 7. ``g_i = rne(k_i y, 18)`` for each part.
 8. For ``i < j``: ``I(N_ij) = sat(I(M'_ij) - I(t_ij), 18)`` and
@@ -243,9 +246,10 @@ independent rounding of ``(i, j)`` and ``(j, i)`` leaves an anti-Hermitian
 error that the forgetting factor amplifies until the inverse diverges.
 
 The shift in step 8 is at least 3, because ``d >= 2^11`` gives ``e >= 11``.
-A skipped update changes nothing, so an inverse that has become indefinite
-stays so until software reseeds it. Software should reseed when
-``UPDATE_SKIPPED`` is set (it can raise ``irq``).
+A skipped update changes nothing, so with ``AUTO_RESEED`` clear an inverse
+that has become indefinite stays so until software reseeds it. Software
+should then reseed when ``UPDATE_SKIPPED`` is set (it can raise ``irq``).
+With ``AUTO_RESEED`` set the block reseeds at the next tick (section 5.5).
 ``k`` fits 23 bits, because ``|M'| < 2^17`` and ``|x| <= 2^15``.
 
 5.4 Reciprocal
@@ -265,6 +269,109 @@ exponent ``e`` with ``1 / v`` close to ``y 2^-(18 + e)``.
 
 The reciprocal is never given a value below 1: the update skips at
 ``d < 2^11`` and the weight job does not divide by ``q <= 0``.
+
+5.5 Automatic reseed (release 1.1)
+----------------------------------
+
+Release 1.1 (ECO 1) lets the block reseed the inverse on its own after a
+skipped update. The setting is ``AUTO_RESEED``, bit 3 of ``CONTROL``. Like
+``ENABLE`` it is carried by every command and takes effect in step 1 of a
+slot. ``STATUS`` bit 11 mirrors the core's active value (interface document,
+section 4.4).
+
+An update that is skipped for ``d < 2^11`` in a slot whose active
+``AUTO_RESEED`` is 1 makes a reseed pending. ``SKIPS`` counts the skip and
+``UPDATE_SKIPPED`` is set, as in step 5 of section 5.3. Step 2 of the next
+slot consumes the pending reseed exactly as it consumes a commanded one. The
+load follows section 5.2, with the configuration active after step 1 and the
+trace of the last window closed before that tick, and no update takes place
+in that slot. There is one pending reseed, whether a command or a skip set
+it, so a slot reseeds at most once. A pending reseed lasts until step 2 of
+the next slot, however long the sample stream pauses, and only a core reset
+drops it. No register shows it.
+
+The weight job of the skip's slot, if one is due, still uses the inverse
+that the skip left unchanged. The job of the next slot uses the reseeded
+inverse.
+
+The first update after a reseed is never skipped. It starts from
+``M = 2^16 I`` and ``p = 0``, which give ``k = 2x``, ``alpha >= 0`` and
+``d >= s1 >= 2^16`` for any snapshot and load. At least one completed update
+(``UPDATES`` rises) therefore separates two automatic reseeds, and their tick
+indexes differ by 3 or more.
+
+With ``AUTO_RESEED`` 0 no skip makes a reseed pending. A block in which no
+``CONTROL`` write has set bit 3 since the earlier of the last ``rst_core_n``
+and the last ``presetn`` matches release 1.0 at every port and register.
+Clearing ``AUTO_RESEED`` does not cancel a reseed that is already pending.
+
+The outcome of each case that involves an automatic reseed is given in the
+following table. The consuming slot is the slot after the skip.
+
+=====================================  =============================================
+Case                                   Outcome
+=====================================  =============================================
+A command with ``RESEED`` takes        One reseed. The two requests merge, so their
+effect in the consuming slot           order is free. ``COMMAND_TICK`` records the
+                                       command as usual.
+A ``CLEAR`` takes effect in the        The reseed takes place. The clear sets
+consuming slot                         ``SKIPS`` and ``UPDATE_SKIPPED`` to zero, so
+                                       the skip that caused it is no longer counted.
+                                       Clear and reseed act on separate state, so
+                                       their order is free.
+``ENABLE`` 0 takes effect in the       The reseed takes place, as a commanded reseed
+consuming slot                         does with adaptation disabled. No update,
+                                       weight job or accumulation follows.
+``AUTO_RESEED`` 0 takes effect in the  The reseed takes place. The setting decides
+consuming slot                         whether a skip makes a reseed pending, not
+                                       whether a pending one is consumed.
+A command reaches the core after the   A skip is judged by the ``AUTO_RESEED`` that
+skip's tick                            is active after step 1 of its own slot. A
+                                       command whose ``COMMAND_TICK`` is the next
+                                       tick is a consuming-slot case of this table,
+                                       and one that takes effect later has no
+                                       bearing on the skip. A skip before
+                                       ``AUTO_RESEED`` is set gets no reseed later.
+Core reset with a reseed pending       The pending reseed is dropped, the inverse is
+                                       invalid and the core's ``AUTO_RESEED`` is 0,
+                                       as ``STATUS`` bit 11 shows. ``CONTROL`` keeps
+                                       the written bit, so software writes
+                                       ``CONTROL`` again after a core reset, as it
+                                       commits again.
+``presetn`` with a reseed pending      The core keeps the pending reseed and its
+                                       active ``AUTO_RESEED``, which ``STATUS`` bit
+                                       11 still shows. ``CONTROL`` reads its reset
+                                       value until it is written.
+Skip before any window has closed      The load is ``LOAD_MIN``, because the trace
+                                       is still 0. A window that closes in step 4 of
+                                       the skip's slot sets ``T``, and the load is
+                                       ``max(LOAD_MIN, T >> LOAD_SHIFT)``.
+A commit takes effect in the           The reseed uses the committed ``LOAD_MIN``
+consuming slot                         and ``LOAD_SHIFT``, because step 1 comes
+                                       before step 2.
+=====================================  =============================================
+
+The registers show a skip and its automatic reseed as the following table
+gives, for a consuming slot that takes no command.
+
+====================  ===================================================
+Register              After the skip and the reseed
+====================  ===================================================
+``SKIPS``             one more, for the skip
+``UPDATE_SKIPPED``    set, and ``irq`` is high, after the mirror delay, if
+                      ``IRQ_MASK`` bit 0 is 1
+``UPDATES``           unchanged by the skip and by the reseed
+``UPDATE_CYC``        unchanged
+``INV_VALID``         1 throughout
+``COMMAND_TICK``      unchanged, since no command took effect
+``CONTROL``           bit 3 as last written
+``STATUS`` bit 11     1 throughout, the setting that made the reseed pending
+====================  ===================================================
+
+While ``AUTO_RESEED`` stays 1, each skip is followed by one reseed at the
+next tick, so ``SKIPS`` counts the automatic reseeds, except one whose
+consuming slot also takes a ``CLEAR``. Release 1.1 adds no counter, and
+``STATUS`` bit 11 is its only new status field.
 
 6. Weight job
 =============
@@ -303,10 +410,11 @@ one output beat, 25 cycles after the cycle in which it was accepted, with
 Software writes the configuration and both steering vectors into shadow
 registers in the ``pclk`` domain and commits them. A commit copies the whole
 shadow set to ``clk_core``, where it takes effect in step 1 of the next slot.
-A command carries the adaptation enable and the reseed and clear requests, and
-takes effect at the same point. Commits and commands that arrive in the same
-slot boundary take effect together. ``COMMIT_TICK`` and ``COMMAND_TICK`` hold
-the index of the tick at which the last one took effect.
+A command carries the adaptation enable, the reseed and clear requests and,
+from release 1.1, ``AUTO_RESEED``, and takes effect at the same point.
+Commits and commands that arrive in the same slot boundary take effect
+together. ``COMMIT_TICK`` and ``COMMAND_TICK`` hold the index of the tick at
+which the last one took effect.
 
 A commit or command that reaches ``clk_core`` in the cycles just before a tick
 may take effect at that tick or the next one. It is certain to take effect at
@@ -315,9 +423,10 @@ crossing time of section 9.3 before that tick.
 
 Reseed sets a pending reseed, which step 2 of the slot consumes. Clear sets
 ``DROPS``, ``SKIPS``, ``SWAPS``, ``LATE_SWAPS``, ``UPDATE_CYCLES`` and the
-sticky flags to zero. The enable holds its written value. With adaptation
-disabled, ticks still count and commits, commands and reseeds take effect, but
-no update, weight job or covariance accumulation happens.
+sticky flags to zero. The enable and ``AUTO_RESEED`` hold their written
+values. With adaptation disabled, ticks still count and commits, commands and
+reseeds take effect, but no update, weight job or covariance accumulation
+happens.
 
 8.2 Configuration values
 ------------------------
@@ -335,6 +444,8 @@ Field               Meaning       Reset       Range used
 ``LOAD_MIN``        least load    0x10000     any (0 gives a load of at least
                                               the trace's share)
 ``ENABLE``          adaptation    1           0 or 1
+``AUTO_RESEED``     reseed after  0           0 or 1 (release 1.1)
+                    a skip
 ``STEER0``,         steering      0           any
 ``STEER1``
 ==================  ============  ==========  =================================
@@ -419,9 +530,11 @@ multi-bit value passes through a synchronizer.
 Channel        Direction            Content
 =============  ===================  ============================================
 commit         ``pclk`` to core     shadow configuration and steering vectors
-command        ``pclk`` to core     enable, reseed, clear
+command        ``pclk`` to core     enable, reseed, clear, and from release 1.1
+                                    ``AUTO_RESEED``
 status         core to ``pclk``     counters, flags, trace, update cycles, tick
-                                    indexes, sampled continuously
+                                    indexes, and from release 1.1 the active
+                                    ``AUTO_RESEED``, sampled continuously
 window read    ``pclk`` to core     one window word with its sequence number
                and back
 =============  ===================  ============================================
