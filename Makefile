@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/readin.mk
 include formal/formal.mk
+include eco/eco.mk
 
 FLOW_BUILD  ?= build/flow
 SDC_FUNC    ?= constraints/func.sdc
