@@ -309,3 +309,5 @@ ci: ci-model ci-signoff ci-flow ci-equiv ci-early
 .PHONY: floorplan gplace place cts route finish eco gds handoff check-floorplan check-floorplan-final \
         check-clocks check-vt check-slices early-place ir-estimate picture signoff excerpts \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci
+
+include eco/layout.mk
