@@ -4,8 +4,9 @@
 # ============================================================================
 
 # Usage: flow/excerpts.sh RUN_NAME MAKE_LOG [BUILD]
-# Writes runs/signoff_RUN.txt, runs/libourne_bf_route.txt and
-# runs/libourne_bf_slices.txt from the make signoff log and the build folder.
+# Writes runs/signoff_RUN.txt, runs/libourne_bf_route.txt,
+# runs/libourne_bf_slices.txt and runs/libourne_bf_worst_paths.txt from the
+# make signoff log and the build folder.
 
 set -euo pipefail
 
@@ -62,4 +63,8 @@ done
   tail -n 3 "$flow/slice_final.rpt"
 } > runs/libourne_bf_slices.txt
 
-echo "excerpts: runs/signoff_$run.txt, runs/libourne_bf_route.txt, runs/libourne_bf_slices.txt"
+# Worst paths of the sign-off timing reports
+python3 flow/worst_paths.py --timing "$signoff_dir/timing" --run "$run" --commit "$commit" \
+  --output runs/libourne_bf_worst_paths.txt
+
+echo "excerpts: runs/signoff_$run.txt, runs/libourne_bf_route.txt, runs/libourne_bf_slices.txt, runs/libourne_bf_worst_paths.txt"
