@@ -146,36 +146,45 @@ HANDOFF_CORNERS ?= slow typical fast
 HANDOFF_MODES   ?= func shift
 HANDOFF_WORK     = $(HANDOFF_DIR)/work
 HANDOFF_SLICE    = flow/slice.tcl flow/3_place.tcl flow/settings.tcl flow/slice_check.tcl
-HANDOFF_INPUTS  += flow/handoff_sdc.tcl flow/handoff_clocks.tcl flow/abstract_lef.py flow/manifest.py \
-                   $(HANDOFF_SLICE) $(SDC_SHIFT) $(FLOW_BUILD)/final.def $(GDS_FILE)
+HANDOFF_INPUTS  += flow/handoff_sdc.tcl flow/handoff_clocks.tcl flow/view_check.tcl flow/abstract_lef.py \
+                   flow/manifest.py $(HANDOFF_SLICE) $(SDC_SHIFT) $(FLOW_BUILD)/final.def $(GDS_FILE)
+HANDOFF_SDCS     = $(HANDOFF_DIR)/libourne_bf.sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/libourne_bf_$(mode).sdc) \
+                   $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(HANDOFF_DIR)/libourne_bf_$(mode)_timer.sdc)
 
 $(HANDOFF_WORK)/handoff.sha256: $(HANDOFF_INPUTS) FORCE
 	$(call stamp,$(HANDOFF_INPUTS))
 
 # The folder is emptied first, so the manifest lists this run's files alone
-# and fails on any other. Timing views come from the functional SDC less its
-# driving cells, which would be counted into every arc of the model. Every
-# corner is timed in a session of its own, because with several corners
-# loaded the fast view takes the slow delays and hides hold misses.
+# and fails on any other. Timing views of each mode come from its SDC less
+# every set_driving_cell line, because a timing model can count a driver at
+# the clock port into every arc, and each view session checks that no drive
+# reaches it. Every corner is timed in a session of its own, because with
+# several corners loaded the fast view takes the slow delays and hides hold
+# misses.
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/handoff.sha256
 	@case "$(HANDOFF_DIR)" in build/?*) ;; *) echo "HANDOFF_DIR must lie under build/"; exit 1 ;; esac
 	find $(HANDOFF_DIR) -mindepth 1 -maxdepth 1 ! -name work -exec rm -rf {} +
 	find $(HANDOFF_WORK) -mindepth 1 ! -name handoff.sha256 -delete
-	sed '/^set_driving_cell/d' $(SDC_FUNC) > $(HANDOFF_WORK)/views.sdc
-	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "hand-off views $$corner"; \
-	  HANDOFF_CORNER=$$corner SDC_FUNC=$(HANDOFF_WORK)/views.sdc \
-	    $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
-	done
+	sed '/set_driving_cell/d' $(SDC_FUNC) > $(HANDOFF_WORK)/views_func.sdc
+	sed '/set_driving_cell/d' $(SDC_SHIFT) > $(HANDOFF_WORK)/views_shift.sdc
+	@for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  echo "hand-off views $$mode $$corner"; \
+	  HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_WORK)/views_$$mode.sdc \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 
-	$(PNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/sdc.log; exit 1; }
-	@for sdc in $(HANDOFF_DIR)/libourne_bf_func.sdc $(HANDOFF_DIR)/libourne_bf.sdc; do \
+	@for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode $(PNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+	  tail -n 1 $(HANDOFF_WORK)/sdc_$$mode.log; \
+	done
+	@for sdc in $(HANDOFF_SDCS); do \
 	  test -s $$sdc || { echo "FAILED: $$sdc is missing or empty"; exit 1; }; \
 	  grep -nE '^[[:space:]]*source[[:space:]]|/opt/' $$sdc; found=$$?; \
 	  test $$found -eq 1 || { echo "FAILED: $$sdc sources or names an installed file"; exit 1; }; \
 	done; \
-	echo "SDC CHECK PASSED: no source line and no /opt path in the two SDC files" | tee $(HANDOFF_WORK)/sdc_check.log
+	echo "SDC CHECK PASSED: no source line and no /opt path in the $(words $(HANDOFF_SDCS)) SDC files" | tee $(HANDOFF_WORK)/sdc_check.log
 
 	@for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(PNR) flow/handoff_clocks.tcl \
@@ -184,6 +193,9 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/handoff.sha256
 	  grep -h '^verdict' $(HANDOFF_DIR)/clk_core_$${mode}_$$corner.rpt | sed "s/^/$$mode $$corner /"; \
 	done; done; \
 	echo "CLOCK REPORTS PASSED: $(HANDOFF_MODES) at $(HANDOFF_CORNERS)" > $(HANDOFF_WORK)/clock_check.log
+
+	$(MAKE) --no-print-directory view-check VIEW_CHECK_VIEWS=$(HANDOFF_DIR) VIEW_CHECK_DIR=$(HANDOFF_WORK)/view_check \
+	  VIEW_CHECK_MODES="$(HANDOFF_MODES)"
 
 	python3 flow/abstract_lef.py covers $(HANDOFF_WORK)/libourne_bf.lef $(HANDOFF_DIR)/libourne_bf.lef \
 	  --tech $(firstword $(KIT_LEFS)) --def $(FLOW_BUILD)/final.def
@@ -198,9 +210,34 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/handoff.sha256
 	python3 flow/manifest.py --dir $(HANDOFF_DIR) --database $(FLOW_BUILD)/final.odb --inputs $(HANDOFF_INPUTS) \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	  --timing-notes $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/register_files_$(corner).txt) \
-	  --checks $(addprefix $(HANDOFF_WORK)/,abstract_check.log sdc_check.log clock_check.log slice_check.log)
+	  --checks $(addprefix $(HANDOFF_WORK)/,abstract_check.log sdc_check.log clock_check.log view_check/view_check.log \
+	    slice_check.log)
 
 handoff: $(HANDOFF_DIR)/MANIFEST
+
+# Port arcs of the Liberty views against the hand-off netlist and parasitics
+# timed flat, each mode and corner in a session of its own
+VIEW_CHECK_VIEWS   ?= $(HANDOFF_DIR)
+VIEW_CHECK_DIR     ?= $(HANDOFF_WORK)/view_check
+VIEW_CHECK_MODES   ?= $(HANDOFF_MODES)
+VIEW_CHECK_CORNERS ?= slow fast
+export VIEW_CHECK_VIEWS VIEW_CHECK_DIR
+
+view-check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@status=0; \
+	for mode in $(VIEW_CHECK_MODES); do for corner in $(VIEW_CHECK_CORNERS); do \
+	  log=$(VIEW_CHECK_DIR)/view_check_$${mode}_$$corner.log; \
+	  VIEW_CHECK_MODE=$$mode VIEW_CHECK_CORNER=$$corner $(PNR) flow/view_check.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(worst|FAIL)' $$log | sed "s/^/$$mode $$corner /"; \
+	  grep -E '^VIEW CHECK (PASSED|FAILED)' $$log || { tail -n 5 $$log; echo "no verdict from $$mode $$corner"; status=1; }; \
+	done; done; \
+	if [ $$status -eq 0 ]; then \
+	  echo "VIEW CHECK PASSED: $(VIEW_CHECK_MODES) at $(VIEW_CHECK_CORNERS), views of $(VIEW_CHECK_VIEWS)"; \
+	else \
+	  echo "VIEW CHECK FAILED: views of $(VIEW_CHECK_VIEWS), see $(VIEW_CHECK_DIR)"; \
+	fi | tee $(VIEW_CHECK_DIR)/view_check.log; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -305,6 +342,6 @@ ci-early: ci-flow
 
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early
 
-.PHONY: floorplan gplace place cts route finish eco gds handoff check-floorplan check-floorplan-final \
+.PHONY: floorplan gplace place cts route finish eco gds handoff view-check check-floorplan check-floorplan-final \
         check-clocks check-vt check-slices early-place ir-estimate picture signoff excerpts \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci

@@ -3,20 +3,26 @@
 # ============================================================================
 
 source flow/settings.tcl
-set handoff_dir [flow_setting HANDOFF_DIR  build/handoff]
-set work_dir    [flow_setting HANDOFF_WORK $handoff_dir/work]
-set corner      [flow_setting HANDOFF_CORNER slow]
+set handoff_dir  [flow_setting HANDOFF_DIR    build/handoff]
+set work_dir     [flow_setting HANDOFF_WORK   $handoff_dir/work]
+set corner       [flow_setting HANDOFF_CORNER slow]
+set mode         [flow_setting HANDOFF_MODE   func]
+set view_sdc     [flow_setting HANDOFF_SDC    $sdc_func]
+set view_name    [expr {$mode eq "func" ? "${design}_${corner}" : "${design}_${mode}_${corner}"}]
+set first_corner [expr {$corner eq [lindex $repair_corners 0]}]
 
 # One corner a session, because a model written with several corners
-# loaded can take the clock-to-output delay of another corner
+# loaded can take the clock-to-output delay of another corner. The loader
+# reads sdc_func, which here holds the view constraints of the mode.
 set stage_input $build_dir/final.odb
 set lib_corners [list $corner]
+set sdc_func    $view_sdc
 source flow/load.tcl
 
-# The views hold the functional mode alone, so the constraints are read
-# again as they stand behind the tree, without the shift budgets of the flow
+# The constraints are read again as they stand behind the tree, without
+# the shift paths that the flow adds for hold repair
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_sdc $view_sdc
 
 # ----------------------------------------------------------------------------
 # Parasitics and timing model
@@ -30,9 +36,33 @@ if {![file exists $extracted]} {
   write_spef $extracted
 }
 read_spef $extracted
-file copy -force $extracted $handoff_dir/${design}_${corner}.spef
+if {$mode eq "func"} {
+  file copy -force $extracted $handoff_dir/${design}_${corner}.spef
+}
 
-write_timing_model -library_name ${design}_${corner} $handoff_dir/${design}_${corner}.lib
+# A timing model can count a driving cell or an input slew at the clock
+# port into every arc, which the top then counts again with its own
+# driver. The constraints as the session holds them must set neither.
+set session_sdc $work_dir/session_${mode}_${corner}.sdc
+write_sdc $session_sdc
+set channel [open $session_sdc]
+set port_drives [regexp -all -inline -line {^\s*set_(?:driving_cell|drive|input_transition)\s.*$} [read $channel]]
+close $channel
+if {[llength $port_drives]} {
+  error "[llength $port_drives] port drives reach the view session of $mode at $corner, such as [lindex $port_drives 0]"
+}
+
+write_timing_model -library_name $view_name -cell_name $design $handoff_dir/$view_name.lib
+if {$first_corner} {
+  set timer_sdc [expr {$mode eq "func" ? "$design.sdc" : "${design}_${mode}_timer.sdc"}]
+  file copy -force $session_sdc $handoff_dir/$timer_sdc
+}
+
+# The register files and the views common to both modes come from the
+# functional session
+if {$mode ne "func"} {
+  exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Register files
@@ -101,7 +131,7 @@ lappend notes [format "%s  %-8s  worst setup slack %+.1f ps from a register file
 
 # The port arcs of the model rest on a register file only where a port
 # reaches one through logic
-if {$corner eq [lindex $repair_corners 0]} {
+if {$first_corner} {
   set reached {}
   foreach pin [get_fanin -to $data_pins -startpoints_only] {
     if {[get_property $pin is_port]} {
@@ -132,7 +162,7 @@ close $channel
 # Views common to all corners
 # ----------------------------------------------------------------------------
 
-if {$corner eq [lindex $repair_corners 0]} {
+if {$first_corner} {
   # Cover obstructions on every layer in use, because the block was timed
   # without wires of the top level over it
   write_abstract_lef -bloat_occupied_layers $work_dir/$design.lef
@@ -148,7 +178,6 @@ if {$corner eq [lindex $repair_corners 0]} {
   }
   write_verilog $handoff_dir/$design.v
   write_verilog -remove_cells $physical_masters $handoff_dir/${design}_logical.v
-  write_sdc     $handoff_dir/$design.sdc
 
   file mkdir $handoff_dir/slice
   set slice_report $handoff_dir/slice/slice_final.rpt

@@ -8,9 +8,7 @@ set corner        [flow_setting HANDOFF_CORNER slow]
 set mode          [flow_setting HANDOFF_MODE func]
 set insertion_max [flow_setting CLOCK_INSERTION_LIMIT $insertion_limit]
 set skew_max      [flow_setting CLOCK_SKEW_LIMIT $skew_limit]
-set mode_sdc      [dict create \
-  func  $handoff_dir/${design}_func.sdc \
-  shift [flow_setting SDC_SHIFT constraints/shift.sdc]]
+set mode_sdc      $handoff_dir/${design}_${mode}.sdc
 set spef_file     $handoff_dir/${design}_${corner}.spef
 set report_file   $handoff_dir/clk_core_${mode}_${corner}.rpt
 
@@ -21,7 +19,7 @@ read_db   $build_dir/final.odb
 read_spef $spef_file
 
 set ::clock_tree_built 1
-read_sdc [dict get $mode_sdc $mode]
+read_sdc $mode_sdc
 
 # ----------------------------------------------------------------------------
 # Clock pins
@@ -88,7 +86,7 @@ set lines [list \
   "clk_core insertion delay and skew" \
   "" \
   [format "%-18s %s" design $design] \
-  [format "%-18s %s (%s)" mode $mode [file tail [dict get $mode_sdc $mode]]] \
+  [format "%-18s %s (%s)" mode $mode [file tail $mode_sdc]] \
   [format "%-18s %s (%s)" corner $code $corner] \
   [format "%-18s %s" parasitics [file tail $spef_file]] \
   [format "%-18s %s" method "rising-edge arrival at each clock pin, midway between early and late"] \

@@ -13,6 +13,7 @@ import sys
 
 DESIGN = "libourne_bf"
 CORNER_CODES = {"slow": "SS", "typical": "TT", "fast": "FF"}
+MODE_NAMES = {"func": "functional", "shift": "shift"}
 PHYSICAL = re.compile(r"^\s*(FILLER\w*|TAPCELL\w*|DECAP\w*|ENDCAP\w*)\s+\S+\s*\(", re.M)
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\(", re.M)
 
@@ -23,8 +24,7 @@ def expected_files(corners, modes):
         f"{DESIGN}.lef": "abstract: signal pins on M4 and M5, supply pins on M9, cover obstructions",
         f"{DESIGN}.v": "gate netlist with the physical-only cells",
         f"{DESIGN}_logical.v": "gate netlist without the physical-only cells",
-        f"{DESIGN}_func.sdc": "functional constraints, self-contained",
-        f"{DESIGN}.sdc": "constraints the timing models were written with, as the timer wrote them",
+        f"{DESIGN}.sdc": "constraints the functional models were written with, as the timer wrote them",
         "slice/slice.tcl": "slice-placement script",
         "slice/3_place.tcl": "placement stage, which runs the script after design repair",
         "slice/settings.tcl": "settings the script reads (section Bit slices)",
@@ -33,11 +33,17 @@ def expected_files(corners, modes):
         "slice/slice_plan.tsv": "planned site of every slice register, as the script wrote it",
         "slice/slice_final.rpt": "planned and final site of every slice register",
     }
+    for mode in modes:
+        files[f"{DESIGN}_{mode}.sdc"] = f"{MODE_NAMES[mode]} constraints, self-contained"
+        if mode != "func":
+            files[f"{DESIGN}_{mode}_timer.sdc"] = (f"constraints the {mode} models were written with, "
+                                                   "as the timer wrote them")
     for corner in corners:
         code = CORNER_CODES[corner]
-        files[f"{DESIGN}_{corner}.lib"] = f"timing model at {code}, functional mode"
         files[f"{DESIGN}_{corner}.spef"] = f"parasitics for the {code} views"
         for mode in modes:
+            view = f"{DESIGN}_{corner}.lib" if mode == "func" else f"{DESIGN}_{mode}_{corner}.lib"
+            files[view] = f"timing model at {code}, {MODE_NAMES[mode]} mode"
             files[f"clk_core_{mode}_{corner}.rpt"] = f"clk_core insertion delay and skew, {mode} mode, {code}"
     return files
 
@@ -176,11 +182,11 @@ def main():
         f"{'':<16} sha256 {sha256(arguments.database)}",
         f"{'written':<16} {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC",
         "",
-        f"{'sha256':<64}  {'bytes':>11}  {'file':<28} contents",
+        f"{'sha256':<64}  {'bytes':>11}  {'file':<30} contents",
     ]
     for name in sorted(files, key=lambda name: (name.count("/"), name)):
         path = os.path.join(folder, name)
-        lines.append(f"{sha256(path)}  {os.path.getsize(path):>11}  {name:<28} {files[name]}")
+        lines.append(f"{sha256(path)}  {os.path.getsize(path):>11}  {name:<30} {files[name]}")
 
     lines += ["", "Notes", ""]
     for note in notes:
@@ -199,9 +205,14 @@ def main():
         "with their typical pin capacitance. The paths of each corner:",
     ]
     lines += [f"    {line}" for line in timing]
+    sdc_names = " and ".join(f"{DESIGN}_{mode}.sdc" for mode in arguments.modes)
     lines += [
-        f"- {DESIGN}_func.sdc is the functional constraint file with the clock-arrival helper "
-        "expanded to the reference registers it chose on this layout, so it sources no file.",
+        f"- {sdc_names} are the constraint files of each mode with each call of the sign-off "
+        "clock-arrival procedure replaced by the reference register it chose on this layout, so "
+        "they source no file.",
+        "- Every timing model was written in a session whose constraints set no driving cell, drive "
+        "or input slew on any port, so no arc counts a driver at the clock port. The models carry "
+        "cell delays without the derates, which the top applies, and setup and hold values with them.",
         "- Checks of this hand-off:",
     ]
     lines += [f"    {verdict}" for verdict in verdicts]
