@@ -10,15 +10,22 @@ READIN_THREADS ?= 4
 export READIN_VIEWS READIN_BUILD READIN_LEF READIN_THREADS
 
 # The block's own figures come first, from the hand-off netlist and
-# parasitics in a session of their own, since the top links the same name
-# to the Liberty view
+# parasitics in a session of their own for each mode, since the top links
+# the same name to the Liberty view. The shift session times the top netlist
+# that the functional one writes.
 readin: PNR_THREADS = $(READIN_THREADS)
 readin:
 	@mkdir -p $(READIN_BUILD)
 	$(PNR) flow/readin_block.tcl > $(READIN_BUILD)/readin_block.log 2>&1 \
 	  || { tail -n 20 $(READIN_BUILD)/readin_block.log; exit 1; }
+	READIN_MODE=shift $(PNR) flow/readin_block.tcl > $(READIN_BUILD)/readin_block_shift.log 2>&1 \
+	  || { tail -n 20 $(READIN_BUILD)/readin_block_shift.log; exit 1; }
 	$(PNR) flow/readin.tcl > $(READIN_BUILD)/readin.log 2>&1; \
-	  grep -E '^(PASS|FAIL|READIN)' $(READIN_BUILD)/readin.log || tail -n 20 $(READIN_BUILD)/readin.log; \
-	  grep -q '^READIN CHECK PASSED' $(READIN_BUILD)/readin.log
+	  grep -E '^(PASS|FAIL|READIN)' $(READIN_BUILD)/readin.log || tail -n 20 $(READIN_BUILD)/readin.log
+	$(PNR) flow/readin_shift.tcl > $(READIN_BUILD)/readin_shift.log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(READIN_BUILD)/readin_shift.log | sed 's/^/shift /'; \
+	  grep '^READIN SHIFT' $(READIN_BUILD)/readin_shift.log || tail -n 20 $(READIN_BUILD)/readin_shift.log
+	@grep -q '^READIN CHECK PASSED' $(READIN_BUILD)/readin.log \
+	  && grep -q '^READIN SHIFT CHECK PASSED' $(READIN_BUILD)/readin_shift.log
 
 .PHONY: readin

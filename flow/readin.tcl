@@ -10,29 +10,6 @@ file mkdir $readin_dir
 suppress_message PPL 70
 suppress_message PDN 232
 
-set failures {}
-
-proc verdict {check passed detail} {
-  global failures
-  if {$passed} {
-    puts [format "PASS  %-12s %s" $check $detail]
-  } else {
-    puts [format "FAIL  %-12s %s" $check $detail]
-    lappend failures $check
-  }
-}
-
-proc finish {} {
-  global failures block_lef
-  puts ""
-  if {[llength $failures] > 0} {
-    puts "READIN CHECK FAILED: [llength $failures] checks ([join $failures {, }]) on $block_lef"
-    exit 1
-  }
-  puts "READIN CHECK PASSED: $block_lef"
-  exit 0
-}
-
 proc microns {dbu_value} {
   return [format %.3f [ord::dbu_to_microns $dbu_value]]
 }
@@ -41,9 +18,9 @@ proc microns {dbu_value} {
 # Views
 # ----------------------------------------------------------------------------
 
-set views [list $block_lef $views_dir/$design.v $views_dir/$design.sdc $readin_dir/block_figures.tcl]
+set views [list $block_lef $views_dir/$design.v [timer_constraints func] [figure_file func]]
 foreach corner $readin_corners {
-  lappend views $views_dir/${design}_${corner}.lib
+  lappend views [liberty_view func $corner]
 }
 set missing {}
 foreach view $views {
@@ -66,11 +43,11 @@ read_lef $block_lef
 define_corners {*}$readin_corners
 foreach corner $readin_corners {
   set code [dict get $corner_libraries $corner]
-  read_liberty -corner $corner $views_dir/${design}_${corner}.lib
+  read_liberty -corner $corner [liberty_view func $corner]
   read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${code}_nldm_220122.lib.gz
 }
 
-source $readin_dir/block_figures.tcl
+source [figure_file func]
 
 set tech   [ord::get_db_tech]
 set master [[ord::get_db] findMaster $design]
@@ -208,10 +185,6 @@ if {[llength $pin_differences]} {
 
 # One top port for every signal pin of every instance, named bfK_PIN
 set top_design ${design}_readin
-set instance_names {}
-for {set index 0} {$index < $top_instances} {incr index} {
-  lappend instance_names u_bf$index
-}
 
 set port_lines {}
 set declarations {}
@@ -248,101 +221,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Constraints of the block
 # ----------------------------------------------------------------------------
 
-# Clocks, uncertainty and derates as the hand-off constraints set them
-set sdc_file [open $views_dir/$design.sdc]
-set sdc_text [read $sdc_file]
-close $sdc_file
-
-set block_clocks {}
-foreach clock $readin_clocks {
-  if {![regexp "create_clock -name $clock -period (\[0-9.\]+) " $sdc_text -> period]
-      || ![regexp "set_clock_uncertainty -setup (\[0-9.\]+) $clock\n" $sdc_text -> setup]
-      || ![regexp "set_clock_uncertainty -hold (\[0-9.\]+) $clock\n" $sdc_text -> hold]} {
-    verdict constraints 0 "no period or uncertainty of $clock in $views_dir/$design.sdc"
-    finish
-  }
-  dict set block_clocks $clock [list $period $setup $hold]
-}
-if {![regexp {set_timing_derate -early ([0-9.]+)\n} $sdc_text -> early_derate]
-    || ![regexp {set_timing_derate -late ([0-9.]+)\n} $sdc_text -> late_derate]} {
-  verdict constraints 0 "no derates in $views_dir/$design.sdc"
+if {![constrain_instances func]} {
   finish
-}
-
-if {[catch {read_port_budgets $views_dir/$design.sdc} budgets]} {
-  verdict constraints 0 $budgets
-  finish
-}
-set port_groups [group_ports $budgets]
-verdict constraints 1 "[dict size $block_clocks] clocks and [dict size $budgets] port budgets read from $views_dir/$design.sdc"
-
-# Each instance gets clocks of its own on its own ports, so that the clock
-# reports tell the instances apart
-foreach instance $instance_names {
-  set prefix bf[string range $instance 4 end]_
-  dict for {clock figures} $block_clocks {
-    lassign $figures period setup hold
-    create_clock -name $prefix$clock -period $period [get_ports $prefix$clock]
-    set_clock_uncertainty -setup $setup [get_clocks $prefix$clock]
-    set_clock_uncertainty -hold  $hold  [get_clocks $prefix$clock]
-  }
-  set_case_analysis 0 [get_ports ${prefix}scan_en]
-}
-set_propagated_clock [all_clocks]
-set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
-set_load $port_load [all_outputs]
-set_timing_derate -early $early_derate
-set_timing_derate -late  $late_derate
-
-# The budgets count from the clock arrival at the block's reference
-# register. At the top that is the arrival at the instance pin plus the
-# block's own latency from its pin to that register.
-proc apply_budgets {corner} {
-  global instance_names budgets block_figures
-  foreach instance $instance_names {
-    set prefix bf[string range $instance 4 end]_
-    foreach clock [lsort -unique [lmap {port budget} $budgets {dict get $budget clock}]] {
-      set pin [pin_arrival [get_pins $instance/$clock] $prefix$clock $corner]
-      set reference [dict get $block_figures $corner $clock reference]
-      set port [dict get $block_figures $corner $clock port]
-      set tap($clock) [list \
-        [expr {[lindex $pin 0] + [lindex $reference 0] - [lindex $port 0]}] \
-        [expr {[lindex $pin 1] + [lindex $reference 1] - [lindex $port 1]}]]
-      set wire($clock) [list \
-        [expr {[lindex $pin 0] - [lindex $port 0]}] [expr {[lindex $pin 1] - [lindex $port 1]}]]
-    }
-    dict for {port budget} $budgets {
-      dict with budget {
-        set offset [expr {$reference ? $tap($clock) : $wire($clock)}]
-        set top_port [get_ports $prefix$port]
-        if {$direction eq "in"} {
-          set_input_delay -max [expr {$max + [lindex $offset 1]}] -clock $prefix$clock $top_port
-          set_input_delay -min [expr {$min + [lindex $offset 0]}] -clock $prefix$clock $top_port
-        } else {
-          set_output_delay -max [expr {$max - [lindex $offset 0]}] -clock $prefix$clock $top_port
-          set_output_delay -min [expr {$min - [lindex $offset 1]}] -clock $prefix$clock $top_port
-        }
-      }
-    }
-  }
-}
-
-# Worst slack of every budgeted port of every instance, or none where no
-# path passes
-proc top_port_slacks {corner} {
-  global instance_names budgets
-  set slacks {}
-  foreach instance $instance_names {
-    set prefix bf[string range $instance 4 end]_
-    dict for {port budget} $budgets {
-      set found [group_slacks [get_ports $prefix$port] [dict get $budget direction] $corner]
-      if {$found eq {{} {}}} {
-        set found none
-      }
-      dict set slacks $instance $port $found
-    }
-  }
-  return $slacks
 }
 
 # ----------------------------------------------------------------------------
@@ -353,112 +233,18 @@ proc top_port_slacks {corner} {
 # block's own sign-off, and the models must give the block's own figures:
 # the clock tree paths its register arrivals, and every port the slack of the
 # flat netlist less the clock reconvergence credit the model cannot carry.
-set clock_differences {}
-set clock_table {}
-set record_table {}
-set worst_clock 0.0
-foreach corner $readin_corners {
-  foreach instance $instance_names {
-    set prefix bf[string range $instance 4 end]_
-    foreach clock $readin_clocks {
-      set pin      [pin_arrival [get_pins $instance/$clock] $prefix$clock $corner]
-      set internal [clock_latency $prefix$clock $corner -include_internal_latency]
-      set flat     [dict get $block_figures $corner $clock latency]
-      if {$pin eq "" || $internal eq ""} {
-        lappend clock_differences "no clock latency of $instance/$clock at $corner"
-        continue
-      }
-      # The timer adds the models' clock tree paths without derate
-      set model_early [expr {[lindex $internal 0] - [lindex $pin 0]}]
-      set model_late  [expr {[lindex $internal 1] - [lindex $pin 1]}]
-      set top_early [expr {[lindex $pin 0] + $model_early * $early_derate}]
-      set top_late  [expr {[lindex $pin 1] + $model_late * $late_derate}]
-      set difference [expr {max(abs($top_early - [lindex $flat 0]), abs($top_late - [lindex $flat 1]))}]
-      set worst_clock [expr {max($worst_clock, $difference)}]
-      if {$difference > $clock_tolerance} {
-        lappend clock_differences [format "%s/%s at %s: %.1f to %.1f ps, block %.1f to %.1f ps" \
-          $instance $clock $corner $top_early $top_late {*}$flat]
-      }
-      if {$instance eq [lindex $instance_names 0]} {
-        lappend clock_table [list $corner $clock $model_early $model_late $top_early $top_late {*}$flat]
-      }
-    }
-  }
-}
+lassign [compare_clock_model $readin_corners] clock_differences clock_table worst_clock
 verdict clock_model [expr {[llength $clock_differences] == 0}] \
   [expr {[llength $clock_differences] ? [join [lrange $clock_differences 0 3] {; }] \
      : [format "clock tree paths of the Liberty views give the block's register arrivals within %.1f ps (limit %.1f)" \
           $worst_clock $clock_tolerance]}]
 
-# Insertion delay in the clock reports that come with the views, which the
-# hand-off measured on the routed layout
-set record_differences {}
-foreach corner $readin_corners {
-  set code   [dict get $corner_libraries $corner]
-  set report [format $insertion_record $corner]
-  if {[catch {open $report} record_file]} {
-    lappend record_differences "cannot read $report"
-    continue
-  }
-  set record_text [read $record_file]
-  close $record_file
-  if {![regexp -line {^insertion delay\s+([0-9.]+)\s} $record_text -> recorded]} {
-    lappend record_differences "no insertion delay in $report"
-    continue
-  }
-  set flat [dict get $block_figures $corner clk_core insertion]
-  lappend record_table [list $corner $recorded $flat]
-  if {abs($flat - $recorded) > $record_tolerance} {
-    lappend record_differences [format "%s: views %.1f ps, reported %.1f ps" $code $flat $recorded]
-  }
-}
+lassign [compare_clock_record func $readin_corners] record_differences record_table
 verdict clock_record [expr {[llength $record_differences] == 0}] \
   [expr {[llength $record_differences] ? [join $record_differences {; }] \
      : "clk_core insertion of the views equals the hand-off clock reports at [llength $readin_corners] corners"}]
 
-set budget_differences {}
-set budget_table {}
-set worst_budget 0.0
-foreach corner $readin_corners {
-  apply_budgets $corner
-  set top_slacks [top_port_slacks $corner]
-  dict for {instance ports} $top_slacks {
-    dict for {port top} $ports {
-      set flat [dict get $block_figures $corner port $port]
-      if {$top eq "none" || $flat eq "none"} {
-        if {$top ne $flat} {
-          lappend budget_differences "$instance/$port at $corner: paths in only one of model and netlist"
-        }
-        continue
-      }
-      lassign $flat setup setup_credit hold hold_credit
-      set expected [list [expr {$setup - $setup_credit}] [expr {$hold - $hold_credit}]]
-      foreach value $top want $expected {
-        set difference [expr {abs($value - $want)}]
-        set worst_budget [expr {max($worst_budget, $difference)}]
-        if {$difference > $budget_tolerance} {
-          lappend budget_differences [format "%s/%s at %s: %.1f ps, block %.1f ps" \
-            $instance $port $corner $value $want]
-        }
-      }
-    }
-  }
-  dict for {group ports} $port_groups {
-    set worst [list "" ""]
-    foreach port $ports {
-      set top [dict get $top_slacks [lindex $instance_names 0] $port]
-      if {$top eq "none"} {
-        continue
-      }
-      foreach index {0 1} {
-        if {[lindex $worst $index] eq "" || [lindex $top $index] < [lindex $worst $index]} {
-          lset worst $index [lindex $top $index]
-        }
-      }
-    }
-    lappend budget_table [list $corner $group {*}$worst {*}[dict get $block_figures $corner group $group]]
-  }
-}
+lassign [compare_budgets $readin_corners] budget_differences budget_table worst_budget
 verdict budgets [expr {[llength $budget_differences] == 0}] \
   [expr {[llength $budget_differences] ? "[llength $budget_differences] port slacks differ: [join [lrange $budget_differences 0 3] {; }]" \
      : [format "%d ports of %d instances give the block's slack less its reconvergence credit within %.1f ps (limit %.1f)" \
@@ -1176,7 +962,8 @@ foreach row $record_table {
 puts [format "%-6s %-8s %-9s %9s %9s %9s %9s %9s %9s" budget corner group \
   "top_s" "top_h" "block_s" "credit" "block_h" "credit"]
 foreach row $budget_table {
-  puts [format "%-6s %-8s %-9s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" budget {*}$row]
+  puts [format "%-6s %-8s %-9s %9s %9s %9s %9s %9s %9s" budget {*}[lrange $row 0 1] \
+    {*}[lmap value [lrange $row 2 end] {figure $value}]]
 }
 puts [format "%-6s %-8s %-9s %-9s %9s %9s %9s" routed corner instance group setup hold clock_pin]
 foreach row $routed_table {

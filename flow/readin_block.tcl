@@ -4,12 +4,14 @@
 
 source flow/settings.tcl
 source flow/readin_settings.tcl
+set readin_mode [flow_setting READIN_MODE func]
+set constraints [timer_constraints $readin_mode]
 
-set lib_corners $readin_corners
+set lib_corners [dict get $mode_corners $readin_mode]
 set_thread_count $readin_threads
 source flow/libraries.tcl
 
-foreach view [list $views_dir/$design.v $views_dir/$design.sdc] {
+foreach view [list $views_dir/$design.v $constraints] {
   if {![file exists $view]} {
     puts "FAIL  block  missing view $view"
     exit 1
@@ -17,7 +19,7 @@ foreach view [list $views_dir/$design.v $views_dir/$design.sdc] {
 }
 read_verilog $views_dir/$design.v
 link_design $design
-read_sdc $views_dir/$design.sdc
+read_sdc $constraints
 
 # The views were written without the driving cells of the functional
 # constraints. They are put back here and at the top alike, so that both
@@ -33,11 +35,11 @@ foreach corner $lib_corners {
   read_spef -corner $corner $spef
 }
 
-if {[catch {read_port_budgets $views_dir/$design.sdc} budgets]} {
+if {[catch {mode_budgets [read_port_budgets $constraints] $readin_mode} budgets]} {
   puts "FAIL  block  $budgets"
   exit 1
 }
-set port_groups [group_ports $budgets]
+set port_groups [group_ports $budgets $readin_mode]
 
 # ----------------------------------------------------------------------------
 # Budget reference pins
@@ -46,7 +48,7 @@ set port_groups [group_ports $budgets]
 # Every port delay of the hand-off constraints counts from the clock arrival
 # at one register pin, the one at the mean arrival of its clock
 set reference_pins {}
-set sdc_file [open $views_dir/$design.sdc]
+set sdc_file [open $constraints]
 set sdc_text [read $sdc_file]
 close $sdc_file
 foreach {match clock pin} [regexp -all -inline -- \
@@ -122,7 +124,7 @@ foreach corner $lib_corners {
     dict set figures $corner $clock insertion $latest
 
     if {![dict exists $reference_pins $clock]} {
-      puts "FAIL  block  no budget reference pin of $clock in $views_dir/$design.sdc"
+      puts "FAIL  block  no budget reference pin of $clock in $constraints"
       exit 1
     }
     set reference_pin [get_pins [dict get $reference_pins $clock]]
@@ -170,15 +172,16 @@ foreach corner $lib_corners {
   }
 }
 
-set figure_file [open $readin_dir/block_figures.tcl w]
-puts $figure_file "# Written by flow/readin_block.tcl from $views_dir"
-puts $figure_file [list set block_figures $figures]
-close $figure_file
+set channel [open [figure_file $readin_mode] w]
+puts $channel "# Written by flow/readin_block.tcl from $views_dir, $readin_mode mode"
+puts $channel [list set block_figures $figures]
+close $channel
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
+puts "block figures of the $readin_mode mode"
 puts [format "%-6s %-8s %-9s %9s %9s %9s" block corner clock early late insertion]
 foreach corner $lib_corners {
   foreach clock $readin_clocks {
@@ -192,5 +195,67 @@ foreach corner $lib_corners {
   foreach group [dict keys $port_groups] {
     puts [format "%-6s %-8s %-9s %9.1f %9.1f %9.1f %9.1f" block $corner $group \
       {*}[dict get $figures $corner group $group]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# scan_en
+# ----------------------------------------------------------------------------
+
+# scan_en is a constant in both modes, so the views carry no arc for it. In
+# shift its own tree is timed here against each clock from an input delay
+# of 0, with the uncertainty and derates of the constraints, for the
+# integration notes. Its paths through the scan_out gates are left out.
+if {$readin_mode ne "shift"} {
+  exit 0
+}
+set enable [get_ports scan_en]
+unset_case_analysis $enable
+set_false_path -from $enable -to [all_outputs]
+
+set buffers 0
+set sinks {}
+set nets [list [[ord::get_db_block] findNet scan_en]]
+while {[llength $nets]} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      incr buffers
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    } else {
+      dict incr sinks [regsub {_ASAP7_75t_\w+$} $master {}]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[dict size $sinks] == 0} {
+  puts "FAIL  block  scan_en reaches no pin"
+  exit 1
+}
+puts [format "%-7s %d buffers and inverters, %d pins: %s" scan_en $buffers \
+  [tcl::mathop::+ {*}[dict values $sinks]] [join [lmap {pin count} $sinks {string cat "$count $pin"}] {, }]]
+
+puts [format "%-7s %-8s %-9s %9s %9s" scan_en corner clock setup hold]
+foreach clock $readin_clocks {
+  set_input_delay 0 -clock $clock $enable
+  set period [get_property [get_clocks $clock] period]
+  foreach corner $lib_corners {
+    set setup [find_timing_paths -from $enable -to [get_clocks $clock] -path_delay max -scenes $corner]
+    set hold  [find_timing_paths -from $enable -to [get_clocks $clock] -path_delay min -scenes $corner]
+    if {[llength $setup] == 0 || [llength $hold] == 0} {
+      puts "FAIL  block  no path from scan_en to $clock at $corner"
+      exit 1
+    }
+    puts [format "%-7s %-8s %-9s %9.1f %9.1f" scan_en $corner $clock \
+      [expr {$period - [get_property $setup slack]}] [expr {-[get_property $hold slack]}]]
   }
 }

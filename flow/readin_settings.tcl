@@ -14,6 +14,35 @@ set block_lef       [flow_setting READIN_LEF     $views_dir/$design.lef]
 set readin_corners  {slow typical fast}
 set readin_clocks   {clk_core pclk}
 
+# Shift is timed at the setup and hold corners only, with scan_en high
+set mode_corners    {func {slow typical fast} shift {slow fast}}
+set mode_scan_en    {func 0 shift 1}
+
+proc liberty_view {mode corner} {
+  global views_dir design
+  if {$mode eq "func"} {
+    return $views_dir/${design}_${corner}.lib
+  }
+  return $views_dir/${design}_${mode}_${corner}.lib
+}
+
+# The constraints of a mode as the timer wrote them for its models
+proc timer_constraints {mode} {
+  global views_dir design
+  if {$mode eq "func"} {
+    return $views_dir/$design.sdc
+  }
+  return $views_dir/${design}_${mode}_timer.sdc
+}
+
+proc figure_file {mode} {
+  global readin_dir
+  if {$mode eq "func"} {
+    return $readin_dir/block_figures.tcl
+  }
+  return $readin_dir/block_figures_$mode.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Test floorplan
 # ----------------------------------------------------------------------------
@@ -22,6 +51,11 @@ set readin_clocks   {clk_core pclk}
 # so that two instances share each channel of APB and scan pins
 set top_instances   4
 set top_orients     {R0 MX R0 MX}
+
+set instance_names {}
+for {set index 0} {$index < $top_instances} {incr index} {
+  lappend instance_names u_bf$index
+}
 
 # Origin grid of an instance: the least common multiple of the M4 and M5
 # pitch (0.048), the M9 pitch (0.080), the site (0.054) and the row (0.270)
@@ -73,7 +107,7 @@ set budget_tolerance  1.5
 
 # Insertion of the views against the hand-off clock report of each corner,
 # whose figures carry one decimal
-set insertion_record  $views_dir/clk_core_func_%s.rpt
+set insertion_record  $views_dir/clk_core_%s_%s.rpt
 set record_tolerance  0.1
 
 # ----------------------------------------------------------------------------
@@ -83,12 +117,18 @@ set record_tolerance  0.1
 set port_driver     BUFx4_ASAP7_75t_R
 set port_load       5
 
-# Port groups whose budgets the top must meet, for the reports
+# Port groups whose budgets the top must meet in each mode
 set budget_groups {
-  s_axis   {s_axis_*}
-  m_axis   {m_axis_*}
-  apb_in   {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
-  apb_out  {apb_prdata* apb_pready apb_pslverr irq}
+  func {
+    s_axis   {s_axis_*}
+    m_axis   {m_axis_*}
+    apb_in   {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
+    apb_out  {apb_prdata* apb_pready apb_pslverr irq}
+  }
+  shift {
+    scan_in  {scan_in*}
+    scan_out {scan_out*}
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -155,12 +195,12 @@ proc read_port_budgets {sdc_path} {
   set sdc_file [open $sdc_path]
   set lines [split [read $sdc_file] \n]
   close $sdc_file
-  set pattern {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay( -reference_pin \[get_pins \{[^\}]+\}\])? \[get_ports \{([^\}]+)\}\]$}
+  set pattern {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{([^\}]+)\}\]( -(min|max))? -add_delay( -reference_pin \[get_pins \{[^\}]+\}\])? \[get_ports \{([^\}]+)\}\]$}
   foreach line $lines {
     if {![regexp {^set_(input|output)_delay } $line]} {
       continue
     }
-    if {![regexp $pattern $line -> direction value clock side reference port]} {
+    if {![regexp $pattern $line -> direction value clock - side reference port]} {
       error "port delay line not understood: $line"
     }
     set direction [expr {$direction eq "input" ? "in" : "out"}]
@@ -169,7 +209,9 @@ proc read_port_budgets {sdc_path} {
     }
     dict set budgets $port direction $direction
     dict set budgets $port clock $clock
-    dict set budgets $port $side $value
+    foreach bound [expr {$side eq "" ? {min max} : $side}] {
+      dict set budgets $port $bound $value
+    }
     dict set budgets $port reference [expr {$reference ne ""}]
   }
   if {[dict size $budgets] == 0} {
@@ -178,14 +220,14 @@ proc read_port_budgets {sdc_path} {
   return $budgets
 }
 
-# Sorts the budgeted ports into the groups above; a port that no group
+# Sorts the budgeted ports into the groups of a mode; a port that no group
 # names goes into the group other
-proc group_ports {budgets} {
+proc group_ports {budgets mode} {
   global budget_groups
   set groups {}
   dict for {port budget} $budgets {
     set found other
-    dict for {group patterns} $budget_groups {
+    dict for {group patterns} [dict get $budget_groups $mode] {
       foreach pattern $patterns {
         if {[string match $pattern $port]} {
           set found $group
@@ -199,4 +241,296 @@ proc group_ports {budgets} {
     dict lappend groups $found $port
   }
   return $groups
+}
+
+# The budgets that a mode holds the top to. In shift the functional outputs
+# carry an output delay of 0 only so that their paths end at the pins, and
+# every functional port is bounded by a set_max_delay that a model leaves
+# out, so only the scan ports are budgets there.
+proc mode_budgets {budgets mode} {
+  if {$mode eq "func"} {
+    return $budgets
+  }
+  set groups [group_ports $budgets $mode]
+  set kept {}
+  dict for {group ports} $groups {
+    if {$group ne "other"} {
+      foreach port $ports {
+        dict set kept $port [dict get $budgets $port]
+      }
+    }
+  }
+  return $kept
+}
+
+# ----------------------------------------------------------------------------
+# Verdicts
+# ----------------------------------------------------------------------------
+
+set failures {}
+set check_name "READIN CHECK"
+
+proc verdict {check passed detail} {
+  global failures
+  if {$passed} {
+    puts [format "PASS  %-12s %s" $check $detail]
+  } else {
+    puts [format "FAIL  %-12s %s" $check $detail]
+    lappend failures $check
+  }
+}
+
+proc finish {} {
+  global failures block_lef check_name
+  puts ""
+  if {[llength $failures] > 0} {
+    puts "$check_name FAILED: [llength $failures] checks ([join $failures {, }]) on $block_lef"
+    exit 1
+  }
+  puts "$check_name PASSED: $block_lef"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of the test top
+# ----------------------------------------------------------------------------
+
+# Clocks, uncertainty, derates and port budgets of a mode as the hand-off
+# constraints set them, on the ports of every instance. Each instance gets
+# clocks of its own, so that the clock reports tell the instances apart.
+# Returns 0 after a failed verdict.
+proc constrain_instances {mode} {
+  global readin_clocks instance_names mode_scan_en port_driver port_load
+  global early_derate late_derate budgets port_groups
+  set sdc_path [timer_constraints $mode]
+  set sdc_file [open $sdc_path]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+
+  set block_clocks {}
+  foreach clock $readin_clocks {
+    if {![regexp "create_clock -name $clock -period (\[0-9.\]+) " $sdc_text -> period]
+        || ![regexp "set_clock_uncertainty -setup (\[0-9.\]+) $clock\n" $sdc_text -> setup]
+        || ![regexp "set_clock_uncertainty -hold (\[0-9.\]+) $clock\n" $sdc_text -> hold]} {
+      verdict constraints 0 "no period or uncertainty of $clock in $sdc_path"
+      return 0
+    }
+    dict set block_clocks $clock [list $period $setup $hold]
+  }
+  if {![regexp {set_timing_derate -early ([0-9.]+)\n} $sdc_text -> early_derate]
+      || ![regexp {set_timing_derate -late ([0-9.]+)\n} $sdc_text -> late_derate]} {
+    verdict constraints 0 "no derates in $sdc_path"
+    return 0
+  }
+
+  if {[catch {mode_budgets [read_port_budgets $sdc_path] $mode} budgets]} {
+    verdict constraints 0 $budgets
+    return 0
+  }
+  set port_groups [group_ports $budgets $mode]
+  verdict constraints [expr {[dict size $budgets] > 0}] \
+    "[dict size $block_clocks] clocks and [dict size $budgets] port budgets read from $sdc_path"
+  if {[dict size $budgets] == 0} {
+    return 0
+  }
+
+  foreach instance $instance_names {
+    set prefix bf[string range $instance 4 end]_
+    dict for {clock figures} $block_clocks {
+      lassign $figures period setup hold
+      create_clock -name $prefix$clock -period $period [get_ports $prefix$clock]
+      set_clock_uncertainty -setup $setup [get_clocks $prefix$clock]
+      set_clock_uncertainty -hold  $hold  [get_clocks $prefix$clock]
+    }
+    set_case_analysis [dict get $mode_scan_en $mode] [get_ports ${prefix}scan_en]
+  }
+  set_propagated_clock [all_clocks]
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+  set_load $port_load [all_outputs]
+  set_timing_derate -early $early_derate
+  set_timing_derate -late  $late_derate
+  return 1
+}
+
+# The budgets count from the clock arrival at the block's reference
+# register. At the top that is the arrival at the instance pin plus the
+# block's own latency from its pin to that register.
+proc apply_budgets {corner} {
+  global instance_names budgets block_figures
+  foreach instance $instance_names {
+    set prefix bf[string range $instance 4 end]_
+    foreach clock [lsort -unique [lmap {port budget} $budgets {dict get $budget clock}]] {
+      set pin [pin_arrival [get_pins $instance/$clock] $prefix$clock $corner]
+      set reference [dict get $block_figures $corner $clock reference]
+      set port [dict get $block_figures $corner $clock port]
+      set tap($clock) [list \
+        [expr {[lindex $pin 0] + [lindex $reference 0] - [lindex $port 0]}] \
+        [expr {[lindex $pin 1] + [lindex $reference 1] - [lindex $port 1]}]]
+      set wire($clock) [list \
+        [expr {[lindex $pin 0] - [lindex $port 0]}] [expr {[lindex $pin 1] - [lindex $port 1]}]]
+    }
+    dict for {port budget} $budgets {
+      dict with budget {
+        set offset [expr {$reference ? $tap($clock) : $wire($clock)}]
+        set top_port [get_ports $prefix$port]
+        if {$direction eq "in"} {
+          set_input_delay -max [expr {$max + [lindex $offset 1]}] -clock $prefix$clock $top_port
+          set_input_delay -min [expr {$min + [lindex $offset 0]}] -clock $prefix$clock $top_port
+        } else {
+          set_output_delay -max [expr {$max - [lindex $offset 0]}] -clock $prefix$clock $top_port
+          set_output_delay -min [expr {$min - [lindex $offset 1]}] -clock $prefix$clock $top_port
+        }
+      }
+    }
+  }
+}
+
+# Worst slack of every budgeted port of every instance, or none where no
+# path passes
+proc top_port_slacks {corner} {
+  global instance_names budgets
+  set slacks {}
+  foreach instance $instance_names {
+    set prefix bf[string range $instance 4 end]_
+    dict for {port budget} $budgets {
+      set found [group_slacks [get_ports $prefix$port] [dict get $budget direction] $corner]
+      if {$found eq {{} {}}} {
+        set found none
+      }
+      dict set slacks $instance $port $found
+    }
+  }
+  return $slacks
+}
+
+# ----------------------------------------------------------------------------
+# Comparisons with the block's own figures, top wires ideal
+# ----------------------------------------------------------------------------
+
+# The clock tree paths of the models, derated, against the block's earliest
+# and latest register arrival. Returns the differences over the limit, a
+# table of the first instance and the worst difference.
+proc compare_clock_model {corners} {
+  global instance_names readin_clocks block_figures early_derate late_derate clock_tolerance
+  set differences {}
+  set table {}
+  set worst 0.0
+  foreach corner $corners {
+    foreach instance $instance_names {
+      set prefix bf[string range $instance 4 end]_
+      foreach clock $readin_clocks {
+        set pin      [pin_arrival [get_pins $instance/$clock] $prefix$clock $corner]
+        set internal [clock_latency $prefix$clock $corner -include_internal_latency]
+        set flat     [dict get $block_figures $corner $clock latency]
+        if {$pin eq "" || $internal eq ""} {
+          lappend differences "no clock latency of $instance/$clock at $corner"
+          continue
+        }
+        # The timer adds the models' clock tree paths without derate
+        set model_early [expr {[lindex $internal 0] - [lindex $pin 0]}]
+        set model_late  [expr {[lindex $internal 1] - [lindex $pin 1]}]
+        set top_early [expr {[lindex $pin 0] + $model_early * $early_derate}]
+        set top_late  [expr {[lindex $pin 1] + $model_late * $late_derate}]
+        set difference [expr {max(abs($top_early - [lindex $flat 0]), abs($top_late - [lindex $flat 1]))}]
+        set worst [expr {max($worst, $difference)}]
+        if {$difference > $clock_tolerance} {
+          lappend differences [format "%s/%s at %s: %.1f to %.1f ps, block %.1f to %.1f ps" \
+            $instance $clock $corner $top_early $top_late {*}$flat]
+        }
+        if {$instance eq [lindex $instance_names 0]} {
+          lappend table [list $corner $clock $model_early $model_late $top_early $top_late {*}$flat]
+        }
+      }
+    }
+  }
+  return [list $differences $table $worst]
+}
+
+# Insertion delay in the clock reports that come with the views of a mode,
+# which the hand-off measured on the routed layout
+proc compare_clock_record {mode corners} {
+  global insertion_record corner_libraries block_figures record_tolerance
+  set differences {}
+  set table {}
+  foreach corner $corners {
+    set code   [dict get $corner_libraries $corner]
+    set report [format $insertion_record $mode $corner]
+    if {[catch {open $report} record_file]} {
+      lappend differences "cannot read $report"
+      continue
+    }
+    set record_text [read $record_file]
+    close $record_file
+    if {![regexp -line {^insertion delay\s+([0-9.]+)\s} $record_text -> recorded]} {
+      lappend differences "no insertion delay in $report"
+      continue
+    }
+    set flat [dict get $block_figures $corner clk_core insertion]
+    lappend table [list $corner $recorded $flat]
+    if {abs($flat - $recorded) > $record_tolerance} {
+      lappend differences [format "%s: views %.1f ps, reported %.1f ps" $code $flat $recorded]
+    }
+  }
+  return [list $differences $table]
+}
+
+# A figure of the tables, or a dash where no path is timed
+proc figure {value} {
+  return [expr {$value eq "" ? "-" : [format %.1f $value]}]
+}
+
+# Every budgeted port's slack through the models against the block's own
+# less its reconvergence credit, and the worst of each group on the first
+# instance
+proc compare_budgets {corners} {
+  global instance_names block_figures port_groups budget_tolerance
+  set differences {}
+  set table {}
+  set worst_difference 0.0
+  foreach corner $corners {
+    apply_budgets $corner
+    set top_slacks [top_port_slacks $corner]
+    dict for {instance ports} $top_slacks {
+      dict for {port top} $ports {
+        set flat [dict get $block_figures $corner port $port]
+        if {$top eq "none" || $flat eq "none"} {
+          if {$top ne $flat} {
+            lappend differences "$instance/$port at $corner: paths in only one of model and netlist"
+          }
+          continue
+        }
+        lassign $flat setup setup_credit hold hold_credit
+        set expected [list [expr {$setup - $setup_credit}] [expr {$hold - $hold_credit}]]
+        foreach value $top want $expected check {setup hold} {
+          if {$value eq ""} {
+            lappend differences "$instance/$port at $corner: no $check path through the model"
+            continue
+          }
+          set difference [expr {abs($value - $want)}]
+          set worst_difference [expr {max($worst_difference, $difference)}]
+          if {$difference > $budget_tolerance} {
+            lappend differences [format "%s/%s at %s: %.1f ps, block %.1f ps" \
+              $instance $port $corner $value $want]
+          }
+        }
+      }
+    }
+    dict for {group ports} $port_groups {
+      set worst [list "" ""]
+      foreach port $ports {
+        set top [dict get $top_slacks [lindex $instance_names 0] $port]
+        if {$top eq "none"} {
+          continue
+        }
+        foreach index {0 1} {
+          set value [lindex $top $index]
+          if {$value ne "" && ([lindex $worst $index] eq "" || $value < [lindex $worst $index])} {
+            lset worst $index $value
+          }
+        }
+      }
+      lappend table [list $corner $group {*}$worst {*}[dict get $block_figures $corner group $group]]
+    }
+  }
+  return [list $differences $table $worst_difference]
 }
