@@ -27,20 +27,35 @@ View                                Contents
 ``libourne_bf_slow.lib``,           timing model of the functional mode at SS,
 ``libourne_bf_typical.lib``,        TT and FF
 ``libourne_bf_fast.lib``
+``libourne_bf_shift_slow.lib``,     timing model of the shift mode at SS, TT
+``libourne_bf_shift_typical.lib``,  and FF
+``libourne_bf_shift_fast.lib``
 ``libourne_bf.v``,                  routed netlist, with and without the
 ``libourne_bf_logical.v``           physical-only cells
-``libourne_bf_func.sdc``            functional constraints, self-contained
-``libourne_bf.sdc``                 the constraints the models were written with
+``libourne_bf_func.sdc``,           constraints of the functional and the shift
+``libourne_bf_shift.sdc``           mode, self-contained
+``libourne_bf.sdc``,                the constraints the functional and the shift
+``libourne_bf_shift_timer.sdc``     models were written with
 ``libourne_bf_slow.spef`` and the   parasitics of the block's own nets
 other corners
 ``clk_core_*.rpt``, ``slice/``,     clock reports, slice-placement script and
 ``MANIFEST``                        report, checksums and source commit
 ==================================  =============================================
 
-``make readin`` reads these views into a test top level and checks them
-(section 11). Every figure in these notes that is not a specification
-value names its run: the sign-off run release-1 of release 1.0, whose views
-run readin-3 read, or an earlier read-in run of ``runs/readin.rst``.
+Each timing model is written in a router session of its own corner and
+mode, from constraints that set no driving cell and no input slew on any
+port, so that no arc holds a driver at the clock port. The models carry
+cell and net delays without the 5% derates, which the top applies, and
+setup and hold values with them.
+
+``make readin`` reads these views into a test top level and checks them in
+both modes (section 11), and ``make view-check`` compares the models with
+the block timed flat (section 12). Every figure in these notes that is not
+a specification value names its run: the sign-off run release-1 of release
+1.0, whose views run readin-3 read, an earlier read-in run, or the runs
+handoff-4 (which added the shift views), readin-4 and viewcheck-1 on the
+same layout. The runs are described in the run records of the hand-off
+views and of the top-level read-in.
 
 2. Instance and placement
 =========================
@@ -231,11 +246,9 @@ Ports                               Clock     Input (ps)     Output (ps)
 ``apb_pwdata``
 ``apb_prdata``, ``apb_pready``,     pclk      \-             0 to 2000
 ``apb_pslverr``, ``irq``
-``scan_in``, ``scan_out``, shift    clk_core  0 to 2000      0 to 2000
-mode, chains 0 to 6
-``scan_in[7]``, ``scan_out[7]``,    pclk      0 to 2000      0 to 2000
-shift mode
 ==================================  ========  =============  ==============
+
+The budgets of the scan ports in shift mode are given in section 9.2.
 
 The budgets assume a BUFx4 driving every input and 5 fF on every output. In
 the routed test top of run readin-3 the beam outputs of the inner instances
@@ -260,6 +273,13 @@ and net delays are derated by 5%. ``scan_en`` is held at 0 in the functional
 mode. Every port delay of section 5 is set at the top's port and shifted by
 the arrival at the budget reference register, late for the maximum input
 and the minimum output delay and early for the other two.
+
+Shift mode is timed in the same way with the shift views, both clocks at
+10 ns with the same uncertainty, ``scan_en`` held at 1 and the scan budgets
+of section 9.2. The functional ports carry no data while the chains shift.
+The shift constraints bound them to one functional period, which the shift
+views give as plain setup arcs on the inputs and leave out on the outputs,
+so the top times these ports in the functional mode alone.
 
 The timer adds the Liberty clock tree paths without derate, so a top-level
 report of clock latency into the block shows a spread of 172.7 to 204.5 ps
@@ -369,10 +389,14 @@ blocks.
 9. Scan
 =======
 
-Full scan uses eight chains. Each is entered at ``scan_in[i]`` and leaves at
-``scan_out[i]``, and holds the flops of one clock, as the following table
-gives (the scan flush check on the placed netlist, Libourne-BF scan and
-reset checks, section 1.4).
+9.1 Chains
+----------
+
+Full scan uses eight chains. Each is entered at ``scan_in[i]``, leaves at
+``scan_out[i]`` and holds the flops of one clock. The chains of the release
+layout are given in the following table, from its stitch report (run
+release-1). The scan flush check traced the same lengths on the placed
+netlist (Libourne-BF scan and reset checks, section 1.4).
 
 =====  ==========  ======  ===============
 Chain  Clock       Flops   ``scan_out``
@@ -388,28 +412,97 @@ Chain  Clock       Flops   ``scan_out``
 =====  ==========  ======  ===============
 
 The chains shift at 100 MHz on both clocks (shift mode, 10 ns), with
-``scan_en`` high. The top's test controller drives ``scan_en``, which must be
-low in the functional mode. ``scan_out`` is gated by ``scan_en`` and reads 0
-while it is low. Chains 0 to 6 take ``clk_core`` and chain 7 ``pclk``, so the
-tester must pulse both clocks while shifting.
+``scan_en`` high. Chains 0 to 6 take ``clk_core`` and chain 7 ``pclk``, so
+the tester must pulse both clocks while shifting. ``scan_out`` is gated by
+``scan_en`` and reads 0 while it is low.
+
+9.2 Shift budgets
+-----------------
+
+The budgets of the scan ports in shift mode, from
+``libourne_bf_shift.sdc``, are given in the following table. Each delay
+counts from the clock arrival at the budget reference register of its
+clock (section 4.1), as the functional budgets do, and the uncertainty is
+that of the functional mode.
+
+=====================  ========  ======  =============  ==============
+Ports                  Clock     Period  Input (ps)     Output (ps)
+=====================  ========  ======  =============  ==============
+``scan_in[0:6]``       clk_core  10 ns   0 to 2000      \-
+``scan_out[0:6]``      clk_core  10 ns   \-             0 to 2000
+``scan_in[7]``         pclk      10 ns   0 to 2000      \-
+``scan_out[7]``        pclk      10 ns   \-             0 to 2000
+=====================  ========  ======  =============  ==============
+
+The worst slack of the scan ports of one instance at these budgets,
+through the shift views with the top's wires ideal, is given in the
+following table in ps (run readin-4). Every scan port of the four
+instances gave the block's own slack less its reconvergence credit within
+0.7 ps.
+
+======  ============  ============  ============  ============
+Corner  ``scan_in``   ``scan_in``   ``scan_out``  ``scan_out``
+        setup         hold          setup         hold
+======  ============  ============  ============  ============
+SS      7,739.3       32.1          7,610.8       102.4
+FF      7,813.3       10.4          7,759.4       51.1
+======  ============  ============  ============  ============
+
+The hold slack of ``scan_in`` at FF is 10.4 ps at the budget's minimum
+delay of 0, so the top's scan source must not launch earlier than the
+budget allows.
+
+9.3 ``scan_en``
+---------------
+
+``scan_en`` belongs to no clock. The block's constraints hold it by case
+analysis, at 0 in the functional mode and at 1 in shift, so neither set of
+views has an arc for it, and the top must hold it in the same way: a
+static 0 with ``set_case_analysis 0`` in functional timing, and 1 in shift
+timing. The test controller drives it, and it must stay low in functional
+operation.
+
+Inside the block ``scan_en`` drives a tree of 669 buffers and inverters to
+11,785 pins: the SE pins of the 11,773 scan flops, of four clock gates and
+of the eight ``scan_out`` gates (run readin-4). The top sees one pin of
+6.16 fF at each instance.
+
+The change of ``scan_en`` between shift and capture is timed in neither
+mode. Timed as a data input of each clock from an input delay of 0, with
+the block's uncertainty and derates, the tree needs the setup and hold at
+the pin given in the following table in ps (run readin-4). The test
+controller must change ``scan_en`` no later than the setup before the next
+edge of either clock at the pins, and no sooner than the hold after the
+edge before it.
+
+======  ==========  ==========  ==========  ==========
+Corner  clk_core    clk_core    pclk        pclk
+        setup       hold        setup       hold
+======  ==========  ==========  ==========  ==========
+SS      1,507.3     149.4       1,513.7     12.7
+FF      689.5       98.7        745.3       21.4
+======  ==========  ==========  ==========  ==========
 
 10. What the views do not model
 ===============================
 
-The views describe the functional mode only, and leave out the items in the
-following table.
+The views leave out the items in the following table.
 
 ==========================================  =================================
 Item                                        Consequence for the top
 ==========================================  =================================
-Shift mode                                  scan ports have no arcs in the
-                                            Liberty views (``scan_out`` has no
-                                            timing group). Time shift from the
-                                            budgets of section 5
-Asynchronous resets and ``scan_in``         the bounds of one period appear as
-                                            plain setup arcs to ``clk_core``
+``scan_en``                                 no arc in either mode. Hold it
+                                            by case analysis and time its
+                                            changes from section 9.3
+Functional ports in shift mode              the bounds of one period appear
+                                            as plain setup arcs on the inputs
+                                            and are left out on the outputs.
+                                            Time them in the functional mode
+Asynchronous resets, and ``scan_in`` in     the bounds of one period appear as
+the functional views                        plain setup arcs to ``clk_core``
                                             or ``pclk``. Constrain them at the
                                             top as section 4.2 states
+``scan_out`` in the functional views        no timing group, since it reads 0
 Clock reconvergence inside the block        outputs read up to 8.3 ps
                                             pessimistic at SS (section 5)
 Derate of the clock tree paths              the Liberty paths carry none
@@ -423,10 +516,6 @@ Clock pins in the abstract                  ``clk_core`` and ``pclk`` are
                                             marked USE SIGNAL in the LEF
 Register files                              typical view only, derated by 10%
                                             in every corner
-Shift-mode constraints                      the hand-off SDC is functional;
-                                            the shift-mode file of the block
-                                            sources a helper of the sign-off
-                                            procedures and is not handed off
 ==========================================  =================================
 
 11. Read-in check
@@ -435,11 +524,13 @@ Shift-mode constraints                      the hand-off SDC is functional;
 ``make readin`` reads the views from ``READIN_VIEWS`` (default
 ``build/handoff``) and writes its results to ``READIN_BUILD`` (default
 ``build/readin``). ``READIN_LEF`` replaces the abstract, for a test of a
-changed copy. It runs two sessions of the router on four threads, one
-that times the hand-off netlist with its parasitics and the
-hand-off constraints (``flow/readin_block.tcl``), and one that builds a test
-top from the abstract and the Liberty views (``flow/readin.tcl``). It takes
-about 15 s.
+changed copy. It runs four sessions of the router, on four threads
+unless ``PNR_THREADS`` is given. Two time the hand-off netlist with its
+parasitics and the constraints of each mode (``flow/readin_block.tcl``).
+The third builds a test top from the abstract and the functional views
+(``flow/readin.tcl``), and the fourth times the same top netlist through
+the shift views at SS and FF (``flow/readin_shift.tcl``). It takes about
+18 s.
 
 The test top holds four instances in one column, R0, MX, R0 and MX from
 south to north, with a margin of 4.3 um west, an east channel of 17.3 um,
@@ -449,8 +540,12 @@ channel, on the side edges in the order of the pins. The top's M9 straps
 continue the block's supply pins and M8 straps join them in the channels.
 The top nets are routed on M2 to M7.
 
-The rules are listed in the following table. The script prints one line for
-each and fails if any fails.
+The rules are listed in the following table. The functional session
+checks them all, and the shift session checks ``views``, ``pin_lists``,
+``constraints``, ``clock_model``, ``clock_record`` and ``budgets`` with the
+shift views, the shift clock reports and the budgets of the scan ports.
+Each session prints one line for each rule and a verdict, and the target
+fails unless both verdicts pass.
 
 ==============  ==============================================================
 Rule            Fails when
@@ -489,7 +584,8 @@ top_drc         the checker reports any other marker
 
 The check does not repeat any check of the sign-off command, and the
 figures of the block that it compares come from the views themselves. Its
-results are given in the following table (``runs/readin.rst``).
+results are given in the following table (run record of the top-level
+read-in).
 
 ==========  ==============================  ==================================
 Run         Views                           Failed rules
@@ -500,8 +596,82 @@ readin-1    signoff-4                       ``over_block`` (110 shapes),
 readin-2    handoff-1                       ``obstruction`` and
                                             ``boundary_drc``, the 264 top M9
                                             straps on the M9 cover
-readin-3    release-1                       none
+readin-3    release-1                       none (functional mode only)
+readin-4    handoff-4                       none in either mode
+readin-5    handoff-4, shift SS view        shift ``views``
+            removed
+readin-6    handoff-4, functional views     shift ``budgets``, 128 port
+            given as the shift views        slacks (no hold arc on
+                                            ``scan_in``, no arc on
+                                            ``scan_out``)
 ==========  ==============================  ==================================
 
 The check was seen to fail on two copies of the handoff-1 abstract, one with
-a pin removed and one with a pin moved 3 um into the obstruction.
+a pin removed and one with a pin moved 3 um into the obstruction, and on
+the two broken sets of shift views of runs readin-5 and readin-6.
+
+12. View check
+==============
+
+``make view-check`` compares the clock-to-output, setup and hold arcs of the
+Liberty views with the block timed flat, from the hand-off netlist, its
+parasitics and the self-contained constraints of the mode less their
+driving cells. ``make handoff`` runs it before it writes the manifest, on
+the views it has just written. It runs one router session for each mode at
+SS and at FF, on the sample ports given in the following table.
+
+=====  ========  ===========================================================
+Mode   Clock     Ports
+=====  ========  ===========================================================
+func   clk_core  ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tdata[0]``,
+                 ``s_axis_tdata[255]``, ``m_axis_tvalid``, ``m_axis_tuser``,
+                 ``m_axis_tdata[0]``, ``m_axis_tdata[63]``
+func   pclk      ``apb_psel``, ``apb_pwrite``, ``apb_paddr[11]``,
+                 ``apb_pwdata[31]``, ``apb_prdata[0]``, ``apb_prdata[31]``,
+                 ``apb_pready``, ``apb_pslverr``, ``irq``
+shift  clk_core  ``scan_in[0]``, ``scan_in[3]``, ``scan_in[6]``,
+                 ``scan_out[0]``, ``scan_out[3]``, ``scan_out[6]``
+shift  pclk      ``scan_in[7]``, ``scan_out[7]``
+=====  ========  ===========================================================
+
+Each arc is read at the first and the third point of each index of its
+table. The flat block then gets the same conditions: the slew of the table
+point at the clock port and at the data port, and at an output the load of
+the table point less the output pin's capacitance, which the load index of
+a view includes and a top adds to its own load. There is no driving cell
+and no clock uncertainty. A clock-to-output value of a view is multiplied by
+the derate of its side (1.05 late, 0.95 early), as the top applies it, and
+is compared with the arrival at the output. A setup or hold value is
+compared with the period less the setup slack, or the negated hold slack,
+from an input delay of 0.
+
+The tolerance is 1.0 ps. A BUFx4 at the clock port moves the flat
+clock-to-output of ``m_axis_tvalid`` by 18.6 to 22.2 ps at SS and 7.6 to
+9.0 ps at FF (run viewcheck-2), and the views print two decimals. The check
+also fails where a view and the flat block do not both time a path. The
+largest difference of each group is given in the following table in ps,
+for the release views (run viewcheck-1) and the views of run handoff-4.
+
+==========  =========  =========  =========  =========
+Group       SS,        SS,        FF,        FF,
+            release-1  handoff-4  release-1  handoff-4
+==========  =========  =========  =========  =========
+s_axis      -0.15      -0.15      -0.17      -0.17
+m_axis      +0.64      +0.64      +0.37      +0.37
+apb_in      +0.47      +0.47      -0.36      -0.36
+apb_out     +0.54      +0.54      +0.32      +0.32
+irq         +0.46      +0.46      +0.31      +0.31
+scan_in     no view    -0.06      no view    -0.07
+scan_out    no view    +0.61      no view    +0.42
+==========  =========  =========  =========  =========
+
+The functional views of release-1 already agreed with flat timing, and
+handoff-4 wrote them again byte for byte. The late clock-to-output arcs
+read 0.2 to 0.7 ps more than flat timing on every output, and every other
+arc agrees within 0.5 ps. Views written by the router with a BUFx4 at
+every input, with a slew of 40 ps at the clock ports or with a source
+latency on ``clk_core`` gave the same arcs (runs viewcheck-2, viewcheck-5 and
+viewcheck-6), so this router's models do not count a driver at the clock
+port. The check failed on views written before the clock tree was
+propagated and on a copy of the FF view with 8 ps added to the arcs of
+``m_axis_tvalid`` (runs viewcheck-3 and viewcheck-4).

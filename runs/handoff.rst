@@ -144,3 +144,168 @@ signoff-5, written before the change, and failed:
 ``make handoff`` on the layout of the reworked grid, with the change, gave
 ``ABSTRACT CHECK PASSED: 9 checks``, and the read-in of those views passed
 every check. The views of the release are recorded in the run table.
+
+3. Shift views and the view check
+=================================
+
+Run handoff-4 wrote the hand-off of the release layout again, with the
+shift mode added, into ``build/handoff-h``. The database is the one of run
+release-1 (``final.odb``, sha256 beginning ``a82e9a7d``). The sources are the
+working tree of the integrator's next commit after ``167703a``. The command
+was as follows.
+
+.. code-block:: text
+
+   make handoff HANDOFF_DIR=build/handoff-h READIN_VIEWS=build/handoff-h \
+     READIN_BUILD=build/readin-h PNR_THREADS=6 \
+     -o build/flow/final.odb -o build/flow/final.def -o build/flow/libourne_bf.gds
+
+Without the ``-o`` options ``make -n`` lists synthesis and every layout
+stage, because it cannot tell that their stamps stay unchanged. With them it
+listed no layout stage and no GDS merge. The run took 2 min 25 s. The
+release hand-off in ``build/handoff`` was left as it was.
+
+Up to release-1 the shift constraints sourced the clock-arrival procedures
+of the sign-off installation and were not handed off, and the views held
+the functional mode alone. The shift constraints are now expanded in the same
+way as the functional ones (``libourne_bf_shift.sdc``), and a Liberty view
+of the shift mode is written at each corner, each in a session of its own,
+from ``constraints/shift.sdc`` less its ``set_driving_cell`` line. The clock
+reports of the shift mode now read the expanded copy. The SDC check covers
+the four SDC files, and the manifest lists the new files.
+
+A timing model can count a driving cell at the clock port into every arc.
+The release sessions read ``constraints/func.sdc`` less its
+``set_driving_cell`` line, and the constraints that the slow session wrote
+(``libourne_bf.sdc`` of release-1) hold no ``set_driving_cell``,
+``set_drive`` or ``set_input_transition``. Each view session now writes the
+constraints it holds and stops if any of the three is there. The new
+``make view-check`` compares the views with the hand-off netlist and
+parasitics timed flat, and ``make handoff`` runs it before the manifest.
+Its method and tolerance are given in the integration notes, section 12.
+The lines of the hand-off log read as follows.
+
+.. code-block:: text
+
+   SDC CHECK PASSED: no source line and no /opt path in the 4 SDC files
+   VIEW CHECK PASSED: 136 arcs of func mode at SS within 1.0 ps of flat timing, worst 0.64 ps
+   VIEW CHECK PASSED: 136 arcs of func mode at FF within 1.0 ps of flat timing, worst 0.37 ps
+   VIEW CHECK PASSED: 64 arcs of shift mode at SS within 1.0 ps of flat timing, worst 0.61 ps
+   VIEW CHECK PASSED: 64 arcs of shift mode at FF within 1.0 ps of flat timing, worst 0.42 ps
+   VIEW CHECK PASSED: func shift at slow fast, views of build/handoff-h
+   manifest: 30 files, commit 167703ac9776, work tree dirty
+
+The new lines of the manifest read as follows.
+
+.. code-block:: text
+
+   6555d4dbce29e092077ea970acbfd7f043fca7827fbdcb00e2aab3648344fb5e         6119  libourne_bf_shift.sdc          shift constraints, self-contained
+   fed84f731ffef7c0566e1c486355feaef056e3c7f0c5649e2fb61dd7c102cd78       819389  libourne_bf_shift_fast.lib     timing model at FF, shift mode
+   e80c9c69ae701281db4e94e984fb4a2ac01707ac0497200fbab8880f0ba753d9       780576  libourne_bf_shift_slow.lib     timing model at SS, shift mode
+   a080d382797ffd3b1a42826774bc1a0a5313f77e7706c5822df24f93c01a3a54        66113  libourne_bf_shift_timer.sdc    constraints the shift models were written with, as the timer wrote them
+   f8e84602ac5a971d311cee2ccdc097ebcd4cedb4c8c8274dc1447abf04a409c1       805062  libourne_bf_shift_typical.lib  timing model at TT, shift mode
+       VIEW CHECK PASSED: func shift at slow fast, views of build/handoff-h
+
+The three functional Liberty views, ``libourne_bf.sdc``,
+``libourne_bf_func.sdc``, the SPEF files and the abstract of handoff-4 are
+byte for byte those of release-1. The expanded shift constraints name the
+same reference registers as the functional ones.
+
+Run viewcheck-1 compared the release views with the flat timing of the
+handoff-4 netlist, parasitics and constraints, with the following command.
+
+.. code-block:: text
+
+   make view-check HANDOFF_DIR=build/handoff-h VIEW_CHECK_VIEWS=build/handoff \
+     VIEW_CHECK_MODES=func VIEW_CHECK_DIR=build/readin-h/viewcheck-1 PNR_THREADS=6
+
+The release views already agreed with flat timing. No fault of the driving
+cell was found, and none was made up. The largest difference of each group
+is given in the following table in ps.
+
+==========  =============  =============  =============  =============
+Group       SS, before     SS, after      FF, before     FF, after
+            (viewcheck-1)  (handoff-4)    (viewcheck-1)  (handoff-4)
+==========  =============  =============  =============  =============
+s_axis      -0.15          -0.15          -0.17          -0.17
+m_axis      +0.64          +0.64          +0.37          +0.37
+apb_in      +0.47          +0.47          -0.36          -0.36
+apb_out     +0.54          +0.54          +0.32          +0.32
+irq         +0.46          +0.46          +0.31          +0.31
+scan_in     no view        -0.06          no view        -0.07
+scan_out    no view        +0.61          no view        +0.42
+==========  =============  =============  =============  =============
+
+The late clock-to-output arcs read 0.2 to 0.7 ps more than flat timing on
+every output, and every other arc agrees within 0.5 ps. These lines of the
+SS report show both.
+
+.. code-block:: text
+
+   group     port               arc    edge     clock load/slew      view      flat difference
+   m_axis    m_axis_tvalid      early  rise       0.0   0.00 fF    317.21    317.21     +0.00
+   m_axis    m_axis_tvalid      late   rise       0.0   0.00 fF    367.92    367.34     +0.58
+   s_axis    s_axis_tvalid      setup  rise       0.0    0.0 ps    223.88    223.88     -0.00
+   s_axis    s_axis_tvalid      hold   fall       0.0    0.0 ps     87.73     87.73     -0.00
+
+The first version of the check compared the load index of an output with
+the same load at the flat port and read the views up to 1.6 ps low. The
+load index of a view includes the block's own port wire, which the view
+gives as the pin capacitance, and a top adds that capacitance to its own
+load, so the flat port now gets the index less the pin capacitance. The
+tolerance of 1.0 ps was set after this first run had been seen.
+
+Each check written for this work was run on a bad input, as listed in the
+following table. A driving cell, a port slew or a clock source latency in
+the view session left the arcs of the router's models unchanged, so views
+written with them pass the view check. The session check stops them all
+the same.
+
+===========================================  ==================================================
+Bad input                                    Result
+===========================================  ==================================================
+View session of SS reading                   ``318 port drives reach the view``
+``constraints/func.sdc``                     ``session of func at slow``, exit 1
+SS and FF views written by the release       ``VIEW CHECK PASSED`` (viewcheck-2), same arcs as
+script with the BUFx4 kept on every input    the release views
+SS and FF views with a slew of 40 ps at      ``VIEW CHECK PASSED`` (viewcheck-5)
+the clock ports
+SS and FF views with a source latency on     ``VIEW CHECK PASSED`` (viewcheck-6)
+``clk_core`` of 22.2 and 9.0 ps
+SS and FF views written before the clock     ``VIEW CHECK FAILED``, 136 faults at each corner,
+tree was propagated                          up to -211.5 ps (viewcheck-3)
+FF view with 8 ps added to the arcs of       ``VIEW CHECK FAILED``, the 8 arcs of that port
+``m_axis_tvalid``                            (viewcheck-4)
+Copy whose ``libourne_bf_shift.sdc`` is      ``FAILED: ... sources or names an installed file``
+``constraints/shift.sdc``, in the loop of
+the SDC check
+Copy without ``libourne_bf_shift_slow.lib``  ``MANIFEST FAILED: missing``
+                                             ``['libourne_bf_shift_slow.lib'], unknown []``
+===========================================  ==================================================
+
+The report of viewcheck-4 ends as follows.
+
+.. code-block:: text
+
+   FAIL  m_axis_tvalid early rise at 0.0 ps, 0.00 fF: view 181.08 ps, flat 173.48 ps
+   FAIL  m_axis_tvalid early rise at 40.0 ps, 11.28 fF: view 204.00 ps, flat 196.41 ps
+   ...
+   VIEW CHECK FAILED: 8 faults in func at FF, libourne_bf_fast.lib
+
+For the tolerance, a session on the flat block of viewcheck-2 timed the
+clock-to-output of ``m_axis_tvalid`` with and without a BUFx4 driving
+``clk_core``:
+
+.. code-block:: text
+
+   driver slow: m_axis_tvalid late 386.15 -> 408.33 (+22.18), early 334.23 -> 352.85 (+18.62)
+   driver fast: m_axis_tvalid late 207.96 -> 216.96 (+9.00), early 180.97 -> 188.61 (+7.64)
+
+The views of viewcheck-2, -3, -5 and -6 were written by scripts of the run
+folders in ``build/readin-h``, not by ``make handoff``. A plain ``make
+handoff`` into ``build/handoff`` was not run, to leave the release hand-off
+as it is. The view check reads two points of each table of 27 ports at SS
+and FF, and the TT views are not compared. It does not compare the arcs
+of the functional ports in the shift views, which the shift constraints
+bound to one functional period. The 0.2 to 0.7 ps of the late arcs is not
+explained.

@@ -204,8 +204,9 @@ figures from this run.
 7. Open and unchecked
 =====================
 
-* Only the functional mode is timed, because the views hold no other, and
-  the routed top's timing is reported without a limit.
+* Up to readin-3 only the functional mode is timed, because the views hold
+  no other (section 8 adds the shift mode), and the routed top's timing is
+  reported without a limit.
 * The top was checked by the router's checker alone. No DRC deck, LVS or
   drop analysis ran on it.
 * ``scan_en`` is a top port held at 0 in the timing, not a tie cell.
@@ -215,3 +216,106 @@ figures from this run.
   cannot find a wrong SDC.
 * The clock tolerance of 3.0 ps and the pin-access allowance of 0.060 um
   were set after the data of readin-1 had been seen.
+
+8. Shift mode
+=============
+
+Run readin-4 read the views of run handoff-4, which add the shift views and
+the shift constraints to those of release-1, with the following command.
+The sources are the working tree of the integrator's next commit after
+``167703a``, and the layout is that of release-1.
+
+.. code-block:: text
+
+   make readin READIN_VIEWS=build/handoff-h READIN_BUILD=build/readin-h PNR_THREADS=6
+
+``make readin`` now runs two more sessions. The block session runs again
+with the shift constraints as the timer wrote them for the shift models, at
+SS and FF, and then times the ``scan_en`` tree, which both modes hold by
+case analysis. A second top session reads the top netlist of the functional
+session with the shift views, holds ``scan_en`` at 1 on every instance and
+compares the clock tree paths, the shift clock reports and the slack of the
+scan ports at their budgets with the block's own figures. In shift only the
+scan ports are budgets, since the functional ports carry an output delay of
+0 only to end their paths, under bounds of one period that a model leaves
+out. The run took 17 s and passed in both modes:
+
+.. code-block:: text
+
+   READIN CHECK PASSED: build/handoff-h/libourne_bf.lef
+   shift PASS  clock_model  clock tree paths of the shift views give the block's register arrivals within 0.9 ps (limit 3.0)
+   shift PASS  clock_record clk_core insertion in shift equals the hand-off clock reports at 2 corners
+   shift PASS  budgets      16 scan ports of 4 instances give the block's slack less its reconvergence credit within 0.7 ps (limit 1.5)
+   READIN SHIFT CHECK PASSED: build/handoff-h/libourne_bf.lef
+
+The worst scan port of each group in shift reads as follows, for the first
+instance and the block:
+
+.. code-block:: text
+
+   budget corner   group         top_s     top_h   block_s    credit   block_h    credit
+   budget slow     scan_in      7739.3      32.1    7739.4       0.0      32.4       0.0
+   budget slow     scan_out     7610.8     102.4    7618.8       7.5     110.1       7.5
+   budget fast     scan_in      7813.3      10.4    7813.5       0.0      10.5       0.0
+   budget fast     scan_out     7759.4      51.1    7763.2       3.5      55.3       3.8
+
+The ``scan_en`` tree and the setup and hold it needs at the pin, timed from
+an input delay of 0 with the block's uncertainty and derates and without
+its paths through the ``scan_out`` gates, read as follows.
+
+.. code-block:: text
+
+   scan_en 669 buffers and inverters, 11785 pins: 10970 SDFHx1/SE, 7 AND2x2/B, 597 SDFHx2/SE, 120 SDFHx4/SE, 86 SDFHx3/SE, 3 ICGx8DC/SE, 1 ICGx2/SE, 1 AND2x4/B
+   scan_en corner   clock         setup      hold
+   scan_en slow     clk_core     1507.3     149.4
+   scan_en fast     clk_core      689.5      98.7
+   scan_en slow     pclk         1513.7      12.7
+   scan_en fast     pclk          745.3      21.4
+
+The clock, record and budget tables of the functional session equal line
+for line those of ``build/readin/readin.log``, the last read-in of the
+release views. The runs are compared in the following table.
+
+=====================================  ===================  ===================
+Figure                                 readin-3 (before)    readin-4 (after)
+=====================================  ===================  ===================
+Modes timed through the views          func                 func, shift
+Functional ports, worst difference     0.8 ps               0.8 ps
+to the block's own slack
+Scan ports in shift, worst difference  not timed            0.7 ps
+Clock tree paths, worst difference     0.9 ps               0.9 ps (both modes)
+``scan_en`` setup at SS, ``clk_core``  not timed            1,507.3 ps
+=====================================  ===================  ===================
+
+The shift check was seen to fail twice. Run readin-5 read a copy of the
+handoff-4 views without ``libourne_bf_shift_slow.lib``, and run readin-6 a
+copy in which the functional SS and FF views stand in place of the shift
+views. The functional check passed in both, and make stopped with an error.
+
+.. code-block:: text
+
+   shift FAIL  views        missing build/readin-h/views-shift-missing/libourne_bf_shift_slow.lib
+   READIN SHIFT CHECK FAILED: 1 checks (views) on build/readin-h/views-shift-missing/libourne_bf.lef
+
+   shift FAIL  budgets      128 port slacks differ: u_bf0/scan_in[0] at slow: no hold path through the model; ...
+   READIN SHIFT CHECK FAILED: 1 checks (budgets) on build/readin-h/views-shift-func/libourne_bf.lef
+
+The functional views have the same pins as the shift views, so
+``pin_lists`` passed in readin-6. Their ``scan_out`` has no arc, and their
+``scan_in`` has the bound of one period as a setup arc and no hold arc, as
+the budget table of that run shows:
+
+.. code-block:: text
+
+   budget slow     scan_in      7739.3         -    7739.4       0.0      32.4       0.0
+   budget slow     scan_out          -         -    7618.8       7.5     110.1       7.5
+
+The first version of the shift session stopped with a Tcl error on these
+views where a port had a setup path and no hold path. It now reports them
+as differences.
+
+Not checked in shift: the routed top's wires, the functional ports, and
+the change of ``scan_en``, whose figures above come with no limit. The scan
+chains of the four instances are wired to top ports of their own, not
+joined into longer chains.
+
