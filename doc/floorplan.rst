@@ -400,9 +400,11 @@ with a ``MANIFEST`` that gives each file's sha256, the source commit, whether
 the work tree differed from it, and notes measured on the files. Each corner
 is written in a session of its own, because a model written with several
 corners loaded can take the clock-to-output delay of another corner. The
-timing models come from the functional SDC less its ``set_driving_cell``
-lines, which would be counted into every arc. The files are given in the
-following table.
+timing models of each mode come from that mode's SDC less its
+``set_driving_cell`` lines, which a model can count into every arc, and each
+session stops if any port drive or input slew reaches it. ``make
+view-check`` then compares the port arcs of every model at SS and FF with the
+block timed flat. The files are given in the following table.
 
 =================================  ===========================================
 File                               Contents
@@ -417,16 +419,18 @@ File                               Contents
 ``libourne_bf_slow.lib``,          timing model at SS, TT and FF, functional
 ``libourne_bf_typical.lib``,       mode
 ``libourne_bf_fast.lib``
+``libourne_bf_shift_slow.lib``     timing model at SS, TT and FF, shift mode
+and the typical and fast ones
 ``libourne_bf_slow.spef`` and the  parasitics, extracted once, because the kit
 typical and fast ones              has one set of rules
 ``libourne_bf.v``                  netlist with fillers, taps and decaps
 ``libourne_bf_logical.v``          netlist without physical-only cells
-``libourne_bf_func.sdc``           functional constraints, self-contained: the
-                                   clock-arrival helper of the sign-off
-                                   procedures is expanded to the reference
-                                   registers it chose on this layout
-``libourne_bf.sdc``                the constraints as the timer wrote them for
-                                   the models
+``libourne_bf_func.sdc``,          functional and shift constraints,
+``libourne_bf_shift.sdc``          self-contained: the clock-arrival helper of
+                                   the sign-off procedures is expanded to the
+                                   reference registers it chose on this layout
+``libourne_bf.sdc``,               the constraints as the timer wrote them for
+``libourne_bf_shift_timer.sdc``    the functional and the shift models
 ``clk_core_MODE_CORNER.rpt``       insertion delay and skew of ``clk_core`` in
                                    func and shift at SS, TT and FF
 ``slice/``                         the slice-placement script, the stage and
