@@ -407,6 +407,108 @@ The registers that hold data across a handshake (the commit and command
 payloads, the window word and the status sample) have no reset. A word
 acknowledged before a reset of its source keeps the value that was read.
 
+The outcome of a reset during a transfer between the clocks follows from the
+edges at which each side acts. A transfer is decoded at the rising ``pclk``
+edge S that ends its setup phase, from the state of the ``pclk`` side before
+that edge, and a transfer with w wait states raises ``apb_pready`` at S + w.
+``presetn`` acts at edge P, the third rising ``pclk`` edge after its pin
+falls. A pin that falls at the falling edge o cycles after the start of the
+setup phase gives P = S + o + 2. ``rst_core_n`` acts on the core at the third
+rising ``clk_core`` edge after its pin falls. The ``pclk`` side sees it at
+edge R, the third rising ``pclk`` edge after the second rising ``clk_core``
+edge after the pin falls. Where a ``pclk`` edge falls at the same instant as
+that ``clk_core`` edge, R can also be one cycle earlier. From R on,
+``CORE_RESET`` reads 1 and the mirrors read their reset values, until the
+first status word sampled after the core's release lands.
+
+Under ``rst_core_n`` alone, a write to ``COMMIT`` or ``CONTROL`` and a
+``WIN_I`` read end with ``PSLVERR`` when R is earlier than S, and a write
+completes at once otherwise. No commit or command in flight acts after the
+release. One that the core took before its reset acted is cleared by that
+reset, and any other is dropped by the ``pclk`` side at R + 1, about 4
+``pclk`` cycles after the pin falls, while the core's synchronizers stay in
+reset until the release. A mirror read shows the reset values when R is
+earlier than S. A status word in flight can land only before R, so no word
+sampled before the reset is shown from R on.
+
+Under ``presetn`` alone, a write whose setup phase ends at P or later is held
+through the reset. The synchronized reset releases at the second rising
+``pclk`` edge after the pin rises, and the register file then settles for 6
+cycles and decodes a held access at the seventh edge after the release. An
+access set up at the pin's release therefore completes after 8 wait states.
+A held write carries the register state after the reset. A commit then sends
+the reset values of the shadows, and a command sends the ``CONTROL`` data
+still on the bus. A ``WIN_I`` read completes with its word if
+``apb_pready`` rises before P. The word returns through a synchronizer after
+the request has risen at S + 1, so ``apb_pready`` rises at S + 5 or later and
+a reset at any offset up to 3 meets the read. The reset clears the wait and
+the request of such a read, and the access, still selected, is decoded again
+after the release as a new read of word 0, the reset value of ``WIN_ADDR``.
+After ``presetn``, ``WIN_Q`` and ``WIN_SEQ`` read 0 until a read completes.
+
+The core drops its status request within three of its cycles of seeing
+``presetn`` and samples no word until it sees the release. It then samples a
+word at its third rising edge after the synchronized release, and the word
+lands at the third rising ``pclk`` edge after that release, before any held
+access is decoded. The first read after ``presetn`` therefore shows a word
+sampled after the release, which counts every beat accepted before the pin
+rose, and no word sampled before the reset reaches the mirrors.
+
+When both pins fall at the same falling ``pclk`` edge, the second rising
+``clk_core`` edge after it comes within 1.82 ns, before the next rising
+``pclk`` edge, so R and P are the same edge. There the ``pclk`` reset takes
+precedence, and a transfer in progress is held and not ended with
+``PSLVERR``. At their minimum lengths ``rst_core_n`` is released 58 ns after
+the pins fall and ``presetn`` 64 ns after, so the core runs and its first
+status word has landed when a held transfer is decoded, and the transfer
+completes without error. Nothing written before the resets acts after them,
+but a held write sends its payload to the fresh core. A commit of the
+shadows' reset values changes nothing there, while a command acts at the
+first tick. A held ``WIN_I`` read returns sequence number 0 with undefined
+data, because the fresh core has closed no window. The first read after the
+resets shows the mirrors of the running fresh core with ``CORE_RESET`` at 0.
+
+The outcomes for each channel are summarized in the following table, with
+the offset o of the pin's fall as defined above.
+
+=============  ================  ===========================================
+Channel        Reset             Outcome
+=============  ================  ===========================================
+commit         ``rst_core_n``    ``PSLVERR`` if R is earlier than S, else
+                                 the write completes at once. Nothing acts
+                                 after the release
+command        ``rst_core_n``    as for a commit
+commit         ``presetn``       o = -2 or earlier, held, and the reset
+                                 values are committed. o = -1, completes,
+                                 dropped. o = 0 or later, completes, taken
+                                 whole
+command        ``presetn``       o = -2 or earlier, held, and taken with the
+                                 data on the bus. o = -1, completes,
+                                 dropped. o = 0 or later, completes, taken
+commit         both              o = -2 or earlier, held, completes, and the
+                                 reset values are committed. o = -1 or
+                                 later, completes at once. Nothing acts
+                                 after the release
+command        both              o = -2 or earlier, held, completes, and
+                                 acts at the first tick. o = -1 or later,
+                                 completes at once, lost
+status         ``rst_core_n``    a read shows the reset values if R is
+                                 earlier than S, and no word from before the
+                                 reset from R on
+status         ``presetn``       a read set up at the release waits 8
+                                 cycles and counts every beat accepted
+                                 before the pin rose
+status         both              the first read after the release shows the
+                                 fresh core with ``CORE_RESET`` at 0
+window read    ``rst_core_n``    ``PSLVERR`` with data 0, unless the word
+                                 was acknowledged first
+window read    ``presetn``       the word if ``apb_pready`` rises before P,
+                                 which never happens for o up to 3, else
+                                 held, and word 0 after the release
+window read    both              as under ``presetn``, but a held read
+                                 returns sequence number 0
+=============  ================  ===========================================
+
 9.3 Crossings
 -------------
 
@@ -428,7 +530,9 @@ window read    ``pclk`` to core     one window word with its sequence number
 
 A transfer takes at most 3 ``pclk`` plus 6 ``clk_core`` cycles each way. The
 status channel runs continuously, so a mirror is at most 20 ``pclk`` cycles
-old.
+old. After the release of either reset it starts again from idle, so the
+first status transfer after a release has a fixed place relative to that
+release, as section 9.2 states for ``presetn``.
 
 10. Memories
 ============
