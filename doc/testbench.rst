@@ -203,13 +203,19 @@ in both cycles after the release, and a ``COMMIT`` write starts in the first
 ``pclk`` cycle after it. That commit may be refused or taken, and the
 mirrors afterwards must agree with the response.
 
-Two sweeps follow. Each step ends with the checks of a fresh core, which are
-``STATUS`` at its reset value, ``COMMIT`` not busy, ``ENABLE`` set and the
-mirrors equal to the model.
+Four sweeps follow, each with the reset at its minimum length. Each step ends
+with the checks of a fresh core, which are ``STATUS`` at its reset value and
+the mirrors equal to the model, and in the commit, window read and command
+sweeps also ``CONTROL`` reading the ``ENABLE`` last written, and ``COMMIT``
+not busy in the first two. Several checks use the edge R at which the
+``pclk`` side sees the reset, which section 9.2 of the specification derives
+from the pin's fall. The testbench computes R from the clock edges. Where a
+``pclk`` edge falls at the same instant as the ``clk_core`` edge that R
+counts from, both outcomes are accepted.
 
 * Commit sweep, 24 steps. At step k the reset falls 4k + 2 ``clk_core``
-  cycles after a ``COMMIT`` write is requested. One access during the reset checks
-  a rotating choice of ``COMMIT`` and ``CONTROL`` writes (refused),
+  cycles after a ``COMMIT`` write is requested. One access during the reset
+  checks a rotating choice of ``COMMIT`` and ``CONTROL`` writes (refused),
   ``WIN_I`` (refused with data 0), mirrors (0) and ``STATUS``. 48 beats
   after the reset then show that no commit survived, because a surviving
   ``N = 1`` would close three windows.
@@ -219,6 +225,24 @@ mirrors equal to the model.
   ``PSLVERR`` and data 0 or with the right word, and ``WIN_Q`` and
   ``WIN_SEQ`` change only with a completed read. The read at k = 0 must
   fail, and once one offset completes, every later one must.
+* Command sweep, 64 steps. The reset falls at each falling ``clk_core`` edge
+  from 16 before the start of the setup phase of a ``CONTROL`` write
+  (offset -16) to 47 after it, past the end of the command's handshake. The
+  write clears ``ENABLE`` and asks for a reseed. It must end without a wait
+  state, with ``PSLVERR`` when R is earlier than its decode edge and without
+  it otherwise. After the release, 17 beats make one tick, and ``STATUS``
+  must then read its reset value, because a command that survived would set
+  ``INV_VALID`` and clear ``ENABLED``.
+* Status sweep, 41 steps. Four beats are sent and ``presetn`` is held for
+  16 cycles. At step k, ``rst_core_n`` falls at the k-th falling
+  ``clk_core`` edge after the ``presetn`` pin rises, for k = 0 to 40. The
+  first status request after that release rises about 10 ``clk_core``
+  cycles after the pin, and its acknowledge falls about 36 cycles after it,
+  so the steps cover the whole transfer. Twelve ``SAMPLES`` reads run back
+  to back from the release of ``presetn``, the first held until the register
+  file settles. A read decoded at R or earlier must show the count from
+  before the core reset, and every later one 0, including those after the
+  core's release, since no beat arrives after it.
 
 The run ends with a replay of the workload case from beat 0 to the same
 point on the reset core, with the same expected beams as the first pass.
@@ -284,13 +308,48 @@ the synchronized reset asserts only after the request has risen. A dropped
 commit therefore needs a fall in the cycle before the setup phase, and no
 fall after a completed write can stop one.
 
+Three more sweeps follow, with ``presetn`` held for 16 cycles and the offset
+counted as in the setup-phase sweep. Their outcomes are those of the table
+in section 9.2 of the specification.
+
+* Command sweep, offsets -2 to 7, from before the setup phase of a
+  ``CONTROL`` write to past the end of its handshake. ``N = 2`` is
+  committed first, so that ``WINDOWS`` shows the enable, and each write
+  flips ``ENABLE``. The write must complete without ``PSLVERR``, at once or,
+  at offset -2, after 16 to 64 wait states. ``CONTROL`` must then read the
+  written ``ENABLE`` at offset -2 and its reset value 1 at the others. After
+  80 zero beats, ``TICKS``, ``WINDOWS``, ``COMMIT_TICK``, ``COMMAND_TICK``
+  and ``ENABLED`` must fit either the new command or the old state, and the
+  command must be dropped at offset -1 and taken at every other offset.
+* Window read sweep, offsets -2 to 9. ``N = 1`` is committed and three
+  windows are closed with the workload's samples, so the model holds the
+  last window word by word. At each offset a ``WIN_I`` read of a nonzero
+  word starts. A read with w wait states raises ``apb_pready`` w cycles
+  after its decode edge, and the reset acts offset + 2 cycles after it, so
+  the read completed before the reset when w is at most offset + 1. Such a
+  read must return its word, and ``WIN_Q`` and ``WIN_SEQ`` must then read 0.
+  Any other read is held and must complete after 16 to 64 wait states with
+  word 0 of the last closed window, and ``WIN_Q`` and ``WIN_SEQ`` must read
+  that word's Q part and the window count. ``WIN_ADDR`` must read 0 in both
+  cases. Offsets up to 3 must hold the read, and once an offset completes,
+  every later one must.
+* Status sweep, 8 steps, while zero beats arrive every 16 cycles.
+  ``presetn`` is held for 16 cycles, released, and falls again 1 to 8
+  ``pclk`` cycles later, over the first status transfer after the release.
+  A ``SAMPLES`` read set up at the second release must complete after
+  exactly 8 wait states with at least the count of beats accepted before
+  the pin rose, which a word sampled before the reset cannot reach. Five
+  more reads follow, which must not fall and must lie within one mirror age
+  of the model.
+
 The run ends with a long ``presetn`` of 64 ``pclk`` cycles while zero beats
 arrive every 16 cycles, followed by 16 back-to-back reads of ``SAMPLES``, the
 first in the first ``pclk`` cycle after the release. A read may return 0
 until the first status word lands, and from then on every value must lie
 within one mirror age of the model and never fall. A status word sampled
-before or during the reset would be older than the reset itself. The first
-read returned 6798 against 6800 in the model.
+before or during the reset would be older than the reset itself. In the
+bench check of section 6 the first read returned 8430 against 8432 in the
+model.
 
 2.5 Both resets
 ---------------
@@ -301,6 +360,69 @@ drops both resets at the same instant and holds them for exactly 64
 ``ID`` read starts in the first ``pclk`` cycle after ``presetn`` rises. All
 registers and mirrors must then read their reset values, and the workload
 case is replayed from beat 0.
+
+Four sweeps follow. In each step both pins fall at the same falling ``pclk``
+edge, offset as in section 2.4, and each reset is held for its minimum
+length. The ``pclk`` reset then acts at the same edge as the ``pclk`` side's
+view of the core reset, and the core is released first (specification,
+section 9.2).
+
+* Commit sweep, offsets -2 to 7. ``CONFIG`` with ``N = 1`` is written
+  before each ``COMMIT`` write, which must complete without ``PSLVERR``, at
+  once or, at offset -2, after 16 to 64 wait states. ``CONFIG``, ``COMMIT``
+  and ``STATUS`` must then read their reset values, and after 48 beats the
+  mirrors must equal the model of a fresh core, which a surviving ``N = 1``
+  would not. The write held at offset -2 commits the reset values, which
+  the core already runs, so this sweep cannot see that commit.
+* Command sweep, offsets -2 to 7. A ``CONTROL`` write clears ``ENABLE`` and
+  asks for a reseed, with the same responses as the commit sweep. After 17
+  beats ``STATUS`` must read 0x001 at offset -2, where the held write sends
+  its command to the fresh core, and its reset value 0x004 at every other
+  offset. ``CONTROL`` must read 0 at offset -2 and 1 at the others.
+* Window read sweep, offsets -2 to 9. Before each step, ``N = 1`` is
+  committed and one window of the workload's samples is closed on the fresh
+  core. A read that completed before the resets, judged by its wait states
+  as in section 2.4, must return its word, and ``WIN_Q`` must read 0 after
+  it. A held read must complete after 16 to 64 wait states, and its data is
+  not checked, because the fresh core has closed no window. ``WIN_SEQ`` must
+  read 0 in both cases. Offsets up to 3 must hold the read, and once an
+  offset completes, every later one must.
+* Status sweep, 8 steps. Four beats are sent, ``presetn`` alone is held for
+  16 cycles, and both pins fall 1 to 8 ``pclk`` cycles after its release. A
+  ``SAMPLES`` read set up at the release of ``presetn`` must complete after
+  exactly 8 wait states with 0, ``STATUS`` must read its reset value with
+  ``CORE_RESET`` clear, and the mirrors must equal the model of a fresh
+  core.
+
+2.6 Resets across the crossings
+-------------------------------
+
+The four channels of section 9.3 of the specification are covered under
+each reset as the following table shows. Every cell can arise, and every
+cell is run. A status transfer is always in flight, so each reset meets
+one, and the status sweeps place the reset relative to the first status
+transfer after a release of ``presetn``, whose place that release fixes.
+
+=============  ========================  ========================  ========================
+Channel        ``rst_core_n`` alone      ``presetn`` alone         Both together
+=============  ========================  ========================  ========================
+commit         ``reset_core``, commit    ``reset_apb``, commit     ``reset_both``, commit
+               sweep                     sweep and setup-phase     sweep
+                                         sweep
+command        ``reset_core``, command   ``reset_apb``, command    ``reset_both``, command
+               sweep                     sweep                     sweep
+status         ``reset_core``, status    ``reset_apb``, status     ``reset_both``, status
+               sweep                     sweep and long            sweep
+                                         ``presetn``
+window read    ``reset_core``, window    ``reset_apb``, window     ``reset_both``, window
+               read sweep                read sweep                read sweep
+=============  ========================  ========================  ========================
+
+Under ``presetn`` alone and under both resets, the status sweeps start one
+``pclk`` cycle after the earlier release, which is the earliest fall that
+the pin allows. The status request has then already risen, because the
+core raises it within 3 of its cycles of seeing that release, so these two
+sweeps begin inside the transfer and not before it.
 
 3. Findings and review cases
 ============================
@@ -597,29 +719,40 @@ Before the registers were watched, the copy without the reset of
 ==========
 
 The run times of the following table come from the bench check of
-``signoff run signoff/libourne_bf.toml -j 2 --only design,bench``, which
-builds the bench in Verilator 5.046 at ``-O1``, on the shared machine. The
-runs used the RTL in ``rtl/``, the testbench of the commit that added the
-setup-phase sweep and the cases written by ``python3 model/gen_cases.py``.
-The CPU time is the one that Verilator reports at the end of each run.
+``signoff run signoff/libourne_bf.toml -j 4 --only design,bench --out
+build/signoff-tb-resets``, which builds the bench in Verilator 5.046 at
+``-O1``, on the shared machine with other runs on it. The runs used the RTL
+in ``rtl/``, the testbench with the reset sweeps of sections 2.3 to 2.6 and
+the cases written by ``python3 model/gen_cases.py``. The CPU time is the one
+that Verilator reports at the end of each run. The earlier figures are those
+of the bench check at ``-j 2`` with the testbench of the setup-phase sweep.
 
-==================================  ==========  ==============  ========
-Run                                 CPU time    Simulated time  Result
-==================================  ==========  ==============  ========
-``+test=workload``                  0.54 s      82 us           pass
-``+test=swap_edges +spacing=16``    0.08 s      11 us           pass
-``+test=swap_edges +spacing=18``    0.09 s      12 us           pass
-``+test=window``                    1.08 s      151 us          pass
-``+test=window_long``               6.20 s      957 us          pass
-``+test=reseed``                    0.26 s      46 us           pass
-``+test=silent``                    0.77 s      127 us          pass
-``+test=saturation``                0.05 s      11 us           pass
-``+test=commits``                   0.17 s      36 us           pass
-``+test=reset_core``                0.61 s      117 us          pass
-``+test=reset_apb``                 0.74 s      121 us          pass
-``+test=reset_both``                0.27 s      38 us           pass
-Total                               10.9 s
-==================================  ==========  ==============  ========
+==================================  ==========  ==========  ==============  ==============  ========
+Run                                 CPU time    Earlier     Simulated time  Earlier         Result
+==================================  ==========  ==========  ==============  ==============  ========
+``+test=workload``                  0.84 s      0.54 s      82 us           82 us           pass
+``+test=swap_edges +spacing=16``    0.12 s      0.08 s      11 us           11 us           pass
+``+test=swap_edges +spacing=18``    0.11 s      0.09 s      12 us           12 us           pass
+``+test=window``                    1.28 s      1.08 s      151 us          151 us          pass
+``+test=window_long``               9.26 s      6.20 s      957 us          957 us          pass
+``+test=reseed``                    0.49 s      0.26 s      46 us           46 us           pass
+``+test=silent``                    1.35 s      0.77 s      132 us          127 us          pass
+``+test=saturation``                0.10 s      0.05 s      11 us           11 us           pass
+``+test=commits``                   0.32 s      0.17 s      36 us           36 us           pass
+``+test=reset_core``                1.03 s      0.61 s      181 us          117 us          pass
+``+test=reset_apb``                 1.64 s      0.74 s      151 us          121 us          pass
+``+test=reset_both``                0.55 s      0.27 s      72 us           38 us           pass
+Total                               17.1 s      10.9 s
+==================================  ==========  ==========  ==============  ==============  ========
+
+The load of the machine raised most CPU times, as ``window_long``, whose
+run is unchanged, shows. The reset sweeps added 128 us of simulated time to
+the three reset runs, against 1,709 us for the twelve runs before. Run three
+times back to back on the loaded machine, the bench of the earlier testbench
+(built by hand in ``build/tb-resets/base``) and the bench of this check took
+at least 0.86, 1.09 and 0.38 s for ``reset_core``, ``reset_apb`` and
+``reset_both``, against 1.55, 1.53 and 0.59 s, so the sweeps cost about
+1.3 s of CPU time in all.
 
 After the skip snapshots were added to the ``silent`` case, the bench check
 of ``signoff run signoff/libourne_bf.toml -j 8 --only
@@ -659,7 +792,112 @@ RTL file. At offset -1 the commit was taken, and ``reset_apb`` ended with::
 
 The coverage check of the same testbench (``signoff run
 signoff/libourne_bf.toml -j 2 --only coverage,mutants``) reached 99.5% of
-lines and 99.3% of branches.
+lines and 99.3% of branches. With the reset sweeps, ``signoff run
+signoff/libourne_bf.toml -j 4 --only design,bench,coverage --out
+build/signoff-tb-resets-cov`` reached 99.71% of lines and 99.45% of
+branches. Four lines of ``lbf_lane.sv`` and three branches, two of them in
+``lbf_lane.sv`` and one in ``lbf_update_ctrl.sv``, were not reached.
+
+6.1 Reset sweeps
+----------------
+
+The outcomes of the sweeps of sections 2.3 to 2.5 in the bench check above
+are given in the following table. Every offset gave the outcome that section
+9.2 of the specification derives.
+
+==========================  ==================================================
+Run and sweep               Outcome
+==========================  ==================================================
+``reset_core``, command     ``PSLVERR`` at offsets -16 to -13, completed at
+                            once from -12 to 47. ``STATUS`` read its reset
+                            value after a tick at every offset
+``reset_core``, status      every read 0 for k = 0 to 22. From k = 23 the
+                            first read showed the count of 4, from k = 36
+                            the first two, and every later read 0
+``reset_apb``, command      taken after 22 wait states at offset -2, dropped
+                            at -1, taken at once from 0 to 7
+``reset_apb``, window read  held at offsets -2 to 4, completing after 28 to
+                            34 wait states with word 0, and completed with
+                            its word after 6 wait states from 5 to 9
+``reset_apb``, status       first read after 8 wait states at every step,
+                            equal to the count before the release at 4 steps
+                            and one above it at the other 4
+``reset_both``, commit      held for 22 wait states at offset -2, completed
+                            at once from -1 to 7, no commit of ``N = 1``
+                            after the release
+``reset_both``, command     taken after 22 wait states at offset -2
+                            (``STATUS`` 0x001), lost from -1 to 7
+``reset_both``, window      held at offsets -2 to 4, completing after 28 to
+read                        34 wait states, and completed with its word after
+                            6 wait states from 5 to 9
+``reset_both``, status      first read 0 after 8 wait states at every step
+==========================  ==================================================
+
+The status sweep of ``reset_apb`` found one more beat than the count before
+the release where a beat was accepted between the pin's rise and the
+sampling of the first status word.
+
+The three reset runs were repeated with the bench that the check above
+built. They passed in Verilator from random register states
+(``+verilator+rand+reset+2`` with seeds 1 to 3) and from all ones, and in the
+simulator in four states and from random two-state starts of the block
+(seeds 1 to 3), with the same outcome at every offset. At ``+pclk_phase_ns``
+of 0, 0.45, 1.3, 2.2, 3.1 and 3.95 they passed as well, and only outcomes
+that depend on the phase of the clocks moved. The command sweep of
+``reset_core`` refused the writes at offsets -16 to -14 alone at 1.3, 2.2
+and 3.1 ns, its status sweep showed the count from k = 22 at 1.3, 2.2 and
+3.95 ns, and its window read sweep completed 25 reads at 0.45 and 1.3 ns. No
+run met a ``pclk`` edge at the same instant as the ``clk_core`` edge that R
+counts from.
+
+6.2 Sweeps on broken copies
+---------------------------
+
+Each new sweep was seen to fail on a copy of one RTL file with one change,
+kept in ``build/tb-resets/broken``. The bench was built by hand with the
+Verilator command of the sign-off's bench build, the copy's path in place of
+the RTL file's, and ``make`` at ``-O1``. Each run was started as
+``obj/bench +verilator+seed+1 +test=RUN +period_ns=0.909`` from the
+project's root. The copies and the first failing line of each sweep are given
+in the following table. Every failing run ended with ``BENCH FAIL``.
+
+===========================  ==========================================  ==============================================
+Sweep                        Copy and change                             First failing line of the sweep
+===========================  ==========================================  ==============================================
+``reset_core``, command      ``lbf_cdc.sv``, the core's command          ``rst_core_n at command offset 6, after a
+                             registers (``command_pending`` and its      tick: read of 01c gave 00000001, expected
+                             payload) without the core reset             00000004``
+``reset_core``, status       ``lbf_cdc.sv``, one more ``pclk`` flop      ``rst_core_n status sweep 23: SAMPLES read 0
+                             between ``core_alive_p`` and the mirrors,   gave 0, expected 4``
+                             so the ``pclk`` side sees the core reset
+                             one cycle later
+``reset_apb``, command       ``lbf_cdc.sv``, ``command_req_p`` without   ``presetn at command offset -1: command taken,
+                             the ``presetn`` reset                       expected dropped``
+``reset_apb``, window read   ``lbf_apb_regs.sv``, ``win_loaded``         ``presetn at window read offset 5: read of 0ac
+                             without the ``presetn`` reset               gave 0000002f, expected 00000000``
+``reset_apb``, status        ``lbf_cdc.sv``, the core's status request   ``presetn 1 pclk cycles after the last release:
+                             not dropped while the core sees             SAMPLES read 0 gave 8060 (pslverr 0), beats
+                             ``presetn``                                 before the release 8069, now 8071``
+``reset_both``, commit       ``lbf_cdc.sv``, ``commit_pending`` without  ``both resets at commit offset 2: mirror 074
+                             the core reset                              reads 3, model 0``
+``reset_both``, command      as for ``reset_core``, command              ``both resets at command offset 2: STATUS
+                                                                         00000001, expected 00000004``
+``reset_both``, window read  as for ``reset_apb``, window read           ``both resets at window read offset 5: read of
+                                                                         0ac gave 00000001, expected 00000000``
+``reset_both``, status       ``lbf_apb_regs.sv``, ``SETTLE_CYCLES`` 5    ``both resets 1 pclk cycles after presetn rose:
+                             in place of 6                               first SAMPLES 0 pslverr 0 after 7 wait
+                                                                         states``
+===========================  ==========================================  ==============================================
+
+The copy with the later view of the core reset also failed the command
+sweep of ``reset_core`` at offsets -16 to -13, where the write completed
+instead of ending with ``PSLVERR``. Its mirrors dropped the first status word
+after ``presetn``, because they are held at their reset values one cycle
+longer, so the status sweep failed on a read of 0 where 4 was due. The copy
+whose status request survives ``presetn`` gave a word from before the reset
+at offsets 1, 2, 7 and 8. The copy with the shorter settling time also
+failed the status sweep of ``reset_apb`` (``first read after 7 wait
+states``).
 
 7. Known limits
 ===============
@@ -684,13 +922,39 @@ Mirror age                              checked only for ``SAMPLES`` after
 Payload of a commit under ``presetn``   only D and N of ``CONFIG`` are
                                         observed, not ``LOAD``, ``LOAD_MIN``
                                         or the steering vectors
+Payload of a command under ``presetn``  only ``ENABLE`` is observed. The
+                                        reseed is observed only under
+                                        ``rst_core_n`` and both resets, and
+                                        ``CLEAR`` under no reset
 ``presetn`` more than two cycles        not swept, because the ``pclk`` side
-before a ``COMMIT`` setup phase         is then in reset at the setup phase,
-                                        and the write is held as at offset -2
-``CONTROL`` write under ``presetn``     not swept, so the dropped and taken
-                                        outcomes of a command are not run,
-                                        although its request has the same form
-                                        as the commit's
+before a ``COMMIT`` or ``CONTROL``      is then in reset at the setup phase,
+setup phase                             and the write is held as at offset -2
+A commit held through both resets       not seen, because it commits the
+                                        reset values to a core that already
+                                        runs them
+Window read under ``rst_core_n``        the sweep checks that the outcome is
+                                        consistent and changes once, not the
+                                        offset at which it changes
+Status transfer before its request      not run under ``presetn`` or both
+under ``presetn``                       resets, because the first request
+                                        after a release rises before the pin
+                                        can fall again (section 2.6)
+Status under both resets                six copies of ``lbf_cdc.sv``, each
+                                        without one reset of the status
+                                        channel's registers or synchronizers,
+                                        passed ``reset_both`` in the
+                                        simulator, because each side's reset
+                                        also clears the channel. Five of them
+                                        passed ``reset_core`` and
+                                        ``reset_apb`` too, where another reset
+                                        does the same work at the minimum
+                                        lengths. The sweep failed only on the
+                                        copy with the shorter settling time
+                                        (section 6.2)
+Response of a ``COMMIT`` write under    not checked in the commit sweep, where
+``rst_core_n``                          R always comes after the write's
+                                        decode edge. The command sweep runs
+                                        the same rule on both sides of R
 A lost reset on a register that is      not seen by the four-state check,
 loaded in every cycle                   because such a register (for example
                                         ``m_axis_tvalid``) is known before its
