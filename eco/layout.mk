@@ -1,0 +1,102 @@
+# ============================================================================
+# layout.mk    Layout, checks and sign-off runs of ECO 1
+# ============================================================================
+
+ECO1_FLOW     = $(ECO1_DIR)/flow
+ECO1_START    = build/flow/final.odb
+ECO1_NETLIST  = $(ECO1_DIR)/synth/libourne_bf.v
+ECO1_THREADS ?= 4
+
+ECO1_OUTPUTS  = $(addprefix $(ECO1_FLOW)/,final.def final.v final.spef eco1.rpt scan_chains.rpt)
+ECO1_CHECKED  = $(addprefix -o $(ECO1_FLOW)/,final.odb final.def final.v final.spef)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+ECO1_LAYOUT_INPUTS = $(FLOW_COMMON) flow/timing.tcl flow/eco1.tcl flow/eco1_netlist.tcl flow/eco1_layout.tcl \
+                     $(SDC_FUNC) $(ECO1_START) build/flow/final.spef build/flow/scan_chains.rpt \
+                     build/flow/slice_plan.tsv build/synth/libourne_bf.v $(ECO1_NETLIST)
+
+# The makes that synthesize the patched copy and that run release rules on
+# the ECO folder read this file too, and must see none of these rules
+ifneq ($(FLOW_BUILD),$(ECO1_FLOW))
+ifneq ($(SYNTH_DIR),$(ECO1_DIR)/synth)
+
+# The new netlist comes from the synthesis of the patched copy, whose
+# release registers must all keep their names
+$(ECO1_NETLIST): eco1-registers
+
+$(ECO1_FLOW)/eco1.sha256: $(ECO1_LAYOUT_INPUTS) FORCE
+	$(call stamp,$(ECO1_LAYOUT_INPUTS))
+
+# The stage's own thread count, kept by private from the release stages
+# that make visits on the way
+$(ECO1_FLOW)/final.odb: private PNR_THREADS = $(ECO1_THREADS)
+$(ECO1_FLOW)/final.odb: $(ECO1_FLOW)/eco1.sha256
+	@echo "stage eco1"
+	@cp build/flow/slice_plan.tsv $(ECO1_FLOW)/
+	@start=$$(date +%s); \
+	FLOW_BUILD=$(ECO1_FLOW) ECO_START_DB=$(ECO1_START) ECO_NETLIST=$(ECO1_NETLIST) \
+	  $(PNR) flow/eco1.tcl > $(ECO1_FLOW)/eco1.log 2>&1 || { tail -n 20 $(ECO1_FLOW)/eco1.log; exit 1; }; \
+	echo "stage eco1: $$(( $$(date +%s) - start )) s" | tee -a $(ECO1_FLOW)/eco1.log
+	@grep -E '^(eco:|design rules)' $(ECO1_FLOW)/eco1.log
+
+$(ECO1_OUTPUTS): $(ECO1_FLOW)/final.odb
+
+eco1-layout: $(ECO1_FLOW)/final.odb
+
+endif
+endif
+
+# The release rule of the GDS, on the ECO's DEF
+eco1-gds: $(ECO1_FLOW)/final.odb
+	$(MAKE) --no-print-directory gds FLOW_BUILD=$(ECO1_FLOW) $(ECO1_CHECKED)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The release checks run on the ECO folder in makes of their own. There -o
+# keeps the ECO's outputs from the release rules, which would otherwise
+# rebuild a layout in that folder from synthesis.
+ECO1_CHECK_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) PNR_THREADS=$(ECO1_THREADS) $(ECO1_CHECKED)
+
+eco1-checks: $(ECO1_FLOW)/final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO1_FLOW)/final.v CHECKS_DIR=$(ECO1_FLOW)/checks \
+	  || { echo "FAILED: scan-flush"; status=1; }; \
+	$(ECO1_CHECK_MAKE) check-clocks || { echo "FAILED: check-clocks"; status=1; }; \
+	$(ECO1_CHECK_MAKE) check-slices || { echo "FAILED: check-slices"; status=1; }; \
+	$(ECO1_CHECK_MAKE) check-floorplan CHECK_DEF=$(ECO1_FLOW)/final.def || { echo "FAILED: check-floorplan"; status=1; }; \
+	exit $$status
+
+# Four-state reset simulation of the patched RTL. The check has no netlist
+# mode, so the layout's netlist is not simulated.
+ECO1_PATCHED_RTL = $(shell sed -n 's|^+++ b/\(rtl/\S*\).*|$(ECO1_SRC)/\1|p' eco/rtl.patch)
+
+eco1-fourstate: $(ECO1_DIR)/design.json
+	$(MAKE) --no-print-directory fourstate CHECKS_DIR=$(ECO1_FLOW)/checks FOURSTATE_REPLACE="$(ECO1_PATCHED_RTL)"
+
+# ----------------------------------------------------------------------------
+# Picture and sign-off
+# ----------------------------------------------------------------------------
+
+ECO1_PICTURE ?= runs/eco1_region.png
+
+eco1-picture: $(ECO1_FLOW)/final.odb
+	PICTURE_DEF=$(ECO1_FLOW)/final.def PICTURE_PNG=$(ECO1_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/eco1_picture.tcl > $(ECO1_FLOW)/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO1_FLOW)/picture.log; exit 1; }
+
+# The goals of the locked limits read figures of bench and placement, so
+# these two run beside the checks of the ECO
+ECO1_CONFIG  ?= signoff/libourne_bf_eco1.toml
+ECO1_GROUPS  ?= frozen,equiv,timing,placement,bench,goals
+ECO1_SIGNOFF ?= build/signoff-eco1
+
+eco1-signoff: $(ECO1_FLOW)/final.odb eco1-gds
+	signoff validate $(ECO1_CONFIG)
+	signoff run $(ECO1_CONFIG) --only $(ECO1_GROUPS) -j $(ECO1_THREADS) --out $(ECO1_SIGNOFF)
+
+.PHONY: eco1-layout eco1-gds eco1-checks eco1-fourstate eco1-picture eco1-signoff
