@@ -1,0 +1,268 @@
+..  ==========================================================================
+..  eco1.rst    Run record of ECO 1 on the routed layout
+..  ==========================================================================
+
+======================================
+Run record: ECO 1 on the routed layout
+======================================
+
+ECO 1 adds ``AUTO_RESEED``, bit 3 of ``CONTROL``, to the signed-off release
+1.0. The change is laid into the routed release database
+(``build/flow/final.odb``) by the stage ``make eco1-layout``
+(``flow/eco1.tcl``), which moves no release cell, and the result is judged
+by its own sign-off configuration, ``signoff/libourne_bf_eco1.toml``. The
+runs of this record are listed in the following table.
+
+=================  =====================================================  ==========================
+Run                Command                                                Result
+=================  =====================================================  ==========================
+release-timing     ``signoff run signoff/libourne_bf.toml --only timing   8 checks passed
+                   -j 4`` on the release layout
+eco1-a             ``make eco1-layout``, first version of the stage       layout written, 0 DRC
+signoff-eco1-a     ``signoff run ... --only frozen,equiv,timing,goals``   frozen, equiv, parasitics,
+                   on eco1-a                                              electrical and goals failed
+eco1-b             ``make eco1-layout`` after the fixes of section 5      layout written, 0 DRC
+signoff-eco1-b     ``make eco1-signoff`` on eco1-b (frozen, equiv,         13 checks passed
+                   timing, placement, bench, goals)
+eco1-checks-b      ``make eco1-checks`` and ``make eco1-fourstate`` on    every check passed
+                   eco1-b
+=================  =====================================================  ==========================
+
+Figures of the release are those of run release-1 (``runs/README.rst``)
+where not marked otherwise. Every figure of the ECO below is from eco1-b.
+
+1. Netlist change
+=================
+
+The patched sources are synthesized by ``make eco1-synth`` into
+``build/eco1/synth`` (63,353 cells, 11,780 registers). The stage compares
+every register input, clock-gate enable, macro input and output port of that
+netlist with the release synthesis. A point is changed when its cone reads a
+new register or computes another function. Functions are compared by
+simulation over the register outputs and ports, since the new synthesis
+builds many unchanged cones anew. Every changed point of ECO 1 reads a new
+register. The stage also checks that each point it leaves alone computes the
+same in the routed netlist as in the release synthesis.
+
+The new registers are given in the following table, by their RTL names
+(the cells add the kind that synthesis appends, such as ``$_DFFE_PP_``).
+Each is a scan flop (``SDFHx1``) on the nearest leaf net of its clock, and
+is stitched into the chain of its clock just before the scan flop named.
+
+====================================  ========  ========================  =======================================
+Register                              Clock     Leaf net                  Before scan flop
+====================================  ========  ========================  =======================================
+``u_apb_regs.command_auto_reseed_p``  pclk      clknet_leaf_21_pclk       ``u_cdc.hold_load_min[2]``
+``u_cdc.hold_auto_reseed``            pclk      clknet_leaf_22_pclk       ``u_apb_regs.g_steer[3].beam1_word[1]``
+``u_cdc.status_mirror_p[396]``        pclk      clknet_leaf_36_pclk       ``u_cdc.status_mirror_p[6]``
+``u_cdc.command_auto_reseed``         clk_core  clknet_leaf_144_clk_core  ``u_cdc.commit_steer0[120]``
+``u_cdc.status_word_c[396]``          clk_core  clknet_leaf_145_clk_core  ``u_cdc.win_word_c[82]``
+``u_sched.auto_reseed_pending_q``     clk_core  clknet_leaf_23_clk_core   ``u_cdc.status_word_c[15]``
+``u_sched.auto_reseed_q``             clk_core  clknet_leaf_143_clk_core  ``u_cdc.commit_steer0[89]``
+====================================  ========  ========================  =======================================
+
+Thirteen release registers take a new cone: ``apb_prdata[3]`` and
+``apb_prdata[11]`` (the readback of ``CONTROL`` and ``STATUS``), and in
+``u_sched`` the slot rule's ``reseed_start_q``, ``update_start_q``,
+``inv_valid_q``, ``edge_pending_q``, ``weight_pending_q``, and
+``countdown[4:0]`` and ``swap_pending`` of the weight control.
+
+Of the cones, 72 nets are found in the routed layout, by truth table where
+a net has at most 14 inputs, by random patterns where its cone holds no rare
+net, or by structure. The other 156 gates are copied under the prefix
+``eco1_``, and 48 release gates that then drive nothing are removed. The
+copies outnumber the few gates that the change itself needs, because the
+new synthesis built the read multiplexer and the slot rule with other
+intermediate nets than the release, which the layout does not hold.
+
+2. Placement
+============
+
+The new cells stand in the northern half of the die, with their centres
+between x = 42 and 127 um and y = 70 and 111 um. Of the 163, 76 stand
+nearest to a ``u_apb_regs`` register, 70 to a ``u_cdc`` register, 14 to a
+``u_sched`` register and 3 to others. The cells added are counted by kind
+in the following table.
+
+======================================  =====
+Kind                                    Cells
+======================================  =====
+Scan flops (SDFHx1)                     7
+AND, OR, NAND and NOR gates             75
+AO, OA, AOI and OAI gates               50
+Inverters                               31
+Total                                   163
+======================================  =====
+
+The fillers in a window of 3 um either side and two rows above and below
+the starting place of each new cell are taken out, every other cell is
+locked, and the placer legalizes the new cells alone. 675 release fillers
+gave way, the others were put back, and 338 fillers (``eco1_FILLER_*``)
+close the gaps. The stage then checks that every other release cell stands
+where it stood. The picture shows the new gates (green) and registers
+(yellow).
+
+.. image:: eco1_region.png
+   :alt: Cells added by ECO 1 in the region x 39 to 130 um, y 67 to 117 um
+
+The report ``build/eco1/flow/eco1.rpt`` lists each cell with its place, the
+fillers removed, the nets routed again and the timing of the touched ends.
+
+3. Routing and timing
+=====================
+
+The wires of the 446 nets whose pins changed are removed, global routing
+is updated on them, and the detailed router routes them. It ended with 0
+violations, and no DRT-1231 was seen. Fill, extraction and GDS follow the
+release finish.
+
+Sign-off counts 575 rerouted nets: 163 new, 48 removed and 364 with other
+wiring. A comparison of the two DEF files shows that 129 of the 364 are
+nets that the stage did not touch, whose wires the router moved to make
+way, among them the clock leaf ``clknet_leaf_9_pclk``.
+
+The stage times the 34 touched ends (new and changed registers, and the
+scan inputs around the new flops) and repairs those that fail setup or come
+within 3 ps of hold. In eco1-b none needed it:
+
+.. code-block:: text
+
+   touched end points: 34
+     corner     setup_ps    hold_ps
+     slow         117.55      59.93
+     fast         517.44      19.90
+
+In eco1-a ``command_auto_reseed_p/D`` missed hold by 6.58 ps at the fast
+corner, and three buffers (``eco1_hold*``) were added. In eco1-b, where the
+new gates join the outputs of the port buffers, it meets hold without
+them.
+
+4. Results against the release
+==============================
+
+The figures of the following table compare the release with the ECO layout.
+
+====================================  ============  ==============  ============  ==============
+Figure                                Release       Run             ECO 1         Run
+====================================  ============  ==============  ============  ==============
+Setup slack, func SS                  +29.4 ps      release-1       +29.4 ps      signoff-eco1-b
+Hold slack, func FF                   +8.3 ps       release-1       +8.4 ps       signoff-eco1-b
+Mean clk_core arrival, SS, sign-off   201.6 ps      release-timing  201.4 ps      signoff-eco1-b
+Clock skew, sign-off                  24.8 ps       release-timing  24.6 ps       signoff-eco1-b
+clk_core insertion, SS, check-clocks  211.4 ps      release-1       211.5 ps      eco1-checks-b
+clk_core skew, SS, check-clocks       22.5 ps       release-1       22.5 ps       eco1-checks-b
+Clock pins of clk_core                10,060        release-1       10,064        eco1-checks-b
+Scan flops in 8 chains                11,773        release-1       11,780        eco1-checks-b
+Cell area                             10,691.3 um2  release-1       10,702.7 um2  signoff-eco1-b
+Utilization                           54.4%         release-1       54.5%         eco1-checks-b
+Violations of the router's check      0             release-1       0             eco1-b
+====================================  ============  ==============  ============  ==============
+
+The chains 2, 3 and 7 grow by 2, 2 and 3 flops, to 1,438, 1,437 and 1,726.
+The new chain report is ``build/eco1/flow/scan_chains.rpt``.
+
+5. Sign-off
+===========
+
+Run signoff-eco1-a failed four checks and the goals:
+
+.. code-block:: text
+
+   FAIL  frozen   fail listed: 630 frozen.except names that match no change: FILLER_258_1299, ...
+   FAIL  equiv    fail registers: 1 of 11780 registers' next states differ from the
+                  synthesised netlist: u_apb_regs.command_auto_reseed_p
+   FAIL  electrical  fail port_buffers: 6 ports meet logic with no buffer or pad between:
+                  apb_paddr[2], apb_paddr[3], apb_paddr[4], apb_paddr[5], apb_pwdata[3] and 1 more
+   FAIL  parasitics  fail SS: 10 of 77092 loaded nets have no or partial parasitics
+                  (unrouted or open?): _000145_, _001189_, clknet_leaf_145_clk_core, ...
+   ERROR goals    error bench_sample_cycles: this run measured no figure bench_sample_cycles
+
+The causes and fixes were these.
+
+* ``frozen``: the frozen check does not count fillers, so the fillers that
+  gave way must not be listed. ``except`` now holds the 48 removed gates
+  alone.
+* ``equiv``: two nets of the cone of ``command_auto_reseed_p`` had been
+  matched to release nets by random patterns alone, while their cones held
+  rare decode nets (one of them with 10 ones in 49,152 patterns), behind
+  which a difference can hide. A match by random patterns now needs cones in which no net is
+  rare (under 64 ones or zeros), and those two nets are copied instead.
+* ``electrical``: new gates were joined to input ports ahead of the release
+  port buffers. They now join the buffer outputs.
+* ``parasitics``: the two new registers with a bit index were created with
+  plain brackets in their names, where the release names escape them. The
+  ten nets without parasitics were those on their pins. New names are now
+  escaped, and every net has its parasitics.
+* ``goals``: the goals of the locked limits need the figures of bench and
+  placement, which now run beside the ECO's checks.
+
+Run signoff-eco1-b passed all 13 checks that it ran, among them the 14
+goals. The goals of the ECO and their reasons stand in the configuration.
+The measured figures are given in the following table.
+
+================  ==============  ========
+Goal              Bound           Measured
+================  ==============  ========
+cells_added       at most 163     163
+cells_removed     at most 48      48
+cells_resized     at most 0       0
+cells_moved       at most 0       0
+nets_rerouted     at most 892     575
+setup_slack_ns    at least 0.029  0.029443
+hold_slack_ns     at least 0.008  0.008382
+clock_latency_ns  at most 0.2036  0.20144
+clock_skew_ns     at most 0.0268  0.02463
+================  ==============  ========
+
+6. Project checks
+=================
+
+``make eco1-checks`` runs the release checks on the ECO folder. All passed:
+
+.. code-block:: text
+
+   SCAN FLUSH PASSED: 8 chains, 11780 flops, 1790 shifts (2 s)
+   CLOCK CHECK PASSED: func, 10064 clock pins, 10 on register files
+   CLOCK CHECK PASSED: shift, 10064 clock pins, 10 on register files
+   slice check: 1443 registers, 0 moved, 0 missing
+   FLOORPLAN CHECK PASSED: build/eco1/flow/final.def
+
+The floorplan check runs as ``check-floorplan`` on the ECO's final DEF,
+which is what ``check-floorplan-final`` does. ``make eco1-fourstate`` ran
+the four-state reset simulation on the patched RTL (FOURSTATE PASSED, 196
+registers known). That check reads RTL only, so the ECO netlist was not
+simulated in four states.
+
+The stage's own checks were seen to fail on bad inputs. A start database
+with one gate before ``u_beam.data_valid`` changed from AND2 to OR2 stopped
+the stage with ``routed netlist and release synthesis differ:
+u_beam.data_valid/D differs ...``. An empty chain report stopped it with
+``holds no chain report``. The trace of the new chain report failed once on
+the release chains (``scan chain 2 has 0 successors after 648 flops``)
+while it did not follow ``CKINV`` cells, which are now followed.
+
+7. Open items
+=============
+
+* The whole sign-off (DRC and LVS decks, routing, grid, drop, power, gate
+  simulation, RTL comparison, structure, crossings) has not been run on the
+  ECO layout.
+* The router moved the wires of 129 nets that the stage did not touch,
+  one clock leaf among them. Their timing is in the sign-off figures above,
+  but the wires are not those of the release.
+* The check that every release cell stands where it stood was not seen to
+  fail.
+* The four-state check has no netlist mode, so it covers the patched RTL and
+  not the ECO netlist.
+
+8. Reproducing
+==============
+
+The runs are made from the project root with the following commands.
+
+.. code-block:: text
+
+   make eco1-layout eco1-gds
+   make eco1-checks eco1-fourstate eco1-picture
+   make eco1-signoff ECO1_SIGNOFF=build/signoff-eco1-b
+   signoff run signoff/libourne_bf.toml --only timing -j 4 --out build/signoff-release-timing
