@@ -48,4 +48,16 @@ fourstate:
 	    exit 1; \
 	  fi
 
-.PHONY: scan-flush fourstate
+# ----------------------------------------------------------------------------
+# Four-state reset of a netlist
+# ----------------------------------------------------------------------------
+
+FOURSTATE_NETLIST ?= $(or $(FLOW_BUILD),build/flow)/final.v
+
+fourstate-netlist:
+	@python3 tools/checks/fourstate_netlist.py --netlist $(FOURSTATE_NETLIST) --out $(CHECKS_DIR)/fourstate_netlist \
+	  --platform $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7) --macros $(MACRO_MODELS) \
+	  --bench tb/fourstate_netlist_tb.sv --registers tb/fourstate_tb.sv --sim "$(CHECKS_SIM)" \
+	  --plusargs "$(FOURSTATE_ARGS)"
+
+.PHONY: scan-flush fourstate fourstate-netlist
