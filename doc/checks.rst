@@ -153,7 +153,187 @@ The run of ``make fourstate`` on the RTL passed in under a second, with 1,334
 
     FOURSTATE PASSED: no unknown or wrong output in 302 pclk cycles after reset, 196 registers known
 
-3. Failures seen
+3. Four-state reset of a netlist
+================================
+
+3.1 Inputs
+----------
+
+``make fourstate-netlist`` runs the four-state reset check on the netlist
+named by ``FOURSTATE_NETLIST``, which is ``build/flow/final.v`` by default.
+The netlist is simulated with the kit's cell models and the register-file
+models of ``rtl/macros``. The cell models are copied as for the scan flush
+(section 1.2), so the LVT and SLVT cells have models and every flop has a
+clock-to-output delay of 20 ps. The clock gates of the netlist
+(``ICGx8DC`` and ``ICGx2``) run on the kit's own latch model. Every flop,
+latch and memory word starts unknown.
+
+The testbench ``tb/fourstate_netlist_tb.sv`` drives the stimulus of section
+2.1 unchanged. ``rst_core_n`` is held low for 64 ``clk_core`` cycles and
+``presetn`` for 16 ``pclk`` cycles, ``scan_en`` and ``scan_in`` are 0, the
+other inputs are idle, and one ``STATUS`` read is made 40 ``pclk`` cycles
+after both releases.
+
+3.2 Registers
+-------------
+
+The netlist keeps the RTL register names in its flop instances, with the bit
+index and a suffix that gives the kind of flop, as in
+``u_apb_regs.irq_mask[0]$_SDFFE_PP0P_``. A suffix that starts with
+``$_SDFF`` marks a flop with a synchronous reset. The check groups the flops
+by register name and watches the following registers:
+
+* every register of the list in ``tb/fourstate_tb.sv``, 196 in all, whose
+  count must equal the ``REGISTERS`` constant of that testbench,
+* every other register that has at least one flop with a synchronous reset.
+
+``u_apb_regs.shadow_steer0`` and ``shadow_steer1`` of the list are ports of
+the register file. In the netlist they are the word registers
+``u_apb_regs.g_steer[i].beam0_word`` and ``beam1_word``, which are watched
+together under the name of the port. The clock of each register is traced
+from the CLK pins of its flops back to a clock port, through buffers,
+inverters and clock gates.
+
+The list of registers, with clock, flop count and origin, is written to
+``registers.rpt`` in ``build/checks/fourstate_netlist``. The testbench
+includes ``fourstate_registers.svh`` from the same folder, which samples the
+QN pins of all flops of a register as one value at every falling edge of its
+clock, from the release of its reset pin to the end of the run.
+
+3.3 Checks
+----------
+
+The output and ``STATUS`` conditions are those of section 2.2. The check
+fails on any of the conditions in the following table.
+
+==========  =================================================================
+Stage       Condition
+==========  =================================================================
+Netlist     the netlist, a model or the register list is missing, or a cell
+            has no model
+Registers   a register of the RTL list has no flop in the netlist
+Registers   the flops of a register are clocked from more than one clock
+            port, or from none
+Simulation  an output condition of section 2.2 is not met
+Simulation  a watched register is unknown in any sample, or a watched
+            register is never sampled
+Run         the simulation ends without a verdict or runs longer than 600 s
+==========  =================================================================
+
+3.4 Limits
+----------
+
+The check cannot see the following:
+
+* Registers without a reset are not watched, as in the RTL check. A lost
+  reset on a register that is loaded in every cycle is known again before
+  its reset ends.
+* A register is found only by its name. A flop whose name lost the RTL name
+  is counted in ``registers.rpt`` but not watched, and a register removed by
+  synthesis (21 unused bits in the release record) does not exist.
+* A reset that synthesis built into the data logic of a flop without the
+  ``$_SDFF`` suffix is watched only when the register is on the RTL list.
+  The four reset synchronizer flops are such flops and are on the list.
+* The models run without timing. Setup and hold, glitches on the reset
+  nets and the skew of the clock trees are not simulated.
+* The inputs stay idle and ``scan_en`` stays 0, so only the reset state is
+  checked. Scan shift is checked by the scan flush, and capture is not
+  simulated.
+* The gate models are more pessimistic than the RTL. An unknown select or
+  compare gives an unknown output, where an RTL ``if`` takes one branch, so
+  a netlist can fail on an unknown that the RTL masks.
+
+3.5 Results
+-----------
+
+The check was run on the release and ECO 1 netlists. The runs are given in
+the following table. In both, 1,334 ``clk_core`` and 302 ``pclk`` cycles
+were checked and ``STATUS`` read 0x00000004. Every flop of both netlists was
+named after the RTL. Each run took about 6 s, of which 4 to 5 s read the
+netlist and wrote the models and 1 s simulated on two threads.
+
+=========================  ===========================  ==============================  ==========  ========
+Run                        Command                      Netlist                         Registers   Flops
+=========================  ===========================  ==============================  ==========  ========
+fourstate-netlist-release  ``make fourstate-netlist``   ``build/flow/final.v``          205         2,431
+fourstate-netlist-eco1     ``make eco1-fourstate``      ``build/eco1/flow/final.v``     209         2,436
+=========================  ===========================  ==============================  ==========  ========
+
+The ECO 1 run wrote its reports to ``build/eco1/flow/checks/fourstate_netlist``.
+Its verdict line was as follows, and that of the release run differed only in
+its count of 205 registers::
+
+    FOURSTATE NETLIST PASSED: no unknown or wrong output in 302 pclk cycles after reset, 209 registers known (1 s)
+
+Besides the 196 registers of the RTL list, the runs watched the registers
+with a reset of the following table. The block output registers are left out
+of the RTL list because the output checks cover them. ``inv0_wdata`` and
+``inv1_wdata`` have no reset in the RTL, but synthesis gave part of their
+flops one, and both were known in every sample.
+
+=====================================  ========  ====  ==============
+Register                               Clock     Bits  Netlist
+=====================================  ========  ====  ==============
+``u_apb_regs.apb_prdata``              pclk        32  both
+``u_apb_regs.apb_pready``              pclk         1  both
+``u_apb_regs.apb_pslverr``             pclk         1  both
+``u_apb_regs.irq``                     pclk         1  both
+``u_beam.m_axis_tdata``                clk_core    64  both
+``u_beam.m_axis_tuser``                clk_core     1  both
+``u_beam.m_axis_tvalid``               clk_core     1  both
+``u_sched.u_update_ctrl.inv0_wdata``   clk_core    36  both
+``u_sched.u_update_ctrl.inv1_wdata``   clk_core    36  both
+``u_apb_regs.command_auto_reseed_p``   pclk         1  ECO 1
+``u_cdc.command_auto_reseed``          clk_core     1  ECO 1
+``u_sched.auto_reseed_q``              clk_core     1  ECO 1
+``u_sched.auto_reseed_pending_q``      clk_core     1  ECO 1
+=====================================  ========  ====  ==============
+
+In the ECO 1 netlist ``u_cdc.status_mirror_p`` has 397 flops. Bit 396, the
+mirror of ``STATUS`` bit 11, is watched with the rest of the register.
+
+3.6 Failures seen
+-----------------
+
+The check was run on broken copies of the netlists in ``build/checks/broken``
+and with shortened resets. Each run ended with make exit 2. The changes and
+the verdicts are given in the following table.
+
+========================================  ================================================
+Change                                    Verdict and cause
+========================================  ================================================
+``final_read_active.v``, D of             2,644 output samples and 12 of 205 registers
+``u_beam.read_active`` tied to its own    unknown. ``read_active`` was unknown at 58.240
+QN in the release netlist                 ns, the release of ``rst_core_n``, then
+                                          ``read_index``, the valids and done flags of the
+                                          beam pipeline and the stream output registers.
+                                          ``m_axis_tvalid`` and ``m_axis_tuser`` were
+                                          unknown from 69.160 ns.
+``final_irq.v``, D of ``u_apb_regs.irq``  302 output samples and 1 of 205 registers
+tied to its own QN in the release         unknown. ``irq`` was unknown in every ``pclk``
+netlist                                   sample from 64.000 ns.
+``eco1_final_pending.v``, D of            0 output samples and 1 of 209 registers unknown,
+``u_sched.auto_reseed_pending_q`` tied    ``u_sched.auto_reseed_pending_q`` at 58.240 ns.
+to its own QN in the ECO 1 netlist        Only the register samples saw it.
+``final_renamed.v``, flop of              stopped before simulation, because
+``u_beam.read_active`` renamed to         ``u_beam.read_active`` of the RTL list had no
+``u_beam.read_busy``                      flop in the netlist
+release netlist, both resets one cycle    8 output samples and 198 of 205 registers
+long (``FOURSTATE_ARGS``)                 unknown
+``make eco1-fourstate``, both resets one  both simulations failed, and ``FAILED: fourstate``
+cycle long                                and ``FAILED: fourstate-netlist`` were printed
+``FOURSTATE_NETLIST`` naming a missing    ``no netlist at`` the path given
+file
+========================================  ================================================
+
+The lost reset of ``read_active`` reached the outputs of the netlist, while
+the same change in the RTL was seen only in the register samples (section
+4). In the netlist ``read_index`` became unknown as well, and with it the
+index compares that keep the outputs of the RTL known. The lost reset of the
+pending flag of ECO 1 reached no output within the run. It was seen only
+because the netlist shows the flag as a register with a reset.
+
+4. Failures seen
 ================
 
 Both checks were run on broken inputs, made as copies in ``build/checks``.
@@ -191,7 +371,7 @@ unknown valids of the beam pipeline (testbench document, section 5.1). A lost
 reset on a register that is loaded in every cycle, such as the output valid,
 is known again before its reset ends, so the check cannot see it.
 
-4. Running the checks
+5. Running the checks
 =====================
 
 The targets and variables are defined in ``tools/checks.mk``. They are listed
@@ -202,23 +382,29 @@ Name                     Default                               Meaning
 =======================  ====================================  ==================================
 ``scan-flush``           target                                traces and flushes the chains
 ``fourstate``            target                                resets the RTL from unknown state
+``fourstate-netlist``    target                                resets a netlist from unknown state
 ``SCAN_NETLIST``         ``build/flow/final.v``, else          netlist to flush
                          ``build/flow/3_place.v``
 ``SCAN_MARGIN``          64                                    shifts beyond the longest chain
 ``FOURSTATE_REPLACE``    empty                                 files that replace the RTL files
                                                                of the same name
-``FOURSTATE_ARGS``       empty                                 plusargs of the testbench
+``FOURSTATE_NETLIST``    ``build/flow/final.v``                netlist to reset
+``FOURSTATE_ARGS``       empty                                 plusargs of both four-state
+                                                               testbenches
 ``CHECKS_DIR``           ``build/checks``                      reports and logs
 ``CHECKS_THREADS``       2                                     simulation threads
 ``CHECKS_SEED``          1                                     simulation seed
 =======================  ====================================  ==================================
 
-The four-state testbench takes ``+core_reset_cycles``, ``+pclk_reset_cycles``
-and ``+check_cycles``. The scan flush writes its traced chains to
-``build/checks/scan/chains.rpt`` and its log to
+Both four-state testbenches take ``+core_reset_cycles``,
+``+pclk_reset_cycles`` and ``+check_cycles``. The scan flush writes its
+traced chains to ``build/checks/scan/chains.rpt`` and its log to
 ``build/checks/scan/scan_flush.log``. The four-state log is
-``build/checks/fourstate/fourstate.log``.
+``build/checks/fourstate/fourstate.log``. The netlist mode writes its
+register list, its include and its log ``fourstate_netlist.log`` to
+``build/checks/fourstate_netlist``. ``make eco1-fourstate`` runs both
+four-state checks on ECO 1 and writes to ``build/eco1/flow/checks``.
 
-Both checks run without timing. The scan flush proves the order and
+The checks run without timing. The scan flush proves the order and
 connection of every chain, not shift timing, which the shift-mode
 constraints cover. Capture is not simulated.
