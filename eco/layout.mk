@@ -71,12 +71,17 @@ eco1-checks: $(ECO1_FLOW)/final.odb
 	$(ECO1_CHECK_MAKE) check-floorplan CHECK_DEF=$(ECO1_FLOW)/final.def || { echo "FAILED: check-floorplan"; status=1; }; \
 	exit $$status
 
-# Four-state reset simulation of the patched RTL. The check has no netlist
-# mode, so the layout's netlist is not simulated.
+# Four-state reset simulation of the patched RTL and of the ECO's routed
+# netlist. Both run, so that one failure does not hide the other.
 ECO1_PATCHED_RTL = $(shell sed -n 's|^+++ b/\(rtl/\S*\).*|$(ECO1_SRC)/\1|p' eco/rtl.patch)
 
-eco1-fourstate: $(ECO1_DIR)/design.json
-	$(MAKE) --no-print-directory fourstate CHECKS_DIR=$(ECO1_FLOW)/checks FOURSTATE_REPLACE="$(ECO1_PATCHED_RTL)"
+eco1-fourstate: $(ECO1_DIR)/design.json $(ECO1_FLOW)/final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory fourstate CHECKS_DIR=$(ECO1_FLOW)/checks FOURSTATE_REPLACE="$(ECO1_PATCHED_RTL)" \
+	  || { echo "FAILED: fourstate"; status=1; }; \
+	$(MAKE) --no-print-directory fourstate-netlist CHECKS_DIR=$(ECO1_FLOW)/checks FOURSTATE_NETLIST=$(ECO1_FLOW)/final.v \
+	  || { echo "FAILED: fourstate-netlist"; status=1; }; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Picture and sign-off
