@@ -61,6 +61,17 @@ readin-1          8da2734        signoff-4 views: ``over_block`` and         rea
 readin-2          527fa4b        handoff-1 views: M9 supply pins under the   readin.rst
                                  cover, 264 shorts
 readin-3          7254c65        release-1 views, every check passed         readin.rst
+handoff-4         167703a and    release layout with the shift views added;  handoff.rst
+                  work tree      functional views byte for byte as before
+viewcheck-1       167703a and    release views against flat timing, within   handoff.rst
+                  work tree      0.64 ps at SS and 0.37 ps at FF
+viewcheck-2 to    167703a and    views written with a driving cell, a clock  handoff.rst
+viewcheck-6       work tree      slew or latency pass; an unpropagated tree
+                                 and an 8 ps shift fail
+readin-4          167703a and    handoff-4 views, both modes at SS and FF,   readin.rst
+                  work tree      every check passed
+readin-5,         167703a and    shift view missing, functional views as     readin.rst
+readin-6          work tree      shift views: the shift checks failed
 release-check     7254c65        ``signoff run --release``: SIGNOFF PASS     signoff_final.rst
 proofs-1          e27b64b,       survivors 16 and 94 proved at their unit    mutant_proofs.rst
                   7433968        boundary, 100 caught by a test

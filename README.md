@@ -78,8 +78,9 @@ and Python 3.11 with pytest.
 | `make synth` | netlist in `build/synth/` |
 | `make floorplan`, `make place`, `make route`, `make eco` | layout stages in `build/flow/`, each from the saved database of the one before |
 | `make ir-estimate` | static drop of the grid of a saved stage, judged at the floorplan |
-| `make gds`, `make handoff` | GDS, abstract LEF, Liberty per corner, netlists, SPEF, SDC, clock reports, slice files and a manifest in `build/handoff/` |
-| `make readin` | the hand-off views read into a test top of four instances and checked |
+| `make gds`, `make handoff` | GDS, abstract LEF, Liberty per corner and mode, netlists, SPEF, SDC of both modes, clock reports, slice files and a manifest in `build/handoff/` |
+| `make view-check` | the port arcs of the Liberty views against the block timed flat, at SS and FF in both modes (also run by `make handoff`) |
+| `make readin` | the hand-off views read into a test top of four instances and checked, timed in both modes at SS and FF |
 | `make signoff` | every stage from a clean checkout, the hand-off views, the project's own checks and the whole sign-off run |
 | `make excerpts` | the run excerpts of `runs/` from the log of `make signoff` |
 | `make prove-mutants` | equivalence proofs of surviving mutants (not in CI) |
@@ -121,6 +122,5 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Mutant proofs | Survivors 16 and 94 are proved equivalent at the boundary of their unit. The step to the whole block rests on reading the RTL (`doc/testbench.rst`, section 4.1). |
 | Update skip | The diagonal leakage does not keep the inverse positive definite against every input: 18 chosen snapshots after a reseed drive `d` negative. The block then skips the update and sets `UPDATE_SKIPPED`, as specified, and software must reseed. |
 | Four-state check | A lost reset on a register that is loaded in every cycle is known again before its reset ends and is not seen. |
-| presetn during a command | The command channel under `presetn` is not swept as the commit channel is. |
-| Read-in | Functional mode only, checked by the router's checker alone, with `scan_en` a top port held at 0. |
-| Hand-off constraints | The shift-mode constraints source a helper of the sign-off procedures and are not handed off. |
+| Reset sweeps | Every channel is swept under each reset and both together, but under `presetn` only `ENABLE` of a command payload is observed, and six copies each missing one status-channel reset pass every run, because another reset does the same work (`doc/testbench.rst`, section 7). |
+| Read-in | Checked by the router's checker alone. Shift mode is timed through the models with the top's wires ideal; the routed top is timed in the functional mode. `scan_en` is a top port. |
