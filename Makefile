@@ -317,8 +317,11 @@ signoff: $(FLOW_BUILD)/final.def $(GDS_FILE) handoff
 RUN      ?= release-1
 MAKE_LOG ?= build/make_signoff.log
 
+# READIN_LOG adds the read-in, and RELEASE_LOG with RELEASE_DIR (the --out
+# folder) the release run, when given
 excerpts: $(MAKE_LOG)
-	flow/excerpts.sh $(RUN) $(MAKE_LOG) build
+	READIN_LOG=$(READIN_LOG) RELEASE_LOG=$(RELEASE_LOG) RELEASE_DIR=$(RELEASE_DIR) \
+	  flow/excerpts.sh $(RUN) $(MAKE_LOG) build
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -3,7 +3,7 @@
 # excerpts.sh    Short run excerpts for runs/ from a build folder
 # ============================================================================
 
-# Usage: flow/excerpts.sh RUN_NAME MAKE_LOG [BUILD]
+# Usage: [READIN_LOG=LOG] [RELEASE_LOG=LOG RELEASE_DIR=DIR] flow/excerpts.sh RUN_NAME MAKE_LOG [BUILD]
 # Writes runs/signoff_RUN.txt, runs/libourne_bf_route.txt,
 # runs/libourne_bf_slices.txt and runs/libourne_bf_worst_paths.txt from the
 # make signoff log and the build folder.
@@ -62,6 +62,29 @@ done
   echo "..."
   tail -n 3 "$flow/slice_final.rpt"
 } > runs/libourne_bf_slices.txt
+
+# Read-in and release runs, where their logs are given
+if [ -n "${READIN_LOG:-}" ]; then
+  [ -f "$READIN_LOG" ] || { echo "excerpts: missing $READIN_LOG" >&2; exit 1; }
+  {
+    echo
+    echo "Read-in ($READIN_LOG):"
+    grep -E '^(PASS|FAIL) |^READIN (SHIFT )?CHECK' "$READIN_LOG"
+  } >> runs/signoff_$run.txt
+fi
+if [ -n "${RELEASE_LOG:-}" ]; then
+  release_report=${RELEASE_DIR:?RELEASE_DIR names the --out folder of the release run}/report.json
+  for file in "$RELEASE_LOG" "$release_report"; do
+    [ -f "$file" ] || { echo "excerpts: missing $file" >&2; exit 1; }
+  done
+  {
+    echo
+    echo "Release run (signoff run --release, $RELEASE_LOG):"
+    grep -E '^(PASS|FAIL|OPEN) +(lock|slack|drc|mutants|ir|record) ' "$RELEASE_LOG"
+    grep -E '^SIGNOFF ' "$RELEASE_LOG" | tail -n 1
+    python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print("report: verdict", report["verdict"], "release", str(report["release"]).lower())' "$release_report"
+  } >> runs/signoff_$run.txt
+fi
 
 # Worst paths of the sign-off timing reports
 python3 flow/worst_paths.py --timing "$signoff_dir/timing" --run "$run" --commit "$commit" \
