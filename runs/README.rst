@@ -31,6 +31,7 @@ flow-ir           GDS, sign-off   279227e        \-      \-      \-      0      
                   drc
 signoff-5         GDS, sign-off   e7251df        +29.4   0       +8.3    0         0      10,691    signoff_final.rst
 release-1         GDS, sign-off   7254c65        +29.4   0       +8.3    0         0      10,691    signoff_final.rst
+release-1.0.1     GDS, sign-off   c9d6ec3        +29.4   0       +8.3    0         0      10,691    release_1.0.1.rst
 ================  ==============  =============  ======  ======  ======  ========  =====  ========  =====================
 
 ``synth-1`` is the first synthesis of the full RTL (63,129 cells, slack of
@@ -42,8 +43,8 @@ flow on the final RTL, and ``signoff-4`` the final layout on the outline
 fixed at RTL freeze (444 rows); its sources are the last commit before it
 that changed a source. ``flow-ir`` is the trial layout of the reworked power
 grid, judged by the sign-off's grid, power, ir, routing and drc checks
-alone. ``signoff-5`` and ``release-1`` are whole runs of ``make signoff`` on
-a clean checkout of the commit named.
+alone. ``signoff-5``, ``release-1`` and ``release-1.0.1`` are whole runs of
+``make signoff`` on a clean checkout of the commit named.
 
 2. Other runs
 =============
@@ -72,6 +73,10 @@ readin-4          167703a and    handoff-4 views, both modes at SS and FF,   rea
                   work tree      every check passed
 readin-5,         167703a and    shift view missing, functional views as     readin.rst
 readin-6          work tree      shift views: the shift checks failed
+readin-7          c9d6ec3        release-1.0.1 views, both modes, every      release_1.0.1.rst
+                                 check passed
+release-check-    c9d6ec3        ``signoff run --release``: SIGNOFF PASS     release_1.0.1.rst
+1.0.1
 release-check     7254c65        ``signoff run --release``: SIGNOFF PASS     signoff_final.rst
 proofs-1          e27b64b,       survivors 16 and 94 proved at their unit    mutant_proofs.rst
                   7433968        boundary, 100 caught by a test
@@ -80,11 +85,14 @@ proofs-1          e27b64b,       survivors 16 and 94 proved at their unit    mut
 3. Excerpts
 ===========
 
-``signoff_release-1.txt`` holds the project's own checks, the verdict lines
-and the figures of release-1, and ``signoff_final.txt`` those of signoff-4, and ``libourne_bf_route.txt`` the per-stage
-timing, the global-route usage and the router, antenna and ECO results of
-its layout. Both, and ``libourne_bf_slices.txt`` with the head of the slice
-report, are written by ``make excerpts`` (``flow/excerpts.sh``) from the log
-of ``make signoff``. ``libourne_bf_floorplan.png`` shows the placed layout
+``signoff_release-1.0.1.txt`` holds the project's own checks, the verdict
+lines and the figures of release-1.0.1 with its read-in and release run,
+``signoff_release-1.txt`` those of release-1, and ``signoff_final.txt``
+those of signoff-4. ``libourne_bf_route.txt`` holds the per-stage timing,
+the global-route usage and the router, antenna and ECO results of the
+release layout, ``libourne_bf_slices.txt`` the head of the slice report and
+``libourne_bf_worst_paths.txt`` the worst paths of the sign-off timing
+reports. All are written by ``make excerpts`` (``flow/excerpts.sh``) from
+the log of ``make signoff`` and the build folder. ``libourne_bf_floorplan.png`` shows the placed layout
 with the register files and the M9 straps, and ``libourne_bf_route.png`` the
 routed clock nets; both are written by ``make picture``.
