@@ -12,19 +12,24 @@ holds five register-file macros and about 63,000 standard cells, on a die of
 
 ![Placed layout: cell density, register files (yellow) and M9 supply straps](runs/libourne_bf_floorplan.png)
 
-**Status: release 1.0 is signed off.** `make signoff` on a clean checkout of
-commit `7254c65` ends SIGNOFF PASS with 29 checks passed, every check of the
-project's own passes, and four instances of the abstract read into a test
-top without a violation. `signoff/pending` is empty and has been removed.
-The table at the end lists the weaknesses that remain, none of which a check
-fails on.
+**Status: release 1.0.1 is signed off.** `make signoff` on a clean checkout
+of commit `c9d6ec3` ends SIGNOFF PASS with 29 checks passed, every check of
+the project's own passes, `signoff run --release` passes on the same
+checkout, and four instances of the abstract read into a test top without a
+violation and time clean in the functional and the shift mode. The layout
+is the one of release 1.0. The table at the end lists the weaknesses that
+remain, none of which a check fails on. ECO 1 (release 1.1) is in progress
+and not signed off.
 
 ## Targets and results
 
-Every figure below comes from run release-1 of the run table
+Every figure below comes from run release-1.0.1 of the run table
 (`runs/README.rst`), one `make signoff` on a clean checkout of commit
-`7254c65`, the sources of release 1.0. `signoff` marks the sign-off command's own checks (figures in
-`runs/signoff.csv`, excerpts in `runs/signoff_release-1.txt`); the `make`
+`c9d6ec3`, the sources of release 1.0.1, and each equals the figure of
+release-1 on release 1.0 (`runs/release_1.0.1.rst`). `signoff` marks the
+sign-off command's own checks (figures in `runs/signoff.csv`, excerpts in
+`runs/signoff_release-1.0.1.txt`, worst paths in
+`runs/libourne_bf_worst_paths.txt`); the `make`
 targets are the project's own checks, which the same `make signoff` runs on
 the same layout.
 
@@ -53,7 +58,7 @@ the same layout.
 | Coverage | 90% lines and branches | 99.7% lines, 99.4% branches | signoff |
 | Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 caught; survivors 16 and 94 proved equivalent at their unit boundary (`make prove-mutants`) | signoff |
 | Power at the workload | \- | 63.7 mW (40.3 mW in the register files) | signoff |
-| Top-level read-in of the abstract | no violation | four instances, every check passed (run readin-3) | make readin |
+| Top-level read-in of the abstract | no violation | four instances, every check passed in both modes (run readin-7) | make readin |
 
 The sign-off DRC runs the kit's deck on 44 of the die's 216 windows, drawn
 by the command. Two more draws on the same layout (`--seed 2` and `3`,
@@ -64,6 +69,7 @@ by the command. Two more draws on the same layout (`--seed 2` and `3`,
 | Release | Sources | Runs | Verdict |
 |---|---|---|---|
 | 1.0 | `7254c65` | release-1 (`make signoff`, SIGNOFF PASS), readin-3 (`make readin`, passed), release-check (`signoff run --release`, SIGNOFF PASS) | signed off |
+| 1.0.1 | `c9d6ec3` | release-1.0.1 (`make signoff`, SIGNOFF PASS), readin-7 (`make readin`, both modes passed), release-check-1.0.1 (`signoff run --release`, SIGNOFF PASS) | signed off; same layout as 1.0, with shift-mode views, the view check, reset sweeps over every channel and the worst paths recorded |
 
 ## Building
 
