@@ -208,7 +208,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/handoff.sha256
 
 	cp $(GDS_FILE) $(HANDOFF_DIR)/
 	cp $(HANDOFF_SLICE) $(FLOW_BUILD)/2_gplace.def $(FLOW_BUILD)/slice_plan.tsv $(HANDOFF_DIR)/slice/
-	python3 flow/manifest.py --dir $(HANDOFF_DIR) --database $(FLOW_BUILD)/final.odb --inputs $(HANDOFF_INPUTS) \
+	python3 flow/manifest.py --dir $(HANDOFF_DIR) --database $(FLOW_BUILD)/final.odb $(MANIFEST_ARGS) --inputs $(HANDOFF_INPUTS) \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	  --timing-notes $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/register_files_$(corner).txt) \
 	  --checks $(addprefix $(HANDOFF_WORK)/,abstract_check.log sdc_check.log clock_check.log view_check/view_check.log \
@@ -305,13 +305,15 @@ SIGNOFF_THREADS ?= $(PNR_THREADS)
 SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final scan-flush fourstate
 SIGNOFF_ARGS    ?=
 
-# Every check runs, and the target fails if any of them fails
+# Every check of the release and of ECO 1 runs, and the target fails if any
+# of them fails
 signoff: $(FLOW_BUILD)/final.def $(GDS_FILE) handoff
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/libourne_bf || { echo "FAILED: signoff run"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-eco1 || { echo "FAILED: signoff-eco1"; status=1; }; \
 	exit $$status
 
 # Excerpts of a whole run for runs/, from the saved log of make signoff

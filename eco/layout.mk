@@ -69,6 +69,7 @@ eco1-checks: $(ECO1_FLOW)/final.odb
 	$(ECO1_CHECK_MAKE) check-clocks || { echo "FAILED: check-clocks"; status=1; }; \
 	$(ECO1_CHECK_MAKE) check-slices || { echo "FAILED: check-slices"; status=1; }; \
 	$(ECO1_CHECK_MAKE) check-floorplan CHECK_DEF=$(ECO1_FLOW)/final.def || { echo "FAILED: check-floorplan"; status=1; }; \
+	$(ECO1_CHECK_MAKE) check-vt || { echo "FAILED: check-vt"; status=1; }; \
 	exit $$status
 
 # Four-state reset simulation of the patched RTL and of the ECO's routed
@@ -97,11 +98,50 @@ eco1-picture: $(ECO1_FLOW)/final.odb
 # The goals of the locked limits read figures of bench and placement, so
 # these two run beside the checks of the ECO
 ECO1_CONFIG  ?= signoff/libourne_bf_eco1.toml
+# An empty ECO1_GROUPS runs every check.
 ECO1_GROUPS  ?= frozen,equiv,timing,placement,bench,goals
 ECO1_SIGNOFF ?= build/signoff-eco1
+ECO1_SIGNOFF_THREADS ?= $(ECO1_THREADS)
 
 eco1-signoff: $(ECO1_FLOW)/final.odb eco1-gds
 	signoff validate $(ECO1_CONFIG)
-	signoff run $(ECO1_CONFIG) --only $(ECO1_GROUPS) -j $(ECO1_THREADS) --out $(ECO1_SIGNOFF)
+	signoff run $(ECO1_CONFIG) $(if $(ECO1_GROUPS),--only $(ECO1_GROUPS)) -j $(ECO1_SIGNOFF_THREADS) $(ECO1_SIGNOFF_ARGS) \
+	  --out $(ECO1_SIGNOFF)
 
-.PHONY: eco1-layout eco1-gds eco1-checks eco1-fourstate eco1-picture eco1-signoff
+# ----------------------------------------------------------------------------
+# Hand-off and read-in
+# ----------------------------------------------------------------------------
+
+# The release rule of the hand-off, on the ECO database. The slice script's
+# input placement is the release's, which the ECO does not change, and the
+# manifest names the release database that the ECO started from.
+ECO1_HANDOFF ?= build/eco1/handoff
+ECO1_READIN  ?= build/eco1/readin
+
+eco1-handoff: $(ECO1_FLOW)/final.odb eco1-gds
+	cp build/flow/2_gplace.def $(ECO1_FLOW)/
+	$(MAKE) --no-print-directory handoff FLOW_BUILD=$(ECO1_FLOW) HANDOFF_DIR=$(ECO1_HANDOFF) \
+	  PNR_THREADS=$(ECO1_THREADS) MANIFEST_ARGS="--start-database $(ECO1_START)" \
+	  $(ECO1_CHECKED) -o $(ECO1_FLOW)/libourne_bf.gds -o $(ECO1_FLOW)/2_gplace.def
+
+eco1-readin: eco1-handoff
+	$(MAKE) --no-print-directory readin READIN_VIEWS=$(ECO1_HANDOFF) READIN_BUILD=$(ECO1_READIN)
+
+# ----------------------------------------------------------------------------
+# Whole ECO run
+# ----------------------------------------------------------------------------
+
+# The ECO's part of make signoff: its layout from the release database, the
+# project's checks on it, its hand-off views and every sign-off check. Each
+# step runs, and the target fails if any of them fails. The layout keeps its
+# own thread count, so that it repeats exactly.
+signoff-eco1:
+	@status=0; \
+	for step in eco1-checks eco1-fourstate eco1-handoff; do \
+	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory eco1-signoff ECO1_GROUPS= ECO1_SIGNOFF_THREADS=$(SIGNOFF_THREADS) \
+	  ECO1_SIGNOFF=build/signoff/libourne_bf_eco1 || { echo "FAILED: eco1-signoff"; status=1; }; \
+	exit $$status
+
+.PHONY: eco1-layout eco1-gds eco1-checks eco1-fourstate eco1-picture eco1-signoff eco1-handoff eco1-readin signoff-eco1

@@ -109,6 +109,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--database", required=True, help="final routed database")
+    parser.add_argument("--start-database", help="routed database that an ECO started from")
     parser.add_argument("--inputs", nargs="+", required=True, help="source files of the hand-off")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
@@ -180,6 +181,13 @@ def main():
         f"{'work tree':<16} {tree}",
         f"{'final database':<16} {arguments.database}",
         f"{'':<16} sha256 {sha256(arguments.database)}",
+    ]
+    if arguments.start_database:
+        lines += [
+            f"{'ECO start':<16} {arguments.start_database}",
+            f"{'':<16} sha256 {sha256(arguments.start_database)}",
+        ]
+    lines += [
         f"{'written':<16} {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC",
         "",
         f"{'sha256':<64}  {'bytes':>11}  {'file':<30} contents",
