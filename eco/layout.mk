@@ -124,6 +124,17 @@ eco1-handoff: $(ECO1_FLOW)/final.odb eco1-gds
 	  PNR_THREADS=$(ECO1_THREADS) MANIFEST_ARGS="--start-database $(ECO1_START)" \
 	  $(ECO1_CHECKED) -o $(ECO1_FLOW)/libourne_bf.gds -o $(ECO1_FLOW)/2_gplace.def
 
+# Port arcs of the ECO's views against the release's, for the integration
+# notes
+ECO1_VIEWS_DIFF ?= $(ECO1_HANDOFF)/work/views_diff.txt
+
+eco1-views-diff: eco1-handoff
+	@test -f $(HANDOFF_DIR)/MANIFEST || { echo "no release hand-off in $(HANDOFF_DIR): run make handoff"; exit 1; }
+	python3 flow/compare_views.py --before $(HANDOFF_DIR) --after $(ECO1_HANDOFF) \
+	  --views $(foreach mode,func shift,$(foreach corner,slow fast,libourne_bf_$(if $(filter shift,$(mode)),shift_)$(corner).lib)) \
+	  > $(ECO1_VIEWS_DIFF)
+	@grep -E '^libourne_bf' $(ECO1_VIEWS_DIFF)
+
 eco1-readin: eco1-handoff
 	$(MAKE) --no-print-directory readin READIN_VIEWS=$(ECO1_HANDOFF) READIN_BUILD=$(ECO1_READIN)
 
@@ -144,4 +155,4 @@ signoff-eco1:
 	  ECO1_SIGNOFF=build/signoff/libourne_bf_eco1 || { echo "FAILED: eco1-signoff"; status=1; }; \
 	exit $$status
 
-.PHONY: eco1-layout eco1-gds eco1-checks eco1-fourstate eco1-picture eco1-signoff eco1-handoff eco1-readin signoff-eco1
+.PHONY: eco1-layout eco1-gds eco1-checks eco1-fourstate eco1-picture eco1-signoff eco1-handoff eco1-readin eco1-views-diff signoff-eco1
