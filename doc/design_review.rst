@@ -142,8 +142,9 @@ RTL patch was final.
 
 The findings are listed in the following table. The fixes went into the
 specification and the interface document, and the fix of E2 also into the
-RTL and model patches. A case named "eco1 directed case" is a testbench case
-that ECO 1 still needs, and it has no run yet. The model tests named are
+RTL and model patches. A bench run named here is a run of the testbench of
+the ECO 1 copy, whose checks are listed in the test plan (testbench document,
+section 8), with the case or check in parentheses. The model tests named are
 those of the patched copy.
 
 .. list-table::
@@ -159,37 +160,37 @@ those of the patched copy.
      - medium
      - ``AUTO_RESEED`` cleared by a command that takes effect in the consuming slot, ``presetn`` while the core's value is 1, or ``rst_core_n`` alone after bit 3 was written as 1. In each case the block differs from release 1.0 while ``AUTO_RESEED`` reads 0 or acts as 0.
      - The match with release 1.0 is stated as a write history: it holds when no ``CONTROL`` write has set bit 3 since the earlier of the last ``rst_core_n`` and the last ``presetn``. Clearing ``AUTO_RESEED`` does not cancel a pending reseed.
-     - model ``test_clearing_setting_keeps_pending_reseed``, the twelve bench runs on the patched copy with bit 3 never set; eco1 directed cases: ``AUTO_RESEED`` cleared in the consuming slot, ``presetn`` while the core's ``AUTO_RESEED`` is 1, ``rst_core_n`` alone after bit 3 was written as 1
+     - model ``test_clearing_setting_keeps_pending_reseed``, the release part of the twelve bench runs, with bit 3 never set; bench ``reseed`` (case ``auto_requests``, ``AUTO_RESEED`` 0 in the consuming slot), ``reset_apb`` (``presetn`` with a reseed pending, a second skip reseeds while ``CONTROL`` reads 0x00000001), ``reset_core`` (``rst_core_n`` with a reseed pending, ``CONTROL`` reads 0x00000009 and no reseed follows)
    * - E2
      - medium
      - After ``presetn`` alone or ``rst_core_n`` alone, ``CONTROL`` bit 3 and the core's ``AUTO_RESEED`` differ, and no register showed the core's value.
      - ``STATUS`` bit 11 mirrors the core's active ``AUTO_RESEED`` and reads 0 after a core reset. The value crosses as one more bit of the status word, above the release bits, so that every release register keeps its name.
-     - model ``test_status_mirrors_active_setting``, four-state check of the patched copy (``STATUS`` 0x00000004 after reset); eco1 directed case: ``STATUS`` bit 11 across ``presetn`` alone and across ``rst_core_n`` alone
+     - model ``test_status_mirrors_active_setting``, four-state check of the patched copy (``STATUS`` 0x00000004 after reset); bench ``reset_apb`` (``STATUS`` bit 11 across ``presetn`` alone) and ``reset_core`` (across ``rst_core_n`` alone)
    * - E3
      - low
      - The sample stream stops after a skip, so the pending reseed lasts longer than any tick period.
      - A pending reseed lasts until step 2 of the next slot, however long the stream pauses, and only a core reset drops it.
-     - eco1 directed cases: stream paused after a skip, with a command during the pause; ``rst_core_n`` with a reseed pending
+     - bench ``reseed`` (case ``auto_requests``, a pause of 30,000 cycles after a skip with a command in it), ``reset_core`` (``rst_core_n`` with a reseed pending)
    * - E4
      - low
      - A command reaches the core just before the tick after the skip. The table gave that tick, but section 8.1 of the specification allows either of two ticks.
      - The row is phrased by the tick at which the command takes effect, which ``COMMAND_TICK`` gives.
-     - model ``test_setting_after_skip_gives_no_reseed``; eco1 directed case: ``CLEAR`` reaching the core just before the tick after a skip, outcome chosen by ``COMMAND_TICK``
+     - model ``test_setting_after_skip_gives_no_reseed``; bench ``reseed`` (command sweep: ``CLEAR`` written at 4-cycle steps up to the tick after a skip, outcome chosen by ``COMMAND_TICK``; setting sweep: ``AUTO_RESEED`` set around the skip's own tick)
    * - E5
      - low
      - Software probes for release 1.1 by writing ``CONTROL`` bit 3 while the block adapts, so a skip between two commands reseeds, or while the core is in reset, so the write fails and bit 3 reads 0.
      - A probe made after a core reset and before the first ``RESEED``, with a check of ``apb_pslverr`` (interface document, section 4.8). ``ID`` is described as the block identifier, unchanged in release 1.1.
-     - model ``test_probe_leaves_no_trace``; eco1 directed case: release probe, once with its write during core reset
+     - model ``test_probe_leaves_no_trace``; bench ``reset_core`` (release probe, first with its write during ``rst_core_n``)
    * - E6
      - low
      - A ``CLEAR`` takes effect in the consuming slot, or a second skip comes while ``UPDATE_SKIPPED`` is still set. The register table said that ``SKIPS`` rises and ``irq`` rises for every skip.
      - The register table holds for a consuming slot without a command, and ``irq`` is given as a level. ``SKIPS`` counts the automatic reseeds except one whose consuming slot takes a ``CLEAR``.
-     - model ``test_clear_keeps_reseed``; eco1 directed cases: ``CLEAR`` in the consuming slot, second skip with ``UPDATE_SKIPPED`` set and ``IRQ_MASK`` bit 0 at 1
+     - model ``test_clear_keeps_reseed``; bench ``reseed`` (case ``auto_requests`` and the command sweep, ``CLEAR`` in the consuming slot), ``silent`` (case ``auto_skip``, second skip with ``UPDATE_SKIPPED`` set and ``IRQ_MASK`` bit 0 at 1)
    * - E7
      - low
      - A skip comes before any window has closed, and a weak window then closes in step 4 of the skip's slot. The load stays at ``LOAD_MIN`` and does not follow the trace.
      - The load is given as ``max(LOAD_MIN, T >> LOAD_SHIFT)``.
-     - model ``test_window_closed_in_skip_slot_sets_load`` (``LOAD_SHIFT`` 0 and 8); eco1 directed case: window closing in the skip's slot at ``LOAD_SHIFT`` 8
+     - model ``test_window_closed_in_skip_slot_sets_load`` (``LOAD_SHIFT`` 0 and 8); bench ``silent`` (case ``auto_skip``, skip before any window has closed, and the first window closing in the skip's slot at ``LOAD_SHIFT`` 8)
 
 A commanded and an automatic reseed in one slot, a disable, a commit or an
 ``AUTO_RESEED`` write in the consuming slot, a ``CLEAR`` in the skip's own
@@ -199,5 +200,6 @@ through and need no change. The review also found that the first update after
 a reseed cannot skip, so automatic reseeds never fall in consecutive slots.
 Section 5.5 of the specification states this as a bound, which model
 ``test_first_update_after_reseed_never_skips`` checks at a load of 0 and
-full-scale snapshots, and which the eco1 directed cases should assert
-(``SKIPS`` never rises in the first update after a reseed).
+full-scale snapshots, and which the bench asserts while the ECO 1 cases of
+``silent``, ``reseed`` and ``reset_core`` stream (``SKIPS`` never rises in
+the first update after a reseed).

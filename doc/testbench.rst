@@ -963,3 +963,304 @@ A beat dropped while a ``CLEAR`` takes  the model clears ``DROPS`` at the
 effect                                  tick's beat, and no run places a drop
                                         there
 ======================================  ======================================
+
+8. ECO 1
+========
+
+Release 1.1 (ECO 1) adds ``AUTO_RESEED``, bit 3 of ``CONTROL``, with which an
+update skipped for ``d < 2^11`` makes a reseed pending for step 2 of the next
+slot, and ``STATUS`` bit 11, which mirrors the core's active setting
+(specification, section 5.5). The release testbench is not changed. Its ECO 1
+checks are kept as ``eco/tb.patch``, which ``make eco1-source`` applies to the
+copy in ``build/eco1/src``, and the cases they need are kept in
+``eco/cases``, which the same target copies into the copy's ``tests/cases``.
+The copy's design file keeps the twelve plusargs of section 2. The checks join
+five of its runs and start after the release part of each run, which is
+unchanged.
+
+The patched testbench reads its cases from ``build/eco1/src/tests/cases``,
+because sign-off runs the bench from the project root, and that folder holds
+the release cases as well. ``+cases=DIR`` names another folder.
+``+error_limit=N`` sets the error count at which a run stops, 20 by default,
+and was used only for the runs on wrong designs of section 8.4.
+
+8.1 Cases
+---------
+
+The cases of the following table are written by ``python3
+eco/auto_reseed_cases.py`` with the reference model of the copy, so
+``make eco1-source`` must run first. ``--check`` compares the committed files
+with a fresh generation and fails on any difference. The cycle count is taken
+as in the case file format, at a spacing of 16 with 600 cycles for each op
+group.
+
+=============  =====  ===  =======  ===========  ===============================================
+Case           Beats  Ops  Outputs  Cycles       Contents
+=============  =====  ===  =======  ===========  ===============================================
+auto_skip      1152   79   1152     23,232       the skip snapshots with ``AUTO_RESEED`` set, the
+                                                 two-source scene between the ticks and an edge
+                                                 after every second tick. Skip before any window
+                                                 has closed, the snapshot that skipped played
+                                                 again in the consuming slot and in the first
+                                                 update after it, a second skip with
+                                                 ``UPDATE_SKIPPED`` set and ``IRQ_MASK`` bit 0 at
+                                                 1, and a third skip in whose slot the first
+                                                 window closes, at ``LOAD_SHIFT`` 8
+auto_requests  2704   158  2704     85,848       the skip snapshots at ``LOAD_SHIFT`` 31, so that
+                                                 every reseed loads ``LOAD_MIN`` and the next pass
+                                                 skips again, with a request in each consuming
+                                                 slot: ``RESEED``, ``CLEAR``, a pause of 30,000
+                                                 cycles with a command in it, ``ENABLE`` 0, a
+                                                 commit of ``LOAD_MIN`` 0x20000 and ``LOAD_SHIFT``
+                                                 2, ``AUTO_RESEED`` 0, and ``AUTO_RESEED`` set
+                                                 after the skip's tick by the second of two
+                                                 commands. Last, a ``CLEAR`` in the skip's own
+                                                 slot, which acts before the skip
+auto_loop      608    32   608      11,528       two passes of the skip snapshots at
+                                                 ``LOAD_SHIFT`` 31, zero samples between the
+                                                 ticks and no edge, the second pass started by
+                                                 the automatic reseed
+=============  =====  ===  =======  ===========  ===============================================
+
+Each case is played from both resets together, so that the block starts as
+the model's does. A pass of ``auto_loop`` is a tick of zero, which takes a
+pending reseed, and the 18 snapshots, of which the last is skipped. It makes
+17 updates and one skip. The testbench also plays these beats on its own
+around resets and commands, with the expected counts taken from the rules of
+section 5.5 of the specification: 17 updates and a skip for each pass, no
+update in a slot that reseeds, and a reseed only where the setting was active
+at the skip. The weights never become valid there, so the beams are zero. In
+``auto_skip`` the weight job of the first skip's own slot and that of the
+second skip's consuming slot reach the beams, and the third reseed takes the
+trace of the window closed in its skip's slot (``T`` = 29,188,388, a load of
+114,017 against ``LOAD_MIN`` 65,536).
+
+8.2 Checks
+----------
+
+The checks of the following table are added. Each run plays its release part
+first.
+
+==============================  ===========  ======================================================
+Check                           Run          Content
+==============================  ===========  ======================================================
+case ``auto_skip``              silent       beams and register reads against the model
+case ``auto_requests``          reseed       beams and register reads against the model, one row
+                                             of the table of section 5.5 of the specification
+                                             after another
+command sweep                   reseed       ``CLEAR`` with ``ENABLE`` and ``AUTO_RESEED`` written
+                                             at offsets of -28, -24 and so on ``clk_core`` cycles
+                                             from the beat of the tick after a skip, until two
+                                             writes act one tick late. Where ``COMMAND_TICK``
+                                             names the consuming tick, ``SKIPS`` reads 0 and
+                                             ``STATUS`` 0x805 before the next tick. Otherwise the
+                                             skip still shows (``STATUS`` 0x815). The reseed
+                                             happens in both, and the next pass ends with one skip
+setting sweep                   reseed       ``AUTO_RESEED`` set at the same offsets from the beat
+                                             of the skip's own tick, with the setting off before.
+                                             Where ``COMMAND_TICK`` names the skip's tick the next
+                                             tick reseeds, and otherwise it runs an update
+bound ``reseeds_apart``         silent,      while each case streams, ``SKIPS`` and ``UPDATES``
+                                reseed,      are polled several times a tick period, and with
+                                reset_core   ``AUTO_RESEED`` on ``SKIPS`` must never rise twice
+                                             without ``UPDATES`` rising in between. The case fails
+                                             unless the bound was checked at 2 (``auto_skip``), 3
+                                             (``auto_requests``) or 1 (``auto_loop``) skips or more
+case ``auto_loop``              reset_core   register reads against the model
+``rst_core_n``, reseed pending  reset_core   ``STATUS`` 0x004 and ``CONTROL`` 0x009 after the
+                                             reset, no reseed in the next two ticks, and
+                                             ``STATUS`` 0x805 after ``CONTROL`` is written again
+release probe                   reset_core   the procedure of section 4.8 of the interface
+                                             document, first with its write while the ``pclk``
+                                             side sees the core in reset, which must end with
+                                             ``PSLVERR`` and leave ``CONTROL`` at 0x001. Then
+                                             ``CONTROL`` reads 0x009, ``STATUS`` 0x804 after a
+                                             tick, and after the write of step 4 a skip is not
+                                             followed by a reseed
+``presetn``, reseed pending     reset_apb    ``STATUS`` 0x815 and ``CONTROL`` 0x001 after the
+                                             reset, the reseed at the next tick with
+                                             ``UPDATE_CYC`` unchanged, and a second skip that
+                                             reseeds with no ``CONTROL`` write
+both resets, reseed pending     reset_both   ``CONTROL`` 0x001, ``STATUS`` 0x004 and no reseed in
+                                             the next two ticks. Then ``CONTROL`` written with
+                                             ones outside its fields reads 0x009
+==============================  ===========  ======================================================
+
+The findings of the ECO 1 review are covered as the last column of the design
+review, section 4, gives.
+
+8.3 Results
+-----------
+
+``signoff run build/eco1/libourne_bf_eco1.toml --only design,bench -j 4 --out
+build/eco1-bench-tb``, on the copy made by ``make eco1-source`` with the RTL,
+model and testbench patches, passed the design check (14 of 14 items) and
+the bench check (16 of 16 items), with ``BENCH PASS`` in all twelve runs. It
+printed the figures of section 2.1 unchanged: ``sample_cycles`` 16,
+``latency_min_cycles`` and ``latency_max_cycles`` 25, ``update_cycles`` 107
+and ``lanes`` 2. The machine carried other runs. The run times are given in
+the following table, with the simulated time of the same runs in the bench
+check of section 6, whose release part is the same.
+
+==================================  ==========  ==============  ==============
+Run                                 CPU time    Simulated time  Release part
+==================================  ==========  ==============  ==============
+``+test=workload``                  0.51 s      82 us           82 us
+``+test=swap_edges +spacing=16``    0.06 s      11 us           11 us
+``+test=swap_edges +spacing=18``    0.06 s      12 us           12 us
+``+test=window``                    0.65 s      151 us          151 us
+``+test=window_long``               5.91 s      957 us          957 us
+``+test=reseed``                    1.06 s      205 us          46 us
+``+test=silent``                    0.91 s      154 us          132 us
+``+test=saturation``                0.05 s      11 us           11 us
+``+test=commits``                   0.18 s      36 us           36 us
+``+test=reset_core``                0.93 s      200 us          181 us
+``+test=reset_apb``                 0.89 s      162 us          151 us
+``+test=reset_both``                0.42 s      78 us           72 us
+Total                               11.6 s      2,059 us        1,842 us
+==================================  ==========  ==============  ==============
+
+The ECO 1 checks add 217 us of simulated time, 12% of the release runs'
+1,842 us, and the five runs that carry them took 4.2 s of the 11.6 s of CPU
+time. An earlier bench check of the same testbench, made before the last part
+of ``auto_requests`` was added and with more load on the machine, gave 18.1 s
+in all, so these CPU times move with the load by more than the checks add.
+
+The sweeps gave the outcomes of the following table in the bench check. The
+offset of the boundary depends on the phase of the clocks at each step.
+
+=============  ===================================  ===================================
+Sweep          Acted at the named tick              Acted one tick later
+=============  ===================================  ===================================
+command        offsets -28 to -12 (5 writes),       offsets -8 and -4
+               ``CLEAR`` in the consuming slot
+setting        offsets -28 to -12 (5 writes), the   offsets -8 and -4, no reseed and an
+               skip reseeded at the next tick       update at the next tick
+=============  ===================================  ===================================
+
+The release probe found ``CORE_RESET`` clear at the third ``STATUS`` read
+after the release of the core reset that refused its first write.
+
+The coverage check of the same copy (``signoff run
+build/eco1/libourne_bf_eco1.toml --only design,bench,coverage -j 4 --out
+build/eco1-bench-cov``) passed with 99.71% of lines (1,395 of 1,399) and
+99.46% of branches (549 of 552). The points not reached are those of the
+release in section 6: four lines of ``lbf_lane.sv`` and three branches, two in
+``lbf_lane.sv`` and one in ``lbf_update_ctrl.sv``. Every line and branch that
+the RTL patch adds was reached.
+
+The five runs that carry the checks passed again in Verilator with the bench
+built by hand from the copy, from random register states
+(``+verilator+rand+reset+2`` with ``+verilator+seed+`` 1, 2 and 3), with the
+same sweep outcomes at every seed. They passed in the simulator as well, with
+the same sweep outcomes.
+
+8.4 Checks seen failing
+-----------------------
+
+Each check was seen to fail on the release RTL or on a copy of the patched
+RTL with one change, kept in ``build/eco1-tb-work``. The bench was built by
+hand with Verilator at ``-O1`` from the copy's testbench and the RTL in
+question, and each run was started as ``bench +verilator+seed+1 +test=RUN
++error_limit=100000 +period_ns=0.909`` from the project root, so that every
+check of the run was reached. The release RTL failed all five runs and passed
+the other seven. Its first failing line of each check is given in the
+following table.
+
+==============================  ===========  ============================================================
+Check                           Run          First failing line on the release RTL
+==============================  ===========  ============================================================
+case ``auto_skip``              silent       ``case auto_skip op 21: read of 014 gave 00000001 pslverr
+                                             0, expected 00000009``, then 190 output beats
+bound ``reseeds_apart``         silent       ``AUTO_RESEED bound: SKIPS rose from 1 to 2 with UPDATES
+                                             17, and 17 at the skip before``
+case ``auto_requests``          reseed       ``case auto_requests op 25: read of 01c gave 0000001f
+                                             pslverr 0, expected 0000081f``
+command sweep                   reseed       ``CLEAR at offset -28 from the tick after a skip: read of
+                                             06c gave 00000012, expected 00000011``
+setting sweep                   reseed       ``AUTO_RESEED set at offset -28 from the skip's tick, next
+                                             tick: read of 06c gave 00000012, expected 00000011``
+case ``auto_loop``              reset_core   ``case auto_loop op 4: read of 014 gave 00000001 pslverr
+                                             0, expected 00000009``
+``rst_core_n``, reseed pending  reset_core   ``rst_core_n with a reseed pending: read of 014 gave
+                                             00000001, expected 00000009``
+release probe                   reset_core   ``release probe: CONTROL reads 00000001, expected
+                                             00000009``
+``presetn``, reseed pending     reset_apb    ``presetn with a reseed pending: read of 01c gave
+                                             00000015, expected 00000815``
+both resets, reseed pending     reset_both   ``CONTROL written with ones outside its fields: read of
+                                             014 gave 00000001, expected 00000009``
+==============================  ===========  ============================================================
+
+On the release RTL the core reset and both resets find no reseed pending,
+so those checks fail there only on ``CONTROL`` bit 3. The copies of the
+following table, each with one change to ``lbf_sched.sv`` or
+``lbf_apb_regs.sv`` of the copy, fail the checks on the pending reseed and the
+setting themselves. Every failing run ended with ``BENCH FAIL``.
+
+===========================  =============================================  =============================================
+Copy                         Change                                         Failing checks, with a first failing line
+===========================  =============================================  =============================================
+``pending_kept``             the pending reseed not cleared at the tick     ``auto_skip``, ``auto_requests``,
+                                                                            ``auto_loop``, both sweeps and ``presetn``:
+                                                                            ``case auto_skip op 33: read of 06c gave
+                                                                            00000011 pslverr 0, expected 00000012``
+``pending_unreset``          the pending reseed without the core reset      ``rst_core_n`` and both resets: ``two ticks
+                                                                            after rst_core_n with a reseed pending: read
+                                                                            of 06c gave 00000001, expected 00000000``
+``setting_unreset``          the core's ``AUTO_RESEED`` without the core    ``rst_core_n`` and both resets: ``rst_core_n
+                             reset                                          with a reseed pending: read of 01c gave
+                                                                            00000804, expected 00000004``
+``status_from_control``      ``STATUS`` bit 11 from the ``CONTROL``         ``rst_core_n``, ``presetn`` and the setting
+                             register of the ``pclk`` side                  sweep: ``presetn with a reseed pending: read
+                                                                            of 01c gave 00000015, expected 00000815``
+``clear_cancels``            a ``CLEAR`` in the consuming slot cancels      ``auto_requests`` and the command sweep:
+                             the reseed                                     ``CLEAR at offset -28 from the tick after a
+                                                                            skip: read of 06c gave 00000012, expected
+                                                                            00000011``
+``setting_off_cancels``      ``AUTO_RESEED`` 0 in the consuming slot        ``auto_requests``: ``case auto_requests op
+                             cancels the reseed                             110: read of 06c gave 0000006b pslverr 0,
+                                                                            expected 0000006a``
+``disable_blocks``           ``ENABLE`` 0 in the consuming slot cancels     ``auto_requests``: ``case auto_requests op
+                             the reseed                                     76: read of 06c gave 00000054 pslverr 0,
+                                                                            expected 00000055``
+``staged_setting``           the skip judged by a command that has          the setting sweep: ``AUTO_RESEED set at
+                             arrived but not taken effect                   offset -8 from the skip's tick, next tick:
+                                                                            read of 06c gave 00000066, expected
+                                                                            00000067``
+===========================  =============================================  =============================================
+
+``pending_kept`` reseeds at every tick after the first skip, so no further
+skip comes and the cases also failed for too few checks of the bound
+(``the AUTO_RESEED bound was checked at 0 skips, expected 2 or more``).
+
+The generator was seen to fail on a copy of ``eco/cases`` with one digit of
+``auto_skip/ops.hex`` changed (``FAILED: committed cases differ from the
+model: .../auto_skip/ops.hex``, exit 1) and on the release model (``FAILED:
+the model in . has no AUTO_RESEED, run make eco1-source first``, exit 1).
+
+8.5 Known limits
+----------------
+
+The ECO 1 checks do not cover the points of the following table.
+
+==================================  ==========================================
+Point                               Reason
+==================================  ==========================================
+Reseed content in the passes        the passes keep the weights invalid, so
+                                    around resets and timed commands only
+                                    counts and ``STATUS`` are seen. The cases
+                                    check the content through the beams
+Setting between tick and skip       ``AUTO_RESEED`` arriving between the
+                                    skip's tick and the skip itself is
+                                    reached only where the boundary of the
+                                    setting sweep falls, at offsets -8 and -4
+                                    in the bench check
+Weak window in the skip's slot      not run in the bench, because its load is
+                                    ``LOAD_MIN`` either way. The model test
+                                    covers it at ``LOAD_SHIFT`` 0 and 8
+Resets at each offset from a skip   not swept. The resets fall with the
+                                    stream stopped and a reseed pending
+Netlist and mutant runs             not run for ECO 1. Sign-off repeats the
+                                    same runs there
+==================================  ==========================================

@@ -29,8 +29,11 @@ File                       Contents
 =========================  =====================================================
 ``rtl.patch``              the RTL change, against the release ``rtl/``
 ``model.patch``            the reference model and a test of the new behaviour
-``tb.patch``, ``cases/``   testbench change and added cases, applied and copied
-                           when present
+``tb.patch``               the testbench checks of ``AUTO_RESEED``, against the
+                           release ``tb/``
+``cases/``                 the testbench cases of ``AUTO_RESEED``, copied into
+                           the copy's ``tests/cases``
+``auto_reseed_cases.py``   writes ``cases/`` with the model of the copy
 ``eco.mk``                 targets of the patched copy, included by the Makefile
 ``patched_design.py``      design file of the copy
 ``register_names.py``      release registers kept by name in a new netlist
@@ -48,8 +51,9 @@ Target                Result
 ====================  ==========================================================
 ``eco1-source``       ``build/eco1/src`` with ``rtl/``, ``tb/``, ``model/``,
                       ``tests/``, ``design.json`` and the skip snapshots of
-                      ``formal/``, patched, and ``build/eco1/design.json``,
-                      whose sources, bench and model lie in the copy. It fails
+                      ``formal/``, patched, with ``cases/`` added to its
+                      ``tests/cases``, and ``build/eco1/design.json``, whose
+                      sources, bench and model lie in the copy. It fails
                       when a hunk is rejected or lands with an offset or fuzz
 ``eco1-synth``        synthesis of the copy in ``build/eco1/synth``
 ``eco1-registers``    every register row of ``ECO1_RELEASE_REGISTERS`` (default
@@ -59,9 +63,10 @@ Target                Result
 
 A sign-off configuration of the patched block names ``build/eco1/design.json``
 as its design. Its command-payload crossing must list ``u_cdc.hold_auto_reseed``
-beside the other payload registers. The testbench reads its cases from
-``tests/cases`` under the folder it runs in, which for a run from the project
-root is the release set and not the copy's.
+beside the other payload registers. The patched testbench reads its cases
+from ``build/eco1/src/tests/cases``, because sign-off runs the bench from the
+project root. A copy made with another ``ECO1_DIR`` needs ``+cases=DIR`` on
+each run.
 
 3. Patches
 ==========
@@ -106,6 +111,22 @@ and 8. It also checks the ``STATUS`` mirror, the release probe against a
 block given the same writes with bit 3 at 0, and that the first update after
 a reseed does not skip at a load of 0 with full-scale snapshots.
 
+3.3 Testbench
+-------------
+
+The testbench patch adds checks of ``AUTO_RESEED`` to five of the twelve
+runs, after their release part: the cases of ``cases/`` in ``silent``,
+``reseed`` and ``reset_core``, a bound asserted while they stream (``SKIPS``
+never rises twice without ``UPDATES`` rising in between), two sweeps of a
+``CONTROL`` write around the ticks of a skip in ``reseed``, ``rst_core_n``
+with a reseed pending and the release probe in ``reset_core``, ``presetn``
+with a reseed pending in ``reset_apb``, and both resets with a reseed
+pending in ``reset_both``. The design file keeps its twelve plusargs. The
+checks, their results and the wrong designs that each failed on are given in
+the Libourne-BF testbench, section 8. ``python3 eco/auto_reseed_cases.py``
+writes ``cases/`` after ``make eco1-source``, and ``--check`` compares them with
+a fresh generation.
+
 4. Results
 ==========
 
@@ -131,6 +152,26 @@ Scratch case, not kept              with ``AUTO_RESEED`` set from the start, the
 ``make eco1-registers``             REGISTER NAMES PASSED: 11794 release rows unchanged, 7 rows
                                     added
 ==================================  =================================================================
+
+The runs of the following table were made with ``tb.patch`` and ``cases/``
+as well, on the working tree at commit ``070ee25``.
+
+====================================  ===============================================================
+Run                                   Result
+====================================  ===============================================================
+Bench (``build/eco1-bench-tb``)       ``signoff run build/eco1/libourne_bf_eco1.toml --only
+                                      design,bench -j 4``: design 14 of 14 items, bench 16 of 16
+                                      items with all 12 runs BENCH PASS, 11.6 s of CPU time and
+                                      2,059 us of simulated time (1,842 us in the release part),
+                                      figures unchanged
+Coverage (``build/eco1-bench-cov``)   the same with ``coverage``: 99.71% of lines and 99.46% of
+                                      branches, every line and branch of the RTL patch reached
+Bench by hand                         the five runs with the checks pass from random register
+                                      states (``+verilator+rand+reset+2``, seeds 1 to 3) and in the
+                                      simulator
+``pytest model/tests`` in the copy    50 passed, ``test_case_set`` failed (section 6)
+``auto_reseed_cases.py --check``      CASES MATCH: 3 cases
+====================================  ===============================================================
 
 Synthesis of the copy and of the release sources gave the figures of the
 following table. The release sources, synthesized from a copy in ``build/``,
@@ -188,17 +229,21 @@ Check                   Bad input                                   Result
                                                                     FOURSTATE FAILED, make exit 2
 Scratch case            the copy's RTL before ``STATUS`` bit 11     BENCH FAIL 2 errors, ``STATUS`` read
                                                                     00000015 where 00000815 was expected
+Testbench checks        the release RTL and eight copies of the     every check failed on one of them, as the
+                        patched RTL with one change each            Libourne-BF testbench, section 8.4, gives
+``auto_reseed_cases``   ``cases/`` with one digit changed, and the  ``FAILED: committed cases differ``, and
+                        release model                               ``FAILED: ... has no AUTO_RESEED``, exit 1
 ======================  ==========================================  ==========================================
 
 6. Open points
 ==============
 
-* The testbench has no run with ``AUTO_RESEED`` set. The cases it needs
-  are named, finding by finding, in the Libourne-BF design review, section
-  4. Those that involve a reset or a command between the skip and the next
-  tick need the testbench, because the model holds no reset and no time
-  within a slot. The bench already has the twelve runs that sign-off allows,
-  so a new case must join an existing run.
+* ``test_case_set`` of the copy's model tests compares the folders of
+  ``tests/cases`` with the release generator's list, so it fails on the copy
+  now that ``cases/`` adds three folders. The other 50 model tests of the
+  copy pass.
+* The checks of ``tb.patch`` have not been run on netlists or for mutants.
+  Sign-off repeats the same runs there.
 * The four-state check sees the core's setting only through ``STATUS`` bit
   11. It does not watch ``u_apb_regs.command_auto_reseed_p``,
   ``u_cdc.command_auto_reseed`` or ``u_sched.auto_reseed_pending_q``.
