@@ -346,10 +346,16 @@ ci-equiv: ci-flow
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_gplace.def --out build/signoff-early
 
-ci: ci-model ci-signoff ci-flow ci-equiv ci-early
+# ECO 1's patched copy: the patches apply to the frozen sources, its model
+# tests pass, and its design and bench checks run
+ci-eco1: eco1-source
+	cd $(ECO1_SRC) && python3 -m pytest -q model/tests
+	signoff run $(ECO1_CONFIG) --only design,bench --out build/signoff-ci-eco1
+
+ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-eco1
 
 .PHONY: floorplan gplace place cts route finish eco gds handoff view-check check-floorplan check-floorplan-final \
         check-clocks check-vt check-slices early-place ir-estimate picture signoff excerpts \
-        ci-flow ci-model ci-signoff ci-equiv ci-early ci
+        ci-flow ci-model ci-signoff ci-equiv ci-early ci-eco1 ci
 
 include eco/layout.mk

@@ -80,7 +80,7 @@ and Python 3.11 with pytest.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command of CI: model tests, sign-off lock, design, bench, coverage and mutants, synthesis through global placement with the floorplan check, equivalence of the placed netlist, early sign-off |
+| `make ci` | the test command of CI: model tests, sign-off lock, design, bench, coverage and mutants, synthesis through global placement with the floorplan check, equivalence of the placed netlist, early sign-off, and ECO 1's patched copy with its model tests, design and bench checks |
 | `make synth` | netlist in `build/synth/` |
 | `make floorplan`, `make place`, `make route`, `make eco` | layout stages in `build/flow/`, each from the saved database of the one before |
 | `make ir-estimate` | static drop of the grid of a saved stage, judged at the floorplan |
