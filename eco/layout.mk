@@ -135,8 +135,11 @@ eco1-views-diff: eco1-handoff
 	  > $(ECO1_VIEWS_DIFF)
 	@grep -E '^libourne_bf' $(ECO1_VIEWS_DIFF)
 
+# READIN_LEF is given as well, since the make that runs this rule exports
+# the release's abstract under that name
 eco1-readin: eco1-handoff
-	$(MAKE) --no-print-directory readin READIN_VIEWS=$(ECO1_HANDOFF) READIN_BUILD=$(ECO1_READIN)
+	$(MAKE) --no-print-directory readin READIN_VIEWS=$(ECO1_HANDOFF) READIN_BUILD=$(ECO1_READIN) \
+	  READIN_LEF=$(ECO1_HANDOFF)/libourne_bf.lef
 
 # ----------------------------------------------------------------------------
 # Whole ECO run
