@@ -321,9 +321,11 @@ RUN      ?= release-1
 MAKE_LOG ?= build/make_signoff.log
 
 # READIN_LOG adds the read-in, and RELEASE_LOG with RELEASE_DIR (the --out
-# folder) the release run, when given
+# folder) the release run, when given; the ECO1_ names do the same for the
+# ECO's excerpt
 excerpts: $(MAKE_LOG)
 	READIN_LOG=$(READIN_LOG) RELEASE_LOG=$(RELEASE_LOG) RELEASE_DIR=$(RELEASE_DIR) \
+	  ECO1_READIN_LOG=$(ECO1_READIN_LOG) ECO1_RELEASE_LOG=$(ECO1_RELEASE_LOG) ECO1_RELEASE_DIR=$(ECO1_RELEASE_DIR) \
 	  flow/excerpts.sh $(RUN) $(MAKE_LOG) build
 
 # ----------------------------------------------------------------------------

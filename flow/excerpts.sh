@@ -10,7 +10,8 @@
 # runs/libourne_bf_slices.txt and runs/libourne_bf_worst_paths.txt from the
 # make signoff log and the build folder. Where the log holds the ECO 1 part
 # of make signoff (everything after the release's SIGNOFF line), that part
-# goes to runs/signoff_eco1_RUN.txt instead, with the ECO stage's summary.
+# goes to runs/signoff_eco1_RUN.txt instead, with the ECO stage's summary,
+# and the worst paths of the ECO's timing reports to runs/eco1_worst_paths.txt.
 
 set -euo pipefail
 
@@ -146,7 +147,9 @@ if grep -q 'stage eco1\|libourne_bf_eco1' "$eco_log"; then
       python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print("report: verdict", report["verdict"], "release", str(report["release"]).lower())' "$eco_release_report"
     } >> runs/signoff_eco1_$run.txt
   fi
-  echo "excerpts: runs/signoff_eco1_$run.txt"
+  python3 flow/worst_paths.py --timing "$eco_signoff/timing" --run "$run, ECO 1" --commit "$commit" \
+    --output runs/eco1_worst_paths.txt
+  echo "excerpts: runs/signoff_eco1_$run.txt, runs/eco1_worst_paths.txt"
 fi
 
 # Worst paths of the sign-off timing reports
