@@ -32,6 +32,17 @@ flow-ir           GDS, sign-off   279227e        \-      \-      \-      0      
 signoff-5         GDS, sign-off   e7251df        +29.4   0       +8.3    0         0      10,691    signoff_final.rst
 release-1         GDS, sign-off   7254c65        +29.4   0       +8.3    0         0      10,691    signoff_final.rst
 release-1.0.1     GDS, sign-off   c9d6ec3        +29.4   0       +8.3    0         0      10,691    release_1.0.1.rst
+eco1-a            ECO stage       work tree,     \-      \-      \-      \-        0      \-        eco1.rst
+                                  not recorded
+eco1-b            ECO stage,      work tree,     +29.4   0       +8.4    \-        0      10,703    eco1.rst
+                  partial         not recorded
+                  sign-off
+release-1.1-a     GDS, sign-off,  5ed3e2d        +29.4   0       +8.4    \-        0      10,703    eco1.rst
+                  ECO and its
+                  sign-off
+release-1.1       GDS, sign-off,  0b410e0        +29.4   0       +8.4    \-        0      10,703    eco1.rst
+                  ECO and its
+                  sign-off
 ================  ==============  =============  ======  ======  ======  ========  =====  ========  =====================
 
 ``synth-1`` is the first synthesis of the full RTL (63,129 cells, slack of
@@ -44,7 +55,13 @@ fixed at RTL freeze (444 rows); its sources are the last commit before it
 that changed a source. ``flow-ir`` is the trial layout of the reworked power
 grid, judged by the sign-off's grid, power, ir, routing and drc checks
 alone. ``signoff-5``, ``release-1`` and ``release-1.0.1`` are whole runs of
-``make signoff`` on a clean checkout of the commit named.
+``make signoff`` on a clean checkout of the commit named. ``eco1-a`` and
+``eco1-b`` are the ECO stage on the routed release database before and
+after the fixes of the run record of ECO 1, ``release-1.1-a`` and
+``release-1.1`` whole runs of ``make signoff`` that build the release and
+the ECO and sign off both; their row gives the ECO layout, whose release
+part equals release-1.0.1. The ECO stage routes incrementally and has no
+global-route overflow figure.
 
 2. Other runs
 =============
@@ -80,6 +97,15 @@ release-check-    c9d6ec3        ``signoff run --release``: SIGNOFF PASS     rel
 release-check     7254c65        ``signoff run --release``: SIGNOFF PASS     signoff_final.rst
 proofs-1          e27b64b,       survivors 16 and 94 proved at their unit    mutant_proofs.rst
                   7433968        boundary, 100 caught by a test
+record-eco1       5ed3e2d        ECO configuration with ``--record``:        eco1.rst
+                                 SIGNOFF PASS, 20 figures written
+drc-eco1-2,       5ed3e2d        extra DRC draws on the ECO layout, both     eco1.rst
+drc-eco1-3                       passed
+readin-8          0b410e0        release 1.1 views (``make eco1-readin``),   eco1.rst
+                                 both modes, every check passed
+release-check-    0b410e0        ``signoff run                               eco1.rst
+1.1                              signoff/libourne_bf_eco1.toml --release``:
+                                 SIGNOFF PASS
 ================  =============  ==========================================  ==================
 
 3. Excerpts
@@ -88,11 +114,19 @@ proofs-1          e27b64b,       survivors 16 and 94 proved at their unit    mut
 ``signoff_release-1.0.1.txt`` holds the project's own checks, the verdict
 lines and the figures of release-1.0.1 with its read-in and release run,
 ``signoff_release-1.txt`` those of release-1, and ``signoff_final.txt``
-those of signoff-4. ``libourne_bf_route.txt`` holds the per-stage timing,
-the global-route usage and the router, antenna and ECO results of the
-release layout, ``libourne_bf_slices.txt`` the head of the slice report and
-``libourne_bf_worst_paths.txt`` the worst paths of the sign-off timing
-reports. All are written by ``make excerpts`` (``flow/excerpts.sh``) from
+those of signoff-4. ``signoff_release-1.1.txt`` holds the release part of
+release-1.1, and ``signoff_eco1_release-1.1.txt`` its ECO part: the stage's
+summary, the project's checks, the verdict lines and figures of the ECO
+configuration, with readin-8 and release-check-1.1. ``eco1_worst_paths.txt``
+holds the worst paths of the ECO's sign-off timing reports, and
+``eco1_region.png`` (``make eco1-picture``) the cells that the ECO added.
+``libourne_bf_route.txt`` holds the per-stage timing, the global-route
+usage and the router, antenna and ECO results of the release layout,
+``libourne_bf_slices.txt`` the head of the slice report and
+``libourne_bf_worst_paths.txt`` the worst paths of the release's sign-off
+timing reports. These three were last written from release-1.1, and differ
+from those of release-1.0.1 only in the run and commit of their first
+line. All are written by ``make excerpts`` (``flow/excerpts.sh``) from
 the log of ``make signoff`` and the build folder. ``libourne_bf_floorplan.png`` shows the placed layout
 with the register files and the M9 straps, and ``libourne_bf_route.png`` the
 routed clock nets; both are written by ``make picture``.

@@ -26,10 +26,30 @@ signoff-eco1-b     ``make eco1-signoff`` on eco1-b (frozen, equiv,         13 ch
                    timing, placement, bench, goals)
 eco1-checks-b      ``make eco1-checks`` and ``make eco1-fourstate`` on    every check passed
                    eco1-b
+release-1.1-a      ``make signoff`` on a clean checkout of ``5ed3e2d``    release SIGNOFF PASS; ECO
+                                                                          29 checks passed, record
+                                                                          failed (no recorded row)
+record-eco1        ``signoff run signoff/libourne_bf_eco1.toml            SIGNOFF PASS, 20 figures
+                   --record -j 8`` on the layout of release-1.1-a         written to
+                                                                          ``runs/signoff.csv``
+drc-eco1-2,        ``signoff run ... --only drc --seed 2`` and            both passed
+drc-eco1-3         ``--seed 3`` on the same layout
+release-1.1        ``make signoff`` on a clean checkout of ``0b410e0``    release and ECO SIGNOFF
+                                                                          PASS, every project check
+                                                                          passed
+readin-8           ``make eco1-readin`` on the build of release-1.1       every check passed, both
+                                                                          modes
+release-check-1.1  ``signoff run signoff/libourne_bf_eco1.toml            SIGNOFF PASS, a release
+                   --release -j 8`` on the build of release-1.1           run
 =================  =====================================================  ==========================
 
-Figures of the release are those of run release-1 (``runs/README.rst``)
-where not marked otherwise. Every figure of the ECO below is from eco1-b.
+The ECO layouts of release-1.1-a and release-1.1 are the same: their final
+DEF files have the same sha256, as have their release DEF files, so the
+stage repeats exactly on the pinned thread count. Figures of the release
+are those of run release-1.0.1 (``runs/release_1.0.1.rst``) where not marked
+otherwise, from the same DEF. Figures of the ECO in sections 1 to 3 are
+from the stage of release-1.1, which gave the counts of eco1-b to the last
+digit, and in sections 4 to 6 from the runs named there.
 
 1. Netlist change
 =================
@@ -140,26 +160,61 @@ them.
 4. Results against the release
 ==============================
 
-The figures of the following table compare the release with the ECO layout.
+The figures of the following table compare release 1.0.1 (run
+release-1.0.1, whose figures the release part of release-1.1 gave again to
+the last digit) with the ECO layout. Sign-off figures of the ECO are from the
+ECO part of run release-1.1. The earlier runs release-timing and
+signoff-eco1-b gave the same figures where they measured them.
 
-====================================  ============  ==============  ============  ==============
-Figure                                Release       Run             ECO 1         Run
-====================================  ============  ==============  ============  ==============
-Setup slack, func SS                  +29.4 ps      release-1       +29.4 ps      signoff-eco1-b
-Hold slack, func FF                   +8.3 ps       release-1       +8.4 ps       signoff-eco1-b
-Mean clk_core arrival, SS, sign-off   201.6 ps      release-timing  201.4 ps      signoff-eco1-b
-Clock skew, sign-off                  24.8 ps       release-timing  24.6 ps       signoff-eco1-b
-clk_core insertion, SS, check-clocks  211.4 ps      release-1       211.5 ps      eco1-checks-b
-clk_core skew, SS, check-clocks       22.5 ps       release-1       22.5 ps       eco1-checks-b
-Clock pins of clk_core                10,060        release-1       10,064        eco1-checks-b
-Scan flops in 8 chains                11,773        release-1       11,780        eco1-checks-b
-Cell area                             10,691.3 um2  release-1       10,702.7 um2  signoff-eco1-b
-Utilization                           54.4%         release-1       54.5%         eco1-checks-b
-Violations of the router's check      0             release-1       0             eco1-b
-====================================  ============  ==============  ============  ==============
+====================================  ==============  ==============
+Figure                                Release 1.0.1   ECO 1 (1.1)
+====================================  ==============  ==============
+Setup slack, func SS                  +29.4 ps        +29.4 ps
+Setup slack, shift SS                 +511.3 ps       +511.3 ps
+Hold slack, func SS                   +15.2 ps        +15.2 ps
+Hold slack, func FF                   +8.3 ps         +8.4 ps
+Worst pclk setup slack, func SS       +914.7 ps       +787.2 ps
+Mean clk_core arrival, SS, sign-off   201.6 ps        201.4 ps
+Clock skew, sign-off                  24.8 ps         24.6 ps
+clk_core insertion, check-clocks      211.4 / 158.6   211.5 / 158.8
+(SS / TT / FF)                        / 129.4 ps      / 129.5 ps
+clk_core skew, check-clocks           22.5 / 21.0     22.5 / 21.1
+(SS / TT / FF)                        / 22.0 ps       / 22.1 ps
+Clock pins of clk_core                10,060          10,064
+Static drop, VDD / VSS                1.27% / 1.00%   1.27% / 1.00%
+DRC markers judged                    0               0
+Violations of the router's check      0               0
+Power at the workload, TT             63.735 mW       63.746 mW
+Cell area                             10,691.3 um2    10,702.7 um2
+Utilization                           54.4%           54.5%
+Placed cells                          72,141          72,256
+Scan flops in 8 chains                11,773          11,780
+Wire length                           583,570 um      586,556 um
+Lines and branches covered            99.71% /        99.71% /
+                                      99.45%          99.46%
+Mutants caught                        29 of 30,       29 of 30,
+                                      19 of 20        19 of 20
+====================================  ==============  ==============
+
+The worst ``pclk`` path now runs from ``apb_paddr[11]`` through 23 cells, of
+which several are new gates of the ECO, to ``apb_prdata[3]``, the readback
+of ``CONTROL`` with the new bit (``runs/eco1_worst_paths.txt``). The copies
+are the small cells that synthesis of the patched sources chose, placed in
+the free sites near the logic, so the path is 122.8 ps longer than the
+release's worst, with 787.2 ps still to spare. The clk_core paths are not
+touched: the three worst setup paths and the worst hold paths are those of
+release 1.0.1.
 
 The chains 2, 3 and 7 grow by 2, 2 and 3 flops, to 1,438, 1,437 and 1,726.
-The new chain report is ``build/eco1/flow/scan_chains.rpt``.
+Chain 7 now holds an even number of flops, so its ``scan_out`` no longer
+inverts. The new chain report is ``build/eco1/flow/scan_chains.rpt``.
+
+The DRC of sign-off runs the deck on 44 of the die's 216 windows a draw. The
+new cells stand in 19 windows. The draw of release-1.1 (the same seed as
+that of release-1.1-a) covered 9 of them, and the draws drc-eco1-2 and
+drc-eco1-3 brought that to 13, all without a marker. Six windows that hold
+new cells, in the region x 40 to 90 um and y 90 to 120 um, were not checked
+by the deck; the router's own check found no violation anywhere.
 
 5. Sign-off
 ===========
@@ -198,7 +253,25 @@ The causes and fixes were these.
 
 Run signoff-eco1-b passed all 13 checks that it ran, among them the 14
 goals. The goals of the ECO and their reasons stand in the configuration.
-The measured figures are given in the following table.
+
+The whole runs followed. In release-1.1-a, a clean-checkout ``make
+signoff``, the ECO configuration passed 29 checks and failed ``record``
+alone, because ``runs/signoff.csv`` held no row for it:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for libourne_bf_eco1: run once with --record, and commit it
+
+Run record-eco1 ran the configuration with ``--record`` on the same layout
+(SIGNOFF PASS) and wrote its 20 main figures, which were committed. Run
+release-1.1, a clean-checkout ``make signoff`` of ``0b410e0``, which holds those rows, ended
+SIGNOFF PASS on both configurations, with 29 and 30 checks passed (the ECO adds ``frozen``), and every project
+check passed (``runs/signoff_release-1.1.txt`` and
+``runs/signoff_eco1_release-1.1.txt``). Run release-check-1.1 then ran the
+ECO configuration with ``--release`` on the same build and ended SIGNOFF
+PASS, marked a release run. The goals measured in release-1.1 are given in
+the following table, and equal those of signoff-eco1-b.
 
 ================  ==============  ========
 Goal              Bound           Measured
@@ -214,10 +287,22 @@ clock_latency_ns  at most 0.2036  0.20144
 clock_skew_ns     at most 0.0268  0.02463
 ================  ==============  ========
 
+The checks of the patched copy in sign-off were these: ``equiv`` proved all
+11,780 registers, 101 outputs and 606 macro inputs of the ECO layout equal
+to the synthesis of the patched sources; ``gatesim`` passed the twelve runs
+of the patched bench on the synthesized netlist from four start states;
+``mutants`` drew the mutants of the release draw at their new line numbers,
+with one exchanged for a mutant of the changed ``STATUS`` read, which was
+caught; ``frozen`` found no change of pins, pin order, outline or placement
+but the 48 gates listed.
+
 6. Project checks
 =================
 
-``make eco1-checks`` runs the release checks on the ECO folder. All passed:
+``make signoff`` runs the release checks on the ECO folder
+(``make eco1-checks``) and the four-state simulation on the patched RTL and
+on the ECO's routed netlist (``make eco1-fourstate``). All passed in
+release-1.1:
 
 .. code-block:: text
 
@@ -226,12 +311,16 @@ clock_skew_ns     at most 0.0268  0.02463
    CLOCK CHECK PASSED: shift, 10064 clock pins, 10 on register files
    slice check: 1443 registers, 0 moved, 0 missing
    FLOORPLAN CHECK PASSED: build/eco1/flow/final.def
+   VT CHECK PASSED: SLVT 0.0% of 72256 cells, limit 28.0%
+   FOURSTATE PASSED: no unknown or wrong output in 302 pclk cycles after reset, 196 registers known
+   FOURSTATE NETLIST PASSED: no unknown or wrong output in 302 pclk cycles after reset, 209 registers known (2 s)
 
 The floorplan check runs as ``check-floorplan`` on the ECO's final DEF,
-which is what ``check-floorplan-final`` does. ``make eco1-fourstate`` ran
-the four-state reset simulation on the patched RTL (FOURSTATE PASSED, 196
-registers known). That check reads RTL only, so the ECO netlist was not
-simulated in four states.
+which is what ``check-floorplan-final`` does. The netlist mode of the
+four-state check (Libourne-BF scan and reset checks, section 3) knows 209
+registers in the ECO netlist, where the RTL mode samples 196. The scan
+flush shifted through every chain of the ECO netlist, chain 7 now
+non-inverting.
 
 The stage's own checks were seen to fail on bad inputs. A start database
 with one gate before ``u_beam.data_valid`` changed from AND2 to OR2 stopped
@@ -241,24 +330,50 @@ u_beam.data_valid/D differs ...``. An empty chain report stopped it with
 the release chains (``scan chain 2 has 0 successors after 648 flops``)
 while it did not follow ``CKINV`` cells, which are now followed.
 
+The hand-off of the ECO database (``make eco1-handoff``, inside ``make
+signoff``) passed its SDC, clock-report, view and abstract checks, and its
+abstract is byte for byte that of release 1.0.1. Run readin-8 read its views
+into the test top, and every check passed in both modes. What changed for
+the top is given in the integration notes, section 13.
+
 7. Open items
 =============
 
-* The whole sign-off (DRC and LVS decks, routing, grid, drop, power, gate
-  simulation, RTL comparison, structure, crossings) has not been run on the
-  ECO layout.
 * The router moved the wires of 129 nets that the stage did not touch,
   one clock leaf among them. Their timing is in the sign-off figures above,
   but the wires are not those of the release.
-* The check that every release cell stands where it stood was not seen to
-  fail.
-* The four-state check has no netlist mode, so it covers the patched RTL and
-  not the ECO netlist.
+* The stage's check that every release cell stands where it stood was not
+  seen to fail. Sign-off's ``frozen`` placement item and the
+  ``cells_moved`` goal judge the same on their own, and both passed.
+* Six of the 19 DRC windows that hold new cells were not in any of the three
+  draws run on the ECO layout (section 4).
+* The mutation draw of the ECO configuration holds one mutant on a line
+  that the ECO changed and none in the new slot rule of ``u_sched``. The new
+  logic is covered by the directed checks of the test plan, section 8, each
+  seen to fail on the release RTL or a broken copy, and not by mutants.
+* The worst ``pclk`` path lost 127.5 ps of slack through the copied gates
+  (section 4); it still has 787.2 ps.
 
 8. Reproducing
 ==============
 
 The runs are made from the project root with the following commands.
+``make signoff`` builds the release and the ECO from a clean checkout and
+runs every check of both.
+
+.. code-block:: text
+
+   make signoff                    # release-1.1-a, release-1.1
+   make eco1-readin                # readin-8
+   make eco1-views-diff eco1-picture
+   signoff run signoff/libourne_bf_eco1.toml --record -j 8 --out build/signoff-eco1-record
+   signoff run signoff/libourne_bf_eco1.toml --only drc --seed 2 -j 4 --out build/signoff-eco1-drc2
+   signoff run signoff/libourne_bf_eco1.toml --only drc --seed 3 -j 4 --out build/signoff-eco1-drc3
+   signoff run signoff/libourne_bf_eco1.toml --release -j 8 --out build/signoff-eco1-release
+   make excerpts RUN=release-1.1 ECO1_READIN_LOG=build/make_eco1_readin.log \
+     ECO1_RELEASE_LOG=build/signoff_eco1_release.log ECO1_RELEASE_DIR=build/signoff-eco1-release
+
+The earlier runs of the stage were made with these commands.
 
 .. code-block:: text
 

@@ -62,7 +62,8 @@ check in both modes.
 
 The worst paths of the sign-off timing reports of release-1.0.1 are
 written to ``libourne_bf_worst_paths.txt`` by ``flow/worst_paths.py``,
-which ``make excerpts`` runs. Each report holds the five worst paths of
+which ``make excerpts`` runs. The file was written again from release-1.1,
+whose release part gave the same paths and figures. Each report holds the five worst paths of
 each path group. The paths are summarized in the following table, with
 times in ps.
 
