@@ -17,7 +17,9 @@ east, where the two beams leave. The APB and scan pins lie on the north edge
 and the clock and reset of the core on the south edge.
 
 The block is integrated from the views that ``make handoff`` writes from the
-routed layout. They are listed in the following table.
+routed layout. They are listed in the following table. Release 1.1 has the
+same files, written by ``make eco1-handoff`` from the layout of ECO 1;
+section 13 gives what changed for the top.
 
 ==================================  =============================================
 View                                Contents
@@ -675,3 +677,126 @@ viewcheck-6), so this router's models do not count a driver at the clock
 port. The check failed on views written before the clock tree was
 propagated and on a copy of the FF view with 8 ps added to the arcs of
 ``m_axis_tvalid`` (runs viewcheck-3 and viewcheck-4).
+
+13. Release 1.1 (ECO 1)
+=======================
+
+Release 1.1 adds ``AUTO_RESEED``, bit 3 of ``CONTROL``, with its mirror in
+bit 11 of ``STATUS`` (Libourne-BF register interface, sections on
+``CONTROL`` and ``STATUS``). The change is laid into the routed layout of
+release 1.0.1 by a script stage that moves no cell of it (run record of
+ECO 1). ``make eco1-handoff`` writes the views of release 1.1 into
+``build/eco1/handoff``, with the same rules, checks and file names as
+``make handoff``, and its manifest names both the ECO's database and the
+release database that the ECO started from. ``make handoff`` still writes
+the views of release 1.0.1 from the frozen release layout. The figures of
+this section are from run release-1.1 (``make signoff``, whose ECO part
+writes these views) and run readin-8 (``make eco1-readin``).
+
+13.1 What changes for the top
+-----------------------------
+
+What the top sees of release 1.1 against release 1.0.1 is given in the
+following table.
+
+==================================  ==========================================
+Item                                Release 1.1 against release 1.0.1
+==================================  ==========================================
+Abstract (``libourne_bf.lef``)      byte for byte the same: outline, pins,
+                                    obstructions and supply pins unchanged
+Ports of the netlists               the same names, directions and widths
+Register map                        ``CONTROL`` bit 3 and ``STATUS`` bit 11
+                                    are new. With bit 3 written 0 the block
+                                    acts as release 1.0 at every port and
+                                    register
+Scan chains                         chains 2, 3 and 7 are longer, and
+                                    ``scan_out[7]`` no longer inverts
+                                    (section 13.2)
+Functional and shift views          APB input setup arcs up to 171.2 ps
+                                    longer and hold arcs up to 27.7 ps
+                                    shorter at SS, ``pclk`` minimum period
+                                    28.5 ps longer (section 13.3); no arc
+                                    of another port moved by more than
+                                    1.3 ps
+Self-contained SDC files            same budgets; the budget reference
+                                    register of each clock is chosen again
+                                    on the ECO layout (section 13.3)
+Clock tree                          ``clk_core`` insertion 211.5 ps and skew
+                                    22.5 ps at SS, against 211.4 ps and
+                                    22.5 ps
+==================================  ==========================================
+
+13.2 Scan chains
+----------------
+
+The ECO's seven new flops join the chain of their clock. The chains of
+release 1.1, as the scan flush check traced them on the ECO netlist, are
+given in the following table. The rows not listed are as in section 9.1.
+
+=====  ==========  =================  =================  ======================
+Chain  Clock       Flops, 1.0.1       Flops, 1.1         ``scan_out``, 1.1
+=====  ==========  =================  =================  ======================
+2      clk_core    1,436              1,438              as driven (unchanged)
+3      clk_core    1,435              1,437              inverted (unchanged)
+7      pclk        1,723              1,726              as driven (was
+                                                         inverted)
+=====  ==========  =================  =================  ======================
+
+A tester program of release 1.0.1 therefore needs three more shift cycles
+on chain 7 and two on chains 2 and 3, and must expect ``scan_out[7]`` with
+the other polarity. The shift budgets of section 9.2 are unchanged.
+
+13.3 Timing views
+-----------------
+
+``make eco1-views-diff`` compares the largest entry of each port arc of the
+views of release 1.1 with that of release 1.0.1, pin by pin. The arcs that
+moved by more than 1.0 ps are all on the APB inputs, apart from the
+minimum periods. The largest moves are given in the following table in ps.
+
+=========================  ========  ===========  ===========  ===========
+Arc                        Corner    Release      Release      Change
+                                     1.0.1        1.1
+=========================  ========  ===========  ===========  ===========
+``apb_paddr[5]`` setup     SS        817.5        988.7        +171.2
+``apb_pwrite`` setup       SS        745.2        889.8        +144.7
+``apb_psel`` setup         SS        693.8        763.1        +69.3
+``apb_paddr[5]`` setup     FF        409.4        477.5        +68.1
+``apb_paddr[5]`` hold      SS        -11.5        -39.2        -27.7
+``apb_paddr[5]`` hold      FF        6.3          -8.4         -14.7
+``pclk`` minimum period    SS        1,400.7      1,429.2      +28.5
+``clk_core`` minimum       FF        486.8        491.7        +4.9
+period
+=========================  ========  ===========  ===========  ===========
+
+The address decode of the register read and the command payload now
+reach ``AUTO_RESEED`` and the ``STATUS`` mirror, which lengthens the paths
+from ``apb_paddr``, ``apb_pwrite`` and ``apb_psel``. The longest APB input
+setup arc, 988.7 ps at SS, with the input budget of 2,000 ps fits the
+4,000 ps ``pclk`` period with about 1 ns to spare. The hold arcs only grew
+more negative, which eases hold at the top. The shift views show the same
+changes on the APB inputs, and the scan ports moved by 1.3 ps at most
+(``scan_in[7]`` setup at SS, 80.9 to 79.6 ps).
+
+The self-contained SDC files keep every budget. Their reference registers,
+the ones nearest the mean clock arrival, are now
+``u_sched.u_recip.g_step[1].partial_2_low[23]`` for ``clk_core`` and
+``u_cdc.status_mirror_p[264]`` for ``pclk``, since the new flops moved the
+mean. The read-in's budget check, which times every port against the
+block's own slack through these constraints, passed (section 13.4).
+
+The view check of section 12 passed on the views of release 1.1, with
+these largest differences in ps: ``s_axis`` -0.16 (SS) and -0.17 (FF),
+``m_axis`` +0.64 and +0.37, ``apb_in`` +0.39 and +0.51, ``apb_out`` +0.54
+and +0.32, ``irq`` +0.46 and +0.31, ``scan_in`` -0.07 and -0.07,
+``scan_out`` +0.61 and +0.42.
+
+13.4 Read-in
+------------
+
+``make eco1-readin`` runs the read-in of section 11 on the views of release
+1.1, with their own abstract. Every check passed in both modes, at SS and
+FF (run readin-8): the four instances' port slacks agree with the block's
+own slack less its reconvergence credit within 0.8 ps in the functional
+mode (406 ports) and in shift (16 scan ports), and the routed test top has
+no wiring fault and no rule marker.

@@ -1261,6 +1261,12 @@ Weak window in the skip's slot      not run in the bench, because its load is
                                     covers it at ``LOAD_SHIFT`` 0 and 8
 Resets at each offset from a skip   not swept. The resets fall with the
                                     stream stopped and a reseed pending
-Netlist and mutant runs             not run for ECO 1. Sign-off repeats the
-                                    same runs there
+Mutants in the new logic            sign-off's mutation check on the ECO
+                                    configuration (run release-1.1) drew the
+                                    release's mutants at their new lines,
+                                    with one exchanged for a mutant of the
+                                    changed ``STATUS`` read (caught), and
+                                    none in the new slot rule of
+                                    ``u_sched``. Its gate-level runs of the
+                                    patched bench passed
 ==================================  ==========================================
