@@ -61,6 +61,30 @@ Target                Result
                       ``eco1-synth``, and the rows added
 ====================  ==========================================================
 
+The layout targets are in ``layout.mk`` and are listed in the following
+table. The run record of ECO 1 gives their results.
+
+====================  ==========================================================
+Target                Result
+====================  ==========================================================
+``eco1-layout``       the ECO stage on the routed release database, in
+                      ``build/eco1/flow``, on ``ECO1_THREADS`` (4) threads
+``eco1-gds``          the release GDS rule on the ECO's DEF
+``eco1-checks``       scan flush, clock, slice, floorplan and Vt checks on
+                      the ECO layout
+``eco1-fourstate``    four-state reset simulation of the patched RTL and of
+                      the ECO's routed netlist
+``eco1-handoff``      the views of release 1.1 in ``build/eco1/handoff``, with
+                      a manifest that names the start database
+``eco1-readin``       the read-in of those views, with their own abstract
+``eco1-views-diff``   their port arcs against those of ``build/handoff``
+``eco1-signoff``      the ECO configuration's sign-off run, every check when
+                      ``ECO1_GROUPS`` is empty
+``eco1-picture``      the picture of the ECO region, ``runs/eco1_region.png``
+``signoff-eco1``      the ECO part of ``make signoff``: checks, four-state,
+                      hand-off and the whole sign-off run
+====================  ==========================================================
+
 A sign-off configuration of the patched block names ``build/eco1/design.json``
 as its design. Its command-payload crossing must list ``u_cdc.hold_auto_reseed``
 beside the other payload registers. The patched testbench reads its cases
@@ -238,12 +262,15 @@ Testbench checks        the release RTL and eight copies of the     every check 
 6. Open points
 ==============
 
-* ``test_case_set`` of the copy's model tests compares the folders of
-  ``tests/cases`` with the release generator's list, so it fails on the copy
-  now that ``cases/`` adds three folders. The other 50 model tests of the
-  copy pass.
-* The checks of ``tb.patch`` have not been run on netlists or for mutants.
-  Sign-off repeats the same runs there.
+* ``test_case_set`` of the copy's model tests failed on the copy while
+  ``cases/`` added three folders that the release generator's list lacks.
+  The model patch now admits the ECO's own cases, each marked by its
+  generator, and all 51 model tests of the copy pass; ``make ci`` runs them
+  (``ci-eco1``).
+* The checks of ``tb.patch`` ran on the synthesized netlist in sign-off's
+  gate-level check of run release-1.1, which passed. The mutation check of
+  the same run drew no mutant in the new slot rule (run record of ECO 1,
+  section 7).
 * The four-state check sees the core's setting only through ``STATUS`` bit
   11. It does not watch ``u_apb_regs.command_auto_reseed_p``,
   ``u_cdc.command_auto_reseed`` or ``u_sched.auto_reseed_pending_q``.
