@@ -101,8 +101,8 @@ record-eco1       5ed3e2d        ECO configuration with ``--record``:        eco
                                  SIGNOFF PASS, 20 figures written
 drc-eco1-2,       5ed3e2d        extra DRC draws on the ECO layout, both     eco1.rst
 drc-eco1-3                       passed
-drc-eco1-4 to     0b410e0        three more draws on the same layout, all    eco1.rst
-drc-eco1-6                       passed
+drc-eco1-4 to     0b410e0        six more draws on the same layout, all      eco1.rst
+drc-eco1-9                       passed
 readin-8          0b410e0        release 1.1 views (``make eco1-readin``),   eco1.rst
                                  both modes, every check passed
 release-check-    0b410e0        ``signoff run                               eco1.rst

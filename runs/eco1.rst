@@ -41,8 +41,8 @@ readin-8           ``make eco1-readin`` on the build of release-1.1       every 
                                                                           modes
 release-check-1.1  ``signoff run signoff/libourne_bf_eco1.toml            SIGNOFF PASS, a release
                    --release -j 8`` on the build of release-1.1           run
-drc-eco1-4 to      ``signoff run ... --only drc --seed 4`` to ``6`` on    all three passed
-drc-eco1-6         the build of release-1.1
+drc-eco1-4 to      ``signoff run ... --only drc --seed 4`` to ``9`` on    all six passed
+drc-eco1-9         the build of release-1.1
 =================  =====================================================  ==========================
 
 The ECO layouts of release-1.1-a and release-1.1 are the same: their final
@@ -213,11 +213,11 @@ inverts. The new chain report is ``build/eco1/flow/scan_chains.rpt``.
 
 The DRC of sign-off runs the deck on 44 of the die's 216 windows a draw. The
 new cells stand in 19 windows. The draw of release-1.1 (the same windows as
-that of release-1.1-a) covered 9 of them, and the five draws drc-eco1-2 to
-drc-eco1-6 brought that to 16, all without a judged marker; the six draws
-together checked 152 of the 216 windows. Three windows that hold new cells,
-at x 40 to 50 um and y 90 to 100 um, x 60 to 70 um and y 110 to 120 um, and
-x 80 to 90 um and y 100 to 110 um, were not checked by the deck; the
+that of release-1.1-a) covered 9 of them, and the eight draws drc-eco1-2 to
+drc-eco1-9 brought that to 17, all without a judged marker; the nine draws
+together checked 175 of the 216 windows. Two windows that hold new cells,
+at x 40 to 50 um and y 90 to 100 um, and x 80 to 90 um and y 100 to 110 um,
+were not checked by the deck; the
 router's own check found no violation anywhere. The windows were read from
 the window files of each run by the extent of their M2 and M3 shapes.
 
@@ -350,7 +350,7 @@ the top is given in the integration notes, section 13.
 * The stage's check that every release cell stands where it stood was not
   seen to fail. Sign-off's ``frozen`` placement item and the
   ``cells_moved`` goal judge the same on their own, and both passed.
-* Three of the 19 DRC windows that hold new cells were not in any of the six
+* Two of the 19 DRC windows that hold new cells were not in any of the nine
   draws run on the ECO layout (section 4).
 * The mutation draw of the ECO configuration holds one mutant on a line
   that the ECO changed and none in the new slot rule of ``u_sched``. The new
@@ -374,7 +374,7 @@ runs every check of both.
    signoff run signoff/libourne_bf_eco1.toml --record -j 8 --out build/signoff-eco1-record
    signoff run signoff/libourne_bf_eco1.toml --only drc --seed 2 -j 4 --out build/signoff-eco1-drc2
    signoff run signoff/libourne_bf_eco1.toml --only drc --seed 3 -j 4 --out build/signoff-eco1-drc3
-   # drc-eco1-4 to drc-eco1-6: the same with --seed 4, 5 and 6, each with its own --out
+   # drc-eco1-4 to drc-eco1-9: the same with --seed 4 to 9, each with its own --out
    signoff run signoff/libourne_bf_eco1.toml --release -j 8 --out build/signoff-eco1-release
    make excerpts RUN=release-1.1 ECO1_READIN_LOG=build/make_eco1_readin.log \
      ECO1_RELEASE_LOG=build/signoff_eco1_release.log ECO1_RELEASE_DIR=build/signoff-eco1-release

@@ -67,9 +67,9 @@ layout (`make eco1-checks`, `make eco1-fourstate`).
 | ECO goals | at most 163 cells added, 48 removed, 0 resized, 0 moved, 892 nets rerouted; setup slack at least 29 ps, hold 8 ps; clock latency at most 203.6 ps, skew 26.8 ps | 163, 48, 0, 0, 575; +29.4 ps, +8.4 ps; 201.4 ps, 24.6 ps | signoff (goals, frozen) |
 
 The sign-off DRC runs the kit's deck on 44 of the die's 216 windows, drawn
-by the command. Five more draws on the release 1.1 layout (`--seed 2` to
-`6`, `--only drc`) also passed; the six together checked 152 of the 216
-windows and 16 of the 19 that hold the ECO's new cells (`runs/eco1.rst`,
+by the command. Eight more draws on the release 1.1 layout (`--seed 2` to
+`9`, `--only drc`) also passed; the nine together checked 175 of the 216
+windows and 17 of the 19 that hold the ECO's new cells (`runs/eco1.rst`,
 section 4).
 
 ## Releases
@@ -141,12 +141,12 @@ release layout by a script stage.
 | Item | State |
 |---|---|
 | Register-file views | The kit has a typical Liberty view and no layout for the register files. Their timing at SS and FF, their power and the drop at their pins are estimates, and the GDS holds them as empty cells. |
-| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. Three draws on the release 1.0 layout and six on the release 1.1 layout (152 of the 216 windows) passed; the whole die was not checked at once. |
+| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. Three draws on the release 1.0 layout and nine on the release 1.1 layout (175 of the 216 windows) passed; the whole die was not checked at once. |
 | Clock trunk rule | Double spacing only, because M5 to M7 have no double-width rule. |
 | Mutant proofs | Survivors 16 and 94 are proved equivalent at the boundary of their unit. The step to the whole block rests on reading the RTL (`doc/testbench.rst`, section 4.1). |
 | Update skip | The diagonal leakage does not keep the inverse positive definite against every input: 18 chosen snapshots after a reseed drive `d` negative. The block then skips the update and sets `UPDATE_SKIPPED`, as specified. With `AUTO_RESEED` set (release 1.1) it reseeds in the next slot by itself; with it clear, software must reseed as in release 1.0. |
 | ECO 1 wiring | The router moved the wires of 129 nets that the ECO stage did not touch, one `pclk` clock leaf among them, while it routed the 446 touched nets. Their timing is in the sign-off figures, but their wires are not those of release 1.0.1 (`runs/eco1.rst`, section 3). |
-| ECO 1 checks | The stage's own check that no release cell moved was not seen to fail; sign-off's `frozen` placement item and `cells_moved` goal judge the same and passed. Three of the 19 DRC windows that hold new cells were in none of the six draws. The mutation draw of the ECO configuration has one mutant on a changed line and none in the new slot rule, which the directed checks of `doc/testbench.rst`, section 8, cover. |
+| ECO 1 checks | The stage's own check that no release cell moved was not seen to fail; sign-off's `frozen` placement item and `cells_moved` goal judge the same and passed. Two of the 19 DRC windows that hold new cells were in none of the nine draws. The mutation draw of the ECO configuration has one mutant on a changed line and none in the new slot rule, which the directed checks of `doc/testbench.rst`, section 8, cover. |
 | ECO 1 timing | The copied gates lengthen the worst `pclk` path by 127.5 ps of slack (+787.2 ps left) and the APB input setup arcs of the views by up to 171.2 ps at SS (`doc/integration.rst`, section 13). |
 | Hand-off command | `make handoff` writes the views of release 1.0.1 from the frozen release layout; the views of release 1.1 come from `make eco1-handoff` into `build/eco1/handoff/`, and `make eco1-readin` reads those. |
 | Four-state check | A lost reset on a register that is loaded in every cycle is known again before its reset ends and is not seen. |
