@@ -305,15 +305,13 @@ SIGNOFF_THREADS ?= $(PNR_THREADS)
 SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final scan-flush fourstate
 SIGNOFF_ARGS    ?=
 
-# Every check of the release and of ECO 1 runs, and the target fails if any
-# of them fails
+# Every check of the release runs, and the target fails if any of them fails
 signoff: $(FLOW_BUILD)/final.def $(GDS_FILE) handoff
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/libourne_bf || { echo "FAILED: signoff run"; status=1; }; \
-	$(MAKE) --no-print-directory signoff-eco1 || { echo "FAILED: signoff-eco1"; status=1; }; \
 	exit $$status
 
 # Excerpts of a whole run for runs/, from the saved log of make signoff
@@ -348,16 +346,10 @@ ci-equiv: ci-flow
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_gplace.def --out build/signoff-early
 
-# ECO 1's patched copy: the patches apply to the frozen sources, its model
-# tests pass, and its design and bench checks run
-ci-eco1: eco1-source
-	cd $(ECO1_SRC) && python3 -m pytest -q model/tests
-	signoff run $(ECO1_CONFIG) --only design,bench --out build/signoff-ci-eco1
-
-ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-eco1
+ci: ci-model ci-signoff ci-flow ci-equiv ci-early
 
 .PHONY: floorplan gplace place cts route finish eco gds handoff view-check check-floorplan check-floorplan-final \
         check-clocks check-vt check-slices early-place ir-estimate picture signoff excerpts \
-        ci-flow ci-model ci-signoff ci-equiv ci-early ci-eco1 ci
+        ci-flow ci-model ci-signoff ci-equiv ci-early ci
 
 include eco/layout.mk

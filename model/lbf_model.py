@@ -267,6 +267,7 @@ class Core:
     def __init__(self):
         self.active = Settings()
         self.enable = True
+        self.auto_reseed = False
         self.pending_commit = None
         self.pending_command = None
 
@@ -308,14 +309,15 @@ class Core:
     def receive_commit(self, settings):
         self.pending_commit = settings.copy()
 
-    def receive_command(self, enable, reseed, clear):
+    def receive_command(self, enable, reseed, clear, auto_reseed=False):
         if self.pending_command is None:
-            self.pending_command = [enable, reseed, clear]
+            self.pending_command = [enable, reseed, clear, auto_reseed]
         else:
             # Both commands take effect in order at the same tick
             self.pending_command[0] = enable
             self.pending_command[1] |= reseed
             self.pending_command[2] |= clear
+            self.pending_command[3] = auto_reseed
 
     def drop(self):
         self.drops = (self.drops + 1) & MASK32
@@ -363,9 +365,10 @@ class Core:
             self.pending_commit = None
             self.commit_tick = index
         if self.pending_command is not None:
-            enable, reseed, clear = self.pending_command
+            enable, reseed, clear, auto_reseed = self.pending_command
             self.pending_command = None
             self.enable = enable
+            self.auto_reseed = auto_reseed
             if reseed:
                 self.reseed_pending = True
             if clear:
@@ -384,6 +387,9 @@ class Core:
             else:
                 self.skips = (self.skips + 1) & MASK32
                 self.sticky |= 1 << FLAG_UPDATE_SKIPPED
+                # Consumed in step 2 of the next slot
+                if self.auto_reseed:
+                    self.reseed_pending = True
 
         # Step 3: weight job
         if self.enable and self.inverse.valid and self.edge_pending:
@@ -435,7 +441,8 @@ class Core:
                 | int(self.weights_valid) << 1
                 | int(self.enable) << 2
                 | self.active_half << 3
-                | self.sticky << 4)
+                | self.sticky << 4
+                | int(self.auto_reseed) << 11)
 
 
 # ----------------------------------------------------------------------------
@@ -505,6 +512,7 @@ class Block:
         self.core = Core()
         self.shadow = Settings()
         self.control_enable = 1
+        self.control_auto_reseed = 0
         self.irq_mask = 0
         self.window_address = 0
         self.window_q = 0
@@ -557,7 +565,8 @@ class Block:
             self.commit_in_flight = True
         elif address == ADDR_CONTROL:
             self.control_enable = data & 1
-            self.core.receive_command(bool(data & 1), bool(data & 2), bool(data & 4))
+            self.control_auto_reseed = data >> 3 & 1
+            self.core.receive_command(bool(data & 1), bool(data & 2), bool(data & 4), bool(data & 8))
             self.command_in_flight = True
         elif address == ADDR_IRQ_MASK:
             self.irq_mask = data & IRQ_MASK_MASK
@@ -594,7 +603,7 @@ class Block:
             ADDR_CONFIG: self.shadow.config,
             ADDR_LOAD: self.shadow.load,
             ADDR_LOAD_MIN: self.shadow.load_min,
-            ADDR_CONTROL: self.control_enable,
+            ADDR_CONTROL: self.control_enable | self.control_auto_reseed << 3,
             ADDR_IRQ_MASK: self.irq_mask,
             ADDR_SAMPLES: core.samples,
             ADDR_DROPS: core.drops,

@@ -74,7 +74,7 @@ reason = "commit payload, held from request to acknowledge and captured on the s
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cdc.hold_enable", "u_cdc.hold_reseed", "u_cdc.hold_clear"]
+from   = ["u_cdc.hold_enable", "u_cdc.hold_reseed", "u_cdc.hold_clear", "u_cdc.hold_auto_reseed"]
 reason = "command payload, held from request to acknowledge and captured on the synchronized request"
 
 [[crossing]]
