@@ -60,5 +60,19 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	python3 tools/equiv/equiv.py --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages --out $(EQUIV_DIR) \
 	  --platform $(PLATFORM_DIR) --flavours "$(SYNTH_VT)" --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(RTL_FILES)
 
-.PHONY: synth equiv FORCE
+# One netlist against another, registers paired by name and scan held off:
+# release 1.2's synthesized netlist against the routed netlist of release 1.1
+EQUIV_GOLDEN    ?= $(SYNTH_NETLIST)
+EQUIV_CANDIDATE ?=
+EQUIV_PAIR_DIR  ?= build/equiv_netlists
+
+equiv-netlists: $(EQUIV_GOLDEN)
+	@test -n "$(EQUIV_CANDIDATE)" && test -f "$(EQUIV_CANDIDATE)" \
+	  || { echo "EQUIVALENCE FAILED: EQUIV_CANDIDATE names no netlist"; exit 1; }
+	python3 tools/equiv/netlists.py --golden $(EQUIV_GOLDEN) --candidate $(EQUIV_CANDIDATE) --out $(EQUIV_PAIR_DIR) \
+	  --platform $(PLATFORM_DIR) --flavours "$(SYNTH_VT)" --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
+	  2>&1 | tee $(EQUIV_PAIR_DIR).log | grep -E '^(equivalence|EQUIVALENCE)'; \
+	  grep -q '^EQUIVALENCE PASSED' $(EQUIV_PAIR_DIR).log
+
+.PHONY: synth equiv equiv-netlists FORCE
 FORCE:

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# ============================================================================
+# netlists.py    Proves one netlist equal to another, register by register
+# ============================================================================
+#
+# Golden and candidate are gate netlists of the block, say a synthesized
+# netlist and a routed one. The scan outputs leave both as plain wires, since
+# the chains are added in layout; scan_en is held at 0 and every register is
+# paired by name, one to one, with all its pins equal, and every other output
+# compared. Physical-only cells (taps, fill, decap) are dropped.
+
+import argparse
+import json
+import os
+import re
+import shutil
+import string
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+from equiv import drop_scan_outputs, libraries  # noqa: E402
+
+# Cell names of the physical-only cells that the routed netlist holds
+PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--golden", required=True)
+    parser.add_argument("--candidate", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--flavours", default="R L")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--wall", type=int, default=3600)
+    args = parser.parse_args()
+
+    work = os.path.realpath(args.out)
+    shutil.rmtree(work, ignore_errors=True)
+    inputs = os.path.join(work, "in")
+    os.makedirs(inputs)
+    for name, path in (("golden.v", args.golden), ("candidate.v", args.candidate)):
+        text = open(path).read()
+        if re.search(r"\boutput\s*\[7:0\]\s*scan_out\s*;", text) is None:
+            sys.exit(f"EQUIVALENCE FAILED: {path} has no scan_out[7:0] output")
+        with open(os.path.join(inputs, name), "w") as handle:
+            handle.write(drop_scan_outputs(text))
+
+    cells, macros = libraries(args.platform, args.flavours.split())
+    physical = sorted({match for path in (args.golden, args.candidate)
+                       for match in re.findall(r"^\s*((?:%s)\w*)\s" % "|".join(PHYSICAL_PREFIXES),
+                                               open(path).read(), re.M)})
+    print(f"equivalence: physical-only cells dropped: {' '.join(physical) or 'none'}")
+    template = string.Template(open(os.path.join(HERE, "netlists.yaml")).read())
+    job = template.substitute(
+        liberty=", ".join(f"'{library}'" for library in cells + macros),
+        ignored=", ".join(f"'{cell}'" for cell in physical),
+        threads=args.threads,
+        wall=args.wall)
+    with open(os.path.join(work, "job.yaml"), "w") as handle:
+        handle.write(job)
+
+    print(f"equivalence: golden {args.golden}, candidate {args.candidate}, registers paired, scan_en held at 0")
+    start = time.time()
+    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
+    print(f"equivalence: exit {result.returncode} after {time.time() - start:.0f} s (only 0 passes)")
+
+    # What was compared; a report that can't be read fails the check
+    try:
+        report = json.load(open(os.path.join(work, "report.json")))
+        counted = report["counted"]
+        registers = report["registers"]
+        points = [design["compare_points"] for design in report["designs"]]
+        summary = [f"verdict {report['verdict']} (exit {report['exit_code']})",
+                   f"registers paired {registers['paired']}, unpaired {registers['unpaired'][0]} in the golden "
+                   f"and {registers['unpaired'][1]} in the candidate, renamed {registers['renamed_count']}",
+                   f"outputs compared {counted['outputs_compared']}, macro pins compared {counted['box_pins_compared']}",
+                   f"compare points open {sum(point['open'] for point in points)}, "
+                   f"one-sided {sum(point['one_sided'] for point in points)}",
+                   f"differences {report['comparison']['differences_found']}",
+                   f"instances dropped: {counted['instances_dropped'][0]} in the golden, "
+                   f"{counted['instances_dropped'][1]} in the candidate (physical-only)"]
+        summary += [f"assumed: {assumption}" for assumption in report["assumes"]]
+    except (OSError, KeyError, IndexError, TypeError, ValueError) as error:
+        if result.returncode == 0:
+            print(f"EQUIVALENCE FAILED: the report of eqcheck can't be read ({error})")
+            sys.exit(1)
+        try:
+            report = json.load(open(os.path.join(work, "report.json")))
+            reason = f"verdict {report.get('verdict')}, {report.get('why') or ''} {report.get('reasons') or ''}"
+        except (OSError, ValueError):
+            reason = "no report"
+        print(f"EQUIVALENCE FAILED: exit {result.returncode} ({reason.strip()}), see {work}/eqcheck.log")
+        sys.exit(result.returncode)
+    for line in summary:
+        print(f"equivalence: {line}")
+    verdict = "PASSED" if result.returncode == 0 else "FAILED"
+    print(f"EQUIVALENCE {verdict}: {args.candidate} against {args.golden}")
+    sys.exit(result.returncode if result.returncode else 0)
+
+
+if __name__ == "__main__":
+    main()
