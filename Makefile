@@ -8,7 +8,6 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/readin.mk
 include formal/formal.mk
-include eco/eco.mk
 
 FLOW_BUILD  ?= build/flow
 SDC_FUNC    ?= constraints/func.sdc
@@ -352,4 +351,3 @@ ci: ci-model ci-signoff ci-flow ci-equiv ci-early
         check-clocks check-vt check-slices early-place ir-estimate picture signoff excerpts \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci
 
-include eco/layout.mk
