@@ -1,5 +1,5 @@
 # ============================================================================
-# eco1_layout.tcl    Database edits, placement and reports of ECO 1
+# eco_layout.tcl    Database edits, placement and reports of an ECO
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -375,9 +375,9 @@ proc route_touched {} {
   set round_nets {}
   array unset round_seen
 
-  global_route -end_incremental -congestion_report_file $build_dir/eco1_congestion.rpt
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
   detailed_route \
-    -output_drc      $build_dir/eco1_route_drc.rpt \
+    -output_drc      $build_dir/eco_route_drc.rpt \
     -droute_end_iter $route_iterations \
     -verbose         1
 }
