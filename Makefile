@@ -146,8 +146,11 @@ HANDOFF_CORNERS ?= slow typical fast
 HANDOFF_MODES   ?= func shift
 HANDOFF_WORK     = $(HANDOFF_DIR)/work
 HANDOFF_SLICE    = flow/slice.tcl flow/3_place.tcl flow/settings.tcl flow/slice_check.tcl
+# The abstract keeps the pins of release 1.1: flow/pin_list.py wrote the list
+# from that release's abstract, and compares each new abstract with it
+PIN_LIST        ?= flow/pins_release_1.1.tsv
 HANDOFF_INPUTS  += flow/handoff_sdc.tcl flow/handoff_clocks.tcl flow/view_check.tcl flow/abstract_lef.py \
-                   flow/manifest.py $(HANDOFF_SLICE) $(SDC_SHIFT) $(FLOW_BUILD)/final.def $(GDS_FILE)
+                   flow/manifest.py flow/pin_list.py $(PIN_LIST) $(HANDOFF_SLICE) $(SDC_SHIFT) $(FLOW_BUILD)/final.def $(GDS_FILE)
 HANDOFF_SDCS     = $(HANDOFF_DIR)/libourne_bf.sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/libourne_bf_$(mode).sdc) \
                    $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(HANDOFF_DIR)/libourne_bf_$(mode)_timer.sdc)
 
@@ -203,6 +206,9 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/handoff.sha256
 	  --tech $(firstword $(KIT_LEFS)) --def $(FLOW_BUILD)/final.def --cells $(wordlist 2,$(words $(KIT_LEFS)),$(KIT_LEFS)) \
 	  > $(HANDOFF_WORK)/abstract_check.log 2>&1 || { cat $(HANDOFF_WORK)/abstract_check.log; exit 1; }
 	@tail -n 1 $(HANDOFF_WORK)/abstract_check.log
+	python3 flow/pin_list.py compare $(PIN_LIST) $(HANDOFF_DIR)/libourne_bf.lef \
+	  > $(HANDOFF_WORK)/pin_check.log 2>&1 || { cat $(HANDOFF_WORK)/pin_check.log; exit 1; }
+	@tail -n 1 $(HANDOFF_WORK)/pin_check.log
 	@echo "SLICE CHECK PASSED: $$(tail -n 1 $(HANDOFF_DIR)/slice/slice_final.rpt)" > $(HANDOFF_WORK)/slice_check.log
 
 	cp $(GDS_FILE) $(HANDOFF_DIR)/
@@ -210,8 +216,8 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/handoff.sha256
 	python3 flow/manifest.py --dir $(HANDOFF_DIR) --database $(FLOW_BUILD)/final.odb $(MANIFEST_ARGS) --inputs $(HANDOFF_INPUTS) \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	  --timing-notes $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/register_files_$(corner).txt) \
-	  --checks $(addprefix $(HANDOFF_WORK)/,abstract_check.log sdc_check.log clock_check.log view_check/view_check.log \
-	    slice_check.log)
+	  --checks $(addprefix $(HANDOFF_WORK)/,abstract_check.log pin_check.log sdc_check.log clock_check.log \
+	    view_check/view_check.log slice_check.log)
 
 handoff: $(HANDOFF_DIR)/MANIFEST
 
