@@ -60,4 +60,18 @@ fourstate-netlist:
 	  --bench tb/fourstate_netlist_tb.sv --registers tb/fourstate_tb.sv --sim "$(CHECKS_SIM)" \
 	  --plusargs "$(FOURSTATE_ARGS)"
 
-.PHONY: scan-flush fourstate fourstate-netlist
+# ----------------------------------------------------------------------------
+# Workload run for the power baseline
+# ----------------------------------------------------------------------------
+
+# The workload test on the elaborated RTL of make power-elaborate, with the
+# probe that counts the cycles in which each register enable is active
+POWER_DIR ?= build/power
+
+power-enables-sim:
+	@timeout 900 $(CHECKS_SIM) --top lbf_tb --top power_probe -I tb rtl/lbf_pkg.sv tb/lbf_tb_pkg.sv tb/lbf_tb.sv \
+	  $(POWER_DIR)/dut.v $(MACRO_MODELS) tb/cells/icg_model.sv $(POWER_DIR)/probe.sv +test=workload \
+	  > $(POWER_DIR)/enables_sim.log 2>&1 || { tail -n 20 $(POWER_DIR)/enables_sim.log; exit 1; }
+	@grep -E '^(BENCH|FIGURE sample)' $(POWER_DIR)/enables_sim.log
+
+.PHONY: scan-flush fourstate fourstate-netlist power-enables-sim
