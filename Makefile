@@ -307,7 +307,7 @@ picture: $(PICTURE_DEF) $(FLOW_BUILD)/final.def
 
 SIGNOFF_CONFIG  ?= signoff/libourne_bf.toml
 SIGNOFF_THREADS ?= $(PNR_THREADS)
-SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final scan-flush fourstate
+SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final scan-flush fourstate fourstate-netlist
 SIGNOFF_ARGS    ?=
 
 # Every check of the release runs, and the target fails if any of them fails

@@ -16,7 +16,7 @@ module fourstate_tb;
   localparam int  STATUS_RESET = 32'h0000_0004;
   localparam int  APB_WAITS    = 64;
   localparam int  REPORT_LIMIT = 10;
-  localparam int  REGISTERS    = 196;
+  localparam int  REGISTERS    = 200;
 
   // ==========================================================================
   // Design under test
@@ -228,6 +228,8 @@ module fourstate_tb;
       `WATCH(u_sched.weight_pending_q)
       `WATCH(u_sched.weight_running_q)
       `WATCH(u_sched.clear_q)
+      `WATCH(u_sched.auto_reseed_q)
+      `WATCH(u_sched.auto_reseed_pending_q)
       `WATCH(u_sched.slot_cycle_q)
       `WATCH(u_sched.write_cycle_q)
       `WATCH(u_sched.st_ticks)
@@ -333,6 +335,7 @@ module fourstate_tb;
       `WATCH(u_cdc.command_enable)
       `WATCH(u_cdc.command_reseed)
       `WATCH(u_cdc.command_clear)
+      `WATCH(u_cdc.command_auto_reseed)
       `WATCH(u_cdc.win_busy_c)
       `WATCH(u_cdc.win_ack_c)
       `WATCH(u_cdc.win_rd_start)
@@ -374,6 +377,7 @@ module fourstate_tb;
       `WATCH(u_apb_regs.command_enable_p)
       `WATCH(u_apb_regs.command_reseed_p)
       `WATCH(u_apb_regs.command_clear_p)
+      `WATCH(u_apb_regs.command_auto_reseed_p)
 
       // Crossings, pclk side
       `WATCH(u_cdc.status_ack_p)
