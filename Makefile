@@ -302,6 +302,46 @@ picture: $(PICTURE_DEF) $(FLOW_BUILD)/final.def
 	  || { tail -n 20 $(FLOW_BUILD)/picture_route.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Power baseline
+# ----------------------------------------------------------------------------
+
+# The enable of every RTL register, named on the elaborated and flattened
+# design, whose workload run (power-enables-sim) counts each enable's
+# active cycles
+POWER_DIR     ?= build/power
+POWER_SIGNOFF ?= build/signoff/libourne_bf
+POWER_RUN     ?= $(RUN)
+POWER_OUT     ?= runs/power.rst
+POWER_MODELS   = tb/cells/icg_model.sv $(MACRO_MODELS)
+
+power-elaborate: $(RTL_FILES) flow/power_enables.py
+	@mkdir -p $(POWER_DIR)
+	yosys -q -l $(POWER_DIR)/elaborate.log -p "read_verilog -sv -lib $(POWER_MODELS); \
+	  read_slang $(RTL_FILES) --top libourne_bf; hierarchy -top libourne_bf; proc; flatten; opt_clean; \
+	  opt_dff; opt_clean; write_json $(POWER_DIR)/elaborated.json"
+	python3 flow/power_enables.py prepare $(POWER_DIR)/elaborated.json $(POWER_DIR)
+	yosys -q -l $(POWER_DIR)/probe.log -p "read_verilog -sv -lib $(POWER_MODELS); \
+	  read_json $(POWER_DIR)/sim.json; bwmuxmap; demuxmap; bmuxmap; write_verilog -noattr $(POWER_DIR)/dut.v"
+
+power-enables: power-elaborate
+	$(MAKE) --no-print-directory power-enables-sim
+	python3 flow/power_enables.py collect $(POWER_DIR) $(POWER_DIR)/enables_sim.log
+
+power-timing: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
+	@mkdir -p $(POWER_DIR)
+	POWER_TIMING=$(POWER_DIR)/power_timing.rpt $(PNR) flow/power_timing.tcl > $(POWER_DIR)/power_timing.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/power_timing.log; exit 1; }
+	@tail -n 1 $(POWER_DIR)/power_timing.log
+
+# The baseline of a sign-off run: its power report and activity, the routed
+# netlist and the enables' duty; runs/power.rst by default
+power-baseline: power-enables power-timing
+	python3 flow/power_baseline.py --signoff $(POWER_SIGNOFF) --limits signoff/libourne_bf.limits.toml \
+	  --netlist $(FLOW_BUILD)/final.v --registers $(SYNTH_DIR)/registers.tsv \
+	  --duty $(POWER_DIR)/enable_duty.tsv --timing $(POWER_DIR)/power_timing.rpt \
+	  --run $(POWER_RUN) --commit $$(git rev-parse --short=7 HEAD) --out $(POWER_OUT)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -354,6 +394,7 @@ ci-early: ci-flow
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early
 
 .PHONY: floorplan gplace place cts route finish eco gds handoff view-check check-floorplan check-floorplan-final \
-        check-clocks check-vt check-slices early-place ir-estimate picture signoff excerpts \
+        check-clocks check-vt check-slices early-place ir-estimate picture power-elaborate power-enables \
+        power-timing power-baseline signoff excerpts \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci
 

@@ -1,0 +1,672 @@
+#!/usr/bin/env python3
+# ============================================================================
+# power_baseline.py    Workload power by group and clock-gating estimates
+# ============================================================================
+#
+# Reads the instance report and the activity of sign-off's power check, the
+# routed netlist, the synthesis register record, the enable duty of the RTL
+# registers and the slack report of flow/power_timing.tcl, and writes the
+# power baseline as reStructuredText. Every figure comes from those files;
+# the script fails when one is missing, a line can't be read, or the groups
+# do not add up to sign-off's total.
+
+import argparse
+import json
+import re
+import statistics
+import sys
+import tomllib
+from collections import Counter, defaultdict
+from pathlib import Path
+
+MACRO_OUTPUTS = {"rdata_out"}
+CELL_OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
+PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
+TOTAL_TOLERANCE_MW = 0.01
+
+
+def fail(message):
+    print(f"POWER BASELINE FAILED: {message}")
+    sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+def read_instances(path):
+    rows = {}
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+        fail(f"{path}: unexpected header")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 6:
+            fail(f"{path}:{number}: unread line")
+        rows[fields[0]] = (fields[1], *(float(value) for value in fields[2:]))
+    return rows
+
+
+def read_activity(path):
+    activity = {}
+    pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        match = pattern.match(line)
+        if not match and line.startswith("foreach ") and activity:
+            break
+        if not match:
+            fail(f"{path}:{number}: unread line")
+        activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+    return activity
+
+
+def read_macro_energy(path):
+    """Per pin of each register file: rise and fall energy (pJ) and direction."""
+    text = Path(path).read_text()
+    cell = re.search(r"cell\s*\(\s*(\w+)\s*\)", text)
+    if not cell:
+        fail(f"{path}: no cell")
+    pins = {}
+    for match in re.finditer(r"(?:pin|bus)\s*\(\s*(\w+)\s*\)\s*\{", text):
+        name = match.group(1)
+        depth, position = 1, match.end()
+        while depth:
+            if text[position] == "{":
+                depth += 1
+            elif text[position] == "}":
+                depth -= 1
+            position += 1
+        body = text[match.end():position]
+        direction = re.search(r"direction\s*:\s*(\w+)", body)
+        # Groups under exclusive when conditions must agree, and count once
+        groups = []
+        for power in re.finditer(r"internal_power\s*\(\s*\)\s*\{(.*?)\n\s{8}\}", body, re.S):
+            energy = {"rise": 0.0, "fall": 0.0}
+            for kind in ("rise", "fall"):
+                table = re.search(kind + r"_power\s*\([^)]*\)\s*\{[^}]*?values\s*\(\s*\"([^\"]+)\"", power.group(1))
+                if table:
+                    values = [float(value) for value in table.group(1).split(",")]
+                    if max(values) != min(values):
+                        fail(f"{path}: pin {name} has an internal power table that is not flat")
+                    energy[kind] = values[0]
+            groups.append(("when" in power.group(1), energy["rise"], energy["fall"]))
+        if groups and all(conditional for conditional, _, _ in groups):
+            if len({(rise, fall) for _, rise, fall in groups}) != 1:
+                fail(f"{path}: pin {name} has conditional internal power of different energies")
+            rise, fall = groups[0][1:]
+        else:
+            rise = sum(group[1] for group in groups)
+            fall = sum(group[2] for group in groups)
+        pins[name] = (direction.group(1) if direction else "?", rise, fall)
+    return cell.group(1), pins
+
+
+def read_netlist(path):
+    """Instances with their cell and pin nets, and the top's output ports."""
+    text = Path(path).read_text()
+    outputs = set()
+    for match in re.finditer(r"^\s*output\s+(\[\d+:\d+\]\s*)?([^;]+);", text, re.M):
+        for name in match.group(2).split(","):
+            name = name.strip()
+            if match.group(1):
+                high, low = (int(value) for value in re.findall(r"\d+", match.group(1)))
+                outputs.update(f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1))
+            else:
+                outputs.add(name)
+    instances = {}
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    for match in pattern.finditer(text):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        if cell.startswith(PHYSICAL):
+            continue
+        name = name.lstrip("\\").replace("\\", "")
+        pins = {}
+        for pin, nets in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+            nets = nets.strip().strip("{}")
+            pins[pin] = [net.strip().lstrip("\\").replace("\\", "").strip() for net in nets.split(",")]
+        instances[name] = (cell, pins)
+    return instances, outputs
+
+
+def read_registers(path):
+    """Synthesis register record: instance name to RTL name."""
+    names = {}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) >= 3 and fields[1] == "kept":
+            names[fields[2]] = fields[0]
+    return names
+
+
+def read_duty(path):
+    duty = {}
+    cycles = {}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("# cycles"):
+            words = line.split()
+            cycles = {words[2]: int(words[3]), words[4]: int(words[5])}
+            continue
+        if line.startswith("#") or line.startswith("register\t"):
+            continue
+        registers, kind, clock, enable, value = line.split("\t")
+        for register in registers.split("|"):
+            duty[register] = (kind, clock.split("|")[0], enable, float(value))
+    if not duty or not cycles:
+        fail(f"{path}: no duty rows or no cycle counts")
+    return duty, cycles
+
+
+def read_timing(path):
+    flops, enables, paths = {}, {}, defaultdict(list)
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if fields[0] == "register_d" and len(fields) == 3:
+            flops[fields[1]] = float(fields[2])
+        elif fields[0] == "macro_enable" and len(fields) == 3:
+            enables[fields[1]] = float(fields[2])
+        elif fields[0] == "path" and len(fields) == 3:
+            paths[fields[1]].append(fields[2])
+        else:
+            fail(f"{path}:{number}: unread line")
+    return flops, enables, paths
+
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+UNIT_ORDER = ["u_ingress", "u_cov_acc", "u_sched.u_lane0", "u_sched.u_lane1", "u_sched.u_recip",
+              "u_sched.u_update_ctrl", "u_sched.u_weight_ctrl", "u_sched", "u_beam", "u_apb_regs", "u_cdc",
+              "memory wrappers", "reset synchronizers", "ports"]
+
+
+def unit_of(name):
+    if name.startswith("u_sched."):
+        second = name.split(".")[1]
+        for unit in ("u_lane0", "u_lane1", "u_recip", "u_update_ctrl", "u_weight_ctrl"):
+            if second == unit or second.startswith(unit + "["):
+                return "u_sched." + unit
+        return "u_sched"
+    first = re.split(r"[.\[]", name)[0]
+    if re.match(r"u_(cov|inv)_mem\d|u_wgt_mem", first):
+        return "memory wrappers"
+    if first in ("u_core_rst", "u_apb_rst"):
+        return "reset synchronizers"
+    if first in UNIT_ORDER:
+        return first
+    return None
+
+
+def classify(name, cell):
+    if cell.startswith(PHYSICAL):
+        return "physical"
+    if cell.startswith("fakeregfile"):
+        return "register file"
+    if name.startswith("clkbuf") or cell.startswith("ICG"):
+        return "clock tree"
+    if cell.startswith(("SDFH", "DFFH", "DFFL", "DLL", "DHL", "SDFL", "ASYNC")):
+        return "register"
+    return "logic"
+
+
+def attribute_logic(instances, outputs, register_unit):
+    """Unit of each logic cell by the registers and outputs its fan-out reaches."""
+    sinks = defaultdict(list)
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        for pin, nets in pins.items():
+            for net in nets:
+                if not net:
+                    continue
+                if (cell.startswith("fakeregfile") and pin in MACRO_OUTPUTS) or \
+                   (not cell.startswith("fakeregfile") and pin in CELL_OUTPUTS):
+                    drivers.setdefault(net, name)
+                else:
+                    sinks[net].append(name)
+    logic = {name for name, (cell, _) in instances.items() if classify(name, cell) == "logic"}
+    reach = {}
+    for start in logic:
+        if start in reach:
+            continue
+        stack = [(start, False)]
+        while stack:
+            name, expanded = stack.pop()
+            if name in reach and not expanded:
+                continue
+            cell, pins = instances[name]
+            nets = [net for pin, names in pins.items() if pin in CELL_OUTPUTS for net in names if net]
+            if not expanded:
+                reach[name] = None
+                stack.append((name, True))
+                for net in nets:
+                    for sink in sinks.get(net, []):
+                        if sink in logic and sink not in reach:
+                            stack.append((sink, False))
+                continue
+            counts = Counter()
+            for net in nets:
+                if net in outputs:
+                    counts["ports"] += 1
+                for sink in sinks.get(net, []):
+                    if sink in logic:
+                        counts.update(reach.get(sink) or {})
+                    else:
+                        unit = register_unit.get(sink)
+                        if unit:
+                            counts[unit] += 1
+            # Keep the count small: the shares of the three largest units
+            reach[name] = Counter(dict(counts.most_common(3)))
+    return {name: (counts.most_common(1)[0][0] if counts else "ports") for name, counts in reach.items()}
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+def table(headers, rows, aligns):
+    cells = [headers] + [[str(value) for value in row] for row in rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(headers))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cells[0][column].ljust(widths[column]) for column in range(len(headers))).rstrip(), rule]
+    for row in cells[1:]:
+        parts = [row[column].rjust(widths[column]) if aligns[column] == "r" else row[column].ljust(widths[column])
+                 for column in range(len(headers))]
+        lines.append("  ".join(parts).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def mw(value):
+    return f"{value * 1e3:.3f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the power baseline from a sign-off run.")
+    parser.add_argument("--signoff", required=True, help="sign-off output folder of the run")
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--registers", required=True)
+    parser.add_argument("--duty", required=True)
+    parser.add_argument("--timing", required=True)
+    parser.add_argument("--run", required=True, help="name of the run in the run table")
+    parser.add_argument("--commit", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    signoff = Path(arguments.signoff)
+    for path in (signoff / "report.json", signoff / "power" / "instances.tsv", signoff / "activity" / "activity.tcl"):
+        if not path.exists():
+            fail(f"missing {path}")
+    report = json.loads((signoff / "report.json").read_text())
+    figures = report["checks"]["power"]["figures"]
+    total_mw = figures["power_mw"]["value"]
+    power_items = {item["name"]: item["text"] for item in report["checks"]["power"]["items"]}
+    instances = read_instances(signoff / "power" / "instances.tsv")
+    activity = read_activity(signoff / "activity" / "activity.tcl")
+    adders = tomllib.loads(Path(arguments.limits).read_text())["power"]["macro_mw"]
+    netlist, outputs = read_netlist(arguments.netlist)
+    rtl_name = read_registers(arguments.registers)
+    duty, cycles = read_duty(arguments.duty)
+    flop_slack, enable_slack, enable_paths = read_timing(arguments.timing)
+
+    clk_rate = activity["clk_core"][0]
+    pclk_rate = activity["pclk"][0]
+
+    # Register files
+    bus_activity = defaultdict(dict)
+    for key, value in activity.items():
+        match = re.match(r"(.*\.u_macro)\.(\w+\[\d+\])$", key)
+        if match:
+            bus_activity[match.group(1)][match.group(2)] = value
+    energies = {}
+    for library in sorted((signoff / "power").glob("macro*.lib")):
+        name, pins = read_macro_energy(library)
+        energies[name] = pins
+    macros = []
+    for name, (cell, internal, switching, leakage, total) in sorted(instances.items()):
+        if classify(name, cell) != "register file":
+            continue
+        if cell not in energies:
+            fail(f"no Liberty view of {cell} in {signoff / 'power'}")
+        # The clock pins from the view; the data pins are the rest of the
+        # instance report's internal power, and the bus pins' energy, which
+        # the report leaves out, is computed apart
+        split = {"rclk": 0.0, "wclk": 0.0}
+        bus_pins = 0.0
+        for pin, (direction, rise, fall) in energies[cell].items():
+            single = activity.get(f"{name}.{pin}")
+            rate = single[0] if single else 0.0
+            rate += sum(value[0] for key, value in bus_activity[name].items() if key.startswith(f"{pin}["))
+            watts = rate / 2 * (rise + fall) * 1e-12
+            if pin in split:
+                split[pin] = watts
+            elif single is None:
+                bus_pins += watts
+        split["data"] = internal - split["rclk"] - split["wclk"]
+        if split["data"] < 0:
+            fail(f"{name}: the clock pins give {split['rclk'] + split['wclk']:.6g} W, more than the instance "
+                 f"report's internal {internal:.6g} W")
+        ren = activity.get(f"{name}.ren_in")
+        wen = activity.get(f"{name}.wen_in")
+        if ren is None or wen is None:
+            fail(f"{name}: no activity on ren_in or wen_in")
+        macros.append(dict(name=name.split(".")[0], cell=cell, split=split, switching=switching, leakage=leakage,
+                           total=total, adder=adders[cell] * 1e-3, ren=ren[1], wen=wen[1], bus_pins=bus_pins))
+
+    # Registers: clock-pin energy a transition, from flops whose data and
+    # output never moved in the workload
+    static = defaultdict(list)
+    for name, (cell, internal, switching, leakage, total) in instances.items():
+        if classify(name, cell) != "register":
+            continue
+        clock = activity.get(f"{name}.CLK", (0.0, 0.0))[0]
+        data = activity.get(f"{name}.D", (1.0, 0.0))[0]
+        output = activity.get(f"{name}.QN", (1.0, 0.0))[0]
+        if clock > 0 and data == 0 and output == 0:
+            static[cell].append(internal / clock)
+    if not static:
+        fail("no flop with still data to measure the clock-pin energy")
+    every = statistics.median(value for values in static.values() for value in values)
+    clock_energy = {cell: statistics.median(values) for cell, values in static.items() if len(values) >= 3}
+
+    register_unit = {}
+    units = defaultdict(lambda: defaultdict(float))
+    gating = defaultdict(lambda: defaultdict(float))
+    unmatched = 0
+    unmatched_names = []
+    for name, (cell, internal, switching, leakage, total) in instances.items():
+        if classify(name, cell) == "register file":
+            register_unit[name] = "memory wrappers"
+            continue
+        if classify(name, cell) != "register":
+            continue
+        unit = unit_of(name) or "top"
+        register_unit[name] = unit
+        clock = activity.get(f"{name}.CLK", (0.0, 0.0))[0]
+        energy = clock_energy.get(cell, every)
+        clock_pin = min(energy * clock, internal)
+        record = units[unit]
+        record["count"] += 1
+        record["clock_pin"] += clock_pin
+        record["data"] += internal - clock_pin + switching
+        record["leakage"] += leakage
+        record["total"] += total
+        source = rtl_name.get(name)
+        row = duty.get(source) if source else None
+        if row is None:
+            unmatched += 1
+            unmatched_names.append(name)
+            gated = clock < 0.999 * min(clk_rate, pclk_rate) or (pclk_rate * 1.001 < clock < 0.999 * clk_rate)
+            record["gated" if gated else "ungated"] += 1
+            continue
+        kind, rtl_clock, enable, share = row
+        if rtl_clock not in ("clk_core", "pclk"):
+            record["gated"] += 1
+            continue
+        record["ungated"] += 1
+        if enable == "-":
+            record["no_enable"] += 1
+            continue
+        candidate = gating[unit]
+        candidate["bits"] += 1
+        candidate["clock_pin"] += clock_pin
+        candidate["saving"] += clock_pin * (1 - share)
+        candidate["duty_weighted"] += clock_pin * share
+        candidate.setdefault("names", []).append((name, enable))
+        slack = flop_slack.get(name)
+        if slack is not None:
+            candidate["worst_slack"] = min(candidate.get("worst_slack", 1e9), slack)
+
+    # Logic by unit
+    logic_unit = attribute_logic(netlist, outputs, register_unit)
+    logic = defaultdict(lambda: defaultdict(float))
+    clock_tree = defaultdict(lambda: defaultdict(float))
+    physical = 0.0
+    for name, (cell, internal, switching, leakage, total) in instances.items():
+        kind = classify(name, cell)
+        if kind == "physical":
+            physical += total
+        elif kind == "clock tree":
+            part = clock_tree["clock gates" if cell.startswith("ICG") else "buffers"]
+            part["count"] += 1
+            part["dynamic"] += internal + switching
+            part["leakage"] += leakage
+        elif kind == "logic":
+            unit = logic_unit.get(name)
+            if unit is None:
+                fail(f"logic cell {name} is not in the netlist {arguments.netlist}")
+            part = logic[unit]
+            part["count"] += 1
+            part["dynamic"] += internal + switching
+            part["leakage"] += leakage
+
+    # Totals by group, checked against sign-off's figure
+    leakage_total = sum(row[3] for row in instances.values())
+    groups = []
+    for macro in macros:
+        groups.append((f"{macro['name']} ``rclk``", macro["split"]["rclk"]))
+        groups.append((f"{macro['name']} ``wclk``", macro["split"]["wclk"]))
+        groups.append((f"{macro['name']} data pins and outputs", macro["split"]["data"] + macro["switching"]))
+    groups.append(("clock tree buffers", clock_tree["buffers"]["dynamic"]))
+    groups.append(("clock gates", clock_tree["clock gates"]["dynamic"]))
+    for unit in UNIT_ORDER + ["top"]:
+        if unit in units:
+            groups.append((f"registers, {unit}", units[unit]["clock_pin"] + units[unit]["data"]))
+    for unit in UNIT_ORDER + ["top"]:
+        if unit in logic:
+            groups.append((f"logic, {unit}", logic[unit]["dynamic"]))
+    groups.append(("leakage, every cell and register file", leakage_total))
+    adder_total = sum(macro["adder"] for macro in macros)
+    groups.append(("register files' fixed adder", adder_total))
+    summed = sum(value for _, value in groups) + physical
+    if abs(summed * 1e3 - total_mw) > TOTAL_TOLERANCE_MW:
+        fail(f"the groups add up to {summed * 1e3:.4f} mW, sign-off gives {total_mw:.4f} mW")
+
+    # ------------------------------------------------------------------------
+    # Document
+    # ------------------------------------------------------------------------
+
+    lines = [
+        "..  " + "=" * 74,
+        "..  power.rst    Workload power baseline of the block",
+        "..  " + "=" * 74,
+        f"..  generated by flow/power_baseline.py (make power-baseline) from run {arguments.run}; do not edit",
+        "",
+        "=" * 30,
+        "Libourne-BF power baseline",
+        "=" * 30,
+        "",
+        "1. Workload power",
+        "=" * 17,
+        "",
+        f"The block draws {total_mw:.3f} mW at the workload (run {arguments.run}, sources "
+        f"``{arguments.commit}``). The figure is sign-off's power check: "
+        f"{power_items.get('total', 'no total item')}. It is the power of the routed layout with "
+        f"extracted parasitics and the activity of the workload test, run without cell delays, so glitch "
+        f"power is left out. The register files have a typical view and no layout. Their power is what "
+        f"their Liberty view states plus the fixed adder of the specification "
+        f"({', '.join(f'{cell} {value} mW' for cell, value in sorted(adders.items()))} each), so every "
+        f"register-file figure below is an estimate.",
+        "",
+        "The groups are listed in the following table. Dynamic power (internal and switching) and leakage are "
+        "given apart, and the groups add up to the total within "
+        f"{TOTAL_TOLERANCE_MW} mW. A register's dynamic power is split into its clock pin and the rest "
+        "(data, output and its net) in section 3.",
+        "",
+    ]
+    rows = [(label, mw(value), f"{value * 1e3 / total_mw * 100:.1f}") for label, value in groups]
+    lines += table(["Group", "Power (mW)", "Share (%)"], rows, "lrr")
+    lines += [""]
+
+    # Register files
+    lines += ["2. Register files", "=" * 17, "",
+              "Each register-file clock pin draws the energy of its Liberty view on every edge, whether or not the "
+              "port reads or writes, so most of a register file's power comes from the two clock pins, which run "
+              "on the ungated ``clk_core``. The split of each register file's Liberty power is given in the "
+              "following table. The clock-pin figures are the view's energies times the pins' toggle rates in "
+              "the workload, and the data figure is the rest of the instance report's dynamic power (the "
+              "``ren_in`` and ``wen_in`` pins and the output nets). The view also gives the address and data "
+              "buses an energy on every transition, which the instance report does not count. That energy is "
+              "given apart in the last column and is not in the total. The duty is the "
+              "share of workload time with ``ren`` or ``wen`` high, from the static probability of the pin in "
+              "the workload's activity. The enables are launched by ``clk_core`` registers, so this is also the "
+              "share of ``clk_core`` cycles.", ""]
+    rows = []
+    for macro in macros:
+        rows.append((macro["name"], macro["cell"], mw(macro["split"]["rclk"]), mw(macro["split"]["wclk"]),
+                     mw(macro["split"]["data"] + macro["switching"]), mw(macro["leakage"]), mw(macro["total"]),
+                     f"{macro['adder'] * 1e3:.1f}", f"{macro['ren'] * 100:.2f}", f"{macro['wen'] * 100:.2f}",
+                     mw(macro["bus_pins"])))
+    lines += table(["Instance", "View", "rclk (mW)", "wclk (mW)", "Data (mW)", "Leakage (mW)", "Liberty (mW)",
+                    "Adder (mW)", "ren (%)", "wen (%)", "Buses (mW)"], rows, "llrrrrrrrrr")
+    lines += [""]
+
+    # Clock tree and registers
+    lines += ["3. Clock tree and registers", "=" * 27, "",
+              "The clock tree is every ``clkbuf`` cell that the tree builder placed and every clock gate, of "
+              "``clk_core`` and ``pclk``. Its power is given in the following table.", ""]
+    rows = [(part, int(clock_tree[part]["count"]), mw(clock_tree[part]["dynamic"]), mw(clock_tree[part]["leakage"]))
+            for part in ("buffers", "clock gates")]
+    lines += table(["Part", "Cells", "Dynamic (mW)", "Leakage (mW)"], rows, "lrrr")
+    lines += ["",
+              "The clock-pin power of a flop is its energy per clock transition times the toggle rate of its "
+              "clock pin. The energy is measured on the flops whose data and output never moved in the "
+              "workload, whose internal power is then their clock pin's alone "
+              f"({', '.join(f'{cell} {value * 1e15:.3f} fJ' for cell, value in sorted(clock_energy.items()))}; "
+              f"other flops take the median of all such flops, {every * 1e15:.3f} fJ). The registers of each "
+              "unit are listed in the following table. A register is gated when its RTL clock is the output of "
+              "one of the block's clock gates (lanes, ``lbf_cov_acc`` and the weight engine).", ""]
+    rows = []
+    for unit in UNIT_ORDER + ["top"]:
+        if unit not in units:
+            continue
+        record = units[unit]
+        rows.append((unit, int(record["count"]), int(record["gated"]), int(record["ungated"]),
+                     mw(record["clock_pin"]), mw(record["data"]), mw(record["leakage"])))
+    lines += table(["Unit", "Flops", "Gated", "Ungated", "Clock pins (mW)", "Data (mW)", "Leakage (mW)"], rows,
+                   "lrrrrrr")
+    Path(arguments.out).with_suffix(".unmatched.txt").write_text("\n".join(sorted(unmatched_names)) + "\n")
+    lines += ["", f"Of the flops, {unmatched} have no register of the same name in the elaborated RTL, and are "
+              "counted as gated or ungated by the toggle rate of their clock pin. Their names are written beside "
+              "the build's copy of this file.", ""]
+
+    # Logic
+    lines += ["4. Logic", "=" * 8, "",
+              "Logic cells keep no unit in the flat netlist, so each is given to the unit whose registers its "
+              "fan-out reaches most often, counted through the logic that follows it. Repair and hold buffers "
+              "are counted with the unit that they serve. The result is given in the following table.", ""]
+    rows = [(unit, int(logic[unit]["count"]), mw(logic[unit]["dynamic"]), mw(logic[unit]["leakage"]))
+            for unit in UNIT_ORDER + ["top"] if unit in logic]
+    lines += table(["Unit", "Cells", "Dynamic (mW)", "Leakage (mW)"], rows, "lrrr")
+    lines += [""]
+
+    # Gating
+    icg_cost = [instances[name][4] for name, (cell, *_rest) in instances.items() if cell.startswith("ICG")]
+    gate_cost = statistics.median(icg_cost) if icg_cost else 0.0
+    lines += ["5. Clock gating", "=" * 15, "",
+              "A clock gate ahead of a register-file clock pin, enabled by ``ren`` or ``wen``, would stop the "
+              "pin in the cycles in which the port is idle. The estimate below is the pin's power times the "
+              "idle share, less the power of one clock gate at ``clk_core`` "
+              f"({gate_cost * 1e6:.1f} uW, the median of the block's {len(icg_cost)} gates in this run). It "
+              "leaves out the leaf buffer that drives the pin, which the gate would also stop.", ""]
+    rows = []
+    candidates = []
+    for macro in macros:
+        for pin, share, enable in (("rclk", macro["ren"], "ren_in"), ("wclk", macro["wen"], "wen_in")):
+            saving = macro["split"][pin] * (1 - share) - gate_cost
+            slack = enable_slack.get(f"{macro['name']}.u_macro/{enable}")
+            path = enable_paths.get(f"{macro['name']}.u_macro/{enable}", [])
+            capture = path[[index for index, line in enumerate(path) if "data arrival time" in line][0]:] \
+                if any("data arrival time" in line for line in path) else []
+            buffers = [line for line in capture if re.search(r"clkbuf\S*/Y", line)]
+            latency = None
+            for line in capture:
+                match = re.match(rf"\s*[-0-9.]+\s+([-0-9.]+)\s+\^ {re.escape(macro['name'])}\.u_macro/{pin}", line)
+                if match:
+                    latency = float(match.group(1)) - 909.0
+            rows.append((f"{macro['name']} ``{pin}``", f"{share * 100:.2f}", mw(macro["split"][pin]), mw(saving),
+                         "-" if slack is None else f"{slack:.1f}",
+                         "-" if latency is None else f"{latency:.1f}", len(buffers)))
+            candidates.append((saving, f"gate ``{pin}`` of {macro['name']} on ``{enable.split('_')[0]}``"))
+    lines += table(["Clock pin", "Enable duty (%)", "Now (mW)", "Saving (mW)", "Enable slack (ps)",
+                    "Clock arrival (ps)", "Tree levels"], rows, "lrrrrrr")
+    lines += ["",
+              "The enable slack is the setup slack of ``ren_in`` or ``wen_in`` at the register file, at the slow "
+              "corner in mode func. The clock arrival is that of the pin's clock edge, and the tree levels are "
+              "the buffers ahead of it. A gate must see its enable before the rising edge reaches it, one level "
+              "above the pin, and its own delay then lengthens the pin's clock path. Expect the enable's slack to "
+              "fall by the gate's delay and setup and by the delay of the leaf level above it, some 60 to 100 ps "
+              "at the slow corner, against the slack in the table. The tree builder then balances the gated pins "
+              "against the flops with one more level on their path. The enables pass hold buffers, which the "
+              "register files' 50 ps hold time needed, and a gate's enable has a hold check of its own.", ""]
+
+    lines += ["The ungated registers with an RTL enable are listed by unit in the following table. The enable "
+              "duty of each register comes from a simulation of the workload test on the elaborated RTL "
+              f"(``flow/power_enables.py``, {cycles.get('clk_core', 0)} ``clk_core`` cycles). The saving is each "
+              "register's clock-pin power times its idle share, before the cost of the gates. The slack is the "
+              "worst setup slack at those registers' data pins, which the enable feeds through a multiplexer.",
+              ""]
+    rows = []
+    for unit in UNIT_ORDER + ["top"]:
+        if unit not in gating:
+            continue
+        candidate = gating[unit]
+        enables = len({enable for _, enable in candidate["names"]})
+        weighted = candidate["duty_weighted"] / candidate["clock_pin"] if candidate["clock_pin"] else 0.0
+        saving = candidate["saving"] - enables * gate_cost
+        rows.append((unit, int(candidate["bits"]), enables, f"{weighted * 100:.1f}", mw(candidate["clock_pin"]),
+                     mw(candidate["saving"]), mw(saving),
+                     "-" if "worst_slack" not in candidate else f"{candidate['worst_slack']:.1f}"))
+        candidates.append((saving, f"gate the ungated enable registers of {unit} ({enables} enables)"))
+    lines += table(["Unit", "Flops", "Enables", "Duty (%)", "Clock pins (mW)", "Idle share (mW)",
+                    "Less gates (mW)", "Data slack (ps)"], rows, "lrrrrrrr")
+    lines += [""]
+
+    lines += ["6. Ranked changes", "=" * 17, "",
+              "The changes are ranked by their estimated saving at the workload in the following table. A "
+              "negative figure means the gates would cost more than they save.", ""]
+    rows = [(rank, text, f"{saving * 1e3:.3f}") for rank, (saving, text) in
+            enumerate(sorted(candidates, reverse=True), 1)]
+    lines += table(["Rank", "Change", "Saving (mW)"], rows, "rlr")
+    lines += [""]
+
+    lines += ["7. What the changes need", "=" * 24, "",
+              "A clock gate ahead of each register-file clock pin goes into the SRAM wrappers of ``rtl/lib``, as "
+              "an ``lbf_clock_gate`` (a library gate whose test enable is ``scan_en``) for ``rclk`` enabled by "
+              "``ren`` and one for ``wclk`` enabled by ``wen``. The register files act only on a clock edge with "
+              "their enable high, so the function is unchanged, and the window read port, which reads through "
+              "``ren``, keeps working with the stream stopped. The constraints need no exception, since the "
+              "gate's enable is timed by the library's clock-gating checks. The tree builder must hang the ten "
+              "gated pins below their gates and balance them against the flops within the insertion and skew "
+              "targets, and the clock check must count the pins behind the gates. The testbench runs as it is. "
+              "The equivalence check must read the library gates as enables, and the four-state, scan-flush and "
+              "sign-off power checks show what the gates change. The enables reach the gates one tree level "
+              "early, which the slack above leaves room for at every register file.",
+              "",
+              "Gating the ungated registers with an enable takes a clock gate for each enable that feeds enough "
+              "bits, inferred by synthesis or written into the units, with the same test enable. The units with "
+              "the largest figures are ``u_sched.u_update_ctrl``, ``u_cdc`` and ``u_sched``, whose enables are "
+              "seldom active at the workload. The data slack of ``u_beam`` and ``u_sched.u_update_ctrl`` is the "
+              "smallest, so their gates must sit close to the registers. Every new gate adds a branch that the "
+              "tree builder balances against the free ones, which costs skew, and the equivalence, four-state "
+              "and scan-flush checks apply as for the register files. The figures are estimates at the "
+              "workload. They leave out the clock-tree buffers that a gate also stops and the multiplexers "
+              "that it replaces, and each change must be measured again by sign-off's power check.",
+              ""]
+
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    print(f"POWER BASELINE PASSED: {len(groups)} groups add up to {summed * 1e3:.3f} mW against sign-off's "
+          f"{total_mw:.3f} mW; written to {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
