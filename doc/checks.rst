@@ -133,13 +133,12 @@ Output                                 Condition
                                        value other than 0x00000004
 =====================================  ===========================================
 
-Besides the outputs, the testbench samples by hierarchical name every
-register that the RTL resets and both reset synchronizers, 196 registers in
-all, at every falling edge of their own clock from the release of their
-reset pin to the end of the run. A register that is unknown in any sample
-fails the check, and so does a run that sampled any other number of
-registers. The registers are listed in the testbench document, section 5,
-with the unreset ones that are left out and why.
+Besides the outputs, the testbench samples by hierarchical name every register
+that the RTL resets and both reset synchronizers, 200 registers in all, at
+every falling edge of their own clock from the release of their reset pin to
+the end of the run. A register that is unknown in any sample fails the check,
+and so does a run that sampled any other number of registers. The registers are listed in the testbench
+document, section 5, with the unreset ones that are left out and why.
 
 A missing file, a simulation that ends without a verdict or one that runs
 longer than 600 s also fails the check.
@@ -147,11 +146,19 @@ longer than 600 s also fails the check.
 2.3 Results
 -----------
 
-The run of ``make fourstate`` on the RTL passed in under a second, with 1,334
-``clk_core`` and 302 ``pclk`` cycles checked. ``STATUS`` read 0x00000004
-(``ENABLED`` set). Its verdict line was::
+The run of ``make fourstate`` on the RTL of release 1.0 passed in under a
+second, with 1,334 ``clk_core`` and 302 ``pclk`` cycles checked. ``STATUS``
+read 0x00000004 (``ENABLED`` set). Its verdict line was::
 
     FOURSTATE PASSED: no unknown or wrong output in 302 pclk cycles after reset, 196 registers known
+
+The ``make signoff`` runs of releases 1.0, 1.0.1 and 1.1 (release-1,
+release-1.0.1 and release-1.1) printed the same line. In release-1.1 it was
+printed twice, once for the RTL of release 1.0.1 and once for the patched RTL
+of ECO 1, which equals the RTL of release 1.2. The ``make signoff`` of
+release 1.2 runs ``make fourstate`` on its own RTL.
+
+.. TODO(release-1.2-figure): verdict line of make fourstate in the make signoff of release 1.2, with its run name
 
 3. Four-state reset of a netlist
 ================================
@@ -183,7 +190,7 @@ index and a suffix that gives the kind of flop, as in
 ``$_SDFF`` marks a flop with a synchronous reset. The check groups the flops
 by register name and watches the following registers:
 
-* every register of the list in ``tb/fourstate_tb.sv``, 196 in all, whose
+* every register of the list in ``tb/fourstate_tb.sv``, 200 in all, whose
   count must equal the ``REGISTERS`` constant of that testbench,
 * every other register that has at least one flop with a synchronous reset.
 
@@ -246,11 +253,14 @@ The check cannot see the following:
 3.5 Results
 -----------
 
-The check was run on the release and ECO 1 netlists. The runs are given in
-the following table. In both, 1,334 ``clk_core`` and 302 ``pclk`` cycles
-were checked and ``STATUS`` read 0x00000004. Every flop of both netlists was
-named after the RTL. Each run took about 6 s, of which 4 to 5 s read the
-netlist and wrote the models and 1 s simulated on two threads.
+The check was first run during the work on release 1.1, on the netlist of
+release 1.0.1 and on the ECO 1 netlist. The ECO 1 run used ``make
+eco1-fourstate``, a target of release 1.1 that release 1.2 no longer has.
+The runs are given in the following table. In both, 1,334 ``clk_core`` and
+302 ``pclk`` cycles were checked and ``STATUS`` read 0x00000004. Every flop
+of both netlists was named after the RTL. Each run took about 6 s, of which
+4 to 5 s read the netlist and wrote the models and 1 s simulated on two
+threads.
 
 =========================  ===========================  ==============================  ==========  ========
 Run                        Command                      Netlist                         Registers   Flops
@@ -259,15 +269,20 @@ fourstate-netlist-release  ``make fourstate-netlist``   ``build/flow/final.v``  
 fourstate-netlist-eco1     ``make eco1-fourstate``      ``build/eco1/flow/final.v``     209         2,436
 =========================  ===========================  ==============================  ==========  ========
 
-The ECO 1 run wrote its reports to ``build/eco1/flow/checks/fourstate_netlist``.
-Its verdict line was as follows, and that of the release run differed only in
-its count of 205 registers::
+The ECO 1 run wrote its reports to
+``build/eco1/flow/checks/fourstate_netlist``, a folder that release 1.2 no
+longer builds. Its verdict line was as follows, and that of the run on release
+1.0.1 differed only in its count of 205 registers::
 
     FOURSTATE NETLIST PASSED: no unknown or wrong output in 302 pclk cycles after reset, 209 registers known (1 s)
 
+The ``make signoff`` of release 1.1 (run release-1.1) ran ``make
+eco1-fourstate`` again and printed the same count of 209 registers.
+
 Besides the 196 registers of the RTL list, the runs watched the registers
-with a reset of the following table. The block output registers are left out
-of the RTL list because the output checks cover them. ``inv0_wdata`` and
+with a reset of the following table, in which "both" stands for the netlists
+of release 1.0.1 and ECO 1. The block output registers are left out of the
+RTL list because the output checks cover them. ``inv0_wdata`` and
 ``inv1_wdata`` have no reset in the RTL, but synthesis gave part of their
 flops one, and both were known in every sample.
 
@@ -292,12 +307,21 @@ Register                               Clock     Bits  Netlist
 In the ECO 1 netlist ``u_cdc.status_mirror_p`` has 397 flops. Bit 396, the
 mirror of ``STATUS`` bit 11, is watched with the rest of the register.
 
+Release 1.2 is synthesized from RTL that holds ``AUTO_RESEED``, so the four
+registers marked ECO 1 in the table belong to its own netlist
+(``build/flow/final.v``, the default of ``make fourstate-netlist``). Their
+reset is synchronous in the RTL, as it was in ECO 1, so the netlist mode
+watches them beside the RTL list.
+
+.. TODO(release-1.2-figure): run name, registers and flops watched, and verdict line of make fourstate-netlist on the release 1.2 netlist
+
 3.6 Failures seen
 -----------------
 
-The check was run on broken copies of the netlists in ``build/checks/broken``
-and with shortened resets. Each run ended with make exit 2. The changes and
-the verdicts are given in the following table.
+During the work on release 1.1 the check was run on broken copies of the
+netlists of release 1.0.1 (the release netlist of the table) and ECO 1 in
+``build/checks/broken``, and with shortened resets. Each run ended with make
+exit 2. The changes and the verdicts are given in the following table.
 
 ========================================  ================================================
 Change                                    Verdict and cause
@@ -330,8 +354,8 @@ The lost reset of ``read_active`` reached the outputs of the netlist, while
 the same change in the RTL was seen only in the register samples (section
 4). In the netlist ``read_index`` became unknown as well, and with it the
 index compares that keep the outputs of the RTL known. The lost reset of the
-pending flag of ECO 1 reached no output within the run. It was seen only
-because the netlist shows the flag as a register with a reset.
+pending flag of ``AUTO_RESEED`` reached no output within the run. It was seen
+only because the netlist shows the flag as a register with a reset.
 
 4. Failures seen
 ================
@@ -402,8 +426,7 @@ traced chains to ``build/checks/scan/chains.rpt`` and its log to
 ``build/checks/scan/scan_flush.log``. The four-state log is
 ``build/checks/fourstate/fourstate.log``. The netlist mode writes its
 register list, its include and its log ``fourstate_netlist.log`` to
-``build/checks/fourstate_netlist``. ``make eco1-fourstate`` runs both
-four-state checks on ECO 1 and writes to ``build/eco1/flow/checks``.
+``build/checks/fourstate_netlist``.
 
 The checks run without timing. The scan flush proves the order and
 connection of every chain, not shift timing, which the shift-mode

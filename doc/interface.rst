@@ -112,7 +112,7 @@ core only by a commit.
 ======  ==================  ====  ===========  ===============================================
 Offset  Name                Type  Reset        Contents
 ======  ==================  ====  ===========  ===============================================
-0x000   ``ID``              RO    0x4C424601   block identifier, unchanged in release 1.1
+0x000   ``ID``              RO    0x4C424601   block identifier, the same in every release
 0x004   ``CONFIG``          RW    0x003F040F   shadow: ``DECIM_M1`` [7:0], ``FORGET_M``
                                                [11:8], ``WINDOW_M1`` [27:16]
 0x008   ``LOAD``            RW    0x00000008   shadow: ``LOAD_SHIFT`` [4:0]
@@ -120,8 +120,8 @@ Offset  Name                Type  Reset        Contents
 0x010   ``COMMIT``          RW    0            write: start a commit. Read: [0] commit busy
 0x014   ``CONTROL``         RW    0x00000001   [0] ``ENABLE``, [1] ``RESEED`` and [2]
                                                ``CLEAR`` (write 1, read 0), [3]
-                                               ``AUTO_RESEED`` (release 1.1). Each write
-                                               sends one command with all the bits
+                                               ``AUTO_RESEED``. Each write sends one
+                                               command with all the bits
 0x018   ``IRQ_MASK``        RW    0            [3:0], one bit per sticky flag
 0x01C   ``STATUS``          RO    see 4.4      mirror and ``pclk`` state
 0x020   ``STEER0_0..7``     RW    0            shadow: beam 0 steering, antenna ``a`` at
@@ -183,8 +183,7 @@ Bits    Field              Meaning
 8       ``COMMIT_BUSY``    a commit is in flight (``pclk``)
 9       ``COMMAND_BUSY``   a command is in flight (``pclk``)
 10      ``CORE_RESET``     the ``pclk`` side sees the core in reset
-11      ``AUTO_RESEED``    the core's active ``AUTO_RESEED`` (mirror,
-                           release 1.1)
+11      ``AUTO_RESEED``    the core's active ``AUTO_RESEED`` (mirror)
 ======  =================  ===============================================
 
 After a core reset the mirror fields read ``ENABLED`` = 1 and 0 otherwise.
@@ -238,18 +237,19 @@ the weight job.
 4.8 Release probe
 -----------------
 
-``ID`` is the same in both releases, so that a block with ``AUTO_RESEED`` 0
-reads as release 1.0. Software tells release 1.1 by the readback of
-``CONTROL`` bit 3, with the following procedure. No update runs while the
-inverse is invalid, so none can skip, and the probe has no effect on the
-inverse, the weights or the counters.
+``ID`` is the same in every release, so that a block with ``AUTO_RESEED`` 0
+reads as release 1.0. Software tells a block with ``AUTO_RESEED`` from
+release 1.0 by the readback of ``CONTROL`` bit 3, with the following
+procedure. No update runs while the inverse is invalid, so none can skip,
+and the probe has no effect on the inverse, the weights or the counters.
 
 1. After a core reset, and before it writes the first ``RESEED``, software
    waits until ``STATUS`` reads ``CORE_RESET`` 0 and ``INV_VALID`` 0.
 2. It writes ``CONTROL`` with bit 3 set and ``ENABLE`` at its wanted value,
    and checks that ``apb_pslverr`` is low. If it is high, the core is in
    reset and the probe starts again at step 1.
-3. It reads ``CONTROL``. Bit 3 reads 1 in release 1.1 and 0 in release 1.0.
+3. It reads ``CONTROL``. Bit 3 reads 1 in a block with ``AUTO_RESEED`` and
+   0 in release 1.0.
 4. It sets bit 3 to its wanted value in the ``CONTROL`` write that commands
    the first reseed.
 
@@ -279,7 +279,7 @@ Two commands before one tick                     both take effect at that tick: 
                                                  and ``AUTO_RESEED`` stand
 Reseed and update in one slot                    the reseed replaces the update
 Skipped update with ``AUTO_RESEED`` 1 and any    as section 5.5 of the specification gives
-request before the next tick (release 1.1)
+request before the next tick
 Reseed in the slot of a window-closing tick      the load uses the window closed before
                                                  that tick
 Edge and tick on one sample                      the edge is handled first: a due swap
@@ -301,3 +301,19 @@ Beat fewer than 16 cycles after an accepted      dropped and counted; the next b
 beat                                             measured from the last accepted beat
 Beat during core reset                           not accepted, not counted
 ===============================================  ===========================================
+
+6. Revision history
+===================
+
+The releases of the block are listed in the following table.
+
+=======  ===============================================================
+Release  Change
+=======  ===============================================================
+1.0      first release
+1.0.1    same layout as 1.0, no change of interface
+1.1      ``AUTO_RESEED`` added (``CONTROL`` bit 3, ``STATUS`` bit 11) by
+         an ECO (ECO 1) on the layout of 1.0.1, ``ID`` unchanged
+1.2      ECO 1 folded into the sources and the block rebuilt from RTL on
+         the same floorplan, no change of function
+=======  ===============================================================

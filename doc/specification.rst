@@ -16,7 +16,8 @@ Sherman-Morrison updates with a forgetting factor, recomputes the
 distortionless weights of two beams at each symbol edge, and applies them
 sample by sample at a constant latency of 25 cycles. It also accumulates a
 windowed covariance estimate, which software reads over APB and which sets the
-diagonal load when the inverse is reseeded.
+diagonal load when the inverse is reseeded. A reseed is commanded by software
+or, with ``AUTO_RESEED`` set, follows a skipped update at the next tick.
 
 The block is hardened as one flat ASAP7 macro named ``libourne_bf``. The RU
 ASIC places four copies, one per 50 MHz carrier and polarization.
@@ -131,8 +132,8 @@ The slot of a tick runs these steps in this order.
 2. If a reseed is pending, the inverse is reseeded (section 5.2) and the
    pending reseed ends. Otherwise, if adaptation is enabled and the inverse is
    valid, the inverse is updated with ``x`` (section 5.3). A command makes a
-   reseed pending (section 8.1), and from release 1.1 so can a skipped update
-   (section 5.5).
+   reseed pending (section 8.1), and so can a skipped update while
+   ``AUTO_RESEED`` is set (section 5.5).
 3. If adaptation is enabled, the inverse is valid and the edge-pending flag is
    set, the weight job of section 6 runs, the edge-pending flag clears, and a
    swap becomes pending with a countdown of 16.
@@ -222,8 +223,8 @@ which the division by ``lambda`` becomes a multiplication of ``s``.
 4. ``alpha = rne(sum over i of (I(x_i) I(k_i) + Q(x_i) Q(k_i)), 15)``.
 5. ``d = s1 + 256 alpha``. If ``d < 2^11`` the update is skipped: ``M``, ``s``
    and ``p`` keep their values, ``SKIPS`` counts it and the sticky flag
-   ``UPDATE_SKIPPED`` is set. From release 1.1, a skip with ``AUTO_RESEED``
-   set also makes a reseed pending (section 5.5).
+   ``UPDATE_SKIPPED`` is set. A skip with ``AUTO_RESEED`` set also makes a
+   reseed pending (section 5.5).
 6. ``(y, e) = recip(d)`` (section 5.4).
 7. ``g_i = rne(k_i y, 18)`` for each part.
 8. For ``i < j``: ``I(N_ij) = sat(I(M'_ij) - I(t_ij), 18)`` and
@@ -270,14 +271,13 @@ exponent ``e`` with ``1 / v`` close to ``y 2^-(18 + e)``.
 The reciprocal is never given a value below 1: the update skips at
 ``d < 2^11`` and the weight job does not divide by ``q <= 0``.
 
-5.5 Automatic reseed (release 1.1)
-----------------------------------
+5.5 Automatic reseed
+--------------------
 
-Release 1.1 (ECO 1) lets the block reseed the inverse on its own after a
-skipped update. The setting is ``AUTO_RESEED``, bit 3 of ``CONTROL``. Like
-``ENABLE`` it is carried by every command and takes effect in step 1 of a
-slot. ``STATUS`` bit 11 mirrors the core's active value (interface document,
-section 4.4).
+The block can reseed the inverse on its own after a skipped update. The
+setting is ``AUTO_RESEED``, bit 3 of ``CONTROL``. Like ``ENABLE`` it is
+carried by every command and takes effect in step 1 of a slot. ``STATUS``
+bit 11 mirrors the core's active value (interface document, section 4.4).
 
 An update that is skipped for ``d < 2^11`` in a slot whose active
 ``AUTO_RESEED`` is 1 makes a reseed pending. ``SKIPS`` counts the skip and
@@ -370,8 +370,8 @@ Register              After the skip and the reseed
 
 While ``AUTO_RESEED`` stays 1, each skip is followed by one reseed at the
 next tick, so ``SKIPS`` counts the automatic reseeds, except one whose
-consuming slot also takes a ``CLEAR``. Release 1.1 adds no counter, and
-``STATUS`` bit 11 is its only new status field.
+consuming slot also takes a ``CLEAR``. The automatic reseed has no counter of
+its own, and ``STATUS`` bit 11 is its only status field.
 
 6. Weight job
 =============
@@ -410,8 +410,8 @@ one output beat, 25 cycles after the cycle in which it was accepted, with
 Software writes the configuration and both steering vectors into shadow
 registers in the ``pclk`` domain and commits them. A commit copies the whole
 shadow set to ``clk_core``, where it takes effect in step 1 of the next slot.
-A command carries the adaptation enable, the reseed and clear requests and,
-from release 1.1, ``AUTO_RESEED``, and takes effect at the same point.
+A command carries the adaptation enable, the reseed and clear requests and
+``AUTO_RESEED``, and takes effect at the same point.
 Commits and commands that arrive in the same slot boundary take effect
 together. ``COMMIT_TICK`` and ``COMMAND_TICK`` hold the index of the tick at
 which the last one took effect.
@@ -444,7 +444,7 @@ Field               Meaning       Reset       Range used
 ``LOAD_MIN``        least load    0x10000     any (0 gives a load of at least
                                               the trace's share)
 ``ENABLE``          adaptation    1           0 or 1
-``AUTO_RESEED``     reseed after  0           0 or 1 (release 1.1)
+``AUTO_RESEED``     reseed after  0           0 or 1
                     a skip
 ``STEER0``,         steering      0           any
 ``STEER1``
@@ -632,11 +632,10 @@ multi-bit value passes through a synchronizer.
 Channel        Direction            Content
 =============  ===================  ============================================
 commit         ``pclk`` to core     shadow configuration and steering vectors
-command        ``pclk`` to core     enable, reseed, clear, and from release 1.1
-                                    ``AUTO_RESEED``
+command        ``pclk`` to core     enable, reseed, clear and ``AUTO_RESEED``
 status         core to ``pclk``     counters, flags, trace, update cycles, tick
-                                    indexes, and from release 1.1 the active
-                                    ``AUTO_RESEED``, sampled continuously
+                                    indexes and the active ``AUTO_RESEED``,
+                                    sampled continuously
 window read    ``pclk`` to core     one window word with its sequence number
                and back
 =============  ===================  ============================================
@@ -762,3 +761,21 @@ Full scan uses eight chains (``scan_in[7:0]``, ``scan_out[7:0]``). Each
 chain holds flops of one clock, and the ``pclk`` flops form their own chain.
 Clock gates take ``scan_en`` as their test enable. ASAP7 scan flops have only
 an inverted output, so every chain inverts at each flop.
+
+14. Revision history
+====================
+
+The releases of the block are listed in the following table. Release 1.0
+reads ``CONTROL`` bit 3 and ``STATUS`` bit 11 as 0, and ``ID`` is the same
+in every release (interface document, section 4.8).
+
+=======  ===============================================================
+Release  Change
+=======  ===============================================================
+1.0      first release
+1.0.1    same layout as 1.0, no change of function
+1.1      ``AUTO_RESEED`` added (section 5.5) by an ECO (ECO 1) on the
+         layout of 1.0.1
+1.2      ECO 1 folded into the sources and the block rebuilt from RTL on
+         the same floorplan, no change of function
+=======  ===============================================================

@@ -9,11 +9,12 @@ Libourne-BF testbench
 1. Testbench
 ============
 
-The testbench ``lbf_tb`` drives the block ``libourne_bf`` through its pins
-and checks every output in every cycle. It was written from the
-specification and the interface document alone and never refers to signals
-inside the design. The expected beams and most expected register values come
-from the cases in ``tests/cases``, which the reference model writes. The
+The testbench ``lbf_tb`` drives the block ``libourne_bf`` through its pins and
+checks every output in every cycle. It was written from the specification and
+the interface document alone and never refers to signals inside the design.
+The expected beams and most expected register values come from the cases in
+``tests/cases``, which the reference model writes (``model/gen_cases.py``, and
+``model/gen_auto_reseed_cases.py`` for the three cases of section 8). The
 testbench adds checks of its own where a case file cannot express them: the
 acceptance of each beat, the APB protocol, ``irq``, the covariance windows,
 and everything around the two resets.
@@ -144,6 +145,9 @@ Plusargs                            Case         Content
 ``+test=reset_apb``                 workload     ``presetn`` alone (section 2.4)
 ``+test=reset_both``                workload     both resets together (section 2.5)
 ==================================  ===========  ==================================================
+
+Five of these runs go on with the automatic reseed checks of section 8
+after the content given here.
 
 The ``irq`` mask probe stops the stream, reads the sticky flags and writes
 each ``IRQ_MASK`` bit alone, all four and none, checking ``irq`` after each.
@@ -556,10 +560,10 @@ case plays them from reset before its own reseed. The RTL reads ``SKIPS`` 1,
 stimulus and its output checks are given in the scan and reset checks
 document, section 2. Besides the outputs, ``tb/fourstate_tb.sv`` samples by
 hierarchical name every register that the RTL resets and both reset
-synchronizers, 196 registers in all, at every falling edge of their own clock
-from the release of their reset pin to the end of the run. A register that is unknown in any sample fails the check and is
-reported once, with its name and time. The block outputs are left to the
-output checks. The check also fails unless exactly 196 registers were
+synchronizers, 200 registers in all, at every falling edge of their own clock from the release of their reset pin to
+the end of the run. A register that is unknown in any sample fails the check
+and is reported once, with its name and time. The block outputs are left to
+the output checks. The check also fails unless exactly 200 registers were
 sampled, so that a list cut short or never sampled cannot pass.
 
 The registers are listed in the following table. A lane stands for both
@@ -597,7 +601,8 @@ Unit                         Clock     Registers
                                        ``st_skips``, ``st_flag_skip``,
                                        ``st_update_cycles``, ``inv0_ren``,
                                        ``inv1_ren``, ``read0_valid_q``,
-                                       ``read1_valid_q``
+                                       ``read1_valid_q``, ``auto_reseed_q``,
+                                       ``auto_reseed_pending_q``
 lane                         clk_core  ``valid``, ``first``, ``last``, ``conj``,
                              gated     ``round`` and ``shift`` of the
                                        ``operand_``, ``part_`` and ``product_``
@@ -620,7 +625,7 @@ lane                         clk_core  ``valid``, ``first``, ``last``, ``conj``,
                                        ``commit_pending``, ``command_ack_c``,
                                        ``command_pending``, ``command_enable``,
                                        ``command_reseed``, ``command_clear``,
-                                       ``win_busy_c``, ``win_ack_c``,
+                                       ``command_auto_reseed``, ``win_busy_c``, ``win_ack_c``,
                                        ``win_rd_start``, synchronizers
                                        ``u_sync_apb_rst``, ``u_sync_status_ack``,
                                        ``u_sync_commit_req``,
@@ -635,7 +640,7 @@ lane                         clk_core  ``valid``, ``first``, ``last``, ``conj``,
                                        ``irq_mask``, ``win_addr_p``,
                                        ``commit_start_p``, ``command_start_p``,
                                        ``command_enable_p``, ``command_reseed_p``,
-                                       ``command_clear_p``
+                                       ``command_clear_p``, ``command_auto_reseed_p``
 ``u_cdc``, pclk side         pclk      ``status_ack_p``, ``status_live_p``,
                                        ``status_mirror_p``, ``commit_req_p``,
                                        ``command_req_p``, ``win_wait_p``,
@@ -645,6 +650,12 @@ lane                         clk_core  ``valid``, ``first``, ``last``, ``conj``,
                                        ``u_sync_commit_ack``,
                                        ``u_sync_command_ack``, ``u_sync_win_ack``
 ===========================  ========  ==============================================
+
+The four registers with a reset that ``AUTO_RESEED`` adds
+(``u_apb_regs.command_auto_reseed_p``, ``u_cdc.command_auto_reseed``,
+``u_sched.auto_reseed_q`` and ``u_sched.auto_reseed_pending_q``) joined the
+list in release 1.2. Until then only the netlist mode of the check watched
+them (scan and reset checks, section 3.5).
 
 Registers without a reset are left out. The data paths of every unit have
 none, and the other unreset registers are listed with the reason in the
@@ -679,10 +690,18 @@ Job registers        rows, beams, shifts and memory          written while a job
 5.1 Runs and failures seen
 --------------------------
 
-``make fourstate`` on the RTL passed with 1,334 ``clk_core`` and 302
-``pclk`` cycles checked. Its verdict line was::
+``make fourstate`` on the RTL of release 1.0 passed with 1,334 ``clk_core``
+and 302 ``pclk`` cycles checked. Its verdict line was::
 
     FOURSTATE PASSED: no unknown or wrong output in 302 pclk cycles after reset, 196 registers known
+
+On the RTL of release 1.2, with the four ``AUTO_RESEED`` registers on the
+list, the same cycles were checked and the verdict ended in ``200 registers
+known``. A copy of ``lbf_sched.sv`` in which ``auto_reseed_pending_q`` keeps
+its value in reset failed with ``1 of 200 registers unknown after reset``
+and ``u_sched.auto_reseed_pending_q unknown after reset`` at 58.240 ns, the
+release of ``rst_core_n``, with no output error. The testbench of release
+1.0, run by hand on the same copy, passed with 196 registers known.
 
 The check was also run on the bad inputs of the following table. The changed
 RTL files were copies in the build folder, given to ``FOURSTATE_REPLACE``,
@@ -718,14 +737,15 @@ Before the registers were watched, the copy without the reset of
 6. Results
 ==========
 
-The run times of the following table come from the bench check of
-``signoff run signoff/libourne_bf.toml -j 4 --only design,bench --out
+The run times of the following table come from the bench check of ``signoff
+run signoff/libourne_bf.toml -j 4 --only design,bench --out
 build/signoff-tb-resets``, which builds the bench in Verilator 5.046 at
-``-O1``, on the shared machine with other runs on it. The runs used the RTL
-in ``rtl/``, the testbench with the reset sweeps of sections 2.3 to 2.6 and
-the cases written by ``python3 model/gen_cases.py``. The CPU time is the one
-that Verilator reports at the end of each run. The earlier figures are those
-of the bench check at ``-j 2`` with the testbench of the setup-phase sweep.
+``-O1``, on a machine with other runs on it. The runs were made on the sources
+of release 1.0.1, before ``AUTO_RESEED`` was added: its RTL, the testbench
+with the reset sweeps of sections 2.3 to 2.6 and the cases written by
+``python3 model/gen_cases.py``. The CPU time is the one that Verilator reports
+at the end of each run. The earlier figures are those of the bench check at
+``-j 2`` with the testbench of the setup-phase sweep.
 
 ==================================  ==========  ==========  ==============  ==============  ========
 Run                                 CPU time    Earlier     Simulated time  Earlier         Result
@@ -964,35 +984,41 @@ effect                                  tick's beat, and no run places a drop
                                         there
 ======================================  ======================================
 
-8. ECO 1
-========
+8. Automatic reseed checks
+==========================
 
-Release 1.1 (ECO 1) adds ``AUTO_RESEED``, bit 3 of ``CONTROL``, with which an
-update skipped for ``d < 2^11`` makes a reseed pending for step 2 of the next
-slot, and ``STATUS`` bit 11, which mirrors the core's active setting
-(specification, section 5.5). The release testbench is not changed. Its ECO 1
-checks are kept as ``eco/tb.patch``, which ``make eco1-source`` applies to the
-copy in ``build/eco1/src``, and the cases they need are kept in
-``eco/cases``, which the same target copies into the copy's ``tests/cases``.
-The copy's design file keeps the twelve plusargs of section 2. The checks join
-five of its runs and start after the release part of each run, which is
-unchanged.
+With ``AUTO_RESEED`` (``CONTROL`` bit 3) set, an update skipped for
+``d < 2^11`` makes a reseed pending for step 2 of the next slot, and
+``STATUS`` bit 11 mirrors the core's active setting (specification, section
+5.5). The testbench checks this in five of the twelve runs of section 2.
+Each of them first plays its base part, the run as section 2 gives it, in
+which bit 3 is never set, and then the checks of this section. Their three
+cases are kept in ``tests/cases`` with the others. The testbench reads that
+folder by default, because sign-off runs the bench from the project root,
+and ``+cases=DIR`` names another folder. ``+error_limit=N`` sets the error
+count at which a run stops, 20 by default, and was used only for the runs on
+wrong designs of section 8.4.
 
-The patched testbench reads its cases from ``build/eco1/src/tests/cases``,
-because sign-off runs the bench from the project root, and that folder holds
-the release cases as well. ``+cases=DIR`` names another folder.
-``+error_limit=N`` sets the error count at which a run stops, 20 by default,
-and was used only for the runs on wrong designs of section 8.4.
+The checks were written for release 1.1, which kept them as a testbench patch
+and ran them on a patched copy of the sources in ``build/eco1/src``. Every run
+of sections 8.3 and 8.4 was made with the testbench and cases of that copy, on
+its RTL or on the wrong designs of section 8.4. The copy's ``rtl/``, ``tb/``,
+``model/`` and ``tests/cases`` equal the sources of release 1.2, except that
+its testbench read its cases from ``build/eco1/src/tests/cases`` by default
+(``runs/fold_diff.txt``). Since that comparison the case generator has moved
+into ``model/``, and the header line of the cases' ``README.txt`` files has
+changed with it.
 
 8.1 Cases
 ---------
 
-The cases of the following table are written by ``python3
-eco/auto_reseed_cases.py`` with the reference model of the copy, so
-``make eco1-source`` must run first. ``--check`` compares the committed files
-with a fresh generation and fails on any difference. The cycle count is taken
-as in the case file format, at a spacing of 16 with 600 cycles for each op
-group.
+The cases of the following table are written into ``tests/cases`` by
+``python3 model/gen_auto_reseed_cases.py`` from the reference model. Each
+``README.txt`` starts with a line that names the generator, which
+``model/tests/test_cases.py`` checks. ``--check`` compares the committed
+files with a fresh generation and fails on any difference. The cycle count
+is taken as in the case file format, at a spacing of 16 with 600 cycles for
+each op group.
 
 =============  =====  ===  =======  ===========  ===============================================
 Case           Beats  Ops  Outputs  Cycles       Contents
@@ -1035,10 +1061,15 @@ second skip's consuming slot reach the beams, and the third reseed takes the
 trace of the window closed in its skip's slot (``T`` = 29,188,388, a load of
 114,017 against ``LOAD_MIN`` 65,536).
 
+On the release 1.2 sources at commit ``8789a96``, ``--check`` passed
+(``CASES MATCH: 3 cases``), and a fresh generation into another folder
+printed the counts of the table above and equalled ``tests/cases`` file for
+file.
+
 8.2 Checks
 ----------
 
-The checks of the following table are added. Each run plays its release part
+The checks are listed in the following table. Each run plays its base part
 first.
 
 ==============================  ===========  ======================================================
@@ -1086,24 +1117,27 @@ both resets, reseed pending     reset_both   ``CONTROL`` 0x001, ``STATUS`` 0x004
                                              ones outside its fields reads 0x009
 ==============================  ===========  ======================================================
 
-The findings of the ECO 1 review are covered as the last column of the design
-review, section 4, gives.
+For each finding of the review of ``AUTO_RESEED``, the last column of the
+design review, section 4, names the run and check that address it.
 
 8.3 Results
 -----------
 
+.. TODO(release-1.2-figure): bench, coverage and mutation results of the release 1.2 sources (run name, runs passed, lines and branches, mutants caught)
+
+The runs of this section were made for release 1.1 on its patched copy.
 ``signoff run build/eco1/libourne_bf_eco1.toml --only design,bench -j 4 --out
-build/eco1-bench-tb``, on the copy made by ``make eco1-source`` with the RTL,
-model and testbench patches, passed the design check (14 of 14 items) and
-the bench check (16 of 16 items), with ``BENCH PASS`` in all twelve runs. It
-printed the figures of section 2.1 unchanged: ``sample_cycles`` 16,
-``latency_min_cycles`` and ``latency_max_cycles`` 25, ``update_cycles`` 107
-and ``lanes`` 2. The machine carried other runs. The run times are given in
-the following table, with the simulated time of the same runs in the bench
-check of section 6, whose release part is the same.
+build/eco1-bench-tb``, on the copy made by that release's ``make
+eco1-source`` with the RTL, model and testbench patches, passed the design
+check (14 of 14 items) and the bench check (16 of 16 items), with ``BENCH
+PASS`` in all twelve runs. It printed the figures of section 2.1 unchanged:
+``sample_cycles`` 16, ``latency_min_cycles`` and ``latency_max_cycles`` 25,
+``update_cycles`` 107 and ``lanes`` 2. The machine carried other runs. The
+run times are given in the following table, with the simulated time of each
+base part from the bench check of section 6, which ran the same base parts.
 
 ==================================  ==========  ==============  ==============
-Run                                 CPU time    Simulated time  Release part
+Run                                 CPU time    Simulated time  Base part
 ==================================  ==========  ==============  ==============
 ``+test=workload``                  0.51 s      82 us           82 us
 ``+test=swap_edges +spacing=16``    0.06 s      11 us           11 us
@@ -1120,11 +1154,12 @@ Run                                 CPU time    Simulated time  Release part
 Total                               11.6 s      2,059 us        1,842 us
 ==================================  ==========  ==============  ==============
 
-The ECO 1 checks add 217 us of simulated time, 12% of the release runs'
-1,842 us, and the five runs that carry them took 4.2 s of the 11.6 s of CPU
-time. An earlier bench check of the same testbench, made before the last part
-of ``auto_requests`` was added and with more load on the machine, gave 18.1 s
-in all, so these CPU times move with the load by more than the checks add.
+The checks of this section added 217 us of simulated time, 12% of the base
+parts' 1,842 us, and the five runs that carry them took 4.2 s of the 11.6 s
+of CPU time. An earlier bench check of the same testbench, made before the
+last part of ``auto_requests`` was added and with more load on the machine,
+gave 18.1 s in all, so these CPU times move with the load by more than the
+checks add.
 
 The sweeps gave the outcomes of the following table in the bench check. The
 offset of the boundary depends on the phase of the clocks at each step.
@@ -1144,10 +1179,10 @@ after the release of the core reset that refused its first write.
 The coverage check of the same copy (``signoff run
 build/eco1/libourne_bf_eco1.toml --only design,bench,coverage -j 4 --out
 build/eco1-bench-cov``) passed with 99.71% of lines (1,395 of 1,399) and
-99.46% of branches (549 of 552). The points not reached are those of the
-release in section 6: four lines of ``lbf_lane.sv`` and three branches, two in
+99.46% of branches (549 of 552). The points not reached are those of release
+1.0.1 in section 6: four lines of ``lbf_lane.sv`` and three branches, two in
 ``lbf_lane.sv`` and one in ``lbf_update_ctrl.sv``. Every line and branch that
-the RTL patch adds was reached.
+``AUTO_RESEED`` adds to the RTL was reached.
 
 The five runs that carry the checks passed again in Verilator with the bench
 built by hand from the copy, from random register states
@@ -1158,17 +1193,18 @@ the same sweep outcomes.
 8.4 Checks seen failing
 -----------------------
 
-Each check was seen to fail on the release RTL or on a copy of the patched
-RTL with one change, kept in ``build/eco1-tb-work``. The bench was built by
-hand with Verilator at ``-O1`` from the copy's testbench and the RTL in
-question, and each run was started as ``bench +verilator+seed+1 +test=RUN
+For release 1.1, each check was seen to fail on the RTL of release 1.0.1,
+which has no ``AUTO_RESEED``, or on a copy of the patched RTL with one
+change, kept in ``build/eco1-tb-work``. The bench was built by hand with
+Verilator at ``-O1`` from the copy's testbench and the RTL in question, and
+each run was started as ``bench +verilator+seed+1 +test=RUN
 +error_limit=100000 +period_ns=0.909`` from the project root, so that every
-check of the run was reached. The release RTL failed all five runs and passed
-the other seven. Its first failing line of each check is given in the
-following table.
+check of the run was reached. The RTL of release 1.0.1 failed all five runs
+and passed the other seven. Its first failing line of each check is given in
+the following table.
 
 ==============================  ===========  ============================================================
-Check                           Run          First failing line on the release RTL
+Check                           Run          First failing line on the RTL of release 1.0.1
 ==============================  ===========  ============================================================
 case ``auto_skip``              silent       ``case auto_skip op 21: read of 014 gave 00000001 pslverr
                                              0, expected 00000009``, then 190 output beats
@@ -1192,9 +1228,9 @@ both resets, reseed pending     reset_both   ``CONTROL written with ones outside
                                              014 gave 00000001, expected 00000009``
 ==============================  ===========  ============================================================
 
-On the release RTL the core reset and both resets find no reseed pending,
-so those checks fail there only on ``CONTROL`` bit 3. The copies of the
-following table, each with one change to ``lbf_sched.sv`` or
+On the RTL of release 1.0.1 the core reset and both resets find no reseed
+pending, so those checks fail there only on ``CONTROL`` bit 3. The copies of
+the following table, each with one change to ``lbf_sched.sv`` or
 ``lbf_apb_regs.sv`` of the copy, fail the checks on the pending reseed and the
 setting themselves. Every failing run ended with ``BENCH FAIL``.
 
@@ -1234,15 +1270,18 @@ Copy                         Change                                         Fail
 skip comes and the cases also failed for too few checks of the bound
 (``the AUTO_RESEED bound was checked at 0 skips, expected 2 or more``).
 
-The generator was seen to fail on a copy of ``eco/cases`` with one digit of
-``auto_skip/ops.hex`` changed (``FAILED: committed cases differ from the
-model: .../auto_skip/ops.hex``, exit 1) and on the release model (``FAILED:
-the model in . has no AUTO_RESEED, run make eco1-source first``, exit 1).
+In release 1.1 the generator, then kept with the patches, was seen to fail
+on a copy of its cases with one digit of ``auto_skip/ops.hex`` changed (``FAILED: committed cases differ from the
+model: .../auto_skip/ops.hex``, exit 1) and on the model of release 1.0.1,
+which has no ``AUTO_RESEED`` (exit 1). The generator of release 1.2 reads the
+model in ``model/`` and has no such model check. At commit ``8789a96`` its
+``--check`` failed in the same way, with exit 1, on a copy of ``tests/cases``
+in which the last digit of line 5 of ``auto_skip/ops.hex`` was changed.
 
 8.5 Known limits
 ----------------
 
-The ECO 1 checks do not cover the points of the following table.
+The checks of this section do not cover the points of the following table.
 
 ==================================  ==========================================
 Point                               Reason
@@ -1257,16 +1296,18 @@ Setting between tick and skip       ``AUTO_RESEED`` arriving between the
                                     setting sweep falls, at offsets -8 and -4
                                     in the bench check
 Weak window in the skip's slot      not run in the bench, because its load is
-                                    ``LOAD_MIN`` either way. The model test
-                                    covers it at ``LOAD_SHIFT`` 0 and 8
+                                    ``LOAD_MIN`` either way. A model test of
+                                    ``AUTO_RESEED`` checks it at
+                                    ``LOAD_SHIFT`` 0 and 8
 Resets at each offset from a skip   not swept. The resets fall with the
                                     stream stopped and a reseed pending
-Mutants in the new logic            sign-off's mutation check on the ECO
-                                    configuration (run release-1.1) drew the
-                                    release's mutants at their new lines,
-                                    with one exchanged for a mutant of the
-                                    changed ``STATUS`` read (caught), and
-                                    none in the new slot rule of
-                                    ``u_sched``. Its gate-level runs of the
-                                    patched bench passed
+Mutants in the new logic            the sign-off mutation check of release
+                                    1.1's ECO configuration (run
+                                    release-1.1) drew the mutants of release
+                                    1.0.1 at their new lines, with one
+                                    exchanged for a mutant of the changed
+                                    ``STATUS`` read (caught), and none in
+                                    the new slot rule of ``u_sched``. Its
+                                    gate-level runs of the patched bench
+                                    passed
 ==================================  ==========================================
