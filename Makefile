@@ -245,6 +245,19 @@ view-check:
 	fi | tee $(VIEW_CHECK_DIR)/view_check.log; \
 	exit $$status
 
+# Port arcs of these views against those of an earlier release, for the
+# integration notes; VIEWS_BEFORE names the earlier hand-off folder
+VIEWS_BEFORE ?=
+VIEWS_DIFF   ?= $(HANDOFF_WORK)/views_diff.txt
+
+views-diff: $(HANDOFF_DIR)/MANIFEST
+	@test -n "$(VIEWS_BEFORE)" && test -f "$(VIEWS_BEFORE)/MANIFEST" \
+	  || { echo "VIEWS_BEFORE names no hand-off folder with a manifest"; exit 1; }
+	python3 flow/compare_views.py --before $(VIEWS_BEFORE) --after $(HANDOFF_DIR) \
+	  --views $(foreach mode,func shift,$(foreach corner,slow fast,libourne_bf_$(if $(filter shift,$(mode)),shift_)$(corner).lib)) \
+	  > $(VIEWS_DIFF)
+	@grep -E '^libourne_bf' $(VIEWS_DIFF)
+
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
@@ -371,6 +384,18 @@ excerpts: $(MAKE_LOG)
 	  ECO1_READIN_LOG=$(ECO1_READIN_LOG) ECO1_RELEASE_LOG=$(ECO1_RELEASE_LOG) ECO1_RELEASE_DIR=$(ECO1_RELEASE_DIR) \
 	  flow/excerpts.sh $(RUN) $(MAKE_LOG) build
 
+# Sign-off figures of this build beside those of an earlier release:
+# COMPARE_BEFORE holds its label, report.json, mode-func clock check log and
+# worst-path excerpt
+COMPARE_BEFORE ?=
+COMPARE_OUT    ?= runs/release_compare.rst
+
+release-compare:
+	@test $(words $(COMPARE_BEFORE)) -eq 4 || { echo "COMPARE_BEFORE needs four words"; exit 1; }
+	python3 flow/compare_releases.py --before $(COMPARE_BEFORE) \
+	  --after $(RUN) build/signoff/libourne_bf/report.json $(FLOW_BUILD)/check_clocks_func.log \
+	  runs/libourne_bf_worst_paths.txt --out $(COMPARE_OUT)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -394,7 +419,7 @@ ci-early: ci-flow
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early
 
 .PHONY: floorplan gplace place cts route finish eco gds handoff view-check check-floorplan check-floorplan-final \
-        check-clocks check-vt check-slices early-place ir-estimate picture power-elaborate power-enables \
-        power-timing power-baseline signoff excerpts \
+        views-diff check-clocks check-vt check-slices early-place ir-estimate picture power-elaborate power-enables \
+        power-timing power-baseline signoff excerpts release-compare \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci
 
