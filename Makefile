@@ -314,6 +314,15 @@ picture: $(PICTURE_DEF) $(FLOW_BUILD)/final.def
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/picture_route.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/picture_route.log; exit 1; }
 
+# Setup slack of named paths on the final layout, by default the pclk
+# readback path that ECO 1 lengthened in release 1.1
+PATH_LIST ?= apb_paddr[11] u_apb_regs.apb_prdata[3]$$_SDFF_PP0_/D
+export PATH_LIST
+
+path-slack: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
+	$(PNR) flow/path_slack.tcl > $(FLOW_BUILD)/path_slack.log 2>&1 || { tail -n 5 $(FLOW_BUILD)/path_slack.log; exit 1; }
+	@grep '^path slack' $(FLOW_BUILD)/path_slack.log
+
 # ----------------------------------------------------------------------------
 # Power baseline
 # ----------------------------------------------------------------------------
@@ -419,7 +428,7 @@ ci-early: ci-flow
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early
 
 .PHONY: floorplan gplace place cts route finish eco gds handoff view-check check-floorplan check-floorplan-final \
-        views-diff check-clocks check-vt check-slices early-place ir-estimate picture power-elaborate power-enables \
+        views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture power-elaborate power-enables \
         power-timing power-baseline signoff excerpts release-compare \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci
 
