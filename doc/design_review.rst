@@ -145,7 +145,8 @@ specification and the interface document, and the fix of E2 also into the
 RTL and model patches. A bench run named here is a run of the testbench of
 the ECO 1 copy, whose checks are listed in the test plan (testbench document,
 section 8), with the case or check in parentheses. The model tests named are
-those of the patched copy.
+those of the patched copy. Release 1.2 folded the patches into the sources,
+so these checks and tests are now those of the testbench and the model.
 
 .. list-table::
    :header-rows: 1

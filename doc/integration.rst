@@ -17,9 +17,10 @@ east, where the two beams leave. The APB and scan pins lie on the north edge
 and the clock and reset of the core on the south edge.
 
 The block is integrated from the views that ``make handoff`` writes from the
-routed layout. They are listed in the following table. Release 1.1 has the
-same files, written by ``make eco1-handoff`` from the layout of ECO 1;
-section 13 gives what changed for the top.
+routed layout. They are listed in the following table. Every release has
+the same files. Those of release 1.1 were written from the layout of ECO 1
+by a target of that release (section 13), and those of release 1.2 by
+``make handoff`` again (section 14).
 
 ==================================  =============================================
 View                                Contents
@@ -800,3 +801,122 @@ FF (run readin-8): the four instances' port slacks agree with the block's
 own slack less its reconvergence credit within 0.8 ps in the functional
 mode (406 ports) and in shift (16 scan ports), and the routed test top has
 no wiring fault and no rule marker.
+
+14. Release 1.2
+===============
+
+Release 1.2 holds ``AUTO_RESEED`` in its sources and is built again from
+RTL on the floorplan, pins, grid, slices, scan plan and stage scripts of
+release 1.1. Its function is that of release 1.1: the synthesized netlist
+is proved equal to the routed netlist of release 1.1, register by register
+and at every output (run record of release 1.2). ``make handoff`` writes its
+views into ``build/handoff``. The figures of this section are from run
+release-1.2 (``make signoff``) and run readin-9 (``make readin``).
+
+14.1 What changes for the top
+-----------------------------
+
+What the top sees of release 1.2 against release 1.1 is given in the
+following table.
+
+==================================  ==========================================
+Item                                Release 1.2 against release 1.1
+==================================  ==========================================
+Abstract (``libourne_bf.lef``)      byte for byte that of release 1.1 (and
+                                    1.0.1); the hand-off's pin check holds
+                                    it to the pin list of release 1.1
+Ports of the netlists               the same names, directions and widths
+Register map                        the same
+Scan chains                         new lengths and polarities, since the
+                                    flops are placed and stitched again
+                                    (section 14.2)
+Functional and shift views          every port's arcs moved, by up to
+                                    130.4 ps at SS (section 14.3)
+Self-contained SDC files            same budgets, new budget reference
+                                    registers (section 14.3)
+Clock tree                          ``clk_core`` insertion 218.0 ps and skew
+                                    24.8 ps at SS, against 211.5 ps and
+                                    22.5 ps
+==================================  ==========================================
+
+14.2 Scan chains
+----------------
+
+The chains of release 1.2, as the scan flush check traced them on the
+routed netlist, are given in the following table beside those of release
+1.1.
+
+=====  ==========  ==============  ==============  ==================
+Chain  Clock       Flops, 1.1      Flops, 1.2      ``scan_out``, 1.2
+=====  ==========  ==============  ==============  ==================
+0      clk_core    1,435           1,436           as driven (was
+                                                   inverted)
+1      clk_core    1,436           1,436           as driven
+2      clk_core    1,438           1,436           as driven
+3      clk_core    1,437           1,437           inverted
+4      clk_core    1,436           1,436           as driven
+5      clk_core    1,436           1,436           as driven
+6      clk_core    1,436           1,437           inverted (was as
+                                                   driven)
+7      pclk        1,726           1,726           as driven
+=====  ==========  ==============  ==============  ==================
+
+A tester program of release 1.1 must be written again for the new lengths
+and the polarity of ``scan_out[0]`` and ``scan_out[6]``. The shift budgets
+of section 9.2 are unchanged.
+
+14.3 Timing views
+-----------------
+
+``make views-diff VIEWS_BEFORE=...`` compares the largest entry of each port
+arc of the views of release 1.2 with that of release 1.1, pin by pin. With
+every cell placed again, 702 arcs of the functional view at SS and 665 at
+FF moved by more than 1.0 ps. The largest moves are given in the following
+table in ps.
+
+==============================  ========  ===========  ===========  ===========
+Arc                             Corner    Release      Release      Change
+                                          1.1          1.2
+==============================  ========  ===========  ===========  ===========
+``apb_pwdata[26]`` setup        SS        133.4        263.8        +130.4
+``apb_paddr[11]`` setup         SS        1,049.9      937.8        -112.1
+``m_axis_tdata[60]`` clock to   SS        655.3        745.7        +90.4
+output
+``m_axis_tdata[53]`` clock to   SS        732.4        779.6        +47.2
+output
+``s_axis_tdata[66]`` hold       SS        72.7         117.5        +44.7
+``s_axis_tdata[66]`` hold       FF        73.2         87.2         +14.0
+``apb_pwdata[26]`` setup        FF        77.4         128.2        +50.7
+``pclk`` minimum period         SS        1,429.2      1,490.4      +61.2
+``clk_core`` minimum period     SS        886.9        896.7        +9.9
+==============================  ========  ===========  ===========  ===========
+
+The APB logic was placed again, and its address setup arcs fell by up to
+112.1 ps while the write-data arcs grew by up to 130.4 ps. The
+longest APB input setup arc, 937.8 ps at SS, with the input budget of
+2,000 ps fits the 4,000 ps ``pclk`` period with about 1 ns to spare. The
+longest beam clock-to-output arc, 779.6 ps at SS, includes the block's clock
+insertion, and sign-off timed every output against its 450 ps budget with
+140.5 ps to spare. The sample inputs' hold arcs grew by up to 44.7 ps at SS
+and 14.0 ps at FF, where the largest is 87.8 ps (``s_axis_tdata[89]``). The top must time its
+sample wires with the new views.
+
+The self-contained SDC files keep every budget. Their reference registers
+are now ``u_sched.u_recip.divisor_delay[42]`` for ``clk_core`` and
+``u_cdc.status_mirror_p[294]`` for ``pclk``.
+
+The view check of section 12 passed on the views of release 1.2, with
+these largest differences in ps: ``s_axis`` -0.26 (SS) and -0.29 (FF),
+``m_axis`` +0.55 and +0.39, ``apb_in`` -0.42 and -0.44, ``apb_out`` +0.47
+and +0.29, ``irq`` +0.44 and +0.24, ``scan_in`` -0.03 and -0.04,
+``scan_out`` +0.68 and +0.43.
+
+14.4 Read-in
+------------
+
+``make readin`` runs the read-in of section 11 on the views of release 1.2
+(run readin-9). Every check passed in both modes, at SS and FF: the four
+instances' port slacks agree with the block's own slack less its
+reconvergence credit within 0.8 ps in the functional mode (406 ports) and
+0.7 ps in shift (16 scan ports), and the routed test top has no wiring
+fault and no rule marker.
