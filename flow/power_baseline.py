@@ -625,14 +625,19 @@ def main():
         rows.append((unit, int(candidate["bits"]), enables, f"{weighted * 100:.1f}", mw(candidate["clock_pin"]),
                      mw(candidate["saving"]), mw(saving),
                      "-" if "worst_slack" not in candidate else f"{candidate['worst_slack']:.1f}"))
-        candidates.append((saving, f"gate the ungated enable registers of {unit} ({enables} enables)"))
+        candidates.append((saving, f"gate the ungated enable registers of {unit} "
+                                   f"({enables} {'enable' if enables == 1 else 'enables'})"))
     lines += table(["Unit", "Flops", "Enables", "Duty (%)", "Clock pins (mW)", "Idle share (mW)",
                     "Less gates (mW)", "Data slack (ps)"], rows, "lrrrrrrr")
     lines += [""]
 
+    macro_savings = [saving for saving, text in candidates if text.startswith("gate ``") and saving > 0.1e-3]
     lines += ["6. Ranked changes", "=" * 17, "",
               "The changes are ranked by their estimated saving at the workload in the following table. A "
-              "negative figure means the gates would cost more than they save.", ""]
+              "negative figure means the gates would cost more than they save. The "
+              f"{len(macro_savings)} register-file clock pins whose port is idle most of the time would save "
+              f"{sum(macro_savings) * 1e3:.1f} mW together, {sum(macro_savings) * 1e3 / total_mw * 100:.0f}% of "
+              "the block's power at the workload.", ""]
     rows = [(rank, text, f"{saving * 1e3:.3f}") for rank, (saving, text) in
             enumerate(sorted(candidates, reverse=True), 1)]
     lines += table(["Rank", "Change", "Saving (mW)"], rows, "rlr")
