@@ -85,8 +85,8 @@ def figures(report_path, clocks_path, worst_path):
 def show(value):
     if isinstance(value, str):
         return value
-    if float(value).is_integer():
-        return f"{int(value):,}"
+    if isinstance(value, int):
+        return f"{value:,}"
     return f"{value:.2f}" if abs(value) < 100 else f"{value:,.1f}"
 
 
@@ -111,7 +111,7 @@ def main():
              rule]
     for name in names:
         old, new = before[name], after[name]
-        change = "" if isinstance(old, str) else show(new - old) if new != old else "0"
+        change = "" if isinstance(old, str) else show(round(new - old, 6)) if new != old else "0"
         if change and change not in ("0",) and not change.startswith("-"):
             change = "+" + change
         lines.append("  ".join([name.ljust(widths[0]), show(old).rjust(widths[1]), show(new).rjust(widths[2]),
