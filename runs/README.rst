@@ -43,6 +43,8 @@ release-1.1-a     GDS, sign-off,  5ed3e2d        +29.4   0       +8.4    \-     
 release-1.1       GDS, sign-off,  0b410e0        +29.4   0       +8.4    \-        0      10,703    eco1.rst
                   ECO and its
                   sign-off
+release-1.2-a     GDS, sign-off   fade2ca        +21.2   0       +7.2    0         0      10,715    release_1.2.rst
+release-1.2       GDS, sign-off   0e0402b        +21.2   0       +7.2    0         0      10,715    release_1.2.rst
 ================  ==============  =============  ======  ======  ======  ========  =====  ========  =====================
 
 ``synth-1`` is the first synthesis of the full RTL (63,129 cells, slack of
@@ -61,7 +63,10 @@ after the fixes of the run record of ECO 1, ``release-1.1-a`` and
 ``release-1.1`` whole runs of ``make signoff`` that build the release and
 the ECO and sign off both; their row gives the ECO layout, whose release
 part equals release-1.0.1. The ECO stage routes incrementally and has no
-global-route overflow figure.
+global-route overflow figure. ``release-1.2-a`` and ``release-1.2`` are
+whole runs of ``make signoff`` on the sources of release 1.2, which build
+the block again from RTL; the first failed sign-off's ``record`` alone, and
+both gave the same netlist and DEF.
 
 2. Other runs
 =============
@@ -105,30 +110,51 @@ drc-eco1-4 to     0b410e0        six more draws on the same layout, all      eco
 drc-eco1-9                       passed
 readin-8          0b410e0        release 1.1 views (``make eco1-readin``),   eco1.rst
                                  both modes, every check passed
-release-check-    0b410e0        ``signoff run                               eco1.rst
-1.1                              signoff/libourne_bf_eco1.toml --release``:
-                                 SIGNOFF PASS
+release-check-    0b410e0        ``signoff run ... --release`` on the ECO    eco1.rst
+1.1                              configuration: SIGNOFF PASS
+record-1.2        fade2ca        ``signoff run --record`` on the             release_1.2.rst
+                                 build of release-1.2-a: SIGNOFF PASS,
+                                 20 figures written
+record-1.2-b      0e0402b        ``signoff run --record`` on the             release_1.2.rst
+                                 build of release-1.2: SIGNOFF PASS,
+                                 the same 20 figures
+readin-9          0e0402b        release 1.2 views, both modes, every        release_1.2.rst
+                                 check passed
+release-check-    0e0402b        ``signoff run --release``: SIGNOFF PASS     release_1.2.rst
+1.2
+equiv-1.1         0e0402b        synthesis of release 1.2 against the        release_1.2.rst
+                                 routed netlist of release-1.1:
+                                 equivalent
+power-1.2         0e0402b        ``make power-baseline`` on the build of     power.rst
+                                 release-1.2
 ================  =============  ==========================================  ==================
 
 3. Excerpts
 ===========
 
-``signoff_release-1.0.1.txt`` holds the project's own checks, the verdict
-lines and the figures of release-1.0.1 with its read-in and release run,
-``signoff_release-1.txt`` those of release-1, and ``signoff_final.txt``
-those of signoff-4. ``signoff_release-1.1.txt`` holds the release part of
-release-1.1, and ``signoff_eco1_release-1.1.txt`` its ECO part: the stage's
-summary, the project's checks, the verdict lines and figures of the ECO
-configuration, with readin-8 and release-check-1.1. ``eco1_worst_paths.txt``
-holds the worst paths of the ECO's sign-off timing reports, and
-``eco1_region.png`` (``make eco1-picture``) the cells that the ECO added.
+``signoff_release-1.2.txt`` holds the project's own checks, the verdict
+lines and the figures of release-1.2 with its read-in and release run.
 ``libourne_bf_route.txt`` holds the per-stage timing, the global-route
 usage and the router, antenna and ECO results of the release layout,
 ``libourne_bf_slices.txt`` the head of the slice report and
 ``libourne_bf_worst_paths.txt`` the worst paths of the release's sign-off
-timing reports. These three were last written from release-1.1, and differ
-from those of release-1.0.1 only in the run and commit of their first
-line. All are written by ``make excerpts`` (``flow/excerpts.sh``) from
-the log of ``make signoff`` and the build folder. ``libourne_bf_floorplan.png`` shows the placed layout
-with the register files and the M9 straps, and ``libourne_bf_route.png`` the
-routed clock nets; both are written by ``make picture``.
+timing reports. These three were last written from release-1.2. All are
+written by ``make excerpts`` (``flow/excerpts.sh``) from the log of ``make
+signoff`` and the build folder. The excerpts of earlier releases stay as
+they were written: ``signoff_release-1.1.txt`` and
+``signoff_eco1_release-1.1.txt`` (release 1.1 and its ECO configuration,
+with ``eco1_worst_paths.txt`` and ``eco1_region.png``),
+``signoff_release-1.0.1.txt``, ``signoff_release-1.txt`` and
+``signoff_final.txt`` (signoff-4).
+
+``release_compare.rst`` (``make release-compare``) sets the sign-off
+figures of release-1.2 beside those of release-1.1, and
+``views_diff_release-1.2.txt`` holds the largest moves of the port arcs of
+the views of release 1.2 against those of release 1.1 (``make
+views-diff``). ``power.rst`` (``make power-baseline``) is the power
+baseline of release-1.2. ``fold_diff.txt`` (``flow/fold_diff.py``) shows
+the folded sources of release 1.2 equal to ECO 1's patched copy, and
+``pin_check.txt`` the pin check of the abstract with a failure on a moved
+pin. ``libourne_bf_floorplan.png`` shows the placed layout of release 1.2
+with the register files and the M9 straps, and ``libourne_bf_route.png``
+the routed clock nets; both are written by ``make picture``.
