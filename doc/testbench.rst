@@ -553,6 +553,54 @@ case plays them from reset before its own reseed. The RTL reads ``SKIPS`` 1,
 ``UPDATES`` 17 and ``UPDATE_SKIPPED`` set, and survivor 100 reads ``SKIPS``
 0, ``UPDATES`` 0x12 and ``STATUS`` 0x05, so the run fails on it.
 
+4.3 Review draws of release 1.2
+-------------------------------
+
+Two more draws were run on the release 1.2 sources, with ``--seed 2`` and
+``--seed 3`` (``signoff run signoff/libourne_bf.toml --only mutants``, runs
+mutants-1.2-s2 and mutants-1.2-s3). Both passed the bars, with 27 of 30
+and 18 of 20 caught in the first and 27 of 30 and 17 of 20 in the second,
+and left the eleven survivors of the following table. None has a better
+test yet. The reading in the last column is a first one from the RTL, not a
+proof.
+
+========  ==============================================  =============================================
+Survivor  Mutant                                          First reading
+========  ==============================================  =============================================
+s2-7      ``lbf_weight_ctrl.sv:332``, ``wgt_wen`` stuck   writes outside a job go to the idle half and
+          at 1                                            are written over before a swap; no port may
+                                                          see them
+s2-8      ``lbf_recip.sv:161``, bit 14 of                 a low partial product of the second Newton
+          ``g_step[1].partial_2_low`` inverted            step; whether rounding hides it is not known
+s2-19     ``lbf_beam.sv:100``, ``data_valid`` stuck at 1  the beam MAC runs between samples, as in
+                                                          survivor 94 of section 4.1
+s2-90     ``lbf_lane.sv:83``, the reset term of the       the lane clock stays shut in reset while no
+          lane clock gate's enable removed                valid is set; the four-state check of
+                                                          section 5 also passes on it
+s2-92     ``lbf_ingress.sv:126``, bit 22 of               needs 2^22 accepted samples, far beyond any
+          ``st_samples`` stuck at 0                       run
+s3-1      ``lbf_weight_ctrl.sv:402``, bit 27 of the       needs 2^27 swaps
+          ``swaps`` count stuck at 0
+s3-20     ``lbf_update_ctrl.sv:667``, bit 2 of the        not known
+          sticky ``headroom_q`` stuck at 1
+s3-29     ``lbf_sched.sv:287``, bit 25 of ``st_ticks``    needs 2^25 ticks
+          stuck at 0
+s3-100    ``lbf_cdc.sv:272``, the commit payload          the payload follows the shadow registers, which
+          loaded in every ``pclk`` cycle                  differs only if software writes them before
+                                                          the core takes the commit
+s3-101    ``lbf_cdc.sv:359``, the command payload         as s3-100, for ``CONTROL``
+          loaded in every cycle but the request's
+s3-103    ``lbf_cdc.sv:272``, as s3-100 for               as s3-100
+          ``hold_load_min``, loaded in every cycle but
+          the request's
+========  ==============================================  =============================================
+
+The counter bits need a check that does not count up from reset, such as a
+property on the counter's step. The payload mutants need a register write
+that lands between a request and its capture by the core, which the APB
+timing against ``clk_core`` may not allow. s2-8, s2-90 and s3-20 need a
+closer look or a proof as in section 4.1.
+
 5. Four-state reset simulation
 ==============================
 

@@ -127,6 +127,11 @@ equiv-1.1         0e0402b        synthesis of release 1.2 against the        rel
                                  equivalent
 power-1.2         0e0402b        ``make power-baseline`` on the build of     power.rst
                                  release-1.2
+drc-1.2-2 to      0e0402b        extra DRC draws on the release 1.2 layout,  release_1.2.rst
+drc-1.2-5                        all passed, 147 of 216 windows with the
+                                 draw of release-1.2
+mutants-1.2-s2,   0e0402b        review draws of mutants, both passed the    release_1.2.rst
+mutants-1.2-s3                   bars, eleven survivors listed
 ================  =============  ==========================================  ==================
 
 3. Excerpts

@@ -61,6 +61,13 @@ equiv-1.1            ``0e0402b``  ``make equiv-netlists`` against the routed
                                   (section 5)
 power-1.2            ``0e0402b``  ``make power-baseline`` on the build of
                                   release-1.2: ``power.rst``
+drc-1.2-2 to         ``0e0402b``  ``signoff run --only drc --seed 2`` to ``5``
+drc-1.2-5                         on the release-1.2 layout: all passed; with
+                                  the draw of release-1.2 they checked 147 of
+                                  the 216 windows
+mutants-1.2-s2,      ``0e0402b``  ``signoff run --only mutants --seed 2`` and
+mutants-1.2-s3                    ``3``: both passed the bars, eleven
+                                  survivors (test plan, section 4.3)
 ===================  ===========  ==============================================
 
 Between ``fade2ca`` and ``0e0402b`` no input of synthesis or of a layout
@@ -186,4 +193,11 @@ Wire length                     The 5.3% longer routing is read as detour
                                 release 1.1.
 Power baseline                  Analysis only, with the estimates and
                                 limits that ``power.rst`` states.
+DRC windows                     Five draws checked 147 of the 216 windows,
+                                counted by ``flow/drc_windows.py`` from the
+                                window files of each run. 69 windows were in
+                                no draw.
+Mutation review draws           Eleven survivors of the draws with seeds 2
+                                and 3 have no better test yet (test plan,
+                                section 4.3).
 ==============================  ============================================
