@@ -12,65 +12,66 @@ holds five register-file macros and about 63,000 standard cells, on a die of
 
 ![Placed layout: cell density, register files (yellow) and M9 supply straps](runs/libourne_bf_floorplan.png)
 
-**Status: release 1.1 is signed off.** Release 1.1 is release 1.0.1 with
-ECO 1, which adds `AUTO_RESEED` (a reseed of its own after a skipped
-update) by a script stage on the routed release layout that moves no cell
-(`runs/eco1.rst`). `make signoff` on a clean checkout of commit `0b410e0`
-rebuilds both layouts and ends SIGNOFF PASS on both configurations
-(`signoff/libourne_bf.toml` for release 1.0.1 and
-`signoff/libourne_bf_eco1.toml` for release 1.1), with 29 and 30 checks passed (the ECO adds `frozen`), and every
-check of the project's own passes on both. `signoff run
-signoff/libourne_bf_eco1.toml --release` passes on the same checkout, and
-four instances of the release 1.1 abstract read into a test top without a
-violation and time clean in the functional and the shift mode. The table at
-the end lists the weaknesses that remain, none of which a check fails on.
+**Status: release 1.2 is signed off.** Release 1.2 holds `AUTO_RESEED`
+(a reseed of its own after a skipped update, which release 1.1 added by an
+ECO) in its sources, and is built again from RTL on the floorplan, grid,
+slices, scan plan and stage scripts of release 1.1. `make signoff` on a
+clean checkout of commit `0e0402b` ends SIGNOFF PASS on
+`signoff/libourne_bf.toml` with 29 checks passed, and every check of the
+project's own passes. `signoff run signoff/libourne_bf.toml --release`
+passes on the same checkout, and four instances of the release 1.2 abstract
+read into a test top without a violation and time clean in the functional
+and the shift mode. The synthesized netlist of release 1.2 is proved equal,
+register by register and at every output but the scan outputs, to the
+routed netlist of release 1.1 with scan held off (`runs/release_1.2.rst`), and `runs/power.rst` gives the power baseline
+of the release. The table at the end lists the weaknesses that remain, none
+of which a check fails on.
 
 ## Targets and results
 
-Every figure below is of the release 1.1 layout and comes from run
-release-1.1 of the run table (`runs/README.rst`), one `make signoff` on a
-clean checkout of commit `0b410e0`, the sources of release 1.1. The
-figures of release 1.0.1, which the same run gave again to the last digit,
-stand beside them in `runs/eco1.rst`, section 4. `signoff` marks the
-sign-off command's own checks on the ECO configuration (figures in
-`runs/signoff.csv`, excerpts in `runs/signoff_eco1_release-1.1.txt`, worst
-paths in `runs/eco1_worst_paths.txt`); the `make` targets are the
+Every figure below is of the release 1.2 layout and comes from run
+release-1.2 of the run table (`runs/README.rst`), one `make signoff` on a
+clean checkout of commit `0e0402b`, the sources of release 1.2. The
+figures of release 1.1 stand beside them in `runs/release_1.2.rst`,
+section 3. `signoff` marks the sign-off command's own checks (figures in
+`runs/signoff.csv`, excerpts in `runs/signoff_release-1.2.txt`, worst
+paths in `runs/libourne_bf_worst_paths.txt`); the `make` targets are the
 project's own checks, which the same `make signoff` runs on the same
-layout (`make eco1-checks`, `make eco1-fourstate`).
+layout.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| clk_core period, SS | 0.909 ns | setup slack +29.4 ps (func), +511.3 ps (shift) | signoff |
-| Hold, SS and FF | met | +15.2 ps (SS), +8.4 ps (FF) | signoff |
-| pclk | 4.0 ns | met in both modes, worst setup slack +787.2 ps (func, SS) | signoff |
+| clk_core period, SS | 0.909 ns | setup slack +21.2 ps (func), +560.3 ps (shift) | signoff |
+| Hold, SS and FF | met | +32.4 ps (SS), +7.2 ps (FF) | signoff |
+| pclk | 4.0 ns | met in both modes, worst setup slack +896.4 ps (func, SS) | signoff |
 | Port budgets | 360 ps in, 450 ps out, 2.0 ns APB | met (sdc, slack) | signoff |
-| clk_core insertion delay | 350 ps | 211.5 ps SS, 158.8 ps TT, 129.5 ps FF | make check-clocks |
-| clk_core skew | 80 ps | 22.5 ps SS, 21.1 ps TT, 22.1 ps FF | make check-clocks |
+| clk_core insertion delay | 350 ps | 218.0 ps SS, 160.7 ps TT, 129.3 ps FF | make check-clocks |
+| clk_core skew | 80 ps | 24.8 ps SS, 19.7 ps TT, 17.4 ps FF | make check-clocks |
 | Modes | func, shift | both timed at SS, TT, FF | signoff |
 | Full scan | 8 chains | 8 chains, 11,780 flops, flushed | make scan-flush |
 | Outline | 3:2, long side east-west, fixed at RTL freeze | 179.82 um x 119.88 um (21,557 um2) | signoff (goals), make check-floorplan-final |
+| Pins | those of release 1.1 | 429 pins, every shape and the order of each edge as in release 1.1 | make handoff (pin check) |
 | Utilization | 54% | 54.5% | make check-floorplan-final |
 | Pin edges | samples W, beams E, APB and scan N | every port on its edge | make check-floorplan-final |
 | Layers | signals M1-M7, power M8-M9 | signals M2-M7, power M8-M9 | signoff (routing) |
 | SLVT share | 28% of cells | 0.0% | make check-vt |
-| Static drop, SRAM at Liberty power + 2 mW | 2% per rail | 1.27% VDD, 1.00% VSS | signoff (ir) |
+| Static drop, SRAM at Liberty power + 2 mW | 2% per rail | 1.23% VDD, 1.00% VSS | signoff (ir) |
 | Bit slices | within 1 um | 1,443 registers, none moved beyond 1 um | make check-slices |
 | Sample spacing | 16 cycles | 16 | signoff (bench) |
 | Latency | at most 28, constant | 25 to 25 | signoff (bench) |
 | Update cycles x lanes | 256 | 107 x 2 = 214 | signoff (bench) |
-| Cells | at most 100,000, twice the estimate | 63,348 after synthesis of the patched sources, 72,256 placed | signoff (size, placement) |
+| Cells | at most 100,000, twice the estimate | 63,348 after synthesis, 72,461 placed | signoff (size, placement) |
 | DRC, LVS, antennas | clean | 0 markers beyond a stock block's, LVS trace clean, no antenna rules in the kit | signoff |
 | Coverage | 90% lines and branches | 99.7% lines, 99.5% branches | signoff |
 | Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 caught; survivors 16 and 94 proved equivalent at their unit boundary (`make prove-mutants`) | signoff |
-| Power at the workload | \- | 63.7 mW (40.3 mW in the register files) | signoff |
-| Top-level read-in of the abstract | no violation | four instances, every check passed in both modes (run readin-8) | make eco1-readin |
-| ECO goals | at most 163 cells added, 48 removed, 0 resized, 0 moved, 892 nets rerouted; setup slack at least 29 ps, hold 8 ps; clock latency at most 203.6 ps, skew 26.8 ps | 163, 48, 0, 0, 575; +29.4 ps, +8.4 ps; 201.4 ps, 24.6 ps | signoff (goals, frozen) |
+| Four-state reset | no unknown control output | RTL: 200 registers known; routed netlist: 209 registers known | make fourstate, make fourstate-netlist |
+| Power at the workload | \- | 64.3 mW (40.3 mW in the register files) | signoff |
+| Top-level read-in of the abstract | no violation | four instances, every check passed in both modes (run readin-9) | make readin |
 
 The sign-off DRC runs the kit's deck on 44 of the die's 216 windows, drawn
-by the command. Eight more draws on the release 1.1 layout (`--seed 2` to
-`9`, `--only drc`) also passed; the nine together checked 175 of the 216
-windows and 17 of the 19 that hold the ECO's new cells (`runs/eco1.rst`,
-section 4).
+by the command. Four more draws on the release 1.2 layout (`--seed 2` to
+`5`, `--only drc`, runs drc-1.2-2 to drc-1.2-5) also passed; the five
+together checked 147 of the 216 windows (`flow/drc_windows.py`).
 
 ## Releases
 
@@ -79,6 +80,13 @@ section 4).
 | 1.0 | `7254c65` | release-1 (`make signoff`, SIGNOFF PASS), readin-3 (`make readin`, passed), release-check (`signoff run --release`, SIGNOFF PASS) | signed off |
 | 1.0.1 | `c9d6ec3` | release-1.0.1 (`make signoff`, SIGNOFF PASS), readin-7 (`make readin`, both modes passed), release-check-1.0.1 (`signoff run --release`, SIGNOFF PASS) | signed off; same layout as 1.0, with shift-mode views, the view check, reset sweeps over every channel and the worst paths recorded |
 | 1.1 | `0b410e0` | release-1.1 (`make signoff`, SIGNOFF PASS on both configurations), readin-8 (`make eco1-readin`, both modes passed), release-check-1.1 (`signoff run signoff/libourne_bf_eco1.toml --release`, SIGNOFF PASS) | signed off; ECO 1 (`AUTO_RESEED`) on the routed layout of 1.0.1, no cell moved, same abstract; views from `make eco1-handoff` (`doc/integration.rst`, section 13) |
+| 1.2 | `0e0402b` | release-1.2 (`make signoff`, SIGNOFF PASS), record-1.2 and record-1.2-b (`signoff run --record` before and after it, the same figures), readin-9 (`make readin`, both modes passed), release-check-1.2 (`signoff run --release`, SIGNOFF PASS), equiv-1.1 (`make equiv-netlists`, equivalent) | signed off; ECO 1 folded into the sources and the block built again from RTL on the same floorplan; same pins as 1.1 (`doc/integration.rst`, section 14) |
+
+Release 1.1 can be rebuilt: `git checkout 0b410e0 && make signoff` on a
+clean checkout builds release 1.0.1 and its ECO and signs off both. At that
+commit the lock of the project held the RTL of release 1.0 (`rtl/` was
+locked, and ECO 1 lived as patches in `eco/`). From release 1.2 the lock
+holds the limits file alone.
 
 ## Building
 
@@ -89,20 +97,20 @@ and Python 3.11 with pytest.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command of CI: model tests, sign-off lock, design, bench, coverage and mutants, synthesis through global placement with the floorplan check, equivalence of the placed netlist, early sign-off, and ECO 1's patched copy with its model tests, design and bench checks |
+| `make ci` | the test command of CI: model tests, sign-off lock, design, bench, coverage and mutants, synthesis through global placement with the floorplan check, equivalence of the placed netlist, and early sign-off |
 | `make synth` | netlist in `build/synth/` |
 | `make floorplan`, `make place`, `make route`, `make eco` | layout stages in `build/flow/`, each from the saved database of the one before |
 | `make ir-estimate` | static drop of the grid of a saved stage, judged at the floorplan |
-| `make gds`, `make handoff` | GDS, abstract LEF, Liberty per corner and mode, netlists, SPEF, SDC of both modes, clock reports, slice files and a manifest in `build/handoff/` |
+| `make gds`, `make handoff` | GDS, abstract LEF, Liberty per corner and mode, netlists, SPEF, SDC of both modes, clock reports, slice files and a manifest in `build/handoff/`; the abstract must keep the pins of release 1.1 (`flow/pins_release_1.1.tsv`) |
 | `make view-check` | the port arcs of the Liberty views against the block timed flat, at SS and FF in both modes (also run by `make handoff`) |
+| `make views-diff VIEWS_BEFORE=DIR` | the port arcs of the views against those of an earlier hand-off |
 | `make readin` | the hand-off views read into a test top of four instances and checked, timed in both modes at SS and FF |
-| `make signoff` | every stage from a clean checkout, the hand-off views, the project's own checks and the whole sign-off run, for release 1.0.1 and then for ECO 1 (release 1.1) |
-| `make eco1-source`, `make eco1-synth` | the patched copy of the sources in `build/eco1/src`, and its synthesis (`eco/README.rst`) |
-| `make eco1-layout`, `make eco1-gds` | the ECO stage on the routed release database, and its GDS, in `build/eco1/flow/` |
-| `make eco1-checks`, `make eco1-fourstate` | the project's checks on the ECO layout, and the four-state simulation of the patched RTL and the ECO netlist |
-| `make eco1-handoff`, `make eco1-readin`, `make eco1-views-diff` | the views of release 1.1 in `build/eco1/handoff/`, their read-in, and their port arcs against those of release 1.0.1 |
-| `make eco1-signoff`, `make eco1-picture` | the ECO configuration's sign-off run (all checks with `ECO1_GROUPS=`), and the picture of the ECO region |
-| `make excerpts` | the run excerpts of `runs/` from the log of `make signoff`, the ECO's part in its own file |
+| `make signoff` | every stage from a clean checkout, the hand-off views, the project's own checks and the whole sign-off run |
+| `make equiv-netlists EQUIV_CANDIDATE=NETLIST` | the synthesized netlist proved equal to another netlist, register by register, with scan held off |
+| `make path-slack` | setup slack of named paths on the final layout (`PATH_LIST`), by default the `pclk` readback path that ECO 1 lengthened |
+| `make power-baseline` | `runs/power.rst` from the sign-off run's power report, the enables' duty in a workload run of the RTL, and the slack of the register-file enables |
+| `make release-compare COMPARE_BEFORE=...` | the sign-off figures of the build beside those of an earlier release |
+| `make excerpts` | the run excerpts of `runs/` from the log of `make signoff` |
 | `make prove-mutants` | equivalence proofs of surviving mutants (not in CI) |
 
 `build/` is a scratch folder and is never committed.
@@ -120,7 +128,7 @@ and Python 3.11 with pytest.
 | `doc/floorplan.rst` | outline, macros, pins, power grid, clock trees, routing and hand-off |
 | `doc/checks.rst` | the scan flush and the four-state reset simulation |
 | `doc/integration.rst` | integration of the block at the top level |
-| `eco/README.rst` | the patches of ECO 1 and their targets |
+| `runs/power.rst` | the power baseline of release 1.2, generated by `make power-baseline` |
 | `runs/README.rst` | table of runs and their records |
 
 ## RTL freeze
@@ -132,23 +140,29 @@ cells, 774.6 um2 of macros and, with the taps, 11,511 um2 in a core of
 outline was fixed to a 3:2 die of 179.82 um by 119.88 um (21,557 um2) with a
 core of 178.74 um by 118.80 um, which the release layout fills to 54.4%.
 Later RTL changes need a reason from a report, a review or a failing test.
-Since release 1.0.1 `rtl/` is locked: a change of function comes as an ECO,
-a patch in `eco/` that `make` applies to a copy, laid into the routed
-release layout by a script stage.
+From release 1.0.1 to release 1.1 `rtl/` was locked, and ECO 1 came as a
+patch in `eco/` that `make` applied to a copy, laid into the routed release
+layout by a script stage. Release 1.2 folded that patch into `rtl/`, `tb/`,
+`model/` and `tests/cases` (`runs/fold_diff.txt` shows the folded files
+equal to the patched copy but for the testbench's cases folder), and the
+lock no longer holds the RTL. The procedures of the ECO stage that a later
+ECO can use again stay in `flow/eco_netlist.tcl` (netlist comparison by
+register and fan-in cone) and `flow/eco_layout.tcl` (database edits, placement
+in fill gaps and incremental routing).
 
 ## Open items and weaknesses
 
 | Item | State |
 |---|---|
 | Register-file views | The kit has a typical Liberty view and no layout for the register files. Their timing at SS and FF, their power and the drop at their pins are estimates, and the GDS holds them as empty cells. |
-| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. Three draws on the release 1.0 layout and nine on the release 1.1 layout (175 of the 216 windows) passed; the whole die was not checked at once. |
+| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. Five draws on the release 1.2 layout checked 147 of the 216 windows and passed; 69 windows were in none of them, and the whole die was not checked at once. |
 | Clock trunk rule | Double spacing only, because M5 to M7 have no double-width rule. |
 | Mutant proofs | Survivors 16 and 94 are proved equivalent at the boundary of their unit. The step to the whole block rests on reading the RTL (`doc/testbench.rst`, section 4.1). |
-| Update skip | The diagonal leakage does not keep the inverse positive definite against every input: 18 chosen snapshots after a reseed drive `d` negative. The block then skips the update and sets `UPDATE_SKIPPED`, as specified. With `AUTO_RESEED` set (release 1.1) it reseeds in the next slot by itself; with it clear, software must reseed as in release 1.0. |
-| ECO 1 wiring | The router moved the wires of 129 nets that the ECO stage did not touch, one `pclk` clock leaf among them, while it routed the 446 touched nets. Their timing is in the sign-off figures, but their wires are not those of release 1.0.1 (`runs/eco1.rst`, section 3). |
-| ECO 1 checks | The stage's own check that no release cell moved was not seen to fail; sign-off's `frozen` placement item and `cells_moved` goal judge the same and passed. Two of the 19 DRC windows that hold new cells were in none of the nine draws. The mutation draw of the ECO configuration has one mutant on a changed line and none in the new slot rule, which the directed checks of `doc/testbench.rst`, section 8, cover. |
-| ECO 1 timing | The copied gates lengthen the worst `pclk` path by 127.5 ps of slack (+787.2 ps left) and the APB input setup arcs of the views by up to 171.2 ps at SS (`doc/integration.rst`, section 13). |
-| Hand-off command | `make handoff` writes the views of release 1.0.1 from the frozen release layout; the views of release 1.1 come from `make eco1-handoff` into `build/eco1/handoff/`, and `make eco1-readin` reads those. |
+| Update skip | The diagonal leakage does not keep the inverse positive definite against every input: 18 chosen snapshots after a reseed drive `d` negative. The block then skips the update and sets `UPDATE_SKIPPED`, as specified. With `AUTO_RESEED` set it reseeds in the next slot by itself; with it clear, software must reseed. |
+| Release 1.1 items | Closed by release 1.2, which builds every net and cell from RTL: the 129 nets that the ECO 1 router moved without need, the ECO stage's move check that was never seen to fail, and the two DRC windows of new cells that no draw held no longer apply, and `make handoff` writes the views of the release. The `pclk` readback path that ECO 1 lengthened has +918.1 ps of slack by the flow's timer again (929.3 ps in release 1.0.1, 767.1 ps in release 1.1), and the worst `pclk` setup slack is +896.4 ps at sign-off (`runs/release_1.2.rst`, section 4). |
+| Release 1.2 against 1.1 | Setup slack at SS is 8.2 ps and FF hold 1.2 ps smaller, the wire length 5.3% longer and the power 0.53 mW higher than on the ECO layout of release 1.1, because global placement of the changed netlist came out differently. Every limit is met; the causes are in `runs/release_1.2.rst`, section 3. |
+| Power baseline | An analysis only: no power change is made. The register files' figures rest on their typical view and the adder of the specification, the gating savings are estimates that leave out the tree buffers and multiplexers that a gate also removes, logic is given to a unit by its fan-out, and 39 flops whose names the elaborated RTL does not share are counted by their clock's toggle rate (`runs/power.rst`). The view's energy on the address and data pins is not in the sign-off figure and is given apart. |
+| Mutation review draws | Two further draws on the release 1.2 sources (`--seed 2` and `3`) passed the bars but left eleven survivors without a better test: three high counter bits that no run reaches, three payload registers of the crossings that differ only if software writes during a handshake, and five that need a closer look or a proof (`doc/testbench.rst`, section 4.3). |
 | Four-state check | A lost reset on a register that is loaded in every cycle is known again before its reset ends and is not seen. |
 | Reset sweeps | Every channel is swept under each reset and both together, but under `presetn` only `ENABLE` of a command payload is observed, and six copies each missing one status-channel reset pass every run, because another reset does the same work (`doc/testbench.rst`, section 7). |
 | Read-in | Checked by the router's checker alone. Shift mode is timed through the models with the top's wires ideal; the routed top is timed in the functional mode. `scan_en` is a top port. |
