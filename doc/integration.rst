@@ -692,7 +692,9 @@ ECO 1). ``make eco1-handoff`` writes the views of release 1.1 into
 release database that the ECO started from. ``make handoff`` still writes
 the views of release 1.0.1 from the frozen release layout. The figures of
 this section are from run release-1.1 (``make signoff``, whose ECO part
-writes these views) and run readin-8 (``make eco1-readin``).
+writes these views) and run readin-8 (``make eco1-readin``). The ``eco1-``
+targets named in this section are those of release 1.1 (``0b410e0``), and
+release 1.2 has none of them.
 
 13.1 What changes for the top
 -----------------------------
