@@ -441,9 +441,10 @@ typical and fast ones              has one set of rules
 =================================  ===========================================
 
 The target checks the abstract against the final DEF (pins, edges, layers,
-supply pins on M9, obstructions on every layer in use but M9), that neither
-SDC sources a file or names an installed path, and the clock reports against
-their limits. ``make readin`` then reads the views as a top-level owner
+supply pins on M9, obstructions on every layer in use but M9), its pins
+against the pin list of release 1.1 (``flow/pins_release_1.1.tsv``, every
+shape and the order along each edge), that neither SDC sources a file or
+names an installed path, and the clock reports against their limits. ``make readin`` then reads the views as a top-level owner
 would (integration notes, section 11).
 
 11. Flow and results
@@ -497,7 +498,9 @@ layout for them, so sign-off takes them as black boxes with their LEF pins.
 
 The figures below come from ``make signoff`` on a clean checkout, on the
 444-row outline and the netlist of 62,924 cells and 11,773 flops (run release-1
-of the run table). The flow's timing is in
+of the run table). Those of release 1.2, built by the same stages from the
+netlist of 63,348 cells, are in ``runs/libourne_bf_route.txt`` (run
+release-1.2) and its run record. The flow's timing is in
 functional mode with the shift paths of section 9.1, with 5% OCV and the
 constraint file's uncertainty, on estimated wires up to global routing and on
 extracted wires after it. Worst setup and hold slack in ps, with the total
