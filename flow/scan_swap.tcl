@@ -45,5 +45,34 @@ foreach inst [$block getInsts] {
 if {[llength $refused] > 0} {
   error "flops without a scan twin: [join [lrange $refused 0 9] {, }]"
 }
+
+# Clock gates that synthesis put in for register enables have their test
+# pin tied low. It joins scan_en, as in the gates that the RTL writes, so
+# that every register behind a gate shifts.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net      [$test_pin getNet]
+  if {$net eq $scan_net} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        error "clock gate [$inst getName]: its test pin is driven by [[$iterm getInst] getName], not tied low"
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      error "clock gate [$inst getName]: its test pin is on a port other than scan_en"
+    }
+    $test_pin disconnect
+  }
+  $test_pin connect $scan_net
+  incr joined
+}
+puts "scan swap: $joined clock gate test pins joined to scan_en"
 global_connect
 puts "scan swap: $swapped flops"
