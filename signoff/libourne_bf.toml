@@ -95,3 +95,13 @@ reason = "status sample, held from request to acknowledge"
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are word aligned, and the slave tracks setup and access phases from apb_psel and its own response"
+
+# ----------------------------------------------------------------------------
+# Goals of the project
+# ----------------------------------------------------------------------------
+
+# Power at the workload (the whole run of test=workload, mode func, TT),
+# register files' fixed adder included: the target of release 1.3
+[[goal]]
+figure = "power_mw"
+max    = 40.0
