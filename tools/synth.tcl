@@ -50,6 +50,16 @@ if {$build eq "units"} {
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Clock gates in place of the enable multiplexers of the units whose
+# registers are seldom loaded at the workload. The gate is the kit's, and
+# the layout joins its test pin to scan_en. Registers behind the gates that
+# the RTL writes (lanes, covariance accumulator, weight engine) get none,
+# nor does the weight engine's own control, whose gates would cost more
+# than they save. An enable that synthesis finds late keeps its multiplexer.
+set gated_units {u_sched.* u_cdc.* u_ingress.* u_cov_acc.* u_beam.*}
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8 -not_behind_gates \
+  -except {u_sched.u_weight_ctrl.*} {*}$gated_units
+
 # An always-enabled gate would otherwise be removed
 set clock_gates [get_cells -hierarchical *u_icg]
 if {![llength $clock_gates]} {

@@ -66,13 +66,37 @@ EQUIV_GOLDEN    ?= $(SYNTH_NETLIST)
 EQUIV_CANDIDATE ?=
 EQUIV_PAIR_DIR  ?= build/equiv_netlists
 
+EQUIV_MACRO_MODELS ?=
+EQUIV_CLOCK_GATES  ?= as_cells
+
 equiv-netlists: $(EQUIV_GOLDEN)
 	@test -n "$(EQUIV_CANDIDATE)" && test -f "$(EQUIV_CANDIDATE)" \
 	  || { echo "EQUIVALENCE FAILED: EQUIV_CANDIDATE names no netlist"; exit 1; }
 	python3 tools/equiv/netlists.py --golden $(EQUIV_GOLDEN) --candidate $(EQUIV_CANDIDATE) --out $(EQUIV_PAIR_DIR) \
 	  --platform $(PLATFORM_DIR) --flavours "$(SYNTH_VT)" --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
+	  --clock-gates $(EQUIV_CLOCK_GATES) $(if $(EQUIV_MACRO_MODELS),--macro-models $(EQUIV_MACRO_MODELS)) \
 	  2>&1 | tee $(EQUIV_PAIR_DIR).log | grep -E '^(equivalence|EQUIVALENCE)'; \
 	  grep -q '^EQUIVALENCE PASSED' $(EQUIV_PAIR_DIR).log
 
-.PHONY: synth equiv equiv-netlists FORCE
+# This release's synthesized netlist against that of the release before,
+# rebuilt from its sources commit. Each library clock gate is read as the
+# enable of its registers, and the register files through their models,
+# since their clock pins now come from gates.
+EQUIV_RELEASE_COMMIT ?= 0e0402b
+EQUIV_RELEASE_DIR    ?= build/release-$(EQUIV_RELEASE_COMMIT)
+
+$(EQUIV_RELEASE_DIR)/build/synth/libourne_bf.v:
+	rm -rf $(EQUIV_RELEASE_DIR)
+	mkdir -p $(EQUIV_RELEASE_DIR)
+	git archive $(EQUIV_RELEASE_COMMIT) | tar -x -C $(EQUIV_RELEASE_DIR)
+	$(MAKE) -C $(EQUIV_RELEASE_DIR) synth > $(EQUIV_RELEASE_DIR).log 2>&1 || { tail -n 20 $(EQUIV_RELEASE_DIR).log; exit 1; }
+
+equiv-release: $(SYNTH_NETLIST) $(EQUIV_RELEASE_DIR)/build/synth/libourne_bf.v
+	@echo "golden sha256 $$(sha256sum < $(EQUIV_RELEASE_DIR)/build/synth/libourne_bf.v | cut -c1-64) (sources $(EQUIV_RELEASE_COMMIT))"
+	@echo "candidate sha256 $$(sha256sum < $(SYNTH_NETLIST) | cut -c1-64)"
+	$(MAKE) --no-print-directory equiv-netlists EQUIV_GOLDEN=$(EQUIV_RELEASE_DIR)/build/synth/libourne_bf.v \
+	  EQUIV_CANDIDATE=$(SYNTH_NETLIST) EQUIV_CLOCK_GATES=as_enables EQUIV_PAIR_DIR=build/equiv_release \
+	  EQUIV_MACRO_MODELS="$(MACRO_MODELS)"
+
+.PHONY: synth equiv equiv-netlists equiv-release FORCE
 FORCE:

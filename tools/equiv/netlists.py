@@ -8,6 +8,13 @@
 # the chains are added in layout; scan_en is held at 0 and every register is
 # paired by name, one to one, with all its pins equal, and every other output
 # compared. Physical-only cells (taps, fill, decap) are dropped.
+#
+# With --macro-models the register files are no boxes: each model is mapped
+# to cells and read as registers in both netlists, so that a clock gate
+# ahead of a clock pin is compared through what the macro does. The model's
+# read data after an edge without ren is undefined. Both copies hold the
+# last word instead, one of the values that the model allows, because the
+# tool takes no unknown value in the candidate.
 
 import argparse
 import json
@@ -27,6 +34,27 @@ from equiv import drop_scan_outputs, libraries  # noqa: E402
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 
 
+# The model mapped to cells, its undefined read data replaced by the word
+# held; the model must have that branch exactly once
+def held_model(path, inputs):
+    text = open(path).read()
+    held, count = re.subn(r"\s*end\s+else\s+begin\s*rdata_out\s*<=\s*'x;\s*end", "\n    end", text)
+    if count != 1:
+        sys.exit(f"EQUIVALENCE FAILED: {path} has {count} undefined read branches, 1 expected")
+    name = os.path.basename(path)
+    source = os.path.join(inputs, "held_" + name)
+    with open(source, "w") as handle:
+        handle.write(held)
+    mapped = os.path.splitext(name)[0] + ".v"
+    script = (f"read_verilog -sv {source}; proc; memory_map; opt_clean; techmap; opt_clean; "
+              f"setundef -zero; opt_clean; write_verilog -noexpr -noattr {os.path.join(inputs, mapped)}")
+    result = subprocess.run(["yosys", "-q", "-p", script], env=dict(os.environ, TMPDIR="/tmp"))
+    if result.returncode != 0:
+        sys.exit(f"EQUIVALENCE FAILED: the model {path} could not be mapped")
+    os.remove(source)
+    return mapped
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--golden", required=True)
@@ -36,6 +64,8 @@ def main():
     parser.add_argument("--flavours", default="R L")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--macro-models", nargs="*", default=[])
+    parser.add_argument("--clock-gates", choices=["as_cells", "as_enables"], default="as_cells")
     args = parser.parse_args()
 
     work = os.path.realpath(args.out)
@@ -50,12 +80,20 @@ def main():
             handle.write(drop_scan_outputs(text))
 
     cells, macros = libraries(args.platform, args.flavours.split())
+    models = [held_model(path, inputs) for path in args.macro_models]
+    if models:
+        modelled = {os.path.splitext(os.path.basename(path))[0] for path in args.macro_models}
+        macros = [path for path in macros if os.path.splitext(os.path.basename(path))[0] not in modelled]
     physical = sorted({match for path in (args.golden, args.candidate)
                        for match in re.findall(r"^\s*((?:%s)\w*)\s" % "|".join(PHYSICAL_PREFIXES),
                                                open(path).read(), re.M)})
     print(f"equivalence: physical-only cells dropped: {' '.join(physical) or 'none'}")
     template = string.Template(open(os.path.join(HERE, "netlists.yaml")).read())
     job = template.substitute(
+        golden=", ".join(f"'in/{name}'" for name in ["golden.v"] + models),
+        candidate=", ".join(f"'in/{name}'" for name in ["candidate.v"] + models),
+        fine_cells="both" if models else "false",
+        clock_gates=args.clock_gates,
         liberty=", ".join(f"'{library}'" for library in cells + macros),
         ignored=", ".join(f"'{cell}'" for cell in physical),
         threads=args.threads,
@@ -63,7 +101,11 @@ def main():
     with open(os.path.join(work, "job.yaml"), "w") as handle:
         handle.write(job)
 
-    print(f"equivalence: golden {args.golden}, candidate {args.candidate}, registers paired, scan_en held at 0")
+    print(f"equivalence: golden {args.golden}, candidate {args.candidate}, registers paired, scan_en held at 0, "
+          f"clock gates {args.clock_gates}")
+    if models:
+        print(f"equivalence: register files read through their models in both netlists: {' '.join(models)}, "
+              f"read data held after an edge without ren")
     start = time.time()
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
     print(f"equivalence: exit {result.returncode} after {time.time() - start:.0f} s (only 0 passes)")
@@ -74,7 +116,10 @@ def main():
         counted = report["counted"]
         registers = report["registers"]
         points = [design["compare_points"] for design in report["designs"]]
+        stores = counted["stores"]
         summary = [f"verdict {report['verdict']} (exit {report['exit_code']})",
+                   f"storage bits: {stores[0]} in the golden, {stores[1]} in the candidate (flops, clock gate "
+                   f"latches and register-file model bits)",
                    f"registers paired {registers['paired']}, unpaired {registers['unpaired'][0]} in the golden "
                    f"and {registers['unpaired'][1]} in the candidate, renamed {registers['renamed_count']}",
                    f"outputs compared {counted['outputs_compared']}, macro pins compared {counted['box_pins_compared']}",
@@ -84,6 +129,15 @@ def main():
                    f"instances dropped: {counted['instances_dropped'][0]} in the golden, "
                    f"{counted['instances_dropped'][1]} in the candidate (physical-only)"]
         summary += [f"assumed: {assumption}" for assumption in report["assumes"]]
+        # Under as_enables a clock gate's latch has no partner, and nothing else may lack one
+        if args.clock_gates == "as_enables":
+            gates = [len(re.findall(r"^\s*ICG\w*\s", open(path).read(), re.M))
+                     for path in (args.golden, args.candidate)]
+            if list(registers["unpaired"]) != gates:
+                print(f"EQUIVALENCE FAILED: {registers['unpaired']} registers unpaired, but {gates} clock gates")
+                sys.exit(1)
+            summary.append(f"unpaired registers are the clock gates read as enables: {gates[0]} in the golden "
+                           f"and {gates[1]} in the candidate")
     except (OSError, KeyError, IndexError, TypeError, ValueError) as error:
         if result.returncode == 0:
             print(f"EQUIVALENCE FAILED: the report of eqcheck can't be read ({error})")
