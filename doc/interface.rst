@@ -316,4 +316,6 @@ Release  Change
          an ECO (ECO 1) on the layout of 1.0.1, ``ID`` unchanged
 1.2      ECO 1 folded into the sources and the block rebuilt from RTL on
          the same floorplan, no change of function
+1.3      clock gating of the SRAM clocks and of seldom-loaded registers,
+         no change of interface
 =======  ===============================================================

@@ -466,9 +466,20 @@ are free-running.
 
 Clock gates sit on each update lane, on the covariance MAC and on the weight
 engine's registers. Each is enabled for its job plus the pipeline drain, and
-is forced open while its domain's reset is asserted. The SRAM clocks and the
-window read port are never gated, so a window read completes whether samples
-arrive or not.
+is forced open while its domain's reset is asserted.
+
+Each SRAM clock pin has a gate of its own in the SRAM wrapper: ``rclk`` runs
+only in cycles with ``ren`` high and ``wclk`` only in cycles with ``wen``
+high. Section 10 gives the reasons why this changes no output. The window
+read port reads through ``ren`` like any other reader, so a window read
+completes whether samples arrive or not.
+
+Synthesis replaces the enable multiplexers of the registers of the
+scheduler, the crossings, the ingress, the covariance accumulator and the
+beam unit by clock gates, each serving the 8 to 12 registers of one enable.
+A register behind such a gate loads exactly what its enable selected before,
+so these gates change no register value either. Every gate is a kit
+integrated clock gate, and ``scan_en`` opens it in scan shift.
 
 9.2 Resets
 ----------
@@ -671,6 +682,39 @@ Instance           Macro               Contents
 A write stores ``wdata`` where ``wmask`` is 1 and keeps the old bit where it is
 0. A read with ``ren`` low leaves the output unknown.
 
+The clock gates of section 9.1 stop ``rclk`` and ``wclk`` in idle cycles.
+The function stays that of free-running clocks, for the reasons listed in
+the following table.
+
+============================  ================================================
+Case                          Behaviour
+============================  ================================================
+``wclk`` edge with ``wen``    The macro writes nothing, so removing the edge
+low                           changes no word.
+``rclk`` edge with ``ren``    The macro would make ``rdata`` unknown. With the
+low                           gate no such edge occurs, and ``rdata`` holds
+                              the last word read, one of the values that the
+                              unknown allowed.
+``rdata`` while ``rclk`` is   No reader uses it. Every reader captures
+stopped                       ``rdata`` only in the cycle after its read,
+                              qualified by ``ren`` delayed one cycle
+                              (``bank0_loaded``, ``bank1_loaded``,
+                              ``read0_valid_q``, ``read1_valid_q`` and the
+                              beam unit's ``data_valid``).
+Window read over APB with     The read raises ``ren`` of the idle covariance
+the stream stopped            bank for one cycle, which opens that bank's
+                              ``rclk`` gate, and the word is captured in the
+                              next cycle as in normal operation.
+Scan shift                    ``scan_en`` opens both gates, so the macros see
+                              the same clock as in release 1.2.
+============================  ================================================
+
+The same applies to each of the five SRAMs (``u_cov_mem0``, ``u_cov_mem1``,
+``u_inv_mem0``, ``u_inv_mem1`` and ``u_wgt_mem``). The read port of
+``u_wgt_mem`` is active in 97% of the workload's cycles and its gate saves
+little (0.08 mW by the estimate of release 1.2), but it is gated as well,
+because the estimate is still above the gate's own power.
+
 11. Schedule
 ============
 
@@ -747,8 +791,9 @@ aligned to the inverse SRAM data pins.
 --------------------
 
 The ``clk_core`` tree is rooted at the south midpoint and balances the ten
-SRAM clock pins, the clock gates and the registers within 350 ps insertion
-delay and 80 ps skew at every corner (design target 300 ps and 60 ps). The
+SRAM clock pins and the registers, behind a gate or not, within 350 ps
+insertion delay and 80 ps skew at every corner (design target 300 ps and
+60 ps). A gate is a branch point of the tree, not a sink. The
 ``pclk`` tree is local to the north band. Signals use M1 to M7. Power straps
 use M8 and M9 only, cross every macro M4 power stripe, and reach the rails
 and macro pins through multi-cut via stacks. Static drop is at most 2% per
@@ -778,4 +823,7 @@ Release  Change
          layout of 1.0.1
 1.2      ECO 1 folded into the sources and the block rebuilt from RTL on
          the same floorplan, no change of function
+1.3      clock gates ahead of the SRAM clock pins and in place of the
+         enable multiplexers of seldom-loaded registers (section 9.1), no
+         change of function
 =======  ===============================================================
