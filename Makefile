@@ -314,6 +314,35 @@ picture: $(PICTURE_DEF) $(FLOW_BUILD)/final.def
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/picture_route.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/picture_route.log; exit 1; }
 
+# Clock gates of a routed layout by kind and unit, their fanout, placement
+# and place in the tree, and the tree levels of the clk_core sinks, beside
+# those of an earlier layout when GATES_BEFORE names its DEF. Each netlist is
+# the DEF's name with .v. Both targets write to GATES_DIR unless GATES_OUT
+# and GATES_PNG name other files. They name no layout file as a prerequisite,
+# so that they never start a layout stage on a finished build.
+GATES_DEF          ?= $(FLOW_BUILD)/final.def
+GATES_LABEL        ?= $(GATES_RUN)
+GATES_BEFORE       ?=
+GATES_BEFORE_LABEL ?= before
+GATES_REGISTERS    ?= $(SYNTH_DIR)/registers.tsv
+GATES_RUN          ?= $(RUN)
+GATES_DIR          ?= build/clock_gates
+GATES_OUT          ?= $(GATES_DIR)/clock_gates.rst
+GATES_PNG          ?= $(GATES_DIR)/libourne_bf_clock_gates.png
+
+clock-gates:
+	@mkdir -p $(GATES_DIR)
+	python3 flow/clock_gates.py --def $(GATES_DEF) --label "$(GATES_LABEL)" \
+	  $(if $(GATES_BEFORE),--before $(GATES_BEFORE) --before-label "$(GATES_BEFORE_LABEL)") \
+	  $(if $(GATES_REGISTERS),--registers $(GATES_REGISTERS)) --lef $(KIT_LEFS) \
+	  --run $(GATES_RUN) --out $(GATES_OUT) --gates $(GATES_DIR)/gates.tsv
+
+picture-gates: clock-gates
+	PICTURE_DEF=$(GATES_DEF) PICTURE_PNG=$(GATES_PNG) PICTURE_VIEW=gates PICTURE_GATES=$(GATES_DIR)/gates.tsv \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(GATES_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(GATES_DIR)/picture.log; exit 1; }
+	@ls -l $(GATES_PNG)
+
 # Setup slack of named paths on the final layout, by default the pclk
 # readback path that ECO 1 lengthened in release 1.1
 PATH_LIST ?= apb_paddr[11] u_apb_regs.apb_prdata[3]$$_SDFF_PP0_/D
@@ -356,12 +385,34 @@ power-timing: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
 	@tail -n 1 $(POWER_DIR)/power_timing.log
 
 # The baseline of a sign-off run: its power report and activity, the routed
-# netlist and the enables' duty; runs/power.rst by default
+# netlist and the enables' duty; runs/power.rst by default. The changes that
+# the release in POWER_BEFORE ranked are measured against this run, and each
+# one that misses its estimate by more than 20% needs a line in
+# POWER_REASONS. POWER_DRAFT=1 writes the document even so, and the target
+# still fails.
+POWER_BEFORE      ?= runs/power_release-1.2.tsv
+POWER_REASONS     ?= flow/power_reasons.tsv
+POWER_COMMIT      ?= $$(git rev-parse --short=7 HEAD)
+POWER_DRAFT       ?=
+POWER_RELEASE_OUT ?=
+
 power-baseline: power-enables power-timing
 	python3 flow/power_baseline.py --signoff $(POWER_SIGNOFF) --limits signoff/libourne_bf.limits.toml \
 	  --netlist $(FLOW_BUILD)/final.v --registers $(SYNTH_DIR)/registers.tsv \
 	  --duty $(POWER_DIR)/enable_duty.tsv --timing $(POWER_DIR)/power_timing.rpt \
-	  --run $(POWER_RUN) --commit $$(git rev-parse --short=7 HEAD) --out $(POWER_OUT)
+	  --run $(POWER_RUN) --commit $(POWER_COMMIT) --out $(POWER_OUT) \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE) --reasons $(POWER_REASONS)) \
+	  $(if $(POWER_RELEASE_OUT),--release-out $(POWER_RELEASE_OUT)) $(if $(POWER_DRAFT),--draft)
+
+# The groups and ranked changes of a finished build, as the next release's
+# POWER_BEFORE. It reads the build's own enable duty and slack report and
+# rebuilds nothing, so the variables may point at another checkout's build.
+power-release:
+	python3 flow/power_baseline.py --signoff $(POWER_SIGNOFF) --limits signoff/libourne_bf.limits.toml \
+	  --netlist $(FLOW_BUILD)/final.v --registers $(SYNTH_DIR)/registers.tsv \
+	  --duty $(POWER_DIR)/enable_duty.tsv --timing $(POWER_DIR)/power_timing.rpt \
+	  --run $(POWER_RUN) --commit $(POWER_COMMIT) \
+	  --release-out $(or $(POWER_RELEASE_OUT),$(POWER_DIR)/power_release.tsv)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -428,7 +479,7 @@ ci-early: ci-flow
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early
 
 .PHONY: floorplan gplace place cts route finish eco gds handoff view-check check-floorplan check-floorplan-final \
-        views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture power-elaborate power-enables \
-        power-timing power-baseline signoff excerpts release-compare \
+        views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates power-elaborate power-enables \
+        power-timing power-baseline power-release signoff excerpts release-compare \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci
 

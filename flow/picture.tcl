@@ -17,6 +17,61 @@ read_def $picture_def
 
 set picture_view [flow_setting PICTURE_VIEW density]
 
+# The gates view draws only the nets of the clk_core tree, found by walking
+# from the port through buffers and clock gates. Its gates come from the
+# list that flow/clock_gates.py writes, which gives each gate its kind.
+if {$picture_view eq "gates"} {
+  set block [ord::get_db_block]
+  set tree_nets {}
+  set pending [list [$block findNet clk_core]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV|ICG)} $master]} {
+        continue
+      }
+      if {[string match ICG* $master] && $pin ne "CLK"} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+
+  set gate_list [flow_setting PICTURE_GATES ""]
+  if {$gate_list eq "" || ![file exists $gate_list]} {
+    puts "PICTURE FAILED: PICTURE_GATES names no gate list"
+    exit 1
+  }
+  set gate_marks {}
+  set gate_counts [dict create]
+  set list_file [open $gate_list]
+  gets $list_file
+  while {[gets $list_file line] >= 0} {
+    lassign [split $line \t] name kind unit clock x y
+    if {$clock eq "clk_core"} {
+      lappend gate_marks [list $kind $x $y]
+      dict incr gate_counts $kind
+    }
+  }
+  close $list_file
+
+  set die [$block getDieArea]
+  set die_right [ord::dbu_to_microns [$die xMax]]
+  set die_top   [ord::dbu_to_microns [$die yMax]]
+  set gate_style [dict create \
+    "register file" [list "#40ff40" 22 "\u25a0"] \
+    RTL             [list "#ff8c00" 22 "\u25c6"] \
+    synthesis       [list "#ffffff"  9 "+"]]
+}
+
 # Macros and pins over the placement density in 2 um bins, which stays
 # small as a PNG where the outlines of 60,000 cells would not. The floorplan
 # view adds the M9 supply straps, and the routed view shows the clock wiring
@@ -34,6 +89,34 @@ proc draw_picture {path view} {
     }
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Nets/Clock" visible true
+  } elseif {$view eq "gates"} {
+    foreach layer {M4 M5 M6 M7} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Misc/Labels" visible true
+    foreach net $::tree_nets {
+      gui::focus_net $net
+    }
+    foreach mark $::gate_marks {
+      lassign $mark kind x y
+      lassign [dict get $::gate_style $kind] colour size glyph
+      add_label -position [list $x $y] -color $colour -size $size $glyph
+    }
+
+    # Legend in a band under the die
+    set x 4
+    dict for {kind style} $::gate_style {
+      if {[dict exists $::gate_counts $kind]} {
+        lassign $style colour size glyph
+        add_label -position [list $x -5] -anchor "left center" -color $colour -size 14 \
+          "$glyph [string map {" " -} $kind] gate ([dict get $::gate_counts $kind])"
+        set x [expr {$x + 55}]
+      }
+    }
+    save_image -area [list -2 -10 [expr {$::die_right + 2}] [expr {$::die_top + 2.5}]] -width 900 $path
+    return
   } elseif {$view eq "floorplan"} {
     gui::set_heatmap Placement GridX 2
     gui::set_heatmap Placement GridY 2

@@ -8,7 +8,9 @@
 # registers and the slack report of flow/power_timing.tcl, and writes the
 # power baseline as reStructuredText. Every figure comes from those files;
 # the script fails when one is missing, a line can't be read, or the groups
-# do not add up to sign-off's total.
+# do not add up to sign-off's total. Given an earlier release's figures
+# (--before), it also measures that release's ranked changes, and fails on a
+# change that missed its estimate by more than 20% without a written reason.
 
 import argparse
 import json
@@ -23,6 +25,11 @@ MACRO_OUTPUTS = {"rdata_out"}
 CELL_OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 TOTAL_TOLERANCE_MW = 0.01
+REASON_SHARE = 0.20
+UNWRITTEN = "to be written"
+GATE_PARTS = ("register-file gates", "RTL gates", "inferred gates")
+INFERRED_GATE = re.compile(r"clockgate\$_\d+$")
+RELEASE_HEADER = ["record", "key", "power_mw", "gate_mw", "saving_mw", "flops", "gated", "gates", "text"]
 
 
 def fail(message):
@@ -133,27 +140,33 @@ def read_netlist(path):
 
 
 def read_registers(path):
-    """Synthesis register record: instance name to RTL name."""
-    names = {}
+    """Synthesis register record: instance name to RTL name, and the clock
+    gate that each register sits behind."""
+    names, gates = {}, {}
     for line in Path(path).read_text().splitlines():
         if line.startswith("#"):
             continue
         fields = line.split("\t")
         if len(fields) >= 3 and fields[1] == "kept":
             names[fields[2]] = fields[0]
-    return names
+            match = re.match(r"behind the clock gate (\S+)$", fields[5]) if len(fields) >= 6 else None
+            if match:
+                gates[fields[2]] = match.group(1)
+    return names, gates
 
 
 def read_duty(path):
     duty = {}
     cycles = {}
-    for line in Path(path).read_text().splitlines():
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if line.startswith("# cycles"):
             words = line.split()
             cycles = {words[2]: int(words[3]), words[4]: int(words[5])}
             continue
         if line.startswith("#") or line.startswith("register\t"):
             continue
+        if len(line.split("\t")) != 5:
+            fail(f"{path}:{number}: unread line")
         registers, kind, clock, enable, value = line.split("\t")
         for register in registers.split("|"):
             duty[register] = (kind, clock.split("|")[0], enable, float(value))
@@ -177,6 +190,82 @@ def read_timing(path):
         else:
             fail(f"{path}:{number}: unread line")
     return flops, enables, paths
+
+
+def read_release(path):
+    """Groups and ranked changes of an earlier release, as --release-out
+    writes them."""
+    if not Path(path).exists():
+        fail(f"missing {path}")
+    release = {"run": None, "commit": None, "total": None, "groups": [], "changes": {}, "gate": None}
+    header = False
+    end = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        if end is not None:
+            fail(f"{path}:{number}: a line after the end record")
+        fields = line.split("\t")
+        if not header:
+            if fields != RELEASE_HEADER:
+                fail(f"{path}:{number}: unexpected header")
+            header = True
+            continue
+        if len(fields) != len(RELEASE_HEADER):
+            fail(f"{path}:{number}: unread line")
+        record, key, power, gate_power, saving, flops, gated, gates, text = fields
+        try:
+            if record == "run":
+                release["run"], release["commit"] = key, text
+            elif record == "total":
+                release["total"] = float(power)
+            elif record == "gate":
+                release["gate"] = float(power)
+            elif record == "group":
+                release["groups"].append((text, float(power)))
+            elif record == "change":
+                release["changes"][key] = dict(text=text, power=float(power), gate_power=float(gate_power),
+                                               saving=float(saving), flops=int(flops), gated=int(gated),
+                                               gates=int(gates))
+            elif record == "end":
+                end = (int(flops), int(gates))
+            else:
+                fail(f"{path}:{number}: unread line")
+        except ValueError:
+            fail(f"{path}:{number}: unread line")
+    if not header or None in (release["run"], release["total"], release["gate"]) or not release["groups"] \
+            or not release["changes"]:
+        fail(f"{path}: no run, total, gate, group or change records")
+    # The end record counts the groups and changes, so that a cut file fails
+    if end != (len(release["groups"]), len(release["changes"])):
+        fail(f"{path}: no end record that counts its {len(release['groups'])} groups and "
+             f"{len(release['changes'])} changes, so the file may be cut short")
+    summed = sum(value for _, value in release["groups"])
+    if abs(summed - release["total"]) > TOTAL_TOLERANCE_MW:
+        fail(f"{path}: the groups add up to {summed:.4f} mW, the file's total is {release['total']:.4f} mW")
+    return release
+
+
+def read_reasons(path):
+    if not Path(path).exists():
+        fail(f"missing {path}")
+    reasons = {}
+    header = False
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if not header:
+            if fields != ["change", "reason"]:
+                fail(f"{path}:{number}: unexpected header")
+            header = True
+            continue
+        if len(fields) != 2 or not fields[1].strip():
+            fail(f"{path}:{number}: unread line")
+        reasons[fields[0]] = fields[1].strip()
+    if not header:
+        fail(f"{path}: no header")
+    return reasons
 
 
 # ----------------------------------------------------------------------------
@@ -267,6 +356,24 @@ def attribute_logic(instances, outputs, register_unit):
     return {name: (counts.most_common(1)[0][0] if counts else "ports") for name, counts in reach.items()}
 
 
+def clock_gate_of(netlist, drivers, name, pin):
+    """The clock gate ahead of a clock pin, through the tree's buffers, or
+    None when the pin hangs on the free clock."""
+    nets = netlist[name][1].get(pin) or [None]
+    net = nets[0]
+    for _ in range(64):
+        source = drivers.get(net)
+        if source is None:
+            return None
+        cell, pins = netlist[source]
+        if cell.startswith("ICG"):
+            return source
+        if "A" not in pins:
+            return None
+        net = pins["A"][0]
+    fail(f"the clock of {name}/{pin} does not reach a root within 64 cells")
+
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -288,6 +395,10 @@ def mw(value):
     return f"{value * 1e3:.3f}"
 
 
+def signed(value, digits=3):
+    return f"{round(value, digits) + 0.0:+.{digits}f}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the power baseline from a sign-off run.")
     parser.add_argument("--signoff", required=True, help="sign-off output folder of the run")
@@ -298,14 +409,28 @@ def main():
     parser.add_argument("--timing", required=True)
     parser.add_argument("--run", required=True, help="name of the run in the run table")
     parser.add_argument("--commit", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="the document")
+    parser.add_argument("--release-out", help="groups and ranked changes of this run, for a later --before")
+    parser.add_argument("--before", help="groups and ranked changes of an earlier release")
+    parser.add_argument("--reasons", help="written reasons for the changes that missed their estimate")
+    parser.add_argument("--draft", action="store_true",
+                        help="write the document even when a reason is missing; the script still fails")
     arguments = parser.parse_args()
+    if not arguments.out and not arguments.release_out:
+        fail("nothing to write: give --out, --release-out or both")
+    if arguments.before and not arguments.reasons:
+        fail("--before needs --reasons")
 
     signoff = Path(arguments.signoff)
-    for path in (signoff / "report.json", signoff / "power" / "instances.tsv", signoff / "activity" / "activity.tcl"):
-        if not path.exists():
+    for path in (signoff / "report.json", signoff / "power" / "instances.tsv", signoff / "activity" / "activity.tcl",
+                 arguments.limits, arguments.netlist, arguments.registers, arguments.duty, arguments.timing):
+        if not Path(path).exists():
             fail(f"missing {path}")
+    before = read_release(arguments.before) if arguments.before else None
+    reasons = read_reasons(arguments.reasons) if arguments.before else {}
     report = json.loads((signoff / "report.json").read_text())
+    if "power" not in report.get("checks", {}) or "power_mw" not in report["checks"]["power"].get("figures", {}):
+        fail(f"{signoff / 'report.json'}: no power check with a power_mw figure")
     figures = report["checks"]["power"]["figures"]
     total_mw = figures["power_mw"]["value"]
     power_items = {item["name"]: item["text"] for item in report["checks"]["power"]["items"]}
@@ -313,12 +438,21 @@ def main():
     activity = read_activity(signoff / "activity" / "activity.tcl")
     adders = tomllib.loads(Path(arguments.limits).read_text())["power"]["macro_mw"]
     netlist, outputs = read_netlist(arguments.netlist)
-    rtl_name = read_registers(arguments.registers)
+    rtl_name, register_gate = read_registers(arguments.registers)
     duty, cycles = read_duty(arguments.duty)
     flop_slack, enable_slack, enable_paths = read_timing(arguments.timing)
 
     clk_rate = activity["clk_core"][0]
     pclk_rate = activity["pclk"][0]
+
+    drivers = {}
+    for name, (cell, pins) in netlist.items():
+        macro = cell.startswith("fakeregfile")
+        for pin, nets in pins.items():
+            if (macro and pin in MACRO_OUTPUTS) or (not macro and pin in CELL_OUTPUTS):
+                for net in nets:
+                    if net:
+                        drivers.setdefault(net, name)
 
     # Register files
     bus_activity = defaultdict(dict)
@@ -336,10 +470,13 @@ def main():
             continue
         if cell not in energies:
             fail(f"no Liberty view of {cell} in {signoff / 'power'}")
+        if name not in netlist:
+            fail(f"register file {name} is not in the netlist {arguments.netlist}")
         # The clock pins from the view; the data pins are the rest of the
         # instance report's internal power, and the bus pins' energy, which
         # the report leaves out, is computed apart
         split = {"rclk": 0.0, "wclk": 0.0}
+        rates = {"rclk": 0.0, "wclk": 0.0}
         bus_pins = 0.0
         for pin, (direction, rise, fall) in energies[cell].items():
             single = activity.get(f"{name}.{pin}")
@@ -348,6 +485,7 @@ def main():
             watts = rate / 2 * (rise + fall) * 1e-12
             if pin in split:
                 split[pin] = watts
+                rates[pin] = rate
             elif single is None:
                 bus_pins += watts
         split["data"] = internal - split["rclk"] - split["wclk"]
@@ -358,8 +496,13 @@ def main():
         wen = activity.get(f"{name}.wen_in")
         if ren is None or wen is None:
             fail(f"{name}: no activity on ren_in or wen_in")
+        gates = {pin: clock_gate_of(netlist, drivers, name, pin) for pin in ("rclk", "wclk")}
+        for gate in gates.values():
+            if gate and gate not in instances:
+                fail(f"clock gate {gate} of {name} is not in the instance report")
         macros.append(dict(name=name.split(".")[0], cell=cell, split=split, switching=switching, leakage=leakage,
-                           total=total, adder=adders[cell] * 1e-3, ren=ren[1], wen=wen[1], bus_pins=bus_pins))
+                           total=total, adder=adders[cell] * 1e-3, ren=ren[1], wen=wen[1], bus_pins=bus_pins,
+                           rates=rates, gates=gates))
 
     # Registers: clock-pin energy a transition, from flops whose data and
     # output never moved in the workload
@@ -377,9 +520,18 @@ def main():
     every = statistics.median(value for values in static.values() for value in values)
     clock_energy = {cell: statistics.median(values) for cell, values in static.items() if len(values) >= 3}
 
+    # A register counts as gated when the record puts it behind a clock gate
+    # or its RTL clock is a gated one. The enable sets hold every register
+    # with an RTL enable on a free RTL clock, gated by synthesis or not, and
+    # are what a later release measures a unit's change on.
+    gate_load = Counter(gate for name, gate in register_gate.items() if name in instances)
+    for gate in gate_load:
+        if gate not in instances:
+            fail(f"clock gate {gate} of the register record is not in the instance report")
     register_unit = {}
     units = defaultdict(lambda: defaultdict(float))
     gating = defaultdict(lambda: defaultdict(float))
+    enable_sets = defaultdict(lambda: defaultdict(float))
     unmatched = 0
     unmatched_names = []
     for name, (cell, internal, switching, leakage, total) in instances.items():
@@ -399,17 +551,33 @@ def main():
         record["data"] += internal - clock_pin + switching
         record["leakage"] += leakage
         record["total"] += total
+        gate = register_gate.get(name)
+        inferred = bool(gate and INFERRED_GATE.match(gate))
         source = rtl_name.get(name)
         row = duty.get(source) if source else None
         if row is None:
             unmatched += 1
             unmatched_names.append(name)
-            gated = clock < 0.999 * min(clk_rate, pclk_rate) or (pclk_rate * 1.001 < clock < 0.999 * clk_rate)
+            gated = gate is not None or clock < 0.999 * min(clk_rate, pclk_rate) or \
+                (pclk_rate * 1.001 < clock < 0.999 * clk_rate)
             record["gated" if gated else "ungated"] += 1
+            record["inferred" if inferred else "rtl"] += gated
+            record["inferred_outside"] += inferred
             continue
         kind, rtl_clock, enable, share = row
-        if rtl_clock not in ("clk_core", "pclk"):
+        free = rtl_clock in ("clk_core", "pclk")
+        if free and enable != "-":
+            enabled = enable_sets[unit]
+            enabled["bits"] += 1
+            enabled["clock_pin"] += clock_pin
+            if inferred:
+                enabled["gated"] += 1
+                enabled.setdefault("gates", Counter())[gate] += 1
+        elif inferred:
+            record["inferred_outside"] += 1
+        if gate or not free:
             record["gated"] += 1
+            record["inferred" if inferred else "rtl"] += 1
             continue
         record["ungated"] += 1
         if enable == "-":
@@ -425,20 +593,28 @@ def main():
         if slack is not None:
             candidate["worst_slack"] = min(candidate.get("worst_slack", 1e9), slack)
 
-    # Logic by unit
+    # Logic by unit, clock tree by part
     logic_unit = attribute_logic(netlist, outputs, register_unit)
     logic = defaultdict(lambda: defaultdict(float))
+    macro_gates = {gate for macro in macros for gate in macro["gates"].values() if gate}
     clock_tree = defaultdict(lambda: defaultdict(float))
     physical = 0.0
     for name, (cell, internal, switching, leakage, total) in instances.items():
         kind = classify(name, cell)
         if kind == "physical":
-            physical += total
+            physical += internal + switching
         elif kind == "clock tree":
-            part = clock_tree["clock gates" if cell.startswith("ICG") else "buffers"]
-            part["count"] += 1
-            part["dynamic"] += internal + switching
-            part["leakage"] += leakage
+            if not cell.startswith("ICG"):
+                part = "buffers"
+            elif name in macro_gates:
+                part = "register-file gates"
+            elif INFERRED_GATE.match(name):
+                part = "inferred gates"
+            else:
+                part = "RTL gates"
+            clock_tree[part]["count"] += 1
+            clock_tree[part]["dynamic"] += internal + switching
+            clock_tree[part]["leakage"] += leakage
         elif kind == "logic":
             unit = logic_unit.get(name)
             if unit is None:
@@ -456,7 +632,7 @@ def main():
         groups.append((f"{macro['name']} ``wclk``", macro["split"]["wclk"]))
         groups.append((f"{macro['name']} data pins and outputs", macro["split"]["data"] + macro["switching"]))
     groups.append(("clock tree buffers", clock_tree["buffers"]["dynamic"]))
-    groups.append(("clock gates", clock_tree["clock gates"]["dynamic"]))
+    groups.append(("clock gates", sum(clock_tree[part]["dynamic"] for part in GATE_PARTS)))
     for unit in UNIT_ORDER + ["top"]:
         if unit in units:
             groups.append((f"registers, {unit}", units[unit]["clock_pin"] + units[unit]["data"]))
@@ -466,9 +642,136 @@ def main():
     groups.append(("leakage, every cell and register file", leakage_total))
     adder_total = sum(macro["adder"] for macro in macros)
     groups.append(("register files' fixed adder", adder_total))
-    summed = sum(value for _, value in groups) + physical
+    if physical:
+        groups.append(("filler, tap and decap cells", physical))
+    summed = sum(value for _, value in groups)
     if abs(summed * 1e3 - total_mw) > TOTAL_TOLERANCE_MW:
         fail(f"the groups add up to {summed * 1e3:.4f} mW, sign-off gives {total_mw:.4f} mW")
+
+    # ------------------------------------------------------------------------
+    # Candidates: what is still on a free clock
+    # ------------------------------------------------------------------------
+
+    def set_gate_power(enabled):
+        # A gate that serves registers of more than one unit is shared by
+        # its register count
+        used = enabled.get("gates", Counter())
+        return sum(instances[gate][4] * count / gate_load[gate] for gate, count in used.items())
+
+    icg_cost = [row[4] for row in instances.values() if row[0].startswith("ICG")]
+    gate_cost = statistics.median(icg_cost) if icg_cost else 0.0
+    candidates = []
+    pin_rows = []
+    for macro in macros:
+        for pin, share, enable in (("rclk", macro["ren"], "ren_in"), ("wclk", macro["wen"], "wen_in")):
+            if macro["gates"][pin]:
+                continue
+            saving = macro["split"][pin] * (1 - share) - gate_cost
+            slack = enable_slack.get(f"{macro['name']}.u_macro/{enable}")
+            path = enable_paths.get(f"{macro['name']}.u_macro/{enable}", [])
+            capture = path[[index for index, line in enumerate(path) if "data arrival time" in line][0]:] \
+                if any("data arrival time" in line for line in path) else []
+            buffers = [line for line in capture if re.search(r"clkbuf\S*/Y", line)]
+            latency = None
+            for line in capture:
+                match = re.match(rf"\s*[-0-9.]+\s+([-0-9.]+)\s+\^ {re.escape(macro['name'])}\.u_macro/{pin}", line)
+                if match:
+                    latency = float(match.group(1)) - 909.0
+            pin_rows.append((f"{macro['name']} ``{pin}``", f"{share * 100:.2f}", mw(macro["split"][pin]), mw(saving),
+                             "-" if slack is None else f"{slack:.1f}",
+                             "-" if latency is None else f"{latency:.1f}", len(buffers)))
+            candidates.append(dict(key=f"{macro['name']}/{pin}", saving=saving, power=macro["split"][pin],
+                                   gate_power=0.0, flops=0, gated=0, gates=1,
+                                   text=f"gate ``{pin}`` of {macro['name']} on ``{enable.split('_')[0]}``"))
+
+    unit_rows = []
+    for unit in UNIT_ORDER + ["top"]:
+        if unit not in gating:
+            continue
+        candidate = gating[unit]
+        enables = len({enable for _, enable in candidate["names"]})
+        weighted = candidate["duty_weighted"] / candidate["clock_pin"] if candidate["clock_pin"] else 0.0
+        saving = candidate["saving"] - enables * gate_cost
+        unit_rows.append((unit, int(candidate["bits"]), enables, f"{weighted * 100:.1f}", mw(candidate["clock_pin"]),
+                          mw(candidate["saving"]), mw(saving),
+                          "-" if "worst_slack" not in candidate else f"{candidate['worst_slack']:.1f}"))
+        enabled = enable_sets[unit]
+        candidates.append(dict(key=f"{unit}/enables", saving=saving, power=enabled["clock_pin"],
+                               gate_power=set_gate_power(enabled), flops=int(enabled["bits"]),
+                               gated=int(enabled["gated"]), gates=enables,
+                               text=f"gate the ungated enable registers of {unit} "
+                                    f"({enables} {'enable' if enables == 1 else 'enables'})"))
+    ranked = sorted(candidates, key=lambda item: (item["saving"], item["text"]), reverse=True)
+
+    # ------------------------------------------------------------------------
+    # Earlier release's changes, measured
+    # ------------------------------------------------------------------------
+
+    compared = []
+    missing = []
+    if before:
+        by_macro = {macro["name"]: macro for macro in macros}
+        for key, change in sorted(before["changes"].items(), key=lambda item: (item[1]["saving"], item[1]["text"]),
+                                  reverse=True):
+            where, _, what = key.rpartition("/")
+            if what in ("rclk", "wclk"):
+                if where not in by_macro:
+                    fail(f"{arguments.before}: change {key} names a register file that is not in this run")
+                gate = by_macro[where]["gates"][what]
+                now = by_macro[where]["split"][what]
+                gate_power = instances[gate][4] if gate else 0.0
+                gates, flops, gated = int(gate is not None), None, None
+                made = gate is not None
+            elif what == "enables":
+                if where not in enable_sets:
+                    fail(f"{arguments.before}: change {key} names a unit with no enable registers in this run")
+                enabled = enable_sets[where]
+                now = enabled["clock_pin"]
+                gate_power = set_gate_power(enabled)
+                gates, flops, gated = len(enabled.get("gates", {})), int(enabled["bits"]), int(enabled["gated"])
+                made = gated > change["gated"]
+            else:
+                fail(f"{arguments.before}: change {key} is neither a register-file clock pin nor a unit's enables")
+            measured = (change["power"] - now * 1e3 - (gate_power * 1e3 - change["gate_power"])) if made else None
+            estimate = change["saving"]
+            differs = measured is not None and abs(measured - estimate) > REASON_SHARE * abs(estimate)
+            compared.append(dict(key=key, change=change, now=now, gate_power=gate_power, gates=gates, flops=flops,
+                                 gated=gated, measured=measured, differs=differs))
+            if differs and reasons.get(key, UNWRITTEN) == UNWRITTEN:
+                missing.append(f"change {key} saved {measured:.3f} mW against an estimate of {estimate:.3f} mW "
+                               f"({(measured - estimate) / abs(estimate) * 100:+.0f}%), and "
+                               f"{arguments.reasons} gives no reason")
+        unknown = sorted(set(reasons) - set(before["changes"]))
+        if unknown:
+            fail(f"{arguments.reasons}: reasons for changes that {arguments.before} does not rank: "
+                 f"{', '.join(unknown)}")
+        if missing and not arguments.draft:
+            for line in missing:
+                print(line)
+            fail(f"{len(missing)} of the changes missed the estimate by more than {REASON_SHARE * 100:.0f}% "
+                 "without a reason")
+
+    # ------------------------------------------------------------------------
+    # Figures for a later release
+    # ------------------------------------------------------------------------
+
+    if arguments.release_out:
+        rows = [RELEASE_HEADER, ["run", arguments.run, "-", "-", "-", "-", "-", "-", arguments.commit],
+                ["total", "-", f"{total_mw:.6f}", "-", "-", "-", "-", "-", "sign-off's power check"],
+                ["gate", "-", f"{gate_cost * 1e3:.6f}", "-", "-", "-", "-", "-", "median clock gate"]]
+        rows += [["group", "-", f"{value * 1e3:.6f}", "-", "-", "-", "-", "-", label] for label, value in groups]
+        rows += [["change", item["key"], f"{item['power'] * 1e3:.6f}", f"{item['gate_power'] * 1e3:.6f}",
+                  f"{item['saving'] * 1e3:.6f}", str(item["flops"]), str(item["gated"]), str(item["gates"]),
+                  item["text"]] for item in ranked]
+        rows += [["end", "-", "-", "-", "-", str(len(groups)), "-", str(len(ranked)), "counts of groups and changes"]]
+        lines = [f"# generated by flow/power_baseline.py (make power-release) from run {arguments.run}, "
+                 f"sources {arguments.commit}; do not edit"]
+        lines += ["\t".join(row) for row in rows]
+        Path(arguments.release_out).write_text("\n".join(lines) + "\n")
+        print(f"POWER BASELINE: {len(groups)} groups and {len(ranked)} changes written to {arguments.release_out}")
+
+    if not arguments.out:
+        return 0
 
     # ------------------------------------------------------------------------
     # Document
@@ -508,17 +811,16 @@ def main():
 
     # Register files
     lines += ["2. Register files", "=" * 17, "",
-              "Each register-file clock pin draws the energy of its Liberty view on every edge, whether or not the "
-              "port reads or writes, so most of a register file's power comes from the two clock pins, which run "
-              "on the ungated ``clk_core``. The split of each register file's Liberty power is given in the "
-              "following table. The clock-pin figures are the view's energies times the pins' toggle rates in "
-              "the workload, and the data figure is the rest of the instance report's dynamic power (the "
-              "``ren_in`` and ``wen_in`` pins and the output nets). The view also gives the address and data "
-              "buses an energy on every transition, which the instance report does not count. That energy is "
-              "given apart in the last column and is not in the total. The duty is the "
-              "share of workload time with ``ren`` or ``wen`` high, from the static probability of the pin in "
-              "the workload's activity. The enables are launched by ``clk_core`` registers, so this is also the "
-              "share of ``clk_core`` cycles.", ""]
+              "Each register-file clock pin draws the energy of its Liberty view on every edge that reaches it, "
+              "whether or not the port reads or writes, so most of a register file's power comes from the two "
+              "clock pins. The split of each register file's Liberty power is given in the following table. The "
+              "clock-pin figures are the view's energies times the pins' toggle rates in the workload, and the "
+              "data figure is the rest of the instance report's dynamic power (the ``ren_in`` and ``wen_in`` "
+              "pins and the output nets). The view also gives the address and data buses an energy on every "
+              "transition, which the instance report does not count. That energy is given apart in the last "
+              "column and is not in the total. The duty is the share of workload time with ``ren`` or ``wen`` "
+              "high, from the static probability of the pin in the workload's activity. The enables are "
+              "launched by ``clk_core`` registers, so this is also the share of ``clk_core`` cycles.", ""]
     rows = []
     for macro in macros:
         rows.append((macro["name"], macro["cell"], mw(macro["split"]["rclk"]), mw(macro["split"]["wclk"]),
@@ -527,14 +829,33 @@ def main():
                      mw(macro["bus_pins"])))
     lines += table(["Instance", "View", "rclk (mW)", "wclk (mW)", "Data (mW)", "Leakage (mW)", "Liberty (mW)",
                     "Adder (mW)", "ren (%)", "wen (%)", "Buses (mW)"], rows, "llrrrrrrrrr")
+    lines += ["",
+              "The clock of each pin is listed in the following table. A pin is gated when the routed netlist "
+              "has a clock gate ahead of it, directly or through clock-tree buffers. The toggle rate is the "
+              "pin's rate in the workload as a share of ``clk_core``'s, so a gated pin runs close to its "
+              "enable's duty and an ungated one at 100%. The gate's power is its total in the instance report, "
+              "including the switching of the gated clock net, and is counted with the clock gates in "
+              "section 1.", ""]
+    rows = []
+    for macro in macros:
+        for pin, share in (("rclk", macro["ren"]), ("wclk", macro["wen"])):
+            gate = macro["gates"][pin]
+            rows.append((f"{macro['name']} ``{pin}``", f"``{gate}``" if gate else "none", f"{share * 100:.2f}",
+                         f"{macro['rates'][pin] / clk_rate * 100:.2f}", mw(macro["split"][pin]),
+                         mw(instances[gate][4]) if gate else "-"))
+    lines += table(["Clock pin", "Clock gate", "Enable duty (%)", "Toggle rate (%)", "Pin (mW)", "Gate (mW)"],
+                   rows, "llrrrr")
     lines += [""]
 
     # Clock tree and registers
     lines += ["3. Clock tree and registers", "=" * 27, "",
               "The clock tree is every ``clkbuf`` cell that the tree builder placed and every clock gate, of "
-              "``clk_core`` and ``pclk``. Its power is given in the following table.", ""]
+              "``clk_core`` and ``pclk``. The gates are counted in three parts: those ahead of the register-file "
+              "clock pins, those written in the RTL of the units (lanes, ``lbf_cov_acc`` and the weight engine), "
+              "and those that synthesis put in place of the enable multiplexers of registers (named "
+              "``clockgate$_N``). Their power is given in the following table.", ""]
     rows = [(part, int(clock_tree[part]["count"]), mw(clock_tree[part]["dynamic"]), mw(clock_tree[part]["leakage"]))
-            for part in ("buffers", "clock gates")]
+            for part in ("buffers",) + GATE_PARTS]
     lines += table(["Part", "Cells", "Dynamic (mW)", "Leakage (mW)"], rows, "lrrr")
     lines += ["",
               "The clock-pin power of a flop is its energy per clock transition times the toggle rate of its "
@@ -542,21 +863,28 @@ def main():
               "workload, whose internal power is then their clock pin's alone "
               f"({', '.join(f'{cell} {value * 1e15:.3f} fJ' for cell, value in sorted(clock_energy.items()))}; "
               f"other flops take the median of all such flops, {every * 1e15:.3f} fJ). The registers of each "
-              "unit are listed in the following table. A register is gated when its RTL clock is the output of "
-              "one of the block's clock gates (lanes, ``lbf_cov_acc`` and the weight engine).", ""]
+              "unit are listed in the following table. A register is gated when the synthesis register record "
+              "puts it behind a clock gate, or when its RTL clock is the output of one of the RTL gates. The "
+              "inferred column counts the registers behind a gate of synthesis.", ""]
     rows = []
     for unit in UNIT_ORDER + ["top"]:
         if unit not in units:
             continue
         record = units[unit]
-        rows.append((unit, int(record["count"]), int(record["gated"]), int(record["ungated"]),
+        rows.append((unit, int(record["count"]), int(record["rtl"]), int(record["inferred"]), int(record["ungated"]),
                      mw(record["clock_pin"]), mw(record["data"]), mw(record["leakage"])))
-    lines += table(["Unit", "Flops", "Gated", "Ungated", "Clock pins (mW)", "Data (mW)", "Leakage (mW)"], rows,
-                   "lrrrrrr")
+    lines += table(["Unit", "Flops", "RTL gate", "Inferred gate", "Ungated", "Clock pins (mW)", "Data (mW)",
+                    "Leakage (mW)"], rows, "lrrrrrrr")
     Path(arguments.out).with_suffix(".unmatched.txt").write_text("\n".join(sorted(unmatched_names)) + "\n")
-    lines += ["", f"Of the flops, {unmatched} have no register of the same name in the elaborated RTL, and are "
-              "counted as gated or ungated by the toggle rate of their clock pin. Their names are written beside "
-              "the build's copy of this file.", ""]
+    lines += ["", f"Of the flops, {unmatched} have no register of the same name in the elaborated RTL. They are "
+              "counted as gated when the register record puts them behind a gate or their clock pin toggles "
+              "slower than its clock, and ungated otherwise. Their names are written beside the build's copy of "
+              "this file."]
+    outside = int(sum(record["inferred_outside"] for record in units.values()))
+    if outside:
+        lines += ["", f"Of the registers behind an inferred gate, {outside} have no RTL enable on a free clock in "
+                  "the enable simulation, or no RTL name, so they are in no unit's enable set."]
+    lines += [""]
 
     # Logic
     lines += ["4. Logic", "=" * 8, "",
@@ -568,106 +896,171 @@ def main():
     lines += table(["Unit", "Cells", "Dynamic (mW)", "Leakage (mW)"], rows, "lrrr")
     lines += [""]
 
-    # Gating
-    icg_cost = [instances[name][4] for name, (cell, *_rest) in instances.items() if cell.startswith("ICG")]
-    gate_cost = statistics.median(icg_cost) if icg_cost else 0.0
+    # Gating still open
     lines += ["5. Clock gating", "=" * 15, "",
-              "A clock gate ahead of a register-file clock pin, enabled by ``ren`` or ``wen``, would stop the "
-              "pin in the cycles in which the port is idle. The estimate below is the pin's power times the "
-              "idle share, less the power of one clock gate at ``clk_core`` "
-              f"({gate_cost * 1e6:.1f} uW, the median of the block's {len(icg_cost)} gates in this run). It "
-              "leaves out the leaf buffer that drives the pin, which the gate would also stop.", ""]
-    rows = []
-    candidates = []
-    for macro in macros:
-        for pin, share, enable in (("rclk", macro["ren"], "ren_in"), ("wclk", macro["wen"], "wen_in")):
-            saving = macro["split"][pin] * (1 - share) - gate_cost
-            slack = enable_slack.get(f"{macro['name']}.u_macro/{enable}")
-            path = enable_paths.get(f"{macro['name']}.u_macro/{enable}", [])
-            capture = path[[index for index, line in enumerate(path) if "data arrival time" in line][0]:] \
-                if any("data arrival time" in line for line in path) else []
-            buffers = [line for line in capture if re.search(r"clkbuf\S*/Y", line)]
-            latency = None
-            for line in capture:
-                match = re.match(rf"\s*[-0-9.]+\s+([-0-9.]+)\s+\^ {re.escape(macro['name'])}\.u_macro/{pin}", line)
-                if match:
-                    latency = float(match.group(1)) - 909.0
-            rows.append((f"{macro['name']} ``{pin}``", f"{share * 100:.2f}", mw(macro["split"][pin]), mw(saving),
-                         "-" if slack is None else f"{slack:.1f}",
-                         "-" if latency is None else f"{latency:.1f}", len(buffers)))
-            candidates.append((saving, f"gate ``{pin}`` of {macro['name']} on ``{enable.split('_')[0]}``"))
-    lines += table(["Clock pin", "Enable duty (%)", "Now (mW)", "Saving (mW)", "Enable slack (ps)",
-                    "Clock arrival (ps)", "Tree levels"], rows, "lrrrrrr")
-    lines += ["",
-              "The enable slack is the setup slack of ``ren_in`` or ``wen_in`` at the register file, at the slow "
-              "corner in mode func. The clock arrival is that of the pin's clock edge, and the tree levels are "
-              "the buffers ahead of it. A gate must see its enable before the rising edge reaches it, one level "
-              "above the pin, and its own delay then lengthens the pin's clock path. Expect the enable's slack to "
-              "fall by the gate's delay and setup and by the delay of the leaf level above it, some 60 to 100 ps "
-              "at the slow corner, against the slack in the table. The tree builder then balances the gated pins "
-              "against the flops with one more level on their path. The enables pass hold buffers, which the "
-              "register files' 50 ps hold time needed, and a gate's enable has a hold check of its own.", ""]
+              "The estimates below take off the power of one clock gate at ``clk_core`` for each enable "
+              f"({gate_cost * 1e6:.1f} uW, the median of the block's {len(icg_cost)} gates in this run). They "
+              "leave out the clock-tree buffers that a gate would also stop."]
+    if clock_tree["inferred gates"]["count"]:
+        inferred_load = [count for gate, count in gate_load.items() if INFERRED_GATE.match(gate)]
+        lines[-1] += (f" Synthesis put one gate per {statistics.mean(inferred_load):.1f} registers on average in "
+                      "this run, so an enable that feeds more registers than that takes more than one gate.")
+    lines += [""]
+    if pin_rows:
+        lines += ["A clock gate ahead of a register-file clock pin, enabled by ``ren`` or ``wen``, would stop the "
+                  "pin in the cycles in which the port is idle. The pins still on the free clock are listed in the "
+                  "following table. The estimate is the pin's power times the idle share, less one gate.", ""]
+        lines += table(["Clock pin", "Enable duty (%)", "Now (mW)", "Saving (mW)", "Enable slack (ps)",
+                        "Clock arrival (ps)", "Tree levels"], pin_rows, "lrrrrrr")
+        lines += ["",
+                  "The enable slack is the setup slack of ``ren_in`` or ``wen_in`` at the register file, at the "
+                  "slow corner in mode func. The clock arrival is that of the pin's clock edge, and the tree "
+                  "levels are the buffers ahead of it. A gate must see its enable before the rising edge reaches "
+                  "it, one level above the pin, and its own delay then lengthens the pin's clock path. Expect the "
+                  "enable's slack to fall by the gate's delay and setup and by the delay of the leaf level above "
+                  "it, some 60 to 100 ps at the slow corner, against the slack in the table. The tree builder then "
+                  "balances the gated pins against the flops with one more level on their path. The enables pass "
+                  "hold buffers, which the register files' 50 ps hold time needed, and a gate's enable has a hold "
+                  "check of its own.", ""]
+    else:
+        lines += ["Every register-file clock pin is behind a clock gate in this run (section 2), so no pin is left "
+                  "to gate.", ""]
 
-    lines += ["The ungated registers with an RTL enable are listed by unit in the following table. The enable "
-              "duty of each register comes from a simulation of the workload test on the elaborated RTL "
-              f"(``flow/power_enables.py``, {cycles.get('clk_core', 0)} ``clk_core`` cycles). The saving is each "
-              "register's clock-pin power times its idle share, before the cost of the gates. The slack is the "
-              "worst setup slack at those registers' data pins, which the enable feeds through a multiplexer.",
-              ""]
-    rows = []
-    for unit in UNIT_ORDER + ["top"]:
-        if unit not in gating:
-            continue
-        candidate = gating[unit]
-        enables = len({enable for _, enable in candidate["names"]})
-        weighted = candidate["duty_weighted"] / candidate["clock_pin"] if candidate["clock_pin"] else 0.0
-        saving = candidate["saving"] - enables * gate_cost
-        rows.append((unit, int(candidate["bits"]), enables, f"{weighted * 100:.1f}", mw(candidate["clock_pin"]),
-                     mw(candidate["saving"]), mw(saving),
-                     "-" if "worst_slack" not in candidate else f"{candidate['worst_slack']:.1f}"))
-        candidates.append((saving, f"gate the ungated enable registers of {unit} "
-                                   f"({enables} {'enable' if enables == 1 else 'enables'})"))
-    lines += table(["Unit", "Flops", "Enables", "Duty (%)", "Clock pins (mW)", "Idle share (mW)",
-                    "Less gates (mW)", "Data slack (ps)"], rows, "lrrrrrrr")
+    lines += ["The registers with an RTL enable that no clock gate serves are listed by unit in the following "
+              "table. The enable duty of each register comes from a simulation of the workload test on the "
+              f"elaborated RTL (``flow/power_enables.py``, {cycles.get('clk_core', 0)} ``clk_core`` cycles). The "
+              "idle share column is each register's clock-pin power times its idle share, before the cost of the "
+              "gates. "
+              "The slack is the worst setup slack at those registers' data pins, which the enable feeds through "
+              "a multiplexer.", ""]
+    if unit_rows:
+        lines += table(["Unit", "Flops", "Enables", "Duty (%)", "Clock pins (mW)", "Idle share (mW)",
+                        "Less gates (mW)", "Data slack (ps)"], unit_rows, "lrrrrrrr")
+    else:
+        lines += ["No register with an enable is left on a free clock."]
     lines += [""]
 
-    macro_savings = [saving for saving, text in candidates if text.startswith("gate ``") and saving > 0.1e-3]
+    pin_savings = [item["saving"] for item in ranked if item["key"].endswith(("/rclk", "/wclk"))
+                   and item["saving"] > 0.1e-3]
     lines += ["6. Ranked changes", "=" * 17, "",
-              "The changes are ranked by their estimated saving at the workload in the following table. A "
-              "negative figure means the gates would cost more than they save. The "
-              f"{len(macro_savings)} register-file clock pins whose port is idle most of the time would save "
-              f"{sum(macro_savings) * 1e3:.1f} mW together, {sum(macro_savings) * 1e3 / total_mw * 100:.0f}% of "
-              "the block's power at the workload.", ""]
-    rows = [(rank, text, f"{saving * 1e3:.3f}") for rank, (saving, text) in
-            enumerate(sorted(candidates, reverse=True), 1)]
-    lines += table(["Rank", "Change", "Saving (mW)"], rows, "rlr")
+              "The changes still open are ranked by their estimated saving at the workload in the following "
+              "table. A negative figure means the gates would cost more than they save."]
+    if pin_savings:
+        lines[-1] += (f" The {len(pin_savings)} register-file clock pins whose port is idle most of the time would "
+                      f"save {sum(pin_savings) * 1e3:.1f} mW together, "
+                      f"{sum(pin_savings) * 1e3 / total_mw * 100:.0f}% of the block's power at the workload.")
+    lines += [""]
+    rows = [(rank, item["text"], f"{item['saving'] * 1e3:.3f}") for rank, item in enumerate(ranked, 1)]
+    lines += table(["Rank", "Change", "Saving (mW)"], rows, "rlr") if rows else ["No change is left to rank."]
     lines += [""]
 
-    lines += ["7. What the changes need", "=" * 24, "",
-              "A clock gate ahead of each register-file clock pin goes into the SRAM wrappers of ``rtl/lib``, as "
-              "an ``lbf_clock_gate`` (a library gate whose test enable is ``scan_en``) for ``rclk`` enabled by "
-              "``ren`` and one for ``wclk`` enabled by ``wen``. The register files act only on a clock edge with "
-              "their enable high, so the function is unchanged, and the window read port, which reads through "
-              "``ren``, keeps working with the stream stopped. The constraints need no exception, since the "
-              "gate's enable is timed by the library's clock-gating checks. The tree builder must hang the ten "
-              "gated pins below their gates and balance them against the flops within the insertion and skew "
-              "targets, and the clock check must count the pins behind the gates. The testbench runs as it is. "
-              "The equivalence check must read the library gates as enables, and the four-state, scan-flush and "
-              "sign-off power checks show what the gates change. The enables reach the gates one tree level "
-              "early, which the slack above leaves room for at every register file.",
-              "",
-              "Gating the ungated registers with an enable takes a clock gate for each enable that feeds enough "
-              "bits, inferred by synthesis or written into the units, with the same test enable. The units with "
-              "the largest figures are ``u_sched.u_update_ctrl``, ``u_cdc`` and ``u_sched``, whose enables are "
-              "seldom active at the workload. The data slack of ``u_beam`` and ``u_sched.u_update_ctrl`` is the "
-              "smallest, so their gates must sit close to the registers. Every new gate adds a branch that the "
-              "tree builder balances against the free ones, which costs skew, and the equivalence, four-state "
-              "and scan-flush checks apply as for the register files. The figures are estimates at the "
-              "workload. They leave out the clock-tree buffers that a gate also stops and the multiplexers "
-              "that it replaces, and each change must be measured again by sign-off's power check.",
-              ""]
+    # What the open changes need
+    lines += ["7. What the changes need", "=" * 24, ""]
+    if pin_rows:
+        lines += ["A clock gate ahead of each register-file clock pin goes into the SRAM wrappers of ``rtl/lib``, "
+                  "as an ``lbf_clock_gate`` (a library gate whose test enable is ``scan_en``) for ``rclk`` enabled "
+                  "by ``ren`` and one for ``wclk`` enabled by ``wen``. The register files act only on a clock edge "
+                  "with their enable high, so the function is unchanged, and the window read port, which reads "
+                  "through ``ren``, keeps working with the stream stopped. The constraints need no exception, since "
+                  "the gate's enable is timed by the library's clock-gating checks. The tree builder must hang the "
+                  "gated pins below their gates and balance them against the flops within the insertion and skew "
+                  "targets, and the clock check must count the pins behind the gates. The testbench runs as it is. "
+                  "The equivalence check must read the library gates as enables, and the four-state, scan-flush "
+                  "and sign-off power checks show what the gates change.", ""]
+    paying = sorted((item for item in ranked if item["key"].endswith("/enables") and item["saving"] > 0),
+                    key=lambda item: item["saving"], reverse=True)
+    if paying:
+        named = [f"``{item['key'].split('/')[0]}``" for item in paying[:3]]
+        named = named[0] if len(named) == 1 else ", ".join(named[:-1]) + " and " + named[-1]
+        tight = sorted((gating[item["key"].split("/")[0]]["worst_slack"], item["key"].split("/")[0])
+                       for item in paying if "worst_slack" in gating[item["key"].split("/")[0]])
+        lines += ["Gating the ungated registers with an enable takes a clock gate for each enable that feeds "
+                  "enough bits, inferred by synthesis or written into the units, with ``scan_en`` as the test "
+                  f"enable. The units that would save most are {named}. "
+                  + (f"The data slack of ``{tight[0][1]}`` ({tight[0][0]:.1f} ps) is the smallest of them, so its "
+                     "gates must sit close to the registers. " if tight else "")
+                  + "Every new gate adds a branch that the tree builder balances against the free ones, which "
+                  "costs skew, and the equivalence, four-state and scan-flush checks apply to it. The figures are "
+                  "estimates at the workload. They leave out the clock-tree buffers that a gate also stops and the "
+                  "multiplexers that it replaces, and each change must be measured again by sign-off's power "
+                  "check.", ""]
+    else:
+        lines += ["No open change saves power at the workload.", ""]
+
+    # Earlier release beside this run
+    if before:
+        name = before["run"]
+        before_groups = dict(before["groups"])
+        now_groups = dict(groups)
+        labels = [label for label, _ in groups] + [label for label, _ in before["groups"] if label not in now_groups]
+        lines += [f"8. Against run {name}", "=" * len(f"8. Against run {name}"), "",
+                  f"The block draws {total_mw:.3f} mW against {before['total']:.3f} mW in run {name} (sources "
+                  f"``{before['commit']}``), whose figures are read from ``{arguments.before}``. The groups of the "
+                  "two runs are set side by side in the following table, and the change is this run less the "
+                  "earlier one. A group that one run lacks is shown as a dash.", ""]
+        rows = []
+        for label in labels:
+            old = before_groups.get(label)
+            new = now_groups.get(label)
+            rows.append((label, "-" if old is None else f"{old:.3f}", "-" if new is None else mw(new),
+                         signed((new or 0.0) * 1e3 - (old or 0.0))))
+        rows.append(("total", f"{before['total']:.3f}", f"{total_mw:.3f}", signed(total_mw - before["total"])))
+        lines += table(["Group", f"{name} (mW)", "This run (mW)", "Change (mW)"], rows, "lrrr")
+        lines += ["",
+                  f"The changes that run {name} ranked are measured in the following table, named by the key of "
+                  f"``{arguments.reasons}``. For a register-file pin, the measured saving is the pin's power in run "
+                  f"{name}, less its power in this run, less the power of the gate now ahead of it. For a unit, it "
+                  "is the clock-pin power of the unit's enable registers (those with an RTL enable on a free RTL "
+                  f"clock, gated or not) in run {name}, less their clock-pin power in this run, less the growth in "
+                  "the power of the inferred gates that serve them. A gate that serves registers of more than one "
+                  "unit is shared by its register count. A gate's power includes the switching of its gated clock "
+                  "net, which in an ungated tree is counted with the leaf buffer that drives it. The flops column "
+                  "gives how many of the enable registers are behind an inferred gate. A change counts as made "
+                  f"when the pin has a gate, or when more of the unit's registers are gated than in run {name}. "
+                  "The clock-tree buffers are measured in a row of their own, with no estimate, as the group's "
+                  "change between the runs. The difference is the measured saving less the estimate, as a share "
+                  f"of the estimate, and every change made that differs by more than {REASON_SHARE * 100:.0f}% "
+                  "needs a written reason.", ""]
+        rows = []
+        for item in compared:
+            change = item["change"]
+            flops = "-" if item["flops"] is None else f"{item['gated']} of {item['flops']}"
+            if item["flops"] is not None and (item["flops"] != change["flops"] or change["gated"]):
+                flops += f" (was {change['gated']} of {change['flops']})"
+            rows.append((item["key"], flops, change["gates"], item["gates"], f"{change['power']:.3f}",
+                         mw(item["now"]), f"{round(item['gate_power'] * 1e3 - change['gate_power'], 3) + 0.0:.3f}",
+                         f"{change['saving']:.3f}",
+                         "not made" if item["measured"] is None else f"{item['measured']:.3f}",
+                         "-" if item["measured"] is None else
+                         signed((item["measured"] - change["saving"]) / abs(change["saving"]) * 100, 0)))
+        old_buffers = before_groups.get("clock tree buffers")
+        if old_buffers is None:
+            fail(f"{arguments.before}: no clock tree buffers group")
+        rows.append(("clock tree buffers", "-", "-", "-", f"{old_buffers:.3f}", mw(clock_tree["buffers"]["dynamic"]),
+                     "-", "-", f"{old_buffers - clock_tree['buffers']['dynamic'] * 1e3:.3f}", "-"))
+        lines += table(["Change", "Flops gated", "Gates estimated", "Gates", f"{name} (mW)", "This run (mW)",
+                        "Added gates (mW)", "Estimate (mW)", "Measured (mW)", "Difference (%)"], rows, "lrrrrrrrrr")
+        lines += [""]
+        differing = [item for item in compared if item["differs"]]
+        if differing:
+            if len(differing) == 1:
+                lines += [f"The reason for the change that differs from its estimate by more than "
+                          f"{REASON_SHARE * 100:.0f}% is given in the following table.", ""]
+            else:
+                lines += [f"The reasons for the {len(differing)} changes that differ from their estimate by more "
+                          f"than {REASON_SHARE * 100:.0f}% are given in the following table.", ""]
+            rows = [(item["key"], reasons.get(item["key"], UNWRITTEN)) for item in differing]
+            lines += table(["Change", "Reason"], rows, "ll")
+        else:
+            lines += [f"Every change made is within {REASON_SHARE * 100:.0f}% of its estimate."]
+        lines += [""]
 
     Path(arguments.out).write_text("\n".join(lines) + "\n")
+    if missing:
+        for line in missing:
+            print(line)
+        fail(f"{len(missing)} of the changes missed the estimate by more than {REASON_SHARE * 100:.0f}% without "
+             f"a reason; the draft is written to {arguments.out}")
     print(f"POWER BASELINE PASSED: {len(groups)} groups add up to {summed * 1e3:.3f} mW against sign-off's "
           f"{total_mw:.3f} mW; written to {arguments.out}")
     return 0
