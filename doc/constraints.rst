@@ -107,6 +107,12 @@ period of the destination clock, and the hold check does not apply between
 the unrelated clocks. No clock groups and no full false paths are used, so
 every crossing keeps a bound.
 
+No exception applies to the clock gates. The timer infers a clock-gating
+setup and hold check at the enable pin of each gate from the library cell,
+so every gate's enable is timed against the clock edge at the gate in both
+modes, like a register's data pin. In shift mode the test enable holds
+every gate open, and the enable checks stay in force.
+
 ``scan_out`` must be gated by ``scan_en`` when the chains are stitched, as
 the interface requires it to read 0 in functional mode. It is then constant
 in this mode and needs no constraint. Until the chains are stitched,

@@ -224,9 +224,27 @@ The ten clock pins of the register files are sinks of the register tree.
 The tree builder takes them into the same clusters as the flops, so they are
 balanced with the flops without being disconnected and hung on the tree by
 hand. The check of section 12.2 holds them to the same limits as the flops.
-The four clock gates sit at their branches, and each branch behind a gate is
-balanced against the free branches. The ``pclk`` tree is built from its pin
-on the north edge and stays in the north band with its flops.
+The four clock gates of the RTL (lanes, covariance MAC and weight engine)
+sit at their branches, two or three buffers below the port, and each
+branch behind a gate is balanced against the free branches. The ``pclk``
+tree is built from its pin on the north edge and stays in the north band
+with its flops.
+
+From release 1.3 the tree also holds the ten register-file gates, one
+beside each register-file clock pin, and 536 gates that synthesis put in
+for register enables, each serving 8 to 12 registers (446 on ``clk_core``
+and 90 on ``pclk``). The tree builder treats every gate as a branch point.
+It places the register-file gates and the ``clk_core`` synthesis gates at
+the leaf level, four buffers below the port, so each one stops its own leaf
+net and the registers on it. A gate whose registers are spread out drives a
+small tree of its own (48 synthesis gates, 150 buffers). The free
+``clk_core`` sinks get one more level, five buffers, to balance them with
+the gated ones. Every ``clk_core`` sink is four or five buffers from the
+port, as in release 1.2. Of the 512 ``clk_core`` buffers, 283 sit below a
+gate and stop with it. ``runs/clock_gates.rst`` gives the gates by kind and
+unit, their distance to their registers, and the tree levels of release
+1.2 and 1.3, and ``runs/libourne_bf_clock_gates.png`` shows the clock nets
+with the gates marked.
 
 Trunk nets are the clock nets that drive only tree buffers and clock gates.
 They are routed on M5 to M7 under the rule ``clock_trunk``, which doubles the
