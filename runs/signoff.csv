@@ -4,21 +4,21 @@ libourne_bf,bench_latency_max_cycles,25
 libourne_bf,bench_latency_min_cycles,25
 libourne_bf,bench_sample_cycles,16
 libourne_bf,bench_update_cycles,107
-libourne_bf,cell_area_um2,10715.4
+libourne_bf,cell_area_um2,10135.2
 libourne_bf,core_area_um2,21234.3
 libourne_bf,die_area_um2,21556.8
-libourne_bf,excepted_endpoints,6336
+libourne_bf,excepted_endpoints,6380
 libourne_bf,exceptions,30
-libourne_bf,hold_slack_ns,0.007193
+libourne_bf,hold_slack_ns,0.007899
 libourne_bf,latency_spread_cycles,0
 libourne_bf,max_delays_ns,4.909
 libourne_bf,period_ns,0.909
-libourne_bf,power_mw,64.2786
-libourne_bf,setup_slack_ns,0.021217
-libourne_bf,synth_cells,63348
-libourne_bf,timed_endpoints,47932
+libourne_bf,power_mw,33.9939
+libourne_bf,setup_slack_ns,0.03201
+libourne_bf,synth_cells,55069
+libourne_bf,timed_endpoints,48944
 libourne_bf,update_lane_cycles,214
-libourne_bf,wire_length_um,617495
+libourne_bf,wire_length_um,563068
 libourne_bf_eco1,bench_lanes,2
 libourne_bf_eco1,bench_latency_max_cycles,25
 libourne_bf_eco1,bench_latency_min_cycles,25
