@@ -601,6 +601,36 @@ that lands between a request and its capture by the core, which the APB
 timing against ``clk_core`` may not allow. s2-8, s2-90 and s3-20 need a
 closer look or a proof as in section 4.1.
 
+4.4 Release 1.3
+---------------
+
+Release 1.3 adds clock gates and changes neither the testbench nor the
+cases, which the project's lock holds from this release on. The twelve runs
+pass on the RTL and on both netlists (run release-1.3, checks ``bench`` and
+``gatesim``), with the coverage of section 8.3. The mutation check drew 51
+mutants, 48 of them the same as in release 1.2 and one (14) the same change
+on a moved line, and its result is unchanged: 29 of 30 and 19 of 20
+caught, with survivors 16 and 94 of section 4.1 and mutant 1, on the weight
+engine's clock-gate enable, proved equivalent. The other two mutants fell
+on the new register-file gates, and both were caught by the runs named in
+the following table.
+
+======  ===================================================  ================
+Mutant  Change                                               Caught by
+======  ===================================================  ================
+12      ``lbf_sram_32x46.sv:40``, the gated ``wclk`` of      ``saturation``
+        ``u_inv_mem0`` stuck at 1
+13      ``lbf_clock_gate.sv:13``, the clock inverted at the  ``reset_both``
+        ``rclk`` gate of ``u_cov_mem0``
+======  ===================================================  ================
+
+The gates that synthesis adds for register enables are not in the RTL, so
+the mutation check does not reach them. The equivalence of the two
+releases' netlists (run record of release 1.3) covers them instead, and it
+failed on a netlist with one such gate's enable inverted. No mutant of a
+new enable survived that only costs power, so no proof of that kind was
+needed.
+
 5. Four-state reset simulation
 ==============================
 
