@@ -380,6 +380,10 @@ Scan flush  SE of ``u_sched.u_lane0.u_clock_gate.u_icg``      ``1761 wrong or un
             tied to 0 in ``3_place.v``                        samples``. Chains 1 to 5 hold flops
                                                               of lane 0 and were unknown from their
                                                               length on. Chains 0, 6 and 7 passed.
+Scan flush  SE of the synthesis gate ``clockgate$_7``         ``63 wrong or unknown scan_out
+            (12 ``pclk`` registers of ``u_cdc``) tied to      samples``. Chain 7 was unknown from
+            0 in ``final.v`` of release 1.3                   its length on. The layout's scan swap
+                                                              joins that pin to ``scan_en``.
 Four-state  both resets one cycle long                        ``8 unknown or wrong output
             (``+core_reset_cycles=1``,                        samples``. The stream outputs were
             ``+pclk_reset_cycles=1``)                         unknown at 0.910 ns and 1.820 ns,
