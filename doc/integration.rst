@@ -58,7 +58,8 @@ a specification value names its run: the sign-off run release-1 of release
 1.0, whose views run readin-3 read, an earlier read-in run, or the runs
 handoff-4 (which added the shift views), readin-4 and viewcheck-1 on the
 same layout. The runs are described in the run records of the hand-off
-views and of the top-level read-in.
+views and of the top-level read-in. Sections 13 to 15 give what releases
+1.1, 1.2 and 1.3 change for the top, with the runs of each release.
 
 2. Instance and placement
 =========================
@@ -921,4 +922,110 @@ and +0.29, ``irq`` +0.44 and +0.24, ``scan_in`` -0.03 and -0.04,
 instances' port slacks agree with the block's own slack less its
 reconvergence credit within 0.8 ps in the functional mode (406 ports) and
 0.7 ps in shift (16 scan ports), and the routed test top has no wiring
+fault and no rule marker.
+
+15. Release 1.3
+===============
+
+Release 1.3 adds clock gating on the floorplan, pins, grid, slices, scan
+plan and stage scripts of release 1.2. A gate ahead of each register-file
+clock pin opens only with that port's ``ren`` or ``wen``, and synthesis
+replaces the enable multiplexers of the seldom-loaded registers by clock
+gates (specification, section 9.1). The function is that of release 1.2:
+the synthesized netlist is proved equal to that of release 1.2, register by
+register and at every output but the scan outputs, with each clock gate
+read as the enable of its registers (run record of release 1.3). The
+figures of this section are from run release-1.3 (``make signoff``) and run
+readin-10 (``make readin``).
+
+15.1 What changes for the top
+-----------------------------
+
+What the top sees of release 1.3 against release 1.2 is given in the
+following table.
+
+==================================  ==========================================
+Item                                Release 1.3 against release 1.2
+==================================  ==========================================
+Abstract (``libourne_bf.lef``)      byte for byte that of release 1.2; the
+                                    hand-off's pin check holds it to the pin
+                                    list of release 1.1
+Ports of the netlists               the same names, directions and widths
+Register map                        the same
+Scan chains                         the same lengths and polarities as in
+                                    release 1.2 (section 14.2); the flops of
+                                    each chain are stitched again
+Functional and shift views          every port's arcs moved, by up to
+                                    132.8 ps at SS (section 15.2)
+Self-contained SDC files            same budgets, new budget reference
+                                    registers (section 15.2)
+Clock tree                          ``clk_core`` insertion 246.8 ps and skew
+                                    41.8 ps at SS, against 218.0 ps and
+                                    24.8 ps
+Power at the workload               33.99 mW, against 64.28 mW
+Static drop inside the block        0.64% on VDD and 0.63% on VSS, against
+                                    1.23% and 1.00%
+==================================  ==========================================
+
+The block's power at the workload, for the top's budget, is 33.99 mW at TT
+(sign-off's power check, the whole workload run): 17.14 mW in the register
+files, of which 10.00 mW is the fixed adder of the specification, 4.00 mW
+in the clock tree and its gates, 5.90 mW in the other registers and
+6.96 mW in logic, leakage (0.68 mW) included in each. Four instances draw 135.98 mW at the same
+workload. The figures rest on the register files' typical views and leave
+out glitch power. The top grid may take 1.36% of drop on VDD and 1.37% on
+VSS, against 0.77% and 1.00% in release 1.2. ``runs/power.rst`` gives the
+power by unit and by change.
+
+15.2 Timing views
+-----------------
+
+``make views-diff VIEWS_BEFORE=...`` compared the views of release 1.3 with
+those of release 1.2. In the functional view 676 arcs at SS and 651 at FF
+moved by more than 1.0 ps, and in the shift view 407 and 396. The largest
+moves are given in the following table in ps.
+
+==============================  ========  ===========  ===========  ===========
+Arc                             Corner    Release      Release      Change
+                                          1.2          1.3
+==============================  ========  ===========  ===========  ===========
+``pclk`` minimum period         SS        1,490.4      1,156.3      -334.1
+``apb_pwdata[30]`` setup        SS        233.9        101.1        -132.8
+``m_axis_tdata[63]`` clock to   SS        741.3        656.4        -84.9
+output
+``apb_paddr[6]`` setup          SS        861.5        928.0        +66.5
+``rst_core_n`` setup            SS        -56.3        6.0          +62.3
+``apb_pwdata[16]`` hold         SS        8.8          70.0         +61.2
+``m_axis_tdata[61]`` clock to   SS        659.9        721.0        +61.1
+output
+``s_axis_tdata[151]`` setup     SS        94.4         34.8         -59.6
+``apb_pwdata[16]`` hold         FF        16.0         54.0         +38.0
+``s_axis_tdata[239]`` hold      FF        75.4         104.8        +29.5
+``scan_in[7]`` hold             FF        52.2         88.9         +36.7
+==============================  ========  ===========  ===========  ===========
+
+The APB logic was placed again, and its write-data setup arcs fell while
+its address setup arcs grew by up to 66.5 ps. The longest APB input setup
+arc, 987.9 ps at SS (``apb_paddr[11]``), still leaves about 1 ns of the
+4,000 ps ``pclk`` period beside the input budget of 2,000 ps. The hold arcs
+of the APB write data and of some sample inputs grew by up to 61.2 ps at SS
+and 38.0 ps at FF. The top must time its sample and APB wires with the new
+views.
+
+The self-contained SDC files keep every budget. Their reference registers
+are now ``u_beam.m_axis_tdata[23]`` for ``clk_core`` and
+``u_apb_regs.apb_prdata[23]`` for ``pclk``.
+
+The view check of section 12 passed on the views of release 1.3, with
+largest differences of 0.52 ps (SS) and 0.39 ps (FF) in the functional
+mode and 0.59 ps and 0.42 ps in shift.
+
+15.3 Read-in
+------------
+
+``make readin`` runs the read-in of section 11 on the views of release 1.3
+(run readin-10). Every check passed in both modes, at SS and FF: the four
+instances' port slacks agree with the block's own slack less its
+reconvergence credit within 1.4 ps in the functional mode (406 ports) and
+1.1 ps in shift (16 scan ports), and the routed test top has no wiring
 fault and no rule marker.

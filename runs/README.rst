@@ -45,6 +45,8 @@ release-1.1       GDS, sign-off,  0b410e0        +29.4   0       +8.4    \-     
                   sign-off
 release-1.2-a     GDS, sign-off   fade2ca        +21.2   0       +7.2    0         0      10,715    release_1.2.rst
 release-1.2       GDS, sign-off   0e0402b        +21.2   0       +7.2    0         0      10,715    release_1.2.rst
+release-1.3-a     GDS, sign-off   565654d        +32.0   0       +7.9    0         0      10,135    release_1.3.rst
+release-1.3       GDS, sign-off   db07925        +32.0   0       +7.9    0         0      10,135    release_1.3.rst
 ================  ==============  =============  ======  ======  ======  ========  =====  ========  =====================
 
 ``synth-1`` is the first synthesis of the full RTL (63,129 cells, slack of
@@ -66,7 +68,9 @@ part equals release-1.0.1. The ECO stage routes incrementally and has no
 global-route overflow figure. ``release-1.2-a`` and ``release-1.2`` are
 whole runs of ``make signoff`` on the sources of release 1.2, which build
 the block again from RTL; the first failed sign-off's ``record`` alone, and
-both gave the same netlist and DEF.
+both gave the same netlist and DEF. ``release-1.3-a`` and ``release-1.3``
+are the same for the sources of release 1.3, which add clock gating; again
+the first failed ``record`` alone, and both gave the same netlist and DEF.
 
 2. Other runs
 =============
@@ -132,34 +136,57 @@ drc-1.2-5                        all passed, 147 of 216 windows with the
                                  draw of release-1.2
 mutants-1.2-s2,   0e0402b        review draws of mutants, both passed the    release_1.2.rst
 mutants-1.2-s3                   bars, eleven survivors listed
+power-1.3-draft   565654d        ``signoff run --only power`` on the first   release_1.3.rst
+                                 layout with clock gating: 33.994 mW
+record-1.3        565654d        ``signoff run --record`` on the build of    release_1.3.rst
+                                 release-1.3-a: SIGNOFF PASS, 8 figures
+                                 changed
+equiv-1.2         565654d        synthesis of release 1.3 against that of    release_1.3.rst
+                                 release 1.2, gates read as enables:
+                                 equivalent
+release-check-    db07925        ``signoff run --release``: SIGNOFF PASS     release_1.3.rst
+1.3
+readin-10         db07925        release 1.3 views, both modes, every        release_1.3.rst
+                                 check passed
+power-1.3         db07925        ``make power-baseline`` on the build of     power.rst
+                                 release-1.3, against release 1.2
+gates-1.3         db07925        ``make clock-gates`` and ``make             clock_gates.rst
+                                 picture-gates`` on the build of
+                                 release-1.3, against release 1.2
 ================  =============  ==========================================  ==================
 
 3. Excerpts
 ===========
 
-``signoff_release-1.2.txt`` holds the project's own checks, the verdict
-lines and the figures of release-1.2 with its read-in and release run.
+``signoff_release-1.3.txt`` holds the project's own checks, the verdict
+lines and the figures of release-1.3 with its read-in and release run.
 ``libourne_bf_route.txt`` holds the per-stage timing, the global-route
 usage and the router, antenna and ECO results of the release layout,
 ``libourne_bf_slices.txt`` the head of the slice report and
 ``libourne_bf_worst_paths.txt`` the worst paths of the release's sign-off
-timing reports. These three were last written from release-1.2. All are
+timing reports, with the worst clock-gate enable check of each mode. These
+three were last written from release-1.3. All are
 written by ``make excerpts`` (``flow/excerpts.sh``) from the log of ``make
 signoff`` and the build folder. The excerpts of earlier releases stay as
-they were written: ``signoff_release-1.1.txt`` and
+they were written: ``signoff_release-1.2.txt``, ``signoff_release-1.1.txt`` and
 ``signoff_eco1_release-1.1.txt`` (release 1.1 and its ECO configuration,
 with ``eco1_worst_paths.txt`` and ``eco1_region.png``),
 ``signoff_release-1.0.1.txt``, ``signoff_release-1.txt`` and
 ``signoff_final.txt`` (signoff-4).
 
 ``release_compare.rst`` (``make release-compare``) sets the sign-off
-figures of release-1.2 beside those of release-1.1, and
-``views_diff_release-1.2.txt`` holds the largest moves of the port arcs of
-the views of release 1.2 against those of release 1.1 (``make
-views-diff``). ``power.rst`` (``make power-baseline``) is the power
-baseline of release-1.2. ``fold_diff.txt`` (``flow/fold_diff.py``) shows
+figures of release-1.3 beside those of release-1.2, and
+``views_diff_release-1.3.txt`` holds the largest moves of the port arcs of
+the views of release 1.3 against those of release 1.2 (``make
+views-diff``), as ``views_diff_release-1.2.txt`` does for release 1.2
+against release 1.1. ``power.rst`` (``make power-baseline``) gives the power
+of release-1.3 by group beside release-1.2, whose groups
+``power_release-1.2.tsv`` holds (``make power-release``), and
+``clock_gates.rst`` with ``libourne_bf_clock_gates.png`` (``make
+clock-gates`` and ``make picture-gates``) the clock gates and tree levels
+of release-1.3 beside release-1.2. ``fold_diff.txt`` (``flow/fold_diff.py``) shows
 the folded sources of release 1.2 equal to ECO 1's patched copy, and
 ``pin_check.txt`` the pin check of the abstract with a failure on a moved
-pin. ``libourne_bf_floorplan.png`` shows the placed layout of release 1.2
+pin. ``libourne_bf_floorplan.png`` shows the placed layout of release 1.3
 with the register files and the M9 straps, and ``libourne_bf_route.png``
 the routed clock nets; both are written by ``make picture``.

@@ -7,71 +7,78 @@ inverse of the spatial covariance by rank-one Sherman-Morrison updates on two
 complex MAC lanes, recomputes the distortionless weights of two beams at each
 symbol edge, and applies them at a constant latency of 25 cycles. A windowed
 covariance estimate is readable over APB3 on its own 250 MHz clock. The block
-holds five register-file macros and about 63,000 standard cells, on a die of
-179.82 um by 119.88 um.
+holds five register-file macros and about 55,000 standard cells, on a die of
+179.82 um by 119.88 um, and draws 34.0 mW at its workload.
 
 ![Placed layout: cell density, register files (yellow) and M9 supply straps](runs/libourne_bf_floorplan.png)
 
-**Status: release 1.2 is signed off.** Release 1.2 holds `AUTO_RESEED`
-(a reseed of its own after a skipped update, which release 1.1 added by an
-ECO) in its sources, and is built again from RTL on the floorplan, grid,
-slices, scan plan and stage scripts of release 1.1. `make signoff` on a
-clean checkout of commit `0e0402b` ends SIGNOFF PASS on
-`signoff/libourne_bf.toml` with 29 checks passed, and every check of the
-project's own passes. `signoff run signoff/libourne_bf.toml --release`
-passes on the same checkout, and four instances of the release 1.2 abstract
-read into a test top without a violation and time clean in the functional
-and the shift mode. The synthesized netlist of release 1.2 is proved equal,
-register by register and at every output but the scan outputs, to the
-routed netlist of release 1.1 with scan held off (`runs/release_1.2.rst`), and `runs/power.rst` gives the power baseline
-of the release. The table at the end lists the weaknesses that remain, none
-of which a check fails on.
+**Status: release 1.3 is signed off.** Release 1.3 adds clock gating to
+release 1.2: a gate ahead of each register-file clock pin, enabled by that
+port's `ren` or `wen`, and 536 gates that synthesis puts in place of the
+enable multiplexers of seldom-loaded registers. It is built on the
+floorplan, pins, grid, slices, scan plan and stage scripts of release 1.2,
+and its power at the workload fell from 64.28 mW to 33.99 mW, against the
+project's goal of 40.0 mW. `make signoff` on a clean checkout of commit
+`db07925` ends SIGNOFF PASS on `signoff/libourne_bf.toml` with 29 checks
+passed, the power goal among them, and every check of the project's own
+passes. `signoff run signoff/libourne_bf.toml --release` passes on the same
+checkout, and four instances of the release 1.3 abstract read into a test
+top without a violation and time clean in the functional and the shift
+mode. The synthesized netlist of release 1.3 is proved equal to that of
+release 1.2, register by register, with each clock gate read as the enable
+of its registers and the register files compared through their models
+(`runs/release_1.3.rst`). `runs/power.rst` gives the power by group beside
+release 1.2 and each change's saving against its estimate, and
+`runs/clock_gates.rst` the gates and the clock tree. The table at the end
+lists the weaknesses that remain, none of which a check fails on.
 
 ## Targets and results
 
-Every figure below is of the release 1.2 layout and comes from run
-release-1.2 of the run table (`runs/README.rst`), one `make signoff` on a
-clean checkout of commit `0e0402b`, the sources of release 1.2. The
-figures of release 1.1 stand beside them in `runs/release_1.2.rst`,
+Every figure below is of the release 1.3 layout and comes from run
+release-1.3 of the run table (`runs/README.rst`), one `make signoff` on a
+clean checkout of commit `db07925`, the sources of release 1.3. The
+figures of release 1.2 stand beside them in `runs/release_1.3.rst`,
 section 3. `signoff` marks the sign-off command's own checks (figures in
-`runs/signoff.csv`, excerpts in `runs/signoff_release-1.2.txt`, worst
+`runs/signoff.csv`, excerpts in `runs/signoff_release-1.3.txt`, worst
 paths in `runs/libourne_bf_worst_paths.txt`); the `make` targets are the
 project's own checks, which the same `make signoff` runs on the same
 layout.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| clk_core period, SS | 0.909 ns | setup slack +21.2 ps (func), +560.3 ps (shift) | signoff |
-| Hold, SS and FF | met | +32.4 ps (SS), +7.2 ps (FF) | signoff |
-| pclk | 4.0 ns | met in both modes, worst setup slack +896.4 ps (func, SS) | signoff |
+| clk_core period, SS | 0.909 ns | setup slack +32.0 ps (func), +483.7 ps (shift) | signoff |
+| Hold, SS and FF | met | +29.3 ps (SS), +7.9 ps (FF) | signoff |
+| Clock-gate enables | met in both modes | setup +117.6 ps (func, SS), hold +20.8 ps (func, FF), 550 gates | signoff (slack) |
+| pclk | 4.0 ns | met in both modes, worst setup slack +823.8 ps (func, SS) | signoff |
 | Port budgets | 360 ps in, 450 ps out, 2.0 ns APB | met (sdc, slack) | signoff |
-| clk_core insertion delay | 350 ps | 218.0 ps SS, 160.7 ps TT, 129.3 ps FF | make check-clocks |
-| clk_core skew | 80 ps | 24.8 ps SS, 19.7 ps TT, 17.4 ps FF | make check-clocks |
+| clk_core insertion delay | 350 ps | 246.8 ps SS, 184.2 ps TT, 148.3 ps FF, gated sinks included | make check-clocks |
+| clk_core skew | 80 ps | 41.8 ps SS, 34.9 ps TT, 31.2 ps FF | make check-clocks |
 | Modes | func, shift | both timed at SS, TT, FF | signoff |
 | Full scan | 8 chains | 8 chains, 11,780 flops, flushed | make scan-flush |
 | Outline | 3:2, long side east-west, fixed at RTL freeze | 179.82 um x 119.88 um (21,557 um2) | signoff (goals), make check-floorplan-final |
 | Pins | those of release 1.1 | 429 pins, every shape and the order of each edge as in release 1.1 | make handoff (pin check) |
-| Utilization | 54% | 54.5% | make check-floorplan-final |
+| Utilization | 54% | 51.8% | make check-floorplan-final |
 | Pin edges | samples W, beams E, APB and scan N | every port on its edge | make check-floorplan-final |
 | Layers | signals M1-M7, power M8-M9 | signals M2-M7, power M8-M9 | signoff (routing) |
 | SLVT share | 28% of cells | 0.0% | make check-vt |
-| Static drop, SRAM at Liberty power + 2 mW | 2% per rail | 1.23% VDD, 1.00% VSS | signoff (ir) |
-| Bit slices | within 1 um | 1,443 registers, none moved beyond 1 um | make check-slices |
+| Static drop, SRAM at Liberty power + 2 mW | 2% per rail | 0.64% VDD, 0.63% VSS | signoff (ir) |
+| Bit slices | within 1 um | 1,444 registers, none moved beyond 1 um | make check-slices |
 | Sample spacing | 16 cycles | 16 | signoff (bench) |
 | Latency | at most 28, constant | 25 to 25 | signoff (bench) |
 | Update cycles x lanes | 256 | 107 x 2 = 214 | signoff (bench) |
-| Cells | at most 100,000, twice the estimate | 63,348 after synthesis, 72,461 placed | signoff (size, placement) |
+| Cells | at most 100,000, twice the estimate | 55,069 after synthesis, 64,284 placed | signoff (size, placement) |
 | DRC, LVS, antennas | clean | 0 markers beyond a stock block's, LVS trace clean, no antenna rules in the kit | signoff |
 | Coverage | 90% lines and branches | 99.7% lines, 99.5% branches | signoff |
 | Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 caught; survivors 16 and 94 proved equivalent at their unit boundary (`make prove-mutants`) | signoff |
 | Four-state reset | no unknown control output | RTL: 200 registers known; routed netlist: 209 registers known | make fourstate, make fourstate-netlist |
-| Power at the workload | \- | 64.3 mW (40.3 mW in the register files) | signoff |
-| Top-level read-in of the abstract | no violation | four instances, every check passed in both modes (run readin-9) | make readin |
+| Power at the workload | 40.0 mW (goal of release 1.3) | 33.99 mW (17.14 mW in the register files, 10.00 mW of it the fixed adder) | signoff (power, goals) |
+| Top-level read-in of the abstract | no violation | four instances, every check passed in both modes (run readin-10) | make readin |
 
 The sign-off DRC runs the kit's deck on 44 of the die's 216 windows, drawn
 by the command. Four more draws on the release 1.2 layout (`--seed 2` to
 `5`, `--only drc`, runs drc-1.2-2 to drc-1.2-5) also passed; the five
-together checked 147 of the 216 windows (`flow/drc_windows.py`).
+together checked 147 of the 216 windows (`flow/drc_windows.py`). The
+release 1.3 layout was checked by the draw of run release-1.3 alone.
 
 ## Releases
 
@@ -81,12 +88,15 @@ together checked 147 of the 216 windows (`flow/drc_windows.py`).
 | 1.0.1 | `c9d6ec3` | release-1.0.1 (`make signoff`, SIGNOFF PASS), readin-7 (`make readin`, both modes passed), release-check-1.0.1 (`signoff run --release`, SIGNOFF PASS) | signed off; same layout as 1.0, with shift-mode views, the view check, reset sweeps over every channel and the worst paths recorded |
 | 1.1 | `0b410e0` | release-1.1 (`make signoff`, SIGNOFF PASS on both configurations), readin-8 (`make eco1-readin`, both modes passed), release-check-1.1 (`signoff run signoff/libourne_bf_eco1.toml --release`, SIGNOFF PASS) | signed off; ECO 1 (`AUTO_RESEED`) on the routed layout of 1.0.1, no cell moved, same abstract; views from `make eco1-handoff` (`doc/integration.rst`, section 13) |
 | 1.2 | `0e0402b` | release-1.2 (`make signoff`, SIGNOFF PASS), record-1.2 and record-1.2-b (`signoff run --record` before and after it, the same figures), readin-9 (`make readin`, both modes passed), release-check-1.2 (`signoff run --release`, SIGNOFF PASS), equiv-1.1 (`make equiv-netlists`, equivalent) | signed off; ECO 1 folded into the sources and the block built again from RTL on the same floorplan; same pins as 1.1 (`doc/integration.rst`, section 14) |
+| 1.3 | `db07925` | release-1.3 (`make signoff`, SIGNOFF PASS, power goal met), record-1.3 (`signoff run --record` before it), readin-10 (`make readin`, both modes passed), release-check-1.3 (`signoff run --release`, SIGNOFF PASS), equiv-1.2 (`make equiv-release`, equivalent), power-1.3 (`make power-baseline`) | signed off; clock gating of the register files and of seldom-loaded registers, 33.99 mW at the workload against 64.28 mW; same abstract as 1.2 (`doc/integration.rst`, section 15) |
 
 Release 1.1 can be rebuilt: `git checkout 0b410e0 && make signoff` on a
 clean checkout builds release 1.0.1 and its ECO and signs off both. At that
 commit the lock of the project held the RTL of release 1.0 (`rtl/` was
-locked, and ECO 1 lived as patches in `eco/`). From release 1.2 the lock
-holds the limits file alone.
+locked, and ECO 1 lived as patches in `eco/`). In release 1.2 the lock
+held the limits file alone, and from release 1.3 it also holds the
+testbench and its cases. Release 1.2 is rebuilt by `git checkout 0e0402b
+&& make signoff`, and `make equiv-release` synthesizes it again on the way.
 
 ## Building
 
@@ -107,8 +117,10 @@ and Python 3.11 with pytest.
 | `make readin` | the hand-off views read into a test top of four instances and checked, timed in both modes at SS and FF |
 | `make signoff` | every stage from a clean checkout, the hand-off views, the project's own checks and the whole sign-off run |
 | `make equiv-netlists EQUIV_CANDIDATE=NETLIST` | the synthesized netlist proved equal to another netlist, register by register, with scan held off |
+| `make equiv-release` | release 1.2 synthesized again from `0e0402b`, and this release's synthesized netlist proved equal to it, clock gates read as enables |
 | `make path-slack` | setup slack of named paths on the final layout (`PATH_LIST`), by default the `pclk` readback path that ECO 1 lengthened |
-| `make power-baseline` | `runs/power.rst` from the sign-off run's power report, the enables' duty in a workload run of the RTL, and the slack of the register-file enables |
+| `make power-baseline` | `runs/power.rst` from the sign-off run's power report, the enables' duty in a workload run of the RTL and the slack of the register-file enables, beside release 1.2's groups (`runs/power_release-1.2.tsv`) with each change's measured saving against its estimate |
+| `make clock-gates`, `make picture-gates` | the clock gates by kind and unit, their fanout, placement and place in the tree against an earlier layout (`GATES_BEFORE`), and a picture of the clock nets with the gates marked |
 | `make release-compare COMPARE_BEFORE=...` | the sign-off figures of the build beside those of an earlier release |
 | `make excerpts` | the run excerpts of `runs/` from the log of `make signoff` |
 | `make prove-mutants` | equivalence proofs of surviving mutants (not in CI) |
@@ -128,7 +140,8 @@ and Python 3.11 with pytest.
 | `doc/floorplan.rst` | outline, macros, pins, power grid, clock trees, routing and hand-off |
 | `doc/checks.rst` | the scan flush and the four-state reset simulation |
 | `doc/integration.rst` | integration of the block at the top level |
-| `runs/power.rst` | the power baseline of release 1.2, generated by `make power-baseline` |
+| `runs/power.rst` | the power at the workload of release 1.3 by group, beside release 1.2, generated by `make power-baseline` |
+| `runs/clock_gates.rst` | the clock gates and tree levels of release 1.3 beside release 1.2, generated by `make clock-gates` |
 | `runs/README.rst` | table of runs and their records |
 
 ## RTL freeze
@@ -148,21 +161,25 @@ equal to the patched copy but for the testbench's cases folder), and the
 lock no longer holds the RTL. The procedures of the ECO stage that a later
 ECO can use again stay in `flow/eco_netlist.tcl` (netlist comparison by
 register and fan-in cone) and `flow/eco_layout.tcl` (database edits, placement
-in fill gaps and incremental routing).
+in fill gaps and incremental routing). Release 1.3 changed the RTL after
+freeze for the reason that the power report of release 1.2 gives: the two
+register-file wrappers and the top level gained a clock gate ahead of each
+register-file clock pin, and no unit changed.
 
 ## Open items and weaknesses
 
 | Item | State |
 |---|---|
 | Register-file views | The kit has a typical Liberty view and no layout for the register files. Their timing at SS and FF, their power and the drop at their pins are estimates, and the GDS holds them as empty cells. |
-| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. Five draws on the release 1.2 layout checked 147 of the 216 windows and passed; 69 windows were in none of them, and the whole die was not checked at once. |
+| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. Five draws on the release 1.2 layout checked 147 of the 216 windows and passed; 69 windows were in none of them, and the whole die was not checked at once. The release 1.3 layout was checked by the draw of its sign-off run alone. |
 | Clock trunk rule | Double spacing only, because M5 to M7 have no double-width rule. |
 | Mutant proofs | Survivors 16 and 94 are proved equivalent at the boundary of their unit. The step to the whole block rests on reading the RTL (`doc/testbench.rst`, section 4.1). |
 | Update skip | The diagonal leakage does not keep the inverse positive definite against every input: 18 chosen snapshots after a reseed drive `d` negative. The block then skips the update and sets `UPDATE_SKIPPED`, as specified. With `AUTO_RESEED` set it reseeds in the next slot by itself; with it clear, software must reseed. |
 | Release 1.1 items | Closed by release 1.2, which builds every net and cell from RTL: the 129 nets that the ECO 1 router moved without need, the ECO stage's move check that was never seen to fail, and the two DRC windows of new cells that no draw held no longer apply, and `make handoff` writes the views of the release. The `pclk` readback path that ECO 1 lengthened has +918.1 ps of slack by the flow's timer again (929.3 ps in release 1.0.1, 767.1 ps in release 1.1), and the worst `pclk` setup slack is +896.4 ps at sign-off (`runs/release_1.2.rst`, section 4). |
-| Release 1.2 against 1.1 | Setup slack at SS is 8.2 ps and FF hold 1.2 ps smaller, the wire length 5.3% longer and the power 0.53 mW higher than on the ECO layout of release 1.1, because global placement of the changed netlist came out differently. Every limit is met; the causes are in `runs/release_1.2.rst`, section 3. |
-| Power baseline | An analysis only: no power change is made. The register files' figures rest on their typical view and the adder of the specification, the gating savings are estimates that leave out the tree buffers and multiplexers that a gate also removes, logic is given to a unit by its fan-out, and 39 flops whose names the elaborated RTL does not share are counted by their clock's toggle rate (`runs/power.rst`). The view's energy on the address and data pins is not in the sign-off figure and is given apart. |
-| Mutation review draws | Two further draws on the release 1.2 sources (`--seed 2` and `3`) passed the bars but left eleven survivors without a better test: three high counter bits that no run reaches, three payload registers of the crossings that differ only if software writes during a handshake, and five that need a closer look or a proof (`doc/testbench.rst`, section 4.3). |
+| Release 1.3 against 1.2 | The `clk_core` skew at SS grew from 24.8 ps to 41.8 ps and the insertion from 218.0 ps to 246.8 ps, with the gates at the leaf level of the tree and one more buffer ahead of every free sink (`runs/clock_gates.rst`). One lane multiplier path lost 13.9 ps of setup slack to that skew and became the worst, at +32.0 ps. Every limit is met; the causes are in `runs/release_1.3.rst`, section 3. |
+| Clock-gate placement | 48 of the 536 synthesis gates serve registers spread over the die and drive a small tree of their own (150 buffers), and one gate of `u_sched.u_update_ctrl` sits 44 um from its registers' centre (`runs/clock_gates.rst`). Grouping enables by placement was not tried. |
+| Power figures | The register files' figures rest on their typical view and the adder of the specification, activity comes from a run without cell delays, so glitch power is left out, and logic is given to a unit by its fan-out (`runs/power.rst`). The beam unit's gates saved 0.02 mW of clock power against an estimate of 0.32 mW, because its enables are active in 68% of the cycles (the reason is in `flow/power_reasons.tsv`); they stay, since the unit's logic fell by 0.49 mW with the multiplexers they replaced. The view's energy on the address and data pins is not in the sign-off figure. |
+| Mutation review draws | Two further draws on the release 1.2 sources (`--seed 2` and `3`) passed the bars but left eleven survivors without a better test. The testbench and its cases are held by the lock in release 1.3, so the better tests come after it: three high counter bits that no run reaches, three payload registers of the crossings that differ only if software writes during a handshake, and five that need a closer look or a proof (`doc/testbench.rst`, section 4.3). |
 | Four-state check | A lost reset on a register that is loaded in every cycle is known again before its reset ends and is not seen. |
 | Reset sweeps | Every channel is swept under each reset and both together, but under `presetn` only `ENABLE` of a command payload is observed, and six copies each missing one status-channel reset pass every run, because another reset does the same work (`doc/testbench.rst`, section 7). |
 | Read-in | Checked by the router's checker alone. Shift mode is timed through the models with the top's wires ideal; the routed top is timed in the functional mode. `scan_en` is a top port. |
