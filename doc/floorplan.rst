@@ -517,8 +517,9 @@ layout for them, so sign-off takes them as black boxes with their LEF pins.
 The figures below come from ``make signoff`` on a clean checkout, on the
 444-row outline and the netlist of 62,924 cells and 11,773 flops (run release-1
 of the run table). Those of release 1.2, built by the same stages from the
-netlist of 63,348 cells, are in ``runs/libourne_bf_route.txt`` (run
-release-1.2) and its run record. The flow's timing is in
+netlist of 63,348 cells, are in its run record, and those of release 1.3,
+from the gated netlist of 55,069 cells, in ``runs/libourne_bf_route.txt``
+(run release-1.3) and its run record. The flow's timing is in
 functional mode with the shift paths of section 9.1, with 5% OCV and the
 constraint file's uncertainty, on estimated wires up to global routing and on
 extracted wires after it. Worst setup and hold slack in ps, with the total
