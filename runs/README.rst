@@ -168,7 +168,8 @@ timing reports, with the worst clock-gate enable check of each mode. These
 three were last written from release-1.3. All are
 written by ``make excerpts`` (``flow/excerpts.sh``) from the log of ``make
 signoff`` and the build folder. The excerpts of earlier releases stay as
-they were written: ``signoff_release-1.2.txt``, ``signoff_release-1.1.txt`` and
+they were written: ``signoff_release-1.2.txt`` with ``worst_paths_release-1.2.txt``
+(the worst paths of release-1.2, kept when release-1.3 wrote the excerpt anew), ``signoff_release-1.1.txt`` and
 ``signoff_eco1_release-1.1.txt`` (release 1.1 and its ECO configuration,
 with ``eco1_worst_paths.txt`` and ``eco1_region.png``),
 ``signoff_release-1.0.1.txt``, ``signoff_release-1.txt`` and

@@ -94,7 +94,7 @@ as the reports show.
   same family as in release 1.1, from ``u_sched.u_recip.step_result`` into
   ``g_step[1].partial_1_low``, but its data path is 834.9 ps through 20
   cells against 814.3 ps through 18, and the capture clock arrives 6.6 ps
-  later (``libourne_bf_worst_paths.txt`` and ``eco1_worst_paths.txt``). The
+  later (``worst_paths_release-1.2.txt`` and ``eco1_worst_paths.txt``). The
   FF setup slack fell by 6.6 ps on the same paths.
 * Hold slack at FF fell by 1.2 ps, to +7.2 ps. The worst hold path is now
   a sample input, ``s_axis_tdata[89]`` into ``u_ingress.beat_data[89]``,
@@ -144,7 +144,7 @@ Worst ``pclk`` setup path (sign-off)         914.7        787.2        896.4
 ===========================================  ===========  ===========  ===========
 
 Sign-off's worst ``pclk`` path of release 1.2 runs from ``apb_paddr[2]`` to
-``u_apb_regs.apb_prdata[26]`` through 22 cells (``libourne_bf_worst_paths.txt``).
+``u_apb_regs.apb_prdata[26]`` through 22 cells (``worst_paths_release-1.2.txt``).
 
 5. Equivalence to release 1.1
 =============================
