@@ -153,6 +153,9 @@ power-1.3         db07925        ``make power-baseline`` on the build of     pow
 gates-1.3         db07925        ``make clock-gates`` and ``make             clock_gates.rst
                                  picture-gates`` on the build of
                                  release-1.3, against release 1.2
+drc-1.3-2,        db07925        extra DRC draws on the release 1.3 layout,  release_1.3.rst
+drc-1.3-3                        both passed, 104 of 216 windows with the
+                                 draw of release-1.3
 ================  =============  ==========================================  ==================
 
 3. Excerpts

@@ -68,6 +68,10 @@ power-1.3            ``db07925``  ``make power-baseline`` on the build of
 gates-1.3            ``db07925``  ``make clock-gates`` and ``make
                                   picture-gates`` on the same build:
                                   ``clock_gates.rst``
+drc-1.3-2,           ``db07925``  ``signoff run --only drc --seed 2`` and ``3``
+drc-1.3-3                         on the release-1.3 layout: both passed; with
+                                  the draw of release-1.3 they checked 104 of
+                                  the 216 windows
 ===================  ===========  ==============================================
 
 Between ``565654d`` and ``db07925`` no input of synthesis or of a layout
@@ -218,9 +222,10 @@ Gate placement                  48 synthesis gates drive small trees for
 Power figures                   Estimates on the register files' typical
                                 view and the adder of the specification,
                                 from a run without cell delays.
-DRC windows                     The release 1.3 layout was checked by the
-                                draw of release-1.3 alone (44 of 216
-                                windows).
+DRC windows                     Three draws on the release 1.3 layout
+                                checked 104 of the 216 windows, counted by
+                                ``flow/drc_windows.py``. 112 windows were in
+                                no draw.
 Mutation review draws           The eleven survivors of release 1.2's review
                                 draws have no better test, since the
                                 testbench is locked for this release (test

@@ -78,7 +78,9 @@ The sign-off DRC runs the kit's deck on 44 of the die's 216 windows, drawn
 by the command. Four more draws on the release 1.2 layout (`--seed 2` to
 `5`, `--only drc`, runs drc-1.2-2 to drc-1.2-5) also passed; the five
 together checked 147 of the 216 windows (`flow/drc_windows.py`). The
-release 1.3 layout was checked by the draw of run release-1.3 alone.
+release 1.3 layout was checked by the draw of run release-1.3 and by two
+more (`--seed 2` and `3`, runs drc-1.3-2 and drc-1.3-3), which passed; the
+three checked 104 of the 216 windows.
 
 ## Releases
 
@@ -171,7 +173,7 @@ register-file clock pin, and no unit changed.
 | Item | State |
 |---|---|
 | Register-file views | The kit has a typical Liberty view and no layout for the register files. Their timing at SS and FF, their power and the drop at their pins are estimates, and the GDS holds them as empty cells. |
-| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. Five draws on the release 1.2 layout checked 147 of the 216 windows and passed; 69 windows were in none of them, and the whole die was not checked at once. The release 1.3 layout was checked by the draw of its sign-off run alone. |
+| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. Five draws on the release 1.2 layout checked 147 of the 216 windows and passed; 69 windows were in none of them, and the whole die was not checked at once. On the release 1.3 layout three draws checked 104 of the 216 windows and passed. |
 | Clock trunk rule | Double spacing only, because M5 to M7 have no double-width rule. |
 | Mutant proofs | Survivors 16 and 94 are proved equivalent at the boundary of their unit. The step to the whole block rests on reading the RTL (`doc/testbench.rst`, section 4.1). |
 | Update skip | The diagonal leakage does not keep the inverse positive definite against every input: 18 chosen snapshots after a reseed drive `d` negative. The block then skips the update and sets `UPDATE_SKIPPED`, as specified. With `AUTO_RESEED` set it reseeds in the next slot by itself; with it clear, software must reseed. |
