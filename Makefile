@@ -420,8 +420,15 @@ power-release:
 
 SIGNOFF_CONFIG  ?= signoff/libourne_bf.toml
 SIGNOFF_THREADS ?= $(PNR_THREADS)
-SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final scan-flush fourstate fourstate-netlist
+SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final scan-flush fourstate fourstate-netlist \
+                   layout-identity
 SIGNOFF_ARGS    ?=
+
+# Release 1.3.1 changes tests alone, so its layout must be that of release 1.3
+LAYOUT_REFERENCE ?= runs/layout_identity_release-1.3.txt
+
+layout-identity: $(SYNTH_NETLIST) $(FLOW_BUILD)/final.def $(GDS_FILE)
+	python3 flow/layout_identity.py --build build --reference $(LAYOUT_REFERENCE)
 
 # Every check of the release runs, and the target fails if any of them fails
 signoff: $(FLOW_BUILD)/final.def $(GDS_FILE) handoff
@@ -480,6 +487,6 @@ ci: ci-model ci-signoff ci-flow ci-equiv ci-early
 
 .PHONY: floorplan gplace place cts route finish eco gds handoff view-check check-floorplan check-floorplan-final \
         views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates power-elaborate power-enables \
-        power-timing power-baseline power-release signoff excerpts release-compare \
+        power-timing power-baseline power-release layout-identity signoff excerpts release-compare \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci
 
