@@ -24,6 +24,19 @@ prove-mutants-check:
 	  --mode bmc --depth 150 --after-reset --no-lemmas --zero-start --expect-counterexample 0 3
 
 # ----------------------------------------------------------------------------
+# Counter steps
+# ----------------------------------------------------------------------------
+
+prove-counters:
+	python3 formal/counter_proof.py --out $(FORMAL_DIR)/counters samples swaps ticks
+
+# Survivors s2-92, s3-1 and s3-29 break one bit of SAMPLES, SWAPS and TICKS,
+# so each proof must end in a counterexample on its copy
+prove-counters-check:
+	python3 formal/counter_proof.py --out $(FORMAL_DIR)/counters-check --expect-counterexample \
+	  samples swaps ticks
+
+# ----------------------------------------------------------------------------
 # Update skip
 # ----------------------------------------------------------------------------
 
@@ -41,4 +54,4 @@ skip-test-check: formal/skip_snapshots.txt
 skip-snapshots:
 	python3 formal/skip_search.py --seed 1 --output formal/skip_snapshots.txt
 
-.PHONY: prove-mutants prove-mutants-check skip-test skip-test-check skip-snapshots
+.PHONY: prove-mutants prove-mutants-check prove-counters prove-counters-check skip-test skip-test-check skip-snapshots
