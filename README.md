@@ -126,6 +126,7 @@ and Python 3.11 with pytest.
 | `make release-compare COMPARE_BEFORE=...` | the sign-off figures of the build beside those of an earlier release |
 | `make excerpts` | the run excerpts of `runs/` from the log of `make signoff` |
 | `make prove-mutants` | equivalence proofs of surviving mutants (not in CI) |
+| `make prove-counters`, `make prove-counters-check` | step proofs of `SAMPLES`, `SWAPS` and `TICKS` from any state of their units, and counterexamples of the same proofs on copies with survivors s2-92, s3-1 and s3-29 |
 
 `build/` is a scratch folder and is never committed.
 
