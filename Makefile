@@ -483,10 +483,13 @@ ci-equiv: ci-flow
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_gplace.def --out build/signoff-early
 
-ci: ci-model ci-signoff ci-flow ci-equiv ci-early
+ci-formal:
+	$(MAKE) prove-counters prove-counters-check
+
+ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-formal
 
 .PHONY: floorplan gplace place cts route finish eco gds handoff view-check check-floorplan check-floorplan-final \
         views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates power-elaborate power-enables \
         power-timing power-baseline power-release layout-identity signoff excerpts release-compare \
-        ci-flow ci-model ci-signoff ci-equiv ci-early ci
+        ci-flow ci-model ci-signoff ci-equiv ci-early ci-formal ci
 
