@@ -140,7 +140,8 @@ Plusargs                            Case         Content
                                                  16 and 17 cycles, the probe again
 ``+test=commits``                   commits      readback of every RW register, the case, the
                                                  ``irq`` mask probe, the commit probe, the
-                                                 register sweep again
+                                                 handshake sweep (section 2.7), the register
+                                                 sweep again
 ``+test=reset_core``                workload     ``rst_core_n`` alone (section 2.3)
 ``+test=reset_apb``                 workload     ``presetn`` alone (section 2.4)
 ``+test=reset_both``                workload     both resets together (section 2.5)
@@ -272,9 +273,12 @@ after an earlier offset let it through.
 
 A second sweep lets ``presetn`` fall at each falling edge from two ``pclk``
 cycles before the setup phase of a ``COMMIT`` write to two cycles after it,
-which joins the first sweep. Its outcomes follow from the reset timing in
-section 9.2 of the specification and from the commit path of the RTL. The
-reset synchronizer samples the pin at the first rising edge after the fall,
+which joins the first sweep. Each step starts from a core reset, writes one
+of the two sets of section 2.7 and a ``CONTROL`` write with ``ENABLE`` and
+``RESEED``, and then the ``COMMIT`` write under test. The sets alternate
+from step to step. The outcomes follow from the reset timing in section 9.2
+of the specification and from the commit path of the RTL. The reset
+synchronizer samples the pin at the first rising edge after the fall,
 and every other ``pclk`` flop is reset at the third. The register file decodes
 the write at the rising edge S that ends the setup phase and answers at S + 1
 without a wait state. The start pulse registered at S raises the request
@@ -304,9 +308,13 @@ The offset counts ``pclk`` cycles from the falling edge at which the setup
 phase starts. Each write must complete without ``PSLVERR``, at once or, at
 offset -2, after 16 to 64 wait states. Thirty cycles after the release,
 ``COMMIT`` and the ``COMMIT_BUSY`` and ``CORE_RESET`` fields of ``STATUS``
-must read 0. After 80 zero beats, ``TICKS``, ``WINDOWS`` and ``COMMIT_TICK``
-must fit the committed set where the table says taken, and the old set, with
-its ``COMMIT_TICK``, at offset -1. At offsets 0 and 1 the pin falls before
+must read 0. The commit is then judged with the beam probe of section 2.7
+in place of zero beats. ``TICKS``, ``WINDOWS`` and ``COMMIT_TICK`` must fit
+the committed set where the table says taken, and the core's reset set,
+with its ``COMMIT_TICK``, at offset -1. A commit taken at offsets 0 to 2
+must give the beams of its set. At offset -2 the reset values are committed
+and at offset -1 the core keeps its reset set, and both have zero steering
+vectors, so the beams must be zero. At offsets 0 and 1 the pin falls before
 ``clk_core`` has sampled the request and the commit is still taken, because
 the synchronized reset asserts only after the request has risen. A dropped
 commit therefore needs a fall in the cycle before the setup phase, and no
@@ -317,14 +325,32 @@ counted as in the setup-phase sweep. Their outcomes are those of the table
 in section 9.2 of the specification.
 
 * Command sweep, offsets -2 to 7, from before the setup phase of a
-  ``CONTROL`` write to past the end of its handshake. ``N = 2`` is
-  committed first, so that ``WINDOWS`` shows the enable, and each write
-  flips ``ENABLE``. The write must complete without ``PSLVERR``, at once or,
-  at offset -2, after 16 to 64 wait states. ``CONTROL`` must then read the
-  written ``ENABLE`` at offset -2 and its reset value 1 at the others. After
-  80 zero beats, ``TICKS``, ``WINDOWS``, ``COMMIT_TICK``, ``COMMAND_TICK``
-  and ``ENABLED`` must fit either the new command or the old state, and the
-  command must be dropped at offset -1 and taken at every other offset.
+  ``CONTROL`` write to past the end of its handshake. Each step starts from
+  a core reset, commits ``N = 2`` together with a command that gives
+  ``ENABLE`` and ``AUTO_RESEED`` the opposite value of the command under
+  test, plays one tick, and then drops one beat, which sets ``DROPS`` to 1
+  and the flag ``BEAT_DROPPED``. The command under test is given in the
+  following table.
+
+  =============  =========================  ===========================
+  Offsets        Command before             Command under test
+  =============  =========================  ===========================
+  -2, 0, 2, ...  ``AUTO_RESEED`` (0x8)      ``ENABLE``, ``RESEED`` (0x3)
+  -1, 1, 3, ...  ``ENABLE`` (0x1)           ``CLEAR``, ``AUTO_RESEED``
+                                            (0xC)
+  =============  =========================  ===========================
+
+  The write must complete without ``PSLVERR``, at once or, at offset -2,
+  after 16 to 64 wait states. ``CONTROL`` must then read the written
+  ``ENABLE`` and ``AUTO_RESEED`` at offset -2 and its reset value 1 at the
+  others. After 80 zero beats, ``TICKS``, ``WINDOWS``, ``COMMIT_TICK``,
+  ``COMMAND_TICK`` and ``ENABLED`` must fit either the new command or the
+  old state, and the command must be dropped at offset -1 and taken at
+  every other offset. The other fields must agree with that outcome:
+  ``INV_VALID`` is set only by a reseed taken, ``AUTO_RESEED`` (``STATUS``
+  bit 11) must show the active setting, and ``DROPS`` and ``BEAT_DROPPED``
+  must be cleared exactly when a ``CLEAR`` was taken. A command taken in
+  part fails.
 * Window read sweep, offsets -2 to 9. ``N = 1`` is committed and three
   windows are closed with the workload's samples, so the model holds the
   last window word by word. At each offset a ``WIN_I`` read of a nonzero
@@ -427,6 +453,84 @@ Under ``presetn`` alone and under both resets, the status sweeps start one
 the pin allows. The status request has then already risen, because the
 core raises it within 3 of its cycles of seeing that release, so these two
 sweeps begin inside the transfer and not before it.
+
+2.7 Writes during a handshake
+-----------------------------
+
+The ``commits`` run ends with a sweep in which software writes right behind
+a ``COMMIT`` or ``CONTROL`` write, while the request is crossing and before
+the core has taken the payload. The second write is set up at the falling
+edge after the first completes, so it is decoded two ``pclk`` cycles after
+the first, one cycle after the request rises. By section 5 of the
+interface document, a write on the busy channel waits until the transfer
+in flight is acknowledged and then completes, and the core takes the set
+that was committed.
+
+Two sets are used, which differ in every field that the core can show. They
+are given in the following table.
+
+==================  ======================  ======================
+Register            Set 0                   Set 1
+==================  ======================  ======================
+``CONFIG``          0x0001040F (D = 16,     0x00020517 (D = 24,
+                    m = 4, N = 2)           m = 5, N = 3)
+``LOAD_MIN``        0x00010000              0x01000000
+``STEER0_a``        I = 0x1000 + 0x180 a,   I = 0x0E00 - 0x140 a,
+                    Q = 0x0800 - 0x0C0 a    Q = 0xF900 + 0x110 a
+``STEER1_a``        as ``STEER0`` with      as ``STEER0`` with
+                    a + 8 in place of a     a + 8 in place of a
+==================  ======================  ======================
+
+The set that the core runs is seen with a beam probe. After a core reset, a
+commit and a command with ``ENABLE`` and ``RESEED``, 64 beats are sent 16
+cycles apart, each an edge, with the samples of the run's case from beat
+40 on, and their beams are recorded rather than judged. The first tick
+reseeds with ``LOAD_MIN``, because a fresh core has a zero trace, and runs
+a weight job
+with the steering vectors. The second tick runs an update with m and a
+second weight job, so the beams after its swap depend on D, m, ``LOAD_MIN``
+and both steering vectors. ``LOAD_SHIFT`` does not act on the probe, and
+``LOAD`` is not written. Four references are recorded first with the
+channel idle: set 0, set 1, set 0 with the ``LOAD_MIN`` of set 1, and set 0
+with ``STEER1_7`` of set 1. Each must differ from set 0 in at least one
+beam, or the sweep fails. The mirrors are compared with the model after
+every probe, so D and N are also seen in ``TICKS``, ``WINDOWS`` and
+``COMMIT_TICK``.
+
+The sweep has 12 commit steps and 10 command steps, each on a fresh core.
+The steps are listed in the following table.
+
+===========  =================================  ==============================================
+Request      Write right behind it              Checks
+===========  =================================  ==============================================
+``COMMIT``   ``CONFIG``, ``LOAD_MIN``, a        1 to 24 wait states, readback of the new value
+             ``STEER0`` word, a ``STEER1``      right after it and of the whole new set after
+             word, or ``COMMIT``                the rest of it is written, beams of the
+                                                committed set
+``COMMIT``   ``CONTROL`` with ``ENABLE`` and    no wait state, beams of the committed set
+             ``RESEED``
+``CONTROL``  ``CONTROL``                        1 to 24 wait states, both commands act at the
+                                                next tick, the requests added up and the newer
+                                                ``ENABLE`` and ``AUTO_RESEED`` standing
+``CONTROL``  ``COMMIT``, ``CONFIG``,            no wait state, the first command alone acts at
+             ``LOAD_MIN`` or ``STEER1_7``       the next tick, and a later ``CONTROL`` write
+                                                acts at the tick after
+===========  =================================  ==============================================
+
+Each commit step commits one set and writes the other behind it, so the
+next step commits the writes of the one before, and a last commit after the
+sweep must give the beams of the set that the last step wrote. The command
+steps use command X (``RESEED`` and ``AUTO_RESEED``, ``ENABLE`` 0) and
+command Y (``ENABLE`` and ``CLEAR``) in both orders, after one dropped beat.
+``INV_VALID``, ``ENABLED``, ``BEAT_DROPPED`` and ``AUTO_RESEED`` in
+``STATUS`` and ``DROPS`` show every field that the core took.
+
+The phase of a request is the delay from the ``pclk`` edge at which it
+rises to the ``clk_core`` edge that first samples it, in eighths of a
+``clk_core`` period. A ``pclk`` period is four ``clk_core`` periods plus
+364 ps, so before each request the testbench waits up to eight cycles for
+a phase that the channel has not met. The sweep prints the number of
+phases met on each channel and fails unless each has met at least five.
 
 3. Findings and review cases
 ============================
@@ -997,6 +1101,118 @@ at offsets 1, 2, 7 and 8. The copy with the shorter settling time also
 failed the status sweep of ``reset_apb`` (``first read after 7 wait
 states``).
 
+6.3 Release 1.3.1
+-----------------
+
+The testbench of release 1.3.1 was built by hand with the Verilator command
+of the sign-off's bench build (Verilator 5.046, ``make`` at ``-O1``), from
+the RTL of release 1.3 and the testbench of commit ef1514c, with the
+kit's clock-gate model from ``tb/cells/icg_model.sv``. Each run was started
+as ``bench +verilator+seed+1 +test=RUN +period_ns=0.909`` from the
+project's root, two at a time, on a machine with a load of about 15 from
+other jobs. All twelve runs ended with ``BENCH PASS``. The run times are
+given in the following table, from two passes of the new testbench and
+one pass of the testbench of release 1.3 between them, built in the same
+way.
+
+==================================  ==========  ==========  ==========  ==============  ==============
+Run                                 CPU time    Second      Release     Simulated time  Release 1.3
+                                                pass        1.3
+==================================  ==========  ==========  ==========  ==============  ==============
+``+test=workload``                  0.81 s      0.82 s      0.84 s      82 us           82 us
+``+test=swap_edges +spacing=16``    0.08 s      0.11 s      0.09 s      11 us           11 us
+``+test=swap_edges +spacing=18``    0.09 s      0.11 s      0.10 s      12 us           12 us
+``+test=window``                    0.74 s      1.05 s      0.80 s      151 us          151 us
+``+test=window_long``               6.17 s      6.35 s      7.10 s      957 us          957 us
+``+test=reseed``                    1.44 s      1.70 s      1.30 s      205 us          205 us
+``+test=silent``                    0.93 s      1.54 s      0.89 s      154 us          154 us
+``+test=saturation``                0.05 s      0.05 s      0.05 s      11 us           11 us
+``+test=commits``                   0.68 s      0.52 s      0.17 s      90 us           36 us
+``+test=reset_core``                1.19 s      1.48 s      0.90 s      200 us          200 us
+``+test=reset_apb``                 0.98 s      1.62 s      0.89 s      175 us          162 us
+``+test=reset_both``                0.74 s      0.82 s      0.43 s      78 us           78 us
+Total                               13.9 s      16.2 s      13.6 s      2,126 us        2,059 us
+==================================  ==========  ==========  ==========  ==============  ==============
+
+The handshake sweep adds 54 us of simulated time to ``commits`` and the
+changed presetn sweeps add 13 us to ``reset_apb``. The CPU times move with
+the load by more than the new checks add, as the unchanged runs show.
+
+The ``commits`` and ``reset_apb`` runs also passed from random register
+states (``+verilator+rand+reset+2`` with ``+verilator+seed+`` 1, 2 and 3),
+with the same outcomes.
+
+In the handshake sweep at the ``commits`` run's ``pclk`` phase of
+1.790 ns, every write on a busy channel completed after 5 wait states and
+every other write at once, and every probe gave the beams of the set in
+flight. The commit requests and the command requests each met all eight
+phases::
+
+    handshake sweep: commit requests met 8 of 8 clk_core phases, command requests 8
+
+In ``reset_apb`` the setup-phase sweep gave the outcomes of section 2.4,
+with the beams of the committed set where it was taken and zero beams at
+offsets -2 and -1, and the command sweep took every field whole at every
+offset but -1, where it dropped the command::
+
+    presetn at setup offset -2: COMMIT write after 22 wait states, commit taken, 0 beams off
+    presetn at setup offset -1: COMMIT write after 0 wait states, commit dropped, 0 beams off
+    presetn at setup offset 0: COMMIT write after 0 wait states, commit taken, 0 beams off
+    presetn at command offset -2: CONTROL write of 00000003 after 22 wait states, command taken
+    presetn at command offset -1: CONTROL write of 0000000c after 0 wait states, command dropped
+    presetn at command offset 0: CONTROL write of 00000003 after 0 wait states, command taken
+
+No run on the RTL showed a mix of old and new fields in what the core took.
+
+6.4 New checks on broken copies
+-------------------------------
+
+Each new check was seen to fail on a copy of ``lbf_cdc.sv`` or
+``lbf_apb_regs.sv`` in the build folder with one change, or with a clock
+outside the specification. The changes were made in one copy of each file,
+where ``+broken=N`` selects one change. The bench was built as in section
+6.3 with the copies in place of the RTL files, and each run was started with
+``+error_limit=100000``, so that the run reached the new checks. The
+copies and the first failing line of each check are given in the following
+table. Every failing run ended with ``BENCH FAIL``.
+
+=======================  ============================================  ==================================================
+Check                    Copy and change                               First failing line of the check
+=======================  ============================================  ==================================================
+handshake, beams         ``lbf_cdc.sv``, ``LOAD_MIN`` and the          ``commit handshake step 0, CONFIG behind COMMIT:
+                         steering held from the shadows in every       33 of 64 beams differ from those of set 0 (17
+                         cycle and copied by the core until the        from set 1)``. The ``commits`` case and the commit
+                         tick, ``CONFIG`` as in the RTL                probe pass on this copy
+handshake, beams and     ``lbf_cdc.sv``, every payload register        ``commit handshake step 0, CONFIG behind COMMIT:
+mirrors                  held from the shadows in every cycle and      mirror 068 reads 3, model 4``, then ``33 of 64
+                         copied by the core until the tick             beams differ from those of set 0 (0 from set
+                                                                       1)``
+handshake, wait states   ``lbf_cdc.sv``, ``commit_busy_p`` high        ``commit handshake step 0, CONFIG behind COMMIT:
+                         only with the start pulse                     the write took 0 wait states, expected 1 to 24``
+handshake, readback      ``lbf_apb_regs.sv``, a write that waited      ``commit handshake step 0, CONFIG behind COMMIT:
+                         completes without storing its data            read of 004 gave 0001040f, expected 00020517``
+handshake, two commands  ``lbf_cdc.sv``, a second command before the   ``command handshake step 0, CONTROL behind
+                         tick replaces the first one's reseed and      CONTROL: STATUS 00000004, expected 00000005 in
+                         clear                                         the bits 00000f85``
+handshake, references    ``lbf_cdc.sv``, the core's ``LOAD_MIN``       ``handshake reference 2 gives the beams of set 0,
+                         tied to 0x10000                               so the probe cannot tell them apart``
+handshake, phases        the RTL, ``+period_ns=1.0``                   ``handshake sweep: requests met 1 and 1 clk_core
+                                                                       phases, expected 5 or more``
+``presetn``, setup-      ``lbf_cdc.sv``, as the first row              ``presetn at setup offset 0: 33 of 64 beams
+phase beams                                                            differ from those of set 0``
+``presetn``, command     ``lbf_cdc.sv``, ``hold_reseed`` loaded from   ``presetn at command offset -2: STATUS 00000084,
+fields                   ``command_clear_p``                           expected 00000085 in the bits 00000f85``
+=======================  ============================================  ==================================================
+
+The copy with every payload register following the shadows also failed
+the ``commits`` case, its first error an output beat, and in ``reset_apb``
+it dropped the commits at setup offsets 0 to 2, because under ``presetn``
+the core then copies the reset values. The copy that ignores ``LOAD_MIN``
+and the copy that loses a held write also failed the ``commits`` case. The
+copy with ``hold_reseed`` from ``command_clear_p`` failed the command sweep
+at every offset but -1, with ``STATUS 00000801, expected 00000800`` at the odd
+ones, where the reseed followed ``CLEAR``.
+
 7. Known limits
 ===============
 
@@ -1017,13 +1233,20 @@ Mirror age                              checked only for ``SAMPLES`` after
                                         each ``presetn`` in traffic
 ``irq`` while samples arrive            only its low level with
                                         ``IRQ_MASK`` 0
-Payload of a commit under ``presetn``   only D and N of ``CONFIG`` are
-                                        observed, not ``LOAD``, ``LOAD_MIN``
-                                        or the steering vectors
-Payload of a command under ``presetn``  only ``ENABLE`` is observed. The
-                                        reseed is observed only under
-                                        ``rst_core_n`` and both resets, and
-                                        ``CLEAR`` under no reset
+Payload of a commit under ``presetn``   the setup-phase sweep observes D, N,
+                                        ``LOAD_MIN`` and the steering
+                                        vectors. The first ``presetn``
+                                        sweep still observes D and N only,
+                                        and ``LOAD_SHIFT`` is observed by
+                                        neither
+Payload of a command under ``presetn``  every field is observed under
+                                        ``presetn``. ``CLEAR`` is not
+                                        observed under ``rst_core_n`` or
+                                        both resets
+Writes during a handshake               the writes of section 2.7 land one
+                                        cycle after the request rises, at
+                                        the earliest decode edge, and
+                                        ``LOAD_SHIFT`` is not observed
 ``presetn`` more than two cycles        not swept, because the ``pclk`` side
 before a ``COMMIT`` or ``CONTROL``      is then in reset at the setup phase,
 setup phase                             and the write is held as at offset -2
