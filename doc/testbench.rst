@@ -372,6 +372,25 @@ in section 9.2 of the specification.
   more reads follow, which must not fall and must lie within one mirror age
   of the model.
 
+After the status sweep, ``reset_apb`` runs a first-word sweep of 8 steps
+with the stream stopped. At each step ``presetn`` is held for 16 cycles,
+released, and asserted again 1 to 8 ``pclk`` cycles later for another 16
+cycles. A ``SAMPLES`` read is set up at the second release, and a single
+beat is accepted in the ``clk_core`` cycle after the edge at which the core
+samples the first word, the third rising edge after the synchronized
+release (specification, section 9.2). The read must complete after 8 wait
+states without that beat, and a read after the next word must count it.
+A first word sampled 3 or more cycles late counts the beat. The sweep adds
+4 us of simulated time to the run.
+
+The sweep was seen to fail on the copy ``ack_pclk`` of section 6.5, at steps 3 to 5,
+and passed on the RTL at every step. Both outcomes were the same in the
+simulator, in Verilator at ``+pclk_phase_ns`` of 0, 0.45, 1.3, 2.2, 3.1 and
+3.95, and from random register states (``+verilator+rand+reset+2`` with
+seeds 1 to 3). In Verilator ``reset_apb`` ended at 166 us of simulated
+time on the RTL, against 162 us without the sweep, and took 1.5 s of CPU
+time against 1.6 s, which is within the spread of the machine's load.
+
 The run ends with a long ``presetn`` of 64 ``pclk`` cycles while zero beats
 arrive every 16 cycles, followed by 16 back-to-back reads of ``SAMPLES``, the
 first in the first ``pclk`` cycle after the release. A read may return 0
@@ -1213,6 +1232,171 @@ copy with ``hold_reseed`` from ``command_clear_p`` failed the command sweep
 at every offset but -1, with ``STATUS 00000801, expected 00000800`` at the odd
 ones, where the reseed followed ``CLEAR``.
 
+6.5 Status channel without one reset
+------------------------------------
+
+The status channel of ``lbf_cdc.sv`` resets six registers and
+synchronizers of its own. On the ``clk_core`` side these are
+``u_sync_status_ack`` and ``status_req_c``, both on the core reset. On the
+``pclk`` side they are ``u_sync_status_req``, ``status_ack_p``,
+``status_live_p`` and ``status_mirror_p``, all on ``presetn``. The word
+register ``status_word_c`` has no reset. Two more synchronizers are read by
+the status channel alone: ``u_sync_apb_rst`` (the core's view of
+``presetn``) and ``u_sync_core_rst`` (the ``pclk`` view of the core reset).
+
+A copy of ``lbf_cdc.sv`` was made for each of these resets with that one
+reset removed. A synchronizer lost its reset as a whole (its ``rst_n`` tied
+high), and for the two status synchronizers each flop was also removed
+alone. The copies are written by ``formal/status_reset_copies.py``, and
+``formal/status_reset_bench.sh`` built the bench in Verilator at ``-O1`` as
+the sign-off does, with the copy in place of the RTL file. Each run was
+started as ``bench +verilator+seed+1 +test=RUN +period_ns=0.909`` from the
+project root.
+
+The edges named below are those of section 9.2 of the specification. P is
+the first rising ``pclk`` edge at which the ``pclk`` flops see ``presetn``
+asserted, and E the first at which they see it released. C is the first
+rising ``clk_core`` edge at which the core flops see the core reset, and R
+the edge at which the ``pclk`` side sees it. The arguments hold for any
+order and overlap of the two resets, since each needs only a few cycles of
+the 64 ``clk_core`` and 16 ``pclk`` cycles of the minimum lengths.
+
+The six copies of the test plan are covered as the following table shows.
+The last column gives the outcome of ``reset_core``, ``reset_apb`` and
+``reset_both`` with the first-word sweep of section 2.4 in ``reset_apb``.
+Before the sweep was added, all six passed all three runs. The test plan of
+release 1.3 gave one of the earlier copies as failing ``reset_core`` or
+``reset_apb``. Those copies were not kept, so the difference from the
+rebuilt ones can't be traced.
+
+==================  ===========================  ==================================================  =======================================
+Copy                Register and removed reset   Covering reset, or the run that fails on it         Reset runs
+==================  ===========================  ==================================================  =======================================
+``ack_sync``        ``u_sync_status_ack``        The core reset clears ``status_req_c`` at C, so     pass, pass, pass
+                    (both flops), core reset     ``status_req_p`` is 0 from the second ``pclk``
+                                                 edge after C and ``status_ack_p`` from the
+                                                 third. The synchronizer holds 0 at most 3
+                                                 ``pclk`` and 2 ``clk_core`` cycles after C
+                                                 (about 16 ``clk_core`` cycles) and keeps it to
+                                                 the release. Until then its only readers,
+                                                 ``status_send_c`` and the clear of
+                                                 ``status_req_c``, are held, the first by
+                                                 ``apb_alive_c``, which the core reset clears in
+                                                 ``u_sync_apb_rst`` from C to the third edge after
+                                                 the release, and the second by the core reset
+``req_core``        ``status_req_c``, core       The ``apb_alive_c`` term clears it from C + 1,      pass, pass, pass
+                    reset                        because the core reset clears ``u_sync_apb_rst``
+                                                 at C. At C itself the copy can raise or hold the
+                                                 request for one ``clk_core`` cycle. ``pclk``
+                                                 samples that request no earlier than the edge at
+                                                 which ``u_sync_core_rst`` samples the core reset,
+                                                 so its word could land two edges later, at R or
+                                                 after, where ``core_alive_p`` is 0 and clears
+                                                 the mirrors first. Its acknowledge meets the
+                                                 core's synchronizer in reset, and request and
+                                                 acknowledge are 0 again long before the release
+``req_sync``        ``u_sync_status_req``        The core clears ``status_req_c`` through            pass, pass, pass
+                    (both flops), ``presetn``    ``apb_alive_c`` at its third edge after
+                                                 ``presetn`` is asserted, 2.73 ns, which is before
+                                                 P. The request stays 0 until the core sees the
+                                                 release, so the synchronizer samples 0 from P
+                                                 and holds 0 from P + 1 to E. Its output differs
+                                                 only in the cycle after P, where its readers
+                                                 (``status_ack_p`` and ``status_arrive_p``) are
+                                                 held by ``presetn``
+``ack_pclk``        ``status_ack_p``,            Not covered. It keeps its value through             pass, **fail**, pass
+                    ``presetn``                  ``presetn`` and falls only at E. Where it was
+                                                 high when ``presetn`` acted, the core sends
+                                                 nothing after it sees the release until that
+                                                 fall has passed ``u_sync_status_ack``, so the
+                                                 first word is sampled 4 or 5 ``clk_core`` cycles
+                                                 late. ``reset_apb``, first-word sweep, steps 3 to
+                                                 5: ``presetn first word 3: SAMPLES read 8415,
+                                                 expected 8414, so the word was sampled after
+                                                 cycle 165654``
+``live``            ``status_live_p``,           Not covered while ``presetn`` is asserted, when     pass, pass, pass
+                    ``presetn``                  it keeps its value. ``presetn`` clears
+                                                 ``u_sync_core_rst``, so ``core_alive_p`` is 0 at
+                                                 E and clears the register there. Up to E every
+                                                 reader of ``core_in_reset_p`` is held. The
+                                                 commit, command and window request flops are in
+                                                 reset, and at E their start inputs are 0. The
+                                                 busy outputs are 0 because their requests and
+                                                 acknowledges are reset, and the register file
+                                                 decodes nothing until it has settled. No pin
+                                                 can differ
+``mirror``          ``status_mirror_p``,         As for ``live``. It is cleared to its reset value   pass, pass, pass
+                    ``presetn``                  at E by ``core_alive_p``. Its readers are the
+                                                 register file, which decodes nothing until it
+                                                 has settled, and ``irq``, whose mask
+                                                 ``presetn`` clears to 0
+==================  ===========================  ==================================================  =======================================
+
+The results of the further copies are given in the following table.
+
+===================  ===========================================  =======================================
+Copy                 Register and removed reset                   Reset runs
+===================  ===========================================  =======================================
+``ack_sync_meta``    ``u_sync_status_ack.meta``, core reset       pass, pass, pass
+``ack_sync_q``       ``u_sync_status_ack.q``, core reset          pass, pass, pass
+``req_sync_meta``    ``u_sync_status_req.meta``, ``presetn``      pass, pass, pass
+``req_sync_q``       ``u_sync_status_req.q``, ``presetn``         pass, pass, pass
+``core_view``        ``u_sync_core_rst``, ``presetn``             pass, pass, pass
+``apb_view``         ``u_sync_apb_rst``, core reset               **fail**, pass, pass. ``reset_core``,
+                                                                  status sweep: ``rst_core_n status
+                                                                  sweep 36: SAMPLES read 1 gave 0,
+                                                                  expected 4``
+===================  ===========================================  =======================================
+
+The single flops of the two status synchronizers are covered as their
+synchronizer as a whole. ``u_sync_core_rst`` is read only by
+``status_live_p`` and ``status_mirror_p``, which ``presetn`` holds up to E.
+At E and E + 1 the copy can already show the core running where the RTL
+shows it in reset, but no word can arrive before E + 2, because
+``status_req_p`` is reset up to E, and from E + 2 both hold the same
+samples of the core reset. Without its reset,
+``u_sync_apb_rst`` lets the core load ``status_word_c`` in every cycle of
+a core reset, so a word still in flight when the reset acts is overwritten
+with the reset counts before it lands. The status sweep of ``reset_core``
+catches this at steps 36 to 40, where a read decoded before R must show the
+count from before the reset. These six copies were run only with the
+testbench that carries the first-word sweep.
+
+6.6 Formal comparison of the status copies
+------------------------------------------
+
+``formal/status_reset_proof.py`` compares ``lbf_cdc`` and ``lbf_apb_regs``
+with the same pair built on a copy, by SymbiYosys with both clocks and both
+resets free. ``clk_core`` rises at every second step and ``pclk`` after 4
+or 5 ``clk_core`` edges, at any phase. Each synchronized reset changes
+only at an edge of its own clock and is seen low for at least 20
+``clk_core`` or 5 ``pclk`` edges, shorter than the minimum lengths, so every
+order and overlap that the specification allows is included. After both
+resets have been released once, the outputs of the register file and the
+core outputs cleared by reset must agree in every step. The data inputs
+repeat one nibble, so only the low nibble of ``apb_prdata`` is compared,
+and the payloads, which have no reset, are left out.
+
+The results are given in the following table, with resets of at least 20
+and 5 edges.
+
+===============  ===========  ==========  ==========================================
+Copy             Engine       Budget      Outcome
+===============  ===========  ==========  ==========================================
+``ack_pclk``     abc bmc3     360 s       difference at step 89, after 118 s
+``live``         abc pdr      480 s       not decided
+``mirror``       abc pdr      480 s       not decided
+``req_sync``     abc pdr      480 s       not decided
+``live``         abc bmc3     360 s       no difference up to step 90
+``mirror``       abc bmc3     360 s       no difference up to step 90
+``req_sync``     abc bmc3     360 s       no difference up to step 91
+``ack_sync``     abc bmc3     360 s       no difference up to step 91
+``req_core``     abc bmc3     360 s       no difference up to step 91
+===============  ===========  ==========  ==========================================
+
+The check passes only on a proof, so it has passed for no copy. It is not
+run by CI or by ``make signoff``.
+
 7. Known limits
 ===============
 
@@ -1260,18 +1444,21 @@ Status transfer before its request      not run under ``presetn`` or both
 under ``presetn``                       resets, because the first request
                                         after a release rises before the pin
                                         can fall again (section 2.6)
-Status under both resets                six copies of ``lbf_cdc.sv``, each
-                                        without one reset of the status
-                                        channel's registers or synchronizers,
-                                        passed ``reset_both`` in the
-                                        simulator, because each side's reset
-                                        also clears the channel. Five of them
-                                        passed ``reset_core`` and
-                                        ``reset_apb`` too, where another reset
-                                        does the same work at the minimum
-                                        lengths. The sweep failed only on the
-                                        copy with the shorter settling time
-                                        (section 6.2)
+Status under both resets                each reset of the status channel
+                                        was removed in a copy of
+                                        ``lbf_cdc.sv`` (section 6.5). The
+                                        copy without the ``presetn`` reset
+                                        of ``status_ack_p`` fails the
+                                        first-word sweep of ``reset_apb``.
+                                        The other five pass every run,
+                                        because another reset, or the same
+                                        reset on another path, clears the
+                                        register or holds every reader of
+                                        it, as section 6.5 argues from the
+                                        RTL. The argument is not proved: a
+                                        bounded comparison (section 6.6)
+                                        found no difference in 89 to 91
+                                        steps, and pdr did not decide
 Response of a ``COMMIT`` write under    not checked in the commit sweep, where
 ``rst_core_n``                          R always comes after the write's
                                         decode edge. The command sweep runs
