@@ -5,7 +5,8 @@
 module beam_miter #(
   parameter int RESET_CYCLES = 64,
   parameter int CHECK_FROM   = 0,
-  parameter bit LEMMAS       = 1
+  parameter bit LEMMAS       = 1,
+  parameter bit HOLD_EVERY_RESET = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -34,6 +35,25 @@ module beam_miter #(
 
   always_comb begin
     if (cycle < 8'(RESET_CYCLES)) begin
+      assume (!rst_n);
+    end
+  end
+
+  // With HOLD_EVERY_RESET each later reset is also held for the minimum
+  // length of the specification, which a mutant that only differs after a
+  // shorter pulse needs
+  logic [7:0] reset_length = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_length <= '0;
+    end else if (reset_length != 8'(RESET_CYCLES)) begin
+      reset_length <= reset_length + 8'd1;
+    end
+  end
+
+  always_comb begin
+    if (HOLD_EVERY_RESET && reset_length != '0 && reset_length < 8'(RESET_CYCLES)) begin
       assume (!rst_n);
     end
   end

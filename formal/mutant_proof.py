@@ -18,6 +18,14 @@ RESET_CYCLES = 64
 # Units and mutants
 # ----------------------------------------------------------------------------
 
+# The unit's own file comes last in its sources. Units with a clock gate are
+# proved with multiclock, through the simulation model of the kit cell.
+#
+# The lane's multipliers are cut out of both copies and replaced by miter
+# inputs, which the miter ties together wherever both copies multiply the
+# same factors. That is an uninterpreted function, so a proof on it holds for
+# the real products. With the products in place, pdr and k-induction with z3
+# had not finished after 15 minutes.
 UNITS = {
     "lbf_beam": {
         "sources": ["rtl/lbf_beam.sv"],
@@ -29,18 +37,87 @@ UNITS = {
         "miter": "formal/update_miter.sv",
         "top": "update_miter",
     },
+    "lbf_lane": {
+        "sources": ["tb/cells/icg_model.sv", "rtl/lib/lbf_clock_gate.sv", "rtl/lbf_lane.sv"],
+        "miter": "formal/lane_miter.sv",
+        "top": "lane_miter",
+        "multiclock": True,
+        "abstraction": [
+            (5, "module lbf_lane (",
+             "module lbf_lane (\n  input  logic [3:0][35:0] formal_high,\n  input  logic [3:0][35:0] formal_low,"),
+            (160, "$signed(factor_a[index]) * $signed(factor_b[index][23:HALF]);", "formal_high[index];"),
+            (161, "$signed(factor_a[index]) * $signed({1'b0, factor_b[index][HALF-1:0]});",
+             "formal_low[index];"),
+        ],
+    },
+    "lbf_weight_ctrl": {
+        "sources": ["tb/cells/icg_model.sv", "rtl/lib/lbf_clock_gate.sv", "rtl/lbf_weight_ctrl.sv"],
+        "miter": "formal/weight_miter.sv",
+        "top": "weight_miter",
+        "multiclock": True,
+    },
+    "lbf_recip": {
+        "sources": ["rtl/lbf_recip.sv"],
+    },
 }
 
-# Number in the sign-off mutation check: unit, line, text, replacement, engine.
+
+class Mutant:
+    def __init__(self, unit, edits, engine, parameters=None, depth=1, note=""):
+        self.unit = unit
+        self.edits = edits
+        self.engine = engine
+        self.parameters = parameters or {}
+        self.depth = depth
+        self.note = note
+
+
+# Keys are the numbers of the first sign-off draw, and draw and number
+# ("s2-19") for the review draws. Each edit is line, text and replacement.
 # Mutant 16 inverts bit 3 of input A of the multiplexer of line 372, which is
-# the default address of line 363.
+# the default address of line 363. A register output stuck or inverted is
+# applied at each reader, and the register itself stays, so that both copies
+# still power up alike.
 MUTANTS = {
-    0: ("lbf_update_ctrl", 476, "k_im[{1'b1, issue_element[1:0]}];",
-        "k_im[{1'b1, issue_element[1:0]}] ^ 24'h00_2000;", "z3"),
-    3: ("lbf_beam", 270, "qi_sum + qi_carry;", "qi_sum + (qi_carry ^ 35'h0_0000_4000);", "pdr"),
-    16: ("lbf_update_ctrl", 363, "read0_address = '0;", "read0_address = 5'd8;", "z3"),
-    94: ("lbf_beam", 107, "data_valid       <= read_active;", "data_valid       <= 1'b1;", "pdr"),
-    100: ("lbf_update_ctrl", 106, "updating & (count == 7'(D_READY)) & d_small", "1'b0 & d_small", "z3"),
+    "0": Mutant("lbf_update_ctrl", [(476, "k_im[{1'b1, issue_element[1:0]}];",
+                                     "k_im[{1'b1, issue_element[1:0]}] ^ 24'h00_2000;")], "z3"),
+    "3": Mutant("lbf_beam", [(270, "qi_sum + qi_carry;", "qi_sum + (qi_carry ^ 35'h0_0000_4000);")], "pdr"),
+    "16": Mutant("lbf_update_ctrl", [(363, "read0_address = '0;", "read0_address = 5'd8;")], "z3"),
+    "94": Mutant("lbf_beam", [(107, "data_valid       <= read_active;", "data_valid       <= 1'b1;")], "pdr"),
+    "100": Mutant("lbf_update_ctrl", [(106, "updating & (count == 7'(D_READY)) & d_small",
+                                       "1'b0 & d_small")], "z3"),
+
+    # Survivors of draw 2
+    "s2-7": Mutant("lbf_weight_ctrl", [
+        (332, "always_ff @(posedge clk) begin",
+         "logic wgt_wen_q;\n  assign wgt_wen = 1'b1;\n\n  always_ff @(posedge clk) begin"),
+        (334, "wgt_wen <= 1'b0;", "wgt_wen_q <= 1'b0;"),
+        (336, "wgt_wen <= write_now;", "wgt_wen_q <= write_now;"),
+    ], "z3", depth=2, note="wgt_wen stuck at 1"),
+    "s2-8": Mutant("lbf_recip", [
+        (168, "{5'd0, partial_2_low}", "{5'd0, partial_2_low ^ ((step == 1) ? 31'h0000_4000 : 31'h0)}"),
+    ], "sweep", note="bit 14 of g_step[1].partial_2_low inverted"),
+    "s2-19": Mutant("lbf_beam", [
+        (108, "weight_valid     <= data_valid;", "weight_valid     <= 1'b1;"),
+        (165, "if (data_valid) begin", "if (1'b1) begin"),
+        (183, "if (data_valid) begin", "if (1'b1) begin"),
+    ], "pdr", {"HOLD_EVERY_RESET": 1}, note="data_valid stuck at 1"),
+    "s2-90": Mutant("lbf_lane", [
+        (83, "round_valid | !rst_n;", "round_valid | 1'b0;"),
+    ], "z3", depth=2, note="reset term of the lane clock gate enable stuck at 0"),
+
+    # Caught mutants and broken copies, for the counterexample checks
+    "s2-16": Mutant("lbf_lane", [(98, "operand_valid <= 1'b0;", "operand_valid <= 1'b1;")], "z3", depth=2,
+                    note="operand_valid set in reset"),
+    "s2-109": Mutant("lbf_lane", [(298, "round_im <= round_saturate(shifted_im, sticky_im);",
+                                   "round_im <= 1'b0 ? round_saturate(shifted_im, sticky_im) : round_im;")],
+                     "z3", depth=2, note="round_im loads without shifted_valid"),
+    "s2-97": Mutant("lbf_beam", [(268, "if (multiply_valid) begin", "if (!multiply_valid) begin")], "pdr",
+                    note="product stage loads while multiply_valid is low"),
+    "s2-101": Mutant("lbf_weight_ctrl", [(343, "if (write_now) begin", "if (!write_now) begin")], "z3", depth=2,
+                     note="weight write registers load outside the writes"),
+    "s3-8": Mutant("lbf_recip", [(86, "(value_1 << zeros_1)", "((value_1 | 40'h00_0000_0400) << zeros_1)")],
+                   "sweep", note="bit 10 of value_1 stuck at 1"),
 }
 
 # pdr works on the OR of all assertions, which the invariant in the miter
@@ -48,6 +125,7 @@ MUTANTS = {
 # five minutes.
 ENGINES = {
     "z3": "smtbmc z3",
+    "yices": "smtbmc yices",
     "pdr": "abc orpos; pdr",
     "bmc3": "abc bmc3",
 }
@@ -57,46 +135,70 @@ ENGINES = {
 # Mutated copy
 # ----------------------------------------------------------------------------
 
-def write_mutant(number, folder, suffix="_mutant"):
-    unit, line, text, replacement, _ = MUTANTS[number]
+def write_copy(key, folder, mutated, suffix, abstract):
+    mutant = MUTANTS[key]
+    unit = mutant.unit
     source = ROOT / UNITS[unit]["sources"][-1]
     lines = source.read_text().split("\n")
 
-    if lines[line - 1].count(text) != 1:
-        sys.exit(f"mutant {number}: '{text}' is not found once on {source.name}:{line}")
-    lines[line - 1] = lines[line - 1].replace(text, replacement)
+    edits = list(mutant.edits) if mutated else []
+    if abstract:
+        edits += UNITS[unit].get("abstraction", [])
+    changes = []
+    for line, text, replacement in edits:
+        if lines[line - 1].count(text) != 1:
+            sys.exit(f"mutant {key}: '{text}' is not found once on {source.name}:{line}")
+        lines[line - 1] = lines[line - 1].replace(text, replacement)
+        changes.append(f"{source.name}:{line}: {lines[line - 1].strip()}")
 
     if suffix:
         header = [index for index, value in enumerate(lines) if re.match(rf"module {unit}\b", value)]
         if len(header) != 1:
-            sys.exit(f"mutant {number}: no single module {unit} in {source.name}")
+            sys.exit(f"mutant {key}: no single module {unit} in {source.name}")
         lines[header[0]] = lines[header[0]].replace(f"module {unit}", f"module {unit}{suffix}", 1)
 
-    mutant = folder / f"{unit}{suffix}.sv"
-    mutant.write_text("\n".join(lines))
-    return mutant, f"{source.name}:{line}: {lines[line - 1].strip()}"
+    copy = folder / f"{unit}{suffix}.sv"
+    copy.write_text("\n".join(lines))
+    return copy, " / ".join(change.replace("\n", " ") for change in changes[:len(mutant.edits)])
+
+
+def write_mutant(key, folder, suffix="_mutant", abstract=False):
+    return write_copy(key, folder, True, suffix, abstract)
 
 
 # ----------------------------------------------------------------------------
 # Proof job
 # ----------------------------------------------------------------------------
 
-def write_job(number, work, args, engine):
-    unit = UNITS[MUTANTS[number][0]]
-    mutant, change = write_mutant(number, work)
-    sources = [ROOT / path for path in unit["sources"]] + [mutant, ROOT / unit["miter"]]
+def write_job(key, work, args, engine, depth):
+    mutant = MUTANTS[key]
+    unit = UNITS[mutant.unit]
+    copy, change = write_mutant(key, work, abstract=True)
+    sources = [ROOT / path for path in unit["sources"]] + [copy, ROOT / unit["miter"]]
 
-    parameters = [f"-G RESET_CYCLES={RESET_CYCLES}"]
+    # An abstraction edits both copies alike, so the original is a copy too
+    if "abstraction" in unit:
+        (work / "original").mkdir()
+        original, _ = write_copy(key, work / "original", False, "", True)
+        sources[len(unit["sources"]) - 1] = original
+
+    settings = {"RESET_CYCLES": RESET_CYCLES, **mutant.parameters}
     if args.after_reset:
-        parameters.append(f"-G CHECK_FROM={RESET_CYCLES}")
+        settings["CHECK_FROM"] = RESET_CYCLES
     if args.no_lemmas:
-        parameters.append("-G LEMMAS=0")
+        settings["LEMMAS"] = 0
+    for setting in args.set:
+        name, _, value = setting.partition("=")
+        settings[name] = value
+    parameters = [f"-G {name}={value}" for name, value in settings.items()]
 
     options = [f"mode {args.mode}", f"timeout {args.budget}"]
     if engine != "pdr":
-        options.append(f"depth {args.depth}")
-    if engine != "z3":
+        options.append(f"depth {depth}")
+    if engine in ("pdr", "bmc3"):
         options.append("aigsmt z3")
+    if unit.get("multiclock"):
+        options.append("multiclock on")
 
     # Case tables are read as ROMs, whose contents induction would leave free,
     # so memories are mapped to logic
@@ -112,7 +214,7 @@ def write_job(number, work, args, engine):
         "",
         "[files]", *[str(path) for path in sources], "",
     ]))
-    return job, change
+    return job, change, " ".join(parameters[1:])
 
 
 def read_result(folder):
@@ -133,15 +235,19 @@ def read_result(folder):
 
 def main():
     parser = argparse.ArgumentParser(description="Prove mutants equivalent to the RTL")
-    parser.add_argument("mutants", type=int, nargs="+", choices=sorted(MUTANTS))
+    provable = sorted(key for key, mutant in MUTANTS.items() if mutant.engine != "sweep")
+    parser.add_argument("mutants", nargs="+", choices=provable, metavar="MUTANT",
+                        help="number of the first draw or draw and number: " + " ".join(provable))
     parser.add_argument("--out", default="build/formal")
     parser.add_argument("--mode", choices=["prove", "bmc"], default="prove")
-    parser.add_argument("--depth", type=int, default=1, help="induction or BMC depth for smtbmc")
+    parser.add_argument("--depth", type=int, help="induction or BMC depth for smtbmc, over the mutant's own")
     parser.add_argument("--engine", choices=sorted(ENGINES), help="instead of the mutant's own")
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock seconds a mutant")
     parser.add_argument("--after-reset", action="store_true", help="judge from the end of reset only")
     parser.add_argument("--no-lemmas", action="store_true", help="assert the outputs alone")
     parser.add_argument("--zero-start", action="store_true", help="power up at zero instead of any state")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="miter parameter, over the mutant's own")
     parser.add_argument("--expect-counterexample", action="store_true",
                         help="pass only where every mutant ends with a counterexample")
     args = parser.parse_args()
@@ -151,12 +257,13 @@ def main():
         sys.exit(f"missing tools: {' '.join(missing)}")
 
     results = []
-    for number in args.mutants:
-        engine = args.engine or ("bmc3" if args.mode == "bmc" else MUTANTS[number][4])
-        work = ROOT / args.out / f"mutant{number}"
+    for key in args.mutants:
+        engine = args.engine or ("bmc3" if args.mode == "bmc" else MUTANTS[key].engine)
+        depth = args.depth or MUTANTS[key].depth
+        work = ROOT / args.out / (f"mutant{key}" if key.isdigit() else key)
         shutil.rmtree(work, ignore_errors=True)
         work.mkdir(parents=True)
-        job, change = write_job(number, work, args, engine)
+        job, change, settings = write_job(key, work, args, engine, depth)
 
         start = time.monotonic()
         try:
@@ -171,11 +278,11 @@ def main():
         if verdict == "PASS" and args.mode == "prove":
             outcome = "PROVED"
         elif verdict == "PASS":
-            outcome = f"BOUNDED ONLY, no difference in {args.depth} steps"
+            outcome = f"BOUNDED ONLY, no difference in {depth} steps"
         elif verdict == "FAIL":
             outcome = f"COUNTEREXAMPLE at step {step}: {', '.join(failed)}"
         elif verdict == "UNKNOWN" and induction:
-            outcome = f"NOT PROVED, induction fails at depth {args.depth}: {', '.join(failed)}"
+            outcome = f"NOT PROVED, induction fails at depth {depth}: {', '.join(failed)}"
         elif verdict == "TIMEOUT":
             outcome = f"NOT PROVED, budget of {args.budget} s spent"
         else:
@@ -184,11 +291,14 @@ def main():
         if engine == "pdr":
             method = "pdr"
         elif args.mode == "prove":
-            method = f"k-induction, depth {args.depth}"
+            method = f"k-induction, depth {depth}"
         else:
-            method = f"BMC, depth {args.depth}"
-        print(f"mutant {number:<4} {change}")
-        print(f"  {method}, {ENGINES[engine]}, {seconds:.0f} s: {outcome}", flush=True)
+            method = f"BMC, depth {depth}"
+        print(f"mutant {key:<6} {MUTANTS[key].note or change}")
+        if MUTANTS[key].note:
+            print(f"  {change}")
+        print(f"  {method}, {ENGINES[engine]}, {settings or 'no parameters'}, {seconds:.0f} s: {outcome}",
+              flush=True)
         results.append((verdict, outcome))
 
     if args.expect_counterexample:

@@ -19,7 +19,7 @@ import lbf_model as model  # noqa: E402
 from mutant_proof import write_mutant  # noqa: E402
 
 SNAPSHOTS = ROOT / "formal" / "skip_snapshots.txt"
-SKIP_MUTANT = 100
+SKIP_MUTANT = "100"
 
 # The testbench finds a case by its run name in tests/cases below the folder
 # it runs in. The case is written there under the name of a plain run.
@@ -91,7 +91,7 @@ def sources(replacement=None):
     return [str(path) for path in cells + rtl + bench]
 
 
-def run_bench(folder, name, replacement=None, jobs=2):
+def run_bench(folder, name, replacement=None, jobs=2, run=RUN_NAME):
     build = folder / name
     includes = [f"-I{ROOT / path}" for path in ("tb", "rtl", "rtl/lib")]
     command = ["verilator", *VERILATOR_OPTIONS, "-j", str(jobs), "--Mdir", str(build), *includes,
@@ -101,7 +101,7 @@ def run_bench(folder, name, replacement=None, jobs=2):
     if built.returncode != 0 or not (build / "bench").exists():
         return "BUILD FAILED", []
 
-    ran = subprocess.run([str(build / "bench"), f"+test={RUN_NAME}", "+period_ns=0.909"], cwd=folder,
+    ran = subprocess.run([str(build / "bench"), f"+test={run}", "+period_ns=0.909"], cwd=folder,
                          capture_output=True, text=True, timeout=600)
     output = ran.stdout + ran.stderr
     (folder / f"{name}_run.log").write_text(output)
@@ -114,7 +114,7 @@ def main():
     parser = argparse.ArgumentParser(description="Testbench run on the skip snapshots, RTL and mutant 100")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "formal" / "skip")
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--mutant", type=int, default=SKIP_MUTANT, help="the mutant the run must fail on")
+    parser.add_argument("--mutant", default=SKIP_MUTANT, help="the mutant the run must fail on")
     args = parser.parse_args()
 
     if shutil.which("verilator") is None:
