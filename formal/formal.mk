@@ -37,6 +37,55 @@ prove-counters-check:
 	  samples swaps ticks
 
 # ----------------------------------------------------------------------------
+# Survivors of the review draws
+# ----------------------------------------------------------------------------
+
+# s2-7 compares the weight memory words that the original has written since
+# the last core reset, and s2-19 holds every core reset for 64 cycles
+prove-survivors:
+	python3 formal/mutant_proof.py --out $(FORMAL_DIR)/survivors --budget $(FORMAL_BUDGET_S) \
+	  s2-7 s2-19 s2-90
+
+# The same flows on caught mutants, and on the two survivors without the
+# rule that their proofs rest on. All but the first judge the outputs and
+# words alone. The words of s2-7 that differ are the power-up write and, with
+# the flags kept through reset, the word loaded at a reset in the write phase.
+# s2-19 differs after a one-cycle reset, which BMC from a zero start finds
+# sooner than pdr.
+prove-survivors-check:
+	python3 formal/mutant_proof.py --out $(FORMAL_DIR)/survivors-check --budget $(FORMAL_BUDGET_S) \
+	  --expect-counterexample s2-16 s2-101
+	python3 formal/mutant_proof.py --out $(FORMAL_DIR)/survivors-outputs --budget $(FORMAL_BUDGET_S) \
+	  --mode bmc --engine z3 --depth 8 --no-lemmas --expect-counterexample s2-109
+	python3 formal/mutant_proof.py --out $(FORMAL_DIR)/survivors-words --budget $(FORMAL_BUDGET_S) \
+	  --no-lemmas --set ALL_WORDS=1 --expect-counterexample s2-7
+	python3 formal/mutant_proof.py --out $(FORMAL_DIR)/survivors-words-reset --budget $(FORMAL_BUDGET_S) \
+	  --mode bmc --engine z3 --depth 10 --no-lemmas --set RESET_CLEARS=0 --expect-counterexample s2-7
+	python3 formal/mutant_proof.py --out $(FORMAL_DIR)/survivors-reset --budget $(FORMAL_BUDGET_S) \
+	  --mode bmc --depth 100 --after-reset --no-lemmas --zero-start --set HOLD_EVERY_RESET=0 \
+	  --expect-counterexample s2-19
+
+# s2-8 differs on 162 normalized divisors, so its sweep must differ, as must
+# that of the caught s3-8. A copy with an edit that changes nothing must
+# sweep equal.
+recip-sweep:
+	python3 formal/recip_sweep.py --out $(FORMAL_DIR)/recip --jobs $(FORMAL_JOBS) \
+	  --expect-difference s2-8 s3-8
+	python3 formal/recip_sweep.py --out $(FORMAL_DIR)/recip-same --jobs $(FORMAL_JOBS) recip-same
+
+# The reseed run with such a divisor must pass on the RTL and fail on s2-8
+recip-case:
+	python3 formal/recip_case.py --out $(FORMAL_DIR)/recip-case --jobs $(FORMAL_JOBS)
+
+# Mutant 16 changes no output, so the run must report it as not caught
+recip-case-check:
+	@mkdir -p $(FORMAL_DIR)
+	-python3 formal/recip_case.py --out $(FORMAL_DIR)/recip-case-check --jobs $(FORMAL_JOBS) --mutant 16 \
+	  | tee $(FORMAL_DIR)/recip-case-check.log
+	grep -q '^RTL: *BENCH PASS' $(FORMAL_DIR)/recip-case-check.log
+	grep -q '^RECIP CASE FAILED' $(FORMAL_DIR)/recip-case-check.log
+
+# ----------------------------------------------------------------------------
 # Update skip
 # ----------------------------------------------------------------------------
 
@@ -54,4 +103,7 @@ skip-test-check: formal/skip_snapshots.txt
 skip-snapshots:
 	python3 formal/skip_search.py --seed 1 --output formal/skip_snapshots.txt
 
-.PHONY: prove-mutants prove-mutants-check prove-counters prove-counters-check skip-test skip-test-check skip-snapshots
+.PHONY: prove-counters prove-counters-check
+.PHONY: prove-mutants prove-mutants-check prove-survivors prove-survivors-check recip-sweep recip-case \
+        recip-case-check \
+        skip-test skip-test-check skip-snapshots

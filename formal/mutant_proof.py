@@ -24,8 +24,8 @@ RESET_CYCLES = 64
 # The lane's multipliers are cut out of both copies and replaced by miter
 # inputs, which the miter ties together wherever both copies multiply the
 # same factors. That is an uninterpreted function, so a proof on it holds for
-# the real products. With the products in place, pdr and k-induction with z3
-# had not finished after 15 minutes.
+# the real products. With the products in place, pdr had not finished after
+# 15 minutes, nor k-induction with z3 after 5.
 UNITS = {
     "lbf_beam": {
         "sources": ["rtl/lbf_beam.sv"],
@@ -118,6 +118,8 @@ MUTANTS = {
                      note="weight write registers load outside the writes"),
     "s3-8": Mutant("lbf_recip", [(86, "(value_1 << zeros_1)", "((value_1 | 40'h00_0000_0400) << zeros_1)")],
                    "sweep", note="bit 10 of value_1 stuck at 1"),
+    "recip-same": Mutant("lbf_recip", [(168, "{5'd0, partial_2_low}", "{5'd0, partial_2_low ^ 31'h0}")],
+                         "sweep", note="an edit that changes nothing"),
 }
 
 # pdr works on the OR of all assertions, which the invariant in the miter
