@@ -471,8 +471,9 @@ def case_reseed():
 Reseed before any window has closed (load from LOAD_MIN), after an all-zero
 window with LOAD_MIN = 0, with a zero steering vector for beam 1, and in the
 slot of a window-closing tick after a 20 dB power step, then at D = 256 and
-m = 10. The last part is a reseed followed by two updates whose snapshots put
-alpha and one element of k exactly on a rounding tie.
+m = 10. Then a reseed followed by two updates whose snapshots put alpha and
+one element of k exactly on a rounding tie, and last a reseed with beam 1 at
+an amplitude whose q ends the reciprocal's second Newton step near a tie.
 """)
     quiet = scaled_scene(505, 0.1)
     loud = scaled_scene(506, 1.0)
@@ -547,7 +548,31 @@ alpha and one element of k exactly on a rounding tie.
     case.beat(k_tie_sample(case, loud()), edge=True)
     case.run_ticks(loud, 6, edges)
     case.read_all(MIRRORS)
+    add_recip_weights(case)
     return case
+
+
+# Beam 1 at 40 degrees with this amplitude gives q = rne(|a|^2 2^-14) =
+# 179,148 after a reseed, a divisor at which the second Newton step of the
+# reciprocal ends within 2^14 of a rounding tie. formal/recip_case.py finds
+# the amplitude and shows the run failing on mutant s2-8.
+RECIP_AMPLITUDE = 0.58455
+
+
+def add_recip_weights(case):
+    """Reseed with beam 1 at RECIP_AMPLITUDE and an edge on the tick, so that
+    the reseed slot's weight job divides by that q."""
+    loud = scaled_scene(509, 1.0)
+    edges = SymbolClock([40, 56])
+
+    case.commit(steer1=steering(SECOND_ANGLE, RECIP_AMPLITUDE))
+    case.command(enable=1, reseed=1)
+    case.stream(loud, case.core.active.decimation - case.offset_from_tick(), edges)
+    ticks = case.core.ticks
+    case.beat(loud(), edge=True)
+    assert case.core.ticks == ticks + 1 and case.core.inverse.shift == 0
+    case.run_ticks(loud, 8, edges)
+    case.read_all(MIRRORS)
 
 
 SKIP_SNAPSHOTS = REPOSITORY / "formal" / "skip_snapshots.txt"
