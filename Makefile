@@ -484,7 +484,7 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_gplace.def --out build/signoff-early
 
 ci-formal:
-	$(MAKE) prove-counters prove-counters-check
+	$(MAKE) prove-counters prove-counters-check prove-survivors prove-survivors-check recip-sweep
 
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-formal
 

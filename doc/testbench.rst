@@ -131,7 +131,10 @@ Plusargs                            Case         Content
                                                  arrive and the swap sweep (section 2.2)
 ``+test=window_long``               window_long  one full window of 4096 snapshots
 ``+test=reseed``                    reseed       the case, with rounding ties of alpha and
-                                                 ``k`` at its end, then the ``irq`` mask probe
+                                                 ``k`` near its end and a reseed whose ``q``
+                                                 ends the reciprocal's second Newton step near
+                                                 a tie (section 4.5), then the ``irq`` mask
+                                                 probe
 ``+test=silent``                    silent       from reset, 18 snapshots whose last update is
                                                  skipped (section 4.2), then after a reseed 400
                                                  updates of zero samples and the return of a

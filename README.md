@@ -127,8 +127,8 @@ and Python 3.11 with pytest.
 | `make excerpts` | the run excerpts of `runs/` from the log of `make signoff` |
 | `make prove-mutants` | equivalence proofs of surviving mutants (not in CI) |
 | `make prove-counters`, `make prove-counters-check` | step proofs of `SAMPLES`, `SWAPS` and `TICKS` from any state of their units, and counterexamples of the same proofs on copies with survivors s2-92, s3-1 and s3-29 |
-| `make prove-survivors`, `make prove-survivors-check` | proofs of survivors s2-7, s2-19 and s2-90 of the review draws at their unit boundary, and the same flows ending in counterexamples on caught mutants and on the survivors without the rule each proof rests on (not in CI) |
-| `make recip-sweep`, `make recip-case`, `make recip-case-check` | the reciprocal against survivor s2-8 and a caught mutant over every divisor, and the reseed run with one of the 162 divisors at which s2-8 differs, passing on the RTL and failing on s2-8 (not in CI) |
+| `make prove-survivors`, `make prove-survivors-check` | proofs of survivors s2-7, s2-19 and s2-90 of the review draws at their unit boundary, and the same flows ending in counterexamples on caught mutants and on the survivors without the rule each proof rests on |
+| `make recip-sweep`, `make recip-case`, `make recip-case-check` | the reciprocal against survivor s2-8 and a caught mutant over every divisor, and the reseed run with one of the 162 divisors at which s2-8 differs, passing on the RTL and failing on s2-8 (the sweep alone in CI) |
 
 `build/` is a scratch folder and is never committed.
 
