@@ -71,13 +71,15 @@ def quantize(vector, amplitude):
 
 # Moves in pairs keep the sum of the parts, so that the snapshot takes no
 # more from the all-ones direction than a step of a few LSBs gives
-def perturb(sample, generator, single):
+def perturb(sample, generator, single, largest=33):
     real, imag = list(sample[0]), list(sample[1])
     for _ in range(generator.randint(1, 3)):
         part = real if generator.random() < 0.5 else imag
         first, second = generator.sample(range(ANTENNAS), 2)
         if generator.random() < single:
-            step, back = generator.choice([1, -1]) * generator.choice([1, 2, 3, 5, 9, 17, 33]), 0
+            sizes = [value for value in (1, 2, 3, 5, 9, 17, 33) if value <= largest]
+            step = generator.choice([1, -1]) * generator.choice(sizes)
+            back = 0
         else:
             step = generator.choice([1, -1]) * generator.choice([1, 2, 3, 5, 9, 17, 33, 100, 300])
             back = -step
@@ -128,13 +130,13 @@ def apply(inverse, sample, forget):
 # changes of the best. The rounding of step 8 spills into every direction,
 # so the score weighs the lowest free eigenvalue that the update leaves
 # most.
-def steer(inverse, vector, forget, floor, generator, changes, weight, single):
+def steer(inverse, vector, forget, floor, generator, changes, weight, single, largest):
     best = None
     samples = [quantize(vector * phase, FULL_SCALE) for phase in PHASES]
     for index in range(len(samples) + changes):
         if index >= len(samples) and best is None:
             break
-        sample = samples[index] if index < len(samples) else perturb(best[1], generator, single)
+        sample = samples[index] if index < len(samples) else perturb(best[1], generator, single, largest)
         trial = apply(inverse, sample, forget)
         if trial is None:
             continue
@@ -242,7 +244,7 @@ def search(args):
         if best is None and free:
             column = free[-1] if values[free[-1]] > args.cap else free[0]
             best = steer(inverse, vectors[:, column], args.forget, -args.sustain - 2, generator, args.changes,
-                         args.weight, args.single)
+                         args.weight, args.single, args.sum_step)
         if best is None:
             print(f"update {len(history) + 1}  every snapshot is rejected: {REJECTED}")
             break
@@ -287,6 +289,7 @@ def main():
     parser.add_argument("--weight", type=float, default=6.0, help="weight of the lowest free eigenvalue")
     parser.add_argument("--lower", type=int, default=296, help="parts of the first snapshot")
     parser.add_argument("--single", type=float, default=0.3, help="share of moves that change the sum of the parts")
+    parser.add_argument("--sum-step", type=int, default=33, help="largest move that changes the sum of the parts")
     parser.add_argument("--refill", type=float, default=600000.0, help="all-ones eigenvalue that starts a refill")
     parser.add_argument("--every", type=int, default=1)
     parser.add_argument("--output", type=pathlib.Path)
