@@ -757,6 +757,481 @@ failed on a netlist with one such gate's enable inverted. No mutant of a
 new enable survived that only costs power, so no proof of that kind was
 needed.
 
+4.5 Release 1.3.1
+-----------------
+
+Release 1.3.1 answers the eleven survivors of section 4.3 with tests and
+proofs, and draws the mutants again with seeds 2 to 5 on its own sources
+(section 4.6). The testbench and its cases are no longer held by the lock
+in this release. The outcome for each of the eleven is given in the
+following table, and the sections after it give the runs.
+
+========  =========================================  ==============================================
+Survivor  Outcome                                    Section and run
+========  =========================================  ==============================================
+s2-7      proved equivalent at the boundary of       4.5.2, ``make prove-survivors``
+          ``lbf_weight_ctrl``
+s2-8      caught by the ``reseed`` run               4.5.2, ``make recip-case`` and the mutation
+                                                     check of draw 2 (section 4.6)
+s2-19     proved equivalent at the boundary of       4.5.2, ``make prove-survivors``
+          ``lbf_beam``, with every core reset held
+          for 64 cycles
+s2-90     proved equivalent at the boundary of       4.5.2, ``make prove-survivors``
+          ``lbf_lane``, multipliers abstracted
+s2-92     caught by the step property of             4.5.1, ``make prove-counters-check``
+          ``SAMPLES``
+s3-1      caught by the step property of             4.5.1, ``make prove-counters-check``
+          ``SWAPS``
+s3-20     open: neither caught nor proved            4.5.4
+s3-29     caught by the step property of             4.5.1, ``make prove-counters-check``
+          ``TICKS``
+s3-100    not caught by the handshake sweep,         4.5.3
+          equivalent under the clocks of the
+          specification by a reading of the RTL
+s3-101    as s3-100                                  4.5.3
+s3-103    as s3-100                                  4.5.3
+========  =========================================  ==============================================
+
+4.5.1 Counter steps
+...................
+
+Survivors s2-92, s3-1 and s3-29 of section 4.3 each hold one high bit of a
+status counter, so a run would need 2^22 to 2^27 events to reach them. Each
+counter is covered instead by a property on its step, which is proved from
+any state of its unit.
+
+In every cycle after the first, the counter must hold the value that the
+following table gives for the cycle before, from the first row that applies.
+The increment is 1 bit, so the table states every bit of the next value, and
+the wrap at the top follows the interface document (section 4.2, counters
+are 32 bits and wrap).
+
+=============================================  ==============================
+Cycle before                                   Counter
+=============================================  ==============================
+``rst_n`` low                                  0
+clear high (``SWAPS`` only)                    0
+no increment                                   unchanged
+increment at 0xFFFFFFFF                        0
+increment below 0xFFFFFFFF                     previous value plus 1
+=============================================  ==============================
+
+The counters, their units and the signals of the property are listed in the
+following table. ``CLEAR`` leaves ``SAMPLES`` and ``TICKS`` alone
+(specification, section 8.1), so for these two the clear inputs of the unit
+stay free and the property must hold whatever they do.
+
+============  ===================  ==============  ==============  ==============
+Register      Unit                 Counter         Increment       Clear
+============  ===================  ==============  ==============  ==============
+``SAMPLES``   ``lbf_ingress``      ``st_samples``  ``accept``      none
+``SWAPS``     ``lbf_weight_ctrl``  ``swaps``       ``swap_now``    ``clear``
+``TICKS``     ``lbf_sched``        ``st_ticks``    ``tick``        none
+============  ===================  ==============  ==============  ==============
+
+The property is one checker (``formal/counter_step.sv``), which a bind
+statement places inside each unit (``formal/samples_step.sv``,
+``formal/swaps_step.sv`` and ``formal/ticks_step.sv``), so the RTL is read
+unchanged. Only the checker's first-cycle flag has an initial value, so the
+counter, every other register and every input start from any value. The
+submodules of ``lbf_sched`` are black boxes with free outputs, because
+``st_ticks`` depends only on the reset and the tick inputs. The clock gate of
+``lbf_weight_ctrl`` is a black box as well, and the registers on its gated
+clock are cut to free values, because none of them reaches the swap logic.
+
+``make prove-counters`` runs SymbiYosys with read_slang, smtbmc and z3 by
+k-induction of depth 2 (``formal/counter_proof.py``). On commit 9a46a96 it
+proved all three properties in 0.8 s, 0.9 s and 1.0 s, 3.1 s for the target,
+and printed ``COUNTER PROOFS PASSED`` (run in ``build/formal/counters``).
+
+``make prove-counters-check`` writes a copy of the unit's file with the
+survivor's change under ``build/formal/counters-check`` and must end each
+proof in a counterexample. The changes and their counterexamples are listed
+in the following table. Each counterexample is at step 1, the first cycle in
+which the property is checked, and each proof took 1.0 s or less.
+
+========  ========================================  ==================================
+Survivor  Change in the copy                        Counterexample
+========  ========================================  ==================================
+s2-92     ``lbf_ingress.sv:126``, the register of   0x003FFFFF plus 1 reads 0x00000000
+          ``st_samples`` read through a mask of
+          bit 22 by every reader
+s3-1      ``lbf_weight_ctrl.sv:402``, input A of    0x0A08D086 without a swap becomes
+          the adder ``swaps & ~32'h0800_0000``      0x0208D086
+s3-29     ``lbf_sched.sv:287``, the sum             0x7E0017FF plus 1 reads 0x7C001800
+          ``(st_ticks + 32'd1) & ~32'h0200_0000``
+========  ========================================  ==================================
+
+The check printed ``COUNTER COUNTEREXAMPLE CHECK PASSED`` in 3.2 s. Two
+failing runs were recorded as well. With the change of s3-29 in a copy of the
+sources, ``formal/counter_proof.py`` ended in ``COUNTER PROOFS FAILED`` with
+exit status 1. With an induction depth of 1 the copy of s2-92 gave no
+counterexample and no proof, and the check ended in ``COUNTER
+COUNTEREXAMPLE CHECK FAILED``, because an undecided proof counts as a
+failure.
+
+The proofs hold at the unit boundary. The step to the mirror registers,
+which the status channel copies (specification, section 9.3), was not
+proved.
+
+The outcome for each survivor is given in the following table.
+
+========  ===================================  ==========================================
+Survivor  Proof                                Caught by
+========  ===================================  ==========================================
+s2-92     step of ``SAMPLES`` on               ``make prove-counters-check``, run in
+          ``lbf_ingress``                      ``build/formal/counters-check/samples``
+s3-1      step of ``SWAPS`` on                 ``make prove-counters-check``, run in
+          ``lbf_weight_ctrl``                  ``build/formal/counters-check/swaps``
+s3-29     step of ``TICKS`` on ``lbf_sched``   ``make prove-counters-check``, run in
+                                               ``build/formal/counters-check/ticks``
+========  ===================================  ==========================================
+
+4.5.2 Weight enable, reciprocal, beam valid and lane gate
+.........................................................
+
+Four survivors of draw 2 (section 4.3) are settled as the following table
+gives, three by proof at the boundary of their unit and one by a testbench
+run. The figures come from the make targets named beside them, run on
+commit 70c81af with the release 1.3 RTL. The machine ran other jobs at the
+same time, so the times are wall times under load.
+
+========  =============================  ================================  ===========  ======  ==========================
+Survivor  Mutant                         Method                            Engine       Time    Result and run
+========  =============================  ================================  ===========  ======  ==========================
+s2-7      ``lbf_weight_ctrl.sv:336``,    miter of the unit with a weight   smtbmc z3,   95 s    proved,
+          ``wgt_wen`` stuck at 1         memory in each copy,              multiclock           ``make prove-survivors``
+                                         k-induction of depth 2
+s2-8      ``lbf_recip.sv:163``, bit 14   sweep of all 2^18 input values    Verilator    8 s     differs at 162 divisors,
+          of ``g_step[1].partial_2_``                                      5.046                ``make recip-sweep``
+          ``low`` inverted               ``reseed`` run on one of them     Verilator    11 min  caught,
+                                                                           5.046                ``make recip-case``
+s2-19     ``lbf_beam.sv:100``,           beam miter with every core reset  abc pdr      223 s   proved,
+          ``data_valid`` stuck at 1      held for 64 cycles                                     ``make prove-survivors``
+s2-90     ``lbf_lane.sv:83``, reset      lane miter with the multipliers   smtbmc z3,   18 s    proved,
+          term of the lane clock gate    as one uninterpreted function,    multiclock           ``make prove-survivors``
+          enable stuck at 0              k-induction of depth 2
+========  =============================  ================================  ===========  ======  ==========================
+
+The proofs use the flow of section 4.1, with the same arbitrary and equal
+power-up state of both copies, the core reset held for its first 64 cycles,
+and every output compared in every cycle. The lane and the weight job sit
+behind clock gates, so their miters run with multiclock through the model
+of the kit's gate cell, and clk is a free input. The depth of 2 counts
+multiclock steps.
+
+s2-7, weight write enable
+"""""""""""""""""""""""""
+
+The mutant writes the weight memory in every cycle with the word held in
+``wgt_waddr`` and ``wgt_wdata``. Between writes these registers hold the
+last word written, so a repeated write changes nothing. Two words can still
+change, and both were shown by counterexamples of the same flow with the
+word comparison widened (``make prove-survivors-check``):
+
+* After power-up, before the first write of a job, the registers hold their
+  power-up values, and the word they name takes their data (step 1, word 0
+  takes 0x10290 in the trace).
+* A core reset whose first edge falls in the write phase of a job loads the
+  registers with the next word while it clears ``wgt_wen``. The mutant then
+  writes that weight into the idle half, where the original keeps the old
+  word (step 3, word 3 at write step 3 in the trace).
+
+The proof therefore compares every weight word that the original has
+written since the last core reset, together with every other output of
+``lbf_weight_ctrl``. Words outside that set have no value, because the
+specification (section 7) holds the weights invalid until the first swap
+after reset, and each half is written whole by a job before a swap makes it
+active, because ``arm`` rises only with the ``weight_due`` that starts the
+job and a job ends within 124 cycles, before the 16-sample countdown. That
+last step rests on the RTL of ``lbf_sched`` and was not proved.
+
+s2-8, reciprocal
+""""""""""""""""
+
+``lbf_recip`` is a pipeline without feedback. Every register but
+``stage_valid`` loads in every cycle, and ``out_y`` and ``out_e`` load only
+from the result of an input taken 15 cycles earlier with ``in_valid``, so
+the unit's results from any state are those of its inputs. The result
+depends on ``in_value`` only through its normalized 18 bits and its
+exponent, and the values 0 to 2^18 - 1 reach every normalized divisor. The
+sweep (``formal/recip_sweep.py``) found ``y`` one LSB apart at 162
+normalized divisors ``dm`` (322 of the values), from 0x27B7D to 0x2E4E1,
+and ``e`` never apart. The update divisor ``d`` or the weight job's ``q`` meets one of
+them when its top 18 bits equal ``dm``, so ``d`` lies in ``dm 2^k`` to
+``(dm + 1) 2^k - 1`` for some k >= 0. ``make recip-sweep`` writes the list
+to ``build/formal/recip/s2-8/differences.tsv``.
+
+After a reseed, ``q = rne(|a|^2 2^-14)`` for steering vector ``a``.
+``formal/recip_case.py`` searched the amplitude of beam 1 at 40 degrees for
+the most changed weight parts and found 0.58455, with ``q`` = 179,148
+(0x2BBCC), which is one of the 162. Five of the 16 weight parts of beam 1
+change, and 41 of the 144 beams after it in the model. The section is
+appended to the ``reseed`` case as a reseed with that vector and an edge on
+the tick. The run passed on the RTL and failed on the mutant with 20
+errors, the first at 46,144.476 ns, in beam 1 (expected
+``fe36f97bfc5e048a``, got ``fe35f97cfc5e048a``). The run's simulated time
+grew from 205 us to 208 us.
+
+The sign-off mutation check of draw 2 (``signoff run
+signoff/libourne_bf.toml --only mutants --seed 2``) was run on a copy of
+commit 70c81af with the case regenerated (run signoff-s2, 352 s). It caught
+s2-8 in the ``reseed`` run and caught 28 of 30 and 18 of 20, against 27 of
+30 and 18 of 20 in run mut13-s2 on release 1.3. Survivors 7, 19, 90 and 92
+remain in its count.
+
+s2-19, beam data valid
+""""""""""""""""""""""
+
+With ``data_valid`` stuck at 1 the beam MAC runs between samples on index
+0, as in survivor 94. It differs only after a core reset that lasts exactly
+one cycle and falls on the last weight read of a sample. The mutant's weight
+stage then restarts with index 15, and ``m_axis_tvalid`` rises 6 cycles
+after the reset without a sample (counterexample at step 87, ``make
+prove-survivors-check``). A reset of two cycles or more clears the index
+first. Section 9.2 of the specification requires 64 cycles, so the proof
+holds every core reset that long.
+
+s2-90, lane clock gate in reset
+"""""""""""""""""""""""""""""""
+
+Without the reset term the lane clock stays shut in reset while no valid is
+set, so the tags and operands keep their old values. Each is reloaded before
+its valid rises, so no output changes. The proof replaces the eight
+partial-product multipliers of both copies by inputs of the miter, equal in
+both copies wherever the factors are equal. A proof over that uninterpreted
+function holds for the real products. With the multipliers in place, pdr
+had not finished after 15 minutes, nor k-induction with z3 after 5.
+
+Runs on bad inputs
+""""""""""""""""""
+
+The same flows ended in counterexamples or failures on the inputs of the
+following table (``make prove-survivors-check``, ``make recip-sweep`` and
+``make recip-case-check``). A copy of ``lbf_recip`` with an edit that
+changes nothing swept equal over all values in 8 s.
+
+===============================  ===================================  ======  =================================
+Input                            Flow                                 Time    Result
+===============================  ===================================  ======  =================================
+s2-16, caught, lane              proof of s2-90                       1 s     counterexample at step 1
+s2-101, caught, weight job       proof of s2-7                        5 s     counterexample at step 1
+s2-109, caught, lane             BMC of the outputs alone, depth 8    1 s     counterexample at step 1,
+                                                                              ``round_im``
+s2-7, every word compared        proof of s2-7 without lemmas         9 s     counterexample at step 1
+s2-7, words kept through reset   BMC without lemmas, depth 10         43 s    counterexample at step 3
+s2-19, short resets allowed      BMC from zero, depth 100, outputs    191 s   counterexample at step 87,
+                                 after reset                                  ``m_axis_tvalid``
+s3-8, caught, reciprocal         sweep                                8 s     130,048 values differ
+mutant 16, equivalent            ``reseed`` run of ``recip-case``     11 min  run passes, reported as not
+                                                                              caught
+===============================  ===================================  ======  =================================
+
+Limits of these proofs
+""""""""""""""""""""""
+
+The proofs hold at the unit boundary, for the RTL as the mutation check
+reads it. The step from the unit to the block rests on the RTL as in
+section 4.1 and was not proved. The section is now written by
+``model/gen_cases.py`` into ``tests/cases/reseed`` (commit 3a4ff35), so
+the sign-off mutation check sees it. Survivor 92, a counter bit, is
+covered by section 4.5.1.
+
+4.5.3 Payload survivors
+.......................
+
+The handshake sweep of section 2.7 was written for survivors s3-100,
+s3-101 and s3-103 of section 4.3. None of them is caught, for the reasons
+given in the following table. The reasons are a reading of the RTL
+supported by the runs below, not a proof. The new testbench was built
+twice for the mutants: with copies of ``lbf_cdc.sv`` in the build folder
+that make the one change, and with the mutated design of the mutation
+check of seed 3 on release 1.3, in which ``+signoff_mutant=N`` selects the
+mutant. The ``commits`` and ``reset_apb`` runs passed with each mutant in
+both builds, from random register states (``+verilator+rand+reset+1``) in
+the second. The other ten runs are unchanged, and the three mutants
+survived them in that mutation check.
+
+========  ========================================  ===================================================
+Survivor  Mutant                                    Reason
+========  ========================================  ===================================================
+s3-100    ``hold_decim_m1`` loaded in every         equivalent under the clocks of the specification.
+          ``pclk`` cycle                            The register file holds every write to a shadow
+                                                    register while the commit is busy, from the
+                                                    decode edge of ``COMMIT`` until the acknowledge
+                                                    falls, and the core copies the payload at the
+                                                    edge at which it raises its acknowledge, so the
+                                                    payload register keeps the value of the start
+                                                    edge until the core has copied it. Only
+                                                    ``presetn`` changes the shadows without waiting,
+                                                    and the payload register then changes at the
+                                                    second ``pclk`` edge after the request at the
+                                                    earliest, after the core has copied it within
+                                                    three ``clk_core`` edges
+s3-103    ``hold_load_min`` loaded in every cycle   as s3-100. The register keeps the value loaded at
+          but the request's                         the decode edge, which equals the shadow at the
+                                                    start edge
+s3-101    ``hold_enable`` inverted in every cycle   equivalent under the clocks of the specification.
+          but the request's                         The core copies the command within three
+                                                    ``clk_core`` edges of the request (2.73 ns at
+                                                    0.909 ns), before the next ``pclk`` edge
+                                                    (4.0 ns), so it never sees the inverted value
+========  ========================================  ===================================================
+
+With ``+period_ns=2.0``, outside the specification, the core copies the
+command after the next ``pclk`` edge, and s3-101 fails the ``commits`` run
+in both builds, in its case and in the handshake sweep (``command
+handshake step 0, CONTROL behind CONTROL: STATUS 00000001, expected
+00000005 in the bits 00000f85``). The copies of s3-100 and s3-103 pass the
+handshake sweep at that period as well, which supports the reading above.
+At 2.0 ns the phase check fails in every run, because a ``pclk`` period is
+then exactly two ``clk_core`` periods.
+
+4.5.4 Survivor s3-20
+....................
+
+Survivor s3-20 holds bit 2 of the sticky ``headroom_q`` of
+``lbf_update_ctrl.sv:667`` at 1. The register is the OR of the folded
+magnitudes of the words written in one update, so the mutant changes ``p`` of
+step 9 (specification, section 5.3) only for an update whose written parts
+all lie between -4 and 3. There ``p`` would be 14 in place of 15, 16 or 0.
+
+At the boundary of ``lbf_update_ctrl`` the written words come from the lane
+results, which are inputs of the unit, so the condition is reached trivially
+there and no proof of equivalence at that boundary is possible. In the block
+it needs an inverse for which the condition holds, and none was found.
+
+Before an update the largest part of ``M'`` lies between 2^16 and 2^17. The
+update subtracts a rank-one term and adds 1 to the diagonal. For a positive
+definite ``M'``, with ``s1 >= 2^16`` and ``|x|^2 <= 2^34``, the subtraction
+lowers the trace of ``M'`` by at most its largest eigenvalue less about 16,
+so the trace of ``N`` before rounding is at least the sum of the seven
+smaller eigenvalues of ``M'`` plus about 24. Written parts below 4 allow a
+trace of at most 24 after rounding, so those seven eigenvalues must sum to
+about 4 or less. In exact arithmetic each of them is above 1 after an
+update, because the added LSB raises every eigenvalue by 1 and an update
+lowers a positive eigenvalue ``l`` to no less than ``16 l / (16 + l)``. Only
+the rounding of step 8, at most half an LSB in each part, can take them
+lower, or an inverse that this rounding has already made indefinite. This is
+an argument and not a proof.
+
+``formal/headroom_search.py`` tries to build such an inverse with the
+reference model. After a reseed it feeds the Hadamard rows orthogonal to the
+all-ones direction at full scale in turn, with small changes of each snapshot
+that steer the rounding of step 8, and after every update it tries a
+full-scale closing snapshot along the all-ones direction. The runs are
+listed in the following table, all with ``m = 4``. No update reached
+``h < 4``. The seven other eigenvalues stayed at about 5 to 14, and only one
+at a time was driven to about 0 or below. Driving it below zero only made it
+fall further, until the next update along it was skipped.
+
+==========================================  =======  =================  ======
+Options                                     Updates  Lowest ``h``       Wall
+==========================================  =======  =================  ======
+``--seed 1 --steps 2000``                   2000     10, update 55      89 s
+``--seed 2 --steps 2000``                   2000     9, update 1859     76 s
+``--seed 3 --steps 2000``                   2000     9, update 1292     83 s
+``--load 1048576 --seed 1 --steps 2000``    2000     10, update 127     82 s
+``--signed --seed 1 --steps 2000``          52       10, update 48      2 s
+``--signed --seed 2 --steps 2000``          55       10, update 52      3 s
+==========================================  =======  =================  ======
+
+The two ``--signed`` runs score the signed sum of the eigenvalues and ended
+when every snapshot of the next row was skipped. s3-20 is therefore neither
+caught nor proved unreachable, and it stays open. A search that drives the
+seven eigenvalues below zero one at a time, holds them there and then lifts
+them together with zero snapshots is the next step.
+
+The second search holds the eigenvalues that fall below zero. Before the
+closing update the seven eigenvalues of ``M'`` away from the all-ones
+direction must all lie between about -8 and 0. The closing update then
+leaves about 2 in each part from the all-ones direction, 1 more on the
+diagonal, and the rest from those seven. A zero snapshot gives ``k = 0`` and
+``t = 0``, so it adds exactly 1 to the diagonal and lifts all seven together.
+Seven eigenvalues below zero and within 8 of each other would therefore be
+enough.
+
+Two limits of the update bound the search. First, ``d > 0`` keeps the number
+of negative eigenvalues of the exact update, and the added LSB can only
+raise them, so only the rounding of steps 3 and 8 can take an eigenvalue
+below zero. Second, a snapshot along an eigenvalue ``-l`` takes it to
+``-l / (1 - l |x|^2 / 2^22 s1)``, at most ``-16 l / (16 - l)`` at full scale
+with ``s1 = 2^16``. After the added LSB such a push lowers it only for ``l``
+above about 3.5, and the amplitude sets the push freely only for ``l`` above
+16. Below that the steering of the rounding has to do the work.
+
+``formal/headroom_hold.py`` settles as the first search does, after a first
+snapshot of equal parts along the all-ones direction that places its parts
+near 98,000 (``--lower 296``) or 114,000 (``--lower 200``) once ``p`` is 0.
+Each update then does one of three things, in this order. An eigenvalue held
+below ``-sustain`` that has risen above ``-hold-low`` is pushed towards
+``-hold-high``. When the all-ones eigenvalue of ``M'`` has fallen below
+600,000, a snapshot of equal parts lowers it until ``p`` becomes 1, which
+doubles every part. Otherwise a full-scale snapshot along the largest free
+eigenvalue, or the lowest one when none is above 20, is steered by small
+changes so that the lowest free eigenvalue falls. A closing update is tried
+every 10 updates, and after zero snapshots whenever all seven are below
+zero and within 9 of each other. Trials that saturate a part, give
+``d < s1 / 4`` or take an eigenvalue below -2000 are dropped.
+
+The runs are listed in the following table, all with ``m = 4`` and 3000
+steps at most. They ran the script of commit 0e72937, and ``sumstep3-1``
+that of commit 9a9ba56, whose default ``--sum-step 33`` repeats
+``defaults-1`` exactly. Held counts are read from the lines printed every 10
+updates. Each log was written to ``build/headroom/runs/NAME.log`` of the
+working build.
+
+==============  ====================================  =======  ====  ============  ======
+Run             Options                               Updates  Held  Lowest ``h``  Wall
+==============  ====================================  =======  ====  ============  ======
+``defaults-1``  ``--seed 1``                          493      3     11, update    20 s
+                                                                     283
+``defaults-2``  ``--seed 2``                          510      4     13, update    22 s
+                                                                     263
+``load0-1``     ``--seed 1 --load 0``                 493      3     11, update    22 s
+                                                                     283
+``tight-1``     ``--seed 1 --hold-high 80             248      2     11, update    10 s
+                --hold-low 20 --lower 200``                          193
+``tight-2``     as ``tight-1``, ``--seed 2``          289      2     12, update    13 s
+                                                                     153
+``schur-1``     as ``tight-1``, ``--schur``           348      2     13, update    17 s
+                                                                     63
+``schur-2``     as ``tight-2``, ``--schur``           401      2     13, update    20 s
+                                                                     63
+``pairs-1``     as ``tight-1``, ``--single 0          661      0     14, update    31 s
+                --steps 600``                                        63
+``sumstep3-1``  ``--seed 1 --sum-step 3``             3061     0     15, update    154 s
+                                                                     63
+==============  ====================================  =======  ====  ============  ======
+
+No update reached ``h < 4``, and at most four of the seven eigenvalues were
+below zero at once (``defaults-2``, update 492). Every run that held one
+ended with every trial dropped, mostly for an eigenvalue below -2000.
+``--schur`` scores the Schur complement of the all-ones direction, which the
+closing update leaves, and held no more than the plain block.
+
+An eigenvalue went below zero only with steering moves that change the sum
+of the parts by 5 to 33 LSB, which give ``k`` a common offset through the
+all-ones direction. With moves that keep the sum (``pairs-1``) or change it
+by 3 LSB or less (``sumstep3-1``) none did, and the seven stayed at about 13
+to 24. The larger moves and the pushes take from the all-ones eigenvalue,
+so refills recur. Each refill doubles every eigenvalue, the held ones
+included, so the deepest held one nears -2000 within 250 to 510 updates and
+the free ones rise to 30 to 650.
+
+The load does not help. A reseed sets ``M = 2^16 I`` and ``p = 0`` whatever
+the load, and ``s1`` is at least 2^16, so ``LOAD_MIN`` of 0 with a zero trace
+gives the same updates as ``LOAD_MIN`` of 0x10000 (``load0-1`` matches
+``defaults-1``). After a reseed and one update seven eigenvalues stay near
+2^16. With the model, in a script that was not kept, one update after a reseed at loads 0, 1 and 0x10000
+gave ``h = 57347`` at the lowest over the eight full-scale Hadamard rows, a
+zero snapshot and 2000 random snapshots. A skipped update writes no word and
+leaves ``p``, and the automatic reseed that follows is the reseed above, so
+the skip path gives no other start.
+
+s3-20 stays open. The search reached neither the condition nor a bound that
+rules it out.
+
 5. Four-state reset simulation
 ==============================
 
