@@ -1680,10 +1680,9 @@ handshake, beams         ``lbf_cdc.sv``, ``LOAD_MIN`` and the          ``commit 
                          steering held from the shadows in every       33 of 64 beams differ from those of set 0 (17
                          cycle and copied by the core until the        from set 1)``. The ``commits`` case and the commit
                          tick, ``CONFIG`` as in the RTL                probe pass on this copy
-handshake, beams and     ``lbf_cdc.sv``, every payload register        ``commit handshake step 0, CONFIG behind COMMIT:
-mirrors                  held from the shadows in every cycle and      mirror 068 reads 3, model 4``, then ``33 of 64
-                         copied by the core until the tick             beams differ from those of set 0 (0 from set
-                                                                       1)``
+handshake, mirrors       ``lbf_cdc.sv``, every payload register        at commit step 0, ``mirror 068 reads 3, model
+                         held from the shadows in every cycle and      4``, then 33 of 64 beams differ from those of
+                         copied by the core until the tick             set 0 and none from set 1
 handshake, wait states   ``lbf_cdc.sv``, ``commit_busy_p`` high        ``commit handshake step 0, CONFIG behind COMMIT:
                          only with the start pulse                     the write took 0 wait states, expected 1 to 24``
 handshake, readback      ``lbf_apb_regs.sv``, a write that waited      ``commit handshake step 0, CONFIG behind COMMIT:
@@ -1695,10 +1694,10 @@ handshake, references    ``lbf_cdc.sv``, the core's ``LOAD_MIN``       ``handsha
                          tied to 0x10000                               so the probe cannot tell them apart``
 handshake, phases        the RTL, ``+period_ns=1.0``                   ``handshake sweep: requests met 1 and 1 clk_core
                                                                        phases, expected 5 or more``
-``presetn``, setup-      ``lbf_cdc.sv``, as the first row              ``presetn at setup offset 0: 33 of 64 beams
-phase beams                                                            differ from those of set 0``
-``presetn``, command     ``lbf_cdc.sv``, ``hold_reseed`` loaded from   ``presetn at command offset -2: STATUS 00000084,
-fields                   ``command_clear_p``                           expected 00000085 in the bits 00000f85``
+``presetn``, setup       ``lbf_cdc.sv``, as the first row              at setup offset 0, 33 of 64 beams differ from
+                                                                       those of set 0
+``presetn``, command     ``lbf_cdc.sv``, ``hold_reseed`` loaded from   at command offset -2, ``STATUS 00000084``
+                         ``command_clear_p``                           where ``00000085`` is expected
 =======================  ============================================  ==================================================
 
 The copy with every payload register following the shadows also failed
