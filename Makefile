@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/readin.mk
 include formal/formal.mk
+include formal/datapath.mk
 
 FLOW_BUILD  ?= build/flow
 SDC_FUNC    ?= constraints/func.sdc
@@ -484,7 +485,8 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_gplace.def --out build/signoff-early
 
 ci-formal:
-	$(MAKE) prove-counters prove-counters-check prove-survivors prove-survivors-check recip-sweep
+	$(MAKE) prove-counters prove-counters-check prove-survivors prove-survivors-check recip-sweep \
+	  prove-datapath prove-datapath-check
 
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-formal
 
