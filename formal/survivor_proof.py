@@ -20,6 +20,11 @@ from mutant_proof import ENGINES, RESET_CYCLES, read_result  # noqa: E402
 # before pdr, which otherwise has to learn each equality on its own
 ENGINES = {**ENGINES, "scorr": "abc orpos; scorr; pdr"}
 
+# Random simulation finds a difference that lies behind the multipliers of
+# the lane, where each frame of a BMC must first prove both copies equal. It
+# needs a zero start, because random power-up states are never equal.
+ENGINES["sim3"] = "abc sim3"
+
 # ----------------------------------------------------------------------------
 # Units
 # ----------------------------------------------------------------------------
@@ -109,7 +114,7 @@ JOBS = {
     ], "pdr", []),
     "s4-105-free": ("mutant", "lbf_lane", [
         ("rtl/lbf_lane.sv", 107, "operand_last  <= in_last;", "operand_last  <= 1'b1;"),
-    ], "bmc3:40", ["CONTEXT=0", "RESET_CYCLES=2"]),
+    ], "sim3:200", ["CONTEXT=0", "RESET_CYCLES=2", "LEMMAS=0", "zero-start"]),
     "sched-lane-broken": ("check", "lbf_sched", [
         ("rtl/lbf_update_ctrl.sv", 450, "lane_last    = 2'b11;", "lane_last    = 2'b01;"),
     ], "pdr", []),
@@ -162,6 +167,8 @@ def write_job(name, work, args, engine, mode, depth):
     _, unit_name, _, _, own_parameters = JOBS[name]
     unit = UNITS[unit_name]
     sources, changed = write_copies(name, work)
+    zero_start = "zero-start" in own_parameters
+    own_parameters = [value for value in own_parameters if value != "zero-start"]
     values = dict(value.split("=", 1) for value in unit["parameters"] + own_parameters + args.parameter)
     parameters = " ".join(f"-G {key}={value}" for key, value in values.items())
 
@@ -183,6 +190,7 @@ def write_job(name, work, args, engine, mode, depth):
         f"read_slang {' '.join(path.name for path in sources)} --top {unit['top']} {parameters}",
         f"prep -top {unit['top']}",
         "memory_map",
+        *(["setundef -zero -init"] if zero_start else []),
         "",
         "[files]", *[str(path) for path in sources], "",
     ]))
@@ -227,6 +235,8 @@ def run_job(name, args):
 
     if engine in ("pdr", "scorr"):
         method = "pdr"
+    elif engine == "sim3":
+        method = f"random simulation, {depth} frames"
     elif mode == "prove":
         method = f"k-induction, depth {depth}"
     else:
