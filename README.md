@@ -129,6 +129,8 @@ and Python 3.11 with pytest.
 | `make prove-counters`, `make prove-counters-check` | step proofs of `SAMPLES`, `SWAPS` and `TICKS` from any state of their units, and counterexamples of the same proofs on copies with survivors s2-92, s3-1 and s3-29 |
 | `make prove-survivors`, `make prove-survivors-check` | proofs of survivors s2-7, s2-19 and s2-90 of the review draws at their unit boundary, and the same flows ending in counterexamples on caught mutants and on the survivors without the rule each proof rests on |
 | `make recip-sweep`, `make recip-case`, `make recip-case-check` | the reciprocal against survivor s2-8 and a caught mutant over every divisor, and the reseed run with one of the 162 divisors at which s2-8 differs, passing on the RTL and failing on s2-8 (the sweep alone in CI) |
+| `make prove-datapath`, `make prove-datapath-check` | proofs of survivors s5-8 (weight row index) and s5-102 (lane 0 round valid) at their unit boundary, and the same flows ending in counterexamples on two broken copies |
+| `make prove-survivors2`, `make prove-survivors2-check` | proofs of survivors s3-12 (weight write-clock gate) and s4-26 (beam accumulate valid) and of the lane rule of `lbf_sched`, with counterexamples on five broken copies; the proof of s4-105 is undecided, so the target fails, and CI runs the others |
 
 `build/` is a scratch folder and is never committed.
 
