@@ -1232,6 +1232,356 @@ the skip path gives no other start.
 s3-20 stays open. The search reached neither the condition nor a bound that
 rules it out.
 
+4.6 Draws 2 to 5 of release 1.3.1
+---------------------------------
+
+The mutation check was drawn again on the sources of release 1.3.1 with
+``--seed 2`` and ``--seed 3``, and for the first time with ``--seed 4`` and
+``--seed 5`` (``signoff run signoff/libourne_bf.toml --only mutants --seed
+N``, each with its own ``--out``, runs mut131-s2 to mut131-s5 on commit
+e16cd05, whose testbench and cases are those of the release). Every draw
+passed the bars of the limits file, which are those of the default draw.
+The results are given in the following table, with the draws of seeds 3,
+4 and 5 on the release 1.3 sources (runs mut13-s3 to mut13-s5) beside them.
+
+=====  ===================  ===================  =========  ============================
+Seed   All, caught of 30    Control, of 20       Release    Survivors
+=====  ===================  ===================  =========  ============================
+2      28                   18                   1.3.1      7, 19, 90, 92
+2      27                   18                   1.3        7, 8, 19, 90, 92
+3      26                   17                   1.3.1      1, 12, 20, 29, 100, 101, 103
+3      26                   17                   1.3        the same
+4      29                   19                   1.3.1      26, 105
+4      28                   19                   1.3        26, 27, 105
+5      28                   18                   1.3.1      8, 27, 94, 102
+5      28                   17                   1.3        8, 27, 94, 98, 102
+=====  ===================  ===================  =========  ============================
+
+The sign-off proved 2, 3, 1 and 2 further mutants of the four draws
+equivalent and set one aside by its rule (draw 2, mutant 14, the test
+enable of a register-file clock gate). The new checks of this release
+catch s2-8, s4-27 and s5-98. Every survivor of the four draws is answered
+in the following table.
+
+========  ==============================================  =============================================
+Survivor  Mutant                                          Outcome
+========  ==============================================  =============================================
+s2-7      ``wgt_wen`` stuck at 1                          proved equivalent, section 4.5.2
+s2-19     beam ``data_valid`` stuck at 1                  proved equivalent with every core reset of
+                                                          64 cycles, section 4.5.2
+s2-90     lane 1 gate enable without its reset term       proved equivalent, multipliers abstracted,
+                                                          section 4.5.2
+s2-92     ``st_samples`` bit 22 stuck at 0                caught by the step property, section 4.5.1
+s3-1      ``swaps`` bit 27 stuck at 0 at the adder        caught by the step property, section 4.5.1
+s3-12     write-clock gate of ``u_wgt_mem`` always open   proved equivalent at the boundary of
+                                                          ``lbf_sram_32x46``, section 4.6.2
+s3-20     ``headroom_q`` bit 2 stuck at 1                 open, section 4.5.4
+s3-29     ``st_ticks`` bit 25 stuck at 0                  caught by the step property, section 4.5.1
+s3-100    ``hold_decim_m1`` loaded in every cycle         not caught, equivalent under the clocks of
+                                                          the specification by reading, section 4.5.3
+s3-101    ``hold_enable`` inverted but at the request     as s3-100
+s3-103    ``hold_load_min`` loaded but at the request     as s3-100
+s4-26     beam ``accumulate_valid`` stuck at 1            proved equivalent with every core reset of
+                                                          64 cycles, section 4.6.2
+s4-105    lane 1 ``operand_last`` loaded with 1           open, the proof is undecided, section 4.6.2
+s5-8      bit 1 of ``U_SUM_FIRST + 1`` inverted in the    proved equivalent, section 4.6.1
+          ``u`` row index
+s5-27     ``read0_enable`` high outside the read phase    set aside by reading under the sign-off's
+                                                          rule for reads that no output uses, not
+                                                          proved, section 4.6.2
+s5-94     ``wgt_wen`` loaded with 1 after reset           open, section 4.6.2
+s5-102    lane 0 ``round_valid`` stuck at 0               proved equivalent, section 4.6.1
+========  ==============================================  =============================================
+
+Three survivors stay open: s3-20, s4-105 and s5-94. The payload survivors
+s3-100, s3-101 and s3-103 and s5-27 rest on a reading of the RTL. Every
+proof holds at the boundary of its unit, and the step to the block rests on
+the RTL.
+
+4.6.1 Covariance adder, weight row, lane 0 and commit order
+...........................................................
+
+The mutation check on the release 1.3 sources with ``--seed 4`` and
+``--seed 5`` left four survivors in the covariance adder, the weight job,
+lane 0 of the update engine and the commit payload. Two are now caught by
+new testbench checks and two are proved equivalent, as the following table
+states. Times are wall-clock times of one run on one thread.
+
+========  ==============================================  ==============================  ===================================  ==============================
+Survivor  Mutant                                          Test or proof                   Method and time                      Run
+========  ==============================================  ==============================  ===================================  ==============================
+s4-27     ``lbf_cov_acc.sv:212``, bit 4 of                caught by ``window``, window    testbench, run ``window``, 1.1 s     ``window`` on the RTL (pass)
+          ``(a & b) | (a & c)`` stuck at 0 in the first   rounding probe: words 58 and    and 156 us simulated (1.2 s and      and on the draw 4 design with
+          compressor of the ``qi`` product                59 read ``Q`` one LSB low       151 us before the probe)             ``+signoff_mutant=27`` (fail)
+s5-8      ``lbf_weight_ctrl.sv:188``, bit 1 of the        proved equivalent at the        k-induction, depth 4 steps,          ``make prove-datapath``
+          constant inverted in ``count - 11``, so the     boundary of                     smtbmc with z3, 49 s
+          ``u`` row index uses ``count - 9``              ``lbf_weight_ctrl``
+s5-102    ``lbf_lane.sv:287``, ``round_valid`` of         proved equivalent at the        k-induction, depth 4 steps,          ``make prove-datapath``
+          ``u_sched.u_lane0`` stuck at 0                  boundary of ``lbf_lane``        smtbmc with z3, 11 s
+s5-98     ``lbf_cdc.sv:317``, the core's copy of          caught by ``commits``, commit   testbench, run ``commits``, 0.7 s    ``commits`` on the RTL (pass)
+          steering vector 1 loaded in every cycle but     order sweep: steps 9 and 10     and 67 us simulated (0.2 s and       and on the draw 5 design with
+          the cycle of the commit's arrival                                               36 us before the sweep)              ``+signoff_mutant=98`` (fail)
+========  ==============================================  ==============================  ===================================  ==============================
+
+The twelve runs took 19.7 s in all with both checks and 18.9 s without
+them, one after the other on the same hand-built testbench. ``make
+prove-datapath`` took 60 s and ``make prove-datapath-check`` 4 min
+49 s, and both run in ``make ci``.
+
+Covariance adder
+""""""""""""""""
+
+The mutant drops the ``a & b`` and ``a & c`` terms of bit 4 in the carry of
+``compress(rows[0], rows[1], rows[2])`` of ``booth_product(row_q,
+qi_digits)``. The three inputs of that bit are bit 4 of the first partial
+product, bit 2 of the second and bit 0 of the third, and none of them is
+constant, so the bit is not redundant. A carry lost there lowers the 33-bit
+product sum by 32, which changes the rounded product only when the sum lies
+less than 32 above the rounding point. A bit-exact model of the multiplier
+in Python found that for 158 of 200,000 random operand sets, and none of
+the window words that the runs read held such a product.
+
+The window rounding probe (``tb/lbf_tb_window_round.svh``) runs at the end
+of run ``window``, on the core reset for the window reads, which has no
+weights and so gives zero beams. It sends one snapshot as the tick of a
+window of ``N = 1`` and reads all 64 words back, each compared with the
+testbench's model. The snapshot was chosen with the same Python model, so
+that the ``Q`` sums of words 58 and 59 are 4106 and 4122 modulo 2^13. With
+the mutant the run ended with::
+
+    ERROR at 155882.408 ns, clk_core cycle 171488, pclk cycle 38971: window 267 word 58: got I 000004c1 Q fffe8e20, expected I 000004c1 Q fffe8e21
+    ERROR at 155954.408 ns, clk_core cycle 171567, pclk cycle 38989: window 267 word 59: got I 0001270f Q ffffae49, expected I 0001270f Q ffffae4a
+    BENCH FAIL 2 errors
+
+Weight row and lane 0
+"""""""""""""""""""""
+
+The ``u`` row index is used only in the cycles that round a row, where
+``count`` is 11 + 4r for r from 0 to 15. There ``count - 11`` is 4r and
+``count - 9`` is 4r + 2, and both give row r after the shift by 2. The
+mutant changes the index only in cycles where it is not used.
+
+``round_valid`` is read only by the enable of the lane's clock gate. It
+keeps the gate open for one cycle after the last result is rounded. In that
+cycle every valid bit loads 0 again, and the tag and data registers load
+values that are written over before a valid bit reaches them, while the
+output registers load only under their own valid bits. The mutant thus
+saves one gated cycle and changes no output.
+
+Both are proved equivalent by ``formal/datapath_proof.py`` on the miters
+``formal/lane_clock_miter.sv`` and ``formal/weight_row_miter.sv`` in the manner of
+section 4.1. Both copies have the same inputs and the same arbitrary
+power-up state, the core reset is held for 64 cycles and is free after,
+and every output is compared in every solver step. Both units have a
+gated clock, so the proofs run with ``multiclock on``, a clock that toggles
+at every solver step (``formal/clock_source.v``) and a model of the kit's
+clock-gate cell with its latch (``formal/clock_gate_model.sv``). Two steps
+make one clock cycle. The lemmas state that the valid bits and the
+registers loaded only under them agree in every cycle, and that the tags and
+data of a stage agree while the stage is valid.
+
+The stage registers of the two lane copies agree only while their stage is
+valid, so each multiplier pair is a miter of its own, and the first
+induction step had not finished after ten minutes. The script therefore lets
+each multiplier and shifter of the mutated copy take the original's result
+whenever its operands equal the original's (11 operators in the lane). This
+changes no value of the design, and the proof then took 12 s.
+
+The proofs hold at the unit boundary only, and the lane's proof covers
+``u_lane0`` as an instance of it. The step to the block rests on the RTL,
+where ``lbf_sched`` connects the ports of both units directly. That step was
+not proved.
+
+Counterexamples
+"""""""""""""""
+
+``make prove-datapath-check`` runs the flow on two broken copies that the
+testbench catches. ``weight-row`` moves the ``u`` row index by one row, and
+the proof itself ends in a counterexample at step 1 (9 s), from a power-up
+state with a job running inside the reset. ``lane-enable`` drops
+``in_valid`` from the lane's gate enable, which shows only in an operation
+after reset. It is searched by BMC from a zero start, with the outputs
+judged after reset and without lemmas, and ends in a counterexample at step
+135 (279 s). abc's BMC stalled at step 134 on the lane for seven minutes,
+so the search uses z3. A BMC of ``weight-row`` after reset with abc did not
+reach the Q operations, about step 265, within its budget of 1500 s, and
+it is not part of the target.
+
+Commit order
+""""""""""""
+
+The mutant loads the core's copy of steering vector 1 from the ``pclk``
+payload in every cycle except the one in which a commit arrives. The copy
+then differs only if the payload changes after a commit has arrived and
+before it takes effect. A second ``COMMIT`` is held until the first is
+acknowledged, but the first takes effect only at the next tick, which comes
+with a sample, so while the stream is stopped the gap between the
+acknowledge and the tick has no bound. The difference shows when the
+second commit's payload is loaded before the tick and its request arrives
+at the tick or after, since the gold design then takes the first commit's
+vector and the mutant the second's. The request needs the two flops of its
+synchronizer after the load, so the window is two ``clk_core`` cycles wide.
+
+The commit order sweep (``tb/lbf_tb_commit_order.svh``) runs in run
+``commits`` after the commit probe. The stream carries zero samples, so the
+beams are zero, and only the tick beat is an edge, so each step has exactly
+one weight job. Each of its 40 steps commits antenna 0 of steering vector 1
+at 0x7FFF with the other antennas at zero, waits until the commit channel is
+free, writes antenna 0 to zero and commits again, while the tick beat moves
+one cycle later at each step. ``COMMIT_TICK`` then tells whether the second
+commit took the same tick as the first or the next one. The zero vector
+gives ``q = 0``, so ``BEAM1_QNONPOS`` must be set exactly where both took
+the same tick. The sweep fails unless it saw both outcomes. On the RTL, 29
+steps took the same tick and 11 the next one, at every ``pclk`` phase tried
+from 0 to 3.95 ns. With the mutant the run ended with::
+
+    ERROR at 43855.790 ns, clk_core cycle 48246, pclk cycle 10964: commit order 9: second commit taken at tick 95, but the weight job of tick 94 used its steering vector 1
+    ERROR at 44611.790 ns, clk_core cycle 49078, pclk cycle 11153: commit order 10: second commit taken at tick 97, but the weight job of tick 96 used its steering vector 1
+    BENCH FAIL 2 errors
+
+4.6.2 Memories, beam pipeline and lane 1
+........................................
+
+Mutation draws 3, 4 and 5 of release 1.3 (``signoff run
+signoff/libourne_bf.toml --only mutants --seed N``) left the five survivors
+of the following table in the memories, the beam pipeline and lane 1. The
+proofs are in ``formal/survivor_proof.py`` with the miters
+``formal/sram_miter.sv``, ``formal/beam_reset_miter.sv`` (around
+``formal/beam_miter.sv``), ``formal/lane_last_miter.sv`` and
+``formal/sched_lane_check.sv``, and run by ``make prove-survivors2``. As in
+section 4.1, both copies get the same inputs and power up in the same
+arbitrary state, the core reset is held for 64 cycles, and every output is
+compared in every cycle. Units with a clock gate run in multiclock mode with
+the gate cell's simulation model, where the clock and every input may change
+at any solver step.
+
+========  ==================================  =============================  ========================  ===================
+Survivor  Mutant                              Outcome                        Method and time           Run
+========  ==================================  =============================  ========================  ===================
+s3-12     ``ENA`` of                          proved equivalent at the       pdr after signal          survivors2-final
+          ``u_wgt_mem.u_wclk_gate.u_icg``     boundary of                    correspondence,
+          stuck at 1, so ``wclk`` of the      ``lbf_sram_32x46``             multiclock, 374 s
+          weight register file runs in
+          every cycle
+s4-26     ``u_beam.accumulate_valid``         proved equivalent at the       pdr, 362 s                survivors2-final
+          stuck at 1 for all its readers      boundary of ``lbf_beam``
+                                              with every core reset of at
+                                              least 64 cycles
+s4-105    ``u_sched.u_lane1.operand_last``    not decided, an open point     pdr, budget of 1800 s     survivors2-final
+          loaded with 1 in place of           (below)                spent
+          ``in_last``
+s5-27     ``read0_enable`` of                 set aside, reads that no       reasoning                 none
+          ``u_update_ctrl`` high whenever     output uses
+          ``read_used`` is, outside the
+          read phase too
+s5-94     ``wgt_wen`` loaded with 1 in        not decided, an open point     reasoning                 none
+          every cycle after reset             (below)
+========  ==================================  =============================  ========================  ===================
+
+The runs of ``survivors2-final`` are the targets of ``make prove-survivors2``
+and ``make prove-survivors2-check``, run one by one into
+``build/formal/final`` with the miters and RTL of commit 81d1da5, up to three
+side by side on the shared machine. Each flow ends in a counterexample on a
+broken copy, as the following table shows.
+
+=====================  ======================================================  ==================
+Copy                   Change                                                  Result
+=====================  ======================================================  ==================
+s3-12-wen              the gate of s3-12 and ``wen_in`` of the macro at 1      counterexample,
+                                                                               step 3, 18 s
+s4-26-tuser            reset value of ``m_axis_tuser`` at 1                    counterexample,
+                                                                               step 1, 15 s
+s4-26-short-reset      mutant s4-26 in ``beam_miter.sv`` with a reset of       ``m_axis_tdata``
+                       4 cycles and without lemmas                             and ``tvalid`` at
+                                                                               step 6, 11 s
+sched-lane-broken      ``lane_last`` of the g phase at ``2'b01``               counterexample,
+                                                                               step 0, 26 s
+s4-105-free            mutant s4-105 without the context of lane 1, from       ``round_re`` and
+                       a zero start, by random simulation                      ``round_im`` at
+                                                                               step 34, 16 s
+=====================  ======================================================  ==================
+
+Write clock of the weight memory
+""""""""""""""""""""""""""""""""
+
+The mutant opens the write-clock gate of ``u_wgt_mem`` in every cycle. The
+macro writes only on a ``wclk`` edge with ``wen_in`` high, and ``wen_in``
+still comes from ``wgt_wen``, so the extra edges change no word (section 10
+of the specification). The proof covers the wrapper for any waveform of the
+clock and the inputs, glitches included. The read data is compared whenever
+it holds a word read, because the model leaves it unknown after an ``rclk``
+edge with ``ren`` low and the solver resolves that unknown apart in the two
+copies. The same survivor also falls under the sign-off rule for a RAM's
+pins while idle.
+
+Beam accumulator between samples
+""""""""""""""""""""""""""""""""
+
+With ``accumulate_valid`` at 1 the accumulator loads the last product in
+every idle cycle and ``beam0_done`` and ``beam1_done`` follow the index
+alone. Between samples the stage indices are 0, so the accumulator is loaded
+again at the start of each beam and no done flag rises. A core reset shorter
+than five cycles leaves an index of 15 in the stage registers, which have no
+reset, and the mutant then raises ``m_axis_tvalid`` with data (copy
+s4-26-short-reset). The specification requires every core reset to last at
+least 64 cycles, so ``beam_reset_miter.sv`` holds each reset for that long,
+where ``beam_miter.sv`` leaves the reset free after power-up.
+
+Last flag of lane 1
+"""""""""""""""""""
+
+The mutant marks every operation of lane 1 as the last of its sum. The sum
+registers are not affected, and an extra sum is rounded only if the
+operation rounds. In ``lbf_sched`` every lane 1 operation that rounds is
+also the last of its sum, in any state (``sched_lane_check.sv``, pdr,
+29 s), and the lane miter assumes exactly this. The extra ``sum_valid``
+can hold the lane's clock gate open one more cycle after a burst that ends
+without a last flag, and the operand, product and shift registers of the
+mutant are then loaded again while the original's hold. They are read only
+behind their stage's valid, so the outputs stay equal by this reading, but
+neither pdr nor k-induction with the stage invariant of ``lane_last_miter.sv``
+closed the proof, because each step must show two copies of the lane's
+eight multipliers equal from equal operands. The proof is open.
+
+Extra reads of inverse bank 0
+"""""""""""""""""""""""""""""
+
+The mutant raises ``read0_enable`` of ``u_update_ctrl`` whenever the slot
+decode ``read_used`` is high, so outside the update's read phase as well.
+Through the grant of ``lbf_sched`` this raises ``ren`` of ``u_inv_mem0`` one
+cycle later in every cycle in which the weight job does not hold the grant,
+the update is not in its first 32 cycles, and ``(count - 70) mod 16`` is one
+of the slots 0, 1, 3, 5, 7, 8, 10, 12, 13 or 15. Idle, this is every cycle,
+at address 0. The extra reads change ``rdata`` of ``u_inv_mem0``,
+``read0_valid_q``, ``read0_data_q`` and ``mantissa0``. Every user of
+``mantissa0`` takes it exactly three cycles after its own read. These are
+lane 0 in phase a of the update (cycles 3 to 34 after reads in 0 to 31),
+``element_re[0]`` and ``element_im[0]`` in the diagonal slots of phase e,
+and lane 0 in the first phase of the weight job (cycles 3 to 66 after reads
+in 0 to 63). The mutant makes every read of the original at the same cycle
+and address, and the writes are unchanged, so each user sees the same word.
+This is the sign-off rule for reads that no output uses. It was not proved.
+
+Weight writes in every cycle
+""""""""""""""""""""""""""""
+
+The mutant holds ``wgt_wen`` at 1 from the cycle after reset on. The write
+address and data registers change only during the write phase of a weight
+job, so outside it the last pair is written again. After a job this is the
+last word of the job, which the memory already holds. Before the first job
+after a reset the pair is the one left in the registers, which can be any
+word and any address. A word in half 1 is written again by the first job,
+before the first swap makes half 1 active. A word in half 0 is written again
+by the second job, before the second swap. Before the first swap the beams
+are 0 whatever the memory holds. The outputs therefore stay equal as long as
+every swap follows a complete job into the idle half, which rests on ticks
+at least 256 cycles apart, an update of at most 110 cycles and a job of at
+most 124 (specification section 11.1). No unit smaller than the block holds
+all of these, and no sign-off rule covers writes, so the survivor is open.
+The mutant also writes the active half's last word while the beam reads that
+half, which the model answers with the old word but which the original never
+does.
+
 5. Four-state reset simulation
 ==============================
 
