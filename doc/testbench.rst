@@ -1238,8 +1238,9 @@ rules it out.
 The mutation check was drawn again on the sources of release 1.3.1 with
 ``--seed 2`` and ``--seed 3``, and for the first time with ``--seed 4`` and
 ``--seed 5`` (``signoff run signoff/libourne_bf.toml --only mutants --seed
-N``, each with its own ``--out``, runs mut131-s2 to mut131-s5 on commit
-e16cd05, whose testbench and cases are those of the release). Every draw
+N``, each with its own ``--out``, runs mut131-s2 and mut131-s3 on commit
+e16cd05 and mut131-s4 and mut131-s5 on commit 96cf66a, which hold the RTL,
+testbench and cases of the release). Every draw
 passed the bars of the limits file, which are those of the default draw.
 The results are given in the following table, with the draws of seeds 3,
 4 and 5 on the release 1.3 sources (runs mut13-s3 to mut13-s5) beside them.
