@@ -1,10 +1,10 @@
 ..  ==========================================================================
-..  checks.rst    Scan flush and four-state reset checks
+..  checks.rst    Scan flush, reset and layout identity checks
 ..  ==========================================================================
 
-==================================
-Libourne-BF scan and reset checks
-==================================
+===================================================
+Libourne-BF scan, reset and layout identity checks
+===================================================
 
 1. Scan flush
 =============
@@ -405,6 +405,18 @@ unknown valids of the beam pipeline (testbench document, section 5.1). A lost
 reset on a register that is loaded in every cycle, such as the output valid,
 is known again before its reset ends, so the check cannot see it.
 
+Such lost resets are left to the reset sweeps of the testbench (testbench
+document, sections 2.3 to 2.6), which observe what each channel delivers
+under each reset. In release 1.3.1 the ``presetn`` command sweep observes
+every field of the command that the core takes, not ``ENABLE`` alone, and
+it failed on a copy of ``lbf_cdc.sv`` whose ``hold_reseed`` was loaded from
+the clear request (testbench document, section 6.4). Each reset of the
+status channel was removed in a copy as well. The copy without the
+``presetn`` reset of ``status_ack_p`` fails the new first-word sweep, and
+the other five rest on the covering resets that section 6.5 of the
+testbench document gives. Those copies were not run through the four-state
+check.
+
 5. Running the checks
 =====================
 
@@ -441,3 +453,34 @@ register list, its include and its log ``fourstate_netlist.log`` to
 The checks run without timing. The scan flush proves the order and
 connection of every chain, not shift timing, which the shift-mode
 constraints cover. Capture is not simulated.
+
+6. Layout identity
+==================
+
+Release 1.3.1 changes tests and records only, so its layout must be that
+of release 1.3. ``make signoff`` runs ``make layout-identity``, which
+hashes four files of the build with SHA-256 and compares them with
+``runs/layout_identity_release-1.3.txt``, written by the same script
+(``flow/layout_identity.py --write``) from the build of run release-1.3. The
+files are given in the following table.
+
+=========================  ===========================  ==========================
+File                       Contents                     Hashed
+=========================  ===========================  ==========================
+``synth/libourne_bf.v``    synthesized netlist          as written
+``flow/final.v``           routed netlist               as written
+``flow/final.def``         routed DEF                   as written
+``flow/libourne_bf.gds``   GDS of the block             with the dates of every
+                                                        BGNLIB and BGNSTR record
+                                                        set to zero
+=========================  ===========================  ==========================
+
+The GDS writer stamps the library and each of its 211 structures with the
+time of writing. Two builds of the release 1.3 layout (runs release-1.3-a
+and release-1.3) differed in those 212 records alone, and their hashes
+with the dates zeroed were equal. The check fails on a missing file, an
+unreadable record and any difference, and it failed on a copy of the
+release 1.3 build with one placement of the DEF changed and on one with a
+single shape byte of the GDS changed (``LAYOUT IDENTITY FAILED: 1 of 4
+files differ``).
+
