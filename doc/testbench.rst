@@ -21,15 +21,21 @@ and everything around the two resets.
 
 The files are listed in the following table.
 
-==========================  ====================================================
-File                        Contents
-==========================  ====================================================
-``tb/lbf_tb_pkg.sv``        register map, reset values, rounding and covariance
-                            products
-``tb/lbf_tb.sv``            the testbench module
-``tb/cells/icg_model.sv``   model of the kit's clock-gate cell, for simulator
-                            runs outside sign-off only
-==========================  ====================================================
+=================================  ===============================================
+File                               Contents
+=================================  ===============================================
+``tb/lbf_tb_pkg.sv``               register map, reset values, rounding and
+                                   covariance products
+``tb/lbf_tb.sv``                   the testbench module
+``tb/lbf_tb_commit_order.svh``     commit order sweep (section 4.6.1), included
+                                   in ``lbf_tb``
+``tb/lbf_tb_window_round.svh``     window rounding probe (section 4.6.1),
+                                   included in ``lbf_tb``
+``tb/lbf_tb_status_resets.svh``    first-status-word sweep (section 2.4),
+                                   included in ``lbf_tb``
+``tb/cells/icg_model.sv``          model of the kit's clock-gate cell, for
+                                   simulator runs outside sign-off only
+=================================  ===============================================
 
 The testbench imports ``lbf_pkg`` for the ``LANES`` figure and nothing else
 from the RTL. It reads the cases with ``$readmemh``, writes no file and uses
