@@ -731,13 +731,14 @@ The counter bits need a check that does not count up from reset, such as a
 property on the counter's step. The payload mutants need a register write
 that lands between a request and its capture by the core, which the APB
 timing against ``clk_core`` may not allow. s2-8, s2-90 and s3-20 need a
-closer look or a proof as in section 4.1.
+closer look or a proof as in section 4.1. Section 4.5 gives the outcome of each
+in release 1.3.1.
 
 4.4 Release 1.3
 ---------------
 
 Release 1.3 adds clock gates and changes neither the testbench nor the
-cases, which the project's lock holds from this release on. The twelve runs
+cases, which the project's lock held in that release. The twelve runs
 pass on the RTL and on both netlists (run release-1.3, checks ``bench`` and
 ``gatesim``), with the coverage of section 8.3. The mutation check drew 51
 mutants, 48 of them the same as in release 1.2 and one (14) the same change
