@@ -1489,7 +1489,7 @@ s5-94     ``wgt_wen`` loaded with 1 in        not decided, an open point     rea
 The runs of ``survivors2-final`` are the targets of ``make prove-survivors2``
 and ``make prove-survivors2-check``, run one by one into
 ``build/formal/final`` with the miters and RTL of commit 81d1da5, up to three
-side by side on the shared machine. Each flow ends in a counterexample on a
+side by side on a machine that ran other jobs. Each flow ends in a counterexample on a
 broken copy, as the following table shows.
 
 =====================  ======================================================  ==================

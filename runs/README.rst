@@ -47,6 +47,7 @@ release-1.2-a     GDS, sign-off   fade2ca        +21.2   0       +7.2    0      
 release-1.2       GDS, sign-off   0e0402b        +21.2   0       +7.2    0         0      10,715    release_1.2.rst
 release-1.3-a     GDS, sign-off   565654d        +32.0   0       +7.9    0         0      10,135    release_1.3.rst
 release-1.3       GDS, sign-off   db07925        +32.0   0       +7.9    0         0      10,135    release_1.3.rst
+release-1.3.1     GDS, sign-off   96cf66a        +32.0   0       +7.9    0         0      10,135    release_1.3.1.rst
 ================  ==============  =============  ======  ======  ======  ========  =====  ========  =====================
 
 ``synth-1`` is the first synthesis of the full RTL (63,129 cells, slack of
@@ -71,6 +72,9 @@ the block again from RTL; the first failed sign-off's ``record`` alone, and
 both gave the same netlist and DEF. ``release-1.3-a`` and ``release-1.3``
 are the same for the sources of release 1.3, which add clock gating; again
 the first failed ``record`` alone, and both gave the same netlist and DEF.
+``release-1.3.1`` is a whole run of ``make signoff`` on the sources of
+release 1.3.1, which change tests alone; its layout check found the
+netlists, DEF and GDS equal to those of release-1.3.
 
 2. Other runs
 =============
@@ -156,19 +160,40 @@ gates-1.3         db07925        ``make clock-gates`` and ``make             clo
 drc-1.3-2,        db07925        extra DRC draws on the release 1.3 layout,  release_1.3.rst
 drc-1.3-3                        both passed, 104 of 216 windows with the
                                  draw of release-1.3
+mut13-s2 to s5    b656bdb        draws of mutants with seeds 2 to 5 on the   release_1.3.1.rst
+                                 release 1.3 sources, all passed the bars
+mut131-s2, s3     e16cd05        the same draws with the testbench of        release_1.3.1.rst
+                                 release 1.3.1, both passed the bars
+mut131-s4, s5     96cf66a        as above, both passed the bars              release_1.3.1.rst
+release-check-    96cf66a        ``signoff run --release`` on the build of   release_1.3.1.rst
+1.3.1                            release-1.3.1: SIGNOFF PASS
+drc-1.3.1-sN      db07925        extra DRC draws on the build of             release_1.3.1.rst
+                                 release-1.3, whose layout release-1.3.1
+                                 found equal: 26 draws, all passed, 213 of
+                                 216 windows with the earlier draws
+ci-1.3.1          5c1015d        ``make ci`` on a clean clone with an        release_1.3.1.rst
+                                 empty HOME: passed in 42 min
 ================  =============  ==========================================  ==================
 
 3. Excerpts
 ===========
 
-``signoff_release-1.3.txt`` holds the project's own checks, the verdict
-lines and the figures of release-1.3 with its read-in and release run.
+``signoff_release-1.3.1.txt`` holds the project's own checks, the verdict
+lines and the figures of release-1.3.1 with its release run, and
+``signoff_release-1.3.txt`` those of release-1.3 with its read-in and
+release run. ``mutants_release-1.3.1.txt`` and ``drc_release-1.3.1.txt``
+(``flow/draw_excerpts.sh``, with ``flow/drc_windows.py`` for the windows)
+hold the verdicts of the extra mutation and DRC draws of release 1.3.1,
+and ``layout_identity_release-1.3.txt`` (``flow/layout_identity.py``) the
+hashes of the release 1.3 layout that ``make layout-identity`` compares
+with.
 ``libourne_bf_route.txt`` holds the per-stage timing, the global-route
 usage and the router, antenna and ECO results of the release layout,
 ``libourne_bf_slices.txt`` the head of the slice report and
 ``libourne_bf_worst_paths.txt`` the worst paths of the release's sign-off
 timing reports, with the worst clock-gate enable check of each mode. These
-three were last written from release-1.3. All are
+three were last written from release-1.3.1, with the same content as from
+release-1.3 but for the run name and sources in their first line. All are
 written by ``make excerpts`` (``flow/excerpts.sh``) from the log of ``make
 signoff`` and the build folder. The excerpts of earlier releases stay as
 they were written: ``signoff_release-1.2.txt`` with ``worst_paths_release-1.2.txt``

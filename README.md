@@ -12,34 +12,36 @@ holds five register-file macros and about 55,000 standard cells, on a die of
 
 ![Placed layout: cell density, register files (yellow) and M9 supply straps](runs/libourne_bf_floorplan.png)
 
-**Status: release 1.3 is signed off.** Release 1.3 adds clock gating to
-release 1.2: a gate ahead of each register-file clock pin, enabled by that
-port's `ren` or `wen`, and 536 gates that synthesis puts in place of the
-enable multiplexers of seldom-loaded registers. It is built on the
-floorplan, pins, grid, slices, scan plan and stage scripts of release 1.2,
-and its power at the workload fell from 64.28 mW to 33.99 mW, against the
-project's goal of 40.0 mW. `make signoff` on a clean checkout of commit
-`db07925` ends SIGNOFF PASS on `signoff/libourne_bf.toml` with 29 checks
-passed, the power goal among them, and every check of the project's own
-passes. `signoff run signoff/libourne_bf.toml --release` passes on the same
-checkout, and four instances of the release 1.3 abstract read into a test
-top without a violation and time clean in the functional and the shift
-mode. The synthesized netlist of release 1.3 is proved equal to that of
-release 1.2, register by register, with each clock gate read as the enable
-of its registers and the register files compared through their models
-(`runs/release_1.3.rst`). `runs/power.rst` gives the power by group beside
-release 1.2 and each change's saving against its estimate, and
-`runs/clock_gates.rst` the gates and the clock tree. The table at the end
-lists the weaknesses that remain, none of which a check fails on.
+**Status: release 1.3.1 is signed off.** Release 1.3.1 changes tests,
+proofs and records, and releases the layout of release 1.3 again: a clean
+`make signoff` of commit `96cf66a` rebuilt it from RTL, and the new layout
+identity check found its netlists and DEF equal byte for byte to those of
+release 1.3 and its GDS equal but for the writer's dates. It ended SIGNOFF
+PASS on `signoff/libourne_bf.toml` with 29 checks, every check of the
+project's own passed, and `signoff run signoff/libourne_bf.toml --release`
+passed on the same build. The eleven survivors of the review mutation
+draws of release 1.2 and the survivors of new draws with seeds 2 to 5 each
+have a test, a proof or a written reason (`doc/testbench.rst`, sections 4.5
+and 4.6), and three of them stay open. The kit's DRC deck, which sign-off
+runs on 44 windows a draw, has now checked 213 of the die's 216 windows in
+29 passing draws. Release 1.3 added
+clock gating to release 1.2, a gate ahead of each register-file clock pin
+and 536 gates that synthesis puts in place of enable multiplexers, and its
+power at the workload fell from 64.28 mW to 33.99 mW against the project's
+goal of 40.0 mW (`runs/release_1.3.rst`, `runs/power.rst`,
+`runs/clock_gates.rst`). The table at the end lists the weaknesses that
+remain, none of which a check fails on.
 
 ## Targets and results
 
-Every figure below is of the release 1.3 layout and comes from run
-release-1.3 of the run table (`runs/README.rst`), one `make signoff` on a
-clean checkout of commit `db07925`, the sources of release 1.3. The
-figures of release 1.2 stand beside them in `runs/release_1.3.rst`,
-section 3. `signoff` marks the sign-off command's own checks (figures in
-`runs/signoff.csv`, excerpts in `runs/signoff_release-1.3.txt`, worst
+Every figure below is of the release 1.3 layout, which release 1.3.1
+releases again, and comes from run release-1.3.1 of the run table
+(`runs/README.rst`), one `make signoff` on a clean checkout of commit
+`96cf66a`, the sources of release 1.3.1. Every sign-off figure equals that
+of run release-1.3 (`runs/release_1.3.1.rst`, section 3), and the figures
+of release 1.2 stand beside them in `runs/release_1.3.rst`, section 3.
+`signoff` marks the sign-off command's own checks (figures in
+`runs/signoff.csv`, excerpts in `runs/signoff_release-1.3.1.txt`, worst
 paths in `runs/libourne_bf_worst_paths.txt`); the `make` targets are the
 project's own checks, which the same `make signoff` runs on the same
 layout.
@@ -69,18 +71,21 @@ layout.
 | Cells | at most 100,000, twice the estimate | 55,069 after synthesis, 64,284 placed | signoff (size, placement) |
 | DRC, LVS, antennas | clean | 0 markers beyond a stock block's, LVS trace clean, no antenna rules in the kit | signoff |
 | Coverage | 90% lines and branches | 99.7% lines, 99.5% branches | signoff |
-| Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 caught; survivors 16 and 94 proved equivalent at their unit boundary (`make prove-mutants`) | signoff |
+| Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 caught; survivors 16 and 94 proved equivalent at their unit boundary (`make prove-mutants`); draws with seeds 2 to 5 (runs mut131-s2 to mut131-s5) caught 28, 26, 29 and 28 of 30 and 18, 17, 19 and 18 of 20 | signoff |
+| Layout of release 1.3 | equal | synthesized and routed netlists and DEF equal byte for byte, GDS equal with its dates zeroed | make layout-identity |
 | Four-state reset | no unknown control output | RTL: 200 registers known; routed netlist: 209 registers known | make fourstate, make fourstate-netlist |
 | Power at the workload | 40.0 mW (goal of release 1.3) | 33.99 mW (17.14 mW in the register files, 10.00 mW of it the fixed adder) | signoff (power, goals) |
 | Top-level read-in of the abstract | no violation | four instances, every check passed in both modes (run readin-10) | make readin |
 
 The sign-off DRC runs the kit's deck on 44 of the die's 216 windows, drawn
-by the command. Four more draws on the release 1.2 layout (`--seed 2` to
-`5`, `--only drc`, runs drc-1.2-2 to drc-1.2-5) also passed; the five
-together checked 147 of the 216 windows (`flow/drc_windows.py`). The
-release 1.3 layout was checked by the draw of run release-1.3 and by two
-more (`--seed 2` and `3`, runs drc-1.3-2 and drc-1.3-3), which passed; the
-three checked 104 of the 216 windows.
+by the command with a weight on signal wire. On the release 1.3 layout,
+which release 1.3.1 releases again, the default draw, the extra draws of
+release 1.3 (`--seed 2` and `3`) and 26 more (`--seed N --only drc`, runs
+drc-1.3.1-s4 to drc-1.3.1-s200) all passed and checked 213 of the 216
+windows (`flow/drc_windows.py`, `runs/drc_release-1.3.1.txt`). Three
+windows at the die's edges with few wires were in no draw of 319 seeds
+scanned (`runs/release_1.3.1.rst`, section 4); the router's own check
+covers the whole die.
 
 ## Releases
 
@@ -91,13 +96,15 @@ three checked 104 of the 216 windows.
 | 1.1 | `0b410e0` | release-1.1 (`make signoff`, SIGNOFF PASS on both configurations), readin-8 (`make eco1-readin`, both modes passed), release-check-1.1 (`signoff run signoff/libourne_bf_eco1.toml --release`, SIGNOFF PASS) | signed off; ECO 1 (`AUTO_RESEED`) on the routed layout of 1.0.1, no cell moved, same abstract; views from `make eco1-handoff` (`doc/integration.rst`, section 13) |
 | 1.2 | `0e0402b` | release-1.2 (`make signoff`, SIGNOFF PASS), record-1.2 and record-1.2-b (`signoff run --record` before and after it, the same figures), readin-9 (`make readin`, both modes passed), release-check-1.2 (`signoff run --release`, SIGNOFF PASS), equiv-1.1 (`make equiv-netlists`, equivalent) | signed off; ECO 1 folded into the sources and the block built again from RTL on the same floorplan; same pins as 1.1 (`doc/integration.rst`, section 14) |
 | 1.3 | `db07925` | release-1.3 (`make signoff`, SIGNOFF PASS, power goal met), record-1.3 (`signoff run --record` before it), readin-10 (`make readin`, both modes passed), release-check-1.3 (`signoff run --release`, SIGNOFF PASS), equiv-1.2 (`make equiv-release`, equivalent), power-1.3 (`make power-baseline`) | signed off; clock gating of the register files and of seldom-loaded registers, 33.99 mW at the workload against 64.28 mW; same abstract as 1.2 (`doc/integration.rst`, section 15) |
+| 1.3.1 | `96cf66a` | release-1.3.1 (`make signoff`, SIGNOFF PASS, layout identity passed), release-check-1.3.1 (`signoff run --release`, SIGNOFF PASS), mut131-s2 to mut131-s5 (`--only mutants --seed N`, all passed the bars), drc-1.3.1-s4 to drc-1.3.1-s200 (26 DRC draws, all passed, 213 of 216 windows with the earlier ones), ci-1.3.1 | signed off; tests, proofs and records only, the layout of release 1.3 released again (`runs/release_1.3.1.rst`) |
 
 Release 1.1 can be rebuilt: `git checkout 0b410e0 && make signoff` on a
 clean checkout builds release 1.0.1 and its ECO and signs off both. At that
 commit the lock of the project held the RTL of release 1.0 (`rtl/` was
 locked, and ECO 1 lived as patches in `eco/`). In release 1.2 the lock
-held the limits file alone, and from release 1.3 it also holds the
-testbench and its cases. Release 1.2 is rebuilt by `git checkout 0e0402b
+held the limits file alone, in release 1.3 it also held the testbench
+and its cases, and from release 1.3.1 it holds the limits file alone
+again. Release 1.2 is rebuilt by `git checkout 0e0402b
 && make signoff`, and `make equiv-release` synthesizes it again on the way.
 
 ## Building
@@ -109,7 +116,7 @@ and Python 3.11 with pytest.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command of CI: model tests, sign-off lock, design, bench, coverage and mutants, synthesis through global placement with the floorplan check, equivalence of the placed netlist, and early sign-off |
+| `make ci` | the test command of CI: model tests, sign-off lock, design, bench, coverage and mutants, synthesis through global placement with the floorplan check, equivalence of the placed netlist, early sign-off, and the decided survivor and counter proofs with every counterexample check (`make ci-formal`) |
 | `make synth` | netlist in `build/synth/` |
 | `make floorplan`, `make place`, `make route`, `make eco` | layout stages in `build/flow/`, each from the saved database of the one before |
 | `make ir-estimate` | static drop of the grid of a saved stage, judged at the floorplan |
@@ -118,6 +125,7 @@ and Python 3.11 with pytest.
 | `make views-diff VIEWS_BEFORE=DIR` | the port arcs of the views against those of an earlier hand-off |
 | `make readin` | the hand-off views read into a test top of four instances and checked, timed in both modes at SS and FF |
 | `make signoff` | every stage from a clean checkout, the hand-off views, the project's own checks and the whole sign-off run |
+| `make layout-identity` | the synthesized and routed netlists, DEF and GDS of the build against those of release 1.3 (`runs/layout_identity_release-1.3.txt`), run by `make signoff` |
 | `make equiv-netlists EQUIV_CANDIDATE=NETLIST` | the synthesized netlist proved equal to another netlist, register by register, with scan held off |
 | `make equiv-release` | release 1.2 synthesized again from `0e0402b`, and this release's synthesized netlist proved equal to it, clock gates read as enables |
 | `make path-slack` | setup slack of named paths on the final layout (`PATH_LIST`), by default the `pclk` readback path that ECO 1 lengthened |
@@ -178,15 +186,15 @@ register-file clock pin, and no unit changed.
 | Item | State |
 |---|---|
 | Register-file views | The kit has a typical Liberty view and no layout for the register files. Their timing at SS and FF, their power and the drop at their pins are estimates, and the GDS holds them as empty cells. |
-| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. Five draws on the release 1.2 layout checked 147 of the 216 windows and passed; 69 windows were in none of them, and the whole die was not checked at once. On the release 1.3 layout three draws checked 104 of the 216 windows and passed. |
+| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. On the release 1.3 layout 29 passing draws checked 213 windows. Windows (2, 0), (16, 0) and (17, 11), at the south edge and the north-east corner with few signal wires, were drawn by none of 319 seeds scanned, and the whole die was not checked by the deck at once; the router's check of the `routing` group covers them (`runs/release_1.3.1.rst`, section 4). |
 | Clock trunk rule | Double spacing only, because M5 to M7 have no double-width rule. |
-| Mutant proofs | Survivors 16 and 94 are proved equivalent at the boundary of their unit. The step to the whole block rests on reading the RTL (`doc/testbench.rst`, section 4.1). |
+| Mutant proofs | Survivors 16 and 94 of the default draw and s2-7, s2-19, s2-90, s3-12, s4-26, s5-8 and s5-102 of the draws with seeds 2 to 5 are proved equivalent at the boundary of their unit, s2-19 and s4-26 only with every core reset of at least the specified 64 cycles and s2-90 with the lane's multipliers abstracted. The step to the whole block rests on reading the RTL (`doc/testbench.rst`, sections 4.1, 4.5 and 4.6). |
 | Update skip | The diagonal leakage does not keep the inverse positive definite against every input: 18 chosen snapshots after a reseed drive `d` negative. The block then skips the update and sets `UPDATE_SKIPPED`, as specified. With `AUTO_RESEED` set it reseeds in the next slot by itself; with it clear, software must reseed. |
 | Release 1.1 items | Closed by release 1.2, which builds every net and cell from RTL: the 129 nets that the ECO 1 router moved without need, the ECO stage's move check that was never seen to fail, and the two DRC windows of new cells that no draw held no longer apply, and `make handoff` writes the views of the release. The `pclk` readback path that ECO 1 lengthened has +918.1 ps of slack by the flow's timer again (929.3 ps in release 1.0.1, 767.1 ps in release 1.1), and the worst `pclk` setup slack is +896.4 ps at sign-off (`runs/release_1.2.rst`, section 4). |
 | Release 1.3 against 1.2 | The `clk_core` skew at SS grew from 24.8 ps to 41.8 ps and the insertion from 218.0 ps to 246.8 ps, with the gates at the leaf level of the tree and one more buffer ahead of every free sink (`runs/clock_gates.rst`). One lane multiplier path lost 13.9 ps of setup slack to that skew and became the worst, at +32.0 ps. Every limit is met; the causes are in `runs/release_1.3.rst`, section 3. |
 | Clock-gate placement | 48 of the 536 synthesis gates serve registers spread over the die and drive a small tree of their own (150 buffers), and one gate of `u_sched.u_update_ctrl` sits 44 um from its registers' centre (`runs/clock_gates.rst`). Grouping enables by placement was not tried. |
 | Power figures | The register files' figures rest on their typical view and the adder of the specification, activity comes from a run without cell delays, so glitch power is left out, and logic is given to a unit by its fan-out (`runs/power.rst`). The beam unit's gates saved 0.02 mW of clock power against an estimate of 0.32 mW, because its enables are active in 68% of the cycles (the reason is in `flow/power_reasons.tsv`); they stay, since the unit's logic fell by 0.49 mW with the multiplexers they replaced. The view's energy on the address and data pins is not in the sign-off figure. |
-| Mutation review draws | Two further draws on the release 1.2 sources (`--seed 2` and `3`) passed the bars but left eleven survivors without a better test. The testbench and its cases are held by the lock in release 1.3, so the better tests come after it: three high counter bits that no run reaches, three payload registers of the crossings that differ only if software writes during a handshake, and five that need a closer look or a proof (`doc/testbench.rst`, section 4.3). |
+| Mutation draws 2 to 5 | Three survivors are open: s3-20 (bit 2 of `headroom_q`, reached only by an update whose written parts all lie in [-4, 3], which two searches with the model did not reach, lowest 9), s4-105 (`operand_last` of lane 1, whose proof is undecided, so `make prove-survivors2` fails) and s5-94 (`wgt_wen` after reset, which needs the block's schedule). The payload survivors s3-100, s3-101 and s3-103 are not caught by the handshake sweep, because under the clocks of the specification the core takes the payload before any later write can change it, and s5-27 is set aside under the sign-off's rule for reads that no output uses; all four rest on a reading of the RTL (`doc/testbench.rst`, sections 4.5.3 and 4.6.2). The counter bits s2-92, s3-1 and s3-29 are caught by step proofs of their units, not by a run. |
 | Four-state check | A lost reset on a register that is loaded in every cycle is known again before its reset ends and is not seen. |
-| Reset sweeps | Every channel is swept under each reset and both together, but under `presetn` only `ENABLE` of a command payload is observed, and six copies each missing one status-channel reset pass every run, because another reset does the same work (`doc/testbench.rst`, section 7). |
+| Reset sweeps | Every channel is swept under each reset and both together, and under `presetn` every field of a command is observed. The commit's `LOAD_SHIFT` is observed by no sweep, and the first `presetn` commit sweep observes D and N only. Five of the six status-channel copies pass every run, because another reset covers the register, as argued from the RTL; a bounded formal comparison did not decide them (`doc/testbench.rst`, sections 6.5 and 6.6, and 7). |
 | Read-in | Checked by the router's checker alone. Shift mode is timed through the models with the top's wires ideal; the routed top is timed in the functional mode. `scan_en` is a top port. |
