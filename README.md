@@ -24,13 +24,14 @@ draws of release 1.2 and the survivors of new draws with seeds 2 to 5 each
 have a test, a proof or a written reason (`doc/testbench.rst`, sections 4.5
 and 4.6), and three of them stay open. The kit's DRC deck, which sign-off
 runs on 44 windows a draw, has now checked 213 of the die's 216 windows in
-29 passing draws. Release 1.3 added
-clock gating to release 1.2, a gate ahead of each register-file clock pin
-and 536 gates that synthesis puts in place of enable multiplexers, and its
-power at the workload fell from 64.28 mW to 33.99 mW against the project's
-goal of 40.0 mW (`runs/release_1.3.rst`, `runs/power.rst`,
-`runs/clock_gates.rst`). The table at the end lists the weaknesses that
-remain, none of which a check fails on.
+29 passing draws. Release 1.3 added clock gating to release 1.2, a gate
+ahead of each register-file clock pin and 536 gates that synthesis puts in
+place of enable multiplexers, and its power at the workload fell from
+64.28 mW to 33.99 mW against the project's goal of 40.0 mW
+(`runs/release_1.3.rst`, `runs/power.rst`, `runs/clock_gates.rst`). The
+table at the end lists the weaknesses that remain. No sign-off check fails
+on them; the one project target that fails is `make prove-survivors2`, on
+the undecided proof of survivor s4-105, which CI leaves out.
 
 ## Targets and results
 
