@@ -133,8 +133,8 @@ Window    x                   y                   Place
 (17, 11)  169.83 to 179.82    109.89 to 119.88    north-east corner
 ========  ==================  ==================  ===========================
 
-Seeds 2, 4 to 42, 61 to 216, 401 to 451 and 601 to 672 (319 seeds) were
-scanned, and none of them draws any of the three. They hold few signal
+Seeds 2, 4 to 42, 61 to 228, 401 to 469, 601 to 710 and 801 to 830
+(417 seeds) were scanned, and none of them draws any of the three. They hold few signal
 wires, which the draw weighs against. The router's own check of the
 ``routing`` group runs over the whole die and passed in release-1.3.1, so
 these windows were checked against the technology LEF's rules, but not by

@@ -84,7 +84,7 @@ which release 1.3.1 releases again, the default draw, the extra draws of
 release 1.3 (`--seed 2` and `3`) and 26 more (`--seed N --only drc`, runs
 drc-1.3.1-s4 to drc-1.3.1-s200) all passed and checked 213 of the 216
 windows (`flow/drc_windows.py`, `runs/drc_release-1.3.1.txt`). Three
-windows at the die's edges with few wires were in no draw of 319 seeds
+windows at the die's edges with few wires were in no draw of 417 seeds
 scanned (`runs/release_1.3.1.rst`, section 4); the router's own check
 covers the whole die.
 
@@ -187,7 +187,7 @@ register-file clock pin, and no unit changed.
 | Item | State |
 |---|---|
 | Register-file views | The kit has a typical Liberty view and no layout for the register files. Their timing at SS and FF, their power and the drop at their pins are estimates, and the GDS holds them as empty cells. |
-| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. On the release 1.3 layout 29 passing draws checked 213 windows. Windows (2, 0), (16, 0) and (17, 11), at the south edge and the north-east corner with few signal wires, were drawn by none of 319 seeds scanned, and the whole die was not checked by the deck at once; the router's check of the `routing` group covers them (`runs/release_1.3.1.rst`, section 4). |
+| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. On the release 1.3 layout 29 passing draws checked 213 windows. Windows (2, 0), (16, 0) and (17, 11), at the south edge and the north-east corner with few signal wires, were drawn by none of 417 seeds scanned, and the whole die was not checked by the deck at once; the router's check of the `routing` group covers them (`runs/release_1.3.1.rst`, section 4). |
 | Clock trunk rule | Double spacing only, because M5 to M7 have no double-width rule. |
 | Mutant proofs | Survivors 16 and 94 of the default draw and s2-7, s2-19, s2-90, s3-12, s4-26, s5-8 and s5-102 of the draws with seeds 2 to 5 are proved equivalent at the boundary of their unit, s2-19 and s4-26 only with every core reset of at least the specified 64 cycles and s2-90 with the lane's multipliers abstracted. The step to the whole block rests on reading the RTL (`doc/testbench.rst`, sections 4.1, 4.5 and 4.6). |
 | Update skip | The diagonal leakage does not keep the inverse positive definite against every input: 18 chosen snapshots after a reseed drive `d` negative. The block then skips the update and sets `UPDATE_SKIPPED`, as specified. With `AUTO_RESEED` set it reseeds in the next slot by itself; with it clear, software must reseed. |
