@@ -152,7 +152,7 @@ Check                           Bad input                                       
 ``make layout-identity``        a copy of the release 1.3 build with one DEF    scan and reset checks
                                 placement changed, and one with a GDS shape     document, section 6
                                 byte changed
-handshake sweep                 seven copies of ``lbf_cdc.sv`` or               testbench document,
+handshake sweep                 six copies of ``lbf_cdc.sv`` or                 testbench document,
                                 ``lbf_apb_regs.sv``, and the RTL at             section 6.4
                                 ``+period_ns=1.0``
 ``presetn`` sweeps              ``hold_reseed`` loaded from the clear request,  testbench document,
