@@ -10,11 +10,22 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
+# Functional clk_core period of the speed grade, in ps: 909 for 1.1 GHz and
+# 800 for 1.25 GHz. A sign-off mode sets CORE_PERIOD_PS as a Tcl or
+# environment variable, and the layout is built at 800.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 909
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 909  [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name pclk     -period 4000 [get_ports pclk]
 
 set_clock_uncertainty -setup 25  [get_clocks clk_core]
@@ -86,7 +97,7 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # of its chain's clock (chain 7 holds the pclk flops). scan_out is gated by
 # scan_en and stays at 0, so it needs no constraint.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_max_delay 909 -ignore_clock_latency -from $core_scan_inputs
+set_max_delay $core_period -ignore_clock_latency -from $core_scan_inputs
 set_false_path -hold -from $core_scan_inputs
 
 # The pclk chain alike
@@ -101,7 +112,7 @@ set_false_path -hold -from [get_ports {scan_in[7]}]
 # their own two-flop synchronizer, which resolves any arrival. The bound of
 # one period of that clock keeps the reset net short, and the hold check
 # is left out because no arrival can be too early.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # presetn enters the pclk synchronizer in the same way
@@ -118,7 +129,7 @@ set_false_path -hold -from [get_ports presetn]
 # periods after the synchronized request, so every crossing path, request
 # and payload alike, is bounded to one destination period. Hold does not
 # apply between the unrelated clocks.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 
 # Status, acknowledges and the window word into pclk, bounded alike

@@ -8,6 +8,17 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
+# Functional clk_core period of the speed grade, in ps: 909 for 1.1 GHz and
+# 800 for 1.25 GHz. A sign-off mode sets CORE_PERIOD_PS as a Tcl or
+# environment variable, and the layout is built at 800.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 909
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -83,8 +94,8 @@ set_output_delay {*}$apb_outside  -min 0    [get_ports {scan_out[7]}]
 set core_inputs  [get_ports s_axis_*]
 set core_outputs [get_ports m_axis_*]
 set_output_delay {*}$core_outside 0 $core_outputs
-set_max_delay 909 -ignore_clock_latency -from $core_inputs
-set_max_delay 909 -ignore_clock_latency -to   $core_outputs
+set_max_delay $core_period -ignore_clock_latency -from $core_inputs
+set_max_delay $core_period -ignore_clock_latency -to   $core_outputs
 set_false_path -hold -from $core_inputs
 set_false_path -hold -to   $core_outputs
 
@@ -103,7 +114,7 @@ set_false_path -hold -to   $apb_outputs
 
 # Asynchronous at the pins and read only by the first synchronizer stage.
 # The functional bounds are kept, so that both modes hold the same nets.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # presetn enters the pclk synchronizer in the same way
@@ -117,7 +128,7 @@ set_false_path -hold -from [get_ports presetn]
 # No chain mixes the clocks, so only the functional handshakes cross. They
 # keep their functional bounds of one destination period, and hold does
 # not apply between the unrelated clocks.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 
 # Status, acknowledges and the window word into pclk, bounded alike
