@@ -37,8 +37,8 @@ Decimation D                      16 to 256 accepted samples per snapshot
 Forgetting factor                 1 - 2^-m, m from 4 to 10
 Covariance window N               1 to 4096 snapshots
 Update lanes (``LANES``)          2
-Update time                       110 cycles or fewer, tick to last write
-Weight job time                   124 cycles or fewer
+Update time                       107 cycles, tick to last write
+Weight job time                   114 cycles, start to last write
 Ingress-to-beam latency           25 cycles, constant
 SRAM macros                       5
 ================================  ==========================================
@@ -148,8 +148,8 @@ Step 4 comes after step 2, so a reseed in the slot of the tick that closes a
 window uses the trace of the window closed before it.
 
 The results of a slot depend on the sample stream and the commands alone.
-The hardware takes at most 110 cycles for an update and 124 for a weight job,
-so a slot ends before the next tick at any spacing.
+The hardware ends every slot before the next tick at any spacing, and
+section 11.4 gives the cycle in which each kind of slot ends.
 
 4. Covariance window
 ====================
@@ -723,25 +723,113 @@ because the estimate is still above the gate's own power.
 
 The update engine has two complex MAC lanes and one shared reciprocal. Each
 lane multiplies 24-bit by 24-bit complex operands in two pipeline stages and
-closes its 48-bit accumulator in one cycle. One update costs the following.
+closes its 48-bit accumulator in one cycle. The first stage multiplies the
+first operand by each 6-bit piece of the second, and the second stage adds
+the shifted pieces. An operation issued in cycle t is in the lane's sum
+register from cycle t + 4 and in its round register from cycle t + 6. The
+reciprocal returns its result 15 cycles after its request. A read of the
+inverse requested in cycle t reaches the lanes in cycle t + 3, through the
+read address register, the SRAM and the read data register.
 
-=======  ====================================================  ==============
-Phase    Work                                                  Cycles
-=======  ====================================================  ==============
-A        ``k = M' x``, each lane over its own bank                32 + pipeline
-B        ``alpha = x^H k``                                        4 + pipeline
-C        ``d`` and its reciprocal                              recip latency
-D        ``g = y k``                                              4 + pipeline
-E        36 upper-triangle elements, each written with its     32 writes a bank
-         mirror, 32 writes into each bank                      + pipeline
-=======  ====================================================  ==============
+The update and the weight job each have a sequencer that counts cycles from
+its start, and sections 11.2 to 11.4 derive every length from their
+constants (``A_FIRST`` to ``UPDATE_DONE`` and ``RESEED_DONE`` of the update,
+``U_FIRST`` to ``JOB_DONE`` of the weight job). The schedule does not depend
+on the data, except that an update whose ``d`` is below 2^11 ends at the
+skip. Every length is therefore exact, not only a bound. A cycle count
+between two events is the difference of their cycle numbers.
 
-The update ends 110 cycles or fewer after its tick, against a tick period of
-at least 256 cycles. A weight job takes 124 cycles or fewer. One lane would
-need about 180 cycles for each, which do not fit one tick period together. A
-third lane adds nothing, because two 1R1W banks deliver two elements a cycle.
+One lane would need about 180 cycles for an update and as many for a weight
+job, which do not fit one tick period together. A third lane adds nothing,
+because two 1R1W banks deliver two elements a cycle.
 
-11.2 Beam path
+11.2 Update
+-----------
+
+An update starts in the cycle after its tick, which is cycle 0 of the
+update. Its phases are given in the following table, with the first and last
+cycle of each and the constants that place them. Phase B starts in cycle
+37, because its last operation (cycle 40) is the first that can read row 7
+of ``k``.
+
+=====  ===========================================  ==========  ======  ========================================
+Phase  Work                                         Cycles      Length  Constants
+=====  ===========================================  ==========  ======  ========================================
+Read   ``M``, 32 words of each bank                 0 to 31     32      reads while the count is below 32
+A      ``k = M' x``, 32 operations a lane from      3 to 39     37      ``A_FIRST`` = 3,
+       cycle 3, row r of ``k`` complete in cycle                        ``K_SUM_FIRST`` = ``A_FIRST`` + 7
+       11 + 4r
+B      ``alpha = x^H k``, 4 operations a lane from  37 to 45    9       ``B_FIRST`` = 37,
+       cycle 37, ``alpha`` in 44 and ``d`` in 45                        ``ALPHA_SUM`` = ``B_FIRST`` + 7
+C      reciprocal of ``d``, requested in cycle 46,  46 to 60    15      ``D_READY`` = ``ALPHA_SUM`` + 2
+       or the skip in cycle 46
+D      ``g = y k``, 4 operations a lane from        61 to 70    10      ``G_FIRST`` = ``D_READY`` + 15,
+       cycle 61, captured in 67 to 70                                   ``G_CAPTURE`` = ``G_FIRST`` + 6
+E      32 slots of ``N``, issued in 68 to 99,       68 to 106   39      ``E_FIRST`` = ``G_CAPTURE`` + 1,
+       read in 70 to 101, written in 75 to 106                          ``E_WRITE`` = ``E_FIRST`` + 6
+Done   ``p`` from the written words, ``done``       107         1       ``UPDATE_DONE`` = ``E_WRITE`` + 33
+=====  ===========================================  ==========  ======  ========================================
+
+The last write into the inverse is in cycle 106, which is 107 cycles after
+the tick, and ``UPDATE_CYC`` reads 107 after any update. The update asserts
+``done`` in cycle 107, 107 cycles after its start and 108 after the tick. A
+skipped update asserts ``done`` in cycle 46, 47 cycles after the tick, and
+writes nothing. A reseed writes the 32 words of each bank in cycles 1 to 32
+and asserts ``done`` in cycle 32 (``RESEED_DONE``), 33 cycles after the
+tick.
+
+11.3 Weight job
+---------------
+
+A weight job starts in the cycle after its tick when the slot has no reseed
+or update, and otherwise in the cycle in which the reseed or update asserts
+``done``. That cycle is cycle 0 of the job. Its phases are given in the
+following table in the same form.
+
+=====  ===========================================  ==========  ======  ========================================
+Phase  Work                                         Cycles      Length  Constants
+=====  ===========================================  ==========  ======  ========================================
+Read   ``M`` twice, once for each beam              0 to 63     64      reads while the count is below 64
+U      ``u = M' a``, 64 operations a lane from      3 to 71     69      ``U_FIRST`` = 3,
+       cycle 3, row r of ``u`` complete in cycle                        ``U_SUM_FIRST`` = ``U_FIRST`` + 7
+       11 + 4r
+Q      ``q``, 4 operations a lane for each beam     67 to 79    13      ``Q_FIRST`` = ``U_FIRST`` + 64,
+       from cycle 67, ``q`` in 75 and 79                                ``Q_SUM`` = ``Q_FIRST`` + 7
+Y      reciprocal of each ``q``, requested in 76    76 to 95    20      ``Q_READY`` = ``Q_SUM`` + 2,
+       and 80, ``y`` taken in 91 and 95                                 ``Y_READY`` = ``Q_READY`` + 15
+W      ``w = u y``, 16 operations on lane 0 from    92 to 114   23      ``W_FIRST`` = ``Y_READY`` + 1,
+       cycle 92, written in 99 to 114                                   ``W_WRITE`` = ``W_FIRST`` + 6
+Done   ``done`` with the last weight write          114         1       ``JOB_DONE`` = ``W_WRITE`` + 16
+=====  ===========================================  ==========  ======  ========================================
+
+The job asserts ``done`` in cycle 114, 114 cycles after its start, in the
+cycle of its last weight write.
+
+11.4 Slot
+---------
+
+The end of each kind of slot, counted in cycles after its tick, is given in
+the following table.
+
+======================  ==============================================================
+Slot                    End
+======================  ==============================================================
+Update and weight job   last inverse write 107, update ``done`` and job start 108,
+                        job ``done`` and last weight write 222
+Update alone            last inverse write 107, ``done`` 108
+Skip and weight job     skip 47, job ``done`` 161
+Reseed and weight job   reseed ``done`` 33, job ``done`` 147
+Weight job alone        job ``done`` 115
+======================  ==============================================================
+
+At D = 16 and one beat every 16 cycles, ticks are 256 cycles apart, so the
+longest slot ends 34 cycles before the next tick. Its weights swap in at
+an edge 16 samples or more after the tick, which is 256 cycles or more
+after it, so the job has written both beams before the swap. Update cycles
+times lanes, the measure of the lanes' load, is 107 x 2 = 214 against a
+limit of 256.
+
+11.5 Beam path
 --------------
 
 The beam MAC reads one weight per cycle from the active half and multiplies
