@@ -11,7 +11,7 @@ Libourne-BF block specification
 
 Libourne-BF is a time-domain uplink MVDR beamformer for eight antennas. It
 takes one 256-bit sample beat at most every 16 cycles of ``clk_core``
-(1.1 GHz), keeps a running inverse of the spatial covariance by rank-one
+(1.1 GHz or 1.25 GHz), keeps a running inverse of the spatial covariance by rank-one
 Sherman-Morrison updates with a forgetting factor, recomputes the
 distortionless weights of two beams at each symbol edge, and applies them
 sample by sample at a constant latency of 25 cycles. It also accumulates a
@@ -20,7 +20,10 @@ diagonal load when the inverse is reseeded. A reseed is commanded by software
 or, with ``AUTO_RESEED`` set, follows a skipped update at the next tick.
 
 The block is hardened as one flat ASAP7 macro named ``libourne_bf``. The RU
-ASIC places four copies, one per 50 MHz carrier and polarization.
+ASIC places four copies, one per 50 MHz carrier and polarization. The block
+has two speed grades, with ``clk_core`` at 1.1 GHz and at 1.25 GHz. Both
+use one layout and behave alike at the ports cycle for cycle, and section
+12.4 gives their targets.
 
 The following table lists the main parameters.
 
@@ -30,7 +33,7 @@ Parameter                         Value
 Antennas                          8, 16-bit I and Q each (Q1.15)
 Beams                             2, 16-bit I and Q each (Q1.15)
 Sample rate                       61.44 Msps, one beat per sample
-Core clock ``clk_core``           1.1 GHz (0.909 ns)
+Core clock ``clk_core``           1.1 GHz (0.909 ns) or 1.25 GHz (0.800 ns)
 Register clock ``pclk``           250 MHz, asynchronous to ``clk_core``
 Sample spacing                    16 ``clk_core`` cycles or more
 Decimation D                      16 to 256 accepted samples per snapshot
@@ -464,6 +467,20 @@ ports of all five SRAMs. ``pclk`` clocks the APB slave, the shadow
 registers, the status mirrors and ``irq``. The clocks are asynchronous. Both
 are free-running.
 
+The clock periods of the two grades are given in the following table.
+
+============  ==============  ===============  ==========
+Clock         1.1 GHz grade   1.25 GHz grade   Scan shift
+============  ==============  ===============  ==========
+``clk_core``  0.909 ns        0.800 ns         10 ns
+``pclk``      4.000 ns        4.000 ns         10 ns
+============  ==============  ===============  ==========
+
+A ``pclk`` cycle is 4.4 ``clk_core`` cycles at 1.1 GHz and exactly 5 at
+1.25 GHz. At 1.25 GHz the phase of one clock against the other therefore
+stays the same for the whole of a simulation, so verification at 0.800 ns
+must sweep it over one ``clk_core`` period.
+
 Clock gates sit on each update lane, on the covariance MAC and on the weight
 engine's registers. Each is enabled for its job plus the pipeline drain, and
 is forced open while its domain's reset is asserted.
@@ -847,7 +864,7 @@ The outline is a 3:2 rectangle, long side east-west, sized at 54%
 utilization of the projected final area (standard cells, taps, clock tree and
 repair buffers, and 774 um2 of macros). At 50,000 cells this gives about
 146 um by 98 um. The outline is fixed at RTL freeze from the first routed
-layout.
+layout, at 179.82 um by 119.88 um.
 
 12.2 Regions
 ------------
@@ -880,12 +897,53 @@ aligned to the inverse SRAM data pins.
 
 The ``clk_core`` tree is rooted at the south midpoint and balances the ten
 SRAM clock pins and the registers, behind a gate or not, within 350 ps
-insertion delay and 80 ps skew at every corner (design target 300 ps and
-60 ps). A gate is a branch point of the tree, not a sink. The
+insertion delay and 80 ps skew at every corner. The design target is 300 ps
+of insertion and about 30 ps of skew at SS, and no more at FF, which the
+budget at 0.800 ns takes (timing constraints, section 3). A gate is a branch
+point of the tree, not a sink. The
 ``pclk`` tree is local to the north band. Signals use M1 to M7. Power straps
 use M8 and M9 only, cross every macro M4 power stripe, and reach the rails
 and macro pins through multi-cut via stacks. Static drop is at most 2% per
-rail with each SRAM at 2 mW.
+rail with each SRAM at its Liberty power plus 2 mW.
+
+12.4 Grades
+-----------
+
+One layout, one GDS and one abstract serve both grades. The targets that
+differ between the grades are given in the following table, and the
+timing constraints give the clock uncertainty, derates and port budgets,
+which are the same in ps for both.
+
+===========================  =====================  =====================
+Target                       1.1 GHz grade          1.25 GHz grade
+===========================  =====================  =====================
+``clk_core`` period at SS    0.909 ns               0.800 ns
+Power at the workload        40.0 mW at most        45.0 mW at most
+===========================  =====================  =====================
+
+The targets that both grades share are given in the following table.
+
+===========================  ==================================================
+Target                       Both grades
+===========================  ==================================================
+Slow corner                  SS, 0.63 V, 100 C, setup met
+Hold                         met at SS and FF
+``pclk`` and shift periods   4.0 ns and 10 ns
+``clk_core`` tree            insertion at most 350 ps, skew at most 80 ps, at
+                             every corner
+Sample spacing               16 cycles
+Latency                      25 cycles, constant
+Update cycles x lanes        256 at most (section 11.4)
+Slot at D = 16               within 256 cycles (section 11.4)
+Die                          179.82 um by 119.88 um
+Pins                         the 429 pins of release 1.1
+Macros                       the five SRAMs of section 10
+Layers                       signals M1 to M7, power M8 and M9
+SLVT cells                   28% of the cells at most
+Cells                        100,000 at most
+Static drop                  2% per rail at most, each SRAM at its Liberty
+                             power plus 2 mW
+===========================  ==================================================
 
 13. Test
 ========
