@@ -507,19 +507,25 @@ uses the synchronized reset synchronously. Assertion therefore needs a running
 clock.
 
 The minimum reset lengths are given in the following table. Each covers its
-own synchronizer, one cycle of clock-gate latency, the other domain's view of
-the reset through its synchronizer, and the longest handshake that must end.
+own synchronizer and one cycle of clock-gate latency (3 own cycles), the
+other domain's view of the reset through its synchronizer, and the longest
+handshake that must end, a window read of at most 6 ``pclk`` plus 11
+``clk_core`` cycles (section 9.3). The last two columns add these terms up
+in cycles of the reset's own clock at each grade.
 
-=================  ==========================  ==================================
-Reset              Minimum length              Derivation
-=================  ==========================  ==================================
-``rst_core_n``     64 ``clk_core`` cycles      3 own cycles, 3 ``pclk`` cycles
-                                               (11 ``clk_core``) for ``pclk`` to
-                                               see it, one handshake (under 40)
-``presetn``        16 ``pclk`` cycles          3 own cycles, 8 ``clk_core``
-                                               cycles, one handshake (under 10
-                                               ``pclk``)
-=================  ==========================  ==================================
+=================  ==========================  ========================  ========================
+Reset              Minimum length              Sum at 1.1 GHz            Sum at 1.25 GHz
+=================  ==========================  ========================  ========================
+``rst_core_n``     64 ``clk_core`` cycles      3 + 13.2 + 37.4 = 53.6    3 + 15 + 41 = 59
+``presetn``        16 ``pclk`` cycles          3 + 1.8 + 8.5 = 13.3      3 + 1.6 + 8.2 = 12.8
+=================  ==========================  ========================  ========================
+
+For ``rst_core_n`` the ``pclk`` side needs 3 ``pclk`` cycles to see the
+reset, which are 13.2 ``clk_core`` cycles at 1.1 GHz and 15 at 1.25 GHz,
+and the window read needs 37.4 and 41. For ``presetn`` the core needs 8
+``clk_core`` cycles to see the reset (7.3 ns and 6.4 ns), and the window
+read needs 8.5 and 8.2 ``pclk`` cycles. Both minimum lengths therefore hold
+at both grades, and at 1.25 GHz ``rst_core_n`` keeps 5 cycles in hand.
 
 A reset of ``clk_core`` alone resets the whole core: the inverse becomes
 invalid, the weights invalid, the covariance windows, counters, flags and
@@ -536,11 +542,11 @@ running with its active configuration. ``presetn`` reaches the ``pclk`` flops
 through a reset synchronizer, so it acts at the third rising ``pclk`` edge
 after the pin falls. A commit or command whose request has not risen when
 the synchronized reset acts is dropped, and no request rises after it. A
-request that has risen is held for at least one ``pclk`` cycle, longer than
-two ``clk_core`` cycles, so ``clk_core`` always sees it, and it is taken
-whole, because the commit and command payloads are held in registers that no
-reset clears, and ``clk_core`` copies them within three
-of its cycles of seeing the request.
+request that has risen is held for at least one ``pclk`` cycle (4.0 ns),
+longer than two ``clk_core`` cycles at either grade (1.82 ns and 1.60 ns),
+so ``clk_core`` always sees it. It is taken whole, because the commit and
+command payloads are held in registers that no reset clears, and
+``clk_core`` copies them within three of its cycles of seeing the request.
 
 The registers that hold data across a handshake (the commit and command
 payloads, the window word and the status sample) have no reset. A word
@@ -564,11 +570,12 @@ Under ``rst_core_n`` alone, a write to ``COMMIT`` or ``CONTROL`` and a
 ``WIN_I`` read end with ``PSLVERR`` when R is earlier than S, and a write
 completes at once otherwise. No commit or command in flight acts after the
 release. One that the core took before its reset acted is cleared by that
-reset, and any other is dropped by the ``pclk`` side at R + 1, about 4
-``pclk`` cycles after the pin falls, while the core's synchronizers stay in
-reset until the release. A mirror read shows the reset values when R is
-earlier than S. A status word in flight can land only before R, so no word
-sampled before the reset is shown from R on.
+reset, and any other is dropped by the ``pclk`` side at R + 1, at most 4
+``pclk`` plus 2 ``clk_core`` cycles after the pin falls (17.8 ns at 1.1 GHz
+and 17.6 ns at 1.25 GHz), while the core's synchronizers stay in reset until
+the release. A mirror read shows the reset values when R is earlier than S.
+A status word in flight can land only before R, so no word sampled before
+the reset is shown from R on.
 
 Under ``presetn`` alone, a write whose setup phase ends at P or later is held
 through the reset. The synchronized reset releases at the second rising
@@ -589,23 +596,27 @@ The core drops its status request within three of its cycles of seeing
 ``presetn`` and samples no word until it sees the release. It then samples a
 word at its third rising edge after the synchronized release, and the word
 lands at the third rising ``pclk`` edge after that release, before any held
-access is decoded. The first read after ``presetn`` therefore shows a word
-sampled after the release, which counts every beat accepted before the pin
-rose, and no word sampled before the reset reaches the mirrors.
+access is decoded. The word makes that edge because three ``clk_core``
+cycles (2.7 ns and 2.4 ns) are shorter than one ``pclk`` cycle. The first
+read after ``presetn`` therefore shows a word sampled after the release,
+which counts every beat accepted before the pin rose, and no word sampled
+before the reset reaches the mirrors.
 
 When both pins fall at the same falling ``pclk`` edge, the second rising
-``clk_core`` edge after it comes within 1.82 ns, before the next rising
-``pclk`` edge, so R and P are the same edge. There the ``pclk`` reset takes
-precedence, and a transfer in progress is held and not ended with
-``PSLVERR``. At their minimum lengths ``rst_core_n`` is released 58 ns after
-the pins fall and ``presetn`` 64 ns after, so the core runs and its first
-status word has landed when a held transfer is decoded, and the transfer
-completes without error. Nothing written before the resets acts after them,
-but a held write sends its payload to the fresh core. A commit of the
-shadows' reset values changes nothing there, while a command acts at the
-first tick. A held ``WIN_I`` read returns sequence number 0 with undefined
-data, because the fresh core has closed no window. The first read after the
-resets shows the mirrors of the running fresh core with ``CORE_RESET`` at 0.
+``clk_core`` edge after it comes within 1.82 ns at 1.1 GHz and 1.60 ns at
+1.25 GHz, before the next rising ``pclk`` edge 2.0 ns later, so R and P are
+the same edge. There the ``pclk`` reset takes precedence, and a transfer in
+progress is held and not ended with ``PSLVERR``. At their minimum lengths
+``rst_core_n`` is released 58.2 ns after the pins fall at 1.1 GHz and 51.2
+ns after at 1.25 GHz, and ``presetn`` 64 ns after, so the core runs and its
+first status word has landed when a held transfer is decoded, and the
+transfer completes without error. Nothing written before the resets acts
+after them, but a held write sends its payload to the fresh core. A commit
+of the shadows' reset values changes nothing there, while a command acts at
+the first tick. A held ``WIN_I`` read returns sequence number 0 with
+undefined data, because the fresh core has closed no window. The first read
+after the resets shows the mirrors of the running fresh core with
+``CORE_RESET`` at 0.
 
 The outcomes for each channel are summarized in the following table, with
 the offset o of the pin's fall as defined above.
@@ -668,9 +679,27 @@ window read    ``pclk`` to core     one window word with its sequence number
                and back
 =============  ===================  ============================================
 
-A transfer takes at most 3 ``pclk`` plus 6 ``clk_core`` cycles each way. The
-status channel runs continuously, so a mirror is at most 20 ``pclk`` cycles
-old. After the release of either reset it starts again from idle, so the
+Each request and acknowledge passes a two-flop synchronizer, and the
+receiving side acts on a change at the third rising edge of its clock after
+the change at the latest. The bounds that follow are given in the following
+table at both grades. A handshake counts from a request to the earliest next
+request on the same channel.
+
+========================================  ============================  =======  ========
+Bound                                     Cycles                        1.1 GHz  1.25 GHz
+========================================  ============================  =======  ========
+Commit or command payload in the core     3 ``clk_core``                2.7 ns   2.4 ns
+Status word landed after its sample       3 ``pclk``                    12.0 ns  12.0 ns
+Window word captured in the core          8 ``clk_core``                7.3 ns   6.4 ns
+Commit, command or status handshake       6 ``pclk`` + 6 ``clk_core``   29.5 ns  28.8 ns
+Window read handshake                     6 ``pclk`` + 11 ``clk_core``  34.0 ns  32.8 ns
+Age of a status mirror                    9 ``pclk`` + 6 ``clk_core``   41.5 ns  40.8 ns
+========================================  ============================  =======  ========
+
+The status channel runs continuously, and a mirror shows a word until the
+next one lands, one handshake and one landing after its sample at most. A
+mirror is therefore at most 20 ``pclk`` cycles old at either grade. After
+the release of either reset the channel starts again from idle, so the
 first status transfer after a release has a fixed place relative to that
 release, as section 9.2 states for ``presetn``.
 
