@@ -15,7 +15,7 @@ launched on the rising edge of the clock named.
 ========================  ====  =====  ========  ==========================================
 Port                      Dir   Width  Clock     Function
 ========================  ====  =====  ========  ==========================================
-``clk_core``              in    1      \-        core clock, 1.1 GHz
+``clk_core``              in    1      \-        core clock, 1.1 GHz or 1.25 GHz by grade
 ``rst_core_n``            in    1      \-        core reset, active low, asynchronous
 ``s_axis_tdata``          in    256    clk_core  antenna ``a`` in bits ``32a+31:32a``,
                                                  I in the low half, Q in the high half
@@ -318,4 +318,5 @@ Release  Change
          the same floorplan, no change of function
 1.3      clock gating of the SRAM clocks and of seldom-loaded registers,
          no change of interface
+1.4      1.25 GHz grade added with the same pins, no change of interface
 =======  ===============================================================

@@ -1001,4 +1001,7 @@ Release  Change
 1.3      clock gates ahead of the SRAM clock pins and in place of the
          enable multiplexers of seldom-loaded registers (section 9.1), no
          change of function
+1.4      1.25 GHz grade (section 12.4), one layout for both grades on the
+         same die and pins, the lane multiplier and the reciprocal's
+         Newton steps taking 6-bit pieces, no change of function
 =======  ===============================================================
