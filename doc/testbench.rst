@@ -950,8 +950,9 @@ written since the last core reset, together with every other output of
 specification (section 7) holds the weights invalid until the first swap
 after reset, and each half is written whole by a job before a swap makes it
 active, because ``arm`` rises only with the ``weight_due`` that starts the
-job and a job ends within 124 cycles, before the 16-sample countdown. That
-last step rests on the RTL of ``lbf_sched`` and was not proved.
+job and the job ends at most 222 cycles after its tick (specification,
+section 11.4), before the 16-sample countdown. That last step rests on the
+RTL of ``lbf_sched`` and was not proved.
 
 s2-8, reciprocal
 """"""""""""""""
@@ -1583,9 +1584,9 @@ before the first swap makes half 1 active. A word in half 0 is written again
 by the second job, before the second swap. Before the first swap the beams
 are 0 whatever the memory holds. The outputs therefore stay equal as long as
 every swap follows a complete job into the idle half, which rests on ticks
-at least 256 cycles apart, an update of at most 110 cycles and a job of at
-most 124 (specification section 11.1). No unit smaller than the block holds
-all of these, and no sign-off rule covers writes, so the survivor is open.
+at least 256 cycles apart, an update of 107 cycles and a job of 114
+(specification, section 11.4). No unit smaller than the block holds all of
+these, and no sign-off rule covers writes, so the survivor is open.
 The mutant also writes the active half's last word while the beam reads that
 half, which the model answers with the old word but which the original never
 does.
