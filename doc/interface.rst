@@ -262,45 +262,61 @@ the same writes with bit 3 at 0 in step 2 would give.
 The outcome of each case in which two requests meet on one register,
 memory or event is given in the following table.
 
-===============================================  ===========================================
-Case                                             Outcome
-===============================================  ===========================================
-APB write to a shadow register, ``COMMIT`` or    the write waits (``apb_pready`` low) until
-``CONTROL`` while its channel is busy            the transfer in flight is acknowledged,
-                                                 then completes. The set in flight is the one
-                                                 that was committed
-Two commits before one tick                      the second waits until the first is
-                                                 acknowledged. Both take effect in order;
-                                                 if both arrive before the same tick, the
-                                                 second one's values stand
-Commit and command before one tick               both take effect at that tick
-Two commands before one tick                     both take effect at that tick: reseed and
-                                                 clear requests add up, the newer ``ENABLE``
-                                                 and ``AUTO_RESEED`` stand
-Reseed and update in one slot                    the reseed replaces the update
-Skipped update with ``AUTO_RESEED`` 1 and any    as section 5.5 of the specification gives
-request before the next tick
-Reseed in the slot of a window-closing tick      the load uses the window closed before
-                                                 that tick
-Edge and tick on one sample                      the edge is handled first: a due swap
-                                                 happens, and the edge starts a weight job
-                                                 in the slot of that tick
-Edge before the pending swap is due              the current half stays, ``LATE_SWAPS``
-                                                 counts it; the swap stays pending
-New weight job while a swap is pending           the new job's swap replaces the old one
-Window read across a window swap                 the word returned is from the window that
-                                                 was closed when the core read it, and
-                                                 ``WIN_SEQ`` tells which
-Window read while the core is in reset           ``PSLVERR``, data 0
-Core reset during a window read                  the read completes with ``PSLVERR``,
-                                                 unless the word was acknowledged first
-Commit or command while the core is in reset     ``PSLVERR``, no effect
-``presetn`` while a commit is in flight          taken whole if ``clk_core`` has seen the
-                                                 request, else dropped; never partial
-Beat fewer than 16 cycles after an accepted      dropped and counted; the next beat is
-beat                                             measured from the last accepted beat
-Beat during core reset                           not accepted, not counted
-===============================================  ===========================================
++-------------------------------------------------+----------------------------------------------+
+| Case                                            | Outcome                                      |
++=================================================+==============================================+
+| APB write to a shadow register, ``COMMIT`` or   | the write waits (``apb_pready`` low) until   |
+| ``CONTROL`` while its channel is busy           | the transfer in flight is acknowledged,      |
+|                                                 | then completes. The set in flight is the one |
+|                                                 | that was committed                           |
++-------------------------------------------------+----------------------------------------------+
+| Two commits before one tick                     | the second waits until the first is          |
+|                                                 | acknowledged. Both take effect in order;     |
+|                                                 | if both arrive before the same tick, the     |
+|                                                 | second one's values stand                    |
++-------------------------------------------------+----------------------------------------------+
+| Commit and command before one tick              | both take effect at that tick                |
++-------------------------------------------------+----------------------------------------------+
+| Two commands before one tick                    | both take effect at that tick: reseed and    |
+|                                                 | clear requests add up, the newer ``ENABLE``  |
+|                                                 | and ``AUTO_RESEED`` stand                    |
++-------------------------------------------------+----------------------------------------------+
+| Reseed and update in one slot                   | the reseed replaces the update               |
++-------------------------------------------------+----------------------------------------------+
+| Skipped update with ``AUTO_RESEED`` 1 and any   | as section 5.5 of the specification gives    |
+| request before the next tick                    |                                              |
++-------------------------------------------------+----------------------------------------------+
+| Reseed in the slot of a window-closing tick     | the load uses the window closed before       |
+|                                                 | that tick                                    |
++-------------------------------------------------+----------------------------------------------+
+| Edge and tick on one sample                     | the edge is handled first: a due swap        |
+|                                                 | happens, and the edge starts a weight job    |
+|                                                 | in the slot of that tick                     |
++-------------------------------------------------+----------------------------------------------+
+| Edge before the pending swap is due             | the current half stays, ``LATE_SWAPS``       |
+|                                                 | counts it; the swap stays pending            |
++-------------------------------------------------+----------------------------------------------+
+| New weight job while a swap is pending          | the new job's swap replaces the old one      |
++-------------------------------------------------+----------------------------------------------+
+| Window read across a window swap                | the word returned is from the window that    |
+|                                                 | was closed when the core read it, and        |
+|                                                 | ``WIN_SEQ`` tells which                      |
++-------------------------------------------------+----------------------------------------------+
+| Window read while the core is in reset          | ``PSLVERR``, data 0                          |
++-------------------------------------------------+----------------------------------------------+
+| Core reset during a window read                 | the read completes with ``PSLVERR``,         |
+|                                                 | unless the word was acknowledged first       |
++-------------------------------------------------+----------------------------------------------+
+| Commit or command while the core is in reset    | ``PSLVERR``, no effect                       |
++-------------------------------------------------+----------------------------------------------+
+| ``presetn`` while a commit is in flight         | taken whole if ``clk_core`` has seen the     |
+|                                                 | request, else dropped; never partial         |
++-------------------------------------------------+----------------------------------------------+
+| Beat fewer than 16 cycles after an accepted     | dropped and counted; the next beat is        |
+| beat                                            | measured from the last accepted beat         |
++-------------------------------------------------+----------------------------------------------+
+| Beat during core reset                          | not accepted, not counted                    |
++-------------------------------------------------+----------------------------------------------+
 
 6. Revision history
 ===================

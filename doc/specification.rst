@@ -311,48 +311,56 @@ Clearing ``AUTO_RESEED`` does not cancel a reseed that is already pending.
 The outcome of each case that involves an automatic reseed is given in the
 following table. The consuming slot is the slot after the skip.
 
-=====================================  =============================================
-Case                                   Outcome
-=====================================  =============================================
-A command with ``RESEED`` takes        One reseed. The two requests merge, so their
-effect in the consuming slot           order is free. ``COMMAND_TICK`` records the
-                                       command as usual.
-A ``CLEAR`` takes effect in the        The reseed takes place. The clear sets
-consuming slot                         ``SKIPS`` and ``UPDATE_SKIPPED`` to zero, so
-                                       the skip that caused it is no longer counted.
-                                       Clear and reseed act on separate state, so
-                                       their order is free.
-``ENABLE`` 0 takes effect in the       The reseed takes place, as a commanded reseed
-consuming slot                         does with adaptation disabled. No update,
-                                       weight job or accumulation follows.
-``AUTO_RESEED`` 0 takes effect in the  The reseed takes place. The setting decides
-consuming slot                         whether a skip makes a reseed pending, not
-                                       whether a pending one is consumed.
-A command reaches the core after the   A skip is judged by the ``AUTO_RESEED`` that
-skip's tick                            is active after step 1 of its own slot. A
-                                       command whose ``COMMAND_TICK`` is the next
-                                       tick is a consuming-slot case of this table,
-                                       and one that takes effect later has no
-                                       bearing on the skip. A skip before
-                                       ``AUTO_RESEED`` is set gets no reseed later.
-Core reset with a reseed pending       The pending reseed is dropped, the inverse is
-                                       invalid and the core's ``AUTO_RESEED`` is 0,
-                                       as ``STATUS`` bit 11 shows. ``CONTROL`` keeps
-                                       the written bit, so software writes
-                                       ``CONTROL`` again after a core reset, as it
-                                       commits again.
-``presetn`` with a reseed pending      The core keeps the pending reseed and its
-                                       active ``AUTO_RESEED``, which ``STATUS`` bit
-                                       11 still shows. ``CONTROL`` reads its reset
-                                       value until it is written.
-Skip before any window has closed      The load is ``LOAD_MIN``, because the trace
-                                       is still 0. A window that closes in step 4 of
-                                       the skip's slot sets ``T``, and the load is
-                                       ``max(LOAD_MIN, T >> LOAD_SHIFT)``.
-A commit takes effect in the           The reseed uses the committed ``LOAD_MIN``
-consuming slot                         and ``LOAD_SHIFT``, because step 1 comes
-                                       before step 2.
-=====================================  =============================================
++---------------------------------------+-----------------------------------------------+
+| Case                                  | Outcome                                       |
++=======================================+===============================================+
+| A command with ``RESEED`` takes       | One reseed. The two requests merge, so their  |
+| effect in the consuming slot          | order is free. ``COMMAND_TICK`` records the   |
+|                                       | command as usual.                             |
++---------------------------------------+-----------------------------------------------+
+| A ``CLEAR`` takes effect in the       | The reseed takes place. The clear sets        |
+| consuming slot                        | ``SKIPS`` and ``UPDATE_SKIPPED`` to zero, so  |
+|                                       | the skip that caused it is no longer counted. |
+|                                       | Clear and reseed act on separate state, so    |
+|                                       | their order is free.                          |
++---------------------------------------+-----------------------------------------------+
+| ``ENABLE`` 0 takes effect in the      | The reseed takes place, as a commanded reseed |
+| consuming slot                        | does with adaptation disabled. No update,     |
+|                                       | weight job or accumulation follows.           |
++---------------------------------------+-----------------------------------------------+
+| ``AUTO_RESEED`` 0 takes effect in the | The reseed takes place. The setting decides   |
+| consuming slot                        | whether a skip makes a reseed pending, not    |
+|                                       | whether a pending one is consumed.            |
++---------------------------------------+-----------------------------------------------+
+| A command reaches the core after the  | A skip is judged by the ``AUTO_RESEED`` that  |
+| skip's tick                           | is active after step 1 of its own slot. A     |
+|                                       | command whose ``COMMAND_TICK`` is the next    |
+|                                       | tick is a consuming-slot case of this table,  |
+|                                       | and one that takes effect later has no        |
+|                                       | bearing on the skip. A skip before            |
+|                                       | ``AUTO_RESEED`` is set gets no reseed later.  |
++---------------------------------------+-----------------------------------------------+
+| Core reset with a reseed pending      | The pending reseed is dropped, the inverse is |
+|                                       | invalid and the core's ``AUTO_RESEED`` is 0,  |
+|                                       | as ``STATUS`` bit 11 shows. ``CONTROL`` keeps |
+|                                       | the written bit, so software writes           |
+|                                       | ``CONTROL`` again after a core reset, as it   |
+|                                       | commits again.                                |
++---------------------------------------+-----------------------------------------------+
+| ``presetn`` with a reseed pending     | The core keeps the pending reseed and its     |
+|                                       | active ``AUTO_RESEED``, which ``STATUS`` bit  |
+|                                       | 11 still shows. ``CONTROL`` reads its reset   |
+|                                       | value until it is written.                    |
++---------------------------------------+-----------------------------------------------+
+| Skip before any window has closed     | The load is ``LOAD_MIN``, because the trace   |
+|                                       | is still 0. A window that closes in step 4 of |
+|                                       | the skip's slot sets ``T``, and the load is   |
+|                                       | ``max(LOAD_MIN, T >> LOAD_SHIFT)``.           |
++---------------------------------------+-----------------------------------------------+
+| A commit takes effect in the          | The reseed uses the committed ``LOAD_MIN``    |
+| consuming slot                        | and ``LOAD_SHIFT``, because step 1 comes      |
+|                                       | before step 2.                                |
++---------------------------------------+-----------------------------------------------+
 
 The registers show a skip and its automatic reseed as the following table
 gives, for a consuming slot that takes no command.
@@ -437,21 +445,20 @@ happens.
 The active configuration after ``rst_core_n`` is the reset value of each
 field. Out-of-range fields are clamped as the following table states.
 
-==================  ============  ==========  =================================
-Field               Meaning       Reset       Range used
-==================  ============  ==========  =================================
-``DECIM_M1``        D - 1         15          15 to 255 (below 15 reads as 15)
-``FORGET_M``        m             4           4 to 10 (clamped)
-``WINDOW_M1``       N - 1         63          0 to 4095
-``LOAD_SHIFT``      trace shift   8           0 to 31
-``LOAD_MIN``        least load    0x10000     any (0 gives a load of at least
-                                              the trace's share)
-``ENABLE``          adaptation    1           0 or 1
-``AUTO_RESEED``     reseed after  0           0 or 1
-                    a skip
-``STEER0``,         steering      0           any
-``STEER1``
-==================  ============  ==========  =================================
+========================  ============  ==========  =================================
+Field                     Meaning       Reset       Range used
+========================  ============  ==========  =================================
+``DECIM_M1``              D - 1         15          15 to 255 (below 15 reads as 15)
+``FORGET_M``              m             4           4 to 10 (clamped)
+``WINDOW_M1``             N - 1         63          0 to 4095
+``LOAD_SHIFT``            trace shift   8           0 to 31
+``LOAD_MIN``              least load    0x10000     any (0 gives a load of at least
+                                                    the trace's share)
+``ENABLE``                adaptation    1           0 or 1
+``AUTO_RESEED``           reseed after  0           0 or 1
+                          a skip
+``STEER0``, ``STEER1``    steering      0           any
+========================  ============  ==========  =================================
 
 A ``LOAD_MIN`` of 0 together with a zero trace gives ``s = 0``, and the first
 update then floors ``s1`` at 2^16.
@@ -712,18 +719,18 @@ macro and arrives 0.218 ns after the clock (typical view only). Every SRAM
 output is registered before any logic, and every SRAM input comes from a
 register placed beside its pins.
 
-=================  ==================  ======================================
-Instance           Macro               Contents
-=================  ==================  ======================================
-``u_cov_mem0``,    fakeregfile_64x64   covariance windows (ping-pong), word
-``u_cov_mem1``                         ``8 i + j``, I in bits 31:0, Q in 63:32
-``u_inv_mem0``,    fakeregfile_32x46   inverse, bank ``b`` holds columns
-``u_inv_mem1``                         ``4b`` to ``4b + 3``, word
-                                       ``4 i + (j mod 4)``, I in bits 17:0,
-                                       Q in 35:18, bits 45:36 masked
-``u_wgt_mem``      fakeregfile_32x46   weights, word ``{half, beam, antenna}``,
-                                       I in bits 17:0, Q in 35:18
-=================  ==================  ======================================
+================================  ==================  ======================================
+Instance                          Macro               Contents
+================================  ==================  ======================================
+``u_cov_mem0``, ``u_cov_mem1``    fakeregfile_64x64   covariance windows (ping-pong), word
+                                                      ``8 i + j``, I in bits 31:0, Q in 63:32
+``u_inv_mem0``, ``u_inv_mem1``    fakeregfile_32x46   inverse, bank ``b`` holds columns
+                                                      ``4b`` to ``4b + 3``, word
+                                                      ``4 i + (j mod 4)``, I in bits 17:0,
+                                                      Q in 35:18, bits 45:36 masked
+``u_wgt_mem``                     fakeregfile_32x46   weights, word ``{half, beam, antenna}``,
+                                                      I in bits 17:0, Q in 35:18
+================================  ==================  ======================================
 
 A write stores ``wdata`` where ``wmask`` is 1 and keeps the old bit where it is
 0. A read with ``ren`` low leaves the output unknown.
@@ -732,28 +739,32 @@ The clock gates of section 9.1 stop ``rclk`` and ``wclk`` in idle cycles.
 The function stays that of free-running clocks, for the reasons listed in
 the following table.
 
-============================  ================================================
-Case                          Behaviour
-============================  ================================================
-``wclk`` edge with ``wen``    The macro writes nothing, so removing the edge
-low                           changes no word.
-``rclk`` edge with ``ren``    The macro would make ``rdata`` unknown. With the
-low                           gate no such edge occurs, and ``rdata`` holds
-                              the last word read, one of the values that the
-                              unknown allowed.
-``rdata`` while ``rclk`` is   No reader uses it. Every reader captures
-stopped                       ``rdata`` only in the cycle after its read,
-                              qualified by ``ren`` delayed one cycle
-                              (``bank0_loaded``, ``bank1_loaded``,
-                              ``read0_valid_q``, ``read1_valid_q`` and the
-                              beam unit's ``data_valid``).
-Window read over APB with     The read raises ``ren`` of the idle covariance
-the stream stopped            bank for one cycle, which opens that bank's
-                              ``rclk`` gate, and the word is captured in the
-                              next cycle as in normal operation.
-Scan shift                    ``scan_en`` opens both gates, so the macros see
-                              the same clock as in release 1.2.
-============================  ================================================
++------------------------------+--------------------------------------------------+
+| Case                         | Behaviour                                        |
++==============================+==================================================+
+| ``wclk`` edge with ``wen``   | The macro writes nothing, so removing the edge   |
+| low                          | changes no word.                                 |
++------------------------------+--------------------------------------------------+
+| ``rclk`` edge with ``ren``   | The macro would make ``rdata`` unknown. With the |
+| low                          | gate no such edge occurs, and ``rdata`` holds    |
+|                              | the last word read, one of the values that the   |
+|                              | unknown allowed.                                 |
++------------------------------+--------------------------------------------------+
+| ``rdata`` while ``rclk`` is  | No reader uses it. Every reader captures         |
+| stopped                      | ``rdata`` only in the cycle after its read,      |
+|                              | qualified by ``ren`` delayed one cycle           |
+|                              | (``bank0_loaded``, ``bank1_loaded``,             |
+|                              | ``read0_valid_q``, ``read1_valid_q`` and the     |
+|                              | beam unit's ``data_valid``).                     |
++------------------------------+--------------------------------------------------+
+| Window read over APB with    | The read raises ``ren`` of the idle covariance   |
+| the stream stopped           | bank for one cycle, which opens that bank's      |
+|                              | ``rclk`` gate, and the word is captured in the   |
+|                              | next cycle as in normal operation.               |
++------------------------------+--------------------------------------------------+
+| Scan shift                   | ``scan_en`` opens both gates, so the macros see  |
+|                              | the same clock as in release 1.2.                |
++------------------------------+--------------------------------------------------+
 
 The same applies to each of the five SRAMs (``u_cov_mem0``, ``u_cov_mem1``,
 ``u_inv_mem0``, ``u_inv_mem1`` and ``u_wgt_mem``). The read port of
