@@ -10,8 +10,8 @@ Libourne-BF block specification
 =========
 
 Libourne-BF is a time-domain uplink MVDR beamformer for eight antennas. It
-takes one 256-bit sample beat at most every 16 cycles of ``clk_core``
-(1.1 GHz or 1.25 GHz), keeps a running inverse of the spatial covariance by rank-one
+takes one 256-bit sample beat at most every 16 cycles of ``clk_core`` (1.1 GHz
+or 1.25 GHz), keeps a running inverse of the spatial covariance by rank-one
 Sherman-Morrison updates with a forgetting factor, recomputes the
 distortionless weights of two beams at each symbol edge, and applies them
 sample by sample at a constant latency of 25 cycles. It also accumulates a
