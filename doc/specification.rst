@@ -940,10 +940,10 @@ SRAM clock pins and the registers, behind a gate or not, within 350 ps
 insertion delay and 80 ps skew at every corner. The design target is 300 ps
 of insertion and about 30 ps of skew at SS, and no more at FF, which the
 budget at 0.800 ns takes (timing constraints, section 3). A gate is a branch
-point of the tree, not a sink. The
-``pclk`` tree is local to the north band. Signals use M1 to M7. Power straps
-use M8 and M9 only, cross every macro M4 power stripe, and reach the rails
-and macro pins through multi-cut via stacks. Static drop is at most 2% per
+point of the tree, not a sink. The ``pclk`` tree is local to the north band.
+Signals use M1 to M7. Power straps use M8 and M9 only, cross every macro M4
+power stripe, and reach the rails and macro pins through multi-cut via
+stacks. Static drop is at most 2% per
 rail with each SRAM at its Liberty power plus 2 mW.
 
 12.4 Grades
