@@ -979,6 +979,9 @@ Die                          179.82 um by 119.88 um
 Pins                         the 429 pins of release 1.1
 Macros                       the five SRAMs of section 10
 Layers                       signals M1 to M7, power M8 and M9
+Bit slices                   every scripted register within 1 um of its
+                             planned site in the routed layout
+Scan                         eight chains (section 13)
 SLVT cells                   28% of the cells at most
 Cells                        100,000 at most
 Static drop                  2% per rail at most, each SRAM at its Liberty
