@@ -18,9 +18,10 @@ endpoint within 150 ps of its limit, and ``flow/endpoint_units.py`` sorted
 them by unit. This is run grade-start.
 
 At 0.800 ns the layout misses setup by 84.8 ps at 1,164 endpoints in nine
-units. Hold, the ports and the crossings are unaffected: every port path
-keeps at least 2.5 ps, and the beam outputs, the closest of them, keep
-14.3 ps.
+units. Hold, the ports and the crossings are unaffected. Every port path
+keeps at least 14.3 ps, the slack of the closest, a beam output. The 2.5 ps
+of the row for ports and top belongs to the enable of a synthesis clock gate
+at the top level, fed from ``u_sched.load_min`` through 14 cells.
 
 2. Endpoints by unit
 ====================
@@ -46,9 +47,11 @@ Only the lanes and the reciprocal hold failing paths over 16 cells:
 
 * The lane multiplier's first stage, 24-bit operand times each 12-bit half
   of the other (``operand_*`` to ``part_high`` and ``part_low``), is 17 to
-  22 cells deep, 251 endpoints in the two lanes. Its second stage, one
-  48-bit addition, fails by up to 63.6 ps in 18 cells with buffers, since
-  synthesis built it small at 0.909 ns.
+  22 cells deep at 242 endpoints in the two lanes. Its second stage, one
+  48-bit addition, fails at 38 endpoints by up to 68.0 ps, since synthesis
+  built it small at 0.909 ns. Nine of them are 17 or 18 cells deep, with
+  two buffers at most, and they make up the 251 lane endpoints over 16
+  cells in the table.
 * The reciprocal's Newton steps fail at their multiplier stages
   (``residual`` and ``estimate_*`` to ``partial_1_*`` and ``partial_2_*``),
   18 endpoints over 16 cells and 91 below. The additions after them hold
