@@ -169,6 +169,13 @@ The supply pins are described in section 7.
 The two are asynchronous, and every crossing inside the block is a
 handshake, so the top needs no relation between them.
 
+From release 1.4 the block also has a 1.25 GHz grade, with ``clk_core`` at
+800 ps. The self-contained ``libourne_bf_func.sdc`` takes the ``clk_core``
+period in ps from ``CORE_PERIOD_PS``, read as a Tcl variable and then from
+the environment, and uses 909 when neither is set. A top of the faster
+grade must set it to 800. The figures of these notes are those of the
+1.1 GHz grade.
+
 The insertion delay of ``clk_core`` at each corner is given in the following
 table in ps. The insertion is the clock report of the views, taken at the
 latest register as the midpoint of its early and late arrival, with the
