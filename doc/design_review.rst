@@ -16,9 +16,12 @@ reading and were fixed in the specification before the RTL was written. C1 to
 C4 came from a second reading of the plan after the RTL had been written, and
 were fixed in the specification and the RTL together. N1 was found by the
 reference model, and its fix went into the specification and the RTL. E1 to
-E7 came from a review of ECO 1 (release 1.1) and are listed in section 4. The
-last column names the test or run that covers the finding. The model tests are in ``model/tests`` and the
-testbench runs are listed in the test plan (testbench document, section 2).
+E7 came from a review of ECO 1 (release 1.1) and are listed in section 4.
+G1 to G5 came from a review of the plan of the 1.25 GHz grade (release 1.4),
+and H1 to H7 from a review of the change that followed it, and both are
+listed in section 5. The last column names the test or run that covers the
+finding. The model tests are in ``model/tests`` and the testbench runs are
+listed in the test plan (testbench document, section 2).
 
 2. Findings
 ===========
@@ -204,3 +207,150 @@ Section 5.5 of the specification states this as a bound, which model
 full-scale snapshots, and which the bench asserts while the ECO 1 cases of
 ``silent``, ``reseed`` and ``reset_core`` stream (``SKIPS`` never rises in
 the first update after a reseed).
+
+5. Release 1.4 review
+=====================
+
+Release 1.4 closes the same block also at 1.25 GHz (800 ps), with one layout
+for both grades. The lane multiplier and the reciprocal's Newton steps take
+6-bit pieces of their second operand in place of 12-bit halves, every
+latency stays as it was, and both constraint files take the ``clk_core``
+period from ``CORE_PERIOD_PS``. The plan of the grade was reviewed before
+any change, which gave G1 to G5. The change was then reviewed against the
+requirements, the specification and the plan, from the RTL, the
+constraints, the specification, the interface document, the timing
+constraints document and the start report (run record
+``grade_1g25_start.rst``), which gave H1 to H7.
+
+Runs grade-synth-1 and grade-synth-2 synthesized the release 1.4 and the
+release 1.3.1 RTL as ``make synth`` does with ``CORE_PERIOD_PS=800`` and
+``SYNTH_VT="R L SL"``, and each netlist was then timed at SS with ideal
+clocks and no wires. Run grade-compare-1 simulated each changed unit beside
+its release 1.3.1 form on the same inputs.
+
+5.1 Findings of the change
+--------------------------
+
+The findings against the change are listed in the following table. H1 to
+H4 need changes to the Makefile, the sign-off configuration, the proof
+scripts or the layout, which are not made here. The fixes of H5 to H7 went
+into the documents named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - No build step and no sign-off configuration sets ``CORE_PERIOD_PS``. Synthesis and every layout stage read ``constraints/func.sdc`` at its default of 909 ps, although the timing constraints (section 1) say that the layout is built at 800 ps, and ``signoff/libourne_bf.toml`` has no mode at 800 ps. The modes of that file set no ``vars`` either, so a value exported for the layout would also reach the 1.1 GHz sign-off.
+     - The Makefile passes ``CORE_PERIOD_PS=800`` to synthesis and to the layout stages. Each sign-off configuration sets the period in the ``vars`` of both its modes, 909 in the present one and 800 in a new one for the 1.25 GHz grade, which includes the locked limits, adds the 45.0 mW power goal and runs the testbench at 0.800 ns. ``make signoff`` runs both.
+     - ``period_ns`` of each sign-off report, 0.909 and 0.800, on one layout
+   * - H2
+     - medium
+     - The proof scripts edit ``lbf_lane.sv`` and ``lbf_recip.sv`` by line and text, and the lane miters compare ``part_high`` and ``part_low``. On the new RTL, mutants s2-8, s2-16, s2-90, s2-109 and recip-same, the lane abstraction, s5-102, lane-enable, s4-105 and s4-105-free no longer apply, and each script stops with its "not found once" message (s2-90, s2-8 and s5-102 were run). ``prove-survivors``, ``prove-survivors-check``, ``recip-sweep``, ``prove-datapath``, ``prove-datapath-check`` and ``prove-survivors2-check`` of ``make ci-formal`` therefore fail.
+     - The edits are moved to the new lines, the lane abstraction and the miters take the four pieces ``part_3`` to ``part_0`` (30 and 31 bits), and ``formal/recip_case.py`` splits each step into three pieces. Survivor s2-8 (bit 14 of ``partial_2_low``) is judged again, because that bit now has another weight, and the mutation draw on the new RTL gives its own survivors.
+     - ``make ci-formal`` on the release 1.4 RTL, with every check target still ending in its counterexample
+   * - H3
+     - medium
+     - ``make signoff`` runs ``layout-identity``, which compares the build with the hashes of release 1.3 (``runs/layout_identity_release-1.3.txt``). That held for release 1.3.1, which changed tests alone. Release 1.4 changes the RTL, so its netlist, DEF and GDS differ and the target must fail.
+     - ``layout-identity`` is taken out of ``SIGNOFF_CHECKS`` for release 1.4.
+     - ``make signoff`` of release 1.4
+   * - H4
+     - medium
+     - The rebalanced lane's first stage is still over the budget of the timing constraints (section 3). In run grade-synth-1 the worst path of lane 0 (``operand_a_im[2]`` to ``part_2[60]``) holds 603 ps of raw logic with ideal clocks and no wires, against 560 to 590 ps, in 15 logic cells. The start report's rule of 16 cells passes it because the rule leaves out inverters and buffers, and here they spread the operand bit to eight piece multipliers in place of four and take 146 ps. The worst first-stage path of the release 1.3.1 RTL held 662 ps in run grade-synth-2, so the cut gained about 60 ps.
+     - No RTL change yet. Synthesis meets 800 ps by its own estimate with 10.3% SLVT cells, and the layout may use more SLVT in the lane cones. The first layout at 800 ps is sorted by raw logic against the budget as well as by cells. A lane first stage that still fails there takes the plan's third lane stage, whose drain cycles the schedule of specification section 11 and the slot bound must then count.
+     - endpoint report of the first layout built at 800 ps, per unit as in the start report
+   * - H5
+     - minor
+     - The start report gave every port path at least 2.5 ps, although the beam outputs, which it named the closest, keep 14.3 ps. It also gave the lanes' second stage a failure of up to 63.6 ps in 18 cells with buffers. Its endpoint list shows a top-level clock-gate enable at 2.5 ps and a second stage failing by up to 68.0 ps, 9 of whose endpoints are 17 or 18 logic cells deep.
+     - Both statements corrected in the run record. The deep second stage takes more terms in the cut, and run grade-synth-1 builds the new sum in 12 and 13 logic cells with 558 ps of raw logic at most, within the budget.
+     - endpoint list of run grade-start, run grade-synth-1
+   * - H6
+     - minor
+     - The targets that both grades share (specification, section 12.4) left out the bit-slice tolerance of 1 um and the eight scan chains, which the plan of the grade keeps.
+     - Both added to the table.
+     - ``make check-slices``, ``make scan-flush``
+   * - H7
+     - minor
+     - The integration notes gave ``clk_core`` at 1.1 GHz alone and did not say that the self-contained functional constraints read ``CORE_PERIOD_PS``. A top of the faster grade that reads them as they stand times the block at 909 ps.
+     - Integration notes, section 4.1, name the grade and the variable. The views and figures of release 1.4 follow in a release section of their own.
+     - read-in check of the release 1.4 views at both periods
+
+5.2 Findings against the plan
+-----------------------------
+
+The findings against the plan of the grade are listed in the following
+table. The plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - The beam MAC has the same two-stage multiplier as the lanes. If its first stage were as deep, it would miss by about 77 ps at 0.800 ns, and a stage added to it would move the latency at the ports to 26 cycles, which the fronthaul's fixed delay and the locked testbench forbid.
+     - The latency stays 25 cycles. A beam MAC that fails is rebalanced, or takes the cycle of the east-west sample register where the routed hop has the margin, and otherwise it is the grade's listed miss. The start report found its multiplier stages failing by 17.6 ps at most in 10 and 11 cells, so its pipeline is unchanged.
+     - start report per unit, beam path included (run record ``grade_1g25_start.rst``), testbench latency figures (25 to 25) at 0.909 ns and 0.800 ns
+   * - G2
+     - serious
+     - The plan expected the update to grow from at most 110 to about 116 cycles, leaving about 10 cycles of the slot at D = 16, while the locked testbench prints the update length and checks no slot bound.
+     - The specification (section 11) gives the exact lengths from the sequencer constants, 107 cycles for an update, 114 for a weight job and 222 for the longest slot against 256. A project test outside the locked files measures them over the workload at D = 16 and fails over those bounds.
+     - ``make slot-bound`` at both periods, seen to fail by ``make slot-bound-check`` on copies with ``UPDATE_DONE`` or ``JOB_DONE`` one larger, sign-off goal on update cycles times lanes
+   * - G3
+     - serious
+     - At 0.800 ns a ``pclk`` cycle is exactly five ``clk_core`` cycles, so a simulation never moves the phase between the clocks. The minimum reset lengths, the release order of the resets and the handshake edges of the specification had been derived at 1.1 GHz.
+     - Specification section 9 derives each of them again at 0.800 ns (59 of 64 ``clk_core`` cycles and 12.8 of 16 ``pclk`` cycles, ``rst_core_n`` released 51.2 ns after the pins fall and ``presetn`` 64 ns after). The reset and crossing runs of the testbench run at 0.800 ns over a sweep of ``pclk`` phases.
+     - bench ``reset_core``, ``reset_apb``, ``reset_both`` and ``commits`` at 0.800 ns over the phase sweep (``make grade-sweeps``), the derivation of specification section 9
+   * - G4
+     - minor
+     - The register-to-register budget took 70 ps of clock-to-output and 17 ps of setup. Scan flops at a realistic clock slew and load take 78 to 103 ps and 25 to 37 ps, and the unshared clock path costs 10 to 25 ps of OCV, so about 560 to 590 ps of raw logic remain at 0.800 ns, not 620.
+     - The budget is corrected in the timing constraints (section 3) at both periods, and the failing paths of the start report were sorted by it into those left to sizing and Vt and those that need an RTL cut.
+     - start report at 0.800 ns (run grade-start), sorted by that budget
+   * - G5
+     - minor
+     - Gates placed beside their registers caused the skew of release 1.3, 41.8 ps at SS. A gate and a buffer track differently across corners, so 30 ps at SS need not hold at FF.
+     - The layout places a clock gate as the last stage of every ``clk_core`` leaf. Ungated flops sit behind always-enabled gates of the cell of the synthesis gates, and gates with spread or many registers are copied by placement region (``flow/leaf_gates.tcl``).
+     - ``make check-clocks`` at SS, TT and FF beside release 1.3.1 (41.8, 34.9 and 31.2 ps of skew)
+
+5.3 Checked and found sound
+---------------------------
+
+The widths and sign extension of every new partial product and sum were
+worked through against the release 1.3.1 forms. In the lane the top 6-bit
+piece of ``b`` is signed and gives a 30-bit product, the three others are
+extended by a zero bit and give 31-bit products with one spare sign bit, and
+each term reaches the 48-bit sum sign-extended at its offset of 18, 12, 6 or
+0 bits. In the reciprocal the pieces give 25, 24 and 24 bits in the first
+multiplier of a step and 25 bits each in the second, and the sums of 37 and
+36 bits take them zero-extended. Run grade-compare-1 found no difference
+over 1,998,034 cycles with 1,749,905 lane operations, extreme operands and
+core resets, and over every normalized divisor of the reciprocal followed by
+random values. The same simulation reported differences on a lane copy with
+its lowest piece zero-extended and on a reciprocal copy with one bit of a
+low piece inverted. The change adds 482 registers (408 in the lanes and 74
+in the reciprocal), as runs grade-synth-1 and grade-synth-2 count (12,262
+against 11,780), and those runs give the SLVT shares of the start report
+(10.3% and 16.0%).
+
+The lane still puts a result in its sum register 4 cycles and in its round
+register 6 cycles after the operation, and the reciprocal still takes
+15 cycles, so the sequencer constants and the lengths of specification
+section 11 hold, which the sign-off testbench on the new RTL at 0.909 ns
+confirms (update cycles 107, latency 25 to 25, all twelve runs passing).
+The beam path is untouched. The budgets of the timing constraints
+(sections 3 and 4) at both periods, the reset sums, release times and
+handshake edges of specification section 9 at 0.800 ns, the bounds of the
+crossings, the 40 ps window of the port registers at 800 ps and the shift
+mode bounds were recomputed and need no change. The start report's unit
+counts follow from its endpoint list, and the bit slices exclude the new
+piece registers as they excluded the halves.
