@@ -50,6 +50,9 @@ if {$build eq "units"} {
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Room for what layout loses: the late cell derate is 5% over the layout's
+set_timing_derate -late -cell_delay 1.10
+
 # Clock gates in place of the enable multiplexers of the units whose
 # registers are seldom loaded at the workload. The gate is the kit's, and
 # the layout joins its test pin to scan_en. Registers behind the gates that

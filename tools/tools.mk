@@ -26,14 +26,14 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/libourne_bf.v
 SYNTH_SDC     ?= constraints/func.sdc
-SYNTH_VT      ?= R L
+SYNTH_VT      ?= R L SL
 SYNTH_INPUTS   = design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 
 # The stamp changes only when the content of an input, the flavours or the
 # tool version change, so a touched file alone does not rebuild the netlist
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ gatesyn --version; echo "$(SYNTH_VT)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ gatesyn --version; echo "$(SYNTH_VT) $(CORE_PERIOD_PS)"; sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 SYNTH_WORDS = $(SYNTH_SDC) $(PLATFORM_DIR) $(SYNTH_THREADS) "$(SYNTH_VT)"
