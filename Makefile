@@ -4,6 +4,11 @@
 
 PNR_THREADS = 8
 
+# The layout is built for the 1.25 GHz grade, whose clk_core period of
+# 800 ps the SDCs take from this variable, and signed off at both grades
+CORE_PERIOD_PS ?= 800
+export CORE_PERIOD_PS
+
 include tools/tools.mk
 include tools/checks.mk
 include flow/readin.mk
@@ -31,7 +36,7 @@ FLOW_COMMON      = flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/tree_
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/1_floorplan.tcl flow/macro_straps.tcl flow/scan_swap.tcl $(SYNTH_NETLIST) $(SDC_FUNC)
 GPLACE_INPUTS    = $(FLOW_COMMON) flow/2_gplace.tcl flow/scan_stitch.tcl $(FLOW_BUILD)/1_floorplan.odb
 PLACE_INPUTS     = $(FLOW_COMMON) flow/3_place.tcl flow/slice.tcl flow/slice_check.tcl $(FLOW_BUILD)/2_gplace.odb
-CTS_INPUTS       = $(FLOW_COMMON) flow/timing.tcl flow/4_cts.tcl $(SDC_FUNC) $(FLOW_BUILD)/3_place.odb
+CTS_INPUTS       = $(FLOW_COMMON) flow/timing.tcl flow/4_cts.tcl flow/leaf_gates.tcl $(SDC_FUNC) $(FLOW_BUILD)/3_place.odb
 ROUTE_INPUTS     = $(FLOW_COMMON) flow/timing.tcl flow/5_route.tcl $(SDC_FUNC) $(FLOW_BUILD)/4_cts.odb
 FINISH_INPUTS    = $(FLOW_COMMON) flow/timing.tcl flow/6_finish.tcl $(SDC_FUNC) $(FLOW_BUILD)/5_route.odb
 ECO_INPUTS       = $(FLOW_COMMON) flow/timing.tcl flow/7_eco.tcl $(SDC_FUNC) $(FLOW_BUILD)/6_finish.odb \
@@ -43,7 +48,7 @@ HANDOFF_INPUTS   = $(FLOW_COMMON) flow/handoff.tcl $(SDC_FUNC) $(FLOW_BUILD)/fin
 # its stamp is rewritten only when the list of input checksums differs
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@{ echo "CORE_PERIOD_PS $(CORE_PERIOD_PS)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

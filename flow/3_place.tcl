@@ -21,6 +21,11 @@ repair_design
 source flow/slice.tcl
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
+# Setup is repaired on ideal clocks here already, so that the placement
+# that the tree is built on is within reach of the period
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
 # ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------

@@ -16,12 +16,17 @@ source flow/timing.tcl
 # platform's average of all layers (51 ohm/um against 19)
 set_wire_rc -clock -layer $clock_rc_layer
 
+source flow/leaf_gates.tcl
+
 # The register files stay on the register tree, so their ten clock pins are
-# balanced with the flops rather than clocked early from a tree of their own
+# balanced with the flops rather than clocked early from a tree of their own.
+# Gates whose registers are spread are copied by region, so that no gate
+# needs a tree of its own below it.
 clock_tree_synthesis \
   -root_buf  $clock_root_buffer \
   -buf_list  $clock_buffers \
   -max_skew  $clock_max_skew \
+  -clone_clock_gates \
   -apply_ndr none
 
 # Trunk nets drive only tree buffers and clock gates, no register or macro.

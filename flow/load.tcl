@@ -25,7 +25,9 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use $dont_use_cells
-set_dont_use $repair_dont_use
+if {[llength $repair_dont_use]} {
+  set_dont_use $repair_dont_use
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -41,8 +41,9 @@ set dont_use_cells {
   DFFHQx4_*     DFFLQ*      DFFASRHQN*  DHL*  DLL*  SDFL*
 }
 
-# Repair adds no SLVT cell, so their share stays as synthesis left it
-set repair_dont_use {*_ASAP7_75t_SL}
+# Repair may use every flavour. It works on failing cones alone, so its SLVT
+# cells stay in the lanes and the reciprocal, as synthesis put its own.
+set repair_dont_use {}
 
 # Library corner of each timing corner. The register files have a typical
 # view only, which every corner reads.
@@ -169,7 +170,15 @@ set clock_root_buffer  BUFx24_ASAP7_75t_L
 set clock_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 set clock_rc_layer     M5
-set clock_max_skew     50
+set clock_max_skew     30
+
+# Every leaf gate serves at most as many flops as a synthesis gate, within a
+# span (width plus height, um) that needs no buffer below the gate. Ungated
+# flops get an always-enabled gate of the synthesis gates' cell.
+set leaf_gate_cell     ICGx2_ASAP7_75t_R
+set leaf_tie_cell      TIEHIx1_ASAP7_75t_R
+set leaf_group_size    12
+set leaf_group_span    20
 
 set trunk_rule         clock_trunk
 set trunk_rule_layers  M5:M7
