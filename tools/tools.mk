@@ -33,17 +33,17 @@ SYNTH_INPUTS   = design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 # tool version change, so a touched file alone does not rebuild the netlist
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ gatesyn --version; echo "$(SYNTH_VT) $(CORE_PERIOD_PS)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ gatesyn --version; echo "$(SYNTH_VT) $(LAYOUT_PERIOD_PS)"; sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 SYNTH_WORDS = $(SYNTH_SDC) $(PLATFORM_DIR) $(SYNTH_THREADS) "$(SYNTH_VT)"
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_WORDS) flat $(RTL_FILES) \
+	CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_WORDS) flat $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 	@mkdir -p $(SYNTH_DIR)/units
-	gatesyn tools/synth.tcl $(SYNTH_DIR)/units $(SYNTH_WORDS) units $(RTL_FILES) \
+	CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS) gatesyn tools/synth.tcl $(SYNTH_DIR)/units $(SYNTH_WORDS) units $(RTL_FILES) \
 	  > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/units/synth.log; exit 1; }
 
 synth: $(SYNTH_NETLIST)
