@@ -4,9 +4,12 @@
 
 PNR_THREADS = 8
 
-# The layout is built for the 1.25 GHz grade, whose clk_core period of
-# 800 ps the SDCs take from this variable, and signed off at both grades
-CORE_PERIOD_PS ?= 800
+# The layout is built for the 1.25 GHz grade and signed off at both grades.
+# The SDCs take the clk_core period from CORE_PERIOD_PS: synthesis and the
+# layout stages get LAYOUT_PERIOD_PS, the hand-off and the checks that time
+# the layout get the period of the grade they serve (909 ps by default).
+LAYOUT_PERIOD_PS = 800
+CORE_PERIOD_PS  ?= 909
 export CORE_PERIOD_PS
 
 include tools/tools.mk
@@ -48,7 +51,7 @@ HANDOFF_INPUTS   = $(FLOW_COMMON) flow/handoff.tcl $(SDC_FUNC) $(FLOW_BUILD)/fin
 # its stamp is rewritten only when the list of input checksums differs
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "CORE_PERIOD_PS $(CORE_PERIOD_PS)"; sha256sum $(1); } > $@.new
+	@{ echo "periods $(LAYOUT_PERIOD_PS) $(STAMP_PERIOD_PS)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -56,7 +59,7 @@ endef
 define run_stage
 	@echo "stage $(1)"
 	@start=$$(date +%s); \
-	$(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$(1).log; exit 1; }; \
+	CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS) $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$(1).log; exit 1; }; \
 	echo "stage $(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/$(1).log
 endef
 
@@ -161,6 +164,7 @@ HANDOFF_INPUTS  += flow/handoff_sdc.tcl flow/handoff_clocks.tcl flow/view_check.
 HANDOFF_SDCS     = $(HANDOFF_DIR)/libourne_bf.sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/libourne_bf_$(mode).sdc) \
                    $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(HANDOFF_DIR)/libourne_bf_$(mode)_timer.sdc)
 
+$(HANDOFF_WORK)/handoff.sha256: STAMP_PERIOD_PS = $(CORE_PERIOD_PS)
 $(HANDOFF_WORK)/handoff.sha256: $(HANDOFF_INPUTS) FORCE
 	$(call stamp,$(HANDOFF_INPUTS))
 
@@ -227,6 +231,14 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/handoff.sha256
 	    view_check/view_check.log slice_check.log)
 
 handoff: $(HANDOFF_DIR)/MANIFEST
+
+# Views of the 1.25 GHz grade, from the same layout
+HANDOFF_1G25_DIR ?= build/handoff_1g25
+
+handoff-1g25:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_1G25_DIR) CORE_PERIOD_PS=800
+
+handoff-grades: handoff handoff-1g25
 
 # Port arcs of the Liberty views against the hand-off netlist and parasitics
 # timed flat, each mode and corner in a session of its own
@@ -426,6 +438,7 @@ power-release:
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG  ?= signoff/libourne_bf.toml
+SIGNOFF_GRADES  ?= signoff/libourne_bf.toml signoff/libourne_bf_1g25.toml
 SIGNOFF_THREADS ?= $(PNR_THREADS)
 SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final scan-flush fourstate fourstate-netlist \
                    layout-identity
@@ -438,12 +451,15 @@ layout-identity: $(SYNTH_NETLIST) $(FLOW_BUILD)/final.def $(GDS_FILE)
 	python3 flow/layout_identity.py --build build --reference $(LAYOUT_REFERENCE)
 
 # Every check of the release runs, and the target fails if any of them fails
-signoff: $(FLOW_BUILD)/final.def $(GDS_FILE) handoff
+signoff: $(FLOW_BUILD)/final.def $(GDS_FILE) handoff-grades
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/libourne_bf || { echo "FAILED: signoff run"; status=1; }; \
+	for config in $(SIGNOFF_GRADES); do \
+	  signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$$(basename $$config .toml) \
+	    || { echo "FAILED: signoff run $$config"; status=1; }; \
+	done; \
 	exit $$status
 
 # Excerpts of a whole run for runs/, from the saved log of make signoff
@@ -499,7 +515,7 @@ ci-formal:
 
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-formal
 
-.PHONY: floorplan gplace place cts route finish eco gds handoff view-check check-floorplan check-floorplan-final \
+.PHONY: floorplan gplace place cts route finish eco gds handoff handoff-1g25 handoff-grades view-check check-floorplan check-floorplan-final \
         views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates power-elaborate power-enables \
         power-timing power-baseline power-release layout-identity signoff excerpts release-compare \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci-formal ci

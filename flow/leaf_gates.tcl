@@ -5,8 +5,10 @@
 # Every clk_core flop ends behind a clock gate that drives at most
 # leaf_group_size sinks within leaf_group_span um. A gate that serves more,
 # or spread registers, is copied by region, each copy with the gate's own
-# enable. Ungated flops get a gate of the synthesis gates' cell with its
-# enable tied high. Gated and ungated leaves then pass the same kind of
+# enable. Copies are named after the gate with every character other than a
+# letter, digit or underscore replaced, since the extraction of sign-off
+# leaves nets with a dollar sign in a new name without parasitics. Ungated
+# flops get a gate of the synthesis gates' cell with its enable tied high. Gated and ungated leaves then pass the same kind of
 # stage, and their delays track across corners.
 
 set clock_net   [$block findNet clk_core]
@@ -81,9 +83,9 @@ foreach iterm [$clock_net getITerms] {
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
-    set name "[$gate getName]_region_$index"
+    set name [regsub -all {[^A-Za-z0-9_]} "[$gate getName]_region_$index" _]
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
-    set copy_net [odb::dbNet_create $block $name]
+    set copy_net [odb::dbNet_create $block ${name}_clock]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
