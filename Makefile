@@ -14,6 +14,7 @@ export CORE_PERIOD_PS
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/grade.mk
 include flow/readin.mk
 include formal/formal.mk
 include formal/datapath.mk
