@@ -3,9 +3,12 @@
 # ============================================================================
 
 GRADE_DIR     ?= build/grade
-GRADE_JOBS    ?= 4
 GRADE_SEED    ?= 1
 GRADE_TIMEOUT ?= 300
+
+# The simulator takes close to two cores a run even on one thread, so two
+# runs side by side keep to four
+GRADE_JOBS    ?= 2
 
 GRADE_SIM    = poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps --seed $(GRADE_SEED)
 GRADE_MODELS = $(MACRO_MODELS) tb/cells/icg_model.sv
