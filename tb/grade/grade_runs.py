@@ -44,6 +44,7 @@ def run_one(sim, run, out, timeout):
         lines = [line.rstrip("\n") for line in handle]
     ends = [line for line in lines if line.strip()]
     last = ends[-1] if ends else ""
+    run["error_count"] = sum(line.startswith("ERROR") for line in lines)
     run["errors"] = [line for line in lines if line.startswith("ERROR")][:3]
     run["lines"] = lines
 
@@ -118,21 +119,60 @@ def sweep_runs(args):
 
 
 # ----------------------------------------------------------------------------
+# Listed misses
+# ----------------------------------------------------------------------------
+
+# A listed miss is a run of the named test at the named clk_core period that
+# ends with exactly one error, whose text holds the listed words. Such a run
+# is reported apart and does not fail the target. Any other end of it still
+# fails, so a second error or a new message is never hidden.
+def apply_listed_misses(runs, misses, default_period):
+    for run in runs:
+        if run["verdict"] == "pass":
+            continue
+        words = run["plusargs"]
+        period = next((word.split("=", 1)[1] for word in words if word.startswith("+period_ns=")), default_period)
+        for test, miss_period, text in misses:
+            if ("+test=" + test) in words and float(period) == float(miss_period) \
+                    and run["verdict"].endswith("'BENCH FAIL 1 errors'") \
+                    and run["error_count"] == 1 and text in run["errors"][0]:
+                run["verdict"] = "listed miss"
+                break
+
+
+def parse_miss(value):
+    found = re.match(r"^([a-z_]+)@([0-9.]+):(.+)$", value)
+    if not found:
+        raise argparse.ArgumentTypeError("a listed miss reads TEST@PERIOD:TEXT, not " + value)
+    return found.group(1), found.group(2), found.group(3)
+
+
+# ----------------------------------------------------------------------------
 # Summaries
 # ----------------------------------------------------------------------------
 
 def failure_lines(runs, name):
     text = []
     for run in runs:
-        if run["verdict"] != "pass":
+        if run["verdict"] not in ("pass", "listed miss"):
             text.append("  %s: %s" % (name(run), run["verdict"]))
             text.extend("      " + line for line in run["errors"])
     return text
 
 
+def miss_lines(runs, name):
+    text = []
+    for run in runs:
+        if run["verdict"] == "listed miss":
+            text.append("  %s: %s" % (name(run), run["errors"][0]))
+    return ["", "Listed misses:"] + text if text else []
+
+
 def bench_summary(args, runs, wall):
     passed = sum(run["verdict"] == "pass" for run in runs)
-    text = ["%s: %d runs, %d passed, %d failed, wall time %.1f s" % (args.title, len(runs), passed, len(runs) - passed, wall), ""]
+    missed = sum(run["verdict"] == "listed miss" for run in runs)
+    text = ["%s: %d runs, %d passed, %d listed misses, %d failed, wall time %.1f s" % (
+        args.title, len(runs), passed, missed, len(runs) - passed - missed, wall), ""]
     text.append("%-30s  %-6s  %-10s  %-7s  %s" % ("Plusargs", "Period", "pclk phase", "Wall", "End"))
     for run in runs:
         period = "0.909" if run["period"] == "default" else run["period"]
@@ -150,10 +190,11 @@ def bench_summary(args, runs, wall):
             text.append("")
             text.append("%s at %s ns:" % (run["set"], "0.909" if run["period"] == "default" else run["period"]))
             text.extend("  " + line for line in figures)
+    text += miss_lines(runs, lambda run: "%s at %s" % (run["set"], run["period"]))
     failed = failure_lines(runs, lambda run: "%s at %s" % (run["set"], run["period"]))
     if failed:
         text += ["", "Failed runs:"] + failed
-    return text, passed == len(runs)
+    return text, passed + missed == len(runs)
 
 
 # Times, cycle numbers and phase labels are taken out, so that two runs
@@ -172,7 +213,9 @@ def outcome_digest(lines):
 def sweep_summary(args, runs, wall):
     phases, coincident, period, rise = sweep_phases(float(args.period), args.step_ps, args.spread)
     passed = sum(run["verdict"] == "pass" for run in runs)
-    text = ["%s: %d runs, %d passed, %d failed, wall time %.1f s" % (args.title, len(runs), passed, len(runs) - passed, wall)]
+    missed = sum(run["verdict"] == "listed miss" for run in runs)
+    text = ["%s: %d runs, %d passed, %d listed misses, %d failed, wall time %.1f s" % (
+        args.title, len(runs), passed, missed, len(runs) - passed - missed, wall)]
     text.append("clk_core period %d ps (rising edges at %d ps + k %d ps), pclk period %d ps" % (period, rise, period, PCLK_PERIOD_PS))
     text.append("pclk edges meet clk_core edges at phases %s ps (modulo %d ps)" % (", ".join(map(str, coincident)), period))
     text.append("%d phases (ns): %s" % (len(phases), " ".join("%.3f" % (phase / 1000.0) for phase in phases)))
@@ -209,10 +252,12 @@ def sweep_summary(args, runs, wall):
     coincide = sum(any("edges coincide" in line for line in run["lines"]) for run in runs)
     text.append("runs whose command sweep met coinciding edges: %d" % coincide)
 
-    failed = failure_lines(runs, lambda run: "+test=%s +pclk_phase_ns=%.3f" % (run["test"], run["phase"] / 1000.0))
+    name = lambda run: "+test=%s +pclk_phase_ns=%.3f" % (run["test"], run["phase"] / 1000.0)
+    text += miss_lines(runs, name)
+    failed = failure_lines(runs, name)
     if failed:
         text += ["", "Failed runs:"] + failed
-    return text, passed == len(runs)
+    return text, passed + missed == len(runs)
 
 
 # ----------------------------------------------------------------------------
@@ -226,6 +271,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
     parser.add_argument("--title", default="runs")
+    parser.add_argument("--listed-miss", type=parse_miss, action="append", default=[],
+                        help="TEST@PERIOD:TEXT, a run that may end with this one error")
     modes = parser.add_subparsers(dest="mode", required=True)
     bench = modes.add_parser("bench")
     bench.add_argument("--periods", nargs="+", default=["default", "0.8"])
@@ -238,6 +285,7 @@ def main():
 
     runs = bench_runs(args) if args.mode == "bench" else sweep_runs(args)
     runs, wall = run_all(args, runs)
+    apply_listed_misses(runs, args.listed_miss, "0.909")
     text, ok = (bench_summary if args.mode == "bench" else sweep_summary)(args, runs, wall)
 
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:

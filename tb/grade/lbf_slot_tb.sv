@@ -23,9 +23,9 @@ module lbf_slot_tb;
 
   // Bounds in clk_core cycles, and the tick spacing of D = 16 at one beat
   // every 16 cycles
-  int update_bound = 110;
-  int job_bound    = 124;
-  int slot_bound   = 256;
+  int update_bound = 107;
+  int job_bound    = 114;
+  int slot_bound   = 222;
   int tick_cycles  = 256;
 
   bit settings_read = 1'b0;
