@@ -445,8 +445,9 @@ SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final scan
                    layout-identity
 SIGNOFF_ARGS    ?=
 
-# Release 1.3.1 changes tests alone, so its layout must be that of release 1.3
-LAYOUT_REFERENCE ?= runs/layout_identity_release-1.3.txt
+# The layout of release 1.4, as its first build at 800 ps wrote it; a clean
+# rebuild must give it byte for byte
+LAYOUT_REFERENCE ?= runs/layout_identity_release-1.4.txt
 
 layout-identity: $(SYNTH_NETLIST) $(FLOW_BUILD)/final.def $(GDS_FILE)
 	python3 flow/layout_identity.py --build build --reference $(LAYOUT_REFERENCE)
