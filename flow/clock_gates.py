@@ -13,11 +13,19 @@ from pathlib import Path
 
 CLOCKS = ("clk_core", "pclk")
 TREE_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTER_CELL = re.compile(r"^(INV|CKINV)")
+TIE_CELLS = {"TIEHI": 1, "TIELO": 0}
 GATE_CELL = re.compile(r"^ICG")
+GATE_FLAVOUR = re.compile(r"^ICG\w*?(_ASAP7_)")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SYNTHESIS_GATE = re.compile(r"^clockgate\$_\d+$")
+REGION_COPY = re.compile(r"^(.+)_region_\d+$")
+TREE_COPY = re.compile(r"^clone_\d+_(.+)$")
 MACRO_CLOCK_PINS = {"rclk", "wclk"}
-KINDS = ("register file", "RTL", "synthesis")
+KINDS = ("register file", "RTL", "synthesis", "always enabled")
+ORIGINS = ("gate", "region copy", "tree copy")
+LEAF_SINKS = 12
+LEAF_SPAN = 20.0
 SINK_BINS = ((0, 0), (1, 1), (2, 4), (5, 8), (9, 12), (13, 16), (17, 64), (65, 256), (257, 1024), (1025, None))
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
 
@@ -202,6 +210,10 @@ def pin_point(layout, masters, instance, pin):
     return x / scale + local[0], y / scale + local[1]
 
 
+def sanitized(name):
+    return re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
 def analyse(label, def_path, netlist_path, masters):
     layout = read_def(def_path)
     design, inputs, instances = read_netlist(netlist_path)
@@ -214,6 +226,7 @@ def analyse(label, def_path, netlist_path, masters):
     # Connectivity
     loads = defaultdict(list)
     outputs = {}
+    drivers = {}
     for name, (master, pins) in instances.items():
         if master not in masters:
             fail(f"{netlist_path}: master {master} of {name} is in no LEF")
@@ -225,6 +238,7 @@ def analyse(label, def_path, netlist_path, masters):
                 fail(f"{netlist_path}: pin {pin} of {name} is not on {master}")
             if lef_pins[pin]["direction"] == "OUTPUT":
                 outputs[name] = net
+                drivers[net] = name
             else:
                 loads[net].append((name, pin))
 
@@ -233,33 +247,52 @@ def analyse(label, def_path, netlist_path, masters):
             return pin in MACRO_CLOCK_PINS
         return pin == "CLK" and not GATE_CELL.match(master) and not TREE_CELL.match(master)
 
+    def source(net):
+        inverted = False
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            name = drivers[net]
+            master, pins = instances[name]
+            for prefix, value in TIE_CELLS.items():
+                if master.startswith(prefix):
+                    return f"tied {value ^ inverted}"
+            if not TREE_CELL.match(master) or "A" not in pins:
+                break
+            inverted ^= bool(INVERTER_CELL.match(master))
+            net = pins["A"]
+        return f"{'inverted ' if inverted else ''}{net}"
+
     # Trace from each clock port
     sinks, buffers, gates, others = {}, {}, {}, []
     for clock in CLOCKS:
         if clock not in inputs:
             fail(f"{netlist_path}: no input port {clock}")
-        pending = [(clock, 0, ())]
+        pending = [(clock, (), (), ())]
         while pending:
-            net, depth, above = pending.pop()
+            net, stages, cells, above = pending.pop()
+            depth = sum(1 for stage in stages if stage != "gate")
             for name, pin in loads.get(net, []):
-                master = instances[name][0]
+                master, pins = instances[name]
                 if TREE_CELL.match(master):
+                    stage = "inverter" if INVERTER_CELL.match(master) else "buffer"
                     buffers[name] = (clock, depth + 1, above[-1] if above else None)
                     if name in outputs:
-                        pending.append((outputs[name], depth + 1, above))
+                        pending.append((outputs[name], stages + (stage,), cells + (master,), above))
                 elif GATE_CELL.match(master) and pin == "CLK":
                     gates[name] = {"cell": master, "clock": clock, "depth": depth,
                                    "parent": above[-1] if above else None, "output": outputs.get(name),
+                                   "enable": source(pins.get("ENA")), "scan": source(pins.get("SE")),
                                    "sinks": [], "direct": 0, "buffers": 0}
                     if name in outputs:
-                        pending.append((outputs[name], depth, above + (name,)))
+                        pending.append((outputs[name], stages + ("gate",), cells + (master,), above + (name,)))
                 elif is_sink(master, pin):
-                    sinks[(name, pin)] = (clock, depth, above, net)
+                    sinks[(name, pin)] = (clock, depth, above, net, stages, cells)
                 else:
                     others.append((name, pin, clock))
 
     # Sinks and buffers behind each gate
-    for key, (clock, depth, above, net) in sinks.items():
+    for key, (clock, depth, above, net, stages, cells) in sinks.items():
         if above:
             gate = gates[above[-1]]
             gate["sinks"].append(key)
@@ -286,17 +319,57 @@ def analyse(label, def_path, netlist_path, masters):
     for name, pin, clock in others:
         print(f"note: {label}: {clock} reaches {name}/{pin}, which is neither a tree cell nor a sink")
 
-    # Kind, unit and placement of each gate
+    # Copies by name, checked against the enables of the gate they copy
+    by_name = defaultdict(list)
+    for name in gates:
+        by_name[sanitized(name)].append(name)
+    for name, gate in gates.items():
+        gate["origin"], gate["copy_of"] = "gate", None
+        for origin, pattern in (("tree copy", TREE_COPY), ("region copy", REGION_COPY)):
+            match = pattern.match(name)
+            if match and match.group(1) in by_name:
+                found = by_name[match.group(1)]
+                if len(found) > 1:
+                    fail(f"{label}: copy {name} fits the names of {len(found)} gates ({', '.join(sorted(found))})")
+                gate["origin"], gate["copy_of"] = origin, found[0]
+                break
+    for name, gate in gates.items():
+        family, seen = name, {name}
+        while gates[family]["copy_of"]:
+            family = gates[family]["copy_of"]
+            if family in seen:
+                fail(f"{label}: gate {name} is a copy of itself through {family}")
+            seen.add(family)
+        gate["family"] = family
+        original = gates[family]
+        for key, pin in (("clock", "CLK"), ("enable", "ENA"), ("scan", "SE")):
+            if gate[key] != original[key]:
+                fail(f"{label}: {name}, by its name a copy of {family}, has {pin} on {gate[key]}, "
+                     f"where {family} has {original[key]}")
+
+    # Kind and unit of each family, placement of each gate
+    families = defaultdict(list)
+    for name, gate in gates.items():
+        families[gate["family"]].append(name)
+    for family, members in families.items():
+        family_sinks = [sink for member in members for sink in gates[member]["sinks"]]
+        if SYNTHESIS_GATE.match(family):
+            kind = "synthesis"
+        elif any(masters[instances[sink[0]][0]]["block"] for sink in family_sinks):
+            kind = "register file"
+        elif gates[family]["enable"] == "tied 1":
+            kind = "always enabled"
+        else:
+            kind = "RTL"
+        unit = common_unit([sink[0] for sink in family_sinks])
+        for member in members:
+            gates[member]["kind"] = kind
+            gates[member]["unit"] = unit
+
+    scale = layout["scale"]
     for name, gate in gates.items():
         blocks = [sink for sink in gate["sinks"] if masters[instances[sink[0]][0]]["block"]]
-        if SYNTHESIS_GATE.match(name):
-            gate["kind"] = "synthesis"
-        elif blocks:
-            gate["kind"] = "register file"
-        else:
-            gate["kind"] = "RTL"
         gate["registers"] = len(gate["sinks"]) - len(blocks)
-        gate["unit"] = common_unit([sink[0] for sink in gate["sinks"]])
         gx, gy = pin_point(layout, masters, name, "GCLK")
         points = [pin_point(layout, masters, *sink) for sink in gate["sinks"]]
         gate["point"] = (gx, gy)
@@ -306,9 +379,13 @@ def analyse(label, def_path, netlist_path, masters):
             gate["centroid"] = (cx, cy)
             gate["to_centroid"] = abs(gx - cx) + abs(gy - cy)
             gate["to_farthest"] = max(abs(gx - x) + abs(gy - y) for x, y in points)
+            origins = [layout["places"][sink[0]][1:3] for sink in gate["sinks"]]
+            xs = [x for x, _ in origins]
+            ys = [y for _, y in origins]
+            gate["span"] = (max(xs) - min(xs) + max(ys) - min(ys)) / scale
         else:
             gate["centroid"] = None
-            gate["to_centroid"] = gate["to_farthest"] = 0.0
+            gate["to_centroid"] = gate["to_farthest"] = gate["span"] = 0.0
     return {"label": label, "gates": gates, "sinks": sinks, "buffers": buffers, "others": others}
 
 
@@ -372,11 +449,27 @@ def kind_order(gate_items):
     return sorted(gate_items, key=lambda item: (KINDS.index(item[1]["kind"]), item[0]))
 
 
+def stage_text(stages):
+    runs = []
+    for stage in stages:
+        if runs and runs[-1][0] == stage:
+            runs[-1][1] += 1
+        else:
+            runs.append([stage, 1])
+    return ", ".join(stage if count == 1 else f"{count} {stage}s" for stage, count in runs) or "none"
+
+
+def leaf_kind(data, sink):
+    above = sink[2]
+    return data["gates"][above[-1]]["kind"] if above else "ungated"
+
+
 def write_report(run, layout, before, registers, out):
     gates = layout["gates"]
     labels = [layout["label"]] + ([before["label"]] if before else [])
     layouts = [layout] + ([before] if before else [])
     count = Counter(gate["kind"] for gate in gates.values())
+    origins = Counter(gate["origin"] for gate in gates.values())
     core_sinks = sum(1 for sink in layout["sinks"].values() if sink[0] == "clk_core")
     pclk_sinks = len(layout["sinks"]) - core_sinks
 
@@ -394,16 +487,28 @@ def write_report(run, layout, before, registers, out):
 
     # Gates by kind
     lines += section(1, "Gates")
-    compared = f", against {len(before['gates'])} on the layout of {before['label']}" if before else ""
+    copied = ""
+    if origins["region copy"] or origins["tree copy"]:
+        copied = (f", {origins['region copy']} of them copies by region and {origins['tree copy']} copies "
+                  f"made by the tree builder")
+    compared = f", against {len(before['gates'])} on the layout of run {before['label']}" if before else ""
     lines += [
-        f"The layout of {layout['label']} has {len(gates)} clock gates on ``clk_core`` and ``pclk``{compared}. "
-        f"Its clock trees reach {core_sinks} ``clk_core`` sinks and {pclk_sinks} ``pclk`` sinks, a sink being a "
-        f"flop clock pin or a register-file ``rclk`` or ``wclk`` pin. A gate is taken as a synthesis gate when "
-        f"synthesis named it ``clockgate$_N`` in place of a register's enable multiplexer, and as a register-file "
-        f"gate when it drives a register-file clock pin. The other gates are those of the RTL. Each gate's sinks "
-        f"are those reached from its GCLK pin through buffers, up to the next gate, if any.",
+        f"The layout of run {layout['label']} has {len(gates)} clock gates on ``clk_core`` and ``pclk``{copied}"
+        f"{compared}. Its clock trees reach {core_sinks} ``clk_core`` sinks and {pclk_sinks} ``pclk`` sinks, a "
+        f"sink being a flop clock pin or a register-file ``rclk`` or ``wclk`` pin.",
         "",
-        "The gates of each kind and clock are counted in the following table.",
+        "A gate is taken as a synthesis gate when synthesis named it ``clockgate$_N`` in place of a register's "
+        "enable multiplexer, as a register-file gate when it drives a register-file clock pin, and as an "
+        "always-enabled gate when its enable is tied high. The other gates are those of the RTL. A copy is named "
+        "after the gate it copies, with every character other than a letter, digit or underscore replaced by an "
+        "underscore. A copy by region ends in ``_region_N``, and the tree builder puts ``clone_N_`` in front of the "
+        "name of a gate it copies. A copy is counted with the gate it copies. Its clock must be the gate's, and "
+        "its enable and scan enable must come from the same net or tie cell as the gate's, through buffers and "
+        "inverters. Each gate's sinks are those reached from its GCLK pin through buffers, up to the next gate, "
+        "if any.",
+        "",
+        "The gates of each kind and clock are counted in the following table, with their copies in columns of "
+        "their own.",
         "",
     ]
     rows = []
@@ -412,20 +517,47 @@ def write_report(run, layout, before, registers, out):
             row = [kind, clock]
             for data in layouts:
                 chosen = [gate for gate in data["gates"].values() if gate["kind"] == kind and gate["clock"] == clock]
-                row += [len(chosen), sum(len(gate["sinks"]) for gate in chosen)]
-            if any(row[2::2]):
+                row += [sum(1 for gate in chosen if gate["origin"] == origin) for origin in ORIGINS]
+                row.append(sum(len(gate["sinks"]) for gate in chosen))
+            if any(row[2:]):
                 rows.append(row)
     headers = ["Kind", "Clock"]
     for name in labels:
-        headers += [f"Gates, {name}", f"Sinks, {name}"]
-    lines += table(headers, rows, "ll" + "rr" * len(layouts))
+        headers += [f"Gates, {name}", f"Region copies, {name}", f"Tree copies, {name}", f"Sinks, {name}"]
+    lines += table(headers, rows, "ll" + "rrrr" * len(layouts))
+
+    families = defaultdict(list)
+    for gate in gates.values():
+        families[gate["family"]].append(gate)
+    most = sorted((family for family, members in families.items() if len(members) > 1),
+                  key=lambda family: (-len(families[family]), family))[:8]
+    if most:
+        copied_gates = {origin: len({gate["copy_of"] for gate in gates.values() if gate["origin"] == origin})
+                        for origin in ORIGINS[1:]}
+        lines += [
+            f"The {origins['region copy']} copies by region were made of {copied_gates['region copy']} gates, and "
+            f"the tree builder made its {origins['tree copy']} copies of {copied_gates['tree copy']} gates and "
+            f"copies. The gates with the most copies are listed in the following table.",
+            "",
+        ]
+        rows = []
+        for family in most:
+            members = families[family]
+            member_origins = Counter(gate["origin"] for gate in members)
+            rows.append([f"``{family}``", gates[family]["kind"], gates[family]["clock"],
+                         member_origins["region copy"], member_origins["tree copy"],
+                         sum(len(gate["sinks"]) for gate in members),
+                         max(len(gate["sinks"]) for gate in members)])
+        lines += table(["Gate", "Kind", "Clock", "Region copies", "Tree copies", "Sinks", "Most on one gate"],
+                       rows, "lllrrrr")
 
     # Gates by unit
     lines += [
-        "The unit of a gate is the instance prefix common to the registers behind it. The gates of each unit are "
-        "listed in the following table, with the registers and register-file clock pins behind them. "
-        "The distances run from the gate's GCLK pin to the centroid of its sinks' clock pins and to its farthest "
-        "sink, Manhattan, in um, and are given as median, 90th percentile and maximum over the unit's gates.",
+        "The unit of a gate is the instance prefix common to the registers behind it and its copies. The gates "
+        "of each unit are listed in the following table, with their copies and the registers and register-file "
+        "clock pins behind them. The distances run from the GCLK pin of a gate or copy to the centroid of its "
+        "sinks' clock pins and to its farthest sink, Manhattan, in um, and are given as median, 90th percentile "
+        "and maximum over the unit's gates and copies.",
         "",
     ]
     units = defaultdict(list)
@@ -434,12 +566,15 @@ def write_report(run, layout, before, registers, out):
     rows = []
     for kind, unit, clock in sorted(units, key=lambda key: (KINDS.index(key[0]), key[1], key[2])):
         chosen = units[(kind, unit, clock)]
-        rows.append([kind, unit, clock, len(chosen), sum(gate["registers"] for gate in chosen),
-                     sum(len(gate["sinks"]) - gate["registers"] for gate in chosen),
-                     *spread([gate["to_centroid"] for gate in chosen]),
-                     *spread([gate["to_farthest"] for gate in chosen])])
-    lines += table(["Kind", "Unit", "Clock", "Gates", "Registers", "Register-file pins", "Centroid median", "p90",
-                    "max", "Farthest median", "p90", "max"], rows, "lllrrrrrrrrr")
+        rows.append([kind, unit, clock]
+                    + [sum(1 for gate in chosen if gate["origin"] == origin) for origin in ORIGINS]
+                    + [sum(gate["registers"] for gate in chosen),
+                       sum(len(gate["sinks"]) - gate["registers"] for gate in chosen),
+                       *spread([gate["to_centroid"] for gate in chosen]),
+                       *spread([gate["to_farthest"] for gate in chosen])])
+    lines += table(["Kind", "Unit", "Clock", "Gates", "Region copies", "Tree copies", "Registers",
+                    "Register-file pins", "Centroid median", "p90", "max", "Farthest median", "p90", "max"],
+                   rows, "lllrrrrrrrrrrr")
 
     if registers:
         listed = sum(len(names) for names in registers.values())
@@ -449,29 +584,40 @@ def write_report(run, layout, before, registers, out):
                 sink = layout["sinks"].get((name, "CLK"))
                 if sink is None:
                     where["not in the layout"] += 1
-                elif sink[2] and sink[2][-1] == gate_name:
-                    where["behind the same gate"] += 1
-                elif sink[2]:
-                    where["behind another gate"] += 1
-                else:
+                    continue
+                if not sink[2]:
                     where["ungated"] += 1
+                    continue
+                gate = gates[sink[2][-1]]
+                if gate["family"] != gate_name:
+                    where[f"behind another {gate['kind']} gate"] += 1
+                elif gate["origin"] == "gate":
+                    where["behind the same gate"] += 1
+                else:
+                    where[f"behind a {gate['origin']} of it"] += 1
+        same_family = sum(where[key] for key in ("behind the same gate", "behind a region copy of it",
+                                             "behind a tree copy of it"))
+        copies_text = ""
+        if same_family != where["behind the same gate"]:
+            copies_text = " or one of its copies"
         lines += [
             f"The synthesis register record lists {listed} registers behind {len(registers)} gates, and "
-            f"{where['behind the same gate']} of them are behind the same gate in the layout.",
+            f"{same_family} of them are behind the same gate{copies_text} in the layout.",
             "",
         ]
-        if where["behind the same gate"] != listed:
-            lines += ["The other registers of the record are counted in the following table.", ""]
-            order = ["behind another gate", "ungated", "not in the layout"]
-            lines += table(["In the layout", "Registers"], [[key, where[key]] for key in order], "lr")
+        if same_family != listed or copies_text:
+            lines += ["Where the registers of the record are in the layout is counted in the following table.", ""]
+            order = ["behind the same gate", "behind a region copy of it", "behind a tree copy of it"]
+            order += [f"behind another {kind} gate" for kind in KINDS] + ["ungated", "not in the layout"]
+            lines += table(["In the layout", "Registers"], [[key, where[key]] for key in order if where[key]], "lr")
 
     # Fanout
     present = [kind for kind in KINDS if count[kind]]
     lines += section(2, "Fanout")
     lines += [
         "A gate's sinks are direct when they sit on its GCLK net, and buffered when the tree builder put buffers "
-        "between the gate and them. The fanout of each kind is summarized in the following table, with the "
-        "smallest, median and largest number of sinks per gate.",
+        "between the gate and them. The fanout of each kind is summarized in the following table, copies "
+        "included, with the smallest, median and largest number of sinks per gate.",
         "",
     ]
     rows = []
@@ -486,8 +632,33 @@ def write_report(run, layout, before, registers, out):
                      sum(gate["buffers"] for gate in chosen)])
     lines += table(["Kind", "Gates", "Min", "Median", "Max", "Direct", "Buffered", "Gates with buffers",
                     "Buffers below"], rows, "lrrrrrrrr")
+
     lines += [
-        "The cells of the gates are counted by kind in the following table.",
+        f"The leaves of ``clk_core`` are meant to end in gates that drive at most {LEAF_SINKS} sinks within a "
+        f"span of {LEAF_SPAN:g} um. The span of a gate is the width plus the height of the box around the origins "
+        f"of its sink cells, which is how the leaves were grouped. The ``clk_core`` gates and copies are measured "
+        f"against these limits in the following table, the spans in um.",
+        "",
+    ]
+    rows = []
+    for data in layouts:
+        for kind in KINDS:
+            chosen = [gate for gate in data["gates"].values() if gate["kind"] == kind and gate["clock"] == "clk_core"]
+            if chosen:
+                spans = [gate["span"] for gate in chosen]
+                rows.append([data["label"], kind, len(chosen), max(len(gate["sinks"]) for gate in chosen),
+                             sum(1 for gate in chosen if len(gate["sinks"]) > LEAF_SINKS), *spread(spans),
+                             sum(1 for span in spans if span > LEAF_SPAN)])
+    lines += table(["Layout", "Kind", "Gates", "Most sinks", f"Over {LEAF_SINKS} sinks", "Span median", "p90",
+                    "max", f"Over {LEAF_SPAN:g} um"], rows, "llrrrrrrr")
+    over = sorted((name, gate) for name, gate in gates.items()
+                  if gate["clock"] == "clk_core" and (gate["span"] > LEAF_SPAN or len(gate["sinks"]) > LEAF_SINKS))
+    if over and len(over) <= 10:
+        listed = ", ".join(f"``{name}`` ({len(gate['sinks'])} sinks, {gate['span']:.2f} um)" for name, gate in over)
+        lines += [f"The ``clk_core`` gates of run {layout['label']} over a limit are {listed}.", ""]
+
+    lines += [
+        "The cells of the gates and copies are counted by kind in the following table.",
         "",
     ]
     cells = Counter((gate["cell"], gate["kind"]) for gate in gates.values())
@@ -495,7 +666,7 @@ def write_report(run, layout, before, registers, out):
     rows = [[cell] + [cells[(cell, kind)] for kind in present] for cell in names]
     lines += table(["Cell"] + list(present), rows, "l" + "r" * len(present))
     lines += [
-        "The gates are counted by their direct and their buffered sinks in the following table.",
+        "The gates and copies are counted by their direct and their buffered sinks in the following table.",
         "",
     ]
     rows = []
@@ -515,18 +686,21 @@ def write_report(run, layout, before, registers, out):
     # Placement
     lines += section(3, "Placement")
     lines += [
-        "The distances of section 1 are summarized by kind in the following table, in um.",
+        "The distances of section 1 are summarized by kind in the following table, in um, for the gates and "
+        "their copies apart.",
         "",
     ]
     rows = []
     for data in layouts:
         for kind in KINDS:
-            chosen = [gate for gate in data["gates"].values() if gate["kind"] == kind]
-            if chosen:
-                rows.append([data["label"], kind, len(chosen), *spread([gate["to_centroid"] for gate in chosen]),
-                             *spread([gate["to_farthest"] for gate in chosen])])
-    lines += table(["Layout", "Kind", "Gates", "Centroid median", "p90", "max", "Farthest median", "p90", "max"],
-                   rows, "llrrrrrrr")
+            for origin in ORIGINS:
+                chosen = [gate for gate in data["gates"].values() if gate["kind"] == kind and gate["origin"] == origin]
+                if chosen:
+                    rows.append([data["label"], kind, origin, len(chosen),
+                                 *spread([gate["to_centroid"] for gate in chosen]),
+                                 *spread([gate["to_farthest"] for gate in chosen])])
+    lines += table(["Layout", "Kind", "Made as", "Gates", "Centroid median", "p90", "max", "Farthest median",
+                    "p90", "max"], rows, "lllrrrrrrr")
     buffered = [gate["to_farthest"] for gate in gates.values() if gate["kind"] == "synthesis" and gate["buffers"]]
     plain = [gate["to_farthest"] for gate in gates.values() if gate["kind"] == "synthesis" and not gate["buffers"]]
     if buffered and plain:
@@ -537,36 +711,57 @@ def write_report(run, layout, before, registers, out):
             "",
         ]
     lines += [
-        "The ten gates farthest from the centroid of their sinks are listed in the following table. The "
-        "positions are in um.",
+        "The ten gates and copies farthest from the centroid of their sinks are listed in the following table. "
+        "The positions are in um.",
         "",
     ]
     worst = sorted(gates.items(), key=lambda item: (-item[1]["to_centroid"], item[0]))[:10]
-    rows = [[f"``{name}``", gate["kind"], gate["unit"], len(gate["sinks"]), f"{gate['to_centroid']:.1f}",
-             f"{gate['to_farthest']:.1f}", "{:.1f}, {:.1f}".format(*gate["point"]),
+    rows = [[f"``{name}``", gate["kind"], gate["unit"], gate["clock"], len(gate["sinks"]),
+             f"{gate['to_centroid']:.1f}", f"{gate['to_farthest']:.1f}", "{:.1f}, {:.1f}".format(*gate["point"]),
              "{:.1f}, {:.1f}".format(*gate["centroid"])] for name, gate in worst]
-    lines += table(["Gate", "Kind", "Unit", "Sinks", "Centroid", "Farthest", "Gate at", "Centroid at"],
-                   rows, "lllrrrll")
+    lines += table(["Gate", "Kind", "Unit", "Clock", "Sinks", "Centroid", "Farthest", "Gate at", "Centroid at"],
+                   rows, "llllrrrll")
 
     # Tree levels
     lines += section(4, "Tree levels")
     lines += [
-        "The level of a ``clk_core`` sink is the number of buffers and inverters between the clock port and the "
-        "sink, clock gates not counted. The sinks of each level are counted in the following table, apart by "
-        "the number of clock gates on their path.",
+        "The stages of a ``clk_core`` sink are the buffers, inverters and clock gates on its path from the clock "
+        "port, in order. The sinks of each layout are counted in the following table by the kind of the gate in "
+        "front of them, or as ungated, and by their stages.",
         "",
     ]
-    histograms = [Counter((sink[1], len(sink[2])) for sink in data["sinks"].values() if sink[0] == "clk_core")
-                  for data in layouts]
-    columns = [(index, passed) for index, histogram in enumerate(histograms)
-               for passed in sorted({key[1] for key in histogram})]
-    levels = sorted({key[0] for histogram in histograms for key in histogram})
-    rows = [[level] + [histograms[index][(level, passed)] for index, passed in columns] for level in levels]
-    rows.append(["all"] + [sum(value for key, value in histograms[index].items() if key[1] == passed)
-                           for index, passed in columns])
-    headers = ["Buffers"] + [f"{labels[index]}, {passed} gate{'' if passed == 1 else 's'}"
-                             for index, passed in columns]
-    lines += table(headers, rows, "r" * (1 + len(columns)))
+    rows = []
+    for data in layouts:
+        paths = Counter((leaf_kind(data, sink), stage_text(sink[4]))
+                        for sink in data["sinks"].values() if sink[0] == "clk_core")
+        for leaf, stages in sorted(paths, key=lambda key: ((KINDS + ("ungated",)).index(key[0]), key[1])):
+            rows.append([data["label"], leaf, stages, paths[(leaf, stages)]])
+    lines += table(["Layout", "Leaf", "Stages", "Sinks"], rows, "lllr")
+    patterns = {stage_text(sink[4]) for sink in layout["sinks"].values() if sink[0] == "clk_core"}
+    kinds = {leaf_kind(layout, sink) for sink in layout["sinks"].values() if sink[0] == "clk_core"}
+    if len(patterns) == 1:
+        lines += [f"Every ``clk_core`` sink of run {layout['label']} passes the same stages ({patterns.pop()}), "
+                  f"whatever the kind of its gate.", ""]
+    else:
+        lines += [f"The ``clk_core`` sinks of run {layout['label']} pass {len(patterns)} different sequences of "
+                  f"stages behind {len(kinds)} kinds of leaf.", ""]
+
+    lines += [
+        f"The cells of each stage are counted in the following table for the ``clk_core`` sinks of run "
+        f"{layout['label']}, by the kind of the gate in front of them. The clock gates are counted by threshold "
+        f"voltage.",
+        "",
+    ]
+    stage_cells = Counter()
+    for sink in layout["sinks"].values():
+        if sink[0] == "clk_core":
+            for index, cell in enumerate(sink[5], 1):
+                stage_cells[(index, GATE_FLAVOUR.sub(r"ICG*\1", cell), leaf_kind(layout, sink))] += 1
+    leaves = [kind for kind in KINDS + ("ungated",) if any(key[2] == kind for key in stage_cells)]
+    rows = [[index, cell] + [stage_cells[(index, cell, kind)] for kind in leaves]
+            for index, cell in sorted({key[:2] for key in stage_cells})]
+    lines += table(["Stage", "Cell"] + leaves, rows, "rl" + "r" * len(leaves))
+
     lines += [
         "A buffer below a gate stops with it. The clock buffers of each tree are counted in the following table "
         "by the kind of the nearest gate above them.",
@@ -580,13 +775,13 @@ def write_report(run, layout, before, registers, out):
             rows.append([data["label"], clock, len(chosen), sum(1 for buffer in chosen if not buffer[2])]
                         + [below[kind] for kind in KINDS])
     lines += table(["Layout", "Clock", "Buffers", "Above every gate"] + [f"Below {kind}" for kind in KINDS],
-                   rows, "llrrrrr")
+                   rows, "llrr" + "r" * len(KINDS))
 
     # Gates in the tree
     lines += section(5, "Gates in the tree")
     lines += [
-        "The depth of a gate is the number of buffers between the clock port and its CLK pin. The gates of each "
-        "kind are counted by depth in the following table.",
+        "The depth of a gate is the number of buffers between the clock port and its CLK pin. The gates and "
+        "copies of each kind are counted by depth in the following table.",
         "",
     ]
     columns = [(data, kind) for data in layouts for kind in KINDS
@@ -597,32 +792,35 @@ def write_report(run, layout, before, registers, out):
     lines += table(["Depth"] + [f"{kind}, {data['label']}" for data, kind in columns], rows, "r" * (1 + len(columns)))
     nested = sum(1 for gate in gates.values() if gate["parent"])
     if nested:
-        lines += [f"Of the gates of {layout['label']}, {nested} sit below another gate.", ""]
+        lines += [f"Of the gates of run {layout['label']}, {nested} sit below another gate.", ""]
     else:
-        lines += [f"No gate of {layout['label']} sits below another gate.", ""]
+        lines += [f"No gate of run {layout['label']} sits below another gate.", ""]
 
     # Checks
     lines += section(6, "Checks")
     lines += [
-        "Every gate of " + " and ".join(labels) + " reaches at least one sink, and every flop and register-file "
-        "clock pin is reached from ``clk_core`` or ``pclk``. The script stops without a report when a gate drives "
-        "nothing or a sink can't be traced back to a clock port.",
+        "Every gate of run " + " and run ".join(labels) + " reaches at least one sink, every flop and "
+        "register-file clock pin is reached from ``clk_core`` or ``pclk``, and every copy has the clock, enable "
+        "and scan enable of the gate it copies. The script stops without a report when a gate drives nothing, a "
+        "sink can't be traced back to a clock port, or a copy's clock, enable or scan enable differs from its "
+        "gate's.",
         "",
     ]
     for data in layouts:
         if data["others"]:
-            lines += [f"On {data['label']}, the clock trees also reach {len(data['others'])} pins that are neither "
-                      f"tree cells nor sinks.", ""]
+            lines += [f"On run {data['label']}, the clock trees also reach {len(data['others'])} pins that are "
+                      f"neither tree cells nor sinks.", ""]
 
     Path(out).parent.mkdir(parents=True, exist_ok=True)
     Path(out).write_text("\n".join(lines).rstrip() + "\n")
 
 
 def write_gate_list(layout, path):
-    lines = ["gate\tkind\tunit\tclock\tx\ty\tsinks\tdepth"]
+    lines = ["gate\tkind\tunit\tclock\tx\ty\tsinks\tdepth\torigin\tcopy_of"]
     for name, gate in kind_order(layout["gates"].items()):
         lines.append(f"{name}\t{gate['kind']}\t{gate['unit']}\t{gate['clock']}\t{gate['point'][0]:.3f}\t"
-                     f"{gate['point'][1]:.3f}\t{len(gate['sinks'])}\t{gate['depth']}")
+                     f"{gate['point'][1]:.3f}\t{len(gate['sinks'])}\t{gate['depth']}\t{gate['origin']}\t"
+                     f"{gate['copy_of'] or '-'}")
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -656,7 +854,9 @@ def main():
         write_gate_list(layout, arguments.gates)
     count = Counter(gate["kind"] for gate in layout["gates"].values())
     summary = ", ".join(f"{count[kind]} {kind}" for kind in KINDS)
-    print(f"CLOCK GATES WRITTEN: {arguments.out}, {len(layout['gates'])} gates ({summary}) on {arguments.def_file}")
+    copies = sum(1 for gate in layout["gates"].values() if gate["copy_of"])
+    print(f"CLOCK GATES WRITTEN: {arguments.out}, {len(layout['gates'])} gates ({summary}; {copies} copies) "
+          f"on {arguments.def_file}")
     return 0
 
 

@@ -55,10 +55,11 @@ if {$picture_view eq "gates"} {
   set list_file [open $gate_list]
   gets $list_file
   while {[gets $list_file line] >= 0} {
-    lassign [split $line \t] name kind unit clock x y
+    lassign [split $line \t] name kind unit clock x y sinks depth origin
     if {$clock eq "clk_core"} {
-      lappend gate_marks [list $kind $x $y]
-      dict incr gate_counts $kind
+      set mark "$kind [expr {$origin eq "gate" ? "gate" : "copy"}]"
+      lappend gate_marks [list $mark $x $y]
+      dict incr gate_counts $mark
     }
   }
   close $list_file
@@ -67,9 +68,20 @@ if {$picture_view eq "gates"} {
   set die_right [ord::dbu_to_microns [$die xMax]]
   set die_top   [ord::dbu_to_microns [$die yMax]]
   set gate_style [dict create \
-    "register file" [list "#40ff40" 22 "\u25a0"] \
-    RTL             [list "#ff8c00" 22 "\u25c6"] \
-    synthesis       [list "#ffffff"  9 "+"]]
+    "register file gate"  [list "#40ff40" 22 "\u25a0"] \
+    "RTL gate"            [list "#ff8c00" 22 "\u25c6"] \
+    "synthesis gate"      [list "#ffffff"  9 "+"] \
+    "always enabled gate" [list "#ff4040" 10 "\u25b2"] \
+    "register file copy"  [list "#40ff40"  8 "\u2022"] \
+    "RTL copy"            [list "#ff8c00"  8 "\u2022"] \
+    "synthesis copy"      [list "#b0b0b0"  8 "\u2022"] \
+    "always enabled copy" [list "#ff4040"  8 "\u2022"]]
+  foreach mark [dict keys $gate_counts] {
+    if {![dict exists $gate_style $mark]} {
+      puts "PICTURE FAILED: no marker for a clk_core $mark in $gate_list"
+      exit 1
+    }
+  }
 }
 
 # Macros and pins over the placement density in 2 um bins, which stays
@@ -99,23 +111,32 @@ proc draw_picture {path view} {
     foreach net $::tree_nets {
       gui::focus_net $net
     }
-    foreach mark $::gate_marks {
-      lassign $mark kind x y
-      lassign [dict get $::gate_style $kind] colour size glyph
-      add_label -position [list $x $y] -color $colour -size $size $glyph
-    }
-
-    # Legend in a band under the die
-    set x 4
-    dict for {kind style} $::gate_style {
-      if {[dict exists $::gate_counts $kind]} {
-        lassign $style colour size glyph
-        add_label -position [list $x -5] -anchor "left center" -color $colour -size 14 \
-          "$glyph [string map {" " -} $kind] gate ([dict get $::gate_counts $kind])"
-        set x [expr {$x + 55}]
+    # Copies first, so that the gates they copy stay on top
+    foreach role {copy gate} {
+      foreach mark $::gate_marks {
+        lassign $mark name x y
+        if {[lindex $name end] eq $role} {
+          lassign [dict get $::gate_style $name] colour size glyph
+          add_label -position [list $x $y] -color $colour -size $size $glyph
+        }
       }
     }
-    save_image -area [list -2 -10 [expr {$::die_right + 2}] [expr {$::die_top + 2.5}]] -width 900 $path
+
+    # Legend in two rows under the die, gates above copies
+    set row_x [dict create gate 4 copy 4]
+    set row_y [dict create gate -5 copy -11]
+    dict for {name style} $::gate_style {
+      if {[dict exists $::gate_counts $name]} {
+        lassign $style colour size glyph
+        set role [lindex $name end]
+        set text [string map {"register file" register-file "always enabled" always-enabled} $name]
+        set text "$glyph $text ([dict get $::gate_counts $name])"
+        add_label -position [list [dict get $row_x $role] [dict get $row_y $role]] -anchor "left center" \
+          -color $colour -size 12 $text
+        dict incr row_x $role [expr {int(ceil(1.7 * [string length $text])) + 6}]
+      }
+    }
+    save_image -area [list -2 -16 [expr {$::die_right + 2}] [expr {$::die_top + 2.5}]] -width 900 $path
     return
   } elseif {$view eq "floorplan"} {
     gui::set_heatmap Placement GridX 2
