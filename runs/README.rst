@@ -173,7 +173,7 @@ drc-1.3.1-sN      db07925        extra DRC draws on the build of             rel
                                  216 windows with the earlier draws
 ci-1.3.1          5c1015d        ``make ci`` on a clean clone with an        release_1.3.1.rst
                                  empty HOME: passed in 42 min
-grade-g4          264b2d8        ``make clock-gates`` and ``make             clock_gates.rst
+gates-1.4         cdd7386        ``make clock-gates`` and ``make             clock_gates.rst
                                  picture-gates`` on the build of grade-g4
                                  (layout of 9905dc4), against
                                  release-1.3.1
