@@ -515,9 +515,16 @@ ci-formal:
 	$(MAKE) -j 3 prove-survivor2-s3-12 prove-survivor2-s4-26 prove-survivor2-sched-lane
 	$(MAKE) -j 3 prove-survivors2-check
 
-ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-formal
+# The 1.25 GHz grade: the testbench at both periods, the phase sweeps, the
+# slot bound with its broken copies, and the grade's own sign-off of the
+# testbench, whose one pending row ends it OPEN
+ci-grade:
+	$(MAKE) grade-bench grade-sweeps slot-bound slot-bound-check
+	signoff run signoff/libourne_bf_1g25.toml --only lock,design,bench --out build/signoff-ci-1g25
 
-.PHONY: floorplan gplace place cts route finish eco gds handoff handoff-1g25 handoff-grades view-check check-floorplan check-floorplan-final \
+ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-formal ci-grade
+
+.PHONY: floorplan gplace place cts route finish eco gds handoff handoff-1g25 handoff-grades ci-grade view-check check-floorplan check-floorplan-final \
         views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates power-elaborate power-enables \
         power-timing power-baseline power-release layout-identity signoff excerpts release-compare \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci-formal ci
