@@ -2641,3 +2641,278 @@ Mutants in the new logic            the sign-off mutation check of release
                                     gate-level runs of the patched bench
                                     passed
 ==================================  ==========================================
+
+9. The 1.25 GHz grade
+=====================
+
+Release 1.4 runs the same block at a ``clk_core`` period of 0.800 ns beside
+0.909 ns. The RTL keeps every latency and the schedule, so the testbench and
+its cases are unchanged, and the grade is verified by running them at both
+periods. At 0.800 ns a ``pclk`` period of 4.000 ns is exactly five
+``clk_core`` periods, so the two clocks keep one relative phase for a whole
+run. The phase sweeps of section 9.2 therefore step that phase from run to
+run. A separate testbench checks the length of the slot at D = 16 against
+the bounds of the specification (sections 3.3 and 11).
+
+The runs were made with the targets of ``tools/grade.mk`` on commit
+b0db26e, in the simulator, on a machine with other jobs on it. Each run
+builds and runs the testbench on one thread, and two runs go side by side,
+because a run takes close to two cores.
+A run passes only when it exits with 0 and its last line is the pass line of
+the testbench, so a crash, a build error, a missing last line and a time-out
+(300 s by default) all fail. A run that section 9.5 lists as a miss passes
+the target only where it ends with that one error and no other. The runs
+are named in the following table.
+
+==================  ======================  =========  ===========================
+Run                 Command                 Wall time  Result
+==================  ======================  =========  ===========================
+grade-bench-3       ``make grade-bench``    9.9 s      23 of 24 runs passed, 1
+                                                       listed miss
+grade-sweeps-3      ``make grade-sweeps``   66.5 s     129 of 172 runs passed, 43
+                                                       listed misses
+slot-bound-3        ``make slot-bound``     under 1 s  passed at both periods
+slot-bound-check-3  ``make                  under 2 s  passed, both copies failed
+                    slot-bound-check``                 the bounds
+==================  ======================  =========  ===========================
+
+Every listed miss of grade-bench-3 and grade-sweeps-3 is a ``commits`` run
+at 0.800 ns, which ends with ``BENCH FAIL 1 errors`` for the reason given in
+section 9.5. The first runs of these targets (grade-bench-1, grade-sweeps-1),
+made before the miss was listed, gave the same outcomes and failed.
+
+9.1 Runs at both periods
+------------------------
+
+Target ``grade-bench`` runs the twelve sign-off runs (``bench`` plusargs of
+``design.json``) at the default period of 0.909 ns and at
+``+period_ns=0.8``, each at the ``pclk`` phase that the testbench derives
+from its name. The outcomes of grade-bench-3 are given in the following
+table.
+
+================================  ==========  ==========  ==========  ==========
+Plusargs                          ``pclk``    0.909 ns    0.800 ns    Longest
+                                  phase (ns)                          run
+================================  ==========  ==========  ==========  ==========
+``+test=workload``                3.094       pass        pass        0.9 s
+``+test=swap_edges +spacing=16``  2.200       pass        pass        0.5 s
+``+test=swap_edges +spacing=18``  2.462       pass        pass        0.5 s
+``+test=window``                  0.408       pass        pass        0.7 s
+``+test=window_long``             0.331       pass        pass        2.0 s
+``+test=reseed``                  0.058       pass        pass        1.0 s
+``+test=silent``                  0.325       pass        pass        0.9 s
+``+test=saturation``              2.712       pass        pass        0.5 s
+``+test=commits``                 1.790       pass        miss        0.8 s
+``+test=reset_core``              2.330       pass        pass        1.0 s
+``+test=reset_apb``               0.462       pass        pass        0.9 s
+``+test=reset_both``              2.395       pass        pass        0.8 s
+================================  ==========  ==========  ==========  ==========
+
+The workload run printed the same figures at both periods: ``sample_cycles``
+16, ``latency_min_cycles`` and ``latency_max_cycles`` 25, ``update_cycles``
+107 and ``lanes`` 2. The ``commits`` run at 0.800 ns ended with::
+
+    handshake sweep: commit requests met 1 of 8 clk_core phases, command requests 1
+    ERROR at 110795.790 ns, clk_core cycle 138495, pclk cycle 27699: handshake sweep: requests met 1 and 1 clk_core phases, expected 5 or more
+    BENCH FAIL 1 errors
+
+Every other check of that run passed. In run grade-verilator-1 the
+testbench was built by hand from the sign-off's Verilator command line at
+``-O1``, on the same sources with the project's register-file and
+clock-gate models. It ended
+the same run with the same line at the same time and cycle, and did the same
+at ``+pclk_phase_ns=0.4`` as the simulator did in grade-sweeps-1. The
+sign-off of the grade runs the same testbench in Verilator, and its
+``commits`` run ends there with this error too, so the run stands as a
+pending row of the grade's configuration (``tb/pending``).
+
+9.2 Phase sweeps at 0.800 ns
+----------------------------
+
+The testbench starts ``clk_core`` with its first rising edge at 0.400 ns and
+``pclk`` with a rising edge at ``+pclk_phase_ns``. Half a ``pclk`` period is
+2.5 ``clk_core`` periods, so the falling ``pclk`` edges lie half a
+``clk_core`` period from the rising ones, and the edges of the two clocks
+meet only where the phase is a multiple of 0.400 ns. At 0.400 ns (modulo
+0.800 ns) the rising edges meet, and at 0 the rising ``pclk`` edge meets the
+falling ``clk_core`` edge and the falling ``pclk`` edge the rising one. The
+RTL has no delays, so a run depends on the phase within the ``clk_core``
+period only through the order of the edges. That order changes only at
+these two points, which leaves four cases: the two points and the two
+intervals between them.
+
+Target ``grade-sweeps`` runs ``+test=reset_core``, ``reset_apb``,
+``reset_both`` and ``commits`` at ``+period_ns=0.8`` over 43 phases. The
+phases are given in the following table.
+
+=============================  ==============================================
+Phases (ns)                    Purpose
+=============================  ==============================================
+0 to 0.775 in steps of 0.025   every position within one ``clk_core`` period,
+                               15 in each interval and both meeting points
+0.001, 0.399, 0.401, 0.799     1 ps either side of each meeting point
+0.95, 1.2, 1.75, 2.4, 2.9,     ``pclk`` later by one to four whole
+3.45, 3.999                    ``clk_core`` periods against the sequence of
+                               the run, with both meeting points (1.2 and 2.4)
+                               and 1 ps before one (3.999)
+=============================  ==============================================
+
+The phase of the testbench is the time of the first ``pclk`` edge, not only
+its place within a ``clk_core`` period. A phase one ``clk_core`` period later
+gives the same order of edges but moves every step timed in ``pclk`` cycles
+one cycle later against the steps timed in ``clk_core`` cycles, so the seven
+spread phases cover that too.
+
+The outcomes of grade-sweeps-3 are given in the following table. Two runs
+are counted as one outcome where their logs are equal once times, cycle
+numbers and the handshake phase labels are left out.
+
+==============  ====  ======  ========  ===========  =========================================
+Run             Runs  Passed  Outcomes  Longest run  Phases of each outcome (ns)
+==============  ====  ======  ========  ===========  =========================================
+``reset_core``  43    43      3         1.0 s        0 and 0.401 to 0.799, with 2.4, 2.9 and
+                                                     3.999; 0.001 to 0.399, with 0.95, 1.75
+                                                     and 3.45; 0.4 and 1.2
+``reset_apb``   43    43      1         1.1 s        all
+``reset_both``  43    43      1         0.8 s        all
+``commits``     43    0       2         0.9 s        0 and 0.4 to 0.799, with 1.2, 2.4, 2.9
+                                                     and 3.999; 0.001 to 0.399, with 0.95,
+                                                     1.75 and 3.45
+==============  ====  ======  ========  ===========  =========================================
+
+Every ``commits`` run is a listed miss, with every check but the phase count
+passing. The outcomes fall exactly into the cases above. In ``reset_core`` the window
+read sweep completed 27 reads from 0.001 to 0.400 ns and 26 at the other
+phases of the period. Where the rising edges meet (0.4 and 1.2 ns) the
+command sweep met a ``pclk`` edge at the same instant as the ``clk_core``
+edge that it counts from. There the write at offset -15 completed, which
+the testbench allows at coinciding edges, and one write was refused instead
+of two::
+
+    rst_core_n at command offset -15: CONTROL write completed, no command after the release, edges coincide
+    rst_core_n command sweep: 64 offsets, 1 writes refused
+
+In ``commits`` the commit order sweep put the second commit at the same
+tick in 28 steps from 0.001 to 0.399 ns and in 27 at the other phases. The
+spread phases of ``reset_apb`` changed only cycle numbers in the log. Over
+the 43 ``commits`` runs, the commit and the command requests of the
+handshake sweep met all eight phase bins together.
+
+9.3 Slot bound at D = 16
+------------------------
+
+The slot testbench ``tb/grade/lbf_slot_tb.sv`` plays the ``workload`` case
+(D = 16, a beat every 16 cycles, so a tick every 256 cycles) through the
+pins and reads the engine inside ``u_sched`` at the falling edge of every
+cycle. It measures in ``clk_core`` cycles the update from its tick to its
+last inverse write and from start to done of ``u_update_ctrl``, the weight
+job from start to done of ``u_weight_ctrl``, and the slot from the tick to
+the end of its weight job. A run fails where a figure exceeds its bound,
+where a tick arrives while the slot before it runs, where two ticks are not
+256 cycles apart, where a read of the case differs, or where the case ran no
+update, no weight job or no slot with both. The bounds are plusargs
+(``+update_bound``, ``+job_bound`` and ``+slot_bound``), by default those of
+specification section 11.4: 107 cycles for the update (from its tick to its
+last write, and from start to done), 114 for the weight job and 222 for the
+slot.
+
+The sequencers start in the cycle after the tick. The update writes its last
+inverse word at count 106 of its sequence (``E_WRITE + 32``, one cycle after
+the last write slot, since the write port is registered) and ends at ``UPDATE_DONE = E_WRITE + 33 = 107``. The
+weight job starts in the cycle where the update ends, writes its last weight
+and ends at ``JOB_DONE = W_WRITE + 16 = 114``. The bounds and the figures of
+slot-bound-3, equal at 0.909 and 0.800 ns, are given in the following
+table.
+
+=====================================  ========  ==============
+Figure                                 Measured  Specification
+=====================================  ========  ==============
+Update, tick to last inverse write     107       107
+Update, start to done                  107       107
+Update, tick to done                   108       \-
+Weight job, start to done              114       114
+Slot, tick to end of the weight job    222       222
+=====================================  ========  ==============
+
+The case ran 343 ticks, 342 updates, 1 reseed, no skip and 75 weight jobs,
+74 of them in a slot with an update. Every tick was 256 cycles after the one
+before, and ``UPDATE_CYC`` read 107.
+
+9.4 Checks seen failing
+-----------------------
+
+Target ``slot-bound-check`` makes two copies under the build folder with
+sed, one of ``lbf_update_ctrl.sv`` with ``UPDATE_DONE`` one larger and one of
+``lbf_weight_ctrl.sv`` with ``JOB_DONE`` one larger, and fails unless each
+differs from the RTL in exactly one line. It runs the slot testbench at the
+bounds of the specification on the RTL, which must pass, and on each copy,
+which must end with ``SLOT BOUND FAIL`` and a bound named. The outcomes of
+slot-bound-check-3 are given in the following table.
+
+==============================  ==================  =================  ========================
+Copy                            Longest update,     Longest weight     Longest slot (cycles)
+                                start to done       job (cycles)
+                                (cycles)
+==============================  ==================  =================  ========================
+``UPDATE_DONE = E_WRITE + 34``  108                 114                223
+``JOB_DONE = W_WRITE + 17``     107                 115                223
+==============================  ==================  =================  ========================
+
+The update copy failed every one of its 342 updates and 74 slots with an
+update and a weight job (416 errors), and the weight copy every one of its
+75 weight jobs and the same 74 slots (149 errors). The first failing line of
+each figure and the last line of each run were::
+
+    ERROR at clk_core cycle 1627: tick 1: update, start to done took 108 cycles, over its bound of 107
+    ERROR at clk_core cycle 2798: tick 5: slot, tick to end of the weight job took 223 cycles, over its bound of 222
+    SLOT BOUND FAIL 416 errors
+
+    ERROR at clk_core cycle 1410: tick 0: weight job, start to done took 115 cycles, over its bound of 114
+    ERROR at clk_core cycle 2798: tick 5: slot, tick to end of the weight job took 223 cycles, over its bound of 222
+    SLOT BOUND FAIL 149 errors
+
+The update copy still writes its last word 107 cycles after the tick, so it
+is seen by the start-to-done and slot figures alone. Against the looser
+bounds of release 1.3.1 (110, 124 and 256 cycles, run slot-bound-check-2)
+the update copy passed with 108 and 223 cycles, and the target failed::
+
+    SLOT BOUND CHECK FAILED: check_update_done ended with exit 0 and 'SLOT BOUND PASS', not a bound failure
+
+The other checks were seen to fail as given in the following table.
+
+==================  ======================================  ==================================================
+Run                 Command                                 Outcome
+==================  ======================================  ==================================================
+grade-bench-1       ``make grade-bench``                    ``commits`` at 0.800 ns ended with
+                                                            ``BENCH FAIL 1 errors`` before the miss
+                                                            was listed, target failed
+grade-missfail-1    ``make grade-bench`` with a listed      ``commits`` at 0.800 ns printed another
+                    miss of other words                     error than the listed one, target failed
+grade-bench-2       ``make grade-bench GRADE_TIMEOUT=1``    both ``window_long`` runs ended with
+                                                            ``time-out after 1 s``, target failed
+grade-sweeps-2      ``make grade-sweeps GRADE_MODELS=``     build error without the register-file and
+                    with one test and six phases            clock-gate models, each run
+                                                            ``exit 1, last line ''``, target failed
+slot-bound-2        ``make slot-bound``                     ``SLOT BOUND FAIL 1 errors`` after
+                    ``SLOT_BOUNDS=+watchdog_us=20``         ``the run did not end within 20 us``,
+                                                            target failed
+slot-bound-check-2  ``make slot-bound-check`` at 110, 124   update copy passed, target failed
+                    and 256 cycles
+==================  ======================================  ==================================================
+
+9.5 Known limits
+----------------
+
+The handshake sweep of ``commits`` requires its requests to meet at least
+five of eight ``clk_core`` phase bins within one run. At 0.800 ns every
+request of a run meets the same bin, so ``commits`` fails at 0.800 ns at
+every ``pclk`` phase, while each of its other checks passes and the 43 runs
+of grade-sweeps-3 meet all eight bins together. The testbench is locked in
+this release. ``grade-bench`` and ``grade-sweeps`` list these runs as misses
+and fail on any other end of them, and the sign-off of the grade keeps the
+run as a pending row, so the grade's sign-off ends OPEN on it.
+
+The sweeps run the RTL without delays, where only the order of edges
+matters. Netlist runs at 0.800 ns and Verilator runs of the sweeps were not
+made. The slot testbench runs the ``workload`` case alone, which has no
+skipped update and one reseed.
