@@ -216,7 +216,8 @@ the vertical tracks on M3, M5 and M7.
 The ``clk_core`` pin sits at the south midpoint, so the tree starts in the
 middle of the south edge and reaches the whole die. ``flow/4_cts.tcl`` builds
 both trees from LVT buffers, with a BUFx24 at each root and BUFx12, BUFx8,
-BUFx6f and BUFx4 below it, and bounds the skew to 50 ps. Clock wires are
+BUFx6f and BUFx4 below it, and bounds the skew to 30 ps (50 ps before
+release 1.4). Clock wires are
 estimated with the resistance and capacitance of M5, where the trunk runs
 (19 ohm/um against the platform's mean of 51 ohm/um).
 
@@ -241,10 +242,27 @@ small tree of its own (48 synthesis gates, 150 buffers). The free
 ``clk_core`` sinks get one more level, five buffers, to balance them with
 the gated ones. Every ``clk_core`` sink is four or five buffers from the
 port, as in release 1.2. Of the 512 ``clk_core`` buffers, 283 sit below a
-gate and stop with it. ``runs/clock_gates.rst`` gives the gates by kind and
-unit, their distance to their registers, and the tree levels of release
-1.2 and 1.3, and ``runs/libourne_bf_clock_gates.png`` shows the clock nets
-with the gates marked.
+gate and stop with it.
+
+From release 1.4 every ``clk_core`` leaf ends in a clock gate, set up by
+``flow/leaf_gates.tcl`` before the tree is built. A gate that serves more
+than 12 sinks, or sinks spread over more than 20 um (width plus height), is
+copied by region. Each copy takes the gate's clock, enable and scan enable
+and drives one group of at most 12 sinks, found by halving the sinks at the
+median across the longer side of their box. The 1,353 ungated flops get
+always-enabled gates of the synthesis gates' cell, one for each such group,
+with the enable tied high and the test enable on ``scan_en``. The tree
+builder then meets gates alone at its ``clk_core`` leaves, and every sink
+passes four buffers and one gate, whatever the kind of its gate. Gated and
+ungated leaves so pass the same stages and track across corners, and no gate
+drives a tree of its own. In the layout of run grade-g4, 1,018 copies by
+region and 153 always-enabled gates were added, and the skew at SS, TT and
+FF fell from 41.8, 34.9 and 31.2 ps (release 1.3) to 31.8, 24.3 and 21.1 ps,
+while the insertion delay at SS rose from 246.8 to 254.3 ps.
+``runs/clock_gates.rst`` gives the gates by kind and unit, their copies,
+their distance to their registers, and the tree levels of release 1.4
+beside release 1.3.1, and ``runs/libourne_bf_clock_gates.png`` shows the
+clock nets with the gates marked.
 
 Trunk nets are the clock nets that drive only tree buffers and clock gates.
 They are routed on M5 to M7 under the rule ``clock_trunk``, which doubles the
