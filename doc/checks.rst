@@ -457,12 +457,15 @@ constraints cover. Capture is not simulated.
 6. Layout identity
 ==================
 
-Release 1.3.1 changes tests and records only, so its layout must be that
-of release 1.3. ``make signoff`` runs ``make layout-identity``, which
-hashes four files of the build with SHA-256 and compares them with
-``runs/layout_identity_release-1.3.txt``, written by the same script
-(``flow/layout_identity.py --write``) from the build of run release-1.3. The
-files are given in the following table.
+A clean build of a release must give the layout that the release records.
+``make signoff`` runs ``make layout-identity``, which hashes four files of
+the build with SHA-256 and compares them with a list written by the same
+script (``flow/layout_identity.py --write``). Release 1.3.1 compared its
+build with ``runs/layout_identity_release-1.3.txt`` from the build of run
+release-1.3, because it released that layout again. Release 1.4 compares
+with ``runs/layout_identity_release-1.4.txt``, written from the build of
+run grade-g4, its first layout at 800 ps. The files are given in the
+following table.
 
 =========================  ===========================  ==========================
 File                       Contents                     Hashed
