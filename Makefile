@@ -165,7 +165,7 @@ HANDOFF_INPUTS  += flow/handoff_sdc.tcl flow/handoff_clocks.tcl flow/view_check.
 HANDOFF_SDCS     = $(HANDOFF_DIR)/libourne_bf.sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/libourne_bf_$(mode).sdc) \
                    $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(HANDOFF_DIR)/libourne_bf_$(mode)_timer.sdc)
 
-$(HANDOFF_WORK)/handoff.sha256: STAMP_PERIOD_PS = $(CORE_PERIOD_PS)
+$(HANDOFF_WORK)/handoff.sha256: private STAMP_PERIOD_PS = $(CORE_PERIOD_PS)
 $(HANDOFF_WORK)/handoff.sha256: $(HANDOFF_INPUTS) FORCE
 	$(call stamp,$(HANDOFF_INPUTS))
 
