@@ -28,4 +28,12 @@ readin:
 	@grep -q '^READIN CHECK PASSED' $(READIN_BUILD)/readin.log \
 	  && grep -q '^READIN SHIFT CHECK PASSED' $(READIN_BUILD)/readin_shift.log
 
-.PHONY: readin
+# The views of the 1.25 GHz grade, with clk_core at 800 ps in the
+# functional session
+READIN_1G25_BUILD ?= build/readin_1g25
+
+readin-1g25:
+	$(MAKE) --no-print-directory readin READIN_VIEWS=$(HANDOFF_1G25_DIR) READIN_BUILD=$(READIN_1G25_BUILD) \
+	  CORE_PERIOD_PS=800
+
+.PHONY: readin readin-1g25

@@ -11,6 +11,9 @@ set readin_dir      [flow_setting READIN_BUILD   build/readin]
 set readin_threads  [flow_setting READIN_THREADS 4]
 set block_lef       [flow_setting READIN_LEF     $views_dir/$design.lef]
 
+# clk_core period of the grade under test, in ps
+set core_period     [flow_setting CORE_PERIOD_PS 909]
+
 set readin_corners  {slow typical fast}
 set readin_clocks   {clk_core pclk}
 
@@ -33,6 +36,20 @@ proc timer_constraints {mode} {
     return $views_dir/$design.sdc
   }
   return $views_dir/${design}_${mode}_timer.sdc
+}
+
+# clk_core period of the functional views, as the timer wrote it; empty if
+# not found
+proc views_core_period {} {
+  if {[catch {open [timer_constraints func]} sdc_file]} {
+    return ""
+  }
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  if {![regexp {create_clock -name clk_core -period ([0-9.]+) } $sdc_text -> period]} {
+    return ""
+  }
+  return $period
 }
 
 proc figure_file {mode} {
@@ -296,12 +313,13 @@ proc finish {} {
 # ----------------------------------------------------------------------------
 
 # Clocks, uncertainty, derates and port budgets of a mode as the hand-off
-# constraints set them, on the ports of every instance. Each instance gets
-# clocks of its own, so that the clock reports tell the instances apart.
-# Returns 0 after a failed verdict.
+# constraints set them, with the functional clk_core at CORE_PERIOD_PS, on
+# the ports of every instance. Each instance gets clocks of its own, so that
+# the clock reports tell the instances apart. Returns 0 after a failed
+# verdict.
 proc constrain_instances {mode} {
   global readin_clocks instance_names mode_scan_en port_driver port_load
-  global early_derate late_derate budgets port_groups
+  global early_derate late_derate budgets port_groups core_period views_dir
   set sdc_path [timer_constraints $mode]
   set sdc_file [open $sdc_path]
   set sdc_text [read $sdc_file]
@@ -317,6 +335,24 @@ proc constrain_instances {mode} {
     }
     dict set block_clocks $clock [list $period $setup $hold]
   }
+
+  # The block figures come from the same views, so views of the other grade
+  # would pass every comparison at their own period. Shift runs both clocks
+  # at 10 ns, so its session checks the functional views of the same folder.
+  set views_period [views_core_period]
+  if {$views_period eq ""} {
+    verdict constraints 0 "no clk_core period in [timer_constraints func]"
+    return 0
+  }
+  if {$views_period != $core_period} {
+    verdict constraints 0 [format "the views of %s time clk_core at %g ps, the read-in at %s ps (CORE_PERIOD_PS)" \
+      $views_dir $views_period $core_period]
+    return 0
+  }
+  if {$mode eq "func"} {
+    dict set block_clocks clk_core [lreplace [dict get $block_clocks clk_core] 0 0 $core_period]
+  }
+
   if {![regexp {set_timing_derate -early ([0-9.]+)\n} $sdc_text -> early_derate]
       || ![regexp {set_timing_derate -late ([0-9.]+)\n} $sdc_text -> late_derate]} {
     verdict constraints 0 "no derates in $sdc_path"
@@ -329,7 +365,7 @@ proc constrain_instances {mode} {
   }
   set port_groups [group_ports $budgets $mode]
   verdict constraints [expr {[dict size $budgets] > 0}] \
-    "[dict size $block_clocks] clocks and [dict size $budgets] port budgets read from $sdc_path"
+    "[dict size $block_clocks] clocks and [dict size $budgets] port budgets read from $sdc_path, clk_core views at $core_period ps"
   if {[dict size $budgets] == 0} {
     return 0
   }
