@@ -29,11 +29,12 @@ readin:
 	  && grep -q '^READIN SHIFT CHECK PASSED' $(READIN_BUILD)/readin_shift.log
 
 # The views of the 1.25 GHz grade, with clk_core at 800 ps in the
-# functional session
+# functional session. READIN_LEF is passed as well, because the inner make
+# takes the exported abstract of build/handoff over its own default.
 READIN_1G25_BUILD ?= build/readin_1g25
 
 readin-1g25:
-	$(MAKE) --no-print-directory readin READIN_VIEWS=$(HANDOFF_1G25_DIR) READIN_BUILD=$(READIN_1G25_BUILD) \
-	  CORE_PERIOD_PS=800
+	$(MAKE) --no-print-directory readin READIN_VIEWS=$(HANDOFF_1G25_DIR) READIN_LEF=$(HANDOFF_1G25_DIR)/libourne_bf.lef \
+	  READIN_BUILD=$(READIN_1G25_BUILD) CORE_PERIOD_PS=800
 
 .PHONY: readin readin-1g25
