@@ -72,18 +72,43 @@ proc port_arrival {port register_pin corner} {
   return $times
 }
 
-# The midpoint of the early and late arrival at the latest register of a
-# clock, which is how the clock check of the layout measures insertion
+# The largest midpoint of the early and late arrival over the clock pins of
+# the registers and register files of a clock, clock gates left out, which
+# is how the hand-off clock report measures insertion. The register with
+# the latest late arrival is not taken instead, because behind the leaf
+# gates it can have an earlier midpoint (0.9 ps at SS on release 1.4).
+set register_file_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {rclk wclk}} {
+      lappend register_file_clocks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+
 proc insertion {clock corner} {
-  set pin [lindex [clock_latency $clock $corner] 2]
-  if {$pin eq ""} {
-    return {}
+  global register_file_clocks
+  set names {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+      lappend names [get_full_name $pin]
+    }
   }
-  set arrival [pin_arrival [get_pins $pin] $clock $corner]
-  if {$arrival eq ""} {
-    return {}
+  set latest {}
+  foreach name [lsort -unique [concat $names $register_file_clocks]] {
+    set arrival [pin_arrival [get_pins $name] $clock $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    set midpoint [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
+    if {$latest eq "" || $midpoint > $latest} {
+      set latest $midpoint
+    }
   }
-  return [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
+  return $latest
 }
 
 # Worst setup and hold slack of the paths through a port, each with the
