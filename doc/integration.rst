@@ -59,7 +59,8 @@ a specification value names its run: the sign-off run release-1 of release
 handoff-4 (which added the shift views), readin-4 and viewcheck-1 on the
 same layout. The runs are described in the run records of the hand-off
 views and of the top-level read-in. Sections 13 to 15 give what releases
-1.1, 1.2 and 1.3 change for the top, with the runs of each release.
+1.1, 1.2 and 1.3 change for the top, with the runs of each release, and
+section 16 gives the 1.25 GHz grade of release 1.4.
 
 2. Instance and placement
 =========================
@@ -173,8 +174,8 @@ From release 1.4 the block also has a 1.25 GHz grade, with ``clk_core`` at
 800 ps. The self-contained ``libourne_bf_func.sdc`` takes the ``clk_core``
 period in ps from ``CORE_PERIOD_PS``, read as a Tcl variable and then from
 the environment, and uses 909 when neither is set. A top of the faster
-grade must set it to 800. The figures of these notes are those of the
-1.1 GHz grade.
+grade must set it to 800. The figures of sections 4 to 15 are those of
+the 1.1 GHz grade, and section 16 gives the views of each grade.
 
 The insertion delay of ``clk_core`` at each corner is given in the following
 table in ps. The insertion is the clock report of the views, taken at the
@@ -1036,3 +1037,132 @@ instances' port slacks agree with the block's own slack less its
 reconvergence credit within 1.4 ps in the functional mode (406 ports) and
 1.1 ps in shift (16 scan ports), and the routed test top has no wiring
 fault and no rule marker.
+
+16. The 1.25 GHz grade
+======================
+
+Release 1.4 closes the layout at 800 ps and signs it off at both grades of
+section 4.1. One GDS, one abstract and one routed netlist serve both, with
+the 429 pins of release 1.1 (specification, section 12.4). ``make handoff``
+writes the views of the 1.1 GHz grade into ``build/handoff`` and ``make
+handoff-1g25`` those of the 1.25 GHz grade into ``build/handoff_1g25``.
+``make handoff-grades`` writes both. The figures of this section are from
+runs handoff-1.4 and handoff-1g25-1.4 (``make handoff-grades`` at commit
+``c623eea``) and from the read-in runs of section 16.4.
+
+16.1 What the top sees
+----------------------
+
+The top sees nothing new at the pins. The two folders differ only where
+the ``clk_core`` period is written, as the following table shows.
+
+==================================  ==========================================
+Files                               1.25 GHz views against 1.1 GHz views
+==================================  ==========================================
+``libourne_bf.lef``,                byte for byte the same, and the pin check
+``libourne_bf.gds``, netlists,      holds the abstract to the pin list of
+parasitics, clock reports, slice    release 1.1 in both
+files
+``libourne_bf_func.sdc``,           byte for byte the same, with the
+``libourne_bf_shift.sdc``           ``clk_core`` period taken from
+                                    ``CORE_PERIOD_PS`` (section 4.1)
+Functional views at SS and FF,      byte for byte the same
+shift views at SS, TT and FF
+Functional view at TT               the same but for the ``clk_core``
+                                    minimum period, 561.59216 ps against
+                                    561.59229 ps
+``libourne_bf.sdc``,                ``clk_core`` at 800 ps, and every bound
+``libourne_bf_shift_timer.sdc``     of one ``clk_core`` period at 800 ps
+==================================  ==========================================
+
+The timing models do not depend on the clock period, so the top's own
+constraints set the grade. The views of each grade are given in the
+following table.
+
+==========  ============  ======================  ==================
+Grade       ``clk_core``  Views                   ``CORE_PERIOD_PS``
+==========  ============  ======================  ==================
+1.1 GHz     909 ps        ``build/handoff``       909, or unset
+1.25 GHz    800 ps        ``build/handoff_1g25``  800
+==========  ============  ======================  ==================
+
+Note that ``libourne_bf_func.sdc`` is the same file in both folders, and
+reads 909 ps unless the top sets ``CORE_PERIOD_PS``. At 1.25 GHz the
+bounds of one ``clk_core`` period of sections 4.2 and 10 are 800 ps.
+
+Sign-off's power check gives the block's power at the workload for each
+grade, which is judged against the limit of that grade in the
+specification, section 12.4.
+
+16.2 Clock
+----------
+
+In the 1.25 GHz grade ``clk_core`` runs at up to 1.25 GHz. The views and
+sign-off time the block at 909 ps and at 800 ps, and at no other period.
+The clock tree is the same at both grades. Its insertion delay and skew
+from the hand-off clock reports, and the worst register-to-register setup
+slack of ``clk_core`` in the hand-off sessions, are given in the following
+table in ps (runs handoff-1.4 and handoff-1g25-1.4).
+
+======  =========  ======  ==============  ==============
+Corner  Insertion  Skew    Setup slack,    Setup slack,
+                           1.1 GHz         1.25 GHz
+======  =========  ======  ==============  ==============
+SS      254.3      31.8    +130.7          +21.7
+TT      185.5      24.3    +347.5          +238.5
+FF      148.4      21.1    +455.9          +346.9
+======  =========  ======  ==============  ==============
+
+The worst path at SS runs inside lane 1 (``u_sched.u_lane1.accumulate_re``)
+at both grades and touches no register file.
+
+16.3 View check
+---------------
+
+The view check of section 12 passed on the views of both grades with the
+same figures, largest differences of 0.53 ps (SS) and 0.41 ps (FF) in the
+functional mode and 0.70 ps and 0.43 ps in shift. The abstract check, the
+pin check, the SDC check and the clock reports passed at both grades.
+
+16.4 Read-in
+------------
+
+``make readin-1g25`` runs the read-in of section 11 on
+``build/handoff_1g25`` with ``clk_core`` at 800 ps in the functional
+session. Shift runs both clocks at 10 ns at either grade. The read-in
+creates the functional ``clk_core`` of the test top at ``CORE_PERIOD_PS``
+(909 ps for ``make readin``), and its ``constraints`` rule fails in both
+modes when the functional views were written at another period. It did so
+on ``build/handoff`` read at 800 ps (run readin-grade-1).
+
+The runs at both grades are given in the following table. Runs readin-11
+and readin-1g25-1 took the insertion at the register with the latest late
+arrival, whose midpoint lies 0.9 ps before that of the clock report at SS.
+The read-in now takes the largest midpoint, as the clock report does, and
+its ``clock_record`` rule was seen failing on a copy of the views whose SS
+report was raised by 0.2 ps (run readin-record-1). Run readin-1g25-1 read
+the abstract of ``build/handoff``, which is byte for byte that of
+``build/handoff_1g25``.
+
+==============  ====================  ========  ==================================
+Run             Views                 Period    Failed rules, both modes
+==============  ====================  ========  ==================================
+readin-11       handoff-1.4           909 ps    ``clock_model``,
+                                                ``clock_record``, ``budgets``
+readin-1g25-1   handoff-1g25-1.4      800 ps    ``clock_model``,
+                                                ``clock_record``, ``budgets``
+readin-12       handoff-1.4           909 ps    ``clock_model``, ``budgets``
+readin-1g25-2   handoff-1g25-1.4      800 ps    ``clock_model``, ``budgets``
+==============  ====================  ========  ==================================
+
+Every other rule passed at both grades. The four instances were placed,
+supplied and routed with every signal pin reached on its own layer, no top
+metal over a block away from its pins and no rule marker. The two timing
+rules failed with the same figures at both grades. The Liberty clock tree
+paths of ``clk_core``, derated, give register arrivals 2.8 ps to 3.9 ps
+later than the block's own timing, against a limit of 3.0 ps (278.6 ps
+against 275.2 ps late at SS). Those of ``pclk`` stay within 1.6 ps. In the
+functional mode 2,568 port slacks of the four instances, and in shift 104,
+differ from the block's own less its reconvergence credit by more than
+1.5 ps (``s_axis_tdata[0]`` at SS, 308.9 ps against 310.7 ps at 1.1 GHz).
+Both rules are open in release 1.4.
