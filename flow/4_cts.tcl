@@ -29,6 +29,36 @@ clock_tree_synthesis \
   -clone_clock_gates \
   -apply_ndr none
 
+# A buffer beside each clock pin drives the net to the root buffer. A timing
+# view carries the port net as one lumped load, so a long net from the pin
+# to the root reads later in the view than in the block, and the top-level
+# read-in holds the two within 3 ps. The buffer is common to every sink,
+# so the tree's balance stays as built.
+foreach clock {clk_core pclk} {
+  set port_net [$block findNet $clock]
+  set loads [$port_net getITerms]
+  if {[llength $loads] != 1} {
+    error "$clock drives [llength $loads] cells, the root buffer alone expected"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pin_buffer] ${clock}_pin_buffer]
+  set buffered [odb::dbNet_create $block ${clock}_pin]
+  set root_input [lindex $loads 0]
+  $root_input disconnect
+  $root_input connect $buffered
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  $buffered setSigType CLOCK
+
+  set box [lindex [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set low   [expr {round($core_bottom * $dbu)}]
+  set high  [expr {round(($core_top - $row_height) * $dbu)}]
+  $buffer setLocation $pin_x [expr {min(max($pin_y, $low), $high)}]
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
 # Trunk nets drive only tree buffers and clock gates, no register or macro.
 # They keep to the clock layers at double spacing. The width stays at the
 # minimum, because the width tables of M5 to M7 hold no double width (M5
@@ -36,7 +66,8 @@ clock_tree_synthesis \
 # width as a plain taper without its spacing.
 create_ndr -name $trunk_rule -spacing [list $trunk_rule_layers *2]
 
-set clock_nets [list [$block findNet clk_core] [$block findNet pclk]]
+set clock_nets [list [$block findNet clk_core] [$block findNet pclk] [$block findNet clk_core_pin] \
+                  [$block findNet pclk_pin]]
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} {
     lappend clock_nets [[$inst getFirstOutput] getNet]

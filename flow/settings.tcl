@@ -169,6 +169,9 @@ set clock_layers    M5-M7
 set clock_root_buffer  BUFx24_ASAP7_75t_L
 set clock_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
+# Buffer beside each clock pin, ahead of the root buffer
+set clock_pin_buffer   BUFx12_ASAP7_75t_L
+
 set clock_rc_layer     M5
 set clock_max_skew     30
 
