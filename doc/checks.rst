@@ -464,7 +464,7 @@ script (``flow/layout_identity.py --write``). Release 1.3.1 compared its
 build with ``runs/layout_identity_release-1.3.txt`` from the build of run
 release-1.3, because it released that layout again. Release 1.4 compares
 with ``runs/layout_identity_release-1.4.txt``, written from the build of
-run grade-g4, its first layout at 800 ps. The files are given in the
+run grade-g7, its layout at 800 ps. The files are given in the
 following table.
 
 =========================  ===========================  ==========================

@@ -255,10 +255,17 @@ with the enable tied high and the test enable on ``scan_en``. The tree
 builder then meets gates alone at its ``clk_core`` leaves, and every sink
 passes four buffers and one gate, whatever the kind of its gate. Gated and
 ungated leaves so pass the same stages and track across corners, and no gate
-drives a tree of its own. In the layout of run grade-g4, 1,018 copies by
+drives a tree of its own. In the layout of run grade-g7, 1,018 copies by
 region and 153 always-enabled gates were added, and the skew at SS, TT and
-FF fell from 41.8, 34.9 and 31.2 ps (release 1.3) to 31.8, 24.3 and 21.1 ps,
-while the insertion delay at SS rose from 246.8 to 254.3 ps.
+FF fell from 41.8, 34.9 and 31.2 ps (release 1.3) to 31.5, 24.3 and 21.3 ps,
+while the insertion delay at SS rose from 246.8 to 251.6 ps.
+
+A BUFx12 beside each clock pin drives the net to the tree's root buffer,
+which the tree builder places near the middle of its sinks, 77 um from the
+``clk_core`` pin. A timing view carries the port net as one lumped load, so
+without the buffer the views read ``clk_core`` 3.9 ps later than the block
+itself, over the 3 ps that the read-in allows. The buffer is common to
+every sink and leaves the balance of the tree as built.
 ``runs/clock_gates.rst`` gives the gates by kind and unit, their copies,
 their distance to their registers, and the tree levels of release 1.4
 beside release 1.3.1, and ``runs/libourne_bf_clock_gates.png`` shows the

@@ -174,8 +174,8 @@ drc-1.3.1-sN      db07925        extra DRC draws on the build of             rel
 ci-1.3.1          5c1015d        ``make ci`` on a clean clone with an        release_1.3.1.rst
                                  empty HOME: passed in 42 min
 gates-1.4         cdd7386        ``make clock-gates`` and ``make             clock_gates.rst
-                                 picture-gates`` on the build of grade-g4
-                                 (layout of 9905dc4), against
+                                 picture-gates`` on the build of grade-g7
+                                 (layout of 3b7a01a), against
                                  release-1.3.1
 ================  =============  ==========================================  ==================
 
@@ -217,7 +217,7 @@ of release-1.3 by group beside release-1.2, whose groups
 ``power_release-1.2.tsv`` holds (``make power-release``), and
 ``clock_gates.rst`` with ``libourne_bf_clock_gates.png`` (``make
 clock-gates`` and ``make picture-gates``) the clock gates, their copies and
-the tree levels of grade-g4, the release 1.4 layout, beside release-1.3.1.
+the tree levels of grade-g7, the release 1.4 layout, beside release-1.3.1.
 ``fold_diff.txt`` (``flow/fold_diff.py``) shows the folded sources of release 1.2 equal to ECO 1's patched copy, and
 ``pin_check.txt`` the pin check of the abstract with a failure on a moved
 pin. ``libourne_bf_floorplan.png`` shows the placed layout of release 1.3
