@@ -442,7 +442,7 @@ SIGNOFF_CONFIG  ?= signoff/libourne_bf.toml
 SIGNOFF_GRADES  ?= signoff/libourne_bf.toml signoff/libourne_bf_1g25.toml
 SIGNOFF_THREADS ?= $(PNR_THREADS)
 SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final scan-flush fourstate fourstate-netlist \
-                   layout-identity
+                   layout-identity grade-bench grade-sweeps slot-bound slot-bound-check
 SIGNOFF_ARGS    ?=
 
 # The layout of release 1.4, as its first build at 800 ps wrote it; a clean
