@@ -19,6 +19,7 @@ include flow/readin.mk
 include formal/formal.mk
 include formal/datapath.mk
 include formal/survivors2.mk
+include formal/grade.mk
 
 FLOW_BUILD  ?= build/flow
 SDC_FUNC    ?= constraints/func.sdc
