@@ -515,6 +515,7 @@ ci-formal:
 	  prove-datapath prove-datapath-check
 	$(MAKE) -j 3 prove-survivor2-s3-12 prove-survivor2-s4-26 prove-survivor2-sched-lane
 	$(MAKE) -j 3 prove-survivors2-check
+	$(MAKE) prove-grade prove-grade-check
 
 # The 1.25 GHz grade: the testbench at both periods, the phase sweeps, the
 # slot bound with its broken copies, and the grade's own sign-off of the

@@ -2,9 +2,9 @@
 # grade.mk    Proofs of the units rebalanced for 1.25 GHz
 # ============================================================================
 
-GRADE_DIR      ?= build/formal/grade
-GRADE_BUDGET_S ?= 900
-GRADE_THREADS  ?= 3
+PROOF_GRADE_DIR ?= build/formal/grade
+PROOF_GRADE_BUDGET_S ?= 900
+PROOF_GRADE_THREADS  ?= 3
 
 GRADE_UNITS    = lbf_lane lbf_recip
 GRADE_STAGE    = lane-shift lane-sign recip-shift recip-piece
@@ -16,7 +16,7 @@ GRADE_BROKEN   = $(GRADE_STAGE) $(GRADE_PIPELINE)
 # ----------------------------------------------------------------------------
 
 prove-grade:
-	python3 formal/grade_proof.py --out $(GRADE_DIR)/proofs --budget $(GRADE_BUDGET_S) --threads $(GRADE_THREADS) \
+	python3 formal/grade_proof.py --out $(PROOF_GRADE_DIR)/proofs --budget $(PROOF_GRADE_BUDGET_S) --threads $(PROOF_GRADE_THREADS) \
 	  $(GRADE_UNITS)
 
 # ----------------------------------------------------------------------------
@@ -31,11 +31,11 @@ prove-grade:
 # proof. Without that feed, BMC of lane-tag had to prove the two multiplier
 # forms equal at each step and timed out at 900 s.
 prove-grade-check:
-	python3 formal/grade_proof.py --out $(GRADE_DIR)/check --budget $(GRADE_BUDGET_S) --threads $(GRADE_THREADS) \
+	python3 formal/grade_proof.py --out $(PROOF_GRADE_DIR)/check --budget $(PROOF_GRADE_BUDGET_S) --threads $(PROOF_GRADE_THREADS) \
 	  --expect-counterexample $(GRADE_BROKEN)
-	python3 formal/grade_proof.py --out $(GRADE_DIR)/check-outputs --budget $(GRADE_BUDGET_S) \
+	python3 formal/grade_proof.py --out $(PROOF_GRADE_DIR)/check-outputs --budget $(PROOF_GRADE_BUDGET_S) \
 	  --skip-lemma --no-feed --zero-start --mode bmc --depth 16 --no-lemmas --expect-counterexample $(GRADE_STAGE)
-	python3 formal/grade_proof.py --out $(GRADE_DIR)/check-outputs --budget $(GRADE_BUDGET_S) \
+	python3 formal/grade_proof.py --out $(PROOF_GRADE_DIR)/check-outputs --budget $(PROOF_GRADE_BUDGET_S) \
 	  --skip-lemma --mode bmc --depth 16 --no-lemmas --expect-counterexample $(GRADE_PIPELINE)
 
 .PHONY: prove-grade prove-grade-check
