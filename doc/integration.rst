@@ -1047,8 +1047,11 @@ the 429 pins of release 1.1 (specification, section 12.4). ``make handoff``
 writes the views of the 1.1 GHz grade into ``build/handoff`` and ``make
 handoff-1g25`` those of the 1.25 GHz grade into ``build/handoff_1g25``.
 ``make handoff-grades`` writes both. The figures of this section are from
-runs handoff-1.4 and handoff-1g25-1.4 (``make handoff-grades`` at commit
-``c623eea``) and from the read-in runs of section 16.4.
+runs handoff-1.4-b and handoff-1g25-1.4-b (``make handoff-grades`` on the
+layout of run grade-g7, commit ``3b7a01a``) and from the read-in runs of
+section 16.4. Runs handoff-1.4 and handoff-1g25-1.4 wrote the views of the
+layout before it (run grade-g4), without the buffers at the clock pins of
+section 16.2.
 
 16.1 What the top sees
 ----------------------
@@ -1091,7 +1094,8 @@ reads 909 ps unless the top sets ``CORE_PERIOD_PS``. At 1.25 GHz the
 bounds of one ``clk_core`` period of sections 4.2 and 10 are 800 ps.
 
 Sign-off's power check gives the block's power at the workload for each
-grade, which is judged against the limit of that grade in the
+grade, 37.89 mW at 1.1 GHz and 41.45 mW at 1.25 GHz (runs record-1.4 and
+record-1.4-1g25), against the limits of 40.0 mW and 45.0 mW of the
 specification, section 12.4.
 
 16.2 Clock
@@ -1100,28 +1104,31 @@ specification, section 12.4.
 In the 1.25 GHz grade ``clk_core`` runs at up to 1.25 GHz. The views and
 sign-off time the block at 909 ps and at 800 ps, and at no other period.
 The clock tree is the same at both grades. Its insertion delay and skew
-from the hand-off clock reports, and the worst register-to-register setup
-slack of ``clk_core`` in the hand-off sessions, are given in the following
-table in ps (runs handoff-1.4 and handoff-1g25-1.4).
+from the hand-off clock reports (runs handoff-1.4-b and handoff-1g25-1.4-b),
+and the worst functional setup slack of sign-off at each corner (runs
+record-1.4 and record-1.4-1g25), are given in the following table in ps.
 
 ======  =========  ======  ==============  ==============
 Corner  Insertion  Skew    Setup slack,    Setup slack,
                            1.1 GHz         1.25 GHz
 ======  =========  ======  ==============  ==============
-SS      254.3      31.8    +130.7          +21.7
-TT      185.5      24.3    +347.5          +238.5
-FF      148.4      21.1    +455.9          +346.9
+SS      251.6      31.5    +152.8          +43.8
+TT      187.8      24.3    +285.6          +176.6
+FF      152.5      21.3    +326.7          +217.7
 ======  =========  ======  ==============  ==============
 
-The worst path at SS runs inside lane 1 (``u_sched.u_lane1.accumulate_re``)
-at both grades and touches no register file.
+A BUFx12 beside each clock pin drives the net to the root buffer of its
+tree, so that the port net, which a view carries as one lumped load, stays
+short. Without it the views read ``clk_core`` up to 3.9 ps later than the
+block (runs readin-11 to readin-1g25-2 below).
 
 16.3 View check
 ---------------
 
 The view check of section 12 passed on the views of both grades with the
-same figures, largest differences of 0.53 ps (SS) and 0.41 ps (FF) in the
-functional mode and 0.70 ps and 0.43 ps in shift. The abstract check, the
+same figures, largest differences of 0.51 ps (SS) and 0.27 ps (FF) in the
+functional mode and 0.43 ps and 0.24 ps in shift (runs handoff-1.4-b and
+handoff-1g25-1.4-b). The abstract check, the
 pin check, the SDC check and the clock reports passed at both grades.
 
 16.4 Read-in
@@ -1153,16 +1160,17 @@ readin-1g25-1   handoff-1g25-1.4      800 ps    ``clock_model``,
                                                 ``clock_record``, ``budgets``
 readin-12       handoff-1.4           909 ps    ``clock_model``, ``budgets``
 readin-1g25-2   handoff-1g25-1.4      800 ps    ``clock_model``, ``budgets``
+readin-13       handoff-1.4-b         909 ps    none
+readin-1g25-3   handoff-1g25-1.4-b    800 ps    none
 ==============  ====================  ========  ==================================
 
-Every other rule passed at both grades. The four instances were placed,
+On the layout of run grade-g4 the two timing rules failed with the same
+figures at both grades. Its root buffer stood 77 um from the ``clk_core``
+pin, and the Liberty clock tree paths, which drive the 13.7 fF of that net
+as one load, gave register arrivals 2.8 ps to 3.9 ps later than the block's
+own timing, against a limit of 3.0 ps, and 2,568 functional port slacks
+more than 1.5 ps off. With the pin buffers of section 16.2 (layout of run
+grade-g7) every rule passed at both grades, the clock paths within 0.2 ps
+and the port slacks within 0.7 ps, and the four instances were placed,
 supplied and routed with every signal pin reached on its own layer, no top
-metal over a block away from its pins and no rule marker. The two timing
-rules failed with the same figures at both grades. The Liberty clock tree
-paths of ``clk_core``, derated, give register arrivals 2.8 ps to 3.9 ps
-later than the block's own timing, against a limit of 3.0 ps (278.6 ps
-against 275.2 ps late at SS). Those of ``pclk`` stay within 1.6 ps. In the
-functional mode 2,568 port slacks of the four instances, and in shift 104,
-differ from the block's own less its reconvergence credit by more than
-1.5 ps (``s_axis_tdata[0]`` at SS, 308.9 ps against 310.7 ps at 1.1 GHz).
-Both rules are open in release 1.4.
+metal over a block away from its pins and no rule marker.
