@@ -232,9 +232,9 @@ its release 1.3.1 form on the same inputs.
 --------------------------
 
 The findings against the change are listed in the following table. H1 to
-H4 need changes to the Makefile, the sign-off configuration, the proof
-scripts or the layout, which are not made here. The fixes of H5 to H7 went
-into the documents named.
+H4 needed changes to the Makefile, the sign-off configuration, the proof
+scripts or the layout, which the review did not make. How each was closed
+follows the table. The fixes of H5 to H7 went into the documents named.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +280,26 @@ into the documents named.
      - The integration notes gave ``clk_core`` at 1.1 GHz alone and did not say that the self-contained functional constraints read ``CORE_PERIOD_PS``. A top of the faster grade that reads them as they stand times the block at 909 ps.
      - Integration notes, section 4.1, name the grade and the variable. The views and figures of release 1.4 follow in a release section of their own.
      - read-in check of the release 1.4 views at both periods
+
+The findings that needed changes outside the documents were closed as
+follows.
+
+* H1: ``LAYOUT_PERIOD_PS`` (800) reaches synthesis and every layout stage,
+  and each sign-off configuration sets ``CORE_PERIOD_PS`` in both its modes,
+  909 in ``signoff/libourne_bf.toml`` and 800 in the new
+  ``signoff/libourne_bf_1g25.toml``, which ``make signoff`` runs second.
+* H2: the proof scripts under ``formal/`` were moved onto the new text, as
+  the test plan (section 4.7) gives survivor by survivor.
+* H3: ``layout-identity`` stays in ``SIGNOFF_CHECKS`` and compares a clean
+  rebuild with the hashes of the release 1.4 layout itself
+  (``runs/layout_identity_release-1.4.txt``, from run grade-g7), so the
+  release is still seen to rebuild byte for byte.
+* H4: no third lane stage was needed. On the layout of run grade-g7 the
+  endpoint report at 800 ps (``runs/grade_1g25_g7_units.rst``) finds no
+  failing endpoint. The lanes keep +36.6 ps (lane 1, in the one-cycle
+  accumulator) and +44.7 ps, and their first stages are not among the worst
+  paths. The worst path, +35.5 ps, is a multiplier stage of the reciprocal
+  in 13 logic cells.
 
 5.2 Findings against the plan
 -----------------------------
