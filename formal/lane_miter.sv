@@ -20,10 +20,14 @@ module lane_miter #(
   input  logic [23:0] in_a_im,
   input  logic [23:0] in_b_re,
   input  logic [23:0] in_b_im,
-  input  logic [3:0][35:0] product_high,
-  input  logic [3:0][35:0] product_low,
-  input  logic [3:0][35:0] other_high,
-  input  logic [3:0][35:0] other_low
+  input  logic [3:0][29:0] product_3,
+  input  logic [3:0][30:0] product_2,
+  input  logic [3:0][30:0] product_1,
+  input  logic [3:0][30:0] product_0,
+  input  logic [3:0][29:0] other_3,
+  input  logic [3:0][30:0] other_2,
+  input  logic [3:0][30:0] other_1,
+  input  logic [3:0][30:0] other_0
 );
 
   // --------------------------------------------------------------------------
@@ -53,18 +57,24 @@ module lane_miter #(
   // Both copies take their partial products from here. The original gets
   // any value, and the mutant the same value wherever its factors are the
   // original's, else a value of its own.
-  logic [3:0][35:0] mutant_high;
-  logic [3:0][35:0] mutant_low;
+  logic [3:0][29:0] mutant_3;
+  logic [3:0][30:0] mutant_2;
+  logic [3:0][30:0] mutant_1;
+  logic [3:0][30:0] mutant_0;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       if (u_gold.factor_a[index] == u_mutant.factor_a[index] &&
           u_gold.factor_b[index] == u_mutant.factor_b[index]) begin
-        mutant_high[index] = product_high[index];
-        mutant_low[index]  = product_low[index];
+        mutant_3[index] = product_3[index];
+        mutant_2[index] = product_2[index];
+        mutant_1[index] = product_1[index];
+        mutant_0[index] = product_0[index];
       end else begin
-        mutant_high[index] = other_high[index];
-        mutant_low[index]  = other_low[index];
+        mutant_3[index] = other_3[index];
+        mutant_2[index] = other_2[index];
+        mutant_1[index] = other_1[index];
+        mutant_0[index] = other_0[index];
       end
     end
   end
@@ -83,8 +93,10 @@ module lane_miter #(
   logic [23:0] mutant_round_im;
 
   lbf_lane u_gold (
-    .formal_high (product_high),
-    .formal_low  (product_low),
+    .formal_3 (product_3),
+    .formal_2 (product_2),
+    .formal_1 (product_1),
+    .formal_0 (product_0),
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
@@ -105,8 +117,10 @@ module lane_miter #(
   );
 
   lbf_lane_mutant u_mutant (
-    .formal_high (mutant_high),
-    .formal_low  (mutant_low),
+    .formal_3 (mutant_3),
+    .formal_2 (mutant_2),
+    .formal_1 (mutant_1),
+    .formal_0 (mutant_0),
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
@@ -163,8 +177,10 @@ module lane_miter #(
                       (u_gold.part_conj == u_mutant.part_conj) &
                       (u_gold.part_round == u_mutant.part_round) &
                       (u_gold.part_shift == u_mutant.part_shift) &
-                      (u_gold.part_high == u_mutant.part_high) &
-                      (u_gold.part_low == u_mutant.part_low);
+                      (u_gold.part_3 == u_mutant.part_3) &
+                      (u_gold.part_2 == u_mutant.part_2) &
+                      (u_gold.part_1 == u_mutant.part_1) &
+                      (u_gold.part_0 == u_mutant.part_0);
 
   assign product_equal = (u_gold.product_first == u_mutant.product_first) &
                          (u_gold.product_last == u_mutant.product_last) &

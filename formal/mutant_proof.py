@@ -44,10 +44,15 @@ UNITS = {
         "multiclock": True,
         "abstraction": [
             (5, "module lbf_lane (",
-             "module lbf_lane (\n  input  logic [3:0][35:0] formal_high,\n  input  logic [3:0][35:0] formal_low,"),
-            (160, "$signed(factor_a[index]) * $signed(factor_b[index][23:HALF]);", "formal_high[index];"),
-            (161, "$signed(factor_a[index]) * $signed({1'b0, factor_b[index][HALF-1:0]});",
-             "formal_low[index];"),
+             "module lbf_lane (\n  input  logic [3:0][29:0] formal_3,\n  input  logic [3:0][30:0] formal_2,"
+             "\n  input  logic [3:0][30:0] formal_1,\n  input  logic [3:0][30:0] formal_0,"),
+            (164, "$signed(factor_a[index]) * $signed(factor_b[index][23:3*QUARTER]);", "formal_3[index];"),
+            (165, "$signed(factor_a[index]) * $signed({1'b0, factor_b[index][3*QUARTER-1:2*QUARTER]});",
+             "formal_2[index];"),
+            (166, "$signed(factor_a[index]) * $signed({1'b0, factor_b[index][2*QUARTER-1:QUARTER]});",
+             "formal_1[index];"),
+            (167, "$signed(factor_a[index]) * $signed({1'b0, factor_b[index][QUARTER-1:0]});",
+             "formal_0[index];"),
         ],
     },
     "lbf_weight_ctrl": {
@@ -103,13 +108,13 @@ MUTANTS = {
         (183, "if (data_valid) begin", "if (1'b1) begin"),
     ], "pdr", {"HOLD_EVERY_RESET": 1}, note="data_valid stuck at 1"),
     "s2-90": Mutant("lbf_lane", [
-        (83, "round_valid | !rst_n;", "round_valid | 1'b0;"),
+        (85, "round_valid | !rst_n;", "round_valid | 1'b0;"),
     ], "z3", depth=2, note="reset term of the lane clock gate enable stuck at 0"),
 
     # Caught mutants and broken copies, for the counterexample checks
-    "s2-16": Mutant("lbf_lane", [(98, "operand_valid <= 1'b0;", "operand_valid <= 1'b1;")], "z3", depth=2,
+    "s2-16": Mutant("lbf_lane", [(100, "operand_valid <= 1'b0;", "operand_valid <= 1'b1;")], "z3", depth=2,
                     note="operand_valid set in reset"),
-    "s2-109": Mutant("lbf_lane", [(298, "round_im <= round_saturate(shifted_im, sticky_im);",
+    "s2-109": Mutant("lbf_lane", [(306, "round_im <= round_saturate(shifted_im, sticky_im);",
                                    "round_im <= 1'b0 ? round_saturate(shifted_im, sticky_im) : round_im;")],
                      "z3", depth=2, note="round_im loads without shifted_valid"),
     "s2-97": Mutant("lbf_beam", [(268, "if (multiply_valid) begin", "if (!multiply_valid) begin")], "pdr",
