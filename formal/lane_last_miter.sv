@@ -129,8 +129,10 @@ module lane_last_miter #(
                        (u_gold.part_conj == u_mutant.part_conj) &
                        (u_gold.part_round == u_mutant.part_round) &
                        (u_gold.part_shift == u_mutant.part_shift) &
-                       (u_gold.part_high == u_mutant.part_high) &
-                       (u_gold.part_low == u_mutant.part_low) &
+                       (u_gold.part_3 == u_mutant.part_3) &
+                       (u_gold.part_2 == u_mutant.part_2) &
+                       (u_gold.part_1 == u_mutant.part_1) &
+                       (u_gold.part_0 == u_mutant.part_0) &
                        (u_gold.product_valid == u_mutant.product_valid) &
                        (u_gold.product_first == u_mutant.product_first) &
                        (u_gold.product_last == u_mutant.product_last) &
@@ -189,8 +191,10 @@ module lane_last_miter #(
                                      u_gold.part_conj == u_mutant.part_conj &&
                                      u_gold.part_round == u_mutant.part_round &&
                                      u_gold.part_shift == u_mutant.part_shift &&
-                                     u_gold.part_high == u_mutant.part_high &&
-                                     u_gold.part_low == u_mutant.part_low &&
+                                     u_gold.part_3 == u_mutant.part_3 &&
+                                     u_gold.part_2 == u_mutant.part_2 &&
+                                     u_gold.part_1 == u_mutant.part_1 &&
+                                     u_gold.part_0 == u_mutant.part_0 &&
                                      u_mutant.part_last &&
                                      (!u_gold.part_round || u_gold.part_last)));
       assert (!u_gold.product_valid || (u_gold.product_first == u_mutant.product_first &&

@@ -94,7 +94,7 @@ JOBS = {
         ("rtl/lbf_beam.sv", 304, "accumulate_valid &&", "1'b1 &&"),
     ], "pdr", []),
     "s4-105": ("mutant", "lbf_lane", [
-        ("rtl/lbf_lane.sv", 107, "operand_last  <= in_last;", "operand_last  <= 1'b1;"),
+        ("rtl/lbf_lane.sv", 109, "operand_last  <= in_last;", "operand_last  <= 1'b1;"),
     ], "pdr", []),
     "sched-lane": ("check", "lbf_sched", [], "pdr", []),
 
@@ -113,7 +113,7 @@ JOBS = {
         ("rtl/lbf_beam.sv", 357, "m_axis_tuser  <= 1'b0;", "m_axis_tuser  <= 1'b1;"),
     ], "pdr", []),
     "s4-105-free": ("mutant", "lbf_lane", [
-        ("rtl/lbf_lane.sv", 107, "operand_last  <= in_last;", "operand_last  <= 1'b1;"),
+        ("rtl/lbf_lane.sv", 109, "operand_last  <= in_last;", "operand_last  <= 1'b1;"),
     ], "sim3:200", ["CONTEXT=0", "RESET_CYCLES=2", "LEMMAS=0", "zero-start"]),
     "sched-lane-broken": ("check", "lbf_sched", [
         ("rtl/lbf_update_ctrl.sv", 450, "lane_last    = 2'b11;", "lane_last    = 2'b01;"),
