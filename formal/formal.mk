@@ -65,7 +65,7 @@ prove-survivors-check:
 	  --mode bmc --depth 100 --after-reset --no-lemmas --zero-start --set HOLD_EVERY_RESET=0 \
 	  --expect-counterexample s2-19
 
-# s2-8 differs on 162 normalized divisors, so its sweep must differ, as must
+# s2-8 differs on 154 normalized divisors, so its sweep must differ, as must
 # that of the caught s3-8. A copy with an edit that changes nothing must
 # sweep equal.
 recip-sweep:

@@ -82,7 +82,9 @@ class Mutant:
 # Mutant 16 inverts bit 3 of input A of the multiplexer of line 372, which is
 # the default address of line 363. A register output stuck or inverted is
 # applied at each reader, and the register itself stays, so that both copies
-# still power up alike.
+# still power up alike. Since release 1.4, partial_2_low of s2-8 holds y times
+# the low 6-bit piece of the residual, not the low 12-bit half. Bit 14 keeps
+# its weight in product_2, but the mutant differs at other divisors.
 MUTANTS = {
     "0": Mutant("lbf_update_ctrl", [(476, "k_im[{1'b1, issue_element[1:0]}];",
                                      "k_im[{1'b1, issue_element[1:0]}] ^ 24'h00_2000;")], "z3"),
@@ -100,7 +102,7 @@ MUTANTS = {
         (336, "wgt_wen <= write_now;", "wgt_wen_q <= write_now;"),
     ], "z3", depth=2, note="wgt_wen stuck at 1"),
     "s2-8": Mutant("lbf_recip", [
-        (168, "{5'd0, partial_2_low}", "{5'd0, partial_2_low ^ ((step == 1) ? 31'h0000_4000 : 31'h0)}"),
+        (176, "{11'd0, partial_2_low}", "{11'd0, partial_2_low ^ ((step == 1) ? 25'h000_4000 : 25'h0)}"),
     ], "sweep", note="bit 14 of g_step[1].partial_2_low inverted"),
     "s2-19": Mutant("lbf_beam", [
         (108, "weight_valid     <= data_valid;", "weight_valid     <= 1'b1;"),
@@ -123,7 +125,7 @@ MUTANTS = {
                      note="weight write registers load outside the writes"),
     "s3-8": Mutant("lbf_recip", [(86, "(value_1 << zeros_1)", "((value_1 | 40'h00_0000_0400) << zeros_1)")],
                    "sweep", note="bit 10 of value_1 stuck at 1"),
-    "recip-same": Mutant("lbf_recip", [(168, "{5'd0, partial_2_low}", "{5'd0, partial_2_low ^ 31'h0}")],
+    "recip-same": Mutant("lbf_recip", [(176, "{11'd0, partial_2_low}", "{11'd0, partial_2_low ^ 25'h0}")],
                          "sweep", note="an edit that changes nothing"),
 }
 

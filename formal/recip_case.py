@@ -24,7 +24,7 @@ RUN_NAME = "reseed"
 
 # Beam 1 keeps the angle of the cases and takes this amplitude. After a
 # reseed, q = rne(|a|^2 2^-14) = 179,148 (0x2BBCC), which is one of the
-# 162 normalized divisors at which s2-8 moves y by one LSB, and 5 of the 16
+# 154 normalized divisors at which s2-8 moves y by one LSB, and 5 of the 16
 # weight parts change with it.
 AMPLITUDE = 0.58455
 
@@ -33,9 +33,13 @@ AMPLITUDE = 0.58455
 # Reciprocal of the mutant
 # ----------------------------------------------------------------------------
 
+# Shift and mask of each piece of the second factor, top piece first
+PIECES = ((12, 0x7F), (6, 0x3F), (0, 0x3F))
+
+
 def mutant_recip(value):
     """recip() of the RTL with bit 14 of the second step's low partial
-    product inverted. The step is split into partial products as in the RTL,
+    product inverted. The step is split into 6-bit pieces as in the RTL,
     which gives the model's result without the inversion."""
     exponent = value.bit_length() - 1
     if exponent >= 17:
@@ -45,13 +49,13 @@ def mutant_recip(value):
     estimate = model.SEED[(normalized >> 11) & 63]
 
     for step in range(2):
-        product = (normalized * (estimate >> 12) << 12) + normalized * (estimate & 0xFFF)
+        product = sum(normalized * ((estimate >> shift) & mask) << shift for shift, mask in PIECES)
         residual = ((1 << 18) - model.rne(product, 18)) & 0x3FFFF
-        low = estimate * (residual & 0xFFF)
+        low = estimate * (residual & 0x3F)
         if step == 1:
             low ^= 1 << 14
-        total = ((estimate * (residual >> 12) << 12) + low) & ((1 << 36) - 1)
-        estimate = model.rne(total, 17) & 0x7FFFF
+        total = sum(estimate * ((residual >> shift) & mask) << shift for shift, mask in PIECES[:2]) + low
+        estimate = model.rne(total & ((1 << 36) - 1), 17) & 0x7FFFF
     return estimate, exponent
 
 
@@ -72,7 +76,7 @@ def weight_changes(amplitude):
 
 def search(low=0.5, high=1.0, step=1e-5):
     """Amplitude between low and high with the most changed weight parts."""
-    best = (0, None)
+    best = (-1, None)
     for index in range(round((high - low) / step)):
         amplitude = round(low + index * step, 5)
         best = max(best, (weight_changes(amplitude), amplitude))
