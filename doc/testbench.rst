@@ -1591,6 +1591,176 @@ The mutant also writes the active half's last word while the beam reads that
 half, which the model answers with the old word but which the original never
 does.
 
+4.7 Release 1.4
+---------------
+
+Release 1.4 splits the second operand of every multiplier stage of the lane
+and of the reciprocal's Newton steps into 6-bit pieces in place of 12-bit
+halves. Stage 1 of ``lbf_lane`` holds ``part_3`` to ``part_0`` (30 and 31
+bits) in place of ``part_high`` and ``part_low``, and each Newton step of
+``lbf_recip`` holds ``partial_1_high``, ``_mid`` and ``_low`` and
+``partial_2_high``, ``_mid`` and ``_low``. Every latency is unchanged.
+
+The proofs of sections 4.5.2, 4.6.1 and 4.6.2 edit copies of
+``lbf_lane.sv`` and ``lbf_recip.sv`` by line and text, and the lane miters
+compare the stage 1 registers by name. On the release 1.4 RTL the nine
+mutants and copies of section 4.7.1 and the two multiplier edits of the
+lane abstraction stopped with their "not found once" message. ``make
+ci-formal`` failed in ``prove-survivors`` (s2-90), and the targets
+``prove-survivors-check`` (s2-16, then s2-109), ``recip-sweep`` (s2-8,
+then recip-same), ``prove-datapath`` (s5-102), ``prove-datapath-check``
+(lane-enable) and ``prove-survivors2-check`` (s4-105-free) failed when run
+on their own, as did ``prove-survivor2-s4-105`` and ``recip-case``, which
+CI does not run. Only s3-8, on ``lbf_recip.sv:86``, still applied. The
+edits were moved to the new text and the miters take the four pieces, as
+section 4.7.1 describes. No survivor had to be retired, because every
+mutated register and operator still exists in the new RTL.
+
+4.7.1 Mutants on the new text
+.............................
+
+Each mutant of the following table is the same change of the same register
+or operator as in release 1.3.1, on the line where the construct now stands.
+Only s2-8 and ``recip-same`` needed a new mask width, because
+``partial_2_low`` is now 25 bits wide.
+
+================  ========================  ========================  ==================================
+Mutant or copy    Line in release 1.3.1     Line in release 1.4       Change
+================  ========================  ========================  ==================================
+s2-90             ``lbf_lane.sv:83``        ``lbf_lane.sv:85``        reset term of the gate enable at 0
+s2-16             ``lbf_lane.sv:98``        ``lbf_lane.sv:100``       ``operand_valid`` set in reset
+s2-109            ``lbf_lane.sv:298``       ``lbf_lane.sv:306``       ``round_im`` loaded without
+                                                                      ``shifted_valid``
+s5-102            ``lbf_lane.sv:83``        ``lbf_lane.sv:85``        ``round_valid`` at 0 in the gate
+                                                                      enable
+lane-enable       ``lbf_lane.sv:82``        ``lbf_lane.sv:84``        ``in_valid`` dropped from the gate
+                                                                      enable
+s4-105            ``lbf_lane.sv:107``       ``lbf_lane.sv:109``       ``operand_last`` loaded with 1
+s4-105-free       ``lbf_lane.sv:107``       ``lbf_lane.sv:109``       as s4-105
+s2-8              ``lbf_recip.sv:168``      ``lbf_recip.sv:176``      bit 14 of ``g_step[1].partial_2_``
+                                                                      ``low`` inverted at its reader,
+                                                                      mask ``25'h000_4000``
+recip-same        ``lbf_recip.sv:168``      ``lbf_recip.sv:176``      ``partial_2_low ^ 25'h0``
+================  ========================  ========================  ==================================
+
+The lane proof of s2-90 cuts the multipliers of both copies. In release 1.4
+the sixteen piece multipliers are replaced by the miter inputs ``formal_3``
+to ``formal_0``, and the mutant takes the original's four pieces wherever
+both copies have the same factors, else pieces of its own. The condition is
+the one of release 1.3.1, so the proof still holds for the real products.
+``lane_miter.sv``, ``lane_clock_miter.sv`` and ``lane_last_miter.sv``
+compare ``part_3`` to ``part_0`` wherever they compared ``part_high`` and
+``part_low``. The operator sharing of the datapath proofs now shares 19
+operators of the lane (16 multipliers and 3 shifters) in place of 11.
+
+4.7.2 Survivor s2-8 on the new Newton step
+..........................................
+
+In release 1.4 ``partial_2_low`` holds ``y`` times the low 6-bit piece of
+the residual, where it held ``y`` times the low 12-bit half. The product of
+the low half is no longer held in any register, so the fault of release
+1.3.1 cannot be made by a change of one register. The mutant on the new
+text inverts the same bit of the register of the same name, at the same
+weight of 2^14 in ``product_2``, but that bit now has another value for a
+given divisor. It is therefore another fault, and it was judged again.
+
+The sweep of ``make recip-sweep`` found ``y`` one LSB apart at 154
+normalized divisors (335 of the 2^18 values), from 0x27B73 to 0x2E473, and
+``e`` never apart. The mutant of release 1.3.1 differs at 162 divisors. A
+bit-exact model of both steps in Python, in a script that was not kept,
+gave the same two counts and 93 divisors common to both. The ``q`` of the
+``reseed`` case, 179,148 (0x2BBCC), is among the 154, and the mutant gives
+``y`` 0x2ED32 there against 0x2ED33, as in release 1.3.1. The amplitude
+search of ``formal/recip_case.py``, with the mutant modelled in 6-bit
+pieces, still gives 0.58455 with 5 weight parts of beam 1 changed.
+
+The ``reseed`` run catches the mutant. ``make recip-case`` (run
+recip-case-1.4, 15 min) passed on the RTL and failed on s2-8 with 20 errors, the
+first at 46,144.476 ns in beam 1 (expected ``fe36f97bfc5e048a``, got
+``fe35f97cfc5e048a``), as in release 1.3.1. The same testbench build run on
+the unchanged cases of ``tests/cases`` (run reseed-locked-1.4) passed on the
+RTL and failed on s2-8 with the same 20 errors, so the ``reseed`` run that
+the sign-off's mutation check uses still catches it. The draws of section 4.6
+with seeds 4 and 5 were not run again on the release 1.4 sources; section
+4.8 gives the draws that were.
+
+4.7.3 Results
+.............
+
+``make ci-formal`` was run on commit 4bcca8c with the release 1.4 RTL (run
+ci-formal-1.4), and on a copy of commit 5b71a14, whose proofs are those of
+release 1.3.1, with ``lbf_lane.sv`` and ``lbf_recip.sv`` of release 1.3.1
+in place of the new ones (run ci-formal-1.3.1). Both
+ended without an error. The flows that the change touched gave the
+results of the following table. The machine ran other jobs at the same
+time, so the times are wall times under load.
+
+===============  ===============================  ===============================  =====================
+Survivor or      ci-formal-1.3.1                  ci-formal-1.4                    Target
+copy
+===============  ===============================  ===============================  =====================
+s2-90            proved, 14 s                     proved, 27 s                     prove-survivors
+s2-16            counterexample, step 1, 1 s      counterexample, step 1, 1 s      prove-survivors-check
+s2-109           counterexample, step 1, 1 s      counterexample, step 1, 1 s      prove-survivors-check
+s2-8             322 values differ, 6 s           335 values differ, 7 s           recip-sweep
+recip-same       equal, 5 s                       equal, 7 s                       recip-sweep
+s5-102           proved, 11 operators shared,     proved, 19 operators shared,     prove-datapath
+                 7 s                              59 s
+lane-enable      counterexample, step 135,        counterexample, step 135,        prove-datapath-check
+                 226 s                            304 s
+s4-105-free      counterexample, step 34, 13 s    counterexample, step 34, 14 s    prove-survivors2-check
+===============  ===============================  ===============================  =====================
+
+``make ci-formal`` took 18 min 30 s in ci-formal-1.3.1 and 20 min 35 s in
+ci-formal-1.4. Most of the difference lies in s5-102 and lane-enable,
+whose shared multipliers doubled in number.
+
+The proof of s4-105 (``make prove-survivor2-s4-105``, run s4-105-1.4) spent
+its budget of 1800 s in pdr without an answer, as in release 1.3.1. It is
+undecided, which counts as a failure, and s4-105 stays open. ``make
+ci-formal`` still leaves it out.
+
+``make prove-mutants`` proved mutants 16 and 94 in 28 s and 192 s, and
+``make prove-mutants-check`` ended in counterexamples on mutants 0 and 3.
+These units did not change in release 1.4. ``make recip-case-check``
+passed, because its ``reseed`` run passed on the RTL and on mutant 16 and
+the flow reported the mutant as not caught (15 min).
+
+``make skip-test`` failed on the RTL, for a reason that the change of
+release 1.4 does not touch. The ``silent`` run goes on to the
+``auto_skip`` case, and ``formal/skip_test.py`` writes only its own case
+into the folder of the run, so the RTL run ended with ``case auto_skip:
+tests/cases/auto_skip/counts.hex is missing or short`` as its only error.
+Mutant 100 still failed the ``silent`` case with the three errors of
+section 4.2. ``make skip-test-check`` judges the same RTL run and was not
+run.
+
+4.7.4 Validity of the release 1.3.1 figures
+...........................................
+
+The line references, times and counts of sections 4.5.2, 4.6.1 and 4.6.2
+describe the release 1.3.1 RTL and stay valid for it, as run
+ci-formal-1.3.1 shows again. For release 1.4 the line references of the
+following table replace them. The first two name the register of the
+mutant, as the mutation check does, and the scripts edit its reader on the
+lines of section 4.7.1.
+
+==============================  ====================  ====================
+Section and survivor            Release 1.3.1         Release 1.4
+==============================  ====================  ====================
+4.5.2, s2-8                     ``lbf_recip.sv:163``  ``lbf_recip.sv:170``
+4.6.1, s5-102                   ``lbf_lane.sv:287``   ``lbf_lane.sv:295``
+4.5.2, s2-90                    ``lbf_lane.sv:83``    ``lbf_lane.sv:85``
+==============================  ====================  ====================
+
+Three more figures change with the pieces. The lane proof of s2-90 in
+section 4.5.2 replaces sixteen piece multipliers in release 1.4, where it
+replaced eight. The operator sharing of section 4.6.1 shares 19 operators of
+the lane in place of 11. The proof of s4-105 in section 4.6.2 must show two
+copies of sixteen multipliers equal at each step, where it was eight. The
+162 divisors of s2-8 and the range 0x27B7D to 0x2E4E1 hold for release
+1.3.1 only.
+
 5. Four-state reset simulation
 ==============================
 
@@ -2916,3 +3086,162 @@ The sweeps run the RTL without delays, where only the order of edges
 matters. Netlist runs at 0.800 ns and Verilator runs of the sweeps were not
 made. The slot testbench runs the ``workload`` case alone, which has no
 skipped update and one reseed.
+
+9.6 Proofs of the rebalanced units
+----------------------------------
+
+To meet 0.800 ns, release 1.4 splits the second operand of two multiplier
+stages into 6-bit pieces in place of 12-bit halves (commit 3735d37). The
+stage behind each multiplier sums the extra terms, and no latency changes.
+Both units are proved equal to their release 1.3.1 form (commit 96cf66a) at
+the unit boundary. Every output is compared in every cycle, both forms in
+the same cycle, under any input sequence, with the reset and the scan enable
+free at every step.
+
+The changed registers are listed in the following table. Every other
+register is common to both forms.
+
+==============================  ===============================  ===============================  ==================
+Unit                            Stage 1, release 1.3.1           Stage 1, release 1.4             Stage 2
+==============================  ===============================  ===============================  ==================
+``lbf_lane``, four products     ``part_high``, ``part_low``,     ``part_3`` (30 bits),            ``product``,
+                                36 bits each                     ``part_2``, ``part_1``,          4 x 48 bits
+                                                                 ``part_0`` (31 bits)
+``lbf_recip``, each Newton      ``partial_1_high`` (25 bits),    ``partial_1_high`` (25 bits),    ``product_1``,
+step, first multiplier          ``partial_1_low`` (30 bits)      ``partial_1_mid``,               37 bits
+                                                                 ``partial_1_low`` (24 bits)
+``lbf_recip``, each Newton      ``partial_2_high`` (25 bits),    ``partial_2_high``,              ``product_2``,
+step, second multiplier         ``partial_2_low`` (31 bits)      ``partial_2_mid``,               36 bits
+                                                                 ``partial_2_low`` (25 bits)
+==============================  ===============================  ===============================  ==================
+
+9.6.1 Method
+............
+
+``formal/grade_proof.py`` proves each unit in two parts (``make
+prove-grade``). The release form is written from git into the build folder
+at run time, with its module renamed (``lbf_lane_r131``, ``lbf_recip_r131``).
+
+Stage lemma
+  The input of each stage 2 register is cut out of both forms with Yosys
+  as a function of the registers that feed stage 1, the stage 1 registers
+  being passed through. The equivalence check of the flow
+  (``tools/equiv/stage.py``) proves the two functions equal for every
+  operand value, with the release form read in word-level cells.
+
+Miter
+  Both forms, unchanged, are instantiated side by side with the same
+  inputs (``formal/lane_grade_miter.sv``, ``formal/recip_grade_miter.sv``).
+  The script feeds each stage 2 register of the new form from the input of
+  the same register in the release form while a flag of the miter is set.
+  The flag is set when both copies loaded their stage 1 registers at the
+  last edge from equal operands (for the lane, both clock gates open and
+  ``factor_a`` and ``factor_b`` equal), and cleared when they did not. By
+  the stage lemma the fed value equals the register's own input, so the
+  feed changes no value, and the solver never compares the two multiplier
+  forms. The script stops if a stage 2 register reads a register outside
+  the operands that its flag compares.
+
+The miter asserts every output in every step, and as induction lemmas every
+common register equal and every flag set. It is proved by k-induction of
+depth 4 with SymbiYosys and z3. The lane runs with multiclock, a clock that
+toggles at every solver step and the latch model of the kit's clock-gate
+cell, as in section 4.5.2, so a step is half a cycle.
+
+The proof rests on the following assumptions:
+
+* Both copies power up with every common register equal and with arbitrary
+  stage 1 registers. The flags start set, because the stage 1 registers of
+  either form can hold any sum that the other's hold (for the lane,
+  ``{part_high, 12'b0}`` plus ``part_low`` reaches every 48-bit value, and
+  ``part_0`` with ``part_3`` does so in the new form). Each power-up state
+  of one form therefore acts as a power-up state of the other.
+* No reset length is assumed. ``rst_n``, ``scan_en``, the valids, the tags
+  and the operands are free at every solver step.
+* Yosys reads both forms for the lemma and the miter, and the equivalence
+  check reads the release form in word-level cells, an assumption that the
+  check names on its pass line (flow tools README, section 4).
+
+The stage lemma goes to the equivalence check because bit-level solvers did
+not decide it. In trial runs on one lane product, written by hand in both
+forms, Yosys's SAT solver did not finish in 300 s (trial-sat), z3 on bit
+vectors in 590 s (trial-z3-bv) and z3 on integers with explicit wrap in
+290 s (trial-z3-int). The equivalence check proved the same product equal in
+44 s with the release form in word-level cells (trial-stage-words). Read as
+gate cells in both forms, 38 of its 48 bits were undecided after 240 s
+(trial-stage-gates). On the whole lane, without the lemma, the check found
+no relation between the stage 1 registers of the two forms and gave no
+answer within its budget of 900 s (trial-unit-settled).
+
+9.6.2 Results
+.............
+
+The proofs ended as the following table gives (run prove-grade-1, ``make
+prove-grade`` on commit 56e11d6, 3 threads for the equivalence check).
+
+=============  ============  ========================  ========================  =========
+Unit           Result        Stage lemma               Miter                     Time
+=============  ============  ========================  ========================  =========
+``lbf_lane``   PASSED        1 register, 288 against   k-induction, depth 4,     278 s
+                             492 stage 1 bits, 267 s   9 s
+``lbf_recip``  PASSED        4 registers, 222 against  k-induction, depth 4,     23 s
+                             296 stage 1 bits, 21 s    1 s
+=============  ============  ========================  ========================  =========
+
+The whole target took 302 s of wall time and 876 s of CPU time, and its
+largest process used 1.5 GB of memory.
+
+9.6.3 Checks seen failing
+.........................
+
+``make prove-grade-check`` runs the same flow on six broken copies of the new
+form, which the script writes into the build folder, and then shows each
+fault at the unit outputs by BMC of depth 16 with the outputs alone
+asserted. For a fault in the stage arithmetic the output run leaves the new
+form on its own multipliers and starts both copies at zero, so that their
+stage 1 registers agree. For a fault elsewhere the stage lemma still holds,
+so the output run keeps the feed of the proof and any common power-up
+state. The outcomes are listed in the following table (run
+prove-grade-check-2, commit ed75b63).
+
+===============  ================================================  ==========================  ================
+Copy             Change                                            Proof flow                  Outputs (BMC)
+===============  ================================================  ==========================  ================
+``lane-shift``   ``part_1`` shifted left by 7 bits, not 6          lemma unequal, 3 s          step 7, 6 s
+``lane-sign``    ``part_2`` extended with the sign of ``part_1``   lemma unequal, 3 s          step 7, 11 s
+``lane-tag``     ``product_first`` from ``operand_first``          lemma equal in 252 s,       step 3, 2 s
+                                                                   miter fails at step 1
+``recip-shift``  ``partial_1_mid`` shifted left by 7 bits, not 6   lemma unequal, 3 s          step 15, 5 s
+``recip-piece``  ``partial_2_low`` from ``residual[6:1]``          lemma unequal, 3 s          step 15, 4 s
+``recip-delay``  ``estimate_residual`` from ``estimate_partial``   lemma equal in 19 s,        step 4, 2 s
+                                                                   miter fails at step 1
+===============  ================================================  ==========================  ================
+
+The lemma of ``lane-shift`` differs first at bit 6 of the third product
+(``a_re`` times ``b_im``) for ``operand_a_re`` 0x21e655 and ``operand_b_im``
+0xc78a4d. Evaluated from that witness, the release form gives
+0xf886076f1991 and the broken copy 0xf88762e800d1. The miter failures of ``lane-tag`` and ``recip-delay`` are
+the common-register lemma. The target took 328 s of wall time.
+
+An earlier run of the target (prove-grade-check-1, commit 56e11d6) failed.
+Its output run of ``lane-tag`` had no feed and started at zero, so BMC had to
+prove the two multiplier forms equal at each step, and it reached its budget
+of 900 s without an answer. Every other copy ended in a counterexample as
+above. The output run of ``lane-tag`` and ``recip-delay`` has kept the feed
+since commit ed75b63.
+
+A proof that does not decide fails the target. ``lbf_lane`` was reported
+FAILED with the budget of each part cut to 10 s, where the stage lemma had
+177 bits undecided (run undecided-1), and ``lbf_recip`` was reported FAILED
+with the equivalence check missing from the path, which also stopped the
+miter (run missing-1).
+
+9.6.4 Limits
+............
+
+The proof compares the RTL of both releases. That the netlist and layout of
+release 1.4 match this RTL is left to the equivalence check of the netlist.
+The lane's clock gate is covered through the latch model of the kit's cell
+only. The stage lemma holds for every operand value, including values that
+the pipeline never presents (such as a divisor below 2^17), so it asks more
+than the units need.
