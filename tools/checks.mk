@@ -65,12 +65,16 @@ fourstate-netlist:
 # ----------------------------------------------------------------------------
 
 # The workload test on the elaborated RTL of make power-elaborate, with the
-# probe that counts the cycles in which each register enable is active
-POWER_DIR ?= build/power
+# probe that counts the cycles in which each register enable is active. It
+# runs clk_core at CORE_PERIOD_PS, as sign-off's workload run of each grade
+# does.
+POWER_DIR       ?= build/power
+POWER_PERIOD_NS  = $(shell awk 'BEGIN { print $(CORE_PERIOD_PS) / 1000 }')
 
 power-enables-sim:
 	@timeout 900 $(CHECKS_SIM) --top lbf_tb --top power_probe -I tb rtl/lbf_pkg.sv tb/lbf_tb_pkg.sv tb/lbf_tb.sv \
-	  $(POWER_DIR)/dut.v $(MACRO_MODELS) tb/cells/icg_model.sv $(POWER_DIR)/probe.sv +test=workload \
+	  $(POWER_DIR)/dut.v $(MACRO_MODELS) tb/cells/icg_model.sv $(POWER_DIR)/probe.sv \
+	  +test=workload +period_ns=$(POWER_PERIOD_NS) \
 	  > $(POWER_DIR)/enables_sim.log 2>&1 || { tail -n 20 $(POWER_DIR)/enables_sim.log; exit 1; }
 	@grep -E '^(BENCH|FIGURE sample)' $(POWER_DIR)/enables_sim.log
 
