@@ -405,34 +405,56 @@ power-timing: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
 	  || { tail -n 20 $(POWER_DIR)/power_timing.log; exit 1; }
 	@tail -n 1 $(POWER_DIR)/power_timing.log
 
-# The baseline of a sign-off run: its power report and activity, the routed
-# netlist and the enables' duty; runs/power.rst by default. The changes that
-# the release in POWER_BEFORE ranked are measured against this run, and each
-# one that misses its estimate by more than 20% needs a line in
-# POWER_REASONS. POWER_DRAFT=1 writes the document even so, and the target
-# still fails.
+# The 1.25 GHz grade's sign-off run, enable duty and slack
+POWER_DIR_1G25     ?= build/power_1g25
+POWER_SIGNOFF_1G25 ?= build/signoff/libourne_bf_1g25
+POWER_RUN_1G25     ?= $(POWER_RUN)-1g25
+POWER_GRADES       ?= 909 800
+
+power_dir     = $(if $(filter 800,$(1)),$(POWER_DIR_1G25),$(POWER_DIR))
+power_signoff = $(if $(filter 800,$(1)),$(POWER_SIGNOFF_1G25),$(POWER_SIGNOFF))
+power_run     = $(if $(filter 800,$(1)),$(POWER_RUN_1G25),$(POWER_RUN))
+
+# The layout is made or checked once, here, and each grade's run takes it
+# as it is
+power-grades: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
+	$(foreach period,$(POWER_GRADES),$(MAKE) --no-print-directory power-enables power-timing \
+	  -o $(FLOW_BUILD)/final.def -o $(FLOW_BUILD)/final.spef \
+	  CORE_PERIOD_PS=$(period) POWER_DIR=$(call power_dir,$(period)) &&) true
+
+# The baseline of the layout at each period of POWER_GRADES, runs/power.rst
+# by default, with its groups beside those of the release in POWER_BEFORE.
+# POWER_RANKED=1 at one grade also estimates the changes still open and
+# measures those that the earlier release ranked; each one that misses its
+# estimate by more than 20% needs a line in POWER_REASONS, and POWER_DRAFT=1
+# writes the document even so while the target still fails.
 POWER_BEFORE      ?= runs/power_release-1.2.tsv
+POWER_NOTES       ?=
+POWER_RANKED      ?=
 POWER_REASONS     ?= flow/power_reasons.tsv
 POWER_COMMIT      ?= $$(git rev-parse --short=7 HEAD)
 POWER_DRAFT       ?=
 POWER_RELEASE_OUT ?=
 
-power-baseline: power-enables power-timing
-	python3 flow/power_baseline.py --signoff $(POWER_SIGNOFF) --limits signoff/libourne_bf.limits.toml \
-	  --netlist $(FLOW_BUILD)/final.v --registers $(SYNTH_DIR)/registers.tsv \
-	  --duty $(POWER_DIR)/enable_duty.tsv --timing $(POWER_DIR)/power_timing.rpt \
-	  --run $(POWER_RUN) --commit $(POWER_COMMIT) --out $(POWER_OUT) \
-	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE) --reasons $(POWER_REASONS)) \
+power-baseline: power-grades
+	python3 flow/power_baseline.py --limits signoff/libourne_bf.limits.toml \
+	  --netlist $(FLOW_BUILD)/final.v --registers $(SYNTH_DIR)/registers.tsv --commit $(POWER_COMMIT) \
+	  $(foreach period,$(POWER_GRADES),--period-ps $(period) --signoff $(call power_signoff,$(period)) \
+	    --duty $(call power_dir,$(period))/enable_duty.tsv --timing $(call power_dir,$(period))/power_timing.rpt \
+	    --run $(call power_run,$(period))) \
+	  --out $(POWER_OUT) $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) $(if $(POWER_NOTES),--notes $(POWER_NOTES)) \
+	  $(if $(POWER_RANKED),--ranked $(if $(POWER_BEFORE),--reasons $(POWER_REASONS))) \
 	  $(if $(POWER_RELEASE_OUT),--release-out $(POWER_RELEASE_OUT)) $(if $(POWER_DRAFT),--draft)
 
-# The groups and ranked changes of a finished build, as the next release's
-# POWER_BEFORE. It reads the build's own enable duty and slack report and
-# rebuilds nothing, so the variables may point at another checkout's build.
+# The groups and ranked changes of a finished build at 1.1 GHz, as the next
+# release's POWER_BEFORE. It reads the build's own enable duty and slack
+# report and rebuilds nothing, so the variables may point at another
+# checkout's build.
 power-release:
-	python3 flow/power_baseline.py --signoff $(POWER_SIGNOFF) --limits signoff/libourne_bf.limits.toml \
-	  --netlist $(FLOW_BUILD)/final.v --registers $(SYNTH_DIR)/registers.tsv \
-	  --duty $(POWER_DIR)/enable_duty.tsv --timing $(POWER_DIR)/power_timing.rpt \
-	  --run $(POWER_RUN) --commit $(POWER_COMMIT) \
+	python3 flow/power_baseline.py --limits signoff/libourne_bf.limits.toml \
+	  --netlist $(FLOW_BUILD)/final.v --registers $(SYNTH_DIR)/registers.tsv --commit $(POWER_COMMIT) \
+	  --period-ps 909 --signoff $(POWER_SIGNOFF) --duty $(POWER_DIR)/enable_duty.tsv \
+	  --timing $(POWER_DIR)/power_timing.rpt --run $(POWER_RUN) \
 	  --release-out $(or $(POWER_RELEASE_OUT),$(POWER_DIR)/power_release.tsv)
 
 # ----------------------------------------------------------------------------
@@ -528,6 +550,6 @@ ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-formal ci-grade
 
 .PHONY: floorplan gplace place cts route finish eco gds handoff handoff-1g25 handoff-grades ci-grade view-check check-floorplan check-floorplan-final \
         views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates power-elaborate power-enables \
-        power-timing power-baseline power-release layout-identity signoff excerpts release-compare \
+        power-timing power-grades power-baseline power-release layout-identity signoff excerpts release-compare \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci-formal ci
 

@@ -3,14 +3,11 @@
 # power_baseline.py    Workload power by group and clock-gating estimates
 # ============================================================================
 #
-# Reads the instance report and the activity of sign-off's power check, the
-# routed netlist, the synthesis register record, the enable duty of the RTL
-# registers and the slack report of flow/power_timing.tcl, and writes the
-# power baseline as reStructuredText. Every figure comes from those files;
-# the script fails when one is missing, a line can't be read, or the groups
-# do not add up to sign-off's total. Given an earlier release's figures
-# (--before), it also measures that release's ranked changes, and fails on a
-# change that missed its estimate by more than 20% without a written reason.
+# Every figure comes from sign-off's power check and the files beside it.
+# The script fails when one is missing, a line can't be read, or the groups
+# do not add up to sign-off's total, and with --ranked on a change of the
+# earlier release that missed its estimate by more than 20% without a
+# written reason.
 
 import argparse
 import json
@@ -27,8 +24,16 @@ PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 TOTAL_TOLERANCE_MW = 0.01
 REASON_SHARE = 0.20
 UNWRITTEN = "to be written"
-GATE_PARTS = ("register-file gates", "RTL gates", "inferred gates")
+GATE_PARTS = ("register-file gates", "RTL gates", "inferred gates", "always-enabled gates")
+GATE_GROUPS = {"register-file gates": "clock gates, register files", "RTL gates": "clock gates, RTL",
+               "inferred gates": "clock gates, inferred", "always-enabled gates": "clock gates, always enabled"}
 INFERRED_GATE = re.compile(r"clockgate\$_\d+$")
+SYNTHESIS_FAMILY = re.compile(r"clockgate(\$_|__)\d+$")
+ALWAYS_FAMILY = re.compile(r"leafgate_\d+$")
+TREE_COPY = re.compile(r"^clone_\d+_")
+REGION_COPY = re.compile(r"_region_\d+$")
+FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 RELEASE_HEADER = ["record", "key", "power_mw", "gate_mw", "saving_mw", "flops", "gated", "gates", "text"]
 
 
@@ -194,7 +199,7 @@ def read_timing(path):
 
 def read_release(path):
     """Groups and ranked changes of an earlier release, as --release-out
-    writes them."""
+    writes them. A group's cell count is kept in the flops column."""
     if not Path(path).exists():
         fail(f"missing {path}")
     release = {"run": None, "commit": None, "total": None, "groups": [], "changes": {}, "gate": None}
@@ -222,7 +227,7 @@ def read_release(path):
             elif record == "gate":
                 release["gate"] = float(power)
             elif record == "group":
-                release["groups"].append((text, float(power)))
+                release["groups"].append((text, float(power), None if flops == "-" else int(flops)))
             elif record == "change":
                 release["changes"][key] = dict(text=text, power=float(power), gate_power=float(gate_power),
                                                saving=float(saving), flops=int(flops), gated=int(gated),
@@ -233,14 +238,13 @@ def read_release(path):
                 fail(f"{path}:{number}: unread line")
         except ValueError:
             fail(f"{path}:{number}: unread line")
-    if not header or None in (release["run"], release["total"], release["gate"]) or not release["groups"] \
-            or not release["changes"]:
-        fail(f"{path}: no run, total, gate, group or change records")
+    if not header or None in (release["run"], release["total"], release["gate"]) or not release["groups"]:
+        fail(f"{path}: no run, total, gate or group records")
     # The end record counts the groups and changes, so that a cut file fails
     if end != (len(release["groups"]), len(release["changes"])):
         fail(f"{path}: no end record that counts its {len(release['groups'])} groups and "
              f"{len(release['changes'])} changes, so the file may be cut short")
-    summed = sum(value for _, value in release["groups"])
+    summed = sum(value for _, value, _ in release["groups"])
     if abs(summed - release["total"]) > TOTAL_TOLERANCE_MW:
         fail(f"{path}: the groups add up to {summed:.4f} mW, the file's total is {release['total']:.4f} mW")
     return release
@@ -374,6 +378,28 @@ def clock_gate_of(netlist, drivers, name, pin):
     fail(f"the clock of {name}/{pin} does not reach a root within 64 cells")
 
 
+def gate_part(name, macro_gates):
+    """Part of a clock gate. A copy by region or by the tree builder is
+    counted with the gate it copies."""
+    family = name
+    while True:
+        stripped = REGION_COPY.sub("", TREE_COPY.sub("", family))
+        if stripped == family:
+            break
+        family = stripped
+    if name in macro_gates or family in {re.sub(r"\W", "_", gate) for gate in macro_gates}:
+        return "register-file gates"
+    if SYNTHESIS_FAMILY.match(family):
+        return "inferred gates"
+    if ALWAYS_FAMILY.match(family):
+        return "always-enabled gates"
+    return "RTL gates"
+
+
+def grade_label(period_ps):
+    return f"{1e3 / period_ps:.4g} GHz"
+
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -399,60 +425,51 @@ def signed(value, digits=3):
     return f"{round(value, digits) + 0.0:+.{digits}f}"
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Write the power baseline from a sign-off run.")
-    parser.add_argument("--signoff", required=True, help="sign-off output folder of the run")
-    parser.add_argument("--limits", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--registers", required=True)
-    parser.add_argument("--duty", required=True)
-    parser.add_argument("--timing", required=True)
-    parser.add_argument("--run", required=True, help="name of the run in the run table")
-    parser.add_argument("--commit", required=True)
-    parser.add_argument("--out", help="the document")
-    parser.add_argument("--release-out", help="groups and ranked changes of this run, for a later --before")
-    parser.add_argument("--before", help="groups and ranked changes of an earlier release")
-    parser.add_argument("--reasons", help="written reasons for the changes that missed their estimate")
-    parser.add_argument("--draft", action="store_true",
-                        help="write the document even when a reason is missing; the script still fails")
-    arguments = parser.parse_args()
-    if not arguments.out and not arguments.release_out:
-        fail("nothing to write: give --out, --release-out or both")
-    if arguments.before and not arguments.reasons:
-        fail("--before needs --reasons")
+def join(items):
+    items = list(items)
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
 
-    signoff = Path(arguments.signoff)
+
+def per_grade(results, value):
+    """One figure when every grade gives the same, else each with its grade."""
+    values = [value(result) for result in results]
+    if len(set(values)) == 1:
+        return values[0]
+    return join(f"{text} at {result['label']}" for text, result in zip(values, results))
+
+
+def grade_table(results, headers, rows_of, aligns):
+    if len(results) == 1:
+        return table(headers, rows_of(results[0]), aligns)
+    rows = [(result["label"],) + tuple(row) for result in results for row in rows_of(result)]
+    return table(["Clock"] + headers, rows, "l" + aligns)
+
+
+# ----------------------------------------------------------------------------
+# One sign-off run
+# ----------------------------------------------------------------------------
+
+def analyse(shared, signoff_dir, duty_path, timing_path, run, period_ps):
+    netlist, outputs, drivers = shared["netlist"], shared["outputs"], shared["drivers"]
+    rtl_name, register_gate, adders = shared["rtl_name"], shared["register_gate"], shared["adders"]
+    signoff = Path(signoff_dir)
     for path in (signoff / "report.json", signoff / "power" / "instances.tsv", signoff / "activity" / "activity.tcl",
-                 arguments.limits, arguments.netlist, arguments.registers, arguments.duty, arguments.timing):
+                 duty_path, timing_path):
         if not Path(path).exists():
             fail(f"missing {path}")
-    before = read_release(arguments.before) if arguments.before else None
-    reasons = read_reasons(arguments.reasons) if arguments.before else {}
     report = json.loads((signoff / "report.json").read_text())
     if "power" not in report.get("checks", {}) or "power_mw" not in report["checks"]["power"].get("figures", {}):
         fail(f"{signoff / 'report.json'}: no power check with a power_mw figure")
     figures = report["checks"]["power"]["figures"]
     total_mw = figures["power_mw"]["value"]
     power_items = {item["name"]: item["text"] for item in report["checks"]["power"]["items"]}
-    instances = read_instances(signoff / "power" / "instances.tsv")
+    instances = shared["instances"][run]
     activity = read_activity(signoff / "activity" / "activity.tcl")
-    adders = tomllib.loads(Path(arguments.limits).read_text())["power"]["macro_mw"]
-    netlist, outputs = read_netlist(arguments.netlist)
-    rtl_name, register_gate = read_registers(arguments.registers)
-    duty, cycles = read_duty(arguments.duty)
-    flop_slack, enable_slack, enable_paths = read_timing(arguments.timing)
+    duty, cycles = read_duty(duty_path)
+    flop_slack, enable_slack, enable_paths = read_timing(timing_path)
 
     clk_rate = activity["clk_core"][0]
     pclk_rate = activity["pclk"][0]
-
-    drivers = {}
-    for name, (cell, pins) in netlist.items():
-        macro = cell.startswith("fakeregfile")
-        for pin, nets in pins.items():
-            if (macro and pin in MACRO_OUTPUTS) or (not macro and pin in CELL_OUTPUTS):
-                for net in nets:
-                    if net:
-                        drivers.setdefault(net, name)
 
     # Register files
     bus_activity = defaultdict(dict)
@@ -471,7 +488,7 @@ def main():
         if cell not in energies:
             fail(f"no Liberty view of {cell} in {signoff / 'power'}")
         if name not in netlist:
-            fail(f"register file {name} is not in the netlist {arguments.netlist}")
+            fail(f"register file {name} is not in the netlist {shared['netlist_path']}")
         # The clock pins from the view; the data pins are the rest of the
         # instance report's internal power, and the bus pins' energy, which
         # the report leaves out, is computed apart
@@ -532,7 +549,6 @@ def main():
     units = defaultdict(lambda: defaultdict(float))
     gating = defaultdict(lambda: defaultdict(float))
     enable_sets = defaultdict(lambda: defaultdict(float))
-    unmatched = 0
     unmatched_names = []
     for name, (cell, internal, switching, leakage, total) in instances.items():
         if classify(name, cell) == "register file":
@@ -556,7 +572,6 @@ def main():
         source = rtl_name.get(name)
         row = duty.get(source) if source else None
         if row is None:
-            unmatched += 1
             unmatched_names.append(name)
             gated = gate is not None or clock < 0.999 * min(clk_rate, pclk_rate) or \
                 (pclk_rate * 1.001 < clock < 0.999 * clk_rate)
@@ -593,60 +608,66 @@ def main():
         if slack is not None:
             candidate["worst_slack"] = min(candidate.get("worst_slack", 1e9), slack)
 
-    # Logic by unit, clock tree by part
+    # Logic by unit, clock tree by part, leakage by Vt flavour
     logic_unit = attribute_logic(netlist, outputs, register_unit)
     logic = defaultdict(lambda: defaultdict(float))
     macro_gates = {gate for macro in macros for gate in macro["gates"].values() if gate}
     clock_tree = defaultdict(lambda: defaultdict(float))
-    physical = 0.0
+    leakage_parts = defaultdict(lambda: defaultdict(float))
+    physical = defaultdict(float)
     for name, (cell, internal, switching, leakage, total) in instances.items():
         kind = classify(name, cell)
         if kind == "physical":
-            physical += internal + switching
-        elif kind == "clock tree":
-            if not cell.startswith("ICG"):
-                part = "buffers"
-            elif name in macro_gates:
-                part = "register-file gates"
-            elif INFERRED_GATE.match(name):
-                part = "inferred gates"
-            else:
-                part = "RTL gates"
+            physical["count"] += 1
+            physical["power"] += internal + switching + leakage
+            continue
+        if kind == "register file":
+            part = leakage_parts["register files"]
+        else:
+            flavour = FLAVOUR.search(cell)
+            part = leakage_parts[f"{FLAVOURS[flavour.group(1)]} cells" if flavour else "other cells"]
+        part["count"] += 1
+        part["leakage"] += leakage
+        if kind == "clock tree":
+            part = "buffers" if not cell.startswith("ICG") else gate_part(name, macro_gates)
             clock_tree[part]["count"] += 1
             clock_tree[part]["dynamic"] += internal + switching
             clock_tree[part]["leakage"] += leakage
         elif kind == "logic":
             unit = logic_unit.get(name)
             if unit is None:
-                fail(f"logic cell {name} is not in the netlist {arguments.netlist}")
+                fail(f"logic cell {name} is not in the netlist {shared['netlist_path']}")
             part = logic[unit]
             part["count"] += 1
             part["dynamic"] += internal + switching
             part["leakage"] += leakage
 
     # Totals by group, checked against sign-off's figure
-    leakage_total = sum(row[3] for row in instances.values())
     groups = []
     for macro in macros:
-        groups.append((f"{macro['name']} ``rclk``", macro["split"]["rclk"]))
-        groups.append((f"{macro['name']} ``wclk``", macro["split"]["wclk"]))
-        groups.append((f"{macro['name']} data pins and outputs", macro["split"]["data"] + macro["switching"]))
-    groups.append(("clock tree buffers", clock_tree["buffers"]["dynamic"]))
-    groups.append(("clock gates", sum(clock_tree[part]["dynamic"] for part in GATE_PARTS)))
+        groups.append((f"{macro['name']} ``rclk``", macro["split"]["rclk"], None))
+        groups.append((f"{macro['name']} ``wclk``", macro["split"]["wclk"], None))
+        groups.append((f"{macro['name']} data pins and outputs", macro["split"]["data"] + macro["switching"], None))
+    groups.append(("clock tree buffers", clock_tree["buffers"]["dynamic"], int(clock_tree["buffers"]["count"])))
+    for part in GATE_PARTS:
+        if clock_tree[part]["count"]:
+            groups.append((GATE_GROUPS[part], clock_tree[part]["dynamic"], int(clock_tree[part]["count"])))
     for unit in UNIT_ORDER + ["top"]:
         if unit in units:
-            groups.append((f"registers, {unit}", units[unit]["clock_pin"] + units[unit]["data"]))
+            groups.append((f"registers, {unit}", units[unit]["clock_pin"] + units[unit]["data"],
+                           int(units[unit]["count"])))
     for unit in UNIT_ORDER + ["top"]:
         if unit in logic:
-            groups.append((f"logic, {unit}", logic[unit]["dynamic"]))
-    groups.append(("leakage, every cell and register file", leakage_total))
-    adder_total = sum(macro["adder"] for macro in macros)
-    groups.append(("register files' fixed adder", adder_total))
-    if physical:
-        groups.append(("filler, tap and decap cells", physical))
-    summed = sum(value for _, value in groups)
+            groups.append((f"logic, {unit}", logic[unit]["dynamic"], int(logic[unit]["count"])))
+    for part in ("register files", "SLVT cells", "LVT cells", "RVT cells", "other cells"):
+        if part in leakage_parts:
+            groups.append((f"leakage, {part}", leakage_parts[part]["leakage"], int(leakage_parts[part]["count"])))
+    groups.append(("register files' fixed adder", sum(macro["adder"] for macro in macros), len(macros)))
+    if physical["power"]:
+        groups.append(("filler, tap and decap cells", physical["power"], int(physical["count"])))
+    summed = sum(value for _, value, _ in groups)
     if abs(summed * 1e3 - total_mw) > TOTAL_TOLERANCE_MW:
-        fail(f"the groups add up to {summed * 1e3:.4f} mW, sign-off gives {total_mw:.4f} mW")
+        fail(f"run {run}: the groups add up to {summed * 1e3:.4f} mW, sign-off gives {total_mw:.4f} mW")
 
     # ------------------------------------------------------------------------
     # Candidates: what is still on a free clock
@@ -676,7 +697,7 @@ def main():
             for line in capture:
                 match = re.match(rf"\s*[-0-9.]+\s+([-0-9.]+)\s+\^ {re.escape(macro['name'])}\.u_macro/{pin}", line)
                 if match:
-                    latency = float(match.group(1)) - 909.0
+                    latency = float(match.group(1)) - period_ps
             pin_rows.append((f"{macro['name']} ``{pin}``", f"{share * 100:.2f}", mw(macro["split"][pin]), mw(saving),
                              "-" if slack is None else f"{slack:.1f}",
                              "-" if latency is None else f"{latency:.1f}", len(buffers)))
@@ -703,115 +724,193 @@ def main():
                                     f"({enables} {'enable' if enables == 1 else 'enables'})"))
     ranked = sorted(candidates, key=lambda item: (item["saving"], item["text"]), reverse=True)
 
-    # ------------------------------------------------------------------------
-    # Earlier release's changes, measured
-    # ------------------------------------------------------------------------
+    return dict(run=run, period_ps=period_ps, label=grade_label(period_ps), total_mw=total_mw, figures=figures,
+                power_items=power_items, instances=instances, clk_rate=clk_rate, cycles=cycles, macros=macros,
+                clock_energy=clock_energy, every=every, units=units, unmatched_names=unmatched_names, logic=logic,
+                clock_tree=clock_tree, groups=groups, summed=summed, gate_cost=gate_cost, icg_count=len(icg_cost),
+                gate_load=gate_load, gating=gating, enable_sets=enable_sets, set_gate_power=set_gate_power,
+                pin_rows=pin_rows, unit_rows=unit_rows, ranked=ranked)
 
+
+# ----------------------------------------------------------------------------
+# Earlier release's changes, measured
+# ----------------------------------------------------------------------------
+
+def measure(result, before, reasons, arguments):
     compared = []
     missing = []
-    if before:
-        by_macro = {macro["name"]: macro for macro in macros}
-        for key, change in sorted(before["changes"].items(), key=lambda item: (item[1]["saving"], item[1]["text"]),
-                                  reverse=True):
-            where, _, what = key.rpartition("/")
-            if what in ("rclk", "wclk"):
-                if where not in by_macro:
-                    fail(f"{arguments.before}: change {key} names a register file that is not in this run")
-                gate = by_macro[where]["gates"][what]
-                now = by_macro[where]["split"][what]
-                gate_power = instances[gate][4] if gate else 0.0
-                gates, flops, gated = int(gate is not None), None, None
-                made = gate is not None
-            elif what == "enables":
-                if where not in enable_sets:
-                    fail(f"{arguments.before}: change {key} names a unit with no enable registers in this run")
-                enabled = enable_sets[where]
-                now = enabled["clock_pin"]
-                gate_power = set_gate_power(enabled)
-                gates, flops, gated = len(enabled.get("gates", {})), int(enabled["bits"]), int(enabled["gated"])
-                made = gated > change["gated"]
-            else:
-                fail(f"{arguments.before}: change {key} is neither a register-file clock pin nor a unit's enables")
-            measured = (change["power"] - now * 1e3 - (gate_power * 1e3 - change["gate_power"])) if made else None
-            estimate = change["saving"]
-            differs = measured is not None and abs(measured - estimate) > REASON_SHARE * abs(estimate)
-            compared.append(dict(key=key, change=change, now=now, gate_power=gate_power, gates=gates, flops=flops,
-                                 gated=gated, measured=measured, differs=differs))
-            if differs and reasons.get(key, UNWRITTEN) == UNWRITTEN:
-                missing.append(f"change {key} saved {measured:.3f} mW against an estimate of {estimate:.3f} mW "
-                               f"({(measured - estimate) / abs(estimate) * 100:+.0f}%), and "
-                               f"{arguments.reasons} gives no reason")
-        unknown = sorted(set(reasons) - set(before["changes"]))
-        if unknown:
-            fail(f"{arguments.reasons}: reasons for changes that {arguments.before} does not rank: "
-                 f"{', '.join(unknown)}")
-        if missing and not arguments.draft:
-            for line in missing:
-                print(line)
-            fail(f"{len(missing)} of the changes missed the estimate by more than {REASON_SHARE * 100:.0f}% "
-                 "without a reason")
+    instances, macros, enable_sets = result["instances"], result["macros"], result["enable_sets"]
+    by_macro = {macro["name"]: macro for macro in macros}
+    for key, change in sorted(before["changes"].items(), key=lambda item: (item[1]["saving"], item[1]["text"]),
+                              reverse=True):
+        where, _, what = key.rpartition("/")
+        if what in ("rclk", "wclk"):
+            if where not in by_macro:
+                fail(f"{arguments.before}: change {key} names a register file that is not in this run")
+            gate = by_macro[where]["gates"][what]
+            now = by_macro[where]["split"][what]
+            gate_power = instances[gate][4] if gate else 0.0
+            gates, flops, gated = int(gate is not None), None, None
+            made = gate is not None
+        elif what == "enables":
+            if where not in enable_sets:
+                fail(f"{arguments.before}: change {key} names a unit with no enable registers in this run")
+            enabled = enable_sets[where]
+            now = enabled["clock_pin"]
+            gate_power = result["set_gate_power"](enabled)
+            gates, flops, gated = len(enabled.get("gates", {})), int(enabled["bits"]), int(enabled["gated"])
+            made = gated > change["gated"]
+        else:
+            fail(f"{arguments.before}: change {key} is neither a register-file clock pin nor a unit's enables")
+        measured = (change["power"] - now * 1e3 - (gate_power * 1e3 - change["gate_power"])) if made else None
+        estimate = change["saving"]
+        differs = measured is not None and abs(measured - estimate) > REASON_SHARE * abs(estimate)
+        compared.append(dict(key=key, change=change, now=now, gate_power=gate_power, gates=gates, flops=flops,
+                             gated=gated, measured=measured, differs=differs))
+        if differs and reasons.get(key, UNWRITTEN) == UNWRITTEN:
+            missing.append(f"change {key} saved {measured:.3f} mW against an estimate of {estimate:.3f} mW "
+                           f"({(measured - estimate) / abs(estimate) * 100:+.0f}%), and "
+                           f"{arguments.reasons} gives no reason")
+    unknown = sorted(set(reasons) - set(before["changes"]))
+    if unknown:
+        fail(f"{arguments.reasons}: reasons for changes that {arguments.before} does not rank: {', '.join(unknown)}")
+    if missing and not arguments.draft:
+        for line in missing:
+            print(line)
+        fail(f"{len(missing)} of the changes missed the estimate by more than {REASON_SHARE * 100:.0f}% "
+             "without a reason")
+    return compared, missing
 
-    # ------------------------------------------------------------------------
-    # Figures for a later release
-    # ------------------------------------------------------------------------
 
-    if arguments.release_out:
-        rows = [RELEASE_HEADER, ["run", arguments.run, "-", "-", "-", "-", "-", "-", arguments.commit],
-                ["total", "-", f"{total_mw:.6f}", "-", "-", "-", "-", "-", "sign-off's power check"],
-                ["gate", "-", f"{gate_cost * 1e3:.6f}", "-", "-", "-", "-", "-", "median clock gate"]]
-        rows += [["group", "-", f"{value * 1e3:.6f}", "-", "-", "-", "-", "-", label] for label, value in groups]
-        rows += [["change", item["key"], f"{item['power'] * 1e3:.6f}", f"{item['gate_power'] * 1e3:.6f}",
-                  f"{item['saving'] * 1e3:.6f}", str(item["flops"]), str(item["gated"]), str(item["gates"]),
-                  item["text"]] for item in ranked]
-        rows += [["end", "-", "-", "-", "-", str(len(groups)), "-", str(len(ranked)), "counts of groups and changes"]]
-        lines = [f"# generated by flow/power_baseline.py (make power-release) from run {arguments.run}, "
-                 f"sources {arguments.commit}; do not edit"]
-        lines += ["\t".join(row) for row in rows]
-        Path(arguments.release_out).write_text("\n".join(lines) + "\n")
-        print(f"POWER BASELINE: {len(groups)} groups and {len(ranked)} changes written to {arguments.release_out}")
+def write_release(path, result, commit):
+    rows = [RELEASE_HEADER, ["run", result["run"], "-", "-", "-", "-", "-", "-", commit],
+            ["total", "-", f"{result['total_mw']:.6f}", "-", "-", "-", "-", "-", "sign-off's power check"],
+            ["gate", "-", f"{result['gate_cost'] * 1e3:.6f}", "-", "-", "-", "-", "-", "median clock gate"]]
+    rows += [["group", "-", f"{value * 1e3:.6f}", "-", "-", "-" if count is None else str(count), "-", "-", label]
+             for label, value, count in result["groups"]]
+    rows += [["change", item["key"], f"{item['power'] * 1e3:.6f}", f"{item['gate_power'] * 1e3:.6f}",
+              f"{item['saving'] * 1e3:.6f}", str(item["flops"]), str(item["gated"]), str(item["gates"]),
+              item["text"]] for item in result["ranked"]]
+    rows += [["end", "-", "-", "-", "-", str(len(result["groups"])), "-", str(len(result["ranked"])),
+              "counts of groups and changes"]]
+    lines = [f"# generated by flow/power_baseline.py (make power-release) from run {result['run']}, "
+             f"sources {commit}; do not edit"]
+    lines += ["\t".join(row) for row in rows]
+    Path(path).write_text("\n".join(lines) + "\n")
+    print(f"POWER BASELINE: {len(result['groups'])} groups and {len(result['ranked'])} changes written to {path}")
 
-    if not arguments.out:
-        return 0
 
-    # ------------------------------------------------------------------------
-    # Document
-    # ------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Notes on the comparison
+# ----------------------------------------------------------------------------
 
+# A figure of the notes is a decimal number, or a whole number of three
+# digits or more, other than a release or section number
+FIGURE = re.compile(r"(?<![\w.\-])\d+(?:\.\d+)?(?![\w.\-]*\w)")
+NOT_FIGURE = re.compile(r"\b(release|releases|section|sections)\s+\d+(?:\.\d+)*(?:\s+and\s+\d+(?:\.\d+)*)?")
+
+
+def unfounded_figures(notes, document):
+    """Figures of the notes that the document does not give."""
+    given = set(FIGURE.findall(document))
+    quoted = FIGURE.findall(NOT_FIGURE.sub("", notes))
+    return sorted({figure for figure in quoted if ("." in figure or len(figure) >= 3) and figure not in given})
+
+
+# ----------------------------------------------------------------------------
+# Document
+# ----------------------------------------------------------------------------
+
+def heading(number, title):
+    text = f"{number}. {title}"
+    return [text, "=" * len(text), ""]
+
+
+def document(arguments, results, adders, before, compared, reasons):
+    first = results[0]
+    runs = join(result["run"] for result in results)
+    several = len(results) > 1
     lines = [
         "..  " + "=" * 74,
         "..  power.rst    Workload power baseline of the block",
         "..  " + "=" * 74,
-        f"..  generated by flow/power_baseline.py (make power-baseline) from run {arguments.run}; do not edit",
+        f"..  generated by flow/power_baseline.py (make power-baseline) from {'runs' if several else 'run'} "
+        f"{runs}; do not edit",
         "",
         "=" * 30,
         "Libourne-BF power baseline",
         "=" * 30,
         "",
-        "1. Workload power",
-        "=" * 17,
-        "",
-        f"The block draws {total_mw:.3f} mW at the workload (run {arguments.run}, sources "
-        f"``{arguments.commit}``). The figure is sign-off's power check: "
-        f"{power_items.get('total', 'no total item')}. It is the power of the routed layout with "
-        f"extracted parasitics and the activity of the workload test, run without cell delays, so glitch "
-        f"power is left out. The register files have a typical view and no layout. Their power is what "
-        f"their Liberty view states plus the fixed adder of the specification "
-        f"({', '.join(f'{cell} {value} mW' for cell, value in sorted(adders.items()))} each), so every "
-        f"register-file figure below is an estimate.",
-        "",
-        "The groups are listed in the following table. Dynamic power (internal and switching) and leakage are "
-        "given apart, and the groups add up to the total within "
-        f"{TOTAL_TOLERANCE_MW} mW. A register's dynamic power is split into its clock pin and the rest "
-        "(data, output and its net) in section 3.",
-        "",
     ]
-    rows = [(label, mw(value), f"{value * 1e3 / total_mw * 100:.1f}") for label, value in groups]
-    lines += table(["Group", "Power (mW)", "Share (%)"], rows, "lrr")
+    number = 0
+
+    # Workload power
+    number += 1
+    lines += heading(number, "Workload power")
+    if several:
+        draws = join(f"{result['total_mw']:.3f} mW at {result['label']} (run {result['run']})" for result in results)
+        checks = join(f"{result['power_items'].get('total', 'no total item')} at {result['label']}"
+                      for result in results)
+        lines += [f"The block draws {draws} at the workload, from sources ``{arguments.commit}``, as one layout "
+                  f"signed off at both clock frequencies. The figures are sign-off's power checks: {checks}."]
+    else:
+        lines += [f"The block draws {first['total_mw']:.3f} mW at the workload (run {first['run']}, sources "
+                  f"``{arguments.commit}``). The figure is sign-off's power check: "
+                  f"{first['power_items'].get('total', 'no total item')}."]
+    lines[-1] += (" It is the power of the routed layout with extracted parasitics and the activity of the workload "
+                  "test, run without cell delays, so glitch power is left out. The register files have a typical "
+                  "view and no layout. Their power is what their Liberty view states plus the fixed adder of the "
+                  "specification "
+                  f"({', '.join(f'{cell} {value} mW' for cell, value in sorted(adders.items()))} each), so every "
+                  "register-file figure below is an estimate.")
+    for result in results:
+        figures = result["figures"]
+        if "workload_ns" in figures and "workload_energy_nj" in figures:
+            lines[-1] += (f" At {result['label']}, ``clk_core`` runs at {result['period_ps'] / 1e3:g} ns and the "
+                          f"workload lasts {figures['workload_ns']['value']:.1f} ns, in which the block takes "
+                          f"{figures['workload_energy_nj']['value']:.1f} nJ.")
+    lines += ["",
+              "The groups are listed in the following table. Dynamic power (internal and switching) and leakage "
+              f"are given apart, and the groups add up to the total within {TOTAL_TOLERANCE_MW} mW. A register's "
+              "dynamic power is split into its clock pin and the rest (data, output and its net) in section 3. "
+              "The cells column counts the buffers, gates, flops or cells of a group."]
+    if len(results) == 2:
+        lines[-1] += (f" The ratio is the group's power at {results[1]['label']} over its power at "
+                      f"{results[0]['label']}, and the ratio of the clock frequencies is "
+                      f"{results[0]['period_ps'] / results[1]['period_ps']:.3f}.")
     lines += [""]
+    headers = ["Group", "Cells"]
+    for result in results:
+        headers += [f"{result['label']} (mW)" if several else "Power (mW)",
+                    f"{result['label']} share (%)" if several else "Share (%)"]
+    if len(results) == 2:
+        headers += ["Ratio"]
+    rows = []
+    for index, (label, _, count) in enumerate(first["groups"]):
+        row = [label, "-" if count is None else count]
+        for result in results:
+            value = result["groups"][index][1]
+            row += [mw(value), f"{value * 1e3 / result['total_mw'] * 100:.1f}"]
+        if len(results) == 2:
+            low, high = (result["groups"][index][1] for result in results)
+            row += ["-" if abs(low) < 0.5e-6 else f"{high / low:.3f}"]
+        rows.append(row)
+    totals = ["total", "-"]
+    for result in results:
+        totals += [f"{result['total_mw']:.3f}", "100.0"]
+    if len(results) == 2:
+        totals += [f"{results[1]['total_mw'] / results[0]['total_mw']:.3f}"]
+    rows.append(totals)
+    lines += table(headers, rows, "l" + "r" * (len(headers) - 1))
+    lines += [""]
+    if several:
+        lines += ["The sections that follow give the figures of each frequency in rows of their own, marked in "
+                  "the clock column.", ""]
 
     # Register files
-    lines += ["2. Register files", "=" * 17, "",
-              "Each register-file clock pin draws the energy of its Liberty view on every edge that reaches it, "
+    number += 1
+    lines += heading(number, "Register files")
+    lines += ["Each register-file clock pin draws the energy of its Liberty view on every edge that reaches it, "
               "whether or not the port reads or writes, so most of a register file's power comes from the two "
               "clock pins. The split of each register file's Liberty power is given in the following table. The "
               "clock-pin figures are the view's energies times the pins' toggle rates in the workload, and the "
@@ -821,14 +920,16 @@ def main():
               "column and is not in the total. The duty is the share of workload time with ``ren`` or ``wen`` "
               "high, from the static probability of the pin in the workload's activity. The enables are "
               "launched by ``clk_core`` registers, so this is also the share of ``clk_core`` cycles.", ""]
-    rows = []
-    for macro in macros:
-        rows.append((macro["name"], macro["cell"], mw(macro["split"]["rclk"]), mw(macro["split"]["wclk"]),
-                     mw(macro["split"]["data"] + macro["switching"]), mw(macro["leakage"]), mw(macro["total"]),
-                     f"{macro['adder'] * 1e3:.1f}", f"{macro['ren'] * 100:.2f}", f"{macro['wen'] * 100:.2f}",
-                     mw(macro["bus_pins"])))
-    lines += table(["Instance", "View", "rclk (mW)", "wclk (mW)", "Data (mW)", "Leakage (mW)", "Liberty (mW)",
-                    "Adder (mW)", "ren (%)", "wen (%)", "Buses (mW)"], rows, "llrrrrrrrrr")
+
+    def macro_rows(result):
+        return [(macro["name"], macro["cell"], mw(macro["split"]["rclk"]), mw(macro["split"]["wclk"]),
+                 mw(macro["split"]["data"] + macro["switching"]), mw(macro["leakage"]), mw(macro["total"]),
+                 f"{macro['adder'] * 1e3:.1f}", f"{macro['ren'] * 100:.2f}", f"{macro['wen'] * 100:.2f}",
+                 mw(macro["bus_pins"])) for macro in result["macros"]]
+
+    lines += grade_table(results, ["Instance", "View", "rclk (mW)", "wclk (mW)", "Data (mW)", "Leakage (mW)",
+                                   "Liberty (mW)", "Adder (mW)", "ren (%)", "wen (%)", "Buses (mW)"],
+                         macro_rows, "llrrrrrrrrr")
     lines += ["",
               "The clock of each pin is listed in the following table. A pin is gated when the routed netlist "
               "has a clock gate ahead of it, directly or through clock-tree buffers. The toggle rate is the "
@@ -836,70 +937,191 @@ def main():
               "enable's duty and an ungated one at 100%. The gate's power is its total in the instance report, "
               "including the switching of the gated clock net, and is counted with the clock gates in "
               "section 1.", ""]
-    rows = []
-    for macro in macros:
-        for pin, share in (("rclk", macro["ren"]), ("wclk", macro["wen"])):
-            gate = macro["gates"][pin]
-            rows.append((f"{macro['name']} ``{pin}``", f"``{gate}``" if gate else "none", f"{share * 100:.2f}",
-                         f"{macro['rates'][pin] / clk_rate * 100:.2f}", mw(macro["split"][pin]),
-                         mw(instances[gate][4]) if gate else "-"))
-    lines += table(["Clock pin", "Clock gate", "Enable duty (%)", "Toggle rate (%)", "Pin (mW)", "Gate (mW)"],
-                   rows, "llrrrr")
+
+    def pin_rows(result):
+        rows = []
+        for macro in result["macros"]:
+            for pin, share in (("rclk", macro["ren"]), ("wclk", macro["wen"])):
+                gate = macro["gates"][pin]
+                rows.append((f"{macro['name']} ``{pin}``", f"``{gate}``" if gate else "none", f"{share * 100:.2f}",
+                             f"{macro['rates'][pin] / result['clk_rate'] * 100:.2f}", mw(macro["split"][pin]),
+                             mw(result["instances"][gate][4]) if gate else "-"))
+        return rows
+
+    lines += grade_table(results, ["Clock pin", "Clock gate", "Enable duty (%)", "Toggle rate (%)", "Pin (mW)",
+                                   "Gate (mW)"], pin_rows, "llrrrr")
     lines += [""]
 
     # Clock tree and registers
-    lines += ["3. Clock tree and registers", "=" * 27, "",
-              "The clock tree is every ``clkbuf`` cell that the tree builder placed and every clock gate, of "
-              "``clk_core`` and ``pclk``. The gates are counted in three parts: those ahead of the register-file "
-              "clock pins, those written in the RTL of the units (lanes, ``lbf_cov_acc`` and the weight engine), "
-              "and those that synthesis put in place of the enable multiplexers of registers (named "
-              "``clockgate$_N``). Their power is given in the following table.", ""]
-    rows = [(part, int(clock_tree[part]["count"]), mw(clock_tree[part]["dynamic"]), mw(clock_tree[part]["leakage"]))
-            for part in ("buffers",) + GATE_PARTS]
-    lines += table(["Part", "Cells", "Dynamic (mW)", "Leakage (mW)"], rows, "lrrr")
-    lines += ["",
-              "The clock-pin power of a flop is its energy per clock transition times the toggle rate of its "
-              "clock pin. The energy is measured on the flops whose data and output never moved in the "
-              "workload, whose internal power is then their clock pin's alone "
-              f"({', '.join(f'{cell} {value * 1e15:.3f} fJ' for cell, value in sorted(clock_energy.items()))}; "
-              f"other flops take the median of all such flops, {every * 1e15:.3f} fJ). The registers of each "
-              "unit are listed in the following table. A register is gated when the synthesis register record "
-              "puts it behind a clock gate, or when its RTL clock is the output of one of the RTL gates. The "
-              "inferred column counts the registers behind a gate of synthesis.", ""]
-    rows = []
-    for unit in UNIT_ORDER + ["top"]:
-        if unit not in units:
-            continue
-        record = units[unit]
-        rows.append((unit, int(record["count"]), int(record["rtl"]), int(record["inferred"]), int(record["ungated"]),
-                     mw(record["clock_pin"]), mw(record["data"]), mw(record["leakage"])))
-    lines += table(["Unit", "Flops", "RTL gate", "Inferred gate", "Ungated", "Clock pins (mW)", "Data (mW)",
-                    "Leakage (mW)"], rows, "lrrrrrrr")
-    Path(arguments.out).with_suffix(".unmatched.txt").write_text("\n".join(sorted(unmatched_names)) + "\n")
-    lines += ["", f"Of the flops, {unmatched} have no register of the same name in the elaborated RTL. They are "
+    number += 1
+    lines += heading(number, "Clock tree and registers")
+    parts = [part for part in GATE_PARTS if any(result["clock_tree"][part]["count"] for result in results)]
+    lines += ["The clock tree is every ``clkbuf`` cell that the tree builder placed and every clock gate, of "
+              "``clk_core`` and ``pclk``. The gates are counted in parts: those ahead of the register-file clock "
+              "pins, those written in the RTL of the units (lanes, ``lbf_cov_acc`` and the weight engine), and "
+              "those that synthesis put in place of the enable multiplexers of registers (named "
+              "``clockgate$_N``)"]
+    if "always-enabled gates" in parts:
+        lines[-1] += (", with the always-enabled gates (named ``leafgate_N``, enable tied high) that put the "
+                      "ungated flops behind a gate like every other leaf")
+    lines[-1] += (". A copy of a gate, which the layout names after the gate with ``_region_N`` or ``clone_N_``, "
+                  "is counted with the gate it copies. Their power is given in the following table.")
+    lines += [""]
+    def part_rows(result):
+        tree = result["clock_tree"]
+        return [(part, int(tree[part]["count"]), mw(tree[part]["dynamic"]), mw(tree[part]["leakage"]))
+                for part in ["buffers"] + parts]
+
+    lines += grade_table(results, ["Part", "Cells", "Dynamic (mW)", "Leakage (mW)"], part_rows, "lrrr")
+    lines += [""]
+    def energy_text(result):
+        energies = ", ".join(f"{cell} {value * 1e15:.3f} fJ" for cell, value in sorted(result["clock_energy"].items()))
+        return f"{energies}, other flops taking the median of all such flops, {result['every'] * 1e15:.3f} fJ"
+
+    text = ("The clock-pin power of a flop is its energy per clock transition times the toggle rate of its clock "
+            "pin. The energy is measured on the flops whose data and output never moved in the workload, whose "
+            "internal power is then their clock pin's alone")
+    if several:
+        text += ". " + " ".join(f"At {result['label']} the energies are {energy_text(result)}." for result in results)
+    else:
+        text += f" ({energy_text(first)})."
+    lines += [text]
+    lines[-1] += (" The registers of each unit are listed in the following table. A register is gated when the "
+                  "synthesis register record puts it behind a clock gate, or when its RTL clock is the output of one "
+                  "of the RTL gates. The inferred column counts the registers behind a gate of synthesis.")
+    if "always-enabled gates" in parts:
+        lines[-1] += " A flop behind an always-enabled gate counts as ungated."
+    lines += [""]
+
+    def unit_rows(result):
+        rows = []
+        for unit in UNIT_ORDER + ["top"]:
+            if unit not in result["units"]:
+                continue
+            record = result["units"][unit]
+            rows.append((unit, int(record["count"]), int(record["rtl"]), int(record["inferred"]),
+                         int(record["ungated"]), mw(record["clock_pin"]), mw(record["data"]), mw(record["leakage"])))
+        return rows
+
+    lines += grade_table(results, ["Unit", "Flops", "RTL gate", "Inferred gate", "Ungated", "Clock pins (mW)",
+                                   "Data (mW)", "Leakage (mW)"], unit_rows, "lrrrrrrr")
+    unmatched = [f"# run {result['run']}\n" + "".join(f"{name}\n" for name in sorted(result["unmatched_names"]))
+                 for result in results]
+    Path(arguments.out).with_suffix(".unmatched.txt").write_text("".join(unmatched))
+    count = per_grade(results, lambda result: str(len(result["unmatched_names"])))
+    lines += ["", f"Of the flops, {count} have no register of the same name in the elaborated RTL. They are "
               "counted as gated when the register record puts them behind a gate or their clock pin toggles "
               "slower than its clock, and ungated otherwise. Their names are written beside the build's copy of "
               "this file."]
-    outside = int(sum(record["inferred_outside"] for record in units.values()))
-    if outside:
+    outside = per_grade(results, lambda result: str(int(sum(record["inferred_outside"]
+                                                            for record in result["units"].values()))))
+    if outside != "0":
         lines += ["", f"Of the registers behind an inferred gate, {outside} have no RTL enable on a free clock in "
                   "the enable simulation, or no RTL name, so they are in no unit's enable set."]
     lines += [""]
 
     # Logic
-    lines += ["4. Logic", "=" * 8, "",
-              "Logic cells keep no unit in the flat netlist, so each is given to the unit whose registers its "
+    number += 1
+    lines += heading(number, "Logic")
+    lines += ["Logic cells keep no unit in the flat netlist, so each is given to the unit whose registers its "
               "fan-out reaches most often, counted through the logic that follows it. Repair and hold buffers "
               "are counted with the unit that they serve. The result is given in the following table.", ""]
-    rows = [(unit, int(logic[unit]["count"]), mw(logic[unit]["dynamic"]), mw(logic[unit]["leakage"]))
-            for unit in UNIT_ORDER + ["top"] if unit in logic]
-    lines += table(["Unit", "Cells", "Dynamic (mW)", "Leakage (mW)"], rows, "lrrr")
+    def logic_rows(result):
+        logic = result["logic"]
+        return [(unit, int(logic[unit]["count"]), mw(logic[unit]["dynamic"]), mw(logic[unit]["leakage"]))
+                for unit in UNIT_ORDER + ["top"] if unit in logic]
+
+    lines += grade_table(results, ["Unit", "Cells", "Dynamic (mW)", "Leakage (mW)"], logic_rows, "lrrr")
     lines += [""]
 
-    # Gating still open
-    lines += ["5. Clock gating", "=" * 15, "",
-              "The estimates below take off the power of one clock gate at ``clk_core`` for each enable "
-              f"({gate_cost * 1e6:.1f} uW, the median of the block's {len(icg_cost)} gates in this run). They "
+    if arguments.ranked:
+        number = ranked_sections(lines, number, first)
+    else:
+        number = duty_section(lines, number, results)
+
+    # Earlier release beside this run
+    if before:
+        name = before["run"]
+        before_groups = {label: (value, count) for label, value, count in before["groups"]}
+        now_labels = [label for label, _, _ in first["groups"]]
+        labels = now_labels + [label for label, _, _ in before["groups"] if label not in now_labels]
+        number += 1
+        lines += heading(number, f"Against run {name}")
+        draws = join(f"{result['total_mw']:.3f} mW" + (f" at {result['label']}" if several else "")
+                     for result in results)
+        lines += [f"The block draws {draws} against {before['total']:.3f} mW in run {name} (sources "
+                  f"``{before['commit']}``), whose figures are read from ``{arguments.before}``. The groups of "
+                  f"run {name} and of {'each grade' if several else 'this run'} are set side by side in the "
+                  "following table. Each change is the later figure less the earlier one. A group or a count that "
+                  "one run lacks is shown as a dash.", ""]
+        headers = ["Group", f"Cells, {name}", "Cells", f"{name} (mW)"]
+        for result in results:
+            headers += [f"{result['label']} (mW)" if several else "This run (mW)",
+                        f"Change at {result['label']} (mW)" if several else "Change (mW)"]
+        rows = []
+        for label in labels:
+            old, old_count = before_groups.get(label, (None, None))
+            index = now_labels.index(label) if label in now_labels else None
+            count = first["groups"][index][2] if index is not None else None
+            row = [label, "-" if old_count is None else old_count, "-" if count is None else count,
+                   "-" if old is None else f"{old:.3f}"]
+            for result in results:
+                new = result["groups"][index][1] if index is not None else None
+                row += ["-" if new is None else mw(new), signed((new or 0.0) * 1e3 - (old or 0.0))]
+            rows.append(row)
+        row = ["total", "-", "-", f"{before['total']:.3f}"]
+        for result in results:
+            row += [f"{result['total_mw']:.3f}", signed(result["total_mw"] - before["total"])]
+        rows.append(row)
+        lines += table(headers, rows, "l" + "r" * (len(headers) - 1))
+        lines += [""]
+        if arguments.notes:
+            lines += [Path(arguments.notes).read_text().strip(), ""]
+        if arguments.ranked:
+            ranked_comparison(lines, name, before, compared, reasons, first, arguments)
+        else:
+            lines += [f"This baseline ranks no change and measures none of those that run {name} ranked. With "
+                      "``POWER_RANKED=1`` at one grade, ``make power-baseline`` also estimates the changes still "
+                      "open and measures those of the earlier run against their estimates.", ""]
+    return lines
+
+
+def duty_section(lines, number, results):
+    """Registers whose enable no clock gate takes, with the enable's duty."""
+    number += 1
+    lines += heading(number, "Enable duty")
+    cycles = join(f"{result['cycles'].get('clk_core', 0)} ``clk_core`` cycles at {result['label']}"
+                  if len(results) > 1 else f"{result['cycles'].get('clk_core', 0)} ``clk_core`` cycles"
+                  for result in results)
+    lines += ["The registers with an RTL enable on a free clock that no gate of synthesis or of the RTL serves are "
+              "listed by unit in the following table. The enable duty of each register comes from a simulation of "
+              "the workload test on the elaborated RTL (``flow/power_enables.py``), with ``clk_core`` at the "
+              f"period of the sign-off run, over {cycles}. The idle share is each register's clock-pin power "
+              "times the share of cycles with its enable low. The slack is the worst setup slack at those "
+              "registers' data pins, at the slow corner in mode func, which the enable feeds through a "
+              "multiplexer."]
+    if any(result["clock_tree"]["always-enabled gates"]["count"] for result in results):
+        lines[-1] += " A register behind an always-enabled gate is listed, since that gate passes every edge."
+    lines += [""]
+    if any(result["unit_rows"] for result in results):
+        lines += grade_table(results, ["Unit", "Flops", "Enables", "Duty (%)", "Clock pins (mW)", "Idle share (mW)",
+                                       "Data slack (ps)"],
+                             lambda result: [row[:6] + row[7:] for row in result["unit_rows"]], "lrrrrrr")
+    else:
+        lines += ["No register with an enable is left on a free clock."]
+    lines += [""]
+    return number
+
+
+def ranked_sections(lines, number, result):
+    """Clock gating still open and the ranked changes, of one run."""
+    clock_tree, gate_load, pin_rows, unit_rows = (result[key] for key in ("clock_tree", "gate_load", "pin_rows",
+                                                                           "unit_rows"))
+    ranked, gate_cost, total_mw, gating = result["ranked"], result["gate_cost"], result["total_mw"], result["gating"]
+    number += 1
+    lines += heading(number, "Clock gating")
+    lines += ["The estimates below take off the power of one clock gate at ``clk_core`` for each enable "
+              f"({gate_cost * 1e6:.1f} uW, the median of the block's {result['icg_count']} gates in this run). They "
               "leave out the clock-tree buffers that a gate would also stop."]
     if clock_tree["inferred gates"]["count"]:
         inferred_load = [count for gate, count in gate_load.items() if INFERRED_GATE.match(gate)]
@@ -928,9 +1150,9 @@ def main():
 
     lines += ["The registers with an RTL enable that no clock gate serves are listed by unit in the following "
               "table. The enable duty of each register comes from a simulation of the workload test on the "
-              f"elaborated RTL (``flow/power_enables.py``, {cycles.get('clk_core', 0)} ``clk_core`` cycles). The "
-              "idle share column is each register's clock-pin power times its idle share, before the cost of the "
-              "gates. "
+              f"elaborated RTL (``flow/power_enables.py``, {result['cycles'].get('clk_core', 0)} ``clk_core`` "
+              "cycles). The idle share column is each register's clock-pin power times its idle share, before the "
+              "cost of the gates. "
               "The slack is the worst setup slack at those registers' data pins, which the enable feeds through "
               "a multiplexer.", ""]
     if unit_rows:
@@ -942,8 +1164,9 @@ def main():
 
     pin_savings = [item["saving"] for item in ranked if item["key"].endswith(("/rclk", "/wclk"))
                    and item["saving"] > 0.1e-3]
-    lines += ["6. Ranked changes", "=" * 17, "",
-              "The changes still open are ranked by their estimated saving at the workload in the following "
+    number += 1
+    lines += heading(number, "Ranked changes")
+    lines += ["The changes still open are ranked by their estimated saving at the workload in the following "
               "table. A negative figure means the gates would cost more than they save."]
     if pin_savings:
         lines[-1] += (f" The {len(pin_savings)} register-file clock pins whose port is idle most of the time would "
@@ -955,7 +1178,8 @@ def main():
     lines += [""]
 
     # What the open changes need
-    lines += ["7. What the changes need", "=" * 24, ""]
+    number += 1
+    lines += heading(number, "What the changes need")
     if pin_rows:
         lines += ["A clock gate ahead of each register-file clock pin goes into the SRAM wrappers of ``rtl/lib``, "
                   "as an ``lbf_clock_gate`` (a library gate whose test enable is ``scan_en``) for ``rclk`` enabled "
@@ -970,8 +1194,7 @@ def main():
     paying = sorted((item for item in ranked if item["key"].endswith("/enables") and item["saving"] > 0),
                     key=lambda item: item["saving"], reverse=True)
     if paying:
-        named = [f"``{item['key'].split('/')[0]}``" for item in paying[:3]]
-        named = named[0] if len(named) == 1 else ", ".join(named[:-1]) + " and " + named[-1]
+        named = join(f"``{item['key'].split('/')[0]}``" for item in paying[:3])
         tight = sorted((gating[item["key"].split("/")[0]]["worst_slack"], item["key"].split("/")[0])
                        for item in paying if "worst_slack" in gating[item["key"].split("/")[0]])
         lines += ["Gating the ungated registers with an enable takes a clock gate for each enable that feeds "
@@ -986,83 +1209,156 @@ def main():
                   "check.", ""]
     else:
         lines += ["No open change saves power at the workload.", ""]
+    return number
 
-    # Earlier release beside this run
-    if before:
-        name = before["run"]
-        before_groups = dict(before["groups"])
-        now_groups = dict(groups)
-        labels = [label for label, _ in groups] + [label for label, _ in before["groups"] if label not in now_groups]
-        lines += [f"8. Against run {name}", "=" * len(f"8. Against run {name}"), "",
-                  f"The block draws {total_mw:.3f} mW against {before['total']:.3f} mW in run {name} (sources "
-                  f"``{before['commit']}``), whose figures are read from ``{arguments.before}``. The groups of the "
-                  "two runs are set side by side in the following table, and the change is this run less the "
-                  "earlier one. A group that one run lacks is shown as a dash.", ""]
-        rows = []
-        for label in labels:
-            old = before_groups.get(label)
-            new = now_groups.get(label)
-            rows.append((label, "-" if old is None else f"{old:.3f}", "-" if new is None else mw(new),
-                         signed((new or 0.0) * 1e3 - (old or 0.0))))
-        rows.append(("total", f"{before['total']:.3f}", f"{total_mw:.3f}", signed(total_mw - before["total"])))
-        lines += table(["Group", f"{name} (mW)", "This run (mW)", "Change (mW)"], rows, "lrrr")
-        lines += ["",
-                  f"The changes that run {name} ranked are measured in the following table, named by the key of "
-                  f"``{arguments.reasons}``. For a register-file pin, the measured saving is the pin's power in run "
-                  f"{name}, less its power in this run, less the power of the gate now ahead of it. For a unit, it "
-                  "is the clock-pin power of the unit's enable registers (those with an RTL enable on a free RTL "
-                  f"clock, gated or not) in run {name}, less their clock-pin power in this run, less the growth in "
-                  "the power of the inferred gates that serve them. A gate that serves registers of more than one "
-                  "unit is shared by its register count. A gate's power includes the switching of its gated clock "
-                  "net, which in an ungated tree is counted with the leaf buffer that drives it. The flops column "
-                  "gives how many of the enable registers are behind an inferred gate. A change counts as made "
-                  f"when the pin has a gate, or when more of the unit's registers are gated than in run {name}. "
-                  "The clock-tree buffers are measured in a row of their own, with no estimate, as the group's "
-                  "change between the runs. The difference is the measured saving less the estimate, as a share "
-                  f"of the estimate, and every change made that differs by more than {REASON_SHARE * 100:.0f}% "
-                  "needs a written reason.", ""]
-        rows = []
-        for item in compared:
-            change = item["change"]
-            flops = "-" if item["flops"] is None else f"{item['gated']} of {item['flops']}"
-            if item["flops"] is not None and (item["flops"] != change["flops"] or change["gated"]):
-                flops += f" (was {change['gated']} of {change['flops']})"
-            rows.append((item["key"], flops, change["gates"], item["gates"], f"{change['power']:.3f}",
-                         mw(item["now"]), f"{round(item['gate_power'] * 1e3 - change['gate_power'], 3) + 0.0:.3f}",
-                         f"{change['saving']:.3f}",
-                         "not made" if item["measured"] is None else f"{item['measured']:.3f}",
-                         "-" if item["measured"] is None else
-                         signed((item["measured"] - change["saving"]) / abs(change["saving"]) * 100, 0)))
-        old_buffers = before_groups.get("clock tree buffers")
-        if old_buffers is None:
-            fail(f"{arguments.before}: no clock tree buffers group")
-        rows.append(("clock tree buffers", "-", "-", "-", f"{old_buffers:.3f}", mw(clock_tree["buffers"]["dynamic"]),
-                     "-", "-", f"{old_buffers - clock_tree['buffers']['dynamic'] * 1e3:.3f}", "-"))
-        lines += table(["Change", "Flops gated", "Gates estimated", "Gates", f"{name} (mW)", "This run (mW)",
-                        "Added gates (mW)", "Estimate (mW)", "Measured (mW)", "Difference (%)"], rows, "lrrrrrrrrr")
-        lines += [""]
-        differing = [item for item in compared if item["differs"]]
-        if differing:
-            if len(differing) == 1:
-                lines += [f"The reason for the change that differs from its estimate by more than "
-                          f"{REASON_SHARE * 100:.0f}% is given in the following table.", ""]
-            else:
-                lines += [f"The reasons for the {len(differing)} changes that differ from their estimate by more "
-                          f"than {REASON_SHARE * 100:.0f}% are given in the following table.", ""]
-            rows = [(item["key"], reasons.get(item["key"], UNWRITTEN)) for item in differing]
-            lines += table(["Change", "Reason"], rows, "ll")
+
+def ranked_comparison(lines, name, before, compared, reasons, result, arguments):
+    """The earlier run's changes, measured against their estimates."""
+    clock_tree = result["clock_tree"]
+    before_groups = {label: value for label, value, _ in before["groups"]}
+    lines += [f"The changes that run {name} ranked are measured in the following table, named by the key of "
+              f"``{arguments.reasons}``. For a register-file pin, the measured saving is the pin's power in run "
+              f"{name}, less its power in this run, less the power of the gate now ahead of it. For a unit, it "
+              "is the clock-pin power of the unit's enable registers (those with an RTL enable on a free RTL "
+              f"clock, gated or not) in run {name}, less their clock-pin power in this run, less the growth in "
+              "the power of the inferred gates that serve them. A gate that serves registers of more than one "
+              "unit is shared by its register count. A gate's power includes the switching of its gated clock "
+              "net, which in an ungated tree is counted with the leaf buffer that drives it. The flops column "
+              "gives how many of the enable registers are behind an inferred gate. A change counts as made "
+              f"when the pin has a gate, or when more of the unit's registers are gated than in run {name}. "
+              "The clock-tree buffers are measured in a row of their own, with no estimate, as the group's "
+              "change between the runs. The difference is the measured saving less the estimate, as a share "
+              f"of the estimate, and every change made that differs by more than {REASON_SHARE * 100:.0f}% "
+              "needs a written reason.", ""]
+    rows = []
+    for item in compared:
+        change = item["change"]
+        flops = "-" if item["flops"] is None else f"{item['gated']} of {item['flops']}"
+        if item["flops"] is not None and (item["flops"] != change["flops"] or change["gated"]):
+            flops += f" (was {change['gated']} of {change['flops']})"
+        rows.append((item["key"], flops, change["gates"], item["gates"], f"{change['power']:.3f}",
+                     mw(item["now"]), f"{round(item['gate_power'] * 1e3 - change['gate_power'], 3) + 0.0:.3f}",
+                     f"{change['saving']:.3f}",
+                     "not made" if item["measured"] is None else f"{item['measured']:.3f}",
+                     "-" if item["measured"] is None else
+                     signed((item["measured"] - change["saving"]) / abs(change["saving"]) * 100, 0)))
+    old_buffers = before_groups.get("clock tree buffers")
+    if old_buffers is None:
+        fail(f"{arguments.before}: no clock tree buffers group")
+    rows.append(("clock tree buffers", "-", "-", "-", f"{old_buffers:.3f}", mw(clock_tree["buffers"]["dynamic"]),
+                 "-", "-", f"{old_buffers - clock_tree['buffers']['dynamic'] * 1e3:.3f}", "-"))
+    lines += table(["Change", "Flops gated", "Gates estimated", "Gates", f"{name} (mW)", "This run (mW)",
+                    "Added gates (mW)", "Estimate (mW)", "Measured (mW)", "Difference (%)"], rows, "lrrrrrrrrr")
+    lines += [""]
+    differing = [item for item in compared if item["differs"]]
+    if differing:
+        if len(differing) == 1:
+            lines += [f"The reason for the change that differs from its estimate by more than "
+                      f"{REASON_SHARE * 100:.0f}% is given in the following table.", ""]
         else:
-            lines += [f"Every change made is within {REASON_SHARE * 100:.0f}% of its estimate."]
-        lines += [""]
+            lines += [f"The reasons for the {len(differing)} changes that differ from their estimate by more "
+                      f"than {REASON_SHARE * 100:.0f}% are given in the following table.", ""]
+        rows = [(item["key"], reasons.get(item["key"], UNWRITTEN)) for item in differing]
+        lines += table(["Change", "Reason"], rows, "ll")
+    else:
+        lines += [f"Every change made is within {REASON_SHARE * 100:.0f}% of its estimate."]
+    lines += [""]
 
-    Path(arguments.out).write_text("\n".join(lines) + "\n")
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the power baseline from sign-off runs of one layout.")
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--registers", required=True)
+    parser.add_argument("--commit", required=True)
+    parser.add_argument("--period-ps", type=float, action="append", required=True,
+                        help="clk_core period of a grade; the options below are given once for each grade")
+    parser.add_argument("--signoff", action="append", required=True, help="sign-off output folder of the run")
+    parser.add_argument("--duty", action="append", required=True)
+    parser.add_argument("--timing", action="append", required=True)
+    parser.add_argument("--run", action="append", required=True, help="name of the run in the run table")
+    parser.add_argument("--out", help="the document")
+    parser.add_argument("--release-out", help="groups and ranked changes of the run, for a later --before")
+    parser.add_argument("--before", help="groups and ranked changes of an earlier release")
+    parser.add_argument("--notes", help="paragraphs on the comparison with --before, set after its table")
+    parser.add_argument("--ranked", action="store_true",
+                        help="estimate the changes still open, and measure those of --before")
+    parser.add_argument("--reasons", help="written reasons for the changes that missed their estimate")
+    parser.add_argument("--draft", action="store_true",
+                        help="write the document even when a reason is missing; the script still fails")
+    arguments = parser.parse_args()
+    grades = list(zip(arguments.period_ps, arguments.signoff, arguments.duty, arguments.timing, arguments.run))
+    if len({len(arguments.period_ps), len(arguments.signoff), len(arguments.duty), len(arguments.timing),
+            len(arguments.run)}) != 1:
+        fail("give --period-ps, --signoff, --duty, --timing and --run once for each grade")
+    if not arguments.out and not arguments.release_out:
+        fail("nothing to write: give --out, --release-out or both")
+    if (arguments.ranked or arguments.release_out) and len(grades) != 1:
+        fail("ranked changes and --release-out take one grade")
+    if arguments.ranked and arguments.before and not arguments.reasons:
+        fail("--ranked with --before needs --reasons")
+    if arguments.notes and not arguments.before:
+        fail("--notes needs --before")
+
+    for path in (arguments.limits, arguments.netlist, arguments.registers, arguments.notes):
+        if path and not Path(path).exists():
+            fail(f"missing {path}")
+    before = read_release(arguments.before) if arguments.before else None
+    reasons = read_reasons(arguments.reasons) if arguments.ranked and arguments.before else {}
+    adders = tomllib.loads(Path(arguments.limits).read_text())["power"]["macro_mw"]
+    netlist, outputs = read_netlist(arguments.netlist)
+    rtl_name, register_gate = read_registers(arguments.registers)
+    drivers = {}
+    for name, (cell, pins) in netlist.items():
+        macro = cell.startswith("fakeregfile")
+        for pin, nets in pins.items():
+            if (macro and pin in MACRO_OUTPUTS) or (not macro and pin in CELL_OUTPUTS):
+                for net in nets:
+                    if net:
+                        drivers.setdefault(net, name)
+    shared = dict(netlist=netlist, outputs=outputs, drivers=drivers, rtl_name=rtl_name, register_gate=register_gate,
+                  adders=adders, netlist_path=arguments.netlist)
+
+    # Every grade must be a run of the same layout
+    shared["instances"] = {}
+    for period, signoff, duty, timing, run in grades:
+        path = Path(signoff) / "power" / "instances.tsv"
+        if not path.exists():
+            fail(f"missing {path}")
+        shared["instances"][run] = read_instances(path)
+    masters = {name: row[0] for name, row in shared["instances"][grades[0][4]].items()}
+    for run in [grade[4] for grade in grades[1:]]:
+        if {name: row[0] for name, row in shared["instances"][run].items()} != masters:
+            fail(f"the instance reports of runs {grades[0][4]} and {run} differ, so the runs are not of one layout")
+    results = [analyse(shared, signoff, duty, timing, run, period) for period, signoff, duty, timing, run in grades]
+
+    compared, missing = measure(results[0], before, reasons, arguments) if arguments.ranked and before else ([], [])
+    if arguments.release_out:
+        write_release(arguments.release_out, results[0], arguments.commit)
+    if not arguments.out:
+        return 0
+
+    lines = document(arguments, results, adders, before, compared, reasons)
+    text = "\n".join(lines) + "\n"
+    if arguments.notes:
+        notes = Path(arguments.notes).read_text()
+        unfounded = unfounded_figures(notes, text.replace(notes.strip(), ""))
+        if unfounded:
+            fail(f"{arguments.notes} quotes figures that the document does not give: {', '.join(unfounded)}")
+    Path(arguments.out).write_text(text)
     if missing:
         for line in missing:
             print(line)
         fail(f"{len(missing)} of the changes missed the estimate by more than {REASON_SHARE * 100:.0f}% without "
              f"a reason; the draft is written to {arguments.out}")
-    print(f"POWER BASELINE PASSED: {len(groups)} groups add up to {summed * 1e3:.3f} mW against sign-off's "
-          f"{total_mw:.3f} mW; written to {arguments.out}")
+    for result in results:
+        print(f"POWER BASELINE PASSED: run {result['run']}, {len(result['groups'])} groups add up to "
+              f"{result['summed'] * 1e3:.3f} mW against sign-off's {result['total_mw']:.3f} mW")
+    print(f"POWER BASELINE: written to {arguments.out}")
     return 0
 
 
