@@ -806,8 +806,18 @@ def write_release(path, result, commit):
 
 # A figure of the notes is a decimal number, or a whole number of three
 # digits or more, other than a release or section number
-FIGURE = re.compile(r"(?<![\w.\-])\d+(?:\.\d+)?(?![\w.\-]*\w)")
-NOT_FIGURE = re.compile(r"\b(release|releases|section|sections)\s+\d+(?:\.\d+)*(?:\s+and\s+\d+(?:\.\d+)*)?")
+FIGURE = re.compile(r"(?<![\w.\-])[-+]?(\d+(?:\.\d+)?)(?![\w.\-]*\w)")
+NOT_FIGURE = re.compile(r"\b(release|releases|section|sections)\s+\d+(?:\.\d+)*(?:\s+and\s+\d+(?:\.\d+)*)?", re.I)
+
+
+def read_notes(path):
+    """The paragraphs of the notes, without their banner."""
+    lines = Path(path).read_text().splitlines()
+    while lines and (lines[0].startswith("..") or not lines[0].strip()):
+        lines.pop(0)
+    if not lines:
+        fail(f"{path}: no paragraph")
+    return "\n".join(lines).strip()
 
 
 def unfounded_figures(notes, document):
@@ -826,7 +836,7 @@ def heading(number, title):
     return [text, "=" * len(text), ""]
 
 
-def document(arguments, results, adders, before, compared, reasons):
+def document(arguments, results, adders, before, compared, reasons, notes):
     first = results[0]
     runs = join(result["run"] for result in results)
     several = len(results) > 1
@@ -849,15 +859,16 @@ def document(arguments, results, adders, before, compared, reasons):
     lines += heading(number, "Workload power")
     if several:
         draws = join(f"{result['total_mw']:.3f} mW at {result['label']} (run {result['run']})" for result in results)
-        checks = join(f"{result['power_items'].get('total', 'no total item')} at {result['label']}"
+        checks = join(f"\"{result['power_items'].get('total', 'no total item')}\" at {result['label']}"
                       for result in results)
-        lines += [f"The block draws {draws} at the workload, from sources ``{arguments.commit}``, as one layout "
-                  f"signed off at both clock frequencies. The figures are sign-off's power checks: {checks}."]
+        lines += [f"At the workload, the block draws {draws}. The runs are of one layout, with sources "
+                  f"``{arguments.commit}``, and their figures are those of sign-off's power checks, {checks}."]
     else:
         lines += [f"The block draws {first['total_mw']:.3f} mW at the workload (run {first['run']}, sources "
                   f"``{arguments.commit}``). The figure is sign-off's power check: "
                   f"{first['power_items'].get('total', 'no total item')}."]
-    lines[-1] += (" It is the power of the routed layout with extracted parasitics and the activity of the workload "
+    lines[-1] += (f" {'Each' if several else 'It'} is the power of the routed layout with extracted parasitics and "
+                  "the activity of the workload "
                   "test, run without cell delays, so glitch power is left out. The register files have a typical "
                   "view and no layout. Their power is what their Liberty view states plus the fixed adder of the "
                   "specification "
@@ -981,7 +992,7 @@ def document(arguments, results, adders, before, compared, reasons):
     text = ("The clock-pin power of a flop is its energy per clock transition times the toggle rate of its clock "
             "pin. The energy is measured on the flops whose data and output never moved in the workload, whose "
             "internal power is then their clock pin's alone")
-    if several:
+    if len({energy_text(result) for result in results}) > 1:
         text += ". " + " ".join(f"At {result['label']} the energies are {energy_text(result)}." for result in results)
     else:
         text += f" ({energy_text(first)})."
@@ -1075,8 +1086,8 @@ def document(arguments, results, adders, before, compared, reasons):
         rows.append(row)
         lines += table(headers, rows, "l" + "r" * (len(headers) - 1))
         lines += [""]
-        if arguments.notes:
-            lines += [Path(arguments.notes).read_text().strip(), ""]
+        if notes:
+            lines += [notes, ""]
         if arguments.ranked:
             ranked_comparison(lines, name, before, compared, reasons, first, arguments)
         else:
@@ -1342,13 +1353,13 @@ def main():
     if not arguments.out:
         return 0
 
-    lines = document(arguments, results, adders, before, compared, reasons)
-    text = "\n".join(lines) + "\n"
-    if arguments.notes:
-        notes = Path(arguments.notes).read_text()
-        unfounded = unfounded_figures(notes, text.replace(notes.strip(), ""))
+    notes = read_notes(arguments.notes) if arguments.notes else None
+    if notes:
+        unfounded = unfounded_figures(notes, "\n".join(document(arguments, results, adders, before, compared,
+                                                                 reasons, None)))
         if unfounded:
             fail(f"{arguments.notes} quotes figures that the document does not give: {', '.join(unfounded)}")
+    text = "\n".join(document(arguments, results, adders, before, compared, reasons, notes)) + "\n"
     Path(arguments.out).write_text(text)
     if missing:
         for line in missing:
