@@ -1086,14 +1086,14 @@ def document(arguments, results, adders, before, compared, reasons, notes):
         rows.append(row)
         lines += table(headers, rows, "l" + "r" * (len(headers) - 1))
         lines += [""]
+        if not arguments.ranked:
+            lines += [f"This baseline ranks no change and measures none of those that run {name} ranked. With "
+                      "``POWER_RANKED=1`` at one grade, ``make power-baseline`` also estimates the changes still "
+                      "open and measures those of the earlier run against their estimates.", ""]
         if notes:
             lines += [notes, ""]
         if arguments.ranked:
             ranked_comparison(lines, name, before, compared, reasons, first, arguments)
-        else:
-            lines += [f"This baseline ranks no change and measures none of those that run {name} ranked. With "
-                      "``POWER_RANKED=1`` at one grade, ``make power-baseline`` also estimates the changes still "
-                      "open and measures those of the earlier run against their estimates.", ""]
     return lines
 
 
