@@ -177,6 +177,16 @@ gates-1.4         cdd7386        ``make clock-gates`` and ``make             clo
                                  picture-gates`` on the build of grade-g7
                                  (layout of 3b7a01a), against
                                  release-1.3.1
+power-1.3.1       96cf66a        ``make power-enables`` and ``make           power_release-1.3.1.tsv
+                                 power-timing`` in a checkout of 96cf66a
+                                 on the build of release-1.3.1, then
+                                 ``make power-release`` (script of
+                                 73c1161): 33.994 mW in 49 groups
+power-1.4,        b23c494        ``make power-baseline`` on the build of     power.rst
+power-1.4-1g25                   grade-g7 with the sign-off runs
+                                 record-1.4 and record-1.4-1g25: 37.887 mW
+                                 at 1.1 GHz and 41.450 mW at 1.25 GHz,
+                                 against release-1.3.1
 ================  =============  ==========================================  ==================
 
 3. Excerpts
@@ -213,8 +223,9 @@ figures of release-1.3 beside those of release-1.2, and
 the views of release 1.3 against those of release 1.2 (``make
 views-diff``), as ``views_diff_release-1.2.txt`` does for release 1.2
 against release 1.1. ``power.rst`` (``make power-baseline``) gives the power
-of release-1.3 by group beside release-1.2, whose groups
-``power_release-1.2.tsv`` holds (``make power-release``), and
+of release 1.4 by group at 1.1 and 1.25 GHz beside release-1.3.1, whose
+groups ``power_release-1.3.1.tsv`` holds (``make power-release``), as
+``power_release-1.2.tsv`` holds those of release-1.2, and
 ``clock_gates.rst`` with ``libourne_bf_clock_gates.png`` (``make
 clock-gates`` and ``make picture-gates``) the clock gates, their copies and
 the tree levels of grade-g7, the release 1.4 layout, beside release-1.3.1.
