@@ -181,7 +181,7 @@ power-1.3.1       96cf66a        ``make power-enables`` and ``make           pow
                                  power-timing`` in a checkout of 96cf66a
                                  on the build of release-1.3.1, then
                                  ``make power-release`` (script of
-                                 73c1161): 33.994 mW in 49 groups
+                                 4f4a825): 33.994 mW in 49 groups
 power-1.4,        b23c494        ``make power-baseline`` on the build of     power.rst
 power-1.4-1g25                   grade-g7 with the sign-off runs
                                  record-1.4 and record-1.4-1g25: 37.887 mW
