@@ -181,8 +181,8 @@ power-1.3.1       96cf66a        ``make power-enables`` and ``make           pow
                                  power-timing`` in a checkout of 96cf66a
                                  on the build of release-1.3.1, then
                                  ``make power-release`` (script of
-                                 4f4a825): 33.994 mW in 49 groups
-power-1.4,        b23c494        ``make power-baseline`` on the build of     power.rst
+                                 4d3c0f7): 33.994 mW in 49 groups
+power-1.4,        ce5e0a3        ``make power-baseline`` on the build of     power.rst
 power-1.4-1g25                   grade-g7 with the sign-off runs
                                  record-1.4 and record-1.4-1g25: 37.887 mW
                                  at 1.1 GHz and 41.450 mW at 1.25 GHz,
