@@ -1761,6 +1761,45 @@ copies of sixteen multipliers equal at each step, where it was eight. The
 162 divisors of s2-8 and the range 0x27B7D to 0x2E4E1 hold for release
 1.3.1 only.
 
+4.8 Draws of release 1.4
+------------------------
+
+The mutation check of sign-off drew its mutants from the release 1.4 RTL in
+the default draw of run release-1.4 and with seeds 2 and 3 (runs mut14-s2
+and mut14-s3, ``signoff run signoff/libourne_bf.toml --only mutants --seed
+N``, each with its own ``--out``). Each passed the bars, as the following
+table gives.
+
+=======  ===========  ===========  ========================================
+Draw     All          Control      Survivors
+=======  ===========  ===========  ========================================
+default  29 of 30     19 of 20     16, 94
+seed 2   28 of 30     18 of 20     s2-7, s2-18, s2-90, s2-92
+seed 3   26 of 30     17 of 20     s3-1, s3-12, s3-20, s3-29, s3-100,
+                                   s3-101, s3-103
+=======  ===========  ===========  ========================================
+
+Every survivor is a mutant of release 1.3.1 on the same register or
+operator, in a unit that release 1.4 left unchanged or on a line that
+section 4.7 moved, and keeps the outcome of sections 4.1, 4.5 and 4.6:
+
+* 16 and 94 are proved equivalent at their unit boundary (``make
+  prove-mutants``, section 4.1, run again in section 4.7.3).
+* s2-7 and s2-90 are proved at their unit boundary (``make
+  prove-survivors``). s2-18, ``u_beam.data_valid`` stuck at 1, is the mutant
+  that release 1.3.1 drew as s2-19, proved there with every core reset of the
+  specified 64 cycles.
+* s2-92, s3-1 and s3-29 are caught by the step proofs of their counters
+  (``make prove-counters``), and s3-12 is proved at its unit boundary (``make
+  prove-survivor2-s3-12``).
+* s3-100, s3-101 and s3-103 rest on the reading of section 4.5.3. At 0.800
+  ns the core takes the payload within three of its cycles, 2.4 ns, still
+  before the next ``pclk`` edge.
+* s3-20 stays open (section 4.5.4).
+
+No survivor of these draws is new, so no test was added for them. The
+draws with seeds 4 and 5 were not run on the release 1.4 sources.
+
 5. Four-state reset simulation
 ==============================
 
