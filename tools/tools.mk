@@ -68,6 +68,7 @@ EQUIV_PAIR_DIR  ?= build/equiv_netlists
 
 EQUIV_MACRO_MODELS ?=
 EQUIV_CLOCK_GATES  ?= as_cells
+EQUIV_UNPAIRED     ?=
 
 equiv-netlists: $(EQUIV_GOLDEN)
 	@test -n "$(EQUIV_CANDIDATE)" && test -f "$(EQUIV_CANDIDATE)" \
@@ -75,15 +76,19 @@ equiv-netlists: $(EQUIV_GOLDEN)
 	python3 tools/equiv/netlists.py --golden $(EQUIV_GOLDEN) --candidate $(EQUIV_CANDIDATE) --out $(EQUIV_PAIR_DIR) \
 	  --platform $(PLATFORM_DIR) --flavours "$(SYNTH_VT)" --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) \
 	  --clock-gates $(EQUIV_CLOCK_GATES) $(if $(EQUIV_MACRO_MODELS),--macro-models $(EQUIV_MACRO_MODELS)) \
-	  2>&1 | tee $(EQUIV_PAIR_DIR).log | grep -E '^(equivalence|EQUIVALENCE)'; \
+	  $(if $(EQUIV_UNPAIRED),--unpaired $(EQUIV_UNPAIRED)) 2>&1 | tee $(EQUIV_PAIR_DIR).log | grep -E '^(equivalence|EQUIVALENCE)'; \
 	  grep -q '^EQUIVALENCE PASSED' $(EQUIV_PAIR_DIR).log
 
 # This release's synthesized netlist against that of the release before,
 # rebuilt from its sources commit. Each library clock gate is read as the
 # enable of its registers, and the register files through their models,
-# since their clock pins now come from gates.
-EQUIV_RELEASE_COMMIT ?= 0e0402b
+# since their clock pins now come from gates. The registers of the stages
+# that release 1.4 rebalanced do not pair, and the list gives their
+# treatment and reason.
+EQUIV_RELEASE_COMMIT ?= 96cf66a
 EQUIV_RELEASE_DIR    ?= build/release-$(EQUIV_RELEASE_COMMIT)
+EQUIV_RELEASE_LIST   ?= tools/equiv/release_1.3.1.txt
+EQUIV_RELEASE_OUT    ?= build/equiv_release
 
 $(EQUIV_RELEASE_DIR)/build/synth/libourne_bf.v:
 	rm -rf $(EQUIV_RELEASE_DIR)
@@ -95,8 +100,8 @@ equiv-release: $(SYNTH_NETLIST) $(EQUIV_RELEASE_DIR)/build/synth/libourne_bf.v
 	@echo "golden sha256 $$(sha256sum < $(EQUIV_RELEASE_DIR)/build/synth/libourne_bf.v | cut -c1-64) (sources $(EQUIV_RELEASE_COMMIT))"
 	@echo "candidate sha256 $$(sha256sum < $(SYNTH_NETLIST) | cut -c1-64)"
 	$(MAKE) --no-print-directory equiv-netlists EQUIV_GOLDEN=$(EQUIV_RELEASE_DIR)/build/synth/libourne_bf.v \
-	  EQUIV_CANDIDATE=$(SYNTH_NETLIST) EQUIV_CLOCK_GATES=as_enables EQUIV_PAIR_DIR=build/equiv_release \
-	  EQUIV_MACRO_MODELS="$(MACRO_MODELS)"
+	  EQUIV_CANDIDATE=$(SYNTH_NETLIST) EQUIV_CLOCK_GATES=as_enables EQUIV_PAIR_DIR=$(EQUIV_RELEASE_OUT) \
+	  EQUIV_MACRO_MODELS="$(MACRO_MODELS)" EQUIV_UNPAIRED=$(EQUIV_RELEASE_LIST)
 
 .PHONY: synth equiv equiv-netlists equiv-release FORCE
 FORCE:

@@ -29,6 +29,7 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 from equiv import drop_scan_outputs, libraries  # noqa: E402
+import unpaired  # noqa: E402
 
 # Cell names of the physical-only cells that the routed netlist holds
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
@@ -66,20 +67,53 @@ def main():
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--macro-models", nargs="*", default=[])
     parser.add_argument("--clock-gates", choices=["as_cells", "as_enables"], default="as_cells")
+    parser.add_argument("--unpaired")
     args = parser.parse_args()
 
     work = os.path.realpath(args.out)
     shutil.rmtree(work, ignore_errors=True)
     inputs = os.path.join(work, "in")
     os.makedirs(inputs)
-    for name, path in (("golden.v", args.golden), ("candidate.v", args.candidate)):
+    cells, macros = libraries(args.platform, args.flavours.split())
+    texts = {}
+    for side, path in (("golden", args.golden), ("candidate", args.candidate)):
         text = open(path).read()
         if re.search(r"\boutput\s*\[7:0\]\s*scan_out\s*;", text) is None:
             sys.exit(f"EQUIVALENCE FAILED: {path} has no scan_out[7:0] output")
-        with open(os.path.join(inputs, name), "w") as handle:
-            handle.write(drop_scan_outputs(text))
+        texts[side] = drop_scan_outputs(text)
 
-    cells, macros = libraries(args.platform, args.flavours.split())
+    # Registers that do not pair, each group with its treatment and reason
+    if args.unpaired:
+        groups = unpaired.read_groups(args.unpaired)
+        directions = unpaired.pin_directions(cells + macros)
+        cuts = {}
+        for side in texts:
+            texts[side], cuts[side] = unpaired.apply(texts[side], groups, side, directions,
+                                                     lambda line: print(f"equivalence: {line}"))
+        if cuts["golden"] != cuts["candidate"]:
+            odd = sorted(set(cuts["golden"]) ^ set(cuts["candidate"]))
+            sys.exit(f"EQUIVALENCE FAILED: cut registers do not pair, such as {odd[0]}")
+        flops = {side: set(re.findall(r"^  DFF\w+ +\\?(\S+) +\(", text, re.M)) for side, text in texts.items()}
+        if flops["golden"] != flops["candidate"]:
+            odd = sorted(flops["golden"] ^ flops["candidate"])
+            sys.exit(f"EQUIVALENCE FAILED: {len(odd)} flip-flops have no namesake, such as {odd[0]}")
+        print(f"equivalence: flip-flops paired by name: {len(flops['golden'])}, of which {len(cuts['golden'])} "
+              f"cut (data input not compared)")
+        print(f"equivalence: registers left out of the pairing, as {args.unpaired} lists them:")
+        for group in groups:
+            counts = " and ".join(f"{len(group['bits'].get(side, []))} in the {side}"
+                                  for side in ("golden", "candidate") if group["side"] in (side, "both"))
+            print(f"equivalence:   {group['pattern']} ({group['treatment']}, bits: {counts}): {group['reason']}")
+        with open(os.path.join(work, "unpaired.tsv"), "w") as handle:
+            handle.write("side\ttreatment\tregister\n")
+            for group in groups:
+                for side in ("golden", "candidate"):
+                    for bit in group["bits"].get(side, []):
+                        handle.write(f"{side}\t{group['treatment']}\t{bit}\n")
+    for side, text in texts.items():
+        with open(os.path.join(inputs, side + ".v"), "w") as handle:
+            handle.write(text)
+
     models = [held_model(path, inputs) for path in args.macro_models]
     if models:
         modelled = {os.path.splitext(os.path.basename(path))[0] for path in args.macro_models}
@@ -107,7 +141,12 @@ def main():
         print(f"equivalence: register files read through their models in both netlists: {' '.join(models)}, "
               f"read data held after an edge without ren")
     start = time.time()
-    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
+    # A run that outlasts the checker's own budget by ten minutes is stopped and fails
+    try:
+        result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work, timeout=args.wall + 600)
+    except subprocess.TimeoutExpired:
+        print(f"EQUIVALENCE FAILED: eqcheck still ran {args.wall + 600} s after its start")
+        sys.exit(1)
     print(f"equivalence: exit {result.returncode} after {time.time() - start:.0f} s (only 0 passes)")
 
     # What was compared; a report that can't be read fails the check
