@@ -48,6 +48,17 @@ release-1.2       GDS, sign-off   0e0402b        +21.2   0       +7.2    0      
 release-1.3-a     GDS, sign-off   565654d        +32.0   0       +7.9    0         0      10,135    release_1.3.rst
 release-1.3       GDS, sign-off   db07925        +32.0   0       +7.9    0         0      10,135    release_1.3.rst
 release-1.3.1     GDS, sign-off   96cf66a        +32.0   0       +7.9    0         0      10,135    release_1.3.1.rst
+grade-g1          ECO stage       work tree      +0.3    0       +5.9    0         0      \-        release_1.4.rst
+grade-g2          ECO stage       work tree      -31.2   -814.7  +7.6    0         0      \-        release_1.4.rst
+grade-g3          ECO stage       9d48737        +21.7   0       +9.3    0         0      \-        release_1.4.rst
+grade-g4          ECO stage,      9905dc4        +27.2   0       +9.1    0         0      \-        release_1.4.rst
+                  timing
+                  sign-off
+grade-g5          ECO stage       work tree      +24.8   0       +9.5    0         0      \-        release_1.4.rst
+grade-g6          ECO stage       work tree      +25.8   0       +10.0   0         0      \-        release_1.4.rst
+grade-g7          GDS, partial    3b7a01a        +43.8   0       +8.9    0         0      10,649    release_1.4.rst
+                  sign-off
+release-1.4       GDS, sign-off   133ff41        +43.8   0       +8.9    0         0      10,649    release_1.4.rst
 ================  ==============  =============  ======  ======  ======  ========  =====  ========  =====================
 
 ``synth-1`` is the first synthesis of the full RTL (63,129 cells, slack of
@@ -75,6 +86,15 @@ the first failed ``record`` alone, and both gave the same netlist and DEF.
 ``release-1.3.1`` is a whole run of ``make signoff`` on the sources of
 release 1.3.1, which change tests alone; its layout check found the
 netlists, DEF and GDS equal to those of release-1.3.
+
+``grade-g1`` to ``grade-g7`` are the layouts of release 1.4 built at
+0.800 ns, from synthesis to the ECO stage. Their slacks are at 0.800 ns,
+from the flow's own timing after extraction, but for ``grade-g4``, whose
+timing sign-off at 0.800 ns ran on its own, and ``grade-g7``, whose figures
+are those of the sign-off record runs (record-1.4-1g25 at 0.800 ns).
+``release-1.4`` is a whole run of ``make signoff`` on the sources of release
+1.4, which builds the layout once and signs it off at 0.909 ns and then at
+0.800 ns; its slack is that of 0.800 ns.
 
 2. Other runs
 =============
@@ -187,6 +207,44 @@ power-1.4-1g25                   grade-g7 with the sign-off runs
                                  record-1.4 and record-1.4-1g25: 37.887 mW
                                  at 1.1 GHz and 41.450 mW at 1.25 GHz,
                                  against release-1.3.1
+grade-start       171e3fb        the release 1.3.1 layout timed at 0.800 ns  grade_1g25_start.rst
+                                 (``flow/endpoint_report.tcl``): -84.8 ps,
+                                 1,164 failing endpoints in 9 units
+record-1.4,       3b7a01a        ``signoff run --record`` with the checks    signoff.csv
+record-1.4-1g25                  that give the main figures, on the build
+                                 of grade-g7, at each grade
+record-1.4-1g25-  67d7cea        ``--record --only bench,goals`` at 0.800    signoff.csv
+b                                ns: the two figures of the goals
+handoff-1.4,      349c4a5        ``make handoff-grades`` on the build of     integration.rst
+handoff-1g25-                    grade-g4: every check passed
+1.4
+handoff-1.4-b,    3b7a01a        the same on the build of grade-g7: every    integration.rst
+handoff-1g25-                    check passed
+1.4-b
+readin-11, 12,    793e9bb        read-in of the grade-g4 views at 909 and    integration.rst
+readin-1g25-1, 2                 800 ps: ``clock_model`` and ``budgets``
+                                 failed at both grades
+readin-13,        3b7a01a        read-in of the grade-g7 views at 909 and    integration.rst
+readin-1g25-3                    800 ps: every check passed
+grade-bench-3,    b0db26e        the testbench at both periods and the       testbench.rst
+grade-sweeps-3                   phase sweeps at 0.800 ns: passed, with the
+                                 ``commits`` runs at 0.800 ns as listed
+                                 misses
+slot-bound-3,     b0db26e        slot bound at both periods, and on two      testbench.rst
+slot-bound-                      copies with one drain cycle too many:
+check-3                          passed
+prove-grade-1,    56e11d6,       lane and reciprocal proved equal to         testbench.rst
+prove-grade-      ed75b63        release 1.3.1; six broken copies ended in
+check-2                          counterexamples
+ci-formal-1.4     4bcca8c        ``make ci-formal`` with the survivor        testbench.rst
+                                 proofs moved onto the new text: passed
+mut14-s2, s3      3b7a01a        mutation draws with seeds 2 and 3 on the    testbench.rst
+                                 release 1.4 RTL: both passed the bars
+equiv-1.3.1       003eedd        ``make equiv-release``: equivalent to       tools/README.rst
+                                 release 1.3.1 but for the listed stage
+                                 registers, and to its own RTL
+ci-1.4            be6756b        ``make ci`` on a clean clone with an        release_1.4.rst
+                                 empty HOME: passed in 46 min
 ================  =============  ==========================================  ==================
 
 3. Excerpts
