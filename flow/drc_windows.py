@@ -9,6 +9,10 @@
 
 import argparse
 import glob
+import math
+import pathlib
+import re
+import statistics
 import sys
 
 import klayout.db as db
@@ -38,18 +42,182 @@ def windows(folder):
     return found, len(files)
 
 
+def show(squares):
+    return " ".join(f"({column}, {row})" for column, row in sorted(squares))
+
+
+# ----------------------------------------------------------------------------
+# Die and window contents from the routed DEF
+# ----------------------------------------------------------------------------
+
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+class Die:
+    def __init__(self, path):
+        self.path = path
+        self.cells = []
+        self.pins = []
+        self.segments = []
+        self.width = self.height = None
+        units = None
+        section = None
+        net_lines, pin_lines = [], []
+        try:
+            handle = open(path)
+        except OSError as error:
+            sys.exit(f"DRC WINDOWS FAILED: cannot read {path}: {error.strerror}")
+        with handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "UNITS":
+                    units = float(words[3])
+                elif words[0] == "DIEAREA":
+                    corners = [float(value) for value in re.findall(r"-?\d+", line)]
+                    self.width, self.height = corners[2] - corners[0], corners[3] - corners[1]
+                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+                    section = words[0]
+                elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                    section = None
+                elif section == "COMPONENTS" and words[0] == "-":
+                    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                    if place:
+                        self.cells.append((words[2], float(place[1]), float(place[2])))
+                elif section == "PINS":
+                    if words[0] == "-":
+                        self._pin(pin_lines)
+                        pin_lines = []
+                    pin_lines.append(line)
+                elif section == "NETS":
+                    if words[0] == "-":
+                        self._net(net_lines)
+                        net_lines = []
+                    net_lines.append(line)
+        self._pin(pin_lines)
+        self._net(net_lines)
+        if units is None or self.width is None:
+            sys.exit(f"DRC WINDOWS FAILED: {path} has no UNITS or DIEAREA")
+        if not self.cells or not self.segments:
+            sys.exit(f"DRC WINDOWS FAILED: {path} has no placed cells or no routed signal wire")
+        self.width, self.height = self.width / units, self.height / units
+        self.cells = [(master, x / units, y / units) for master, x, y in self.cells]
+        self.pins = [(x / units, y / units) for x, y in self.pins]
+        self.segments = [[value / units for value in segment] for segment in self.segments]
+        self.columns = math.ceil(self.width / GRID_UM - 1e-9)
+        self.rows = math.ceil(self.height / GRID_UM - 1e-9)
+        self.pitch = (self.width / self.columns, self.height / self.rows)
+        self.wire = self._wire()
+
+    def _pin(self, lines):
+        text = " ".join(lines)
+        if not lines or re.search(r"\+ USE (POWER|GROUND)", text):
+            return
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+        if place:
+            self.pins.append((float(place[1]), float(place[2])))
+
+    def _net(self, lines):
+        if not lines or re.search(r"\+ USE (POWER|GROUND)", " ".join(lines)):
+            return
+        for line in lines:
+            route = re.search(r"(?:ROUTED|NEW)\s+\S+\s+(.*)", line)
+            if not route:
+                continue
+            # Points end at the first word, a via or a RECT patch.
+            path = re.split(r"[A-Za-z_]", route[1], maxsplit=1)[0]
+            x = y = None
+            for point in POINT.finditer(path):
+                next_x = x if point[1] == "*" else float(point[1])
+                next_y = y if point[2] == "*" else float(point[2])
+                if x is not None:
+                    self.segments.append((x, y, next_x, next_y))
+                x, y = next_x, next_y
+
+    def square(self, x, y):
+        column = min(int(x // self.pitch[0]), self.columns - 1)
+        row = min(int(y // self.pitch[1]), self.rows - 1)
+        return column, row
+
+    def _wire(self):
+        wire = {(column, row): 0.0 for column in range(self.columns) for row in range(self.rows)}
+        for x1, y1, x2, y2 in self.segments:
+            if y1 == y2:
+                along, low, high, pitch, across = 0, min(x1, x2), max(x1, x2), self.pitch[0], y1
+            elif x1 == x2:
+                along, low, high, pitch, across = 1, min(y1, y2), max(y1, y2), self.pitch[1], x1
+            else:
+                sys.exit(f"DRC WINDOWS FAILED: {self.path} has a slanted wire at ({x1}, {y1})")
+            for index in range(int(low // pitch), int(high // pitch) + 1):
+                length = min(high, (index + 1) * pitch) - max(low, index * pitch)
+                if length <= 0:
+                    continue
+                if along == 0:
+                    key = (min(index, self.columns - 1), self.square(0, across)[1])
+                else:
+                    key = (self.square(across, 0)[0], min(index, self.rows - 1))
+                wire[key] += length
+        return wire
+
+    def contents(self, square):
+        kinds = {"cells": 0, "taps": 0, "fillers": 0, "macros": 0}
+        for master, x, y in self.cells:
+            if self.square(x, y) != square:
+                continue
+            if master.startswith("TAPCELL"):
+                kinds["taps"] += 1
+            elif master.startswith("FILLER"):
+                kinds["fillers"] += 1
+            elif master.startswith("fakeregfile"):
+                kinds["macros"] += 1
+            else:
+                kinds["cells"] += 1
+        kinds["pins"] = sum(self.square(x, y) == square for x, y in self.pins)
+        return kinds
+
+
+def report_unchecked(die, union):
+    every = {(column, row) for column in range(die.columns) for row in range(die.rows)}
+    stray = union - every
+    if stray:
+        sys.exit(f"DRC WINDOWS FAILED: windows {show(stray)} lie outside the die of {die.path}")
+    unchecked = sorted(every - union)
+    print()
+    print(f"Unchecked windows: {len(unchecked)} of {len(every)} "
+          f"(die {die.width:.2f} x {die.height:.2f} um, {die.columns} x {die.rows} windows, contents from {die.path})")
+    if not unchecked:
+        return
+    print(f"{'window':<10}{'x um':<18}{'y um':<18}{'cells':>7}{'taps':>6}{'fillers':>9}{'macros':>8}{'pins':>6}{'signal wire um':>16}")
+    for column, row in unchecked:
+        kinds = die.contents((column, row))
+        x = f"{column * die.pitch[0]:.2f} to {(column + 1) * die.pitch[0]:.2f}"
+        y = f"{row * die.pitch[1]:.2f} to {(row + 1) * die.pitch[1]:.2f}"
+        print(f"{f'({column}, {row})':<10}{x:<18}{y:<18}{kinds['cells']:>7}{kinds['taps']:>6}"
+              f"{kinds['fillers']:>9}{kinds['macros']:>8}{kinds['pins']:>6}{die.wire[column, row]:>16.1f}")
+    wire = sorted(die.wire.values())
+    print(f"Signal wire per window over the die: least {wire[0]:.1f} um, median {statistics.median(wire):.1f} um, "
+          f"most {wire[-1]:.1f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the DRC windows that sign-off runs checked.")
     parser.add_argument("folders", nargs="+", help="sign-off output folders of runs with a drc check")
+    parser.add_argument("--def", dest="die", type=pathlib.Path,
+                        help="routed DEF of the layout; lists the windows that no run checked, with their contents")
     arguments = parser.parse_args()
+    die = Die(arguments.die) if arguments.die else None
     union = set()
     for folder in arguments.folders:
         found, files = windows(folder)
         if len(found) != files:
             sys.exit(f"DRC WINDOWS FAILED: {files} window files in {folder} but {len(found)} distinct windows")
         union |= found
-        print(f"{folder}: {len(found)} windows, {len(union)} in all so far")
+        print(f"{pathlib.Path(folder).name}: {len(found)} windows, {len(union)} in all so far")
+        print(f"    {show(found)}")
     print(f"DRC WINDOWS: {len(union)} distinct windows in {len(arguments.folders)} runs")
+    if die:
+        report_unchecked(die, union)
     return 0
 
 
