@@ -5,7 +5,9 @@
 
 # Each window file of a sign-off DRC run is clipped to its window, so the
 # window is read from the x extent of its vertical M3 and the y extent of its
-# horizontal M2 and counted on the deck's 10 um grid.
+# horizontal M2 and counted on the deck's 10 um grid. A run's windows can be
+# kept in drc/windows.txt (--record), so that its window files, some 400 MB
+# a run, can be deleted and the run still be counted.
 
 import argparse
 import glob
@@ -20,11 +22,24 @@ import klayout.db as db
 M2 = (20, 0)
 M3 = (30, 0)
 GRID_UM = 10.0
+LIST = "windows.txt"
 
 
-def windows(folder):
+def recorded(folder):
+    path = pathlib.Path(folder, "drc", LIST)
+    lines = path.read_text().splitlines()
+    heading = re.fullmatch(r"(\d+) window files", lines[0] if lines else "")
+    squares = [re.fullmatch(r"(\d+) (\d+)", line) for line in lines[1:]]
+    if not heading or not all(squares):
+        sys.exit(f"DRC WINDOWS FAILED: {path} is not a window list")
+    return {(int(square[1]), int(square[2])) for square in squares}, int(heading[1])
+
+
+def windows(folder, record=False):
     found = set()
     files = sorted(glob.glob(f"{folder}/drc/window*.gds"))
+    if not files and pathlib.Path(folder, "drc", LIST).is_file():
+        return recorded(folder)
     if not files:
         sys.exit(f"DRC WINDOWS FAILED: no window files in {folder}/drc")
     for path in files:
@@ -39,6 +54,9 @@ def windows(folder):
         column = int((vertical.left + vertical.right) / 2 // GRID_UM)
         row = int((horizontal.bottom + horizontal.top) / 2 // GRID_UM)
         found.add((column, row))
+    if record:
+        lines = [f"{len(files)} window files"] + [f"{column} {row}" for column, row in sorted(found)]
+        pathlib.Path(folder, "drc", LIST).write_text("\n".join(lines) + "\n")
     return found, len(files)
 
 
@@ -205,15 +223,18 @@ def main():
     parser.add_argument("folders", nargs="+", help="sign-off output folders of runs with a drc check")
     parser.add_argument("--def", dest="die", type=pathlib.Path,
                         help="routed DEF of the layout; lists the windows that no run checked, with their contents")
+    parser.add_argument("--record", action="store_true",
+                        help="write each run's windows to drc/windows.txt, read when its window files are gone")
     arguments = parser.parse_args()
     die = Die(arguments.die) if arguments.die else None
     union = set()
     for folder in arguments.folders:
-        found, files = windows(folder)
+        found, files = windows(folder, arguments.record)
         if len(found) != files:
             sys.exit(f"DRC WINDOWS FAILED: {files} window files in {folder} but {len(found)} distinct windows")
         union |= found
-        print(f"{pathlib.Path(folder).name}: {len(found)} windows, {len(union)} in all so far")
+        listed = "" if glob.glob(f"{folder}/drc/window*.gds") else f" (drc/{LIST})"
+        print(f"{pathlib.Path(folder).name}: {len(found)} windows{listed}, {len(union)} in all so far")
         print(f"    {show(found)}")
     print(f"DRC WINDOWS: {len(union)} distinct windows in {len(arguments.folders)} runs")
     if die:
