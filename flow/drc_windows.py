@@ -71,9 +71,23 @@ def show(squares):
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 
 
+def macro_sizes(paths):
+    sizes = {}
+    for path in paths:
+        try:
+            text = path.read_text()
+        except OSError as error:
+            sys.exit(f"DRC WINDOWS FAILED: cannot read {path}: {error.strerror}")
+        for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
 class Die:
-    def __init__(self, path):
+    def __init__(self, path, sizes):
         self.path = path
+        self.sizes = sizes
+        self.macros = []
         self.cells = []
         self.pins = []
         self.segments = []
@@ -100,8 +114,10 @@ class Die:
                 elif words[0] == "END" and len(words) > 1 and words[1] == section:
                     section = None
                 elif section == "COMPONENTS" and words[0] == "-":
-                    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
-                    if place:
+                    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                    if place and words[2] in sizes:
+                        self.macros.append((words[1], words[2], float(place[1]), float(place[2]), place[3]))
+                    elif place:
                         self.cells.append((words[2], float(place[1]), float(place[2])))
                 elif section == "PINS":
                     if words[0] == "-":
@@ -121,12 +137,20 @@ class Die:
             sys.exit(f"DRC WINDOWS FAILED: {path} has no placed cells or no routed signal wire")
         self.width, self.height = self.width / units, self.height / units
         self.cells = [(master, x / units, y / units) for master, x, y in self.cells]
+        self.macros = [self._outline(name, master, x / units, y / units, orient)
+                       for name, master, x, y, orient in self.macros]
         self.pins = [(x / units, y / units) for x, y in self.pins]
         self.segments = [[value / units for value in segment] for segment in self.segments]
         self.columns = math.ceil(self.width / GRID_UM - 1e-9)
         self.rows = math.ceil(self.height / GRID_UM - 1e-9)
         self.pitch = (self.width / self.columns, self.height / self.rows)
         self.wire = self._wire()
+
+    def _outline(self, name, master, x, y, orient):
+        width, height = self.sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return name, (x, y, x + width, y + height)
 
     def _pin(self, lines):
         text = " ".join(lines)
@@ -179,7 +203,7 @@ class Die:
         return wire
 
     def contents(self, square):
-        kinds = {"cells": 0, "taps": 0, "fillers": 0, "macros": 0}
+        kinds = {"cells": 0, "taps": 0, "fillers": 0}
         for master, x, y in self.cells:
             if self.square(x, y) != square:
                 continue
@@ -187,11 +211,18 @@ class Die:
                 kinds["taps"] += 1
             elif master.startswith("FILLER"):
                 kinds["fillers"] += 1
-            elif master.startswith("fakeregfile"):
-                kinds["macros"] += 1
             else:
                 kinds["cells"] += 1
         kinds["pins"] = sum(self.square(x, y) == square for x, y in self.pins)
+        left, bottom = square[0] * self.pitch[0], square[1] * self.pitch[1]
+        kinds["macros"] = []
+        for name, (x1, y1, x2, y2) in self.macros:
+            width = min(x2, left + self.pitch[0]) - max(x1, left)
+            height = min(y2, bottom + self.pitch[1]) - max(y1, bottom)
+            if width > 0 and height > 0:
+                kinds["macros"].append(f"{name} {width * height:.0f} um2")
+        if not self.sizes:
+            kinds["macros"] = ["not read (no --lef)"]
         return kinds
 
 
@@ -206,13 +237,14 @@ def report_unchecked(die, union):
           f"(die {die.width:.2f} x {die.height:.2f} um, {die.columns} x {die.rows} windows, contents from {die.path})")
     if not unchecked:
         return
-    print(f"{'window':<10}{'x um':<18}{'y um':<18}{'cells':>7}{'taps':>6}{'fillers':>9}{'macros':>8}{'pins':>6}{'signal wire um':>16}")
+    print(f"{'window':<10}{'x um':<18}{'y um':<18}{'cells':>7}{'taps':>6}{'fillers':>9}{'pins':>6}"
+          f"{'signal wire um':>16}  macros")
     for column, row in unchecked:
         kinds = die.contents((column, row))
         x = f"{column * die.pitch[0]:.2f} to {(column + 1) * die.pitch[0]:.2f}"
         y = f"{row * die.pitch[1]:.2f} to {(row + 1) * die.pitch[1]:.2f}"
-        print(f"{f'({column}, {row})':<10}{x:<18}{y:<18}{kinds['cells']:>7}{kinds['taps']:>6}"
-              f"{kinds['fillers']:>9}{kinds['macros']:>8}{kinds['pins']:>6}{die.wire[column, row]:>16.1f}")
+        print(f"{f'({column}, {row})':<10}{x:<18}{y:<18}{kinds['cells']:>7}{kinds['taps']:>6}{kinds['fillers']:>9}"
+              f"{kinds['pins']:>6}{die.wire[column, row]:>16.1f}  {', '.join(kinds['macros']) or 'none'}")
     wire = sorted(die.wire.values())
     print(f"Signal wire per window over the die: least {wire[0]:.1f} um, median {statistics.median(wire):.1f} um, "
           f"most {wire[-1]:.1f} um")
@@ -223,10 +255,12 @@ def main():
     parser.add_argument("folders", nargs="+", help="sign-off output folders of runs with a drc check")
     parser.add_argument("--def", dest="die", type=pathlib.Path,
                         help="routed DEF of the layout; lists the windows that no run checked, with their contents")
+    parser.add_argument("--lef", type=pathlib.Path, nargs="*", default=[],
+                        help="LEF files of the macros, whose outlines are then placed over the windows")
     parser.add_argument("--record", action="store_true",
                         help="write each run's windows to drc/windows.txt, read when its window files are gone")
     arguments = parser.parse_args()
-    die = Die(arguments.die) if arguments.die else None
+    die = Die(arguments.die, macro_sizes(arguments.lef)) if arguments.die else None
     union = set()
     for folder in arguments.folders:
         found, files = windows(folder, arguments.record)
