@@ -245,11 +245,26 @@ equiv-1.3.1       003eedd        ``make equiv-release``: equivalent to       too
                                  registers, and to its own RTL
 ci-1.4            be6756b        ``make ci`` on a clean clone with an        release_1.4.rst
                                  empty HOME: passed in 46 min
+release-check-    a29ad83        ``signoff run --release`` on the build of   release_1.4.rst
+1.4                              release-1.4: SIGNOFF PASS
+release-1.4-      a29ad83        the 1.25 GHz configuration on the build of  release_1.4.rst
+grade                            release-1.4 with its pending rows:
+                                 SIGNOFF OPEN, 25 passed, 4 open
+drc-1.4-sN        3b7a01a        extra DRC draws on the layout of grade-g7,  drc_release-1.4.txt
+                                 which release-1.4 rebuilt: 8 draws, all
+                                 passed, 188 of 216 windows with the
+                                 default draw
 ================  =============  ==========================================  ==================
 
 3. Excerpts
 ===========
 
+``signoff_release-1.4.txt`` holds the project's own checks, the verdict
+lines and the figures of release-1.4 at 1.1 GHz with its read-in and
+release run, ``signoff_1g25_release-1.4.txt`` those of its 1.25 GHz part,
+and ``signoff_1g25_release-1.4-grade.txt`` the verdicts of release-1.4-grade.
+``drc_release-1.4.txt`` holds the extra DRC draws of release 1.4 with the
+windows checked and those left.
 ``signoff_release-1.3.1.txt`` holds the project's own checks, the verdict
 lines and the figures of release-1.3.1 with its release run, and
 ``signoff_release-1.3.txt`` those of release-1.3 with its read-in and
