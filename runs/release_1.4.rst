@@ -242,9 +242,13 @@ layout (runs drc-1.4-s2 to drc-1.4-s91, ``--only drc --seed N``) all passed
 and checked 188 of the die's 216 windows (``runs/drc_release-1.4.txt``).
 The 28 windows that no draw of this release checked are listed there with
 what they hold. Twenty lie on the die's edges, ten of them in the east
-column of taps and fillers with little or no signal wire. More draws were
-not run in the time of this release, so the windows that no draw can reach
-are not known for this layout. The router's check covers the whole die.
+column of taps and fillers with little or no signal wire. A scan of the
+draws of seeds 0 to 160 on this layout, which starts each run and stops it
+once its windows are written, found two windows in no draw: (17, 1) and
+(17, 11), at the east edge, with taps and fillers and no signal wire. The
+other 26 are drawn by 15 more seeds (136, 12, 160, 10, 74, 113, 11, 15, 18,
+25, 44, 65, 106, 126 and 155), which were not run in this release. The
+router's check covers the whole die.
 
 The power of release 1.4 by group, at both grades beside release 1.3.1, is
 in ``runs/power.rst`` (runs power-1.4 and power-1.4-1g25). At 1.1 GHz the

@@ -88,9 +88,11 @@ drawn by the command with a weight on signal wire. On the release 1.4
 layout the default draw of release-1.4 and eight more draws (`--seed N
 --only drc`, runs drc-1.4-s2 to drc-1.4-s91) all passed and checked 188 of
 the 216 windows (`flow/drc_windows.py`, `runs/drc_release-1.4.txt`). The
-other 28 windows were in no draw made in this release. Twenty of them lie
-on the die's edges, ten in the east column of taps and fillers
-with little or no signal wire. The router's own check covers the whole die.
+other 28 windows were in no draw made in this release. Of these, (17, 1)
+and (17, 11), at the east edge with taps and fillers alone, are drawn by no
+seed of 0 to 160, and the other 26 by 15 seeds that were not run
+(`runs/release_1.4.rst`, section 7). The router's own check covers the
+whole die.
 
 ## Releases
 
@@ -209,7 +211,7 @@ prove-grade`).
 | Item | State |
 |---|---|
 | Register-file views | The kit has a typical Liberty view and no layout for the register files. Their timing at SS and FF, their power and the drop at their pins are estimates, and the GDS holds them as empty cells. |
-| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. On the release 1.4 layout nine passing draws checked 188 windows, and 28 were in none of them, most at the die's edges with few signal wires (`runs/drc_release-1.4.txt`). The draws of release 1.3.1 (213 of 216 windows) were of the release 1.3 layout and do not carry over. The whole die was not checked by the deck at once; the router's check of the `routing` group covers it. |
+| DRC coverage | The sign-off deck runs on 44 of the die's 216 windows a draw. On the release 1.4 layout nine passing draws checked 188 windows, and 28 were in none of them, most at the die's edges with few signal wires (`runs/drc_release-1.4.txt`). Two of them, (17, 1) and (17, 11), are drawn by no seed of 0 to 160, and 15 more seeds would draw the other 26. The draws of release 1.3.1 (213 of 216 windows) were of the release 1.3 layout and do not carry over. The whole die was not checked by the deck at once; the router's check of the `routing` group covers it. |
 | Clock trunk rule | Double spacing only, because M5 to M7 have no double-width rule. |
 | Mutant proofs | Survivors 16 and 94 of the default draw and s2-7, s2-19, s2-90, s3-12, s4-26, s5-8 and s5-102 of the draws with seeds 2 to 5 are proved equivalent at the boundary of their unit, s2-19 and s4-26 only with every core reset of at least the specified 64 cycles and s2-90 with the lane's multipliers abstracted. The step to the whole block rests on reading the RTL (`doc/testbench.rst`, sections 4.1, 4.5 and 4.6). |
 | Update skip | The diagonal leakage does not keep the inverse positive definite against every input: 18 chosen snapshots after a reseed drive `d` negative. The block then skips the update and sets `UPDATE_SKIPPED`, as specified. With `AUTO_RESEED` set it reseeds in the next slot by itself; with it clear, software must reseed. |
