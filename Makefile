@@ -405,15 +405,16 @@ power-timing: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
 	  || { tail -n 20 $(POWER_DIR)/power_timing.log; exit 1; }
 	@tail -n 1 $(POWER_DIR)/power_timing.log
 
-# The 1.25 GHz grade's sign-off run, enable duty and slack
+# The 1.25 GHz grade's sign-off run, enable duty and slack, at the period
+# that the grade's sign-off runs (795 ps, 5 ps under the grade's own)
 POWER_DIR_1G25     ?= build/power_1g25
 POWER_SIGNOFF_1G25 ?= build/signoff/libourne_bf_1g25
 POWER_RUN_1G25     ?= $(POWER_RUN)-1g25
-POWER_GRADES       ?= 909 800
+POWER_GRADES       ?= 909 795
 
-power_dir     = $(if $(filter 800,$(1)),$(POWER_DIR_1G25),$(POWER_DIR))
-power_signoff = $(if $(filter 800,$(1)),$(POWER_SIGNOFF_1G25),$(POWER_SIGNOFF))
-power_run     = $(if $(filter 800,$(1)),$(POWER_RUN_1G25),$(POWER_RUN))
+power_dir     = $(if $(filter 795,$(1)),$(POWER_DIR_1G25),$(POWER_DIR))
+power_signoff = $(if $(filter 795,$(1)),$(POWER_SIGNOFF_1G25),$(POWER_SIGNOFF))
+power_run     = $(if $(filter 795,$(1)),$(POWER_RUN_1G25),$(POWER_RUN))
 
 # The layout is made or checked once, here, and each grade's run takes it
 # as it is
@@ -541,7 +542,7 @@ ci-formal:
 
 # The 1.25 GHz grade: the testbench at both periods, the phase sweeps, the
 # slot bound with its broken copies, and the grade's own sign-off of the
-# testbench, whose one pending row ends it OPEN
+# testbench at 0.795 ns
 ci-grade:
 	$(MAKE) grade-bench grade-sweeps slot-bound slot-bound-check
 	signoff run signoff/libourne_bf_1g25.toml --only lock,design,bench --out build/signoff-ci-1g25

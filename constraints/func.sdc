@@ -12,7 +12,9 @@ if {![info exists ::clock_tree_built]} {
 
 # Functional clk_core period of the speed grade, in ps: 909 for 1.1 GHz and
 # 800 for 1.25 GHz. A sign-off mode sets CORE_PERIOD_PS as a Tcl or
-# environment variable, and the layout is built at 800.
+# environment variable, and the layout is built at 800. The 1.25 GHz
+# grade's sign-off sets 795 (signoff/libourne_bf_1g25.toml says why), and
+# its hand-off views are written at 800.
 if {[info exists ::CORE_PERIOD_PS]} {
   set core_period $::CORE_PERIOD_PS
 } elseif {[info exists ::env(CORE_PERIOD_PS)]} {
