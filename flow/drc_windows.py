@@ -7,7 +7,9 @@
 # window is read from the x extent of its vertical M3 and the y extent of its
 # horizontal M2 and counted on the deck's 10 um grid. A run's windows can be
 # kept in drc/windows.txt (--record), so that its window files, some 400 MB
-# a run, can be deleted and the run still be counted.
+# a run, can be deleted and the run still be counted. An earlier output of
+# this script with --def (--earlier) gives the windows of earlier runs: every
+# window of the die that its table of unchecked windows leaves out.
 
 import argparse
 import glob
@@ -226,6 +228,39 @@ class Die:
         return kinds
 
 
+def earlier_checked(path, die):
+    """Windows that an earlier output of this script counts as checked"""
+    lines = path.read_text().splitlines()
+    heads = [index for index, line in enumerate(lines) if line.startswith("Unchecked windows:")]
+    if len(heads) != 1:
+        sys.exit(f"DRC WINDOWS FAILED: {path} holds {len(heads)} tables of unchecked windows, not one")
+    head = re.fullmatch(r"Unchecked windows: (\d+) of (\d+) \(die ([\d.]+) x ([\d.]+) um, (\d+) x (\d+) windows, "
+                        r"contents from .*\)", lines[heads[0]])
+    if not head:
+        sys.exit(f"DRC WINDOWS FAILED: unparsed line in {path}: {lines[heads[0]]}")
+    if (head[3], head[4]) != (f"{die.width:.2f}", f"{die.height:.2f}") or \
+            (int(head[5]), int(head[6])) != (die.columns, die.rows):
+        sys.exit(f"DRC WINDOWS FAILED: {path} describes a die of {head[3]} x {head[4]} um in "
+                 f"{head[5]} x {head[6]} windows, not that of {die.path}")
+    unchecked = set()
+    for line in lines[heads[0] + 1:]:
+        if line.startswith("Signal wire per window"):
+            break
+        if line.startswith("window "):
+            continue
+        square = re.match(r"\((\d+), (\d+)\) ", line)
+        if not square:
+            sys.exit(f"DRC WINDOWS FAILED: unparsed line in {path}: {line}")
+        unchecked.add((int(square[1]), int(square[2])))
+    else:
+        if int(head[1]):
+            sys.exit(f"DRC WINDOWS FAILED: the table of unchecked windows in {path} has no end line")
+    if len(unchecked) != int(head[1]):
+        sys.exit(f"DRC WINDOWS FAILED: {path} lists {len(unchecked)} unchecked windows but counts {head[1]}")
+    every = {(column, row) for column in range(die.columns) for row in range(die.rows)}
+    return every - unchecked
+
+
 def report_unchecked(die, union):
     every = {(column, row) for column in range(die.columns) for row in range(die.rows)}
     stray = union - every
@@ -259,9 +294,17 @@ def main():
                         help="LEF files of the macros, whose outlines are then placed over the windows")
     parser.add_argument("--record", action="store_true",
                         help="write each run's windows to drc/windows.txt, read when its window files are gone")
+    parser.add_argument("--earlier", type=pathlib.Path,
+                        help="an earlier output of this script with --def: the windows it left unchecked are "
+                             "taken as the only ones that its runs did not check")
     arguments = parser.parse_args()
+    if arguments.earlier and not arguments.die:
+        sys.exit("DRC WINDOWS FAILED: --earlier needs --def")
     die = Die(arguments.die, macro_sizes(arguments.lef)) if arguments.die else None
     union = set()
+    if arguments.earlier:
+        union = earlier_checked(arguments.earlier, die)
+        print(f"{arguments.earlier}: {len(union)} windows checked by its runs, {len(union)} in all so far")
     for folder in arguments.folders:
         found, files = windows(folder, arguments.record)
         if len(found) != files:
@@ -270,7 +313,8 @@ def main():
         listed = "" if glob.glob(f"{folder}/drc/window*.gds") else f" (drc/{LIST})"
         print(f"{pathlib.Path(folder).name}: {len(found)} windows{listed}, {len(union)} in all so far")
         print(f"    {show(found)}")
-    print(f"DRC WINDOWS: {len(union)} distinct windows in {len(arguments.folders)} runs")
+    earlier = f" and the runs of {arguments.earlier}" if arguments.earlier else ""
+    print(f"DRC WINDOWS: {len(union)} distinct windows in {len(arguments.folders)} runs{earlier}")
     if die:
         report_unchecked(die, union)
     return 0
