@@ -31,10 +31,10 @@ libourne_bf-1g25,excepted_endpoints,6392
 libourne_bf-1g25,exceptions,30
 libourne_bf-1g25,hold_slack_ns,0.008869
 libourne_bf-1g25,latency_spread_cycles,0
-libourne_bf-1g25,max_delays_ns,4.8
-libourne_bf-1g25,period_ns,0.8
-libourne_bf-1g25,power_mw,41.4505
-libourne_bf-1g25,setup_slack_ns,0.043807
+libourne_bf-1g25,max_delays_ns,4.795
+libourne_bf-1g25,period_ns,0.795
+libourne_bf-1g25,power_mw,41.6351
+libourne_bf-1g25,setup_slack_ns,0.038807
 libourne_bf-1g25,synth_cells,57478
 libourne_bf-1g25,timed_endpoints,53210
 libourne_bf-1g25,update_lane_cycles,214
