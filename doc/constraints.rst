@@ -29,6 +29,20 @@ Tcl and an environment variable. The layout is built with
 carries the margin of the faster grade, and sign-off times the same layout
 at both periods.
 
+The configuration of the 1.25 GHz grade (``signoff/libourne_bf_1g25.toml``
+with ``design_1g25.json``) sets ``CORE_PERIOD_PS`` to 795, 5 ps under the
+grade's period, and its testbench runs use the same period. At 800 ps a
+``pclk`` period of 4,000 ps is exactly five ``clk_core`` periods, so in
+simulation the two clocks, which are asynchronous in use, keep one phase,
+and the testbench's handshake sweep, which wants its requests to meet five
+of eight ``clk_core`` phases, cannot pass (testbench document, section
+9.5). At 795 ps the phase moves 25 ps each ``pclk`` cycle. Every figure that
+follows the period is then 5 ps tighter than at 800 ps: the clock, the
+bounds of one ``clk_core`` period and the budget of a register-to-register
+path. The port budgets do not depend on the period. The layout timed at
+800 ps itself is release 1.4's (setup slack +43.8 ps, run release-1.4), and
+the hand-off views of the grade and their read-in stay at 800 ps.
+
 Times are in ps and loads in fF, the units of the ASAP7 libraries. Both
 files are sourced again after clock tree synthesis with ``clock_tree_built``
 set to 1. The clocks are then propagated, and every port delay is taken

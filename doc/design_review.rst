@@ -330,7 +330,7 @@ table. The plan carries each fix.
      - serious
      - At 0.800 ns a ``pclk`` cycle is exactly five ``clk_core`` cycles, so a simulation never moves the phase between the clocks. The minimum reset lengths, the release order of the resets and the handshake edges of the specification had been derived at 1.1 GHz.
      - Specification section 9 derives each of them again at 0.800 ns (59 of 64 ``clk_core`` cycles and 12.8 of 16 ``pclk`` cycles, ``rst_core_n`` released 51.2 ns after the pins fall and ``presetn`` 64 ns after). The reset and crossing runs of the testbench run at 0.800 ns over a sweep of ``pclk`` phases.
-     - bench ``reset_core``, ``reset_apb``, ``reset_both`` and ``commits`` at 0.800 ns over the phase sweep (``make grade-sweeps``), the derivation of specification section 9
+     - bench ``reset_core``, ``reset_apb``, ``reset_both`` and ``commits`` at 0.800 ns over the phase sweep (``make grade-sweeps``), the derivation of specification section 9, and the grade's sign-off at 0.795 ns, where the phase moves 25 ps a ``pclk`` cycle and every run of the testbench passes (testbench document, section 9.7)
    * - G4
      - minor
      - The register-to-register budget took 70 ps of clock-to-output and 17 ps of setup. Scan flops at a realistic clock slew and load take 78 to 103 ps and 25 to 37 ps, and the unshared clock path costs 10 to 25 ps of OCV, so about 560 to 590 ps of raw logic remain at 0.800 ns, not 620.

@@ -1101,8 +1101,12 @@ specification, section 12.4.
 16.2 Clock
 ----------
 
-In the 1.25 GHz grade ``clk_core`` runs at up to 1.25 GHz. The views and
-sign-off time the block at 909 ps and at 800 ps, and at no other period.
+In the 1.25 GHz grade ``clk_core`` runs at up to 1.25 GHz. The views time
+the block at 909 ps and at 800 ps. From release 1.4.1 the sign-off of the
+grade times and simulates it at 795 ps, 5 ps under the grade's period, so
+that the two clocks drift in phase in its testbench runs (timing
+constraints document, section 1); the figures at 800 ps below are those of
+release 1.4, on the same layout.
 The clock tree is the same at both grades. Its insertion delay and skew
 from the hand-off clock reports (runs handoff-1.4-b and handoff-1g25-1.4-b),
 and the worst functional setup slack of sign-off at each corner (runs

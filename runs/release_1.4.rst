@@ -173,7 +173,7 @@ and leakage stays at 0.82 mW.
 ==========================
 
 The worst setup paths of sign-off at 0.800 ns and SS
-(``runs/libourne_bf_1g25_worst_paths.txt``) are given in the following
+(``runs/libourne_bf_1g25_worst_paths_release-1.4.txt``) are given in the following
 table.
 
 ========  =============================  ===================================  =======  ============
@@ -247,11 +247,14 @@ draws of seeds 0 to 160 on this layout, which starts each run and stops it
 once its windows are written, found two windows in no draw: (17, 1) and
 (17, 11), at the east edge, with taps and fillers and no signal wire. The
 other 26 are drawn by 15 more seeds (136, 12, 160, 10, 74, 113, 11, 15, 18,
-25, 44, 65, 106, 126 and 155), which were not run in this release. The
-router's check covers the whole die.
+25, 44, 65, 106, 126 and 155), which were not run in this release; release
+1.4.1 ran them, all passed, and 214 windows are checked
+(``runs/release_1.4.1.rst``, section 5). The router's check covers the
+whole die.
 
-The power of release 1.4 by group, at both grades beside release 1.3.1, is
-in ``runs/power.rst`` (runs power-1.4 and power-1.4-1g25). At 1.1 GHz the
+The power of release 1.4 by group, at both grades beside release 1.3.1,
+was in ``runs/power.rst`` (runs power-1.4 and power-1.4-1g25), which
+release 1.4.1 wrote again with the grade at 0.795 ns. At 1.1 GHz the
 clock tree takes most of the 3.9 mW that the block gained, the gates at the
 leaves above all, and the new registers and the SLVT leakage the rest. At
 1.25 GHz the groups on ``clk_core`` draw 1.13 to 1.14 times their power at
@@ -299,9 +302,10 @@ release bars allow no open item.
 9. Open and unchecked
 =====================
 
-* The 1.25 GHz grade is not signed off. Its sign-off ends OPEN at best, on
-  the pending rows of section 6, and ``--release`` cannot pass it while any
-  row is open.
+* The 1.25 GHz grade is not signed off in release 1.4. Its sign-off ends
+  OPEN at best, on the pending rows of section 6, and ``--release`` cannot
+  pass it while any row is open. Release 1.4.1 signs the same layout off at
+  the grade with ``clk_core`` at 0.795 ns (``runs/release_1.4.1.rst``).
 * The phase sweeps run the RTL without cell delays, and no netlist was
   simulated at 0.800 ns beyond the sign-off's gate-level runs.
 * The equivalence of the lanes' stage 1 with release 1.3.1 rests on the RTL
