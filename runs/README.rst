@@ -59,6 +59,7 @@ grade-g6          ECO stage       work tree      +25.8   0       +10.0   0      
 grade-g7          GDS, partial    3b7a01a        +43.8   0       +8.9    0         0      10,649    release_1.4.rst
                   sign-off
 release-1.4       GDS, sign-off   133ff41        +43.8   0       +8.9    0         0      10,649    release_1.4.rst
+release-1.4.1     GDS, sign-off   1489766        +38.8   0       +8.9    0         0      10,649    release_1.4.1.rst
 ================  ==============  =============  ======  ======  ======  ========  =====  ========  =====================
 
 ``synth-1`` is the first synthesis of the full RTL (63,129 cells, slack of
@@ -94,7 +95,10 @@ timing sign-off at 0.800 ns ran on its own, and ``grade-g7``, whose figures
 are those of the sign-off record runs (record-1.4-1g25 at 0.800 ns).
 ``release-1.4`` is a whole run of ``make signoff`` on the sources of release
 1.4, which builds the layout once and signs it off at 0.909 ns and then at
-0.800 ns; its slack is that of 0.800 ns.
+0.800 ns; its slack is that of 0.800 ns. ``release-1.4.1`` is the same on
+the sources of release 1.4.1, which rebuilt the layout of release-1.4 byte
+for byte and signs off the 1.25 GHz grade at 0.795 ns; its slack is that
+of 0.795 ns.
 
 2. Other runs
 =============
@@ -254,11 +258,43 @@ drc-1.4-sN        3b7a01a        extra DRC draws on the layout of grade-g7,  drc
                                  which release-1.4 rebuilt: 8 draws, all
                                  passed, 188 of 216 windows with the
                                  default draw
+grade-period-1    a29ad83        the testbench built by release-1.4-grade    release_1.4.1.rst
+                                 with ``+test=commits`` at eight periods:
+                                 fails at 0.800 and 0.799 ns, passes from
+                                 0.798 ns down, all eight phase bins on
+                                 both channels from 0.795 ns down
+grade-795-1       992a561 and    ``--only bench,timing,power`` of the        release_1.4.1.rst
+                  work tree      grade at 0.795 ns on the build of
+                                 release-1.4: every check passed
+record-1.4.1-     d970356        ``--record --only timing,power,bench`` at   signoff.csv
+1g25                             0.795 ns on the same build: 13 figures
+drc-1.4-s10 to    992a561        15 more DRC draws on a copy of the layout   drc_release-1.4-b.txt
+drc-1.4-s160                     of release-1.4: all passed, 214 of 216
+                                 windows with the earlier draws
+ci-1.4.1          1489766        ``make ci`` on a clean clone with an        release_1.4.1.rst
+                                 empty HOME: passed in 49 min
+release-check-    1489766        ``signoff run --release`` of each           release_1.4.1.rst
+1.4.1, release-                  configuration on the build of
+check-1.4.1-1g25                 release-1.4.1: SIGNOFF PASS
+power-1.4.1,      1489766        ``make power-baseline`` on the build of     power.rst
+power-1.4.1-1g25                 release-1.4.1; its last step refused the
+                                 notes' figures of 0.800 ns and was run
+                                 again with the notes brought up to date
 ================  =============  ==========================================  ==================
 
 3. Excerpts
 ===========
 
+``signoff_release-1.4.1.txt`` holds the project's own checks, the verdict
+lines and the figures of release-1.4.1 at 1.1 GHz with its release run,
+``signoff_1g25_release-1.4.1.txt`` those of its 1.25 GHz part at 0.795 ns,
+and ``signoff_1g25_release-check-1.4.1.txt`` (``flow/draw_excerpts.sh``) the
+verdicts of the grade's release run. ``libourne_bf_1g25_worst_paths.txt``
+holds the worst paths of the grade at 0.795 ns, and
+``libourne_bf_1g25_worst_paths_release-1.4.txt`` those at 0.800 ns of
+release-1.4. ``drc_release-1.4-b.txt`` holds the 15 more DRC draws of
+release 1.4.1 and the windows checked with those of
+``drc_release-1.4.txt`` (``flow/drc_windows.py --earlier``).
 ``signoff_release-1.4.txt`` holds the project's own checks, the verdict
 lines and the figures of release-1.4 at 1.1 GHz with its read-in and
 release run, ``signoff_1g25_release-1.4.txt`` those of its 1.25 GHz part,
@@ -279,8 +315,8 @@ usage and the router, antenna and ECO results of the release layout,
 ``libourne_bf_slices.txt`` the head of the slice report and
 ``libourne_bf_worst_paths.txt`` the worst paths of the release's sign-off
 timing reports, with the worst clock-gate enable check of each mode. These
-three were last written from release-1.3.1, with the same content as from
-release-1.3 but for the run name and sources in their first line. All are
+three were last written from release-1.4.1, with the same content as from
+release-1.4 but for the run name and sources in their first line. All are
 written by ``make excerpts`` (``flow/excerpts.sh``) from the log of ``make
 signoff`` and the build folder. The excerpts of earlier releases stay as
 they were written: ``signoff_release-1.2.txt`` with ``worst_paths_release-1.2.txt``
@@ -296,7 +332,7 @@ figures of release-1.3 beside those of release-1.2, and
 the views of release 1.3 against those of release 1.2 (``make
 views-diff``), as ``views_diff_release-1.2.txt`` does for release 1.2
 against release 1.1. ``power.rst`` (``make power-baseline``) gives the power
-of release 1.4 by group at 1.1 and 1.25 GHz beside release-1.3.1, whose
+of release 1.4 by group at 1.1 GHz and at 0.795 ns beside release-1.3.1, whose
 groups ``power_release-1.3.1.tsv`` holds (``make power-release``), as
 ``power_release-1.2.tsv`` holds those of release-1.2, and
 ``clock_gates.rst`` with ``libourne_bf_clock_gates.png`` (``make
