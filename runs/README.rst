@@ -273,6 +273,7 @@ drc-1.4-s160                     of release-1.4: all passed, 214 of 216
                                  windows with the earlier draws
 ci-1.4.1          1489766        ``make ci`` on a clean clone with an        release_1.4.1.rst
                                  empty HOME: passed in 49 min
+ci-1.4.1-b        a388119        the same: passed in 50 min                  release_1.4.1.rst
 release-check-    1489766        ``signoff run --release`` of each           release_1.4.1.rst
 1.4.1, release-                  configuration on the build of
 check-1.4.1-1g25                 release-1.4.1: SIGNOFF PASS

@@ -54,6 +54,8 @@ release-1.4.1        ``1489766``  ``make signoff`` on a clean checkout,
                                   SIGNOFF PASS with 29 checks at 0.795 ns
 ci-1.4.1             ``1489766``  ``make ci`` on a clean clone with an empty
                                   HOME: passed in 49 min
+ci-1.4.1-b           ``a388119``  the same: passed in 50 min; later commits
+                                  change documents and excerpts only
 release-check-       ``1489766``  ``signoff run --release`` of the 1.25 GHz
 1.4.1-1g25                        configuration on the build of release-1.4.1:
                                   SIGNOFF PASS with 29 checks, marked a

@@ -115,7 +115,7 @@ the whole die.
 | 1.3 | `db07925` | release-1.3 (`make signoff`, SIGNOFF PASS, power goal met), record-1.3 (`signoff run --record` before it), readin-10 (`make readin`, both modes passed), release-check-1.3 (`signoff run --release`, SIGNOFF PASS), equiv-1.2 (`make equiv-release`, equivalent), power-1.3 (`make power-baseline`) | signed off; clock gating of the register files and of seldom-loaded registers, 33.99 mW at the workload against 64.28 mW; same abstract as 1.2 (`doc/integration.rst`, section 15) |
 | 1.3.1 | `96cf66a` | release-1.3.1 (`make signoff`, SIGNOFF PASS, layout identity passed), release-check-1.3.1 (`signoff run --release`, SIGNOFF PASS), mut131-s2 to mut131-s5 (`--only mutants --seed N`, all passed the bars), drc-1.3.1-s4 to drc-1.3.1-s200 (26 DRC draws, all passed, 213 of 216 windows with the earlier ones), ci-1.3.1 | signed off; tests, proofs and records only, the layout of release 1.3 released again (`runs/release_1.3.1.rst`) |
 | 1.4 | `133ff41` | release-1.4 (`make signoff`, SIGNOFF PASS at 1.1 GHz, SIGNOFF FAIL at 1.25 GHz on the `commits` run), release-1.4-grade (`signoff run signoff/libourne_bf_1g25.toml` with the pending rows, SIGNOFF OPEN, 25 checks passed, 4 open), release-check-1.4 (`signoff run --release`, SIGNOFF PASS), record-1.4 and record-1.4-1g25 (`--record` before it), readin-13 and readin-1g25-3 (`make readin`, `make readin-1g25`, every check passed), equiv-1.3.1 (`make equiv-release`, equivalent but for the listed stage registers), power-1.4 and power-1.4-1g25 (`make power-baseline`), mut14-s2 and mut14-s3, drc-1.4-s2 to drc-1.4-s91 (eight DRC draws, all passed, 188 of 216 windows with the default draw), ci-1.4 | signed off at 1.1 GHz; the 1.25 GHz grade open on the locked testbench's `commits` run at 0.800 ns; lane multiplier and reciprocal rebalanced, clock gates at every leaf, same pins and abstract as 1.1 (`runs/release_1.4.rst`, `doc/integration.rst`, section 16) |
-| 1.4.1 | `1489766` | release-1.4.1 (`make signoff`, SIGNOFF PASS at both grades, the 1.25 GHz grade at 0.795 ns, layout identity passed), record-1.4.1-1g25 (`--record` before it), release-check-1.4.1 and release-check-1.4.1-1g25 (`signoff run --release` on both configurations, SIGNOFF PASS), power-1.4.1 and power-1.4.1-1g25 (`make power-baseline`), drc-1.4-s10 to drc-1.4-s160 (15 more DRC draws, all passed, 214 of 216 windows with the earlier ones), ci-1.4.1 | signed off at 1.1 GHz and at 1.25 GHz; the layout of release 1.4 released again, with the grade's sign-off at 0.795 ns (`runs/release_1.4.1.rst`) |
+| 1.4.1 | `1489766` | release-1.4.1 (`make signoff`, SIGNOFF PASS at both grades, the 1.25 GHz grade at 0.795 ns, layout identity passed), record-1.4.1-1g25 (`--record` before it), release-check-1.4.1 and release-check-1.4.1-1g25 (`signoff run --release` on both configurations, SIGNOFF PASS), power-1.4.1 and power-1.4.1-1g25 (`make power-baseline`), drc-1.4-s10 to drc-1.4-s160 (15 more DRC draws, all passed, 214 of 216 windows with the earlier ones), ci-1.4.1 and ci-1.4.1-b | signed off at 1.1 GHz and at 1.25 GHz; the layout of release 1.4 released again, with the grade's sign-off at 0.795 ns (`runs/release_1.4.1.rst`) |
 
 Release 1.1 can be rebuilt: `git checkout 0b410e0 && make signoff` on a
 clean checkout builds release 1.0.1 and its ECO and signs off both. At that
