@@ -50,6 +50,43 @@ if {$build eq "units"} {
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Nets that a metal-only change taps stay by name in the flat build: the
+# list names each net, or a range of bits, and ports need nothing
+set kept_nets {}
+set kept_list [open flow/kept_nets.txt]
+if {$build eq "units"} {
+  close $kept_list
+  set kept_list [open /dev/null]
+}
+foreach line [split [read $kept_list] \n] {
+  set net [lindex [regsub {#.*} $line {}] 0]
+  if {$net eq ""} {
+    continue
+  }
+  set names $net
+  if {[regexp {^(.*)\[([0-9]+):([0-9]+)\]$} $net -> base high low]} {
+    set names {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      lappend names "$base\[$bit\]"
+    }
+  }
+  foreach name $names {
+    if {[llength [get_ports -quiet $name]]} {
+      continue
+    }
+    set found [get_nets -quiet $name]
+    if {[llength $found] != 1} {
+      error "kept net $name: [llength $found] nets found"
+    }
+    lappend kept_nets $found
+  }
+}
+close $kept_list
+if {[llength $kept_nets]} {
+  set_dont_touch $kept_nets
+}
+puts "kept nets: [llength $kept_nets]"
+
 # Room for what layout loses: the late cell derate is 5% over the layout's
 set_timing_derate -late -cell_delay 1.10
 

@@ -27,7 +27,7 @@ SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/libourne_bf.v
 SYNTH_SDC     ?= constraints/func.sdc
 SYNTH_VT      ?= R L SL
-SYNTH_INPUTS   = design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+SYNTH_INPUTS   = design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl flow/kept_nets.txt
 
 # The stamp changes only when the content of an input, the flavours or the
 # tool version change, so a touched file alone does not rebuild the netlist
