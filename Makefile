@@ -39,7 +39,8 @@ export PNR_THREADS
 
 FLOW_COMMON      = flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/tree_timing.tcl
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/1_floorplan.tcl flow/macro_straps.tcl flow/scan_swap.tcl $(SYNTH_NETLIST) $(SDC_FUNC)
-GPLACE_INPUTS    = $(FLOW_COMMON) flow/2_gplace.tcl flow/scan_stitch.tcl $(FLOW_BUILD)/1_floorplan.odb
+SPARES_INPUTS    = $(FLOW_COMMON) flow/1_spares.tcl $(FLOW_BUILD)/1_floorplan.odb
+GPLACE_INPUTS    = $(FLOW_COMMON) flow/2_gplace.tcl flow/scan_stitch.tcl $(FLOW_BUILD)/1_spares.odb
 PLACE_INPUTS     = $(FLOW_COMMON) flow/3_place.tcl flow/slice.tcl flow/slice_check.tcl $(FLOW_BUILD)/2_gplace.odb
 CTS_INPUTS       = $(FLOW_COMMON) flow/timing.tcl flow/4_cts.tcl flow/leaf_gates.tcl $(SDC_FUNC) $(FLOW_BUILD)/3_place.odb
 ROUTE_INPUTS     = $(FLOW_COMMON) flow/timing.tcl flow/5_route.tcl $(SDC_FUNC) $(FLOW_BUILD)/4_cts.odb
@@ -74,6 +75,12 @@ $(FLOW_BUILD)/1_floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.sha256
 	$(call run_stage,1_floorplan)
+
+$(FLOW_BUILD)/1_spares.sha256: $(SPARES_INPUTS) FORCE
+	$(call stamp,$(SPARES_INPUTS))
+
+$(FLOW_BUILD)/1_spares.odb: $(FLOW_BUILD)/1_spares.sha256
+	$(call run_stage,1_spares)
 
 $(FLOW_BUILD)/2_gplace.sha256: $(GPLACE_INPUTS) FORCE
 	$(call stamp,$(GPLACE_INPUTS))
@@ -112,6 +119,7 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_eco.sha256
 	$(call run_stage,7_eco)
 
 $(FLOW_BUILD)/1_floorplan.def: $(FLOW_BUILD)/1_floorplan.odb
+$(FLOW_BUILD)/1_spares.def: $(FLOW_BUILD)/1_spares.odb
 $(FLOW_BUILD)/2_gplace.def: $(FLOW_BUILD)/2_gplace.odb
 $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.odb
 $(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/5_route.odb
@@ -119,6 +127,7 @@ $(FLOW_BUILD)/6_finish.spef: $(FLOW_BUILD)/6_finish.odb
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
+spares: $(FLOW_BUILD)/1_spares.odb
 gplace: $(FLOW_BUILD)/2_gplace.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -549,7 +558,7 @@ ci-grade:
 
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-formal ci-grade
 
-.PHONY: floorplan gplace place cts route finish eco gds handoff handoff-1g25 handoff-grades ci-grade view-check check-floorplan check-floorplan-final \
+.PHONY: floorplan spares gplace place cts route finish eco gds handoff handoff-1g25 handoff-grades ci-grade view-check check-floorplan check-floorplan-final \
         views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates power-elaborate power-enables \
         power-timing power-grades power-baseline power-release layout-identity signoff excerpts release-compare \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci-formal ci

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
-set stage_input $build_dir/1_floorplan.odb
+set stage_input $build_dir/1_spares.odb
 source flow/load.tcl
 
 # ----------------------------------------------------------------------------

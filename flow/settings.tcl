@@ -149,6 +149,46 @@ set ir_macro_mw       8.05
 set ir_block_mw      63.4
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Cells of one cluster, in placement order over two rows. Gates take the
+# LVT flavour of the logic around them, flops the block's own scan flop.
+set spare_cells {
+  SDFHx1_ASAP7_75t_R    flop
+  NAND2xp5_ASAP7_75t_L  nand
+  NOR2xp33_ASAP7_75t_L  nor
+  INVx1_ASAP7_75t_L     inv
+  AOI22xp5_ASAP7_75t_L  aoi
+  BUFx2_ASAP7_75t_L     buf
+  TIELOx1_ASAP7_75t_L   low
+  AO22x1_ASAP7_75t_L    ao
+  XOR2xp5_ASAP7_75t_L   xor
+  SDFHx1_ASAP7_75t_R    flop
+  NAND2xp5_ASAP7_75t_L  nand
+  NOR2xp33_ASAP7_75t_L  nor
+  INVx1_ASAP7_75t_L     inv
+  OAI22xp5_ASAP7_75t_L  oai
+  BUFx2_ASAP7_75t_L     buf
+  TIELOx1_ASAP7_75t_L   low
+  AO22x1_ASAP7_75t_L    ao
+  HB1xp67_ASAP7_75t_L   hold
+  TIEHIx1_ASAP7_75t_L   high
+}
+
+# Cluster grid over the core, 9 by 6 points about 20 um apart. A point that
+# falls on a macro, a slice region or a clock corridor moves to the nearest
+# free place within spare_reach, or is dropped.
+set spare_columns       9
+set spare_rows          6
+set spare_reach        10.0
+set spare_clearance     1.0
+
+# Clock corridors: a strip of this half-width from each clock pin to the
+# middle of the die, where the trunk runs
+set spare_corridor      3.0
+
+# ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 
