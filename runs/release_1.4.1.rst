@@ -177,8 +177,8 @@ covers the whole die.
   gate-level runs of sign-off at 0.795 ns run the netlists without delays.
 * DRC windows (17, 1) and (17, 11) were in no draw (section 5).
 * The open items of release 1.4 stay open (``runs/release_1.4.rst``,
-  section 9, and the README): survivors s3-20, s4-105 (its proof still
-  undecided) and s5-94, ``LOAD_SHIFT`` observed by no sweep, the wire-length
+  section 9, and ``doc/releases.rst``, section 7): survivors s3-20,
+  s4-105 (its proof still undecided) and s5-94, ``LOAD_SHIFT`` observed by no sweep, the wire-length
   trace, and power on the typical register-file view.
 
 .. image:: libourne_bf_floorplan.png

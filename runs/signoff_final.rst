@@ -12,8 +12,8 @@ Run record: final sign-off runs
 Run signoff-3 rebuilt the layout from the final RTL on the 450-row outline
 and ran ``make signoff SIGNOFF_ARGS=--record``. It ended ``SIGNOFF OPEN``
 with 27 checks passed and ``ir`` open, at 52.8% utilization. At RTL freeze
-the outline was then fixed from that layout's area at 54% (README, RTL
-freeze), and run signoff-4 rebuilt every stage on the 444-row outline and
+the outline was then fixed from that layout's area at 54% (``doc/releases.rst``,
+section 4), and run signoff-4 rebuilt every stage on the 444-row outline and
 ran the same command. It ended ``SIGNOFF OPEN`` as well, with the drop at
 the register files at 3.32% (``signoff_final.txt`` holds its verdict lines).
 
