@@ -256,7 +256,7 @@ for {set column 0} {$column < $spare_columns} {incr column} {
       $inst setLocation [expr {$x + $offset}] $y
       $inst setPlacementStatus FIRM
 
-      # Every input of row r hangs on the tie-low cell of that row
+      # Every input of row r hangs on net tie<r>, driven by that row's tie-low cell
       set tie_net ""
       foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ne "SIGNAL"} {
@@ -264,14 +264,14 @@ for {set column 0} {$column < $spare_columns} {incr column} {
         }
         set iterm [$inst findITerm [$mterm getName]]
         if {[$mterm getIoType] eq "INPUT"} {
-          set tie_name ${cluster}_low${row}
+          set tie_name ${cluster}_tie${row}
           set tie_net [$block findNet $tie_name]
           if {$tie_net eq "NULL"} {
             set tie_net [odb::dbNet_create $block $tie_name]
           }
           $iterm connect $tie_net
         } elseif {[string match TIELO* [$master getName]]} {
-          set tie_name ${cluster}_low${row}
+          set tie_name ${cluster}_tie${row}
           set tie_net [$block findNet $tie_name]
           if {$tie_net eq "NULL"} {
             set tie_net [odb::dbNet_create $block $tie_name]
