@@ -259,7 +259,7 @@ for {set column 0} {$column < $spare_columns} {incr column} {
       # Every input of row r hangs on net tie<r>, driven by that row's tie-low cell
       set tie_net ""
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
           continue
         }
         set iterm [$inst findITerm [$mterm getName]]
