@@ -323,11 +323,26 @@ def trace_chains(netlist):
         placed.update(flops)
         chains.append((index, flops, inversions, sorted(str(clock) for clock in clocks)))
 
-    scan_flops = [name for name, cell in netlist.cells.items() if is_scan_flop(cell)]
+    # Spare flops stay off the chains with every input on a tie-low net and
+    # QN open; one that a chain reaches or that has another connection fails
+    spares = [name for name, cell in netlist.cells.items() if is_scan_flop(cell) and name.startswith("spare_")]
+    for name in spares:
+        if name in placed:
+            errors.append(f"spare flop {name} is on a chain")
+            continue
+        pins = netlist.pins[name]
+        for pin in ("CLK", "D", "SE", "SI"):
+            driver = netlist.driver.get(pins.get(pin))
+            if driver is None or not netlist.cells[driver[0]].startswith("TIELO"):
+                errors.append(f"spare flop {name} has {pin} on {pins.get(pin)}, not on a tie-low net")
+        if pins.get("QN") and netlist.loads.get(pins["QN"]):
+            errors.append(f"spare flop {name} drives {pins.get('QN')}")
+
+    scan_flops = [name for name, cell in netlist.cells.items() if is_scan_flop(cell) and name not in spares]
     missing = len(scan_flops) - len(placed)
     if not errors and missing:
         errors.append(f"{missing} of {len(scan_flops)} scan flops are on no chain")
-    return chains, errors, len(scan_flops)
+    return chains, errors, len(scan_flops), len(spares)
 
 
 # ============================================================================
@@ -366,7 +381,7 @@ def main():
 
     # Chains
     try:
-        chains, errors, flop_count = trace_chains(netlist)
+        chains, errors, flop_count, spare_count = trace_chains(netlist)
     except TraceError as error:
         fail(str(error))
     with open(out_dir / "chains.rpt", "w") as report:
@@ -375,10 +390,11 @@ def main():
             report.write(f"chain {index}  {'/'.join(clocks):8}  {len(flops):5} flops  "
                          f"{inversions - len(flops):4} inverters  first {flops[0] if flops else '-'}  "
                          f"last {flops[-1] if flops else '-'}\n")
+        report.write(f"spare flops off the chains: {spare_count}\n")
         for error in errors:
             report.write(f"error: {error}\n")
     print(f"traced {sum(len(chain[1]) for chain in chains)} of {flop_count} scan flops "
-          f"in {time.time() - start:.1f} s")
+          f"in {time.time() - start:.1f} s, {spare_count} spare flops off the chains")
     for error in errors:
         print(f"error: {error}")
     if errors:
