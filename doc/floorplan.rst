@@ -18,7 +18,7 @@ register file and the ``pclk`` crossings sit in the north band under their
 pins. Signals are routed on M2 to M7 (M1 inside the cells only) and the supply
 straps use M8 and M9 only.
 
-The layout is built by ``make eco`` in seven stages, each one Tcl script in
+The layout is built by ``make eco`` in eight stages, each one Tcl script in
 ``flow/`` with its settings in ``flow/settings.tcl``, and streamed to GDS by
 ``make gds``. ``make signoff`` builds everything from synthesis on, writes the
 hand-off views and runs the checks of section 12 and the sign-off command.
@@ -326,9 +326,9 @@ join the ``clk_core`` chains. The ``pclk`` flops take their own chains in
 proportion to their count. The flops of one clock are cut into vertical
 stripes of equal count, and each chain runs down the west half of its stripe
 and back up the east half, so both ends lie near the scan pins. No chain ends
-on the first stage of a synchronizer (``*.meta$*``). Each chain end drives
-its ``scan_out`` through an AND with ``scan_en``, so ``scan_out`` stays at 0
-in functional mode. Repair builds the buffer tree of ``scan_en``. The chains
+on the first stage of a synchronizer (``*.meta$*``), and the spare flops
+(section 13) join none. Each chain end drives its ``scan_out`` through an AND
+with ``scan_en``, so ``scan_out`` stays at 0 in functional mode. Repair builds the buffer tree of ``scan_en``. The chains
 of the run of section 11 are given in the following table.
 
 =====  ==========  ===========
@@ -507,6 +507,7 @@ Target                 Steps                                                    
 =====================  =========================================================  ========
 ``floorplan``          outline, tracks, pins, macros, blockages, taps, grid,      1 s
                        scan swap
+``spares``             spare-cell clusters and their ties (section 13)
 ``gplace``             global placement, chains, port buffers, timing-driven      10 s
                        global placement, legalization
 ``place``              design repair, bit slices, timing-driven placement of the  12 s
@@ -727,7 +728,156 @@ where SLVT cells are over 28% of them.
 writes ``slice_final.rpt``. It fails where a register of the plan is missing
 or lies more than 1.0 um from its planned site.
 
-13. Open items
+13. Spare cells
+===============
+
+13.1 Clusters
+-------------
+
+From release 1.5 the layout holds spare cells, so that a later change of
+function can be made in the metal layers alone. The RTL holds none. The stage
+``spares`` (``flow/1_spares.tcl``, with its settings under "Spare cells" in
+``flow/settings.tcl``) runs between the floorplan and global placement and
+places clusters of 19 fixed cells, so that the logic is placed around them.
+The gates are LVT like the logic around them, and the registers are the
+block's own scan flop. The cells of a cluster are given in the following
+table, with their area from the Liberty.
+
+=============================  =====  ==========  ==============================
+Cell                           Count  Area (um2)  Use
+=============================  =====  ==========  ==============================
+``SDFHx1_ASAP7_75t_R``         2      0.72900     a register that can join a
+                                                  scan chain
+``NAND2xp5``                   2      0.11664     small functions
+``NOR2xp33``                   2      0.11664     small functions
+``INVx1``                      2      0.08748     small functions
+``AOI22xp5``                   1      0.08748     set and clear terms of a flag
+``OAI22xp5``                   1      0.08748     set and clear terms of a flag
+``AO22x1``                     2      0.26244     read multiplexer bits, hold
+                                                  multiplexer of a register
+``XOR2xp5``                    1      0.13122     compares and parity
+``BUFx2``                      2      0.14580     drive of a long net
+``HB1xp67``                    1      0.05832     hold repair
+``TIELOx1``                    2      0.08748     ties of the cluster's inputs,
+                                                  one for each row
+``TIEHIx1``                    1      0.04374     a constant for a change
+Cluster                        19     1.95372
+=============================  =====  ==========  ==============================
+
+A cluster is two rows high and 3.672 um wide. From west to east, row 0 holds
+``flop0 nand0 nor0 inv0 aoi0 buf0 low0 ao0 xor0`` and row 1 holds ``flop1
+nand1 nor1 inv1 oai0 buf1 low1 ao1 hold0 high0``. Each instance is named
+``spare_<column>_<row>_<cell><index>`` after its grid point (section 13.2)
+and its place in the cluster, for example ``spare_3_5_flop0`` or
+``spare_3_5_low1``.
+
+The cluster holds no clock gate. Every ``clk_core`` leaf already ends in a
+gate (section 6.1), so a spare gate fed from a leaf net would put its
+registers behind two gates. They would then be 40 to 60 ps late at SS, which
+with the tree's own skew of about 30 ps comes to 70 to 90 ps against the
+limit of 80 ps. A spare gate fed from above the leaf gates would be a stage
+of another kind than the tree's own at that level. A register added by a
+change that needs an enable therefore takes the gated leaf of a register
+with the same enable, or sits on an always-enabled leaf and holds its value
+through an AO22.
+
+13.2 Sites
+----------
+
+The clusters stand on a grid of 9 columns by 6 rows over the core, one point
+at the centre of each cell of 19.86 um by 19.80 um. Column 0 is at the west
+edge and row 0 at the south edge. The following areas are kept clear:
+
+* each macro with its keep-out, and the soft blockage for hold buffers beside
+  its pin edge (section 3),
+* the slice bands (section 8), 64.8 um high (48 bits of five rows) and
+  centred on the data pins of each bank, from the pin edge of an inverse bank
+  to the middle of the lanes and from the pin edge of ``u_wgt_mem`` to the
+  east core edge,
+* a clock corridor 6 um wide from each clock pin to the middle of the die
+  height, where the trunk runs.
+
+A cluster keeps 1 um from these areas and from the core edge, and overlaps
+no tap, end cap or other cluster. The stage searches row pairs in steps of
+four sites and takes the nearest place that fits with the cluster's centre
+within 10 um of its grid point. A point without such a place is dropped.
+Every cell is FIXED in the DEF and do-not-touch in the database. The stage
+writes ``build/flow/spares.tsv`` with the master, site, orientation and tie
+net of every cell.
+
+The first run of the stage placed 47 clusters (893 cells) at the 54 points.
+Of these, 38 stand within 2 um of their point and nine moved 5.9 to 8.4 um
+to clear a keep-out. The points 4_1, 4_2 and 4_3 fall in the lane band
+between the inverse banks and 7_2, 7_3, 8_2 and 8_3 in the beam band east of
+``u_wgt_mem``, and all seven were dropped. The clusters of that run are
+given by region in the following table. The north band is the top grid row,
+and the west, centre and east regions split the five rows below it by
+columns.
+
+====================  ======  ========  ================  ====================
+Region                Points  Clusters  Per 1,000 um2     Dropped points
+====================  ======  ========  ================  ====================
+North band (row 5)    9       9         2.5               none
+West (columns 0-2)    15      15        2.5               none
+Centre (columns 3-5)  15      12        2.0               4_1, 4_2, 4_3
+East (columns 6-8)    15      11        1.9               7_2, 7_3, 8_2, 8_3
+Core                  54      47        2.2               7
+====================  ======  ========  ================  ====================
+
+Five of the nine north-band clusters (columns 1 to 5) lie among the ``pclk``
+registers, each within 3.6 um of one in the first routed layout with spare
+cells. The ``pclk`` registers lie between x = 35 um and x = 114 um, so the
+clusters of columns 0 and 6 to 8 are 15.8 um or more from the nearest one.
+
+The clusters must meet two placement rules on the final layout:
+
+* each of the three places that the planned metal-only change (ECO 2)
+  touches has a cluster within 10 um of its nearest register. These are the
+  late-edge term of the weight controller (``u_sched.u_weight_ctrl``), the
+  ``clk_core`` side of the status channel (``u_cdc``) and the ``pclk`` logic
+  of the north band,
+* the north band holds at least four clusters among the ``pclk`` registers,
+  where a cluster counts when a ``pclk`` register lies within 10 um of it.
+
+13.3 Ties
+---------
+
+Every input pin of a cell in row r, the clock pin of the flop included, is
+on the net ``spare_<column>_<row>_low<r>``, which the tie-low cell of that
+row drives. Data, scan and enable inputs therefore sit at 0, and a spare flop
+adds no load to a clock tree. Outputs have no net, and neither has the
+tie-high cell, which a change can use as a constant 1.
+
+The tie-low cell of row 0 drives 20 inputs and that of row 1 drives 19, with
+10.9 fF and 9.3 fF of pin capacitance at SS. In the extraction of the first
+layout the wire of a tie net adds at most 0.9 fF. The SS Liberty gives the
+tie cells no capacitance limit of their own, so the 46 fF limit of the
+library's x1 outputs is applied to them, and both nets stay well inside it.
+The first run of the stage left the clock pins of the spare flops open
+(section 14).
+
+13.4 Repair, scan and power
+---------------------------
+
+The spare cells are fixed and do-not-touch, so repair and the timing ECO
+stage do not resize, buffer or remove them. Scan stitching (section 7) skips
+every instance named ``spare_*``, so the spare flops stay out of the chains
+until a change stitches one in. With their inputs tied and their outputs
+open, the spares have no timing path and draw leakage only.
+
+13.5 Area and utilization
+-------------------------
+
+A cluster is 1.954 um2, and the 47 clusters of the first run are 91.8 um2,
+0.43 points of the core of 21,234.3 um2. The estimate made for release 1.5
+was about 48 clusters of 94 um2, which raise the utilization by about 0.44
+points, from 54.2% in release 1.4.1 to about 54.6%. This stays inside the
+band of 3 points either side of 54% that the floorplan check applies
+(section 12.1).
+
+The final layout of release 1.5 measures X% (run Y).
+
+14. Open items
 ==============
 
 The open items of the final layout are listed in the following table.
@@ -746,4 +896,10 @@ Register-file views                      the kit has a typical view and no
 DRC coverage                             the kit's deck ran in three draws of
                                          44 of the 216 windows, not on the
                                          whole die
+Clock pins of the spare flops            open in the first run of the
+                                         ``spares`` stage, because the stage
+                                         ties only pins of signal use and the
+                                         kit's LEF gives ``CLK`` the clock use
+                                         (section 13.3). The tie nets then
+                                         carry 19 and 18 inputs
 =======================================  ========================================
