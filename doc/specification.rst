@@ -981,14 +981,87 @@ Macros                       the five SRAMs of section 10
 Layers                       signals M1 to M7, power M8 and M9
 Bit slices                   every scripted register within 1 um of its
                              planned site in the routed layout
-Scan                         eight chains (section 13)
+Scan                         eight chains (section 14)
 SLVT cells                   28% of the cells at most
 Cells                        100,000 at most
 Static drop                  2% per rail at most, each SRAM at its Liberty
                              power plus 2 mW
 ===========================  ==================================================
 
-13. Test
+13. Design for change
+=====================
+
+13.1 Kept nets
+--------------
+
+From release 1.5 the block is built so that a later change of function can
+be made in the metal layers alone. Synthesis merges and renames
+combinational logic, so a net that such a change must tap can vanish from
+the netlist. Synthesis therefore keeps the nets of ``flow/kept_nets.txt`` by
+name with a do-not-touch, with no change of the RTL, and stops if a name
+matches no net. A change of the register map needs the APB decode, a change
+of a flag needs its set term and the clear, and a new status bit needs the
+two selects of the status channel. The nets are given in the following
+table.
+
+=====================  =====================================  ==================================
+Group                  Net                                    Why a change needs it
+=====================  =====================================  ==================================
+APB decode             ``apb_paddr[11:2]``                    word address, for the address
+                                                              compare of a new register
+\                      ``u_apb_regs.write_ok``                write strobe, the write enable of
+                                                              a new register bit
+\                      ``u_apb_regs.read_value[31:0]``        read value, which takes in a new
+                                                              readable bit
+Sticky-flag set terms  ``u_ingress.drop``                     event of ``BEAT_DROPPED``
+\                      ``u_sched.skipped``                    event of ``UPDATE_SKIPPED``
+\                      ``u_sched.u_weight_ctrl.q_ready_now``  events of ``BEAM0_QNONPOS`` and
+                                                              ``BEAM1_QNONPOS``, whose set terms
+                                                              have no name of their own, so
+                                                              their named inputs are kept
+\                      ``u_sched.u_weight_ctrl.q_beam``       as above
+\                      ``u_sched.u_weight_ctrl.late_now``     a late edge, the event that
+                                                              ``LATE_SWAPS`` counts
+Core clear             ``clear_pulse``                        ``CLEAR`` in the cycle it takes
+                                                              effect, which clears ``DROPS`` and
+                                                              ``BEAT_DROPPED``
+\                      ``u_sched.clear_q``                    ``CLEAR`` one cycle later, which
+                                                              clears the other counters and
+                                                              flags
+Status channel         ``u_cdc.status_send_c``                load of the held status word on
+                                                              the ``clk_core`` side, so that a
+                                                              new bit crosses with the others
+\                      ``u_cdc.status_arrive_p``              load of the status mirror on the
+                                                              ``pclk`` side
+=====================  =====================================  ==================================
+
+The word address needs no keeping. A net equal to a port takes the port's
+name, so the word address is the port ``apb_paddr[11:2]`` itself.
+
+The cost of keeping the nets is given in the following table, from
+synthesis of the flat build at a ``clk_core`` period of 800 ps without and
+with the list. The slack is the estimate of synthesis.
+
+=============================  ==============  ==============
+Figure                         Without         With
+=============================  ==============  ==============
+Cells                          57,483          57,755
+Area (um2)                     9,328.0         9,358.5
+Setup slack, estimated (ps)    +2              +3
+=============================  ==============  ==============
+
+13.2 Spare cells
+----------------
+
+From release 1.5 the layout also holds clusters of spare cells, named
+``spare_*``, which the layout flow places after the floorplan and before
+global placement. Every input of a spare is tied low and every output is
+open, so the spares change no function. They are fixed, are left alone by
+repair and belong to no scan chain. ``doc/floorplan.rst`` (section 13) gives
+the cells of a cluster, their sites, the rules that their placement must
+meet and their area.
+
+14. Test
 ========
 
 Full scan uses eight chains (``scan_in[7:0]``, ``scan_out[7:0]``). Each
@@ -996,7 +1069,7 @@ chain holds flops of one clock, and the ``pclk`` flops form their own chain.
 Clock gates take ``scan_en`` as their test enable. ASAP7 scan flops have only
 an inverted output, so every chain inverts at each flop.
 
-14. Revision history
+15. Revision history
 ====================
 
 The releases of the block are listed in the following table. Release 1.0
