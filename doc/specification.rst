@@ -1091,4 +1091,8 @@ Release  Change
 1.4      1.25 GHz grade (section 12.4), one layout for both grades on the
          same die and pins, the lane multiplier and the reciprocal's
          Newton steps taking 6-bit pieces, no change of function
+1.4.1    same layout as 1.4, released again with the 1.25 GHz grade
+         signed off, no change of function
+1.5      spare cells in the layout and nets kept by name in synthesis
+         (section 13), no change of function
 =======  ===============================================================
