@@ -1009,29 +1009,29 @@ Group                  Net                                    Why a change needs
 =====================  =====================================  ==================================
 APB decode             ``apb_paddr[11:2]``                    word address, for the address
                                                               compare of a new register
-\                      ``u_apb_regs.write_ok``                write strobe, the write enable of
+APB decode             ``u_apb_regs.write_ok``                write strobe, the write enable of
                                                               a new register bit
-\                      ``u_apb_regs.read_value[31:0]``        read value, which takes in a new
+APB decode             ``u_apb_regs.read_value[31:0]``        read value, which takes in a new
                                                               readable bit
-Sticky-flag set terms  ``u_ingress.drop``                     event of ``BEAT_DROPPED``
-\                      ``u_sched.skipped``                    event of ``UPDATE_SKIPPED``
-\                      ``u_sched.u_weight_ctrl.q_ready_now``  events of ``BEAM0_QNONPOS`` and
+Flag set term          ``u_ingress.drop``                     event of ``BEAT_DROPPED``
+Flag set term          ``u_sched.skipped``                    event of ``UPDATE_SKIPPED``
+Flag set term          ``u_sched.u_weight_ctrl.q_ready_now``  events of ``BEAM0_QNONPOS`` and
                                                               ``BEAM1_QNONPOS``, whose set terms
                                                               have no name of their own, so
                                                               their named inputs are kept
-\                      ``u_sched.u_weight_ctrl.q_beam``       as above
-\                      ``u_sched.u_weight_ctrl.late_now``     a late edge, the event that
+Flag set term          ``u_sched.u_weight_ctrl.q_beam``       as above
+Flag set term          ``u_sched.u_weight_ctrl.late_now``     a late edge, the event that
                                                               ``LATE_SWAPS`` counts
 Core clear             ``clear_pulse``                        ``CLEAR`` in the cycle it takes
                                                               effect, which clears ``DROPS`` and
                                                               ``BEAT_DROPPED``
-\                      ``u_sched.clear_q``                    ``CLEAR`` one cycle later, which
+Core clear             ``u_sched.clear_q``                    ``CLEAR`` one cycle later, which
                                                               clears the other counters and
                                                               flags
 Status channel         ``u_cdc.status_send_c``                load of the held status word on
                                                               the ``clk_core`` side, so that a
                                                               new bit crosses with the others
-\                      ``u_cdc.status_arrive_p``              load of the status mirror on the
+Status channel         ``u_cdc.status_arrive_p``              load of the status mirror on the
                                                               ``pclk`` side
 =====================  =====================================  ==================================
 
