@@ -375,17 +375,24 @@ picture-gates: clock-gates
 
 # Spare clusters of a layout with the nearest register of each unit, and the
 # nearest cluster to each place that ECO 2 will change. Like the gate
-# targets, it names no layout file as a prerequisite.
+# targets, they name no layout file as a prerequisite.
 SPARES_DEF   ?= $(FLOW_BUILD)/final.def
 SPARES_PLAN  ?= $(FLOW_BUILD)/spares.tsv
 SPARES_LIMIT ?= 10
 SPARES_RUN   ?= $(RUN)
 SPARES_OUT   ?= runs/spares.txt
+SPARES_PNG   ?= runs/libourne_bf_spares.png
 
 spares-report:
 	python3 flow/spares_report.py --def $(SPARES_DEF) --plan $(SPARES_PLAN) --limit $(SPARES_LIMIT) \
 	  --lef $(wordlist 2,$(words $(KIT_LEFS)),$(KIT_LEFS)) --run "$(SPARES_RUN)" \
 	  --command "make spares-report $(MAKEOVERRIDES)" --out $(SPARES_OUT)
+
+picture-spares:
+	PICTURE_DEF=$(SPARES_DEF) PICTURE_PNG=$(SPARES_PNG) PICTURE_VIEW=spares \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/picture_spares.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/picture_spares.log; exit 1; }
+	@ls -l $(SPARES_PNG)
 
 # Setup slack of named paths on the final layout, by default the pclk
 # readback path that ECO 1 lengthened in release 1.1
@@ -573,7 +580,7 @@ ci-grade:
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-formal ci-grade
 
 .PHONY: floorplan spares gplace place cts route finish eco gds handoff handoff-1g25 handoff-grades ci-grade view-check check-floorplan check-floorplan-final \
-        views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates spares-report power-elaborate power-enables \
+        views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates spares-report picture-spares power-elaborate power-enables \
         power-timing power-grades power-baseline power-release layout-identity signoff excerpts release-compare \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci-formal ci
 

@@ -84,10 +84,35 @@ if {$picture_view eq "gates"} {
   }
 }
 
+# Spare clusters and their boxes
+if {$picture_view eq "spares"} {
+  set spare_boxes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(spare_\d+_\d+)_} [$inst getName] -> cluster]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $spare_boxes $cluster]} {
+      lassign [dict get $spare_boxes $cluster] x1 y1 x2 y2
+      set corners [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
+    dict set spare_boxes $cluster $corners
+  }
+  if {[dict size $spare_boxes] == 0} {
+    puts "PICTURE FAILED: no spare cell in $picture_def"
+    exit 1
+  }
+  puts "picture: [dict size $spare_boxes] spare clusters"
+}
+
 # Macros and pins over the placement density in 2 um bins, which stays
 # small as a PNG where the outlines of 60,000 cells would not. The floorplan
 # view adds the M9 supply straps, and the routed view shows the clock wiring
-# on the tree layers instead of all 70,000 nets. The view settings act only inside the viewer, which runs them and
+# on the tree layers instead of all 70,000 nets. The spares view marks each
+# cluster with a square, because its two rows of cells are only a few pixels
+# high. The view settings act only inside the viewer, which runs them and
 # closes.
 proc draw_picture {path view} {
   gui::fit
@@ -137,6 +162,31 @@ proc draw_picture {path view} {
       }
     }
     save_image -area [list -2 -16 [expr {$::die_right + 2}] [expr {$::die_top + 2.5}]] -width 900 $path
+    return
+  } elseif {$view eq "spares"} {
+    gui::set_heatmap Placement GridX 5
+    gui::set_heatmap Placement GridY 5
+    gui::set_heatmap Placement Alpha 50
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_display_controls "Misc/Labels" visible true
+    select -type Inst -name *u_macro -highlight 1
+    select -type Inst -name spare_* -highlight 2
+    dict for {cluster box} $::spare_boxes {
+      lassign [lmap value $box {ord::dbu_to_microns $value}] x1 y1 x2 y2
+      add_label -position [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] -anchor center \
+        -color "#00ffff" -size 24 "\u25a1"
+      add_label -position [list [expr {($x1 + $x2) / 2}] [expr {$y2 + 2.3}]] -anchor "bottom center" \
+        -color "#ffffff" -size 10 [string range $cluster 6 end]
+    }
+
+    # Legend under the die
+    set die [[ord::get_db_block] getDieArea]
+    set die_right [ord::dbu_to_microns [$die xMax]]
+    set die_top   [ord::dbu_to_microns [$die yMax]]
+    add_label -position {4 -6} -anchor "left center" -color "#00ffff" -size 12 \
+      "\u25a1 spare cluster spare_<column>_<row> ([dict size $::spare_boxes])"
+    add_label -position {90 -6} -anchor "left center" -color "#ffff00" -size 12 "\u25a0 register file"
+    save_image -area [list -2 -11 [expr {$die_right + 2}] [expr {$die_top + 2}]] -width 900 $path
     return
   } elseif {$view eq "floorplan"} {
     gui::set_heatmap Placement GridX 2
