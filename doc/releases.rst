@@ -477,6 +477,14 @@ Every make target of the project is listed in the following table.
 |                                | layout (``GATES_BEFORE``), and a picture of the      |
 |                                | clock nets with the gates marked                     |
 +--------------------------------+------------------------------------------------------+
+| ``make spares-report``,        | the spare clusters of the final layout with the      |
+| ``make picture-spares``        | distance to the nearest register of each unit, the   |
+|                                | nearest cluster to each register group that ECO 2    |
+|                                | will change and the clusters near ``pclk``           |
+|                                | registers, judged against 10 um                      |
+|                                | (``runs/spares.txt``), and a picture of the layout   |
+|                                | with the clusters marked                             |
++--------------------------------+------------------------------------------------------+
 | ``make release-compare         | the sign-off figures of the build beside those of an |
 | COMPARE_BEFORE=...``           | earlier release                                      |
 +--------------------------------+------------------------------------------------------+

@@ -344,3 +344,8 @@ the tree levels of grade-g7, the release 1.4 layout, beside release-1.3.1.
 pin. ``libourne_bf_floorplan.png`` shows the placed layout of release 1.3
 with the register files and the M9 straps, and ``libourne_bf_route.png``
 the routed clock nets; both are written by ``make picture``.
+``spares.txt`` (``make spares-report``) lists the spare clusters of
+layout-spares-1 with their distance to the registers of each unit and to
+the three register groups that ECO 2 will change, and
+``libourne_bf_spares.png`` (``make picture-spares``) shows the clusters on
+that layout.
