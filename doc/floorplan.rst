@@ -843,7 +843,7 @@ The clusters must meet two placement rules on the final layout:
 ---------
 
 Every input pin of a cell in row r, the clock pin of the flop included, is
-on the net ``spare_<column>_<row>_low<r>``, which the tie-low cell of that
+on the net ``spare_<column>_<row>_tie<r>``, which the tie-low cell of that
 row drives. Data, scan and enable inputs therefore sit at 0, and a spare flop
 adds no load to a clock tree. Outputs have no net, and neither has the
 tie-high cell, which a change can use as a constant 1.
@@ -853,8 +853,10 @@ The tie-low cell of row 0 drives 20 inputs and that of row 1 drives 19, with
 layout the wire of a tie net adds at most 0.9 fF. The SS Liberty gives the
 tie cells no capacitance limit of their own, so the 46 fF limit of the
 library's x1 outputs is applied to them, and both nets stay well inside it.
-The first run of the stage left the clock pins of the spare flops open
-(section 14).
+The first layout with spares left the clock pins of the spare flops open,
+because the stage tied only pins of signal use and the kit's LEF gives
+``CLK`` the clock use. The scan flush failed on it (94 spare flops with
+``CLK`` on no net), and the stage now ties pins of both uses.
 
 13.4 Repair, scan and power
 ---------------------------
@@ -896,10 +898,4 @@ Register-file views                      the kit has a typical view and no
 DRC coverage                             the kit's deck ran in three draws of
                                          44 of the 216 windows, not on the
                                          whole die
-Clock pins of the spare flops            open in the first run of the
-                                         ``spares`` stage, because the stage
-                                         ties only pins of signal use and the
-                                         kit's LEF gives ``CLK`` the clock use
-                                         (section 13.3). The tie nets then
-                                         carry 19 and 18 inputs
 =======================================  ========================================
