@@ -80,15 +80,14 @@ equiv-netlists: $(EQUIV_GOLDEN)
 	  grep -q '^EQUIVALENCE PASSED' $(EQUIV_PAIR_DIR).log
 
 # This release's synthesized netlist against that of the release before,
-# rebuilt from its sources commit. Each library clock gate is read as the
-# enable of its registers, and the register files through their models,
-# since their clock pins now come from gates. Registers of the stages that
-# release 1.4 rebalanced do not pair and are treated as the list says.
-# The list leaves the lanes' product inputs out, so the netlist is then
-# also proved against its own RTL.
-EQUIV_RELEASE_COMMIT ?= 96cf66a
+# rebuilt from its sources commit (release 1.4.1). Each library clock gate is
+# read as the enable of its registers, and the register files through their
+# models. The RTL is the same, so every register pairs and no list is given;
+# the nets kept by name are the only change. The netlist is then also proved
+# against its own RTL.
+EQUIV_RELEASE_COMMIT ?= 1489766
 EQUIV_RELEASE_DIR    ?= build/release-$(EQUIV_RELEASE_COMMIT)
-EQUIV_RELEASE_LIST   ?= tools/equiv/release_1.3.1.txt
+EQUIV_RELEASE_LIST   ?=
 EQUIV_RELEASE_OUT    ?= build/equiv_release
 
 $(EQUIV_RELEASE_DIR)/build/synth/libourne_bf.v:
@@ -103,7 +102,7 @@ equiv-release: $(SYNTH_NETLIST) $(EQUIV_RELEASE_DIR)/build/synth/libourne_bf.v
 	$(MAKE) --no-print-directory equiv-netlists EQUIV_GOLDEN=$(EQUIV_RELEASE_DIR)/build/synth/libourne_bf.v \
 	  EQUIV_CANDIDATE=$(SYNTH_NETLIST) EQUIV_CLOCK_GATES=as_enables EQUIV_PAIR_DIR=$(EQUIV_RELEASE_OUT) \
 	  EQUIV_MACRO_MODELS="$(MACRO_MODELS)" EQUIV_UNPAIRED=$(EQUIV_RELEASE_LIST)
-	@echo "equivalence: this release's netlist against its own RTL, for the cones of the cut inputs"
+	@echo "equivalence: this release's netlist against its own RTL"
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(SYNTH_NETLIST) EQUIV_DIR=$(EQUIV_RELEASE_OUT)-rtl
 
 .PHONY: synth equiv equiv-netlists equiv-release FORCE
