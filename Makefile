@@ -292,8 +292,10 @@ views-diff: $(HANDOFF_DIR)/MANIFEST
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
-CHECK_DEF ?= $(FLOW_BUILD)/2_gplace.def
+CHECK_DEF  ?= $(FLOW_BUILD)/2_gplace.def
+SPARE_PLAN ?= $(FLOW_BUILD)/spares.tsv
 export CHECK_DEF
+export SPARE_PLAN
 
 check-floorplan: $(CHECK_DEF)
 	$(PNR) flow/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/check_floorplan.log | grep -E '^(PASS|FAIL|FLOORPLAN|  )'; \

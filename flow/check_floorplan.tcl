@@ -367,10 +367,12 @@ proc follow_chain {index} {
 
 set on_chain 0
 set chain_faults {}
+set chain_of [dict create]
 for {set index 0} {$index < $scan_chains} {incr index} {
   lassign [follow_chain $index] closed flops
   set clocks {}
   foreach inst $flops {
+    dict set chain_of [$inst getName] $index
     set clock [clock_port [$inst findITerm CLK]]
     if {$clock ni $clocks} {
       lappend clocks $clock
@@ -386,9 +388,11 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   }
   puts [format "      chain %d  %-8s %5d flops" $index [join $clocks /] [llength $flops]]
 }
+
+# Spare flops are scan flops that stay off the chains
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -397,6 +401,244 @@ if {$on_chain != $scan_flops} {
 }
 verdict [expr {[llength $chain_faults] == 0}] scan_chains \
   [expr {[llength $chain_faults] ? [join $chain_faults ", "] : "$scan_chains chains, one clock each, $on_chain flops"}]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Faults of the rules below, listed one a line after a failing verdict
+set faults [dict create]
+
+proc note {rule kind text} {
+  global faults
+  dict lappend faults $rule [list $kind $text]
+}
+
+proc judge {rule good} {
+  global faults
+  if {![dict exists $faults $rule]} {
+    verdict 1 $rule $good
+    return
+  }
+  set kinds [dict create]
+  foreach entry [dict get $faults $rule] {
+    lassign $entry kind text
+    dict lappend kinds $kind $text
+  }
+  set parts {}
+  dict for {kind texts} $kinds {
+    lappend parts "[llength $texts] $kind ([lindex $texts 0])"
+  }
+  verdict 0 $rule [join $parts ", "]
+  foreach entry [dict get $faults $rule] {
+    puts "fault $rule [lindex $entry 1]"
+  }
+}
+
+proc net_of {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# The plan written by the spare stage. Without it no spare rule can pass.
+set spare_plan  [flow_setting SPARE_PLAN $build_dir/spares.tsv]
+set spare_rules {spare_cells spare_places spare_ties spare_outputs spare_scan}
+set plan [dict create]
+if {[catch {open $spare_plan r} channel]} {
+  foreach rule $spare_rules {
+    note $rule plan "no plan $spare_plan"
+  }
+} else {
+  gets $channel header
+  if {$header ne "cluster\tinstance\tmaster\tx_um\ty_um\torient\tnet"} {
+    note spare_cells plan "unknown header in $spare_plan"
+  }
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 7} {
+      note spare_cells plan "unreadable line in $spare_plan: $line"
+      continue
+    }
+    dict set plan [lindex $fields 1] [lreplace $fields 1 1]
+  }
+  close $channel
+  if {[dict size $plan] == 0} {
+    foreach rule $spare_rules {
+      note $rule plan "$spare_plan lists no spares"
+    }
+  }
+}
+
+# Name, master, place, orientation and status
+set clusters  [dict create]
+set tie_nets  [dict create]
+set tie_cells [dict create]
+dict for {name entry} $plan {
+  lassign $entry cluster master x y orient net
+  dict set clusters $cluster 1
+  if {$net ne "-"} {
+    dict set tie_nets $net $cluster
+  }
+  if {[string match TIELO* $master]} {
+    dict set tie_cells $net $name
+  }
+
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    note spare_cells missing $name
+    continue
+  }
+  set found [[$inst getMaster] getName]
+  if {$found ne $master} {
+    note spare_cells "other masters" "$name $found, plan $master"
+  }
+  lassign [$inst getLocation] at_x at_y
+  if {$at_x != round($x * $dbu) || $at_y != round($y * $dbu)} {
+    note spare_places moved [format "%s at %.3f %.3f, plan %s %s" $name [um $at_x] [um $at_y] $x $y]
+  }
+  if {[$inst getOrient] ne $orient} {
+    note spare_places turned "$name [$inst getOrient], plan $orient"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    note spare_places "not fixed" "$name [$inst getPlacementStatus]"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![dict exists $plan [$inst getName]]} {
+    note spare_cells unplanned [$inst getName]
+  }
+}
+
+# Pins: every input on its row's tie net, every other output open. Clock
+# pins count as inputs.
+dict for {name entry} $plan {
+  lassign $entry cluster master x y orient net
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin "$name [$mterm getName]"
+    set on  [net_of $iterm]
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {$on eq ""} {
+        note spare_ties "inputs open" $pin
+      } elseif {$on ne $net} {
+        note spare_ties "inputs on another net" "$pin on $on, plan $net"
+      }
+    } elseif {[string match TIELO* $master]} {
+      if {$on ne $net} {
+        note spare_ties "tie outputs off their net" "$pin on [expr {$on eq {} ? {no net} : $on}], plan $net"
+      }
+    } elseif {$on ne ""} {
+      note spare_outputs "outputs connected" "$pin on $on"
+    }
+  }
+}
+
+# Tie nets: one driver, the row's own tie cell, and no pin or port outside
+# the cluster
+dict for {net_name cluster} $tie_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    note spare_ties "tie nets missing" $net_name
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    note spare_ties "tie nets on ports" "$net_name reaches port [$bterm getName]"
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set inst_name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $inst_name
+    }
+    if {![dict exists $plan $inst_name] || [lindex [dict get $plan $inst_name] 0] ne $cluster} {
+      note spare_ties "pins outside the cluster" "$net_name reaches $inst_name [[$iterm getMTerm] getName]"
+    }
+  }
+  set own [expr {[dict exists $tie_cells $net_name] ? [dict get $tie_cells $net_name] : "no tie cell"}]
+  if {$drivers ne [list $own]} {
+    note spare_ties "tie nets with other drivers" \
+      "$net_name driven by [expr {[llength $drivers] ? [join $drivers {, }] : {nothing}}], plan $own"
+  }
+}
+
+# Scan: the chains traced above
+dict for {name index} $chain_of {
+  if {[dict exists $plan $name] || [string match spare_* $name]} {
+    note spare_scan "flops on chains" "$name on chain $index"
+  }
+}
+
+judge spare_cells   "[dict size $clusters] clusters, [dict size $plan] cells, each by name with its master"
+judge spare_places  "every spare fixed at its planned place and orientation"
+judge spare_ties    "[dict size $tie_nets] tie nets, each with its row's inputs and its own tie cell alone"
+judge spare_outputs "every other output open"
+judge spare_scan    "no spare flop on a chain"
+
+# ----------------------------------------------------------------------------
+# Kept nets
+# ----------------------------------------------------------------------------
+
+# A name on a port bus must be a port with a net. Other names are looked up
+# as the database spells them: a net of the flat netlist keeps its escaped
+# brackets there (u_apb_regs.read_value\[13\]), where a port's net does not.
+set kept_list [flow_setting KEPT_NETS flow/kept_nets.txt]
+set kept {}
+if {[catch {open $kept_list r} channel]} {
+  note kept_nets list "no list $kept_list"
+} else {
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*([^#\s]\S*)} $line -> name]} {
+      continue
+    }
+    if {[regexp {^(.*)\[([0-9]+):([0-9]+)\]$} $name -> base high low]} {
+      for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+        lappend kept "$base\[$bit\]"
+      }
+    } else {
+      lappend kept $name
+    }
+  }
+  close $channel
+  if {[llength $kept] == 0} {
+    note kept_nets list "$kept_list names no net"
+  }
+}
+
+set port_names [dict create]
+set port_buses [dict create]
+foreach bterm [$block getBTerms] {
+  dict set port_names [$bterm getName] $bterm
+  dict set port_buses [regsub {\[[0-9]+\]$} [$bterm getName] ""] 1
+}
+set net_names [dict create]
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+
+set kept_ports 0
+foreach name $kept {
+  if {[dict exists $port_buses [regsub {\[[0-9]+\]$} $name ""]]} {
+    incr kept_ports
+    if {![dict exists $port_names $name]} {
+      note kept_nets "ports missing" $name
+    } elseif {[[dict get $port_names $name] getNet] eq "NULL"} {
+      note kept_nets "ports without a net" $name
+    }
+  } elseif {![dict exists $net_names [string map {[ \\[ ] \\]} $name]]} {
+    note kept_nets "nets missing" $name
+  }
+}
+judge kept_nets "[llength $kept] names of $kept_list, $kept_ports of them ports, each found"
 
 # ----------------------------------------------------------------------------
 # Routing layers
