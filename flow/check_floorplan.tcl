@@ -374,6 +374,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   foreach inst $flops {
     dict set chain_of [$inst getName] $index
     set clock [clock_port [$inst findITerm CLK]]
+    if {$clock eq ""} {
+      set clock "no clock"
+    }
     if {$clock ni $clocks} {
       lappend clocks $clock
     }
@@ -446,17 +449,17 @@ set spare_rules {spare_cells spare_places spare_ties spare_outputs spare_scan}
 set plan [dict create]
 if {[catch {open $spare_plan r} channel]} {
   foreach rule $spare_rules {
-    note $rule plan "no plan $spare_plan"
+    note $rule "unusable plan" "no plan $spare_plan"
   }
 } else {
   gets $channel header
   if {$header ne "cluster\tinstance\tmaster\tx_um\ty_um\torient\tnet"} {
-    note spare_cells plan "unknown header in $spare_plan"
+    note spare_cells "unusable plan" "unknown header in $spare_plan"
   }
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
     if {[llength $fields] != 7} {
-      note spare_cells plan "unreadable line in $spare_plan: $line"
+      note spare_cells "unusable plan" "unreadable line in $spare_plan: $line"
       continue
     }
     dict set plan [lindex $fields 1] [lreplace $fields 1 1]
@@ -464,7 +467,7 @@ if {[catch {open $spare_plan r} channel]} {
   close $channel
   if {[dict size $plan] == 0} {
     foreach rule $spare_rules {
-      note $rule plan "$spare_plan lists no spares"
+      note $rule "unusable plan" "$spare_plan lists no spares"
     }
   }
 }
@@ -594,7 +597,7 @@ judge spare_scan    "no spare flop on a chain"
 set kept_list [flow_setting KEPT_NETS flow/kept_nets.txt]
 set kept {}
 if {[catch {open $kept_list r} channel]} {
-  note kept_nets list "no list $kept_list"
+  note kept_nets "unusable list" "no list $kept_list"
 } else {
   while {[gets $channel line] >= 0} {
     if {![regexp {^\s*([^#\s]\S*)} $line -> name]} {
@@ -610,7 +613,7 @@ if {[catch {open $kept_list r} channel]} {
   }
   close $channel
   if {[llength $kept] == 0} {
-    note kept_nets list "$kept_list names no net"
+    note kept_nets "unusable list" "$kept_list names no net"
   }
 }
 
