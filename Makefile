@@ -304,6 +304,21 @@ check-floorplan: $(CHECK_DEF)
 check-floorplan-final: $(FLOW_BUILD)/final.def
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_BUILD)/final.def
 
+# Copies of a DEF with one fault each, every one of which must fail the
+# floorplan check on its own rule while the DEF itself passes
+FLOORPLAN_BROKEN_DIR ?= build/checks/broken_floorplan
+
+define broken_floorplan
+	python3 flow/broken_floorplan.py --def $(1) --plan $(SPARE_PLAN) \
+	  --out $(FLOORPLAN_BROKEN_DIR)/$(basename $(notdir $(1))) --check "$(PNR) flow/check_floorplan.tcl"
+endef
+
+check-floorplan-broken: $(CHECK_DEF)
+	$(call broken_floorplan,$(CHECK_DEF))
+
+check-floorplan-broken-final: $(FLOW_BUILD)/final.def
+	$(call broken_floorplan,$(FLOW_BUILD)/final.def)
+
 CLOCK_MODES ?= func shift
 
 check-clocks: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
@@ -550,7 +565,7 @@ release-compare:
 
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 
-ci-flow: synth gplace check-floorplan
+ci-flow: synth gplace check-floorplan check-floorplan-broken
 
 ci-model:
 	python3 -m pytest -q model/tests
@@ -582,6 +597,7 @@ ci-grade:
 ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-formal ci-grade
 
 .PHONY: floorplan spares gplace place cts route finish eco gds handoff handoff-1g25 handoff-grades ci-grade view-check check-floorplan check-floorplan-final \
+        check-floorplan-broken check-floorplan-broken-final \
         views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates spares-report picture-spares power-elaborate power-enables \
         power-timing power-grades power-baseline power-release layout-identity signoff excerpts release-compare \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci-formal ci
