@@ -1,10 +1,10 @@
 ..  ==========================================================================
-..  checks.rst    Scan flush, reset and layout identity checks
+..  checks.rst    Scan flush, reset, spare-cell and layout identity checks
 ..  ==========================================================================
 
-===================================================
-Libourne-BF scan, reset and layout identity checks
-===================================================
+==============================================================
+Libourne-BF scan, reset, spare-cell and layout identity checks
+==============================================================
 
 1. Scan flush
 =============
@@ -487,3 +487,156 @@ release 1.3 build with one placement of the DEF changed and on one with a
 single shape byte of the GDS changed (``LAYOUT IDENTITY FAILED: 1 of 4
 files differ``).
 
+
+7. Spare cells and kept nets
+============================
+
+7.1 Rules
+---------
+
+The floorplan check (layout document, section 12.1) also checks the spare
+cells and the nets that synthesis keeps by name for metal-only changes. The
+spares are compared with the plan that the spare stage writes
+(``build/flow/spares.tsv``), which gives the cluster, master, place,
+orientation and tie net of every spare cell. The kept nets are the names of
+``flow/kept_nets.txt``, each range expanded to its bits. The rules are given
+in the following table.
+
+=============  ===============================================================
+Rule           Fails when
+=============  ===============================================================
+spare_cells    a spare of the plan is missing or has another master, an
+               instance named ``spare_*`` is not in the plan, or the plan
+               can't be read
+spare_places   a spare is off its planned place or orientation, or is not
+               fixed
+spare_ties     an input of a spare is open or not on its row's tie net, a
+               tie net is driven by anything but its own tie-low cell, or it
+               reaches a pin or port outside its cluster
+spare_outputs  an output of a spare other than a tie-low output is connected
+spare_scan     a spare flop is on a scan chain
+kept_nets      a kept name is not found in the design
+=============  ===============================================================
+
+Clock pins count as inputs, so the ``CLK`` pin of a spare flop must be on
+its tie net like ``D``, ``SE`` and ``SI``. A missing or empty plan fails
+every spare rule. The ``scan_chains`` rule leaves the spare flops out of
+the scan flops that it counts against the flops on chains.
+
+A name on a port bus (``apb_paddr``) must be a port with a net. Every other
+name is looked up exactly as the database spells it. A net of the flat
+netlist keeps its escaped brackets there, so ``u_apb_regs.read_value[13]``
+is found as ``u_apb_regs.read_value\[13\]``, while the net of a port keeps
+the port's plain name.
+
+A failing rule gives the count and first example of each kind of fault on
+its verdict line. The log ``build/flow/check_floorplan.log`` lists every
+fault on a line of its own that starts with ``fault`` and the rule.
+
+The spare stage marks the spares do-not-touch, but DEF does not carry that
+mark, so the check cannot see it. The plan is trusted. A layout and a plan
+that are wrong in the same way pass.
+
+The check takes the variables in the following table.
+
+========================  =================================  ==========================
+Variable                  Default                            Meaning
+========================  =================================  ==========================
+``CHECK_DEF``             ``build/flow/2_gplace.def``        DEF that is checked
+``SPARE_PLAN``            ``build/flow/spares.tsv``          plan of the spare stage
+``KEPT_NETS``             ``flow/kept_nets.txt``             kept names
+``FLOORPLAN_BROKEN_DIR``  ``build/checks/broken_floorplan``  broken copies and logs
+========================  =================================  ==========================
+
+7.2 Broken copies
+-----------------
+
+``make check-floorplan-broken`` runs ``flow/broken_floorplan.py`` on
+``CHECK_DEF``, and ``make check-floorplan-broken-final`` runs it on the
+final DEF. The script writes copies of the DEF into a folder named after
+it under ``FLOORPLAN_BROKEN_DIR``, each with one fault in the first cluster
+of the plan, and runs the floorplan check on the unbroken DEF and on each
+copy. The target passes only if the unbroken DEF passes and every copy
+fails on its rule with a fault line that names the change and that the
+unbroken run does not have. A copy may fail other rules as well.
+``ci-flow`` runs the target on the ``gplace`` DEF.
+
+The copies are given in the following table. The names are those of the
+runs in section 7.3, where the first cluster is ``spare_0_0``.
+
+=================  ====================================================  =============
+Copy               Change                                                Rule
+=================  ====================================================  =============
+spare_removed      ``spare_0_0_nand0`` and its pins deleted              spare_cells
+spare_moved        ``spare_0_0_inv0`` moved east by one site (0.054 um)  spare_places
+spare_unfixed      ``spare_0_0_buf0`` placed but not fixed               spare_places
+spare_master       ``spare_0_0_nand0`` made ``NAND2xp67``                spare_cells
+spare_unplanned    a copy of ``spare_0_0_inv0`` added as                 spare_cells
+                   ``spare_9_9_inv0``
+input_moved        pin A of ``spare_0_0_nand0`` moved to the kept net    spare_ties
+                   ``u_apb_regs.read_value[13]``
+tie_reaches_out    the first A pin outside the spares (``_070873_``)     spare_ties
+                   moved onto ``spare_0_0_tie0``
+tie_swapped        the tie-low cells of the two rows drive each other's  spare_ties
+                   tie net
+output_connected   pin Y of ``spare_0_0_inv0`` added to                  spare_outputs
+                   ``u_apb_regs.read_value[13]``
+flop_in_chain      ``spare_0_0_flop0`` spliced into chain 7 between      spare_scan
+                   ``u_apb_regs.apb_prdata[0]`` and ``[1]``, SI on the
+                   first flop's QN and QN on the second flop's SI
+kept_net_renamed   net ``u_apb_regs.read_value[13]`` renamed             kept_nets
+kept_port_renamed  port ``apb_paddr[5]`` renamed, its net kept           kept_nets
+plan_missing       the unbroken DEF with a plan that does not exist      spare_cells
+=================  ====================================================  =============
+
+7.3 Results
+-----------
+
+The runs are given in the following table. All ran on four threads.
+
+========================  ==============================================  ==================================
+Run                       Input                                           Verdict
+========================  ==============================================  ==================================
+floorplan-spares-1        ``2_gplace.def`` of the first build with        FAIL on spare_ties alone, 94
+                          spares (spare stage of commit ``5643276``)      inputs open
+floorplan-spares-1-final  ``final.def`` of a build of commit ``75dcf7d``  FAIL on spare_ties alone, 94
+                                                                          inputs open
+floorplan-spares-2        ``2_gplace.def`` and ``final.def`` of a later   PASS on both, in 1.0 s and 2.7 s
+                          build whose spare stage also ties the clock
+                          pins
+floorplan-broken-1        broken copies of the ``2_gplace.def`` of        BROKEN FLOORPLAN PASSED, 13
+                          floorplan-spares-2                              copies, 15 s
+floorplan-broken-2        broken copies of its ``final.def``              BROKEN FLOORPLAN PASSED, 13
+                                                                          copies, 44 s
+floorplan-broken-3        as floorplan-broken-1, with a copy of the       BROKEN FLOORPLAN FAILED, copy
+                          check that does not compare places              spare_moved passed the check
+floorplan-broken-4        as floorplan-broken-1, with the clock pins of   BROKEN FLOORPLAN FAILED, the
+                          the 94 spare flops taken off their tie nets     unbroken DEF fails on spare_ties
+========================  ==============================================  ==================================
+
+In floorplan-spares-1 every input of the spares but the clock pins of the
+94 spare flops was tied, and the check printed::
+
+    FAIL  spare_ties             94 inputs open (spare_0_0_flop0 CLK)
+    FLOORPLAN CHECK FAILED: 1 rules on build/flow/2_gplace.def
+
+The spare stage of that build skips pins whose use is not ``SIGNAL``, and
+the flops' clock pins have the use ``CLOCK``. Without the spare rules the
+same DEF failed only ``scan_chains`` (``12262 of 12356 scan flops on
+chains``), because the 94 spare flops were counted as scan flops.
+
+In floorplan-spares-2 the check found 47 clusters of 893 cells, 94 tie
+nets and the 52 kept names, 10 of them ports, and 12,262 flops on the
+eight chains. Both broken-copy runs gave the same table. Some of its lines
+from floorplan-broken-1 are::
+
+    input_moved        spare_ties     fails              fault spare_ties spare_0_0_nand0 A on u_apb_regs.read_value\[13\], plan spare_0_0_tie0
+    tie_swapped        spare_ties     fails              fault spare_ties spare_0_0_tie0 driven by spare_0_0_low1, plan spare_0_0_low0
+    flop_in_chain      spare_scan     fails              fault spare_scan spare_0_0_flop0 on chain 7  (also scan_chains, spare_outputs, spare_ties)
+    kept_net_renamed   kept_nets      fails              fault kept_nets u_apb_regs.read_value[13]
+    BROKEN FLOORPLAN PASSED: 13 copies fail on their rule, the unbroken DEF passes
+
+In floorplan-broken-4 every copy still failed on its own rule with its own
+fault named, besides the 94 open clock pins, and the target failed on the
+unbroken DEF alone. Only the first cluster of the plan was broken in any
+copy.

@@ -528,7 +528,8 @@ Target                 Steps                                                    
 ``signoff``            every stage, the hand-off views, the checks of section 12  36 min
                        and the sign-off command
 ``early-place``        sign-off's early checks on the ``place`` DEF
-``ci-flow``            synthesis, ``gplace`` and ``check-floorplan``
+``ci-flow``            synthesis, ``gplace``, ``check-floorplan`` and
+                       ``check-floorplan-broken``
 =====================  =========================================================  ========
 
 The whole build from the netlist to the hand-off views took 3 min 54 s in
@@ -668,9 +669,13 @@ keep_out            a cell centre lies inside a macro or its keep-out
 macro_straps        a macro lacks an M9 strap of either net across its M4
                     stripes
 scan_chains         a chain is open, mixes clocks or ends on a synchronizer
-                    first stage, or a scan flop is on no chain
+                    first stage, or a scan flop other than a spare is on no
+                    chain
 routing_layers      a routing setting or a signal wire reaches above M7
 ==================  ===========================================================
+
+The rules on the spare cells and the kept nets, and the broken copies that
+each of them is seen to fail on, are given in the checks document, section 7.
 
 On the final layout of section 11 every rule passed, with the utilization
 measured at 54.4%.
