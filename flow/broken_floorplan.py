@@ -224,7 +224,7 @@ def make_cases(layout, plan, cluster, kept_net, kept_port):
         copy.add_pin(kept, inverter["instance"], "Y")
     case("output_connected", "spare_outputs", "%s Y on %s" % (inverter["instance"], kept), output_connected)
 
-    # Scan: the spare flop spliced between two chain flops
+    # Spare flop spliced into a chain
     link, next_flop = chain_link(layout)
     def spliced(copy):
         copy.remove_pin(link, next_flop, "SI")

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.tcl    Floorplan and scan rules on a placed DEF
+# check_floorplan.tcl    Floorplan, scan, spare and kept-net rules on a DEF
 # ============================================================================
 
 source flow/settings.tcl
@@ -512,8 +512,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Pins: every input on its row's tie net, every other output open. Clock
-# pins count as inputs.
+# Inputs on their row's tie net, other outputs open. Clock pins count as
+# inputs here although their use is CLOCK.
 dict for {name entry} $plan {
   lassign $entry cluster master x y orient net
   set inst [$block findInst $name]
@@ -543,8 +543,7 @@ dict for {name entry} $plan {
   }
 }
 
-# Tie nets: one driver, the row's own tie cell, and no pin or port outside
-# the cluster
+# Each tie net driven by its own tie cell alone, within its cluster
 dict for {net_name cluster} $tie_nets {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -574,7 +573,7 @@ dict for {net_name cluster} $tie_nets {
   }
 }
 
-# Scan: the chains traced above
+# Spare flops on the chains traced above
 dict for {name index} $chain_of {
   if {[dict exists $plan $name] || [string match spare_* $name]} {
     note spare_scan "flops on chains" "$name on chain $index"
