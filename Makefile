@@ -516,9 +516,10 @@ SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final scan
                    layout-identity grade-bench grade-sweeps slot-bound slot-bound-check
 SIGNOFF_ARGS    ?=
 
-# The layout of release 1.4, as its first build at 800 ps wrote it; a clean
-# rebuild must give it byte for byte
-LAYOUT_REFERENCE ?= runs/layout_identity_release-1.4.txt
+# The layout of release 1.5, as its first build with spares wrote it; a
+# clean rebuild must give it byte for byte. Release 1.4's record stays in
+# runs/layout_identity_release-1.4.txt.
+LAYOUT_REFERENCE ?= runs/layout_identity_release-1.5.txt
 
 layout-identity: $(SYNTH_NETLIST) $(FLOW_BUILD)/final.def $(GDS_FILE)
 	python3 flow/layout_identity.py --build build --reference $(LAYOUT_REFERENCE)
