@@ -882,7 +882,10 @@ points, from 54.2% in release 1.4.1 to about 54.6%. This stays inside the
 band of 3 points either side of 54% that the floorplan check applies
 (section 12.1).
 
-The final layout of release 1.5 measures X% (run Y).
+The final layout of release 1.5 measures 54.5% against 54.2% for release
+1.4.1 (floorplan check of run layout-spares-3). Repair and the clock tree
+added a little more than the spares alone, because the logic is placed
+around the fixed clusters.
 
 14. Open items
 ==============
