@@ -883,9 +883,9 @@ band of 3 points either side of 54% that the floorplan check applies
 (section 12.1).
 
 The final layout of release 1.5 measures 54.5% against 54.2% for release
-1.4.1 (floorplan check of run layout-spares-3). Repair and the clock tree
-added a little more than the spares alone, because the logic is placed
-around the fixed clusters.
+1.4.1 (floorplan check of run layout-spares-3). The rise of 0.3
+points is less than the spares' 0.43, because repair and the clock tree of
+this layout added less area than those of release 1.4.1.
 
 14. Open items
 ==============
