@@ -405,6 +405,10 @@ spares-report:
 	  --lef $(wordlist 2,$(words $(KIT_LEFS)),$(KIT_LEFS)) --run "$(SPARES_RUN)" \
 	  --command "make spares-report $(MAKEOVERRIDES)" --out $(SPARES_OUT)
 
+# The report of a sign-off run, written into the build
+spares-check:
+	$(MAKE) --no-print-directory spares-report SPARES_OUT=$(FLOW_BUILD)/spares_report.txt
+
 picture-spares:
 	PICTURE_DEF=$(SPARES_DEF) PICTURE_PNG=$(SPARES_PNG) PICTURE_VIEW=spares \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/picture_spares.log 2>&1 \
@@ -512,8 +516,8 @@ power-release:
 SIGNOFF_CONFIG  ?= signoff/libourne_bf.toml
 SIGNOFF_GRADES  ?= signoff/libourne_bf.toml signoff/libourne_bf_1g25.toml
 SIGNOFF_THREADS ?= $(PNR_THREADS)
-SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final scan-flush fourstate fourstate-netlist \
-                   layout-identity grade-bench grade-sweeps slot-bound slot-bound-check
+SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final check-floorplan-broken-final spares-check \
+                   scan-flush fourstate fourstate-netlist layout-identity grade-bench grade-sweeps slot-bound slot-bound-check
 SIGNOFF_ARGS    ?=
 
 # The layout of release 1.5, as its first build with spares wrote it; a
@@ -599,7 +603,7 @@ ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-formal ci-grade
 
 .PHONY: floorplan spares gplace place cts route finish eco gds handoff handoff-1g25 handoff-grades ci-grade view-check check-floorplan check-floorplan-final \
         check-floorplan-broken check-floorplan-broken-final \
-        views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates spares-report picture-spares power-elaborate power-enables \
+        views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates spares-report spares-check picture-spares power-elaborate power-enables \
         power-timing power-grades power-baseline power-release layout-identity signoff excerpts release-compare \
         ci-flow ci-model ci-signoff ci-equiv ci-early ci-formal ci
 
