@@ -517,7 +517,7 @@ SIGNOFF_CONFIG  ?= signoff/libourne_bf.toml
 SIGNOFF_GRADES  ?= signoff/libourne_bf.toml signoff/libourne_bf_1g25.toml
 SIGNOFF_THREADS ?= $(PNR_THREADS)
 SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final check-floorplan-broken-final spares-check \
-                   scan-flush fourstate fourstate-netlist layout-identity grade-bench grade-sweeps slot-bound slot-bound-check
+                   scan-flush fourstate fourstate-netlist layout-identity regression
 SIGNOFF_ARGS    ?=
 
 # The layout of release 1.5, as its first build with spares wrote it; a
@@ -565,10 +565,57 @@ release-compare:
 	  runs/libourne_bf_worst_paths.txt --out $(COMPARE_OUT)
 
 # ----------------------------------------------------------------------------
+# Parts run side by side
+# ----------------------------------------------------------------------------
+
+PART_TAIL ?= 30
+
+# Runs one part into its own log, then prints the lines of the log that the
+# pattern picks, or its last three lines. A failure prints the tail of the
+# log indented, so that the excerpts of make signoff take none of its lines
+# for verdicts of their own. The part runs as one make job, so that make -j
+# given to the whole run cannot add threads to its lane.
+define log_part
+	@mkdir -p $(1); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j1 $(3) > $(1)/$(2).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then \
+	  verdict="passed in $$seconds s"; \
+	  lines=$$($(if $(4),grep -E '$(4)' $(1)/$(2).log ||) tail -n 3 $(1)/$(2).log); \
+	else \
+	  verdict="FAILED after $$seconds s"; \
+	  lines=$$(tail -n $(PART_TAIL) $(1)/$(2).log | sed 's/^/    /'); \
+	fi; \
+	echo "$(2) $$verdict" > $(1)/$(2).verdict; \
+	printf '== %s %s, log %s\n%s\n' "$(2)" "$$verdict" "$(1)/$(2).log" "$$lines"; \
+	exit $$status
+endef
+
+# Runs the lanes, lists the verdict of each part and fails unless every part
+# passed: name, folder, parts, lanes
+define run_lanes
+	@mkdir -p $(2)
+	@rm -f $(foreach part,$(3),$(2)/$(part).verdict)
+	@for lane in $(4); do $(MAKE) --no-print-directory $$lane & done; wait; \
+	echo "== summary"; status=0; \
+	for part in $(3); do \
+	  cat $(2)/$$part.verdict 2>/dev/null || echo "$$part not run"; \
+	  grep -qs ' passed in ' $(2)/$$part.verdict || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "$(1) PASSED"; else echo "$(1) FAILED"; fi; \
+	exit $$status
+endef
+
+SIGNOFF_LINES = ^(PASS|FAIL|OPEN|N/A) |^SIGNOFF [A-Z]
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_GROUPS ?= lock,design,bench,coverage,mutants
+CI_GROUPS          ?= lock,design,bench,coverage,mutants
+CI_DIR             ?= build/ci
+CI_SIGNOFF_THREADS ?= 4
+CI_LAYOUT_THREADS  ?= 4
 
 ci-flow: synth gplace check-floorplan check-floorplan-broken
 
@@ -576,34 +623,86 @@ ci-model:
 	python3 -m pytest -q model/tests
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_THREADS) --only $(CI_GROUPS) --out build/signoff-ci
 
 ci-equiv: ci-flow
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_BUILD)/2_gplace.v
 
 ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/2_gplace.def --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_LAYOUT_THREADS) --early $(FLOW_BUILD)/2_gplace.def --out build/signoff-early
 
-# The proof of survivor s4-105 is undecided and fails, so CI leaves it out
-ci-formal:
-	$(MAKE) prove-counters prove-counters-check prove-survivors prove-survivors-check recip-sweep \
+# Two lanes of four threads each, the first for the sign-off groups and the
+# second for the model's tests and the layout. Synthesis keeps its own four
+# threads. The layout parts stop at the first failure, since each needs the
+# one before.
+CI_LAYOUT_VARS = PNR_THREADS=$(CI_LAYOUT_THREADS) EQUIV_THREADS=$(CI_LAYOUT_THREADS)
+CI_PARTS       = ci-signoff ci-model ci-flow ci-equiv ci-early
+
+ci-lane-1:
+	$(call log_part,$(CI_DIR),ci-signoff,ci-signoff,$(SIGNOFF_LINES))
+
+ci-lane-2:
+	-$(call log_part,$(CI_DIR),ci-model,ci-model,^[0-9]+ (passed|failed))
+	$(call log_part,$(CI_DIR),ci-flow,ci-flow $(CI_LAYOUT_VARS),^FLOORPLAN CHECK)
+	$(call log_part,$(CI_DIR),ci-equiv,ci-equiv -o ci-flow $(CI_LAYOUT_VARS),^equivalence:)
+	$(call log_part,$(CI_DIR),ci-early,ci-early -o ci-flow $(CI_LAYOUT_VARS),$(SIGNOFF_LINES))
+
+ci:
+	$(call run_lanes,CI,$(CI_DIR),$(CI_PARTS),ci-lane-1 ci-lane-2)
+
+# ----------------------------------------------------------------------------
+# Regression
+# ----------------------------------------------------------------------------
+
+REGRESSION_DIR             ?= build/regression
+REGRESSION_SIGNOFF_THREADS ?= 4
+
+# The proof of survivor s4-105 is undecided and fails, so the regression
+# leaves it out
+regression-proofs:
+	$(MAKE) -k prove-counters prove-counters-check prove-survivors prove-survivors-check recip-sweep \
 	  prove-datapath prove-datapath-check
-	$(MAKE) -j 3 prove-survivor2-s3-12 prove-survivor2-s4-26 prove-survivor2-sched-lane
-	$(MAKE) -j 3 prove-survivors2-check
-	$(MAKE) prove-grade prove-grade-check
+
+regression-survivors2:
+	$(MAKE) -k -j 3 prove-survivor2-s3-12 prove-survivor2-s4-26 prove-survivor2-sched-lane
+	$(MAKE) -k -j 3 prove-survivors2-check
+
+regression-grade-proofs:
+	$(MAKE) -k prove-grade prove-grade-check
 
 # The 1.25 GHz grade: the testbench at both periods, the phase sweeps, the
 # slot bound with its broken copies, and the grade's own sign-off of the
 # testbench at 0.795 ns
-ci-grade:
-	$(MAKE) grade-bench grade-sweeps slot-bound slot-bound-check
-	signoff run signoff/libourne_bf_1g25.toml --only lock,design,bench --out build/signoff-ci-1g25
+regression-grade:
+	$(MAKE) -k grade-bench grade-sweeps slot-bound slot-bound-check
+	signoff run signoff/libourne_bf_1g25.toml -j $(REGRESSION_SIGNOFF_THREADS) --only lock,design,bench \
+	  --out build/signoff-regression-1g25
 
-ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-formal ci-grade
+# Three lanes of one, three and four threads: the counter, survivor,
+# reciprocal and datapath proofs, then the grade proofs and the survivors of
+# draws 3 to 5, then the grade's testbench runs. Every part runs even after
+# another has failed.
+REGRESSION_PARTS = regression-proofs regression-grade-proofs regression-survivors2 regression-grade
+GRADE_LINES      = ^(GRADE (BENCH|SWEEPS) |SLOT BOUND (PASSED|CHECK))
 
-.PHONY: floorplan spares gplace place cts route finish eco gds handoff handoff-1g25 handoff-grades ci-grade view-check check-floorplan check-floorplan-final \
+regression-lane-1:
+	$(call log_part,$(REGRESSION_DIR),regression-proofs,regression-proofs FORMAL_JOBS=1)
+
+regression-lane-2:
+	-$(call log_part,$(REGRESSION_DIR),regression-grade-proofs,regression-grade-proofs PROOF_GRADE_THREADS=3)
+	$(call log_part,$(REGRESSION_DIR),regression-survivors2,regression-survivors2)
+
+regression-lane-3:
+	$(call log_part,$(REGRESSION_DIR),regression-grade,regression-grade GRADE_JOBS=2,$(GRADE_LINES))
+
+regression:
+	$(call run_lanes,REGRESSION,$(REGRESSION_DIR),$(REGRESSION_PARTS),regression-lane-1 \
+	  regression-lane-2 regression-lane-3)
+
+.PHONY: floorplan spares gplace place cts route finish eco gds handoff handoff-1g25 handoff-grades view-check check-floorplan check-floorplan-final \
         check-floorplan-broken check-floorplan-broken-final \
         views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates spares-report spares-check picture-spares power-elaborate power-enables \
         power-timing power-grades power-baseline power-release layout-identity signoff excerpts release-compare \
-        ci-flow ci-model ci-signoff ci-equiv ci-early ci-formal ci
+        ci-flow ci-model ci-signoff ci-equiv ci-early ci-lane-1 ci-lane-2 ci regression-proofs regression-survivors2 \
+        regression-grade-proofs regression-grade regression-lane-1 regression-lane-2 regression-lane-3 regression
 
