@@ -26,6 +26,7 @@ SDC_FUNC    ?= constraints/func.sdc
 SDC_SHIFT   ?= constraints/shift.sdc
 HANDOFF_DIR ?= build/handoff
 
+export FLOW_HOME
 export NETLIST    = $(SYNTH_NETLIST)
 export SDC_FUNC
 export SDC_SHIFT
