@@ -1335,7 +1335,7 @@ s5-98     ``lbf_cdc.sv:317``, the core's copy of          caught by ``commits``,
 The twelve runs took 19.7 s in all with both checks and 18.9 s without
 them, one after the other on the same hand-built testbench. ``make
 prove-datapath`` took 60 s and ``make prove-datapath-check`` 4 min
-49 s, and both run in ``make ci``.
+49 s, and both run in ``make regression``.
 
 Covariance adder
 """"""""""""""""
@@ -1718,7 +1718,7 @@ whose shared multipliers doubled in number.
 The proof of s4-105 (``make prove-survivor2-s4-105``, run s4-105-1.4) spent
 its budget of 1800 s in pdr without an answer, as in release 1.3.1. It is
 undecided, which counts as a failure, and s4-105 stays open. ``make
-ci-formal`` still leaves it out.
+regression`` still leaves it out.
 
 ``make prove-mutants`` proved mutants 16 and 94 in 28 s and 192 s, and
 ``make prove-mutants-check`` ended in counterexamples on mutants 0 and 3.
