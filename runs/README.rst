@@ -281,6 +281,9 @@ power-1.4.1,      1489766        ``make power-baseline`` on the build of     pow
 power-1.4.1-1g25                 release-1.4.1; its last step refused the
                                  notes' figures of 0.800 ns and was run
                                  again with the notes brought up to date
+ci-1.5-fast       667b3ef        ``make ci`` on a clean clone with an        \-
+                                 empty HOME, in two lanes of four threads
+                                 side by side: passed in 7 min 46 s
 ================  =============  ==========================================  ==================
 
 3. Excerpts
