@@ -19,9 +19,13 @@ reference model, and its fix went into the specification and the RTL. E1 to
 E7 came from a review of ECO 1 (release 1.1) and are listed in section 4.
 G1 to G5 came from a review of the plan of the 1.25 GHz grade (release 1.4),
 and H1 to H7 from a review of the change that followed it, and both are
-listed in section 5. The last column names the test or run that covers the
-finding. The model tests are in ``model/tests`` and the testbench runs are
-listed in the test plan (testbench document, section 2).
+listed in section 5. S1 to S5 came from a review of the plan of the spare
+cells (release 1.5) and of ECO 2 (release 1.6), and a second review of the
+spare cells as built and of ECO 2 gave findings that section 6 numbers from
+R1 again, so a reference to one of them names the section. The last column
+names the test or run that covers the finding. The model tests are in
+``model/tests`` and the testbench runs are listed in the test plan
+(testbench document, section 2).
 
 2. Findings
 ===========
@@ -374,3 +378,229 @@ crossings, the 40 ps window of the port registers at 800 ps and the shift
 mode bounds were recomputed and need no change. The start report's unit
 counts follow from its endpoint list, and the bit slices exclude the new
 piece registers as they excluded the halves.
+
+6. Release 1.5 and 1.6 review
+=============================
+
+Release 1.5 builds the block of release 1.4.1 again with spare-cell
+clusters and with nets kept by name in synthesis, and release 1.6 is to add
+the sticky flag ``LATE_SWAP`` (flag bit 4, ``STATUS`` bit 12, ``IRQ_MASK``
+bit 4) as ECO 2, in the metal layers of the routed release 1.5 database. The
+plan of both releases was reviewed before the work began, which gave S1 to
+S5. The spare cells as built were then reviewed against the requirements,
+the specification and the interface document, together with the plan of
+ECO 2, which gave R1 to R9 of this section. That review read the spare
+stage and its settings, the kept-net list and the keep step of synthesis,
+scan stitching, the spare rule of the scan flush, the spare report, the
+layout document (section 13) and the specification (section 13). It also
+read a layout built from the present synthesis and flow inputs, in which the
+spare flops' clock pins are tied (commit ``75c53f7``), called the tied
+layout below.
+
+The runs of the review are listed in the following table. Runs
+spares-review-3 and spares-review-5 used scripts that were not kept.
+
+=================  ==================================================  ==================================
+Run                What was run                                        Result
+=================  ==================================================  ==================================
+spares-review-1    ``make check-floorplan`` on the final DEF of the    ``scan_chains`` failed (12262 of
+                   tied layout                                         12356 scan flops on chains), every
+                                                                       other rule passed, utilization
+                                                                       54.5%
+spares-review-2    the same on the ``gplace`` DEF of the tied layout   ``scan_chains`` failed the same
+                                                                       way, 54.3% projected
+spares-review-3    timing of the tied layout at SS with its own        arrivals and slacks of section
+                   extraction, ``clk_core`` at 800 ps, through the     6.3
+                   kept nets that ECO 2 taps
+spares-review-4    a gate mapping of ECO 2 onto the cells of the       equal in all 32,256 cases of the
+                   clusters (table below), compared with the next      north band and all 16 of the
+                   state of the patched registers and the new read     weight controller
+                   bits over every input case
+spares-review-5    netlist, DEF and extraction of the tied layout:     figures of section 6.3
+                   kept names, spare sites, tie loads, distances and
+                   clock leaves, with the pin capacitance and leakage
+                   of the cluster's cells from the Liberty
+spares-review-6    sign-off's ``electrical`` and ``constrained``       both passed (13 and 19 items)
+                   checks, 1.25 GHz configuration, on the tied layout
+spares-review-7    ``flow/check_vt.py`` on the tied layout's netlist   SLVT 13.2% of 67,947 cells
+spares-review-8    the equivalence check of ``make equiv`` on the      equivalent
+                   ``gplace`` netlist of the tied layout
+spares-review-9    the same check on the final netlist of the tied     inconclusive after 832 s, with
+                   layout                                              9,921 registers unpaired around
+                                                                       the register-file clock gates.
+                                                                       The cause was not looked into
+=================  ==================================================  ==================================
+
+6.1 Findings of the review
+--------------------------
+
+The findings of the review are listed in the following table. Fixes of
+R1 to R7 and R9 need changes of the flow, the checks, the Makefile or the
+ECO 2 plan, which the review did not make. The review corrected the layout
+document for R8. No finding needs a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The ``scan_chains`` rule of the floorplan check counts every scan flop, the 94 spare flops included, and fails on the tied layout with ``12262 of 12356 scan flops on chains``, on the ``gplace`` DEF as on the final one (spares-review-1 and spares-review-2). ``make ci-flow`` and the ``check-floorplan-final`` step of ``make signoff`` therefore fail on release 1.5.
+     - The rule leaves out the flops named ``spare_*``, as scan stitching and the scan flush already do. Change of ``flow/check_floorplan.tcl``, due with its spare and kept-net rules.
+     - ``make check-floorplan`` on the ``gplace`` and final DEF of release 1.5
+   * - R2
+     - medium
+     - ``layout-identity`` compares a build with the hashes of release 1.4 (``runs/layout_identity_release-1.4.txt``). Release 1.5 changes synthesis and the layout, and the tied layout's synthesized netlist and final DEF hash to ``34f77388`` and ``0bebc28f`` against ``bd9518e1`` and ``8acd7395``, so ``make signoff`` fails on release 1.5 as it would have on release 1.4 (H3).
+     - The first clean build of release 1.5 records its own hashes, which ``LAYOUT_REFERENCE`` then names. Until then the target stays out of ``SIGNOFF_CHECKS``. Change of the Makefile.
+     - ``make signoff`` of release 1.5, and of release 1.6, which rebuilds the release 1.5 database
+   * - R3
+     - medium
+     - Three checks find spares by name. The scan flush fails a spare flop that is on a chain or has an input off a tie-low net, the spare rules due in the floorplan check compare every spare with the plan of the stage, and sign-off's crossing list names the held status word as ``u_cdc.status_word_c``. ECO 2 puts four spare flops on chains, takes about 28 gates off their tie nets and holds the new status bit in a flop named ``spare_*``, so all three fail on the ECO layout.
+     - The ECO writes the list of the spares it uses. The scan flush and the floorplan check take that list and judge those cells as logic (a used flop must be on a chain of its clock), and the ECO's sign-off configuration names the new held bit in a qualified crossing. The patch adds the new bit above bit 396 of the status word and the mirror, so every release register keeps its name. Changes of the checks and configuration in release 1.6.
+     - ``make scan-flush``, the floorplan check and sign-off's ``crossings`` on the ECO layout of release 1.6
+   * - R4
+     - minor
+     - Built from the kept nets and register pins alone, ECO 2 needs 28 gates (mapping below, spares-review-4) against the plan's 17 to 25. The north band needs 10 NOR2 against the 8 of four clusters. Both address compares come from ``apb_paddr[11:2]`` and share 8 gates, since ``IRQ_MASK`` (word 0x006) and ``STATUS`` (word 0x007) differ in ``apb_paddr[2]`` alone.
+     - No change of the spares. The five clusters of the north band among the ``pclk`` registers (columns 1 to 5) hold 10 NOR2 and 5 OAI22, which serve as NOR2 with their second pair tied high, and the clusters of columns 2 to 5 in the row below are within 20 um. The ECO plan takes 28 gates as its estimate.
+     - spares-review-4, and the ECO's equivalence with the patched RTL in release 1.6
+   * - R5
+     - minor
+     - Three terms of ECO 2 have no kept name: the synchronized core reset (flag), the synchronized ``presetn`` (mask bit, mirror bit and irq term) and the mirror's clear, which loads the reset word while the ``pclk`` side sees the core in reset. A mirror bit built from ``u_cdc.status_arrive_p`` and ``presetn`` alone would keep ``LATE_SWAP`` through a core reset, so ``STATUS`` bit 12 and ``irq`` would stay high while ``CORE_RESET`` reads 1, against interface section 4.2.
+     - The ECO takes the resets from the QN pins of ``u_core_rst.rst_n`` and ``u_apb_rst.rst_n``, whose names synthesis keeps, and gives the mirror bit the D gate of its neighbours (a NOR2 of the held bit and their clear net) and a leaf of their clock gates. Specification section 13.1 should name these sources.
+     - the ECO's equivalence with the patched RTL and the patched bench's ``reset_core`` run with the flag set, release 1.6
+   * - R6
+     - minor
+     - In the layout each ``apb_paddr[11:2]`` net runs only from its pin to an input buffer. A compare gate on the port net adds load at the pin, which changes the pin capacitance and the APB input arcs of the views that the top-level owner has read in.
+     - The ECO taps the outputs of the ten input buffers, as ECO 1 did, and the port names serve to find them.
+     - read-in check of the ECO's views, release 1.6
+   * - R7
+     - minor
+     - ``runs/spares.txt`` comes from run layout-spares-1, whose spare clocks were open and whose tie nets had other names. It notes 94 open inputs and 846 cells whose plan net the netlist lacks, and still passes, because ``flow/spares_report.py`` fails only on a place, master or orientation. Its north-band rule counts any cluster within 10 um of any ``pclk`` register and finds 12, some of them in grid rows 2 to 4 beside the steering registers, which reach down to y = 48.6 um. It would pass with no cluster in the top row.
+     - The report fails on an open spare input and on a tie net that differs from the plan, judges the north band on the top grid row, and is generated again on the final layout of release 1.5. Change of the report script.
+     - ``make spares-report`` on the final layout of release 1.5
+   * - R8
+     - minor
+     - The layout document (section 13.5) held a placeholder for the utilization of release 1.5, and section 13.3 gave the tie-net wire of the first layout (0.9 fF), whose clock pins were open.
+     - Corrected by the review. Section 13.5 gives 54.5% on the tied layout (spares-review-1), and section 13.3 at most 1.05 fF of wire on a tie net of the tied layout (spares-review-5).
+     - floorplan check and sign-off's ``electrical`` check on release 1.5
+   * - R9
+     - minor
+     - A late edge can fall in the sample before a tick only at D = 16. The countdown is armed at a tick and a late edge falls on samples 1 to 15 after it, so the sample before the next tick holds one only when ticks are 16 samples apart. The planned run with a late edge in the sample before the ``CLEAR``'s tick cannot be driven at any other D.
+     - The patched bench runs the late edge before and after the ``CLEAR``'s tick at D = 16 and measures the delay from ``CLEAR`` to ``irq`` low at D = 256.
+     - those runs of the ECO's patched bench, release 1.6
+
+The weight controller's place holds the flag, from the kept ``late_now``
+and ``u_sched.clear_q``, and the held status bit. The north band holds the
+two compares, the mask and mirror bits, the irq term and the two read bits,
+from the address bits, ``u_apb_regs.write_ok``, ``apb_pwdata[4]``,
+``u_apb_regs.read_value[4]`` and ``[12]`` and the irq register's present D
+net. The mapping of spares-review-4 is given in the following table, by
+place and cell kind.
+
+=================  =========  ====  =====  ===  ====  =====
+Place              Registers  NOR2  NAND2  INV  AO22  Gates
+=================  =========  ====  =====  ===  ====  =====
+Weight controller  2          1     1      2    1     5
+North band         2          10    5      4    4     23
+Total              4          11    6      6    5     28
+=================  =========  ====  =====  ===  ====  =====
+
+6.2 Findings against the plan
+-----------------------------
+
+The findings against the plan of releases 1.5 and 1.6 are listed in the
+following table. The plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - ECO 2 was to map the difference between the routed release 1.5 netlist and a new synthesis of the patched RTL. The two share only register names, while most of what ECO 2 taps is combinational (late-edge term, ``CLEAR`` pulse, status select, ``IRQ_MASK`` write enable, read selects) and is merged and renamed by synthesis. An address compare rebuilt from registers alone takes about nine gates.
+     - Release 1.5 keeps by name, through a synthesis attribute and with no RTL change, the APB decode, the flag set terms, the ``CLEAR`` pulse and the status channel's selects (specification section 13.1). The ECO script is written from the RTL patch against those names, the comparison by register is a cross-check, and equivalence with the patched RTL is the proof.
+     - the floorplan check's kept-net rule, seen to fail on a copy without a kept net (``make check-floorplan-broken``), and the ECO's equivalence with the patched RTL in release 1.6. Spares-review-5 found every kept name in the tied layout
+   * - S2
+     - minor
+     - 48 clusters of 2.2 um2 would raise utilization from 54.2% to about 54.7%, and the plan stated no band.
+     - The clock gate leaves the cluster (S5), which gives about 94 um2 and 54.6%. The floorplan check holds the final layout to 54% +- 3 points.
+     - the floorplan check's utilization on the final layouts of release 1.5 and 1.6. The tied layout measures 54.5% (spares-review-1)
+   * - S3
+     - minor
+     - With every input of a cluster (38 or 39 pins) on one tie-low cell, which repair may not buffer, a cluster could exceed the tie cell's load limit.
+     - Two tie-low cells a cluster, with 20 and 19 inputs (10.9 and 9.3 fF at SS, and at most 1.05 fF of wire in the tied layout), against the 46 fF limit of the library's x1 outputs.
+     - sign-off's ``electrical`` check on release 1.5, which passed on the tied layout (spares-review-6)
+   * - S4
+     - minor
+     - A ``CLEAR`` takes effect at a tick and a late edge falls strictly between a tick and the sixteenth sample after it, so a late edge in the cycle of a ``CLEAR`` cannot be driven at D of 16 or more. ``irq`` also stays high after a ``CLEAR`` until the next tick and the mirror's refresh, 4,096 cycles or more at D = 256.
+     - The specification of release 1.6 shows that the two never meet in one cycle and which side of the tick keeps the flag. The patched bench puts a late edge in the sample before and in the sample after the ``CLEAR``'s tick (at D = 16, R9) and measures the delay from ``CLEAR`` to ``irq`` low at D = 256 against the specification.
+     - those runs of the ECO's patched bench, release 1.6
+   * - S5
+     - minor
+     - A spare clock gate fed from a leaf net puts its registers behind two gates, 40 to 60 ps late at SS, which with 30 ps of design skew gives 70 to 90 ps against the limit of 80 ps. Fed from above the leaf gates, it is a stage of another kind than the tree's own.
+     - The cluster holds no clock gate. A register of a change takes the gated leaf of a register with the same enable, or an AO22 hold on an always-enabled leaf.
+     - ``make check-clocks`` at every corner on the ECO layout of release 1.6
+
+S2 and S3 are covered on the tied layout now and are judged again on the
+release build. The kept-net rule of S1 and its broken copy
+(``make check-floorplan-broken``) are not yet part of the project, and
+their runs are still to be recorded. The proof of S1 and the runs of S4
+and S5 wait for release 1.6.
+
+6.3 Checked and found sound
+---------------------------
+
+All 42 kept nets and the ten word-address ports are present by name in the
+tied layout's netlist, and the kept list's cost in that build's synthesis
+reports (57,755 cells, 9,358.5 um2, +3 ps estimated) is the one given in
+specification section 13.1. Every one of the 893 spare cells is FIXED on a
+row site with the row's orientation, and the five north-band clusters of
+columns 1 to 5 lie within 3.2 um of a ``pclk`` register. The 47 clusters
+leak about 0.3 uW at TT by the Liberty's state-averaged figures, well under
+the 0.05 mW of the plan.
+Sign-off's ``constrained`` check counts no spare flop as a register without
+a clock (spares-review-6), a sign-off run limited to the ``structure`` check
+passed on the tied layout at both grades, and the scan flush of commit
+``407f1dd`` passed on it with 12,262 flops on 8 chains and 94 spare flops
+off them. The equivalence of the ``gplace`` netlist (spares-review-8) shows
+that the spares are unconnected.
+
+ECO 2 stays within the north of the die, between x = 50 and 115 um and
+y = 88 and 119 um. Each register that it changes, and each neighbour whose
+structure it copies, lies within 10 um of a cluster: ``irq`` 6.5 um from ``spare_4_5``, ``irq_mask`` and
+``status_mirror_p[7:4]`` 1.1 to 5.7 um from ``spare_3_5`` and ``spare_4_5``,
+the swap countdown 2.0 to 4.9 um from ``spare_5_4`` and the flags
+``flag_q0`` and ``flag_q1`` 6.5 and 4.7 um from ``spare_5_5``. Clusters 2 to
+5 of the two top grid rows hold 16 flops and 16 each of NAND2, NOR2, INV
+and AO22. Leaves of the status word's clock gates, whose enable is
+``u_cdc.status_send_c``, and of the mirror's clock gates lie within 2.4 to
+12.9 um of those clusters, so the held and mirror bits get a leaf whose gate
+opens exactly when they load. The flag takes an always-enabled
+``clk_core`` leaf, as ``flag_q0`` does, and the mask bit an ungated
+``pclk`` leaf, as ``irq_mask[3:0]`` do. The new bit crosses only
+inside the held status word, and the bound on every path from ``clk_core``
+to ``pclk`` covers it without a new constraint. A core reset alone clears
+the flag, and the held bit has no reset, like the word. ``presetn`` alone
+clears the mask and mirror bits and not the flag. In scan shift the gated
+leaves open on ``scan_en``, and each new register joins a chain of its own
+clock.
+
+In spares-review-3 ``late_now`` arrives at 452.7 ps at SS, and the D of
+``flag_q0`` is required at 968.1 ps, which leaves about 515 ps at 800 ps
+and 510 ps at 795 ps for the three gates of the new flag's set term. The
+``pclk`` paths through ``u_apb_regs.read_value[12]`` and
+``u_apb_regs.write_ok`` keep 1,090.7 and 1,262.9 ps of slack, so the AO22
+added to a read bit and the compares built from the port buffers fit the
+4 ns period. The four new sinks join leaves of 13 sinks or fewer, against a
+skew of 34.7 ps at SS in the flow's own figure for the tied layout. The
+SLVT share is 13.2% against the limit of 28% (spares-review-7).
