@@ -854,8 +854,9 @@ adds no load to a clock tree. Outputs have no net, and neither has the
 tie-high cell, which a change can use as a constant 1.
 
 The tie-low cell of row 0 drives 20 inputs and that of row 1 drives 19, with
-10.9 fF and 9.3 fF of pin capacitance at SS. In the extraction of the first
-layout the wire of a tie net adds at most 0.9 fF. The SS Liberty gives the
+10.9 fF and 9.3 fF of pin capacitance at SS. In the extraction of the layout
+with tied clock pins the wire of a tie net adds at most 1.05 fF (run
+spares-review-5 of the design review, section 6). The SS Liberty gives the
 tie cells no capacitance limit of their own, so the 46 fF limit of the
 library's x1 outputs is applied to them, and both nets stay well inside it.
 The first layout with spares left the clock pins of the spare flops open,
