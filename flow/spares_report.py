@@ -308,6 +308,7 @@ def main():
     parser.add_argument("--plan", required=True, help="cluster plan written by the spares stage")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=float, default=10.0, help="largest distance of a place to a cluster, um")
+    parser.add_argument("--band-row", type=int, default=5, help="grid row of the north band")
     parser.add_argument("--run", required=True)
     parser.add_argument("--command", required=True, help="command that made the report, for its first line")
     parser.add_argument("--out", required=True)
@@ -430,7 +431,10 @@ def main():
                            best[1], f"{best[0]:.1f}", verdict, best[2]))
 
     # North band
-    band = [cluster for cluster in order if nearest(sites[cluster][1], pclk_side)[0] <= arguments.limit]
+    # Only clusters of the north band's grid row count, so that clusters of
+    # the row below near pclk registers cannot stand in for it
+    band = [cluster for cluster in order if cluster.split("_")[-1] == str(arguments.band_row)
+            and nearest(sites[cluster][1], pclk_side)[0] <= arguments.limit]
     band_verdict = "PASS" if len(band) >= NORTH_BAND_MIN else "FAIL"
 
     # Text
@@ -510,7 +514,8 @@ def main():
 
     lines += ["", "4. North band", ""]
     lines += textwrap.wrap(
-        f"{len(band)} clusters lie within {arguments.limit:g} um of one of the {len(pclk_side)} pclk registers, "
+        f"{len(band)} clusters of grid row {arguments.band_row} lie within {arguments.limit:g} um of one of the "
+        f"{len(pclk_side)} pclk registers, "
         f"and at least {NORTH_BAND_MIN} are needed: {band_verdict}.", WIDTH)
     lines += textwrap.wrap(" ".join(band) if band else "none", WIDTH, initial_indent="  ", subsequent_indent="  ")
 
