@@ -381,14 +381,21 @@ Every make target of the project is listed in the following table.
 +--------------------------------+------------------------------------------------------+
 | Command                        | Result                                               |
 +================================+======================================================+
-| ``make ci``                    | the test command of CI: model tests, sign-off lock,  |
-|                                | design, bench, coverage and mutants, synthesis       |
-|                                | through global placement with the floorplan check,   |
-|                                | equivalence of the placed netlist, early sign-off,   |
-|                                | the decided survivor, counter and grade proofs with  |
-|                                | every counterexample check (``make ci-formal``), and |
-|                                | the 1.25 GHz grade's testbench runs, phase sweeps    |
-|                                | and slot bound (``make ci-grade``)                   |
+| ``make ci``                    | the test command of CI, in two lanes of four threads |
+|                                | with a log for each part in ``build/ci/``: sign-off  |
+|                                | lock, design, bench, coverage and mutants beside the |
+|                                | model tests, synthesis through global placement with |
+|                                | the floorplan check and its broken copies,           |
+|                                | equivalence of the placed netlist and early          |
+|                                | sign-off; it fails unless every part passed          |
++--------------------------------+------------------------------------------------------+
+| ``make regression``            | the decided survivor, counter, datapath and grade    |
+|                                | proofs with every counterexample check, and the      |
+|                                | 1.25 GHz grade's testbench runs, phase sweeps, slot  |
+|                                | bound and sign-off of the testbench at 0.795 ns, in  |
+|                                | three lanes with a log for each part in              |
+|                                | ``build/regression/``; run by ``make signoff``, it   |
+|                                | fails if any part fails                              |
 +--------------------------------+------------------------------------------------------+
 | ``make synth``                 | netlist in ``build/synth/``                          |
 +--------------------------------+------------------------------------------------------+
@@ -443,9 +450,6 @@ Every make target of the project is listed in the following table.
 | prove-grade-check``            | their release 1.3.1 forms at their boundary, cycle   |
 |                                | for cycle, and six broken copies ending in           |
 |                                | counterexamples                                      |
-+--------------------------------+------------------------------------------------------+
-| ``make ci-grade``              | the grade's targets above and the grade's sign-off   |
-|                                | of lock, design and testbench, run by ``make ci``    |
 +--------------------------------+------------------------------------------------------+
 | ``make equiv-netlists          | the synthesized netlist proved equal to another      |
 | EQUIV_CANDIDATE=NETLIST``      | netlist, register by register, with scan held off    |
@@ -508,7 +512,7 @@ Every make target of the project is listed in the following table.
 | recip-case``, ``make           | mutant over every divisor, and the reseed run with   |
 | recip-case-check``             | one of the 162 divisors at which s2-8 differs,       |
 |                                | passing on the RTL and failing on s2-8 (the sweep    |
-|                                | alone in CI)                                         |
+|                                | alone in ``make regression``)                        |
 +--------------------------------+------------------------------------------------------+
 | ``make prove-datapath``,       | proofs of survivors s5-8 (weight row index) and      |
 | ``make prove-datapath-check``  | s5-102 (lane 0 round valid) at their unit boundary,  |
@@ -519,7 +523,8 @@ Every make target of the project is listed in the following table.
 | ``make                         | and s4-26 (beam accumulate valid) and of the lane    |
 | prove-survivors2-check``       | rule of ``lbf_sched``, with counterexamples on five  |
 |                                | broken copies. The proof of s4-105 is undecided, so  |
-|                                | the target fails, and CI runs the others.            |
+|                                | the target fails, and ``make regression`` runs the   |
+|                                | others.                                              |
 +--------------------------------+------------------------------------------------------+
 
 7. Open items and weaknesses

@@ -73,7 +73,8 @@ The commands that most users need are given in the following table.
 |---|---|
 | `make gds` | the layout from RTL to GDS in `build/flow/` |
 | `make signoff` | every stage from a clean checkout, the project's checks and the sign-off run of each grade |
-| `make ci` | the test command that CI runs (`.ci/run`) |
+| `make ci` | the test command that CI runs (`.ci/run`), in two lanes side by side, about 8 minutes (run ci-1.5-fast) |
+| `make regression` | the long proofs and the 1.25 GHz grade's testbench runs and phase sweeps, run by `make signoff` |
 | `make handoff`, `make handoff-1g25` | the hand-off views of each grade in `build/handoff/` and `build/handoff_1g25` |
 
 Every other target is listed in `doc/releases.rst`, section 6, beside the
