@@ -510,6 +510,24 @@ North band         2          10    5      4    4     23
 Total              4          11    6      6    5     28
 =================  =========  ====  =====  ===  ====  =====
 
+The findings that concern release 1.5 were dealt with after the review, as
+the following table gives. The others wait for release 1.6.
+
+=====  ====================================================================
+Id     Disposition in release 1.5
+=====  ====================================================================
+R1     fixed: ``scan_chains`` leaves the spare flops out and the spare
+       rules check them (``c8bfed7``); the check passes on both DEFs of
+       run layout-spares-3
+R2     fixed: ``LAYOUT_REFERENCE`` names the hashes of run layout-spares-3
+       (``be6f66b``), and release 1.4's record stays beside them
+R7     fixed in part: the north band counts only clusters of grid row 5
+       (``d51b72a``, 5 clusters), and the report was generated again on
+       the tied layout. Open and mistied spare inputs are failed by the
+       floorplan check's ``spare_ties`` rule, not by the report
+R8     corrected by the review
+=====  ====================================================================
+
 6.2 Findings against the plan
 -----------------------------
 
