@@ -299,6 +299,8 @@ def unit_of(name):
 
 
 def classify(name, cell):
+    if name.startswith("spare_"):
+        return "spare"
     if cell.startswith(PHYSICAL):
         return "physical"
     if cell.startswith("fakeregfile"):
@@ -615,8 +617,15 @@ def analyse(shared, signoff_dir, duty_path, timing_path, run, period_ps):
     clock_tree = defaultdict(lambda: defaultdict(float))
     leakage_parts = defaultdict(lambda: defaultdict(float))
     physical = defaultdict(float)
+    spares = defaultdict(float)
     for name, (cell, internal, switching, leakage, total) in instances.items():
         kind = classify(name, cell)
+        # Spare cells are a group of their own, leakage included, since
+        # their inputs are tied and they never switch
+        if kind == "spare":
+            spares["count"] += 1
+            spares["power"] += internal + switching + leakage
+            continue
         if kind == "physical":
             physical["count"] += 1
             physical["power"] += internal + switching + leakage
@@ -663,6 +672,8 @@ def analyse(shared, signoff_dir, duty_path, timing_path, run, period_ps):
         if part in leakage_parts:
             groups.append((f"leakage, {part}", leakage_parts[part]["leakage"], int(leakage_parts[part]["count"])))
     groups.append(("register files' fixed adder", sum(macro["adder"] for macro in macros), len(macros)))
+    if spares["count"]:
+        groups.append(("spare cells", spares["power"], int(spares["count"])))
     if physical["power"]:
         groups.append(("filler, tap and decap cells", physical["power"], int(physical["count"])))
     summed = sum(value for _, value, _ in groups)
