@@ -481,7 +481,7 @@ power-grades: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef
 # measures those that the earlier release ranked; each one that misses its
 # estimate by more than 20% needs a line in POWER_REASONS, and POWER_DRAFT=1
 # writes the document even so while the target still fails.
-POWER_BEFORE      ?= runs/power_release-1.3.1.tsv
+POWER_BEFORE      ?= runs/power_release-1.4.1.tsv
 POWER_NOTES       ?= flow/power_notes.rst
 POWER_RANKED      ?=
 POWER_REASONS     ?= flow/power_reasons.tsv

@@ -1178,3 +1178,48 @@ grade-g7) every rule passed at both grades, the clock paths within 0.2 ps
 and the port slacks within 0.7 ps, and the four instances were placed,
 supplied and routed with every signal pin reached on its own layer, no top
 metal over a block away from its pins and no rule marker.
+
+17. Release 1.5
+===============
+
+Release 1.5 is the block of release 1.4.1 with 47 clusters of spare cells
+placed before global placement, and with a list of nets kept by name in
+synthesis, so that a later change of function can be made in the metal
+layers alone (layout document, section 13, and specification, section 13).
+The function, the register map and the ports are those of release 1.4.1.
+The spare cells have their inputs tied low and their outputs open, so they
+have no timing arc and draw leakage only.
+
+17.1 What changes for the top
+-----------------------------
+
+What the top sees of release 1.5 against release 1.4.1 is given in the
+following table. The figures are from the hand-off and read-in of the
+layout of run layout-spares-3 (runs handoff-1.5, readin-14 and
+readin-1g25-4), which the clean sign-off run of release 1.5 rebuilt byte
+for byte.
+
+==================================  ==========================================
+Item                                Release 1.5 against release 1.4.1
+==================================  ==========================================
+Abstract (``libourne_bf.lef``)      byte for byte that of release 1.4.1; the
+                                    pin check holds it to the pin list of
+                                    release 1.1
+Ports of the netlists               the same names, directions and widths
+Register map and interrupt          the same
+Scan chains                         the same eight chains, 12,262 flops,
+                                    stitched again; the 94 spare flops are on
+                                    no chain
+Functional and shift views          every port's arcs moved, by up to
+                                    223.2 ps at SS (``apb_pwrite`` setup);
+                                    672 functional arcs at SS and 658 at FF
+                                    moved by more than 1.0 ps
+Clock tree                          ``clk_core`` insertion 255.4 ps and skew
+                                    31.4 ps at SS, against 251.6 ps and
+                                    31.5 ps
+Power at the workload               37.54 mW at 1.1 GHz, against 37.89 mW
+==================================  ==========================================
+
+The view check, the abstract check, the pin check, the SDC check and the
+clock reports passed at both grades, and the read-in of four instances
+passed every rule in both modes at 909 ps and at 800 ps.
