@@ -281,14 +281,49 @@ power-1.4.1,      1489766        ``make power-baseline`` on the build of     pow
 power-1.4.1-1g25                 release-1.4.1; its last step refused the
                                  notes' figures of 0.800 ns and was run
                                  again with the notes brought up to date
-ci-1.5-fast       667b3ef        ``make ci`` on a clean clone with an        \-
+ci-1.5-fast       667b3ef        ``make ci`` on a clean clone with an        release_1.5.rst
                                  empty HOME, in two lanes of four threads
                                  side by side: passed in 7 min 46 s
+layout-spares-1   75dcf7d        first layout with spare cells: the          release_1.5.rst
+                                 spare flops' clock pins on no net, which
+                                 the scan flush and the floorplan check
+                                 failed on
+layout-spares-3   75c53f7        the layout with the spares tied: every      release_1.5.rst,
+                                 project check passed; the hashes of         spares.txt
+                                 ``layout_identity_release-1.5.txt``
+record-1.5,       e7cf457        ``--record --only timing,layout,size`` of   signoff.csv
+record-1.5-1g25                  each configuration on that build
+equiv-release-    94d360b        ``make equiv-release``: equal to release    tools/README.rst
+1.5                              1.4.1 register by register, and to its
+                                 own RTL
+handoff-1.5,      37491a4        hand-off views of both grades and their     integration.rst
+readin-14,                       read-in on the build of layout-spares-3:
+readin-1g25-4                    every check passed
+release-1.5       d51b72a        ``make signoff SIGNOFF_ARGS=--release`` on  release_1.5.rst
+                                 a clean checkout, 108 min: every project
+                                 check passed; SIGNOFF PASS with 29 checks
+                                 in each configuration, release runs
+power-1.5,        d51b72a        ``make power-baseline`` from the runs of    power.rst
+power-1.5-1g25                   release-1.5
+drc-1.5-sN        e7cf457        16 DRC draws beyond the default on the      drc_release-1.5.txt
+                                 build of layout-spares-3: all passed, 203
+                                 of 216 windows with the default draw
+ci-1.5            b0351b3        ``make ci`` on a clean clone with an        release_1.5.rst
+                                 empty HOME: passed in 8 min 40 s
 ================  =============  ==========================================  ==================
 
 3. Excerpts
 ===========
 
+``signoff_release-1.5.txt`` holds the project's own checks, the verdict
+lines and the figures of release-1.5 at 1.1 GHz, whose sign-off run was a
+release run, and ``signoff_1g25_release-1.5.txt`` those of its 1.25 GHz
+part at 0.795 ns. ``libourne_bf_worst_paths.txt`` and
+``libourne_bf_1g25_worst_paths.txt`` hold the worst paths of release-1.5 at
+both periods, ``spares.txt`` and ``libourne_bf_spares.png`` the spare
+clusters of its layout, and ``drc_release-1.5.txt`` its DRC draws with the
+windows checked and those left. ``layout_identity_release-1.5.txt`` holds
+the hashes that ``make layout-identity`` compares with.
 ``signoff_release-1.4.1.txt`` holds the project's own checks, the verdict
 lines and the figures of release-1.4.1 at 1.1 GHz with its release run,
 ``signoff_1g25_release-1.4.1.txt`` those of its 1.25 GHz part at 0.795 ns,
