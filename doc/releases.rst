@@ -12,27 +12,32 @@ Libourne-BF releases
 Libourne-BF is hardened as one flat ASAP7 block (``libourne_bf``) at 1.1 GHz
 and, from release 1.4, at 1.25 GHz at the slow corner, one layout serving
 both speed grades. The block holds five register-file macros and about
-57,000 standard cells on a die of 179.82 um by 119.88 um. It draws 37.9 mW at
-its workload at 1.1 GHz and 41.6 mW at 0.795 ns, the period at which the
+58,000 standard cells on a die of 179.82 um by 119.88 um. It draws 37.5 mW at
+its workload at 1.1 GHz and 41.2 mW at 0.795 ns, the period at which the
 1.25 GHz grade is signed off. Each release is signed off by ``make signoff``
 on a clean checkout of its sources.
 
+Release 1.5 builds the block of release 1.4.1 again with 47 clusters of
+spare cells, placed before global placement, and with the nets that a later
+metal-only change will tap kept by name in synthesis. Function, pins,
+abstract and both grades are those of release 1.4.1. One clean ``make
+signoff`` of commit ``d51b72a`` with ``SIGNOFF_ARGS=--release`` (run
+release-1.5, 108 min) passed every project check, the layout identity and
+``make regression`` among them, and ended SIGNOFF PASS with 29 checks in
+each configuration, each marked a release run. The run record is
+``runs/release_1.5.rst``.
+
 Release 1.4.1 is the layout of release 1.4, which was closed at a
 ``clk_core`` period of 0.800 ns, released again with the 1.25 GHz grade
-signed off. One clean ``make signoff`` of commit ``1489766`` (run
-release-1.4.1, 99 min) rebuilt the layout byte for byte, passed all of the
-project's checks and ended SIGNOFF PASS with 29 checks in each
-configuration. The 1.1 GHz configuration (``signoff/libourne_bf.toml``) is
-timed at 0.909 ns. The goals of the 1.25 GHz configuration
-(``signoff/libourne_bf_1g25.toml``) are a period of at most 0.800 ns and a
-power of at most 45.0 mW. ``signoff run --release`` passed on both
-configurations (runs release-check-1.4.1 and release-check-1.4.1-1g25).
+signed off (run release-1.4.1, commit ``1489766``). The 1.1 GHz
+configuration (``signoff/libourne_bf.toml``) is timed at 0.909 ns. The
+goals of the 1.25 GHz configuration (``signoff/libourne_bf_1g25.toml``) are
+a period of at most 0.800 ns and a power of at most 45.0 mW.
 
 Release 1.4 rebalanced the lane multiplier and the reciprocal for 0.800 ns
 with all latencies unchanged. A clock gate now ends each ``clk_core`` leaf,
-which cut the skew at SS from 41.8 ps to 31.5 ps. The run record of release
-1.4.1 is ``runs/release_1.4.1.rst``, and that of the layout and its changes
-is ``runs/release_1.4.rst``.
+which cut the skew at SS from 41.8 ps to 31.5 ps. The run records are
+``runs/release_1.4.1.rst`` and ``runs/release_1.4.rst``.
 
 1.1 The 1.25 GHz grade at 0.795 ns
 ----------------------------------
@@ -48,7 +53,8 @@ At 0.795 ns the phase moves by 25 ps each ``pclk`` cycle and the run passes.
 Each timing bound that follows the period is 5 ps tighter, and power is
 higher. Setup slack is +38.8 ps, against +43.8 ps at 0.800 ns in run
 release-1.4. Hold slack is +8.9 ps, and power is 41.64 mW against the goal
-of 45.0 mW.
+of 45.0 mW. In release 1.5 setup slack at 0.795 ns is +24.6 ps and power
+41.25 mW (run release-1.5).
 
 The phase-locked case of 0.800 ns is run at 43 ``pclk`` phases by
 ``make grade-sweeps``, where ``commits`` stays a listed miss on the phase
@@ -100,6 +106,12 @@ table.
 | 1.4.1   | ``1489766`` | Signed off at 1.1 GHz and at 1.25 GHz. The layout of     |
 |         |             | release 1.4 released again, with the grade's sign-off at |
 |         |             | 0.795 ns (``runs/release_1.4.1.rst``).                   |
++---------+-------------+----------------------------------------------------------+
+| 1.5     | ``d51b72a`` | Signed off at 1.1 GHz and at 1.25 GHz. Spare-cell        |
+|         |             | clusters and nets kept by name for a metal-only change,  |
+|         |             | same function, pins and abstract as 1.4.1                |
+|         |             | (``runs/release_1.5.rst``, ``doc/integration.rst``,      |
+|         |             | section 17).                                             |
 +---------+-------------+----------------------------------------------------------+
 
 2.2 Runs of each release
@@ -223,6 +235,30 @@ run table (``runs/README.rst``) gives their commits and records.
 +--------------------------+---------+---------------------------------+------------------------+
 | ci-1.4.1, ci-1.4.1-b     | 1.4.1   | ``make ci``                     | passed                 |
 +--------------------------+---------+---------------------------------+------------------------+
+| record-1.5,              | 1.5     | ``--record --only               | recorded               |
+| record-1.5-1g25          |         | timing,layout,size`` before     |                        |
+|                          |         | release-1.5                     |                        |
++--------------------------+---------+---------------------------------+------------------------+
+| release-1.5              | 1.5     | ``make signoff                  | SIGNOFF PASS at both   |
+|                          |         | SIGNOFF_ARGS=--release``        | grades, release runs,  |
+|                          |         |                                 | layout identity and    |
+|                          |         |                                 | regression passed      |
++--------------------------+---------+---------------------------------+------------------------+
+| handoff-1.5, readin-14,  | 1.5     | ``make handoff-grades``,        | every check passed     |
+| readin-1g25-4            |         | ``make readin``, ``make         |                        |
+|                          |         | readin-1g25``                   |                        |
++--------------------------+---------+---------------------------------+------------------------+
+| equiv-release-1.5        | 1.5     | ``make equiv-release``          | equivalent to release  |
+|                          |         |                                 | 1.4.1                  |
++--------------------------+---------+---------------------------------+------------------------+
+| power-1.5,               | 1.5     | ``make power-baseline``         | figures in             |
+| power-1.5-1g25           |         |                                 | ``runs/power.rst``     |
++--------------------------+---------+---------------------------------+------------------------+
+| drc-1.5-sN               | 1.5     | 16 DRC draws beyond the default | all passed, 203 of 216 |
+|                          |         |                                 | windows                |
++--------------------------+---------+---------------------------------+------------------------+
+| ci-1.5-fast, ci-1.5      | 1.5     | ``make ci``                     | passed in 8 min 40 s   |
++--------------------------+---------+---------------------------------+------------------------+
 
 3. Rebuilding a release
 =======================
@@ -254,6 +290,11 @@ the following table.
 +---------+-------------------------------------------+------------------------------------+
 | 1.4.1   | ``git checkout 1489766 && make signoff``  | The command of run release-1.4.1.  |
 +---------+-------------------------------------------+------------------------------------+
+| 1.5     | ``git checkout d51b72a && make signoff    | The command of run release-1.5.    |
+|         | SIGNOFF_ARGS=--release``                  | The layout identity check compares |
+|         |                                           | the rebuild with the release 1.5   |
+|         |                                           | layout.                            |
++---------+-------------------------------------------+------------------------------------+
 
 The sign-off lock of the project holds different files from release to
 release, as the following table shows.
@@ -272,6 +313,9 @@ release, as the following table shows.
 +--------------------------+----------------------------------------------------------+
 | 1.4 and 1.4.1            | the limits file, the testbench of release 1.3.1 and its  |
 |                          | cases                                                    |
++--------------------------+----------------------------------------------------------+
+| 1.5                      | the limits file, the testbench of release 1.3.1 and its  |
+|                          | cases, and ``rtl/`` of release 1.4.1                     |
 +--------------------------+----------------------------------------------------------+
 
 4. RTL freeze and later changes
@@ -309,36 +353,34 @@ to their release 1.3.1 forms (``make prove-grade``).
 5. Sources of the figures
 =========================
 
-The README's table of targets gives the figures of the release 1.4 layout.
-Unless a row names another run, they come from run release-1.4.1 of the run
+The README's table of targets gives the figures of the release 1.5 layout.
+Unless a row names another run, they come from run release-1.5 of the run
 table (``runs/README.rst``), one ``make signoff`` on a clean checkout of
-commit ``1489766``. That run signs the layout off at 0.909 ns
+commit ``d51b72a``. That run signs the layout off at 0.909 ns
 (``signoff/libourne_bf.toml``) and, for the 1.25 GHz grade, at 0.795 ns
-(``signoff/libourne_bf_1g25.toml``). Figures at 0.800 ns come from run
-release-1.4 (commit ``133ff41``) on the same layout. The figures of release
-1.3.1 stand beside those of release 1.4 in ``runs/release_1.4.rst``,
-section 4.
+(``signoff/libourne_bf_1g25.toml``). The figures of release 1.4.1 stand
+beside those of release 1.5 in ``runs/release_1.5.rst``, section 2.
 
 In the table's Check column, ``signoff`` marks a check of the sign-off
 command. A ``make`` target marks a check of the project, which the same
 ``make signoff`` runs on the same layout. The files that hold the sign-off
-figures of run release-1.4.1 are listed in the following table.
+figures of run release-1.5 are listed in the following table.
 
 +--------------------------------------------+------------------------------------------+
 | File                                       | Contents                                 |
 +============================================+==========================================+
 | ``runs/signoff.csv``                       | recorded figures of the sign-off checks  |
 +--------------------------------------------+------------------------------------------+
-| ``runs/signoff_release-1.4.1.txt``         | excerpt of the run at 1.1 GHz            |
+| ``runs/signoff_release-1.5.txt``           | excerpt of the run at 1.1 GHz            |
 +--------------------------------------------+------------------------------------------+
-| ``runs/signoff_1g25_release-1.4.1.txt``    | excerpt of the run of the 1.25 GHz grade |
+| ``runs/signoff_1g25_release-1.5.txt``      | excerpt of the run of the 1.25 GHz grade |
 +--------------------------------------------+------------------------------------------+
 | ``runs/libourne_bf_worst_paths.txt``       | worst paths at 1.1 GHz                   |
 +--------------------------------------------+------------------------------------------+
 | ``runs/libourne_bf_1g25_worst_paths.txt``  | worst paths of the 1.25 GHz grade        |
 +--------------------------------------------+------------------------------------------+
 
-The records that give further figures of releases 1.4 and 1.4.1 are listed
+The records that give further figures of releases 1.4 to 1.5 are listed
 in the following table.
 
 +-----------------------------+---------------------------------------------------------+
@@ -350,8 +392,15 @@ in the following table.
 | ``runs/release_1.4.1.rst``  | the run record of release 1.4.1: the grade's sign-off   |
 |                             | at 0.795 ns, its figures and the DRC draws              |
 +-----------------------------+---------------------------------------------------------+
-| ``runs/power.rst``          | the power at the workload of release 1.4 by group at    |
-|                             | 1.1 GHz and at 0.795 ns, beside release 1.3.1,          |
+| ``runs/release_1.5.rst``    | the run record of release 1.5: spares, cost of the kept |
+|                             | nets, figures at both grades, identity, equivalence     |
+|                             | and DRC draws                                           |
++-----------------------------+---------------------------------------------------------+
+| ``runs/spares.txt``         | the spare clusters of release 1.5 and their distances,  |
+|                             | generated by ``make spares-report``                     |
++-----------------------------+---------------------------------------------------------+
+| ``runs/power.rst``          | the power at the workload of release 1.5 by group at    |
+|                             | 1.1 GHz and at 0.795 ns, beside release 1.4.1,          |
 |                             | generated by ``make power-baseline``                    |
 +-----------------------------+---------------------------------------------------------+
 | ``runs/clock_gates.rst``    | the clock gates, their copies and the tree levels of    |
@@ -363,14 +412,15 @@ in the following table.
 ----------------
 
 The sign-off DRC runs the kit's deck on 44 of the die's 216 windows, drawn
-by the command with a weight on signal wire. On the release 1.4 layout the
-default draw of release-1.4 and 23 more draws (``--seed N --only drc``, runs
-drc-1.4-s2 to drc-1.4-s160) all passed. Together they checked 214 of the 216
-windows (``flow/drc_windows.py``, ``runs/drc_release-1.4.txt`` and
-``runs/drc_release-1.4-b.txt``). The two windows left, (17, 1) and (17, 11),
-lie at the east edge with taps and fillers alone and are drawn by no seed of
-0 to 160 (``runs/release_1.4.1.rst``, section 5). The router's check covers
-the whole die.
+by the command with a weight on signal wire. On the release 1.5 layout the
+default draw of release-1.5 and 16 more draws (``--seed N --only drc``, runs
+drc-1.5-s1 to drc-1.5-s35) all passed. Together they checked 203 of the 216
+windows, every window that a seed of 0 to 35 draws, and 77 of the 80 that
+hold spare cells (``flow/drc_windows.py``, ``runs/drc_release-1.5.txt``).
+The 13 left lie at the edges of the die or beside a macro with little or no
+signal wire (``runs/release_1.5.rst``, section 6). The router's check covers
+the whole die. On the release 1.4 layout 24 draws had checked 214 windows
+(``runs/drc_release-1.4.txt``, ``runs/drc_release-1.4-b.txt``).
 
 6. Commands
 ===========
@@ -530,7 +580,7 @@ Every make target of the project is listed in the following table.
 7. Open items and weaknesses
 ============================
 
-The open items and known weaknesses of release 1.4.1 are given in the
+The open items and known weaknesses of release 1.5 are given in the
 following table.
 
 +-------------------+------------------------------------------------------------------+
@@ -542,12 +592,20 @@ following table.
 |                   | empty cells.                                                     |
 +-------------------+------------------------------------------------------------------+
 | DRC coverage      | The sign-off deck runs on 44 of the die's 216 windows a draw. On |
-|                   | the release 1.4 layout 24 passing draws checked 214 windows      |
-|                   | (``runs/drc_release-1.4.txt``, ``runs/drc_release-1.4-b.txt``).  |
-|                   | The two left, (17, 1) and (17, 11), hold only taps and fillers   |
-|                   | and are drawn by no seed of 0 to 160. The whole die was not      |
-|                   | checked by the deck at once. The router's check of the           |
-|                   | ``routing`` group covers it.                                     |
+|                   | the release 1.5 layout 17 passing draws checked 203 windows,     |
+|                   | every window that a seed of 0 to 35 draws                        |
+|                   | (``runs/drc_release-1.5.txt``). The 13 left, three of them with  |
+|                   | spare cells, were in no draw. The whole die was not checked by   |
+|                   | the deck at once. The router's check of the ``routing`` group    |
+|                   | covers it.                                                       |
++-------------------+------------------------------------------------------------------+
+| Spares and kept   | The 14 ps of setup slack lost in release 1.5 were not traced     |
+| nets              | between the fixed clusters and the kept nets. The floorplan      |
+|                   | check compares the spares with the spare stage's own plan, so a  |
+|                   | plan and layout wrong in the same way would pass. ECO 2 is not   |
+|                   | made, and the review's findings R3 to R6 and R9 and the plan's   |
+|                   | S1, S4 and S5 wait for it (``doc/design_review.rst``, section    |
+|                   | 6).                                                              |
 +-------------------+------------------------------------------------------------------+
 | Clock trunk rule  | Double spacing only, because M5 to M7 have no double-width rule. |
 +-------------------+------------------------------------------------------------------+
