@@ -59,7 +59,11 @@ exact on integers unless a rounding or saturation is named.
 ``rne(v, n)`` divides ``v`` by ``2^n`` and rounds to the nearest integer,
 ties to even. For ``n = 0`` it returns ``v``. Let ``q = floor(v / 2^n)`` and
 ``r = v - q 2^n``. The result is ``q + 1`` if ``r > 2^(n-1)``, or if
-``r = 2^(n-1)`` and ``q`` is odd, and ``q`` otherwise.
+``r = 2^(n-1)`` and ``q`` is odd, and ``q`` otherwise. For ``n < 0`` it
+returns ``v 2^-n``, which is exact.
+
+``bitlen(h)`` of an integer ``h >= 0`` is 0 for ``h = 0`` and
+``floor(log2 h) + 1`` otherwise.
 
 ``sat(v, w)`` clamps ``v`` to the range of a ``w``-bit signed integer,
 ``-2^(w-1)`` to ``2^(w-1) - 1``.
@@ -86,7 +90,8 @@ Inverse mantissa ``M``    18, 18          integer, scale-free
 Forgetting scalar ``s``   36              unsigned, 8 fraction bits of M
 Vectors ``k``, ``u``      24, 24          units of M
 Gain ``g``                24, 24          scaled by the reciprocal exponent
-Weight ``w``              18, 18          Q2.16
+Weight mantissa ``w``     18, 18          Q2.16, scaled by ``2^E``
+Weight exponent ``E``     5               unsigned, one for each beam
 Beam output               16, 16          Q1.15, saturated
 ========================  ==============  =================================
 
@@ -203,8 +208,8 @@ A reseed sets
 
 * ``M_ii = 2^16`` (I part) and every other part to 0,
 * ``p = 0``,
-* ``s = max(LOAD_MIN, T >> LOAD_SHIFT)``, where ``T`` is the trace of the
-  last window closed before the slot,
+* ``s = max(LOAD_MIN, rne(T, LOAD_SHIFT))``, where ``T`` is the trace of
+  the last window closed before the slot,
 
 and marks the inverse valid. ``LOAD_MIN`` is never 0 after reset, so the load
 is defined before any window has closed and for an all-zero window.
@@ -218,7 +223,7 @@ The update applies one Sherman-Morrison step with snapshot ``x``. With
 which the division by ``lambda`` becomes a multiplication of ``s``.
 
 1. ``M' = M << p`` on every part, and ``s' = min(s << p, 2^36 - 1)``.
-2. ``s1 = max(s' - (s' >> m), 2^16)``. The floor keeps the forgetting term
+2. ``s1 = max(rne(s' (2^m - 1), m), 2^16)``. The floor keeps the forgetting term
    at least 2^-8 of the largest mantissa, so that a long silent input cannot
    shrink it to nothing and a returning signal cannot drive the inverse
    indefinite.
@@ -263,8 +268,10 @@ With ``AUTO_RESEED`` set the block reseeds at the next tick (section 5.5).
 exponent ``e`` with ``1 / v`` close to ``y 2^-(18 + e)``.
 
 1. ``e = floor(log2 v)``.
-2. ``dm = v >> (e - 17)`` for ``e >= 17``, else ``v << (17 - e)``, so that
-   ``2^17 <= dm < 2^18``.
+2. ``dm = rne(v, e - 17)`` for ``e >= 17``, else ``v << (17 - e)``. Where
+   the rounding gives ``2^18``, ``dm`` is ``2^17`` and ``e`` becomes
+   ``e + 1``, so that ``2^17 <= dm < 2^18`` and the returned ``e`` is the
+   incremented one.
 3. ``y0 = SEED[(dm >> 11) mod 64]``, with
    ``SEED[i] = floor(2^25 / (129 + 2 i) + 1/2)``.
 4. Two Newton steps, for ``t`` from 0 to 1:
@@ -392,22 +399,37 @@ The weight job computes, for each beam ``b`` with steering vector ``a_b``:
 1. ``u_i = rne(sum over j of M'_ij a_bj, 15)``, with ``M' = M << p`` and the
    current ``p``, which the job does not change.
 2. ``q = rne(sum over i of (I(a_bi) I(u_i) + Q(a_bi) Q(u_i)), 15)``.
-3. If ``q <= 0`` every weight of the beam is 0 and the sticky flag
-   ``BEAMb_QNONPOS`` is set. Otherwise ``(y, e) = recip(q)`` and
-   ``w_bi = sat(rne(u_i y, e + 2), 18)`` for each part.
+3. If ``q <= 0`` every weight of the beam and its exponent are 0 and the
+   sticky flag ``BEAMb_QNONPOS`` is set. Otherwise ``(y, e) = recip(q)``,
+   ``h_b`` is the largest magnitude of the 16 parts of ``u``,
+   ``E_b = max(0, bitlen(h_b) - e)`` and
+   ``w_bi = rne(u_i y, e + 2 + E_b)`` for each part.
 
-These are the distortionless weights ``w = P a / (a^H P a)`` in Q2.16. The
-job writes the 16 weights into the idle half of the weight memory. They are
-used after the swap of section 3.2.
+These are the distortionless weights ``w = P a / (a^H P a)``. Weight ``i`` of
+beam ``b`` stands for ``w_bi 2^(E_b - 16)``, a Q2.16 mantissa scaled by the
+beam's exponent. No part is saturated, because ``h_b < 2^(e + E_b)`` and
+``y < 2^18 + 2^16`` keep every part below ``2^17``. The exponent is at most
+24. It is 0 whenever ``h_b < 2^e``, which holds when no part of ``u`` exceeds
+``q / 2``, that is, for weights of at most 1/2.
+
+MVDR weights have no fixed bound. Toward a source far above the noise they
+grow with the noise subspace of the estimate, and they scale as ``1 / c`` for
+a steering vector scaled by ``c``. The exponent takes up both. A steering
+vector so small that ``q`` rounds to 0 gives zero weights and sets
+``BEAMb_QNONPOS``.
+
+The job writes the 16 weights and the two exponents into the idle half of the
+weight memory. They are used after the swap of section 3.2.
 
 7. Beam apply
 =============
 
 Beam ``b`` of accepted sample ``n`` is
 
-    ``y_b = sat(rne(sum over a of conj(w_ba) x_a, 16), 16)``
+    ``y_b = sat(rne(sum over a of conj(w_ba) x_a, 16 - E_b), 16)``
 
-with the weights of the active half. Until the first swap after reset, the
+with the weight mantissas and exponents of the active half. The sum fits 38
+bits. For ``E_b > 16`` the rounding is a shift to the left by ``E_b - 16``. Until the first swap after reset, the
 weights are not valid and both beams are 0. Every accepted beat gives exactly
 one output beat, 25 cycles after the cycle in which it was accepted, with
 ``m_axis_tuser`` equal to the input's ``s_axis_tuser``.
@@ -457,7 +479,8 @@ Field                     Meaning       Reset       Range used
 ``ENABLE``                adaptation    1           0 or 1
 ``AUTO_RESEED``           reseed after  0           0 or 1
                           a skip
-``STEER0``, ``STEER1``    steering      0           any
+``STEER0``, ``STEER1``    steering      0           any (weights scale as 1 / c for
+                                                    a vector scaled by c, section 6)
 ========================  ============  ==========  =================================
 
 A ``LOAD_MIN`` of 0 together with a zero trace gives ``s = 0``, and the first
@@ -729,7 +752,8 @@ Instance                          Macro               Contents
                                                       ``4 i + (j mod 4)``, I in bits 17:0,
                                                       Q in 35:18, bits 45:36 masked
 ``u_wgt_mem``                     fakeregfile_32x46   weights, word ``{half, beam, antenna}``,
-                                                      I in bits 17:0, Q in 35:18
+                                                      I in bits 17:0, Q in 35:18, the beam's
+                                                      exponent in 40:36, 0 in 45:41
 ================================  ==================  ======================================
 
 A write stores ``wdata`` where ``wmask`` is 1 and keeps the old bit where it is
@@ -1095,4 +1119,8 @@ Release  Change
          signed off, no change of function
 1.5      spare cells in the layout and nets kept by name in synthesis
          (section 13), no change of function
+2.0      weights with an exponent for each beam in place of saturated
+         Q2.16 weights (sections 6 and 7), and rounding half to even of
+         the reciprocal's normalisation, the forgetting term and the
+         reseed load (sections 5.2 to 5.4)
 =======  ===============================================================
