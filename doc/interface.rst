@@ -225,14 +225,16 @@ a write until its command takes effect, and after a reset of one side. A
 core reset alone clears the core's value and keeps the readback, and
 ``presetn`` alone clears the readback and keeps the core's value.
 
-``COMMIT_BUSY`` and ``COMMAND_BUSY`` fall when the core has taken the
-payload, which is before the tick at which it takes effect. ``SKIPS`` counts
-only updates skipped for ``d < 2^11``, not ticks at which the inverse is
-invalid or adaptation is disabled. ``UPDATE_CYC`` reads 0 until the first
-update after a core reset or a ``CLEAR``. An edge with no swap pending is not
-a late edge. The edge-pending flag stays set while adaptation is disabled or
-the inverse is invalid, so the first enabled slot with a valid inverse runs
-the weight job.
+``COMMIT_BUSY`` and ``COMMAND_BUSY`` are 1 from the write until its
+handshake has ended, at most 6 ``pclk`` plus 6 ``clk_core`` cycles later
+(specification, section 9.3). They can still be 1 after the tick at which
+the commit or command took effect, which ``COMMIT_TICK`` and
+``COMMAND_TICK`` show. ``SKIPS`` counts only updates skipped for
+``d < 2^11``, not ticks at which the inverse is invalid or adaptation is
+disabled. ``UPDATE_CYC`` reads 0 until the first update after a core reset
+or a ``CLEAR``. An edge with no swap pending is not a late edge. The
+edge-pending flag stays set while adaptation is disabled or the inverse is
+invalid, so the first enabled slot with a valid inverse runs the weight job.
 
 4.8 Release probe
 -----------------
@@ -266,12 +268,12 @@ memory or event is given in the following table.
 | Case                                            | Outcome                                      |
 +=================================================+==============================================+
 | APB write to a shadow register, ``COMMIT`` or   | the write waits (``apb_pready`` low) until   |
-| ``CONTROL`` while its channel is busy           | the transfer in flight is acknowledged,      |
-|                                                 | then completes. The set in flight is the one |
-|                                                 | that was committed                           |
+| ``CONTROL`` while its channel is busy           | the handshake in flight has ended, then      |
+|                                                 | completes. The set in flight is the one that |
+|                                                 | was committed                                |
 +-------------------------------------------------+----------------------------------------------+
-| Two commits before one tick                     | the second waits until the first is          |
-|                                                 | acknowledged. Both take effect in order;     |
+| Two commits before one tick                     | the second waits until the handshake of the  |
+|                                                 | first has ended. Both take effect in order;  |
 |                                                 | if both arrive before the same tick, the     |
 |                                                 | second one's values stand                    |
 +-------------------------------------------------+----------------------------------------------+

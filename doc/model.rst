@@ -47,8 +47,11 @@ fields
 Clamped ``DECIM_M1`` or ``FORGET_M``    ``CONFIG`` reads back the written
                                         value, the clamp acts in the core
 Two commands before one tick            both take effect in order
-``COMMIT_BUSY``, ``COMMAND_BUSY``       fall when the core has taken the
-                                        payload, before the tick
+``COMMIT_BUSY``, ``COMMAND_BUSY``       1 until the write's handshake has
+                                        ended, which can be after the tick
+                                        at which it takes effect. The model
+                                        reads them as unknown until the
+                                        stream resumes
 ``SKIPS`` and ``UPDATE_SKIPPED``        only for ``d < 2^11``, not for an
                                         invalid inverse or disabled adaptation
 ``UPDATE_CYC`` before any update        0

@@ -490,9 +490,9 @@ a ``COMMIT`` or ``CONTROL`` write, while the request is crossing and before
 the core has taken the payload. The second write is set up at the falling
 edge after the first completes, so it is decoded two ``pclk`` cycles after
 the first, one cycle after the request rises. By section 5 of the
-interface document, a write on the busy channel waits until the transfer
-in flight is acknowledged and then completes, and the core takes the set
-that was committed.
+interface document, a write on the busy channel waits until the handshake
+in flight has ended and then completes, and the core takes the set that
+was committed.
 
 Two sets are used, which differ in every field that the core can show. They
 are given in the following table.
