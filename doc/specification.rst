@@ -455,11 +455,12 @@ the next tick if it is written at least 64 ``clk_core`` cycles plus the
 crossing time of section 9.3 before that tick.
 
 Reseed sets a pending reseed, which step 2 of the slot consumes. Clear sets
-``DROPS``, ``SKIPS``, ``SWAPS``, ``LATE_SWAPS``, ``UPDATE_CYCLES`` and the
-sticky flags to zero. The enable and ``AUTO_RESEED`` hold their written
-values. With adaptation disabled, ticks still count and commits, commands and
-reseeds take effect, but no update, weight job or covariance accumulation
-happens.
+``DROPS``, ``SKIPS``, ``SWAPS``, ``LATE_SWAPS``, ``UPDATE_CYC`` and the
+sticky flags to zero. A clear acts at the beat of its tick, so a beat
+dropped after that beat is counted after the clear. The enable and
+``AUTO_RESEED`` hold their written values. With adaptation disabled, ticks
+still count and commits, commands and reseeds take effect, but no update,
+weight job or covariance accumulation happens.
 
 8.2 Configuration values
 ------------------------
