@@ -451,8 +451,9 @@ which the last one took effect.
 
 A commit or command that reaches ``clk_core`` in the cycles just before a tick
 may take effect at that tick or the next one. It is certain to take effect at
-the next tick if it is written at least 64 ``clk_core`` cycles plus the
-crossing time of section 9.3 before that tick.
+the next tick if the ``pclk`` edge at which its write completes comes at
+least 67 ``clk_core`` cycles before that tick (64 plus the 3 of the payload
+crossing, section 9.3).
 
 Reseed sets a pending reseed, which step 2 of the slot consumes. Clear sets
 ``DROPS``, ``SKIPS``, ``SWAPS``, ``LATE_SWAPS``, ``UPDATE_CYC`` and the
