@@ -76,7 +76,10 @@ values follow section 7 of the specification. Before the first weight swap
 after a core reset, both beams are 0.
 
 A beat presented during core reset, or in the cycles before the synchronized
-reset releases, is not accepted and is not counted.
+reset releases, is not accepted and is not counted. The synchronized core
+reset releases at the second rising ``clk_core`` edge after ``rst_core_n``
+rises, and the first beat that can be accepted is the one sampled at the
+third.
 
 4. Registers
 ============
