@@ -150,7 +150,10 @@ The slot of a tick runs these steps in this order.
 
 A swap that was already pending is replaced by the new one, so the weights of
 the newest job swap in at the first edge at or after its tick's sample index
-plus 16. Ticks are numbered from 0 after reset (``TICKS``).
+plus 16. Symbol edges must be at least D + 15 accepted samples apart for each
+to swap in the job of the edge before it. Closer edges are accepted, but can
+keep the swap pending indefinitely. Ticks are numbered from 0 after reset
+(``TICKS``).
 
 Step 4 comes after step 2, so a reseed in the slot of the tick that closes a
 window uses the trace of the window closed before it.
