@@ -867,10 +867,11 @@ tick.
 11.3 Weight job
 ---------------
 
-A weight job starts in the cycle after its tick when the slot has no reseed
-or update, and otherwise in the cycle in which the reseed or update asserts
-``done``. That cycle is cycle 0 of the job. Its phases are given in the
-following table in the same form.
+A weight job starts in the cycle in which the reseed or update of its slot
+asserts ``done``, a skipped update included. That cycle is cycle 0 of the
+job. A slot with a job always reseeds, updates or skips, because the job
+needs adaptation enabled and a valid inverse (section 3.3). The phases of
+the job are given in the following table in the same form.
 
 =====  ===========================================  ==========  ======  ========================================
 Phase  Work                                         Cycles      Length  Constants
@@ -905,7 +906,6 @@ Update and weight job   last inverse write 107, update ``done`` and job start 10
 Update alone            last inverse write 107, ``done`` 108
 Skip and weight job     skip 47, job ``done`` 161
 Reseed and weight job   reseed ``done`` 33, job ``done`` 147
-Weight job alone        job ``done`` 115
 ======================  ==============================================================
 
 At D = 16 and one beat every 16 cycles, ticks are 256 cycles apart, so the
