@@ -908,6 +908,10 @@ Skip and weight job     skip 47, job ``done`` 161
 Reseed and weight job   reseed ``done`` 33, job ``done`` 147
 ======================  ==============================================================
 
+The counters, flags, trace and ``INV_VALID`` that a slot changes take their
+new values between its tick and the end of the slot in the table above, in
+no stated order. A mirror read in between can show either value.
+
 At D = 16 and one beat every 16 cycles, ticks are 256 cycles apart, so the
 longest slot ends 34 cycles before the next tick. Its weights swap in at
 an edge 16 samples or more after the tick, which is 256 cycles or more
