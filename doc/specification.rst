@@ -613,7 +613,9 @@ A status word in flight can land only before R, so no word sampled before
 the reset is shown from R on.
 
 Under ``presetn`` alone, a write whose setup phase ends at P or later is held
-through the reset. The synchronized reset releases at the second rising
+through the reset. So is a write that waits for its busy channel when P
+comes. It is decoded again after the release, with the register state after
+the reset. The synchronized reset releases at the second rising
 ``pclk`` edge after the pin rises, and the register file then settles for 6
 cycles and decodes a held access at the seventh edge after the release. An
 access set up at the pin's release therefore completes after 8 wait states.
@@ -666,10 +668,14 @@ command        ``rst_core_n``    as for a commit
 commit         ``presetn``       o = -2 or earlier, held, and the reset
                                  values are committed. o = -1, completes,
                                  dropped. o = 0 or later, completes, taken
-                                 whole
+                                 whole. A write that waits for its busy
+                                 channel at P, held, and the reset values
+                                 are committed
 command        ``presetn``       o = -2 or earlier, held, and taken with the
                                  data on the bus. o = -1, completes,
-                                 dropped. o = 0 or later, completes, taken
+                                 dropped. o = 0 or later, completes, taken.
+                                 A write that waits for its busy channel at
+                                 P, held, and taken with the data on the bus
 commit         both              o = -2 or earlier, held, completes, and the
                                  reset values are committed. o = -1 or
                                  later, completes at once. Nothing acts
