@@ -289,6 +289,31 @@ views-diff: $(HANDOFF_DIR)/MANIFEST
 	  > $(VIEWS_DIFF)
 	@grep -E '^libourne_bf' $(VIEWS_DIFF)
 
+# Clock taps and the scan_en tree of the hand-off views, as the integration
+# notes give them. The views are read as they stand, so a missing view fails
+# here rather than starting the hand-off or a layout stage. Figures of an
+# earlier run are removed first, so that a failed session leaves its figures
+# missing from the report.
+FIGURES_VIEWS   ?= $(HANDOFF_DIR)
+FIGURES_DIR     ?= build/integration
+FIGURES_THREADS ?= 4
+FIGURES_ENV      = READIN_VIEWS=$(FIGURES_VIEWS) READIN_LEF=$(FIGURES_VIEWS)/libourne_bf.lef FIGURES_DIR=$(FIGURES_DIR)
+
+define figures_session
+	@$(FIGURES_ENV) $(2) $(PNR) flow/$(1).tcl > $(FIGURES_DIR)/$(3).log 2>&1 \
+	  || echo "FAILED: flow/$(1).tcl $(2), see $(FIGURES_DIR)/$(3).log: $$(grep -m1 -E '^(FAILED|\[ERROR)' $(FIGURES_DIR)/$(3).log)"
+endef
+
+integration-figures: PNR_THREADS = $(FIGURES_THREADS)
+integration-figures:
+	@mkdir -p $(FIGURES_DIR)
+	@rm -f $(addprefix $(FIGURES_DIR)/,block_func.txt block_shift.txt views.txt integration_figures.txt)
+	$(call figures_session,integration_block,FIGURES_MODE=func,block_func)
+	$(call figures_session,integration_block,FIGURES_MODE=shift,block_shift)
+	$(call figures_session,integration_views,,views)
+	python3 flow/integration_figures.py --views $(FIGURES_VIEWS) --figures $(FIGURES_DIR) \
+	  --out $(FIGURES_DIR)/integration_figures.txt
+
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
@@ -700,7 +725,7 @@ regression:
 	$(call run_lanes,REGRESSION,$(REGRESSION_DIR),$(REGRESSION_PARTS),regression-lane-1 \
 	  regression-lane-2 regression-lane-3)
 
-.PHONY: floorplan spares gplace place cts route finish eco gds handoff handoff-1g25 handoff-grades view-check check-floorplan check-floorplan-final \
+.PHONY: floorplan spares gplace place cts route finish eco gds handoff handoff-1g25 handoff-grades view-check integration-figures check-floorplan check-floorplan-final \
         check-floorplan-broken check-floorplan-broken-final \
         views-diff path-slack check-clocks check-vt check-slices early-place ir-estimate picture clock-gates picture-gates spares-report spares-check picture-spares power-elaborate power-enables \
         power-timing power-grades power-baseline power-release layout-identity signoff excerpts release-compare \
