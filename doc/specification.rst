@@ -246,8 +246,8 @@ which the division by ``lambda`` becomes a multiplication of ``s``.
    The added LSB is a diagonal leakage against the rounding of 18-bit
    mantissas under a strong interferer. It does not keep the stored inverse
    positive definite against every input: after a reseed at ``LOAD_MIN`` of
-   0x10000 and ``m = 4``, a chosen run of 18 snapshots drives ``d`` to
-   -13,622 (testbench run ``silent``), and step 5 then skips the update.
+   0x10000 and ``m = 4``, a chosen run of 17 snapshots drives ``d`` to
+   -33,662 (testbench run ``silent``), and step 5 then skips the update.
 9. ``M = N``, ``s = s1``, and ``p`` is the headroom of ``N``: with ``h`` the
    largest of ``v`` for ``v >= 0`` and ``-v - 1`` for ``v < 0`` over every part
    of ``N``, ``p = 16 - floor(log2 h)`` for ``h >= 1``, clamped to 0 or more,
