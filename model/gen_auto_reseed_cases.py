@@ -80,7 +80,7 @@ class AutoCase(Case):
         assert self.core.ticks == ticks + 1
 
     def skip_pass(self, first=ZERO, gap=None):
-        """A tick that takes a pending reseed, then the 18 snapshots, the last
+        """A tick that takes a pending reseed, then the skip snapshots, the last
         of which is skipped."""
         updates, skips = self.core.updates, self.core.skips
         assert self.core.reseed_pending or self.core.pending_command
@@ -171,11 +171,11 @@ of that window.
     case.control(ENABLE | RESEED | AUTO_RESEED)
     case.skip_pass()
     trace = case.core.trace
-    assert case.core.windows == 1 and trace >> 8 > load
+    assert case.core.windows == 1 and model.rne(trace, 8) > load
     case.counts()
     case.read_all([ADDR_WINDOWS, ADDR_TRACE_LO, ADDR_TRACE_HI])
     case.tick(case.other())
-    assert reseeded(case, trace >> 8)
+    assert reseeded(case, model.rne(trace, 8))
     for _ in range(8):
         case.tick(case.other())
     case.read_all(MIRRORS + (ADDR_CONTROL, ADDR_IRQ_MASK))
@@ -244,7 +244,7 @@ skip, so that the skip is counted and still reseeds.
     case.commit(load_shift=2, load_min=0x20000)
     case.tick(ZERO)
     trace = case.core.trace
-    assert trace >> 2 > 0x20000 and reseeded(case, trace >> 2)
+    assert model.rne(trace, 2) > 0x20000 and reseeded(case, model.rne(trace, 2))
     case.counts()
     case.read_all([ADDR_TRACE_LO, ADDR_TRACE_HI])
     for _ in range(4):
@@ -296,12 +296,13 @@ skip, so that the skip is counted and still reseeds.
 def case_auto_loop():
     case = AutoCase("auto_loop", """
 The skip snapshots with AUTO_RESEED set and LOAD_SHIFT 31, in two passes of
-19 ticks: a tick of zero that takes the reseed, commanded in the first pass
-and automatic in the second, then the 18 snapshots, the last of which is
+18 ticks: a tick of zero that takes the reseed, commanded in the first pass
+and automatic in the second, then the 17 snapshots, the last of which is
 skipped. The other samples are zero and no beat is an edge, so the weights
 never become valid and the beams stay zero. The testbench also plays these
 beats on its own around resets and commands.
 """)
+    assert len(SNAPSHOTS) == 17
     case.commit(load_shift=31, load_min=SETTINGS["load"])
     case.control(ENABLE | RESEED | AUTO_RESEED)
     case.read(ADDR_CONTROL)

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import random
 import sys
 from pathlib import Path
@@ -19,7 +20,7 @@ from lbf_model import (
     ADDR_WIN_ADDR, ADDR_WIN_I, ADDR_WIN_Q, ADDR_WIN_SEQ, ADDR_WINDOWS, ANTENNAS,
 )
 from lbf_stimulus import (
-    DESIRED_ANGLE, Scene, quantize, steering, steering_words,
+    DESIRED_ANGLE, Scene, Users, plane_wave, quantize, steering, steering_words,
 )
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -841,6 +842,145 @@ clamped fields, COMMIT_TICK and COMMAND_TICK, CLEAR, ENABLE off and on.
     return case
 
 
+STRONG_SINE = -0.162
+WEAK_SINE = 0.276
+STRONG_TICKS = 442
+SYMBOL = 16
+
+# Beats of each symbol that carry a probe along STEER0 and STEER1
+PROBE_BEATS = (5, 6)
+
+
+def half_vector(vector):
+    return [model.rne(value, 1) for value in vector[0]], [model.rne(value, 1) for value in vector[1]]
+
+
+def case_strong_user():
+    case = Case("strong_user", """
+A user 26 dB above the noise at sin(theta) = -0.162 and a weak user at
+0.276, 6 dB below it, with complex Gaussian amplitudes of rms 0.2 and 0.005
+and complex noise of rms 0.01 on each antenna. Beam 1 is steered at the
+strong user and beam 0 at the weak one, both at full scale. D = 16, m = 6,
+N = 64 and an edge on every tick sample. Beats 16k + 5 and 16k + 6 carry
+half the steering vector of beam 0 and of beam 1, rounded half to even,
+which that beam must pass at a gain of 1 (output 16384) once the weights
+are valid.
+""")
+    scene = Users(1001, [(STRONG_SINE, 0.2), (WEAK_SINE, 0.005)], noise=0.01)
+    weak = plane_wave(WEAK_SINE)
+    strong = plane_wave(STRONG_SINE)
+    probes = {PROBE_BEATS[0]: half_vector(weak), PROBE_BEATS[1]: half_vector(strong)}
+
+    case.commit(config=config_word(SYMBOL - 1, 6, 63), load_shift=8, load_min=0x10000,
+                steer0=weak, steer1=strong)
+    case.command(enable=1, reseed=1)
+
+    # The scene is drawn on probe beats too, so that a probe replaces a sample
+    # and shifts nothing
+    case.probes = []
+    for index in range(STRONG_TICKS * SYMBOL):
+        position = index % SYMBOL
+        sample = scene.sample()
+        case.beat(probes.get(position, sample), edge=position == SYMBOL - 1)
+        if position in PROBE_BEATS and case.core.weights_valid:
+            beam_index = PROBE_BEATS.index(position)
+            case.probes.append((index, beam_index, case.core.weight_memory[case.core.active_half][beam_index]))
+    assert case.core.ticks == STRONG_TICKS
+
+    case.read_all(MIRRORS)
+    return case
+
+
+def on_ticks(case):
+    """Edges on every tick sample, so that every slot runs a weight job."""
+    def edges():
+        return case.core.decimation_count == case.core.active.decimation - 1
+    return edges
+
+
+# Every antenna at I = 16384 and antenna 0 also at Q = 157 give a trace of
+# 7 * 32768 + 32771 = 262147, whose half is a tie that rounds up
+TRACE_SAMPLE = ([16384] * ANTENNAS, [157] + [0] * (ANTENNAS - 1))
+TRACE = 262147
+QUIET = 1024
+
+
+def scalar_sensitive(case, other_scalar, candidates):
+    """The first candidate snapshot whose update leaves another M when s is
+    other_scalar."""
+    inverse = case.core.inverse
+    for sample in candidates:
+        results = []
+        for scalar in (inverse.scalar, other_scalar):
+            trial = copy.deepcopy(inverse)
+            trial.scalar = scalar
+            assert trial.update(*sample, case.core.active.forget)
+            results.append((trial.real, trial.imag))
+        if results[0] != results[1]:
+            return sample
+    raise ValueError("no candidate depends on one LSB of s")
+
+
+def case_rounding():
+    case = Case("rounding", """
+Three segments, each with beams that depend on the rounding half to even of
+one narrowing, at D = 16, m = 4, N = 1 and an edge on every tick sample.
+First, random steering vectors and random full-scale samples with LOAD_SHIFT
+1 and LOAD_MIN 0, and three reseeds, so that the reciprocal normalizes d and
+q above 2^17. Second, a reseed at LOAD_MIN 100009 and LOAD_SHIFT 31, whose
+first update has s' = 100009 and s1 = 93758. Third, a window whose trace is
+262147 and a reseed at LOAD_SHIFT 1, so that s = 131074. The first update
+after each of the last two reseeds takes a small snapshot chosen so that one
+LSB of s changes the inverse, and later snapshots are small too. The other
+samples are at full scale.
+""")
+    loud = random_source(1101)
+    quiet = random_source(1102, -QUIET, QUIET)
+    edges = on_ticks(case)
+
+    def quiet_ticks():
+        return quiet() if edges() else loud()
+
+    def to_tick():
+        case.stream(loud, case.core.active.decimation - case.offset_from_tick(), edges)
+
+    # Reciprocal normalisation
+    case.commit(config=config_word(15, 4, 0), load_shift=1, load_min=0, steer0=loud(), steer1=loud())
+    for _ in range(3):
+        case.command(enable=1, reseed=1)
+        case.run_ticks(loud, 6, edges)
+    case.read_all([ADDR_UPDATES, ADDR_SKIPS, ADDR_STATUS])
+
+    # Forgetting term
+    case.commit(load_shift=31, load_min=100009)
+    case.command(enable=1, reseed=1)
+    case.run_ticks(loud, 1, edges)
+    assert case.core.inverse.scalar == 100009 and case.core.inverse.shift == 0
+    to_tick()
+
+    # A scalar of 100010 gives the s1 = 93759 that rounding down would give
+    case.beat(scalar_sensitive(case, 100010, (quiet() for _ in range(1000))), edges())
+    assert case.core.inverse.scalar == 93758
+    case.run_ticks(quiet_ticks, 4, edges)
+
+    # Reseed load
+    case.commit(load_shift=1, load_min=0)
+    to_tick()
+    case.beat(TRACE_SAMPLE, edges())
+    assert case.core.trace == TRACE
+    case.read_all([ADDR_TRACE_LO, ADDR_TRACE_HI])
+    case.command(enable=1, reseed=1)
+    case.run_ticks(loud, 1, edges)
+    assert case.core.inverse.scalar == (TRACE + 1) // 2
+    to_tick()
+
+    # Rounding down would give a load of TRACE // 2
+    case.beat(scalar_sensitive(case, TRACE // 2, (quiet() for _ in range(1000))), edges())
+    case.run_ticks(quiet_ticks, 4, edges)
+    case.read_all(MIRRORS)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "swap_edges": case_swap_edges,
@@ -850,6 +990,8 @@ CASES = {
     "silent": case_silent,
     "saturation": case_saturation,
     "commits": case_commits,
+    "strong_user": case_strong_user,
+    "rounding": case_rounding,
 }
 
 

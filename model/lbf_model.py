@@ -3,6 +3,7 @@
 # ============================================================================
 
 from operator import mul
+from typing import NamedTuple
 
 ANTENNAS = 8
 BEAMS = 2
@@ -10,6 +11,7 @@ ELEMENTS = ANTENNAS * ANTENNAS
 
 MANTISSA_WIDTH = 18
 WEIGHT_WIDTH = 18
+WEIGHT_LIMIT = 1 << (WEIGHT_WIDTH - 1)
 BEAM_WIDTH = 16
 SCALAR_MAX = (1 << 36) - 1
 SCALAR_FLOOR = 1 << 16
@@ -28,8 +30,8 @@ UPPER = tuple((row, column) for row in range(ANTENNAS) for column in range(row, 
 # ----------------------------------------------------------------------------
 
 def rne(value, shift):
-    if shift == 0:
-        return value
+    if shift <= 0:
+        return value << -shift
     return (value + (1 << (shift - 1)) - 1 + ((value >> shift) & 1)) >> shift
 
 
@@ -50,16 +52,32 @@ def seed_entry(index):
 SEED = tuple(seed_entry(index) for index in range(64))
 
 
-def recip(value):
+def normalise(value):
+    """Mantissa in [2^17, 2^18) and exponent of the reciprocal's divisor."""
     exponent = value.bit_length() - 1
-    if exponent >= 17:
-        mantissa = value >> (exponent - 17)
-    else:
-        mantissa = value << (17 - exponent)
+    if exponent < 17:
+        return value << (17 - exponent), exponent
+    mantissa = rne(value, exponent - 17)
+    # Rounding up from 2^18 - 1/2 carries into the exponent
+    if mantissa == 1 << 18:
+        return 1 << 17, exponent + 1
+    return mantissa, exponent
+
+
+def recip(value):
+    mantissa, exponent = normalise(value)
     estimate = SEED[(mantissa >> 11) & 63]
     for _ in range(2):
         estimate = rne(estimate * rne((1 << 36) - mantissa * estimate, 18), 17)
     return estimate, exponent
+
+
+def forgetting(scalar, forget):
+    return max(rne(scalar * ((1 << forget) - 1), forget), SCALAR_FLOOR)
+
+
+def reseed_load(trace, load_shift, load_min):
+    return max(load_min, rne(trace, load_shift))
 
 
 def headroom(real, imag):
@@ -79,6 +97,17 @@ def to_signed(value, width):
 # ----------------------------------------------------------------------------
 # Inverse tracking and weight job
 # ----------------------------------------------------------------------------
+
+class BeamWeights(NamedTuple):
+    """Weight mantissas in Q2.16, scaled by 2^exponent."""
+    real: list
+    imag: list
+    exponent: int
+    q: int
+
+
+ZERO_WEIGHTS = BeamWeights([0] * ANTENNAS, [0] * ANTENNAS, 0, 0)
+
 
 class Inverse:
 
@@ -120,8 +149,7 @@ class Inverse:
 
     def update(self, x_real, x_imag, forget):
         """Return True for a completed update and False for a skip."""
-        shifted = min(self.scalar << self.shift, SCALAR_MAX)
-        scalar = max(shifted - (shifted >> forget), SCALAR_FLOOR)
+        scalar = forgetting(min(self.scalar << self.shift, SCALAR_MAX), forget)
 
         matrix_real, matrix_imag, k_real, k_imag = self.matrix_vector(x_real, x_imag)
         alpha = rne(sum(map(mul, x_real, k_real)) + sum(map(mul, x_imag, k_imag)), 15)
@@ -174,23 +202,34 @@ class Inverse:
         self.shift = headroom(new_real, new_imag)
         return True
 
-    def weights(self, steer_real, steer_imag):
-        """Return the weights of one beam and whether q was positive."""
+    def beam_weights(self, steer_real, steer_imag):
         _, _, u_real, u_imag = self.matrix_vector(steer_real, steer_imag)
         q = rne(sum(map(mul, steer_real, u_real)) + sum(map(mul, steer_imag, u_imag)), 15)
         if q <= 0:
-            return [0] * ANTENNAS, [0] * ANTENNAS, False
+            return BeamWeights([0] * ANTENNAS, [0] * ANTENNAS, 0, q)
+
         reciprocal, exponent = recip(q)
-        shift = exponent + 2
-        w_real = [sat(rne(value * reciprocal, shift), WEIGHT_WIDTH) for value in u_real]
-        w_imag = [sat(rne(value * reciprocal, shift), WEIGHT_WIDTH) for value in u_imag]
-        return w_real, w_imag, True
+        largest = max(max(map(abs, u_real)), max(map(abs, u_imag)))
+        weight_exponent = max(0, largest.bit_length() - exponent)
+        shift = exponent + 2 + weight_exponent
+        w_real = [rne(value * reciprocal, shift) for value in u_real]
+        w_imag = [rne(value * reciprocal, shift) for value in u_imag]
+        assert all(-WEIGHT_LIMIT <= value < WEIGHT_LIMIT for value in w_real + w_imag), \
+            f"weight part beyond 18 bits at q = {q}, E = {weight_exponent}"
+        return BeamWeights(w_real, w_imag, weight_exponent, q)
+
+    def weights(self, steer_real, steer_imag):
+        """Mantissas of one beam and whether q was positive."""
+        weights = self.beam_weights(steer_real, steer_imag)
+        return weights.real, weights.imag, weights.q > 0
 
 
-def beam(w_real, w_imag, x_real, x_imag):
+def beam(weights, x_real, x_imag):
+    w_real, w_imag = weights.real, weights.imag
     out_real = sum(map(mul, w_real, x_real)) + sum(map(mul, w_imag, x_imag))
     out_imag = sum(map(mul, w_real, x_imag)) - sum(map(mul, w_imag, x_real))
-    return sat(rne(out_real, 16), BEAM_WIDTH), sat(rne(out_imag, 16), BEAM_WIDTH)
+    shift = 16 - weights.exponent
+    return sat(rne(out_real, shift), BEAM_WIDTH), sat(rne(out_imag, shift), BEAM_WIDTH)
 
 
 def covariance(x_real, x_imag):
@@ -294,7 +333,8 @@ class Core:
         # Inverse and weights
         self.inverse = Inverse()
         self.reseed_pending = False
-        self.weight_memory = [[([0] * ANTENNAS, [0] * ANTENNAS) for _ in range(BEAMS)] for _ in range(2)]
+        self.weight_memory = [[ZERO_WEIGHTS] * BEAMS for _ in range(2)]
+        self.jobs = []
         self.active_half = 0
         self.weights_valid = False
 
@@ -343,8 +383,7 @@ class Core:
             self.edge_pending = True
 
         if self.weights_valid:
-            outputs = [beam(*self.weight_memory[self.active_half][index], x_real, x_imag)
-                       for index in range(BEAMS)]
+            outputs = [beam(weights, x_real, x_imag) for weights in self.weight_memory[self.active_half]]
         else:
             outputs = [(0, 0)] * BEAMS
 
@@ -377,8 +416,7 @@ class Core:
 
         # Step 2: reseed or update
         if self.reseed_pending:
-            load = max(self.active.load_min, self.trace >> self.active.load_shift)
-            self.inverse.reseed(load)
+            self.inverse.reseed(reseed_load(self.trace, self.active.load_shift, self.active.load_min))
             self.reseed_pending = False
         elif self.enable and self.inverse.valid:
             if self.inverse.update(x_real, x_imag, self.active.forget):
@@ -393,7 +431,7 @@ class Core:
 
         # Step 3: weight job
         if self.enable and self.inverse.valid and self.edge_pending:
-            self.weight_job()
+            self.weight_job(index)
             self.edge_pending = False
             self.swap_pending = True
             self.countdown = SWAP_COUNTDOWN
@@ -410,14 +448,16 @@ class Core:
         self.updates_since_clear = 0
         self.sticky = 0
 
-    def weight_job(self):
+    def weight_job(self, tick_index):
         idle = self.active_half ^ 1
+        job = []
         for index in range(BEAMS):
-            steer_real, steer_imag = self.active.steering(index)
-            w_real, w_imag, positive = self.inverse.weights(steer_real, steer_imag)
-            if not positive:
+            weights = self.inverse.beam_weights(*self.active.steering(index))
+            if weights.q <= 0:
                 self.sticky |= 1 << (FLAG_BEAM0_QNONPOS + index)
-            self.weight_memory[idle][index] = (w_real, w_imag)
+            job.append(weights)
+        self.weight_memory[idle] = job
+        self.jobs.append((tick_index, job))
 
     def accumulate(self, x_real, x_imag):
         product_real, product_imag = covariance(x_real, x_imag)

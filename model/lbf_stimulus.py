@@ -30,6 +30,13 @@ def steering(angle, amplitude=1.0):
             [quantize(amplitude * value.imag) for value in response])
 
 
+def plane_wave(sine):
+    """Full-scale steering vector for sin(theta) = sine."""
+    phases = [math.pi * sine * antenna for antenna in range(ANTENNAS)]
+    return ([math.floor(32767 * math.cos(phase) + 0.5) for phase in phases],
+            [math.floor(32767 * math.sin(phase) + 0.5) for phase in phases])
+
+
 def steering_words(vector):
     real, imag = vector
     return [(i & 0xFFFF) << 16 | (r & 0xFFFF) for r, i in zip(real, imag)]
@@ -71,6 +78,33 @@ class Scene:
                   + self.interferer[antenna] * interferer
                   + self.noise * self.gaussian()
                   for antenna in range(ANTENNAS)]
+        return [quantize(value.real) for value in values], [quantize(value.imag) for value in values]
+
+
+class Users:
+    """Plane waves with complex Gaussian amplitudes in white noise, Q1.15.
+
+    Each user is a (sine, rms) pair. The rms values are of the complex
+    amplitude and of the complex noise on each antenna.
+    """
+
+    def __init__(self, seed, users, noise):
+        self.random = random.Random(seed)
+        self.users = [([cmath.exp(1j * math.pi * sine * antenna) for antenna in range(ANTENNAS)], rms)
+                      for sine, rms in users]
+        self.noise = noise
+
+    def gaussian(self, rms):
+        radius = rms * math.sqrt(-math.log(1.0 - self.random.random()))
+        angle = 2.0 * math.pi * self.random.random()
+        return complex(radius * math.cos(angle), radius * math.sin(angle))
+
+    def sample(self):
+        values = [0j] * ANTENNAS
+        for response, rms in self.users:
+            amplitude = self.gaussian(rms)
+            values = [value + amplitude * term for value, term in zip(values, response)]
+        values = [value + self.gaussian(self.noise) for value in values]
         return [quantize(value.real) for value in values], [quantize(value.imag) for value in values]
 
 

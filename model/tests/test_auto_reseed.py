@@ -7,7 +7,7 @@ import pytest
 from gen_cases import SKIP_SNAPSHOTS, config_word
 from lbf_model import (
     ADDR_COMMIT, ADDR_CONFIG, ADDR_CONTROL, ADDR_LOAD, ADDR_LOAD_MIN, ADDR_STATUS, DIAGONAL,
-    FLAG_UPDATE_SKIPPED, READ_ONLY, READ_WRITE, RESEED_DIAG, Block,
+    FLAG_UPDATE_SKIPPED, READ_ONLY, READ_WRITE, RESEED_DIAG, Block, rne,
 )
 
 ENABLE = 0x1
@@ -253,8 +253,9 @@ def test_commit_sets_load():
 
 @pytest.mark.parametrize("load_shift", [0, 8])
 def test_window_closed_in_skip_slot_sets_load(load_shift):
-    block, load = reach_skip(ENABLE | AUTO_RESEED, window_m1=18, load_shift=load_shift)
+    _, snapshots = skip_snapshots()
+    block, load = reach_skip(ENABLE | AUTO_RESEED, window_m1=len(snapshots), load_shift=load_shift)
     core = block.core
     assert core.windows == 1 and core.trace > load
     tick(block)
-    assert is_reseeded(core.inverse, max(load, core.trace >> load_shift))
+    assert is_reseeded(core.inverse, max(load, rne(core.trace, load_shift)))
