@@ -41,8 +41,8 @@ export PNR_THREADS
 FLOW_COMMON      = flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/tree_timing.tcl
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/1_floorplan.tcl flow/macro_straps.tcl flow/scan_swap.tcl $(SYNTH_NETLIST) $(SDC_FUNC)
 SPARES_INPUTS    = $(FLOW_COMMON) flow/1_spares.tcl $(FLOW_BUILD)/1_floorplan.odb
-GPLACE_INPUTS    = $(FLOW_COMMON) flow/2_gplace.tcl flow/scan_stitch.tcl $(FLOW_BUILD)/1_spares.odb
-PLACE_INPUTS     = $(FLOW_COMMON) flow/3_place.tcl flow/slice.tcl flow/slice_check.tcl $(FLOW_BUILD)/2_gplace.odb
+GPLACE_INPUTS    = $(FLOW_COMMON) flow/2_gplace.tcl flow/scan_stitch.tcl flow/kept_nets.tcl flow/kept_nets.txt $(FLOW_BUILD)/1_spares.odb
+PLACE_INPUTS     = $(FLOW_COMMON) flow/3_place.tcl flow/kept_nets.tcl flow/kept_nets.txt flow/slice.tcl flow/slice_check.tcl $(FLOW_BUILD)/2_gplace.odb
 CTS_INPUTS       = $(FLOW_COMMON) flow/timing.tcl flow/4_cts.tcl flow/leaf_gates.tcl $(SDC_FUNC) $(FLOW_BUILD)/3_place.odb
 ROUTE_INPUTS     = $(FLOW_COMMON) flow/timing.tcl flow/5_route.tcl $(SDC_FUNC) $(FLOW_BUILD)/4_cts.odb
 FINISH_INPUTS    = $(FLOW_COMMON) flow/timing.tcl flow/6_finish.tcl $(SDC_FUNC) $(FLOW_BUILD)/5_route.odb

@@ -5,6 +5,8 @@
 source flow/settings.tcl
 set stage_input $build_dir/1_spares.odb
 source flow/load.tcl
+source flow/kept_nets.tcl
+hold_kept_nets 1
 
 # ----------------------------------------------------------------------------
 # First placement, for the chain order

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 set stage_input $build_dir/2_gplace.odb
 source flow/load.tcl
+source flow/kept_nets.tcl
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -36,6 +37,8 @@ check_placement
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
+
+hold_kept_nets 0
 
 write_db      $build_dir/3_place.odb
 write_def     $build_dir/3_place.def
