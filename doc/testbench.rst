@@ -141,7 +141,7 @@ Plusargs                            Case         Content
                                                  ends the reciprocal's second Newton step near
                                                  a tie (section 4.5), then the ``irq`` mask
                                                  probe
-``+test=silent``                    silent       from reset, 18 snapshots whose last update is
+``+test=silent``                    silent       from reset, 17 snapshots whose last update is
                                                  skipped (section 4.2), then after a reseed 400
                                                  updates of zero samples and the return of a
                                                  signal
@@ -2556,7 +2556,7 @@ each op group.
 =============  =====  ===  =======  ===========  ===============================================
 Case           Beats  Ops  Outputs  Cycles       Contents
 =============  =====  ===  =======  ===========  ===============================================
-auto_skip      1152   79   1152     23,232       the skip snapshots with ``AUTO_RESEED`` set, the
+auto_skip      1104   79   1104     22,464       the skip snapshots with ``AUTO_RESEED`` set, the
                                                  two-source scene between the ticks and an edge
                                                  after every second tick. Skip before any window
                                                  has closed, the snapshot that skipped played
@@ -2565,7 +2565,7 @@ auto_skip      1152   79   1152     23,232       the skip snapshots with ``AUTO_
                                                  ``UPDATE_SKIPPED`` set and ``IRQ_MASK`` bit 0 at
                                                  1, and a third skip in whose slot the first
                                                  window closes, at ``LOAD_SHIFT`` 8
-auto_requests  2704   158  2704     85,848       the skip snapshots at ``LOAD_SHIFT`` 31, so that
+auto_requests  2576   158  2576     83,800       the skip snapshots at ``LOAD_SHIFT`` 31, so that
                                                  every reseed loads ``LOAD_MIN`` and the next pass
                                                  skips again, with a request in each consuming
                                                  slot: ``RESEED``, ``CLEAR``, a pause of 30,000
@@ -2575,7 +2575,7 @@ auto_requests  2704   158  2704     85,848       the skip snapshots at ``LOAD_SH
                                                  after the skip's tick by the second of two
                                                  commands. Last, a ``CLEAR`` in the skip's own
                                                  slot, which acts before the skip
-auto_loop      608    32   608      11,528       two passes of the skip snapshots at
+auto_loop      576    32   576      11,016       two passes of the skip snapshots at
                                                  ``LOAD_SHIFT`` 31, zero samples between the
                                                  ticks and no edge, the second pass started by
                                                  the automatic reseed
@@ -2583,10 +2583,10 @@ auto_loop      608    32   608      11,528       two passes of the skip snapshot
 
 Each case is played from both resets together, so that the block starts as
 the model's does. A pass of ``auto_loop`` is a tick of zero, which takes a
-pending reseed, and the 18 snapshots, of which the last is skipped. It makes
-17 updates and one skip. The testbench also plays these beats on its own
+pending reseed, and the 17 snapshots, of which the last is skipped. It makes
+16 updates and one skip. The testbench also plays these beats on its own
 around resets and commands, with the expected counts taken from the rules of
-section 5.5 of the specification: 17 updates and a skip for each pass, no
+section 5.5 of the specification: 16 updates and a skip for each pass, no
 update in a slot that reseeds, and a reseed only where the setting was active
 at the skip. The weights never become valid there, so the beams are zero. In
 ``auto_skip`` the weight job of the first skip's own slot and that of the
