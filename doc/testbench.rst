@@ -33,13 +33,19 @@ File                               Contents
                                    included in ``lbf_tb``
 ``tb/lbf_tb_status_resets.svh``    first-status-word sweep (section 2.4),
                                    included in ``lbf_tb``
+``tb/lbf_tb_probes.svh``           gain check on the probe beats (section 10.1),
+                                   included in ``lbf_tb``
+``tb/lbf_tb_recip_unit.svh``       reciprocal unit check (section 10.2),
+                                   included in ``lbf_tb``
 ``tb/cells/icg_model.sv``          model of the kit's clock-gate cell, for
                                    simulator runs outside sign-off only
 =================================  ===============================================
 
-The testbench imports ``lbf_pkg`` for the ``LANES`` figure and nothing else
-from the RTL. It reads the cases with ``$readmemh``, writes no file and uses
-no DPI. It needs a time precision of 1 ps (timescale 1ns/1ps).
+The testbench imports ``lbf_pkg`` for the ``LANES`` figure. Besides the
+block it instantiates one module of the design, the reciprocal ``lbf_recip``,
+which it drives at the unit's own ports (section 10.2), and it uses nothing
+else from the RTL. It reads the cases with ``$readmemh``, writes no file and
+uses no DPI. It needs a time precision of 1 ps (timescale 1ns/1ps).
 
 1.1 Clocks and timing
 ---------------------
@@ -106,7 +112,12 @@ It keeps the last four closed windows word by word. A commit or command
 written while the stream is stopped takes effect at the next tick in the
 model. At the end of every case the mirrors are read and compared with the
 model, which checks the case files and the testbench against each other as
-well as the design. Beams, the inverse, swaps and updates are not modelled.
+well as the design. The model also follows the symbol edges, weight jobs and
+swaps of sections 3.2 and 3.3 of the specification, so that the probe check
+of section 10.1 knows from which sample on the weights are valid. A weight
+job is taken to run at every tick with adaptation enabled and an edge
+pending once a commanded reseed has made the inverse valid. Beam values, the
+inverse and updates are not modelled.
 
 1.4 Cases
 ---------
@@ -151,6 +162,10 @@ Plusargs                            Case         Content
                                                  ``irq`` mask probe, the commit probe, the
                                                  handshake sweep (section 2.7), the register
                                                  sweep again
+``+test=strong_user``               strong_user  the case, with the gain of both beams checked on
+                                                 the probe beats (section 10.1)
+``+test=rounding``                  rounding     the reciprocal unit (section 10.2), then the
+                                                 case
 ``+test=reset_core``                workload     ``rst_core_n`` alone (section 2.3)
 ``+test=reset_apb``                 workload     ``presetn`` alone (section 2.4)
 ``+test=reset_both``                workload     both resets together (section 2.5)
@@ -3334,3 +3349,215 @@ The phase-locked case of 0.800 ns is left to ``make grade-sweeps`` and
 ``make grade-bench`` (sections 9.1 and 9.2), where the ``commits`` runs
 stay listed misses on the phase count alone. The gate-level runs of
 sign-off, like the sweeps, run without cell delays.
+
+10. Weight exponent and rounding checks
+=======================================
+
+Release 2.0 gives the weights of each beam an exponent of their own in place
+of saturation, and rounds half to even at the reciprocal's normalisation,
+the forgetting term and the reseed load (specification, sections 5 to 7).
+Two runs cover the change. ``strong_user`` plays its case bit for bit and
+checks the gain of both beams on probe beats (section 10.1). ``rounding``
+checks the reciprocal unit at its own ports (section 10.2) and then plays
+its case bit for bit. The case file description (Testbench case files,
+sections 6 and 7) gives both cases.
+
+10.1 Probe beats
+----------------
+
+In case ``strong_user`` beat 16k + 5 is a probe along ``STEER0`` and beat
+16k + 6 a probe along ``STEER1``. A probe along steering vector ``a`` is
+``x = round(a / 2)`` on each part, so beam b of the probe along ``a_b`` is
+``w^H a_b / 2``, which distortionless weights make 16384 (specification,
+section 6). The testbench takes the steering vectors from the last ``COMMIT``
+write and fails on a probe beat that differs from half its vector by more
+than 1/2 on any part. It judges the probes from the first weight swap on
+(section 1.3), which the case reaches at beat 31, and fails if no probe of a
+beam was judged.
+
+Each part of the beam must lie within a tolerance of its ideal value, 16384
+for I and 0 for Q. The tolerance is the sum of the bounds of the following
+table, in LSBs of the output. E is the beam's weight exponent, q the ``q``
+of its weight job, S the sum of ``|I(a_i)| + |Q(a_i)|`` over the antennas
+and n the number of odd parts of ``a``.
+
+===============================================  ===============  ===============
+Rounding                                         I part           Q part
+===============================================  ===============  ===============
+output, ``rne(., 16 - E)``                       1/2              1/2
+weight mantissas, ``rne(u_i y, e + 2 + E)``      2^(E-18) S       2^(E-18) S
+probe, 1/2 on each odd part of ``a``             2^(E-1) n        2^(E-1) n
+reciprocal, relative error below 1.1 x 10^-5     1/4              none
+``q``, ``rne(., 15)``                            8192 / q         none
+``u``, ``rne(M' a, 15)``                         none             S / (4 q)
+===============================================  ===============  ===============
+
+The bounds follow from the beam before its rounding, the sum of
+``conj(w_i) x_i 2^(E-16)`` over the antennas with the 18-bit mantissas
+``w_i``. With ``x = a / 2 + d`` and ``w_i = u_i y 2^-(e+2+E) + r_i`` the sum
+splits into three terms. The mantissa errors ``r_i``, at most 1/2 a part,
+meet ``a / 2``. The probe errors ``d``, 1/2 on the odd parts, meet mantissas
+of at most 2^16. The main term is ``y 2^-(18+e)`` times half the sum of
+``conj(u_i) a_i``. Its real part is ``2^15 q`` before the rounding of ``q``,
+and its imaginary part, at most ``S / 2``, comes from the rounding of ``u``
+alone, because ``M'`` is Hermitian. ``y q 2^-(18+e)`` differs from 1 by the
+error of the Newton steps, at most 6.9 x 10^-6 over all 2^17 mantissas, and
+by the rounding of the mantissa, at most 2^-18.
+
+The testbench takes E at its largest and q at its least over the case's
+weight jobs, for each beam, as the case file description gives them. With
+the steering vectors of the case the tolerances are those of the following
+table.
+
+====  ===  ======  ======  ===  ===============  ===============
+Beam  E    q       S       n    Tolerance, I     Tolerance, Q
+====  ===  ======  ======  ===  ===============  ===============
+0     0    184935  328949  7    5.5              5.7
+1     3    341     324931  7    62.7             276.6
+====  ===  ======  ======  ===  ===============  ===============
+
+For beam 1 the output, mantissa and probe terms alone give 38.4. The
+rounding of ``u`` adds up to 238.2 on the Q part, because the inverse gives
+the strong user's direction little weight and q is small, and the case
+reaches an error of 97 there (section 10.4).
+
+10.2 Reciprocal unit
+--------------------
+
+Run ``rounding`` first drives a second instance of ``lbf_recip``, placed in
+the testbench beside the block, clocked by ``clk_core`` and with a reset of
+its own. It is the one place where the testbench instantiates a module of
+the design other than the top. The rounding of the normalised mantissa
+(specification, section 5.4) reaches the pins only through a ``d`` or ``q``
+that falls on a tie or on the carry to 2^18, and the inverse cannot be
+steered onto chosen divisors from the samples. The unit is therefore checked
+over its whole range at its ports, which the following table gives. The
+module is the one inside the block, so a fault in it shows in both.
+
+============  ===  =====  ==============================================
+Port          Dir  Width  Drive or check
+============  ===  =====  ==============================================
+``clk``       in   1      ``clk_core``
+``rst_n``     in   1      low from the start, released 2 cycles before
+                          the first request
+``in_valid``  in   1      high for one cycle with each request
+``in_value``  in   40     divisor, held until its result
+``out_y``     out  19     mantissa ``y``
+``out_e``     out  6      exponent ``e``
+============  ===  =====  ==============================================
+
+The divisors of the following table, 392 in all, are requested one after
+the other.
+
+===================================================  =====  =========================================
+Divisor                                              Count  Purpose
+===================================================  =====  =========================================
+1048583                                              1      e = 20, mantissa 131073 where truncation
+                                                            gives 131072
+2^19 - 1                                             1      tie that carries, mantissa 2^17 and
+                                                            e = 19
+2^17, 2^18 - 1, 2^11 and 1                           4      mantissa taken whole or shifted up
+2^(e+1) - 1, e from 18 to 39                         22     carry at each exponent
+(2^17 + 1) 2^(e-17) + 2^(e-18), e from 18 to 39      22     tie that rounds up to an even mantissa
+(2^17 + 2) 2^(e-17) + 2^(e-18), e from 18 to 39      22     tie that stays at an even mantissa
+random, of 1 to 40 bits                              320    the whole range, lengths drawn uniformly
+===================================================  =====  =========================================
+
+Each result must appear exactly 15 cycles after its request, with the result
+before held until then, and ``y`` and ``e`` must equal the testbench's own
+reciprocal (``recip`` in ``tb/lbf_tb_pkg.sv``), written from section 5.4 of
+the specification. The first eight differences fail one by one, and the
+rest fail as one count. In the gate-level runs of sign-off the block is the
+netlist and this unit comes from the RTL.
+
+10.3 Checks seen failing
+------------------------
+
+The new checks were run on the RTL of release 1.5 with the testbench and the
+regenerated cases, in the simulator with ``+error_limit=1000000`` so that
+every check was reached (runs strong-user-1.5 and rounding-1.5). Both runs
+ended with ``BENCH FAIL``. The first failing line of each check is given in
+the following table.
+
+====================  ================  ================================================  ================
+Check                 Run               First failing line                                Failures
+====================  ================  ================================================  ================
+probe gain            strong-user-1.5   ``probe beat 646: beam 1 is (16910, 1148),        72 of 440 probes
+                                        expected (16384, 0) within (62.7, 276.6)``        of beam 1
+``strong_user`` case  strong-user-1.5   ``output beat: expected tvalid 1 tuser 0 tdata    6962 of 7072
+                                        dd86e768ffe6ff4d, got tvalid 1 tuser 0 tdata      beats
+                                        dd86e767ffe6ff4d``
+reciprocal unit       rounding-1.5      ``reciprocal of 1048583: y 262144 e 20, expected  106 of 392
+                                        y 262142 e 20``                                   divisors
+``rounding`` case     rounding-1.5      ``output beat: expected tvalid 1 tuser 1 tdata    331 of 496
+                                        046bcad3e4c2ee51, got tvalid 1 tuser 1 tdata      beats
+                                        046ccad3e4c2ee51``
+====================  ================  ================================================  ================
+
+The saturated weights of release 1.5 gave beam 1 errors of up to 13667 on
+the I part and 11398 on the Q part, a gain error of up to 0.83, while every
+probe of beam 0 stayed within 1. Before the regenerated cases existed, the
+sign-off bench check on release 1.5 (run bench-arith-0) ended ``rounding``
+with the same first line and ``strong_user`` with ``case strong_user:
+tests/cases/strong_user/counts.hex is missing or short``.
+
+The probe positions, the count of judged probes and the unit's latency were
+each seen to fail on a copy of the testbench's include file in the build
+folder, run on the RTL of the change, as the following table gives.
+
+=========================================  ======================================================
+Copy                                       First failing line
+=========================================  ======================================================
+probes at beats 16k + 4 and 16k + 5        ``beat 36 is no probe along STEER0: antenna 0 holds
+                                           0315f6de``
+weights never taken as valid               ``strong user probes: no probe of beam 0 was judged``
+reciprocal expected after 14 cycles        ``reciprocal of 1048583: y x e x, expected y 262142 e
+                                           20``, then ``reciprocal of 524287: the output changed
+                                           in cycle 1 of 14 after the request``
+reciprocal expected after 16 cycles        ``reciprocal of 1048583: the output changed in cycle
+                                           15 of 16 after the request``
+=========================================  ======================================================
+
+10.4 Results
+------------
+
+With the RTL of the change (reciprocal, update, weight job and beam apply)
+and the regenerated cases, the sign-off bench check ``signoff run
+signoff/libourne_bf.toml -j 4 --only lock,design,bench --out
+build/signoff-bench`` passed all 14 runs in Verilator (run bench-arith-1),
+and all 14 passed in the simulator. The two new runs printed::
+
+    strong user probes: 4 before the first swap
+    strong user probes: beam 0, 440 judged, largest error (1, 1) against (5.5, 5.7)
+    strong user probes: beam 1, 440 judged, largest error (22, 97) against (62.7, 276.6)
+    reciprocal unit: 392 divisors, 0 results differ
+
+``strong_user`` took 0.78 s of CPU time and ``rounding`` 0.08 s, and the 14
+runs took 14.8 s together against the limit of 40 s, which stays unchanged.
+The regenerated skip snapshots shorten a pass of ``auto_loop`` to 18 ticks
+with 16 updates, and the testbench counts were changed to match (section
+8.1). With the earlier counts ``reseed``, ``reset_apb`` and ``reset_both``
+failed on the new cases, the first with ``command sweep start: read of 06c
+gave 00000010, expected 00000011``.
+
+The design check of the same run failed on ``bench/runs: 14 runs (at most
+12)``, because sign-off allows twelve runs of the bench.
+
+10.5 Known limits
+-----------------
+
+The checks of this section leave the points of the following table open.
+
+====================================  ===============================================
+Point                                 Reason
+====================================  ===============================================
+Number of runs                        the bench has 14 runs and sign-off allows 12,
+                                      so the design check fails until runs are
+                                      merged
+Tolerance of the probe check          E and q come from the model's figures for this
+                                      case, and a regenerated case needs them again.
+                                      The testbench cannot see the weights
+Beams of other beats                  judged bit for bit against the model only
+Reciprocal unit in gate-level runs    taken from the RTL, because the netlist is
+                                      flat
+====================================  ===============================================
