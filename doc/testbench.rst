@@ -3467,8 +3467,9 @@ Each result must appear exactly 15 cycles after its request, with the result
 before held until then, and ``y`` and ``e`` must equal the testbench's own
 reciprocal (``recip`` in ``tb/lbf_tb_pkg.sv``), written from section 5.4 of
 the specification. The first eight differences fail one by one, and the
-rest fail as one count. In the gate-level runs of sign-off the block is the
-netlist and this unit comes from the RTL.
+rest fail as one count. The gate-level runs of sign-off build the block
+from the netlist and take this unit from the RTL. They were not run with
+these checks.
 
 10.3 Checks seen failing
 ------------------------
@@ -3559,5 +3560,6 @@ Tolerance of the probe check          E and q come from the model's figures for 
                                       The testbench cannot see the weights
 Beams of other beats                  judged bit for bit against the model only
 Reciprocal unit in gate-level runs    taken from the RTL, because the netlist is
-                                      flat
+                                      flat. Gate-level runs, coverage and mutants
+                                      were not run with the new checks
 ====================================  ===============================================
