@@ -67,8 +67,6 @@
       "+test=silent",
       "+test=saturation",
       "+test=commits",
-      "+test=strong_user",
-      "+test=rounding",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both"

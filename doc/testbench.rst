@@ -151,21 +151,20 @@ Plusargs                            Case         Content
                                                  ``k`` near its end and a reseed whose ``q``
                                                  ends the reciprocal's second Newton step near
                                                  a tie (section 4.5), then the ``irq`` mask
-                                                 probe
+                                                 probe, then after both resets the reciprocal
+                                                 unit (section 10.2) and case ``rounding``
 ``+test=silent``                    silent       from reset, 17 snapshots whose last update is
                                                  skipped (section 4.2), then after a reseed 400
                                                  updates of zero samples and the return of a
-                                                 signal
+                                                 signal, then after both resets case
+                                                 ``strong_user`` with its probe check (section
+                                                 10.1)
 ``+test=saturation``                saturation   the case, the ``irq`` mask probe, beats at 15,
                                                  16 and 17 cycles, the probe again
 ``+test=commits``                   commits      readback of every RW register, the case, the
                                                  ``irq`` mask probe, the commit probe, the
                                                  handshake sweep (section 2.7), the register
                                                  sweep again
-``+test=strong_user``               strong_user  the case, with the gain of both beams checked on
-                                                 the probe beats (section 10.1)
-``+test=rounding``                  rounding     the reciprocal unit (section 10.2), then the
-                                                 case
 ``+test=reset_core``                workload     ``rst_core_n`` alone (section 2.3)
 ``+test=reset_apb``                 workload     ``presetn`` alone (section 2.4)
 ``+test=reset_both``                workload     both resets together (section 2.5)
@@ -3356,10 +3355,13 @@ sign-off, like the sweeps, run without cell delays.
 Release 2.0 gives the weights of each beam an exponent of their own in place
 of saturation, and rounds half to even at the reciprocal's normalisation,
 the forgetting term and the reseed load (specification, sections 5 to 7).
-Two runs cover the change. ``strong_user`` plays its case bit for bit and
-checks the gain of both beams on probe beats (section 10.1). ``rounding``
-checks the reciprocal unit at its own ports (section 10.2) and then plays
-its case bit for bit. The case file description (Testbench case files,
+Two cases cover the change, each played after both resets at the end of a
+run of section 2, because sign-off allows twelve runs. Run ``silent`` ends
+with case ``strong_user``, played bit for bit with the gain of both beams
+checked on probe beats (section 10.1). Run ``reseed`` ends with the
+reciprocal unit checked at its own ports (section 10.2) and case
+``rounding``, played bit for bit. ``+test=strong_user`` and
+``+test=rounding`` run either part alone. The case file description (Testbench case files,
 sections 6 and 7) gives both cases.
 
 10.1 Probe beats
@@ -3542,7 +3544,11 @@ failed on the new cases, the first with ``command sweep start: read of 06c
 gave 00000010, expected 00000011``.
 
 The design check of the same run failed on ``bench/runs: 14 runs (at most
-12)``, because sign-off allows twelve runs of the bench.
+12)``, because sign-off allows twelve runs of the bench. With both cases
+moved to the end of runs ``reseed`` and ``silent``, the same check passed
+the design (14 of 14 items) and all twelve runs (16 of 16 items) at
+0.909 ns and at 0.795 ns (runs bench-2.0 and bench-2.0-1g25), and printed
+the same four lines.
 
 10.5 Known limits
 -----------------
@@ -3552,9 +3558,6 @@ The checks of this section leave the points of the following table open.
 ====================================  ===============================================
 Point                                 Reason
 ====================================  ===============================================
-Number of runs                        the bench has 14 runs and sign-off allows 12,
-                                      so the design check fails until runs are
-                                      merged
 Tolerance of the probe check          E and q come from the model's figures for this
                                       case, and a regenerated case needs them again.
                                       The testbench cannot see the weights
