@@ -546,10 +546,10 @@ SIGNOFF_CHECKS  ?= check-clocks check-vt check-slices check-floorplan-final chec
                    scan-flush fourstate fourstate-netlist layout-identity regression
 SIGNOFF_ARGS    ?=
 
-# The layout of release 1.5, as its first build with spares wrote it; a
-# clean rebuild must give it byte for byte. Release 1.4's record stays in
-# runs/layout_identity_release-1.4.txt.
-LAYOUT_REFERENCE ?= runs/layout_identity_release-1.5.txt
+# The layout of release 2.0, as its first build wrote it; a clean rebuild
+# must give it byte for byte. The records of earlier releases stay in
+# runs/layout_identity_release-*.txt.
+LAYOUT_REFERENCE ?= runs/layout_identity_release-2.0.txt
 
 layout-identity: $(SYNTH_NETLIST) $(FLOW_BUILD)/final.def $(GDS_FILE)
 	python3 flow/layout_identity.py --build build --reference $(LAYOUT_REFERENCE)
