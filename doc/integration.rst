@@ -183,17 +183,19 @@ latest register as the midpoint of its early and late arrival, with the
 BUFx4 that the constraints put at the pin. The Liberty clock tree path is
 what a top-level timer or tree builder reads from the views, without derate,
 and the register arrivals are the block's own, early and late with the 5%
-derates (run readin-3). The nominal tap is the mean clock arrival at the
-block's registers, from which the port budgets of section 5 count (run
-release-1).
+derates. The nominal tap is the mean clock arrival at the block's 10,703
+``clk_core`` flops, from which the port budgets of section 5 count. The
+figures are those of the release 2.0 layout, from its hand-off views (run
+figures-2.0, ``make integration-figures``). This section is the one place
+that gives the tap.
 
 ======  ===========  ===================  ===================  ========
 Corner  Insertion    Liberty clock tree   Register arrivals,   Nominal
                      path, min to max     early to late        tap
 ======  ===========  ===================  ===================  ========
-SS      211.4        172.7 to 204.5       174.4 to 227.2       201.6
-TT      158.6        126.7 to 155.0       126.6 to 170.3       148.2
-FF      129.4        99.5 to 126.9        99.1 to 138.7        118.6
+SS      255.2        216.3 to 260.8       207.3 to 276.3       241.5
+TT      190.3        162.0 to 193.8       155.1 to 205.2       180.0
+FF      155.1        130.9 to 157.5       125.3 to 166.7       145.3
 ======  ===========  ===================  ===================  ========
 
 The DFE's launching registers and the compressor's capturing registers must
@@ -201,17 +203,17 @@ be clocked at the nominal tap after the clock edge at the ``clk_core`` pin.
 The top's tree builder should balance the block's pin against these
 registers with the Liberty clock tree path, which it reads from the views.
 
-The same figures for ``pclk`` are given in the following table in ps (runs
-readin-3 and release-1). The register bus master must launch and capture at
-the nominal tap.
+The same figures for ``pclk``, with the tap taken over its 1,726 flops, are
+given in the following table in ps (run figures-2.0). The register bus
+master must launch and capture at the nominal tap.
 
 ======  ===================  ===================  ========
 Corner  Liberty clock tree   Register arrivals,   Nominal
         path, min to max     early to late        tap
 ======  ===================  ===================  ========
-SS      106.1 to 117.5       110.4 to 135.1       124.6
-TT      77.2 to 87.6         79.3 to 99.1         91.4
-FF      61.1 to 71.2         62.3 to 79.9         73.3
+SS      131.3 to 153.3       126.6 to 163.5       145.9
+TT      96.8 to 115.1        93.2 to 122.5        108.1
+FF      77.6 to 93.9         74.7 to 99.9         87.2
 ======  ===================  ===================  ========
 
 4.2 Resets
@@ -294,9 +296,8 @@ views give as plain setup arcs on the inputs and leave out on the outputs,
 so the top times these ports in the functional mode alone.
 
 The timer adds the Liberty clock tree paths without derate, so a top-level
-report of clock latency into the block shows a spread of 172.7 to 204.5 ps
-at SS, where the block's own derated arrivals spread from 174.4 to 227.2 ps
-after the pin (run readin-3).
+report of clock latency into the block shows a narrower spread at SS than
+the block's own derated arrivals after the pin (section 4.1).
 
 7. Supply
 =========
@@ -474,25 +475,37 @@ static 0 with ``set_case_analysis 0`` in functional timing, and 1 in shift
 timing. The test controller drives it, and it must stay low in functional
 operation.
 
-Inside the block ``scan_en`` drives a tree of 669 buffers and inverters to
-11,785 pins: the SE pins of the 11,773 scan flops, of four clock gates and
-of the eight ``scan_out`` gates (run readin-4). The top sees one pin of
-6.16 fF at each instance.
+Inside the block ``scan_en`` drives a tree of 641 buffers and inverters
+(435 buffers and 206 inverters). The pins that it reaches in the release 2.0
+layout are given in the following table (run figures-2.0). The clock gates
+are those of the RTL, those that synthesis infers and the always-enabled
+leaf gates of the clock tree. The top sees one pin of 3.33 fF at each
+instance (SS view).
+
+===================================  ======
+Pins                                 Count
+===================================  ======
+SE of the scan flops                 12,429
+SE of the clock gates                1,732
+Inputs of the ``scan_out`` gates     8
+Total                                14,169
+===================================  ======
 
 The change of ``scan_en`` between shift and capture is timed in neither
 mode. Timed as a data input of each clock from an input delay of 0, with
 the block's uncertainty and derates, the tree needs the setup and hold at
-the pin given in the following table in ps (run readin-4). The test
+the pin given in the following table in ps (run figures-2.0). The test
 controller must change ``scan_en`` no later than the setup before the next
 edge of either clock at the pins, and no sooner than the hold after the
-edge before it.
+edge before it. On ``clk_core`` the SE pins of the clock gates set the
+setup, because their clock pins lie ahead of the flops in the tree.
 
 ======  ==========  ==========  ==========  ==========
 Corner  clk_core    clk_core    pclk        pclk
         setup       hold        setup       hold
 ======  ==========  ==========  ==========  ==========
-SS      1,507.3     149.4       1,513.7     12.7
-FF      689.5       98.7        745.3       21.4
+SS      1,588.9     174.3       1,016.4     69.0
+FF      756.7       118.3       541.9       58.3
 ======  ==========  ==========  ==========  ==========
 
 10. What the views do not model
