@@ -62,7 +62,7 @@ SURVIVORS = {
         (133, "st_samples <= st_samples + 32'd1;", "samples_q <= st_samples + 32'd1;"),
     ]),
     "swaps": ("s3-1", "rtl/lbf_weight_ctrl.sv", [
-        (402, "swaps + {31'd0, swap_now};", "(swaps & ~32'h0800_0000) + {31'd0, swap_now};"),
+        (431, "swaps + {31'd0, swap_now};", "(swaps & ~32'h0800_0000) + {31'd0, swap_now};"),
     ]),
     "ticks": ("s3-29", "rtl/lbf_sched.sv", [
         (287, "st_ticks <= st_ticks + 32'd1;", "st_ticks <= (st_ticks + 32'd1) & ~32'h0200_0000;"),

@@ -45,11 +45,11 @@ UNITS = {
 MUTANTS = {
     "s5-102": ("lbf_lane", 85, "shifted_valid | round_valid | !rst_n",
                "shifted_valid | 1'b0 | !rst_n", "z3"),
-    "s5-8": ("lbf_weight_ctrl", 188, "count - 7'(U_SUM_FIRST + 1)",
+    "s5-8": ("lbf_weight_ctrl", 196, "count - 7'(U_SUM_FIRST + 1)",
              "count - 7'(U_SUM_FIRST + 1 - 2)", "z3"),
     "lane-enable": ("lbf_lane", 84, "assign gate_enable = in_valid | operand_valid",
                     "assign gate_enable = operand_valid", "z3"),
-    "weight-row": ("lbf_weight_ctrl", 188, "count - 7'(U_SUM_FIRST + 1)",
+    "weight-row": ("lbf_weight_ctrl", 196, "count - 7'(U_SUM_FIRST + 1)",
                    "count - 7'(U_SUM_FIRST + 1 - 4)", "z3"),
 }
 

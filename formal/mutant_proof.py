@@ -79,35 +79,36 @@ class Mutant:
 
 # Keys are the numbers of the first sign-off draw, and draw and number
 # ("s2-19") for the review draws. Each edit is line, text and replacement.
-# Mutant 16 inverts bit 3 of input A of the multiplexer of line 372, which is
-# the default address of line 363. A register output stuck or inverted is
+# Mutant 16 inverts bit 3 of input A of the multiplexer of line 389, which is
+# the default address of line 380. A register output stuck or inverted is
 # applied at each reader, and the register itself stays, so that both copies
 # still power up alike. Since release 1.4, partial_2_low of s2-8 holds y times
 # the low 6-bit piece of the residual, not the low 12-bit half. Bit 14 keeps
 # its weight in product_2, but the mutant differs at other divisors.
 MUTANTS = {
-    "0": Mutant("lbf_update_ctrl", [(476, "k_im[{1'b1, issue_element[1:0]}];",
+    "0": Mutant("lbf_update_ctrl", [(493, "k_im[{1'b1, issue_element[1:0]}];",
                                      "k_im[{1'b1, issue_element[1:0]}] ^ 24'h00_2000;")], "z3"),
-    "3": Mutant("lbf_beam", [(270, "qi_sum + qi_carry;", "qi_sum + (qi_carry ^ 35'h0_0000_4000);")], "pdr"),
-    "16": Mutant("lbf_update_ctrl", [(363, "read0_address = '0;", "read0_address = 5'd8;")], "z3"),
+    "3": Mutant("lbf_beam", [(289, "qi_sum + qi_carry;", "qi_sum + (qi_carry ^ 35'h0_0000_4000);")], "pdr"),
+    "16": Mutant("lbf_update_ctrl", [(380, "read0_address = '0;", "read0_address = 5'd8;")], "z3"),
     "94": Mutant("lbf_beam", [(107, "data_valid       <= read_active;", "data_valid       <= 1'b1;")], "pdr"),
     "100": Mutant("lbf_update_ctrl", [(106, "updating & (count == 7'(D_READY)) & d_small",
                                        "1'b0 & d_small")], "z3"),
 
     # Survivors of draw 2
     "s2-7": Mutant("lbf_weight_ctrl", [
-        (332, "always_ff @(posedge clk) begin",
+        (360, "always_ff @(posedge clk) begin",
          "logic wgt_wen_q;\n  assign wgt_wen = 1'b1;\n\n  always_ff @(posedge clk) begin"),
-        (334, "wgt_wen <= 1'b0;", "wgt_wen_q <= 1'b0;"),
-        (336, "wgt_wen <= write_now;", "wgt_wen_q <= write_now;"),
+        (362, "wgt_wen <= 1'b0;", "wgt_wen_q <= 1'b0;"),
+        (364, "wgt_wen <= write_now;", "wgt_wen_q <= write_now;"),
     ], "z3", depth=2, note="wgt_wen stuck at 1"),
     "s2-8": Mutant("lbf_recip", [
-        (176, "{11'd0, partial_2_low}", "{11'd0, partial_2_low ^ ((step == 1) ? 25'h000_4000 : 25'h0)}"),
+        (186, "{11'd0, partial_2_low}", "{11'd0, partial_2_low ^ ((step == 1) ? 25'h000_4000 : 25'h0)}"),
     ], "sweep", note="bit 14 of g_step[1].partial_2_low inverted"),
     "s2-19": Mutant("lbf_beam", [
         (108, "weight_valid     <= data_valid;", "weight_valid     <= 1'b1;"),
         (165, "if (data_valid) begin", "if (1'b1) begin"),
         (183, "if (data_valid) begin", "if (1'b1) begin"),
+        (202, "data_valid &&", "1'b1 &&"),
     ], "pdr", {"HOLD_EVERY_RESET": 1}, note="data_valid stuck at 1"),
     "s2-90": Mutant("lbf_lane", [
         (85, "round_valid | !rst_n;", "round_valid | 1'b0;"),
@@ -119,13 +120,13 @@ MUTANTS = {
     "s2-109": Mutant("lbf_lane", [(306, "round_im <= round_saturate(shifted_im, sticky_im);",
                                    "round_im <= 1'b0 ? round_saturate(shifted_im, sticky_im) : round_im;")],
                      "z3", depth=2, note="round_im loads without shifted_valid"),
-    "s2-97": Mutant("lbf_beam", [(268, "if (multiply_valid) begin", "if (!multiply_valid) begin")], "pdr",
+    "s2-97": Mutant("lbf_beam", [(287, "if (multiply_valid) begin", "if (!multiply_valid) begin")], "pdr",
                     note="product stage loads while multiply_valid is low"),
-    "s2-101": Mutant("lbf_weight_ctrl", [(343, "if (write_now) begin", "if (!write_now) begin")], "z3", depth=2,
+    "s2-101": Mutant("lbf_weight_ctrl", [(372, "if (write_now) begin", "if (!write_now) begin")], "z3", depth=2,
                      note="weight write registers load outside the writes"),
-    "s3-8": Mutant("lbf_recip", [(86, "(value_1 << zeros_1)", "((value_1 | 40'h00_0000_0400) << zeros_1)")],
+    "s3-8": Mutant("lbf_recip", [(86, "value_1 << zeros_1", "(value_1 | 40'h00_0000_0400) << zeros_1")],
                    "sweep", note="bit 10 of value_1 stuck at 1"),
-    "recip-same": Mutant("lbf_recip", [(176, "{11'd0, partial_2_low}", "{11'd0, partial_2_low ^ 25'h0}")],
+    "recip-same": Mutant("lbf_recip", [(186, "{11'd0, partial_2_low}", "{11'd0, partial_2_low ^ 25'h0}")],
                          "sweep", note="an edit that changes nothing"),
 }
 

@@ -85,13 +85,13 @@ UNITS = {
 # Name: kind, unit, changes (file, line, text, replacement), engine, parameters
 JOBS = {
     "s3-12": ("mutant", "lbf_sram_32x46", [
-        ("rtl/lib/lbf_sram_32x46.sv", 32, ".enable      (wen),", ".enable      (1'b1),"),
+        ("rtl/lib/lbf_sram_32x46.sv", 34, ".enable      (wen),", ".enable      (1'b1),"),
     ], "scorr", []),
     "s4-26": ("mutant", "lbf_beam", [
-        ("rtl/lbf_beam.sv", 285, "if (accumulate_valid) begin", "if (1'b1) begin"),
-        ("rtl/lbf_beam.sv", 302, "accumulate_valid &&", "1'b1 &&"),
-        ("rtl/lbf_beam.sv", 303, "accumulate_valid &&", "1'b1 &&"),
-        ("rtl/lbf_beam.sv", 304, "accumulate_valid &&", "1'b1 &&"),
+        ("rtl/lbf_beam.sv", 304, "if (accumulate_valid) begin", "if (1'b1) begin"),
+        ("rtl/lbf_beam.sv", 321, "accumulate_valid &&", "1'b1 &&"),
+        ("rtl/lbf_beam.sv", 322, "accumulate_valid &&", "1'b1 &&"),
+        ("rtl/lbf_beam.sv", 323, "accumulate_valid &&", "1'b1 &&"),
     ], "pdr", []),
     "s4-105": ("mutant", "lbf_lane", [
         ("rtl/lbf_lane.sv", 109, "operand_last  <= in_last;", "operand_last  <= 1'b1;"),
@@ -100,23 +100,23 @@ JOBS = {
 
     # Copies that each flow must find unequal
     "s3-12-wen": ("mutant", "lbf_sram_32x46", [
-        ("rtl/lib/lbf_sram_32x46.sv", 32, ".enable      (wen),", ".enable      (1'b1),"),
-        ("rtl/lib/lbf_sram_32x46.sv", 46, ".wen_in    (wen),", ".wen_in    (1'b1),"),
+        ("rtl/lib/lbf_sram_32x46.sv", 34, ".enable      (wen),", ".enable      (1'b1),"),
+        ("rtl/lib/lbf_sram_32x46.sv", 48, ".wen_in    (wen),", ".wen_in    (1'b1),"),
     ], "scorr", []),
     "s4-26-short-reset": ("mutant", "lbf_beam_free_reset", [
-        ("rtl/lbf_beam.sv", 285, "if (accumulate_valid) begin", "if (1'b1) begin"),
-        ("rtl/lbf_beam.sv", 302, "accumulate_valid &&", "1'b1 &&"),
-        ("rtl/lbf_beam.sv", 303, "accumulate_valid &&", "1'b1 &&"),
-        ("rtl/lbf_beam.sv", 304, "accumulate_valid &&", "1'b1 &&"),
+        ("rtl/lbf_beam.sv", 304, "if (accumulate_valid) begin", "if (1'b1) begin"),
+        ("rtl/lbf_beam.sv", 321, "accumulate_valid &&", "1'b1 &&"),
+        ("rtl/lbf_beam.sv", 322, "accumulate_valid &&", "1'b1 &&"),
+        ("rtl/lbf_beam.sv", 323, "accumulate_valid &&", "1'b1 &&"),
     ], "bmc3:40", ["RESET_CYCLES=4", "LEMMAS=0"]),
     "s4-26-tuser": ("mutant", "lbf_beam", [
-        ("rtl/lbf_beam.sv", 357, "m_axis_tuser  <= 1'b0;", "m_axis_tuser  <= 1'b1;"),
+        ("rtl/lbf_beam.sv", 424, "m_axis_tuser  <= 1'b0;", "m_axis_tuser  <= 1'b1;"),
     ], "pdr", []),
     "s4-105-free": ("mutant", "lbf_lane", [
         ("rtl/lbf_lane.sv", 109, "operand_last  <= in_last;", "operand_last  <= 1'b1;"),
     ], "sim3:200", ["CONTEXT=0", "RESET_CYCLES=2", "LEMMAS=0", "zero-start"]),
     "sched-lane-broken": ("check", "lbf_sched", [
-        ("rtl/lbf_update_ctrl.sv", 450, "lane_last    = 2'b11;", "lane_last    = 2'b01;"),
+        ("rtl/lbf_update_ctrl.sv", 467, "lane_last    = 2'b11;", "lane_last    = 2'b01;"),
     ], "pdr", []),
 }
 
