@@ -15,8 +15,8 @@ module beam_miter #(
   input  logic [255:0] smp_x,
   input  logic         wgt_half,
   input  logic         wgt_valid,
-  input  logic [35:0]  wgt_rdata,
-  input  logic [35:0]  idle_rdata
+  input  logic [45:0]  wgt_rdata,
+  input  logic [45:0]  idle_rdata
 );
 
   // --------------------------------------------------------------------------
@@ -67,7 +67,7 @@ module beam_miter #(
   logic        gold_ren;
   logic        mutant_ren;
   logic        read_done;
-  logic [35:0] mutant_rdata;
+  logic [45:0] mutant_rdata;
 
   always_ff @(posedge clk) begin
     read_done <= gold_ren;
@@ -166,6 +166,7 @@ module beam_miter #(
                        (u_gold.qi_digits == u_mutant.qi_digits) &
                        (u_gold.w_i == u_mutant.w_i) &
                        (u_gold.w_q == u_mutant.w_q) &
+                       (u_gold.beam_exponent == u_mutant.beam_exponent) &
                        (u_gold.ii_sum == u_mutant.ii_sum) &
                        (u_gold.ii_carry == u_mutant.ii_carry) &
                        (u_gold.qq_sum == u_mutant.qq_sum) &
@@ -177,7 +178,10 @@ module beam_miter #(
                        (u_gold.product_i == u_mutant.product_i) &
                        (u_gold.product_q == u_mutant.product_q) &
                        (u_gold.accumulator_i == u_mutant.accumulator_i) &
-                       (u_gold.accumulator_q == u_mutant.accumulator_q);
+                       (u_gold.accumulator_q == u_mutant.accumulator_q) &
+                       (u_gold.window_select == u_mutant.window_select) &
+                       (u_gold.range_select == u_mutant.range_select) &
+                       (u_gold.sticky_select == u_mutant.sticky_select);
 
   always_comb begin
     if (cycle == '0) begin
@@ -193,7 +197,19 @@ module beam_miter #(
   // valid. A stage valid in the mutant alone carries index 0, and the
   // original's stages are contiguous within a beam. These hold from the
   // first reset cycle on.
-  logic pipe_equal;
+  logic       pipe_equal;
+  logic [1:0] exponent_equal;
+
+  // A beam's exponent is compared from the cycle after its first word until
+  // its last product is decoded. A mutant with data_valid held at 1 loads
+  // beam 0's register again between samples, at data index 0.
+  for (genvar beam = 0; beam < 2; beam++) begin : g_exponent
+    assign exponent_equal[beam] =
+      !(u_gold.data_valid && u_gold.data_index[3] == 1'(beam) && u_gold.data_index[2:0] != 3'd0 ||
+        u_gold.weight_valid && u_gold.weight_index[3] == 1'(beam) ||
+        u_gold.multiply_valid && u_gold.multiply_index[3] == 1'(beam)) ||
+      u_gold.beam_exponent[beam] == u_mutant.beam_exponent[beam];
+  end
 
   assign pipe_equal =
     (u_gold.read_active || u_gold.read_index == 4'd0) &&
@@ -224,7 +240,13 @@ module beam_miter #(
     (!(u_gold.accumulate_valid && u_gold.accumulate_index[2:0] != 3'd0 ||
        u_gold.beam0_done || u_gold.beam1_done) ||
      (u_gold.accumulator_i == u_mutant.accumulator_i &&
-      u_gold.accumulator_q == u_mutant.accumulator_q));
+      u_gold.accumulator_q == u_mutant.accumulator_q)) &&
+    (!(u_gold.accumulate_valid && u_gold.accumulate_index[2:0] == 3'd7 ||
+       u_gold.beam0_done || u_gold.beam1_done) ||
+     (u_gold.window_select == u_mutant.window_select &&
+      u_gold.range_select == u_mutant.range_select &&
+      u_gold.sticky_select == u_mutant.sticky_select)) &&
+    (&exponent_equal);
 
   always_comb begin
     if (LEMMAS && cycle >= 8'(CHECK_FROM)) begin

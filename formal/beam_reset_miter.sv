@@ -12,8 +12,8 @@ module beam_reset_miter #(
   input  logic [255:0] smp_x,
   input  logic         wgt_half,
   input  logic         wgt_valid,
-  input  logic [35:0]  wgt_rdata,
-  input  logic [35:0]  idle_rdata
+  input  logic [45:0]  wgt_rdata,
+  input  logic [45:0]  idle_rdata
 );
 
   // --------------------------------------------------------------------------

@@ -54,7 +54,7 @@ module sched_lane_check
   logic [35:0]  inv1_wdata;
   logic         wgt_wen;
   logic [4:0]   wgt_waddr;
-  logic [35:0]  wgt_wdata;
+  logic [45:0]  wgt_wdata;
   logic [31:0]  st_ticks;
   logic [31:0]  st_updates;
   logic [31:0]  st_skips;

@@ -2,24 +2,28 @@
 // sram_miter.sv    Register-file wrapper against its mutated copy
 // ============================================================================
 
-module sram_miter (
-  input  logic        clk,
-  input  logic        scan_en,
-  input  logic        ren,
-  input  logic [4:0]  raddr,
-  input  logic        wen,
-  input  logic [4:0]  waddr,
-  input  logic [35:0] wdata
+module sram_miter #(
+  parameter int DATA_W = 46
+) (
+  input  logic              clk,
+  input  logic              scan_en,
+  input  logic              ren,
+  input  logic [4:0]        raddr,
+  input  logic              wen,
+  input  logic [4:0]        waddr,
+  input  logic [DATA_W-1:0] wdata
 );
 
   // --------------------------------------------------------------------------
   // Copies
   // --------------------------------------------------------------------------
 
-  logic [35:0] gold_rdata;
-  logic [35:0] mutant_rdata;
+  logic [DATA_W-1:0] gold_rdata;
+  logic [DATA_W-1:0] mutant_rdata;
 
-  lbf_sram_32x46 u_gold (
+  lbf_sram_32x46 #(
+    .DATA_W  (DATA_W)
+  ) u_gold (
     .clk     (clk),
     .scan_en (scan_en),
     .ren     (ren),
@@ -30,7 +34,9 @@ module sram_miter (
     .wdata   (wdata)
   );
 
-  lbf_sram_32x46_mutant u_mutant (
+  lbf_sram_32x46_mutant #(
+    .DATA_W  (DATA_W)
+  ) u_mutant (
     .clk     (clk),
     .scan_en (scan_en),
     .ren     (ren),

@@ -53,7 +53,7 @@ UNITS = {
         "sources": [*ICG, "rtl/macros/fakeregfile_32x46.sv", "rtl/lib/lbf_sram_32x46.sv"],
         "miter": ["formal/sram_miter.sv"],
         "top": "sram_miter",
-        "parameters": [],
+        "parameters": ["DATA_W=46"],
         "multiclock": True,
     },
     "lbf_lane": {

@@ -23,8 +23,8 @@ module weight_miter #(
   input  logic [35:0]       mantissa1,
   input  logic [1:0][47:0]  sum_re,
   input  logic [1:0][47:0]  sum_im,
-  input  logic [23:0]       round_re,
-  input  logic [23:0]       round_im,
+  input  logic [17:0]       round_re,
+  input  logic [17:0]       round_im,
   input  logic [18:0]       recip_y,
   input  logic [5:0]        recip_e
 );
@@ -84,10 +84,10 @@ module weight_miter #(
   outputs_t    mutant;
   logic        gold_wen;
   logic [4:0]  gold_waddr;
-  logic [35:0] gold_wdata;
+  logic [45:0] gold_wdata;
   logic        mutant_wen;
   logic [4:0]  mutant_waddr;
-  logic [35:0] mutant_wdata;
+  logic [45:0] mutant_wdata;
 
   lbf_weight_ctrl u_gold (
     .clk           (clk),
@@ -188,13 +188,13 @@ module weight_miter #(
   // --------------------------------------------------------------------------
 
   // Each copy writes a memory of its own, as the register file does with its
-  // write clock gated by wen and all 36 data bits unmasked. Both power up
+  // write clock gated by wen and all 46 data bits unmasked. Both power up
   // with the same words.
-  logic [31:0][35:0] gold_words;
-  logic [31:0][35:0] mutant_words;
+  logic [31:0][45:0] gold_words;
+  logic [31:0][45:0] mutant_words;
 
   // Word by word, because an indexed write of the packed array becomes a
-  // 1152-bit shifter that slows the solver
+  // 1472-bit shifter that slows the solver
   always_ff @(posedge clk) begin
     for (int word = 0; word < 32; word++) begin
       if (gold_wen && gold_waddr == 5'(word)) begin
@@ -234,11 +234,13 @@ module weight_miter #(
                        (u_gold.pair_im_q == u_mutant.pair_im_q) &
                        (u_gold.u_re == u_mutant.u_re) &
                        (u_gold.u_im == u_mutant.u_im) &
+                       (u_gold.u_spread == u_mutant.u_spread) &
                        (u_gold.q_sum_q == u_mutant.q_sum_q) &
                        (u_gold.q_q == u_mutant.q_q) &
                        (u_gold.q_nonpositive == u_mutant.q_nonpositive) &
                        (u_gold.y_q == u_mutant.y_q) &
                        (u_gold.shift_q == u_mutant.shift_q) &
+                       (u_gold.exponent_q == u_mutant.exponent_q) &
                        (u_gold.wgt_waddr == u_mutant.wgt_waddr) &
                        (u_gold.wgt_wdata == u_mutant.wgt_wdata) &
                        (u_gold.swap_pending == u_mutant.swap_pending) &

@@ -20,8 +20,8 @@ module weight_row_miter #(
   input  logic [35:0]       mantissa1,
   input  logic [1:0][47:0]  sum_re,
   input  logic [1:0][47:0]  sum_im,
-  input  logic [23:0]       round_re,
-  input  logic [23:0]       round_im,
+  input  logic [17:0]       round_re,
+  input  logic [17:0]       round_im,
   input  logic [18:0]       recip_y,
   input  logic [5:0]        recip_e
 );
@@ -76,7 +76,7 @@ module weight_row_miter #(
     logic [39:0]       recip_value;
     logic              wgt_wen;
     logic [4:0]        wgt_waddr;
-    logic [35:0]       wgt_wdata;
+    logic [45:0]       wgt_wdata;
     logic              wgt_half;
     logic              wgt_valid;
     logic [31:0]       swaps;
@@ -198,11 +198,13 @@ module weight_row_miter #(
                        (u_gold.pair_im_q     == u_mutant.pair_im_q) &
                        (u_gold.u_re          == u_mutant.u_re) &
                        (u_gold.u_im          == u_mutant.u_im) &
+                       (u_gold.u_spread      == u_mutant.u_spread) &
                        (u_gold.q_sum_q       == u_mutant.q_sum_q) &
                        (u_gold.q_q           == u_mutant.q_q) &
                        (u_gold.q_nonpositive == u_mutant.q_nonpositive) &
                        (u_gold.y_q           == u_mutant.y_q) &
                        (u_gold.shift_q       == u_mutant.shift_q) &
+                       (u_gold.exponent_q    == u_mutant.exponent_q) &
                        (u_gold.wgt_wen       == u_mutant.wgt_wen) &
                        (u_gold.wgt_waddr     == u_mutant.wgt_waddr) &
                        (u_gold.wgt_wdata     == u_mutant.wgt_wdata) &
