@@ -21,10 +21,42 @@ RELEASE_NAME = "1.3.1"
 # ----------------------------------------------------------------------------
 
 # support: files read with either form, which must equal those of the release
+# release_edits: what the edits give the release form, and each edit as text
+#   and replacement, found once in the release file
 # parts: stage 1 registers, whose form changed
 # products: stage 2 registers, each with the miter flag that lets the grade
 #   copy take the release copy's value and the operands that the flag compares
 GATE = ["rtl/lib/lbf_clock_gate.sv", "formal/clock_gate_model.sv"]
+
+# Release 2.0 rounds the normalized divisor half to even, and a carry to 2^18
+# raises the exponent by one. The release form is given the same
+# normalisation, so that the proof still compares the Newton steps that
+# release 1.4 rebalanced. No edit reaches the Newton steps.
+RECIP_NORMALISATION = [
+    ("  always_ff @(posedge clk) begin\n"
+     "    stage_exponent <= {stage_exponent[LATENCY-2:1], exponent};\n"
+     "  end\n\n",
+     ""),
+    ("  logic [18:0] estimate_3;\n",
+     "  logic [18:0] estimate_3;\n"
+     "  logic [39:0] aligned;\n"
+     "  logic        aligned_up;\n"
+     "  logic [18:0] rounded;\n"),
+    ("  assign normalized = 18'((value_1 << zeros_1) >> 22);\n",
+     "  assign aligned    = value_1 << zeros_1;\n"
+     "  assign aligned_up = aligned[21] & ((|aligned[20:0]) | aligned[22]);\n"
+     "  assign rounded    = {1'b0, aligned[39:22]} + {18'd0, aligned_up};\n"
+     "  assign normalized = {rounded[18] | rounded[17], rounded[16:0]};\n"),
+    ("  always_ff @(posedge clk) begin\n"
+     "    divisor_2 <= normalized;\n"
+     "  end\n",
+     "  always_ff @(posedge clk) begin\n"
+     "    divisor_2 <= normalized;\n"
+     "  end\n\n"
+     "  always_ff @(posedge clk) begin\n"
+     "    stage_exponent <= {stage_exponent[LATENCY-2:2], stage_exponent[1] + 6'(rounded[18]), exponent};\n"
+     "  end\n"),
+]
 
 UNITS = {
     "lbf_lane": {
@@ -39,6 +71,7 @@ UNITS = {
     "lbf_recip": {
         "source": "rtl/lbf_recip.sv",
         "support": [],
+        "release_edits": ("the normalisation of release 2.0", RECIP_NORMALISATION),
         "miter": "formal/recip_grade_miter.sv",
         "top": "recip_grade_miter",
         "multiclock": False,
@@ -118,8 +151,13 @@ def write_forms(unit, broken, work):
                           text=True)
     if show.returncode != 0:
         fail(f"git show {RELEASE}:{spec['source']} failed")
+    text = show.stdout
+    for old, new in spec.get("release_edits", ("", []))[1]:
+        if text.count(old) != 1:
+            fail(f"release edit: '{old.splitlines()[0].strip()}' is not found once in release {RELEASE_NAME}")
+        text = text.replace(old, new)
     release = work / f"{unit}_r131.sv"
-    release.write_text(rename_module(show.stdout, unit, f"{unit}_r131"))
+    release.write_text(rename_module(text, unit, f"{unit}_r131"))
 
     text = (ROOT / spec["source"]).read_text()
     change = "RTL as committed"
@@ -465,7 +503,11 @@ def main():
             if missing:
                 fail(f"missing tools: {' '.join(missing)}")
             release, grade, change = write_forms(unit, name if name in BROKEN else None, work)
-            print(f"{name}: {unit} against release {RELEASE_NAME} ({RELEASE}), {change}", flush=True)
+            edited, edits = UNITS[unit].get("release_edits", ("", []))
+            against = f"release {RELEASE_NAME} ({RELEASE})"
+            if edits:
+                against += f" with {edited} ({len(edits)} edits)"
+            print(f"{name}: {unit} against {against}, {change}", flush=True)
             if not args.skip_lemma:
                 outcomes.append(prove_lemma(unit, release, grade, work, args)[0])
             if outcomes != ["COUNTEREXAMPLE"]:
