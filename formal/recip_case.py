@@ -43,9 +43,14 @@ def mutant_recip(value):
     which gives the model's result without the inversion."""
     exponent = value.bit_length() - 1
     if exponent >= 17:
-        normalized = value >> (exponent - 17)
+        normalized = model.rne(value, exponent - 17)
     else:
         normalized = value << (17 - exponent)
+
+    # A carry out of the rounding renormalizes
+    if normalized == 1 << 18:
+        normalized = 1 << 17
+        exponent += 1
     estimate = model.SEED[(normalized >> 11) & 63]
 
     for step in range(2):
