@@ -194,7 +194,7 @@ module update_miter #(
                        (u_gold.s_q == u_mutant.s_q) &
                        (u_gold.p_q == u_mutant.p_q) &
                        (u_gold.scaled_q == u_mutant.scaled_q) &
-                       (u_gold.forget_product_q == u_mutant.forget_product_q) &
+                       (u_gold.forget_term_q == u_mutant.forget_term_q) &
                        (u_gold.forgotten_q == u_mutant.forgotten_q) &
                        (u_gold.s1_q == u_mutant.s1_q) &
                        (u_gold.load_q == u_mutant.load_q) &
