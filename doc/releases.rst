@@ -498,8 +498,9 @@ Every make target of the project is listed in the following table.
 +--------------------------------+------------------------------------------------------+
 | ``make prove-grade``, ``make   | the rebalanced lane and reciprocal proved equal to   |
 | prove-grade-check``            | their release 1.3.1 forms at their boundary, cycle   |
-|                                | for cycle, and six broken copies ending in           |
-|                                | counterexamples                                      |
+|                                | for cycle, the reciprocal's form with the rounded    |
+|                                | normalisation of release 2.0, and six broken copies  |
+|                                | ending in counterexamples                            |
 +--------------------------------+------------------------------------------------------+
 | ``make equiv-netlists          | the synthesized netlist proved equal to another      |
 | EQUIV_CANDIDATE=NETLIST``      | netlist, register by register, with scan held off    |

@@ -1814,6 +1814,210 @@ section 4.7 moved, and keeps the outcome of sections 4.1, 4.5 and 4.6:
 No survivor of these draws is new, so no test was added for them. The
 draws with seeds 4 and 5 were not run on the release 1.4 sources.
 
+4.9 Release 2.0
+---------------
+
+Release 2.0 replaces the saturation of the weights by an exponent for each
+beam and rounds three more narrowings half to even (specification, sections
+5.2 to 5.4, 6 and 7). ``lbf_weight_ctrl`` finds the exponent and writes
+46-bit weight words, ``lbf_beam`` rounds each beam by ``16 - E``,
+``lbf_recip`` rounds its normalized divisor, and ``lbf_update_ctrl`` rounds
+the forgetting term and the reseed load. The register-file wrapper takes its
+data width as a parameter, 46 bits for ``u_wgt_mem`` and 36 for the inverse
+banks. Every latency is unchanged.
+
+The proof scripts edit copies of these files by line and text. On the
+release 2.0 RTL, 27 of the 43 edits in ``formal/mutant_proof.py``,
+``formal/survivor_proof.py``, ``formal/datapath_proof.py`` and
+``formal/counter_proof.py`` no longer matched their line, in 18 mutants and
+broken copies. The miters instantiate the four units at the port widths of
+release 1.5 and name their registers, and the grade proof of section 9.6
+compares the reciprocal with its release 1.3.1 form, whose normalisation
+truncates.
+
+4.9.1 Mutants on the new text
+.............................
+
+Each mutant of the following table makes the same change of the same signal
+as in release 1.5, on the line where the construct now stands. Mutants on
+lines that did not move (94, 100, the lane mutants and the lane copies) are
+not listed.
+
+=====================  ==============================  ==============================  ==================================
+Mutant or copy         Line in release 1.5             Line in release 2.0             Change
+=====================  ==============================  ==============================  ==================================
+0                      ``lbf_update_ctrl.sv:476``      ``lbf_update_ctrl.sv:493``      bit 13 of the lane 1 ``k_im``
+                                                                                       operand inverted in the e phase
+3                      ``lbf_beam.sv:270``             ``lbf_beam.sv:289``             bit 14 of ``qi_carry`` inverted
+16                     ``lbf_update_ctrl.sv:363``      ``lbf_update_ctrl.sv:380``      bank 0 default read address 8
+s2-7                   ``lbf_weight_ctrl.sv:332``      ``lbf_weight_ctrl.sv:360``      ``wgt_wen`` stuck at 1
+                       to 336                          to 364
+s2-8                   ``lbf_recip.sv:176``            ``lbf_recip.sv:186``            bit 14 of ``g_step[1].partial_2_``
+                                                                                       ``low`` inverted at its reader
+s2-19                  ``lbf_beam.sv:108``, 165, 183   ``lbf_beam.sv:108``, 165,       ``data_valid`` stuck at 1 at every
+                                                       183, 202                        reader
+s2-97                  ``lbf_beam.sv:268``             ``lbf_beam.sv:287``             product stage loads while
+                                                                                       ``multiply_valid`` is low
+s2-101                 ``lbf_weight_ctrl.sv:343``      ``lbf_weight_ctrl.sv:372``      weight write registers load
+                                                                                       outside the writes
+s3-1                   ``lbf_weight_ctrl.sv:402``      ``lbf_weight_ctrl.sv:431``      bit 27 of ``swaps`` stuck at 0 at
+                                                                                       the adder
+s3-8                   ``lbf_recip.sv:86``             ``lbf_recip.sv:86``             bit 10 of ``value_1`` stuck at 1
+                                                                                       at the shifter
+recip-same             ``lbf_recip.sv:176``            ``lbf_recip.sv:186``            ``partial_2_low ^ 25'h0``
+s3-12, s3-12-wen       ``lbf_sram_32x46.sv:32``        ``lbf_sram_32x46.sv:34``        write-clock gate enable at 1, and
+                       and 46                          and 48                          ``wen_in`` at 1 in the copy
+s4-26,                 ``lbf_beam.sv:285``, 302 to     ``lbf_beam.sv:304``, 321 to     ``accumulate_valid`` stuck at 1
+s4-26-short-reset      304                             323
+s4-26-tuser            ``lbf_beam.sv:357``             ``lbf_beam.sv:424``             reset value of ``m_axis_tuser``
+                                                                                       at 1
+s5-8, weight-row       ``lbf_weight_ctrl.sv:188``      ``lbf_weight_ctrl.sv:196``      ``u`` row index from ``count - 9``
+                                                                                       (``count - 7`` in the copy)
+sched-lane-broken      ``lbf_update_ctrl.sv:450``      ``lbf_update_ctrl.sv:467``      ``lane_last`` of the g phase at
+                                                                                       ``2'b01``
+=====================  ==============================  ==============================  ==================================
+
+No mutant or copy had to be retired. Release 2.0 removes ``saturate_18``
+from the weight write and the truncating shifts of the normalisation, the
+forgetting term and the reseed load, and none of the scripts' mutants or
+copies edited that code. Two mutants needed more than a new line. s2-19
+holds ``data_valid`` at 1 for every reader, and release 2.0 adds a reader,
+the capture of the beam exponent (``lbf_beam.sv:202``), which the mutant now
+edits as well. s3-8 sets bit 10 of ``value_1`` where it enters the shifter,
+which in release 2.0 feeds the rounding in place of the truncation.
+
+The sweep of ``make recip-sweep`` still sends the values 0 to 2^18 - 1,
+which reach every normalized divisor. None of them is rounded, because their
+exponent is at most 17, so the sweep judges the mutants of the Newton steps
+and leaves the rounding itself to the testbench.
+
+4.9.2 Miters
+............
+
+The miters take the port widths of release 2.0: 46-bit weight words and read
+data, and 18-bit round inputs of the weight job. The registers that release
+2.0 adds are compared as the following table gives. Both copies still power
+up with every register equal.
+
+========================  ======================================  ==========================================
+Miter                     Registers added                         Compared
+========================  ======================================  ==========================================
+``weight_miter.sv``,      ``u_spread``, ``exponent_q``            in every cycle
+``weight_row_miter.sv``
+``beam_miter.sv``         ``beam_exponent``                       for each beam, from the cycle after its
+                                                                  first word until its last product is
+                                                                  decoded
+``beam_miter.sv``         ``window_select``, ``range_select``,    in the cycles of a beam's last
+                          ``sticky_select``                       accumulation and its round
+========================  ======================================  ==========================================
+
+The beam exponent is compared only while it is in use, because a mutant with
+``data_valid`` at 1 loads the exponent of beam 0 again between samples,
+where the data index is 0 and the read data is undefined. The next sample
+loads it again before its shift selects are decoded. ``update_miter.sv``
+needs no new register, because release 2.0 keeps ``forget_term_q`` and only
+widens it to 46 bits. ``sram_miter.sv`` takes the wrapper's data width as a
+parameter. s3-12 opens the write-clock gate of ``u_wgt_mem``, so its proof
+and s3-12-wen run the wrapper at 46 bits.
+
+4.9.3 Results
+.............
+
+``make regression`` was run on commit 6a56202 with the release 2.0 RTL and
+cases (run regression-2.0-1, 1309 s of wall time). The proof parts were run
+before on commit 7afb583 with the release 1.5 RTL (run formal-1.5,
+``make regression-proofs`` and ``make regression-survivors2``). The parts
+ended as the following table gives. The machine ran other jobs at the same
+time, so the times are wall times under load.
+
+===========================  ================================  ================================
+Part                         formal-1.5                        regression-2.0-1
+===========================  ================================  ================================
+``regression-proofs``        passed, 813 s                     passed, 1309 s
+``regression-survivors2``    passed, 221 s                     passed, 635 s
+``regression-grade-proofs``  not run                           passed, 483 s
+``regression-grade``         not run                           failed after 64 s
+===========================  ================================  ================================
+
+The flows whose miter or edits changed gave the results of the following
+table.
+
+==================  ==========================================  =============================  =============================
+Flow                Target                                      formal-1.5                     regression-2.0-1
+==================  ==========================================  =============================  =============================
+s2-7                ``prove-survivors``                         proved, 56 s                   proved, 104 s
+s2-19               ``prove-survivors``                         proved, 182 s                  proved, 510 s
+s2-101              ``prove-survivors-check``                   counterexample, step 1, 4 s    counterexample, step 1, 3 s
+s2-7, every word    ``prove-survivors-check``                   counterexample, step 1, 6 s    counterexample, step 1, 8 s
+s2-7, reset         ``prove-survivors-check``                   counterexample, step 3, 31 s   counterexample, step 3, 18 s
+s2-19, short reset  ``prove-survivors-check``                   counterexample, step 87,       counterexample, step 87,
+                                                                124 s                          207 s
+s2-8                ``recip-sweep``                             335 values differ, 8 s         335 values differ, 9 s
+s3-8                ``recip-sweep``                             130,048 values differ, 8 s     130,048 values differ, 8 s
+recip-same          ``recip-sweep``                             equal, 8 s                     equal, 7 s
+s3-1                ``prove-counters-check``                    counterexample, step 1, 0.7 s  counterexample, step 1, 0.6 s
+s5-8                ``prove-datapath``                          proved, 25 s                   proved, 42 s
+weight-row          ``prove-datapath-check``                    counterexample, step 1, 5 s    counterexample, step 1, 8 s
+s3-12               ``prove-survivors2``                        proved, 197 s (36 bits)        proved, 326 s (46 bits)
+s4-26               ``prove-survivors2``                        proved, 190 s                  proved, 609 s
+s3-12-wen           ``prove-survivors2-check``                  counterexample, step 3, 10 s   counterexample, step 3, 12 s
+s4-26-tuser         ``prove-survivors2-check``                  counterexample, step 1, 8 s    counterexample, step 1, 8 s
+s4-26-short-reset   ``prove-survivors2-check``                  counterexample, step 6, 6 s    counterexample, step 6, 9 s
+sched-lane-broken   ``prove-survivors2-check``                  counterexample, step 0, 16 s   counterexample, step 0, 16 s
+==================  ==========================================  =============================  =============================
+
+The beam proofs s2-19 and s4-26 took about three times as long as in
+formal-1.5. ``make prove-grade`` and ``make prove-grade-check`` passed with the
+reciprocal restated as section 9.6.5 gives.
+
+``regression-grade`` failed in ``grade-bench`` and ``grade-sweeps``, and
+``slot-bound`` and ``slot-bound-check`` passed. The testbench of this
+commit has no run for the new cases ``strong_user`` and ``rounding``, which
+``design.json`` lists, and ends them with ``unknown test``. Its loop checks
+in ``reseed``, ``reset_apb`` and ``reset_both`` count 17 updates to a pass of
+the skip snapshots, where the regenerated ``formal/skip_snapshots.txt`` gives
+16, so they read ``UPDATES`` 0x10 where they expect 0x11. Every comparison
+with the cases passed. The sign-off's own testbench runs of the grade
+(``signoff run signoff/libourne_bf_1g25.toml --only lock,design,bench``),
+which the part runs only after the others pass, were run on their own and
+failed in the same three runs. ``design_1g25.json`` does not list the two new
+cases.
+
+The targets outside ``make regression`` that the change touches gave the
+results of the following table (runs mutants-2.0, skip-2.0 and
+recip-case-2.0). ``skip-test`` and ``recip-case`` fail in their runs on the
+RTL, the first for the reason of section 4.7.3 and the second in the loop
+checks of the testbench, and both still fail on their mutant.
+
+============================  ==================================================
+Target                        Result
+============================  ==================================================
+``make prove-mutants``        mutant 16 proved by k-induction in 20 s, after
+                              the update miter was corrected in commit 85c2f68,
+                              and mutant 94 by pdr in 521 s (192 s in release
+                              1.4)
+``make skip-test``            failed. The RTL run ends with ``case auto_skip:
+                              tests/cases/auto_skip/counts.hex is missing or
+                              short`` alone, as in section 4.7.3. Mutant 100
+                              fails the ``silent`` case with ``UPDATES`` 0x11
+                              against 0x10, ``SKIPS`` 0 against 1 and
+                              ``STATUS`` 0x05 against 0x15. 12 min.
+``make recip-case``           failed. The ``reseed`` run on the RTL ends with
+                              the 20 loop-check errors named above. Mutant s2-8
+                              fails it with 20 errors in the beams, the first at
+                              46,144.476 ns in beam 1 (expected
+                              ``fe36f97bfc5e048a``, got ``fe35f97cfc5e048a``),
+                              as in section 4.7.2. The model gives 5 weight
+                              parts and 82 beams that the mutant changes. 13 min.
+============================  ==================================================
+
+4.9.4 Validity of the earlier figures
+.....................................
+
+The line references, times and counts of sections 4.5 to 4.7 describe the
+RTL of their releases and stay valid for it. For release 2.0 the lines of
+section 4.9.1 replace them.
+
 5. Four-state reset simulation
 ==============================
 
@@ -3303,6 +3507,48 @@ The lane's clock gate is covered through the latch model of the kit's cell
 only. The stage lemma holds for every operand value, including values that
 the pipeline never presents (such as a divisor below 2^17), so it asks more
 than the units need.
+
+9.6.5 Release 2.0
+.................
+
+Release 2.0 rounds the reciprocal's normalized divisor half to even, and a
+rounding that reaches 2^18 gives 2^17 with the exponent one higher
+(specification, section 5.4). The reciprocal therefore no longer equals its
+release 1.3.1 form. The Newton steps are unchanged, so the script gives the
+release form the normalisation of release 2.0 by the four edits of the
+following table, and the proof then shows the release 2.0 reciprocal equal to
+release 1.3.1 with that normalisation. This still covers the Newton steps
+that release 1.4 rebalanced, and no edit reaches them. The lane is unchanged.
+
+====  ================================================  ====================================================
+Edit  Release 1.3.1                                     Release form in the proof
+====  ================================================  ====================================================
+1     ``stage_exponent`` loads ``exponent`` at stage 1  the register moves below the normalisation, edit 4
+2     declarations of stage 1 to 3                      ``aligned``, ``aligned_up`` and ``rounded`` added
+3     ``normalized`` is bits 39:22 of ``value_1 <<      ``rounded`` is ``rne`` of the shifted value at bit
+      zeros_1``                                         22, and ``normalized`` folds its carry into bit 17
+4     no carry                                          ``stage_exponent[2]`` takes ``stage_exponent[1]``
+                                                        plus the carry of ``rounded``
+====  ================================================  ====================================================
+
+The runs are listed in the following table (commit 7dcf078 and later, 3
+threads for the equivalence check in regression-2.0-1 and 2 in the others). Without the edits the miter fails, which
+shows that the normalisation differs and that the edits are needed.
+
+==========================  ===========================================  ===========================================
+Run                         Flow                                         Result
+==========================  ===========================================  ===========================================
+regression-2.0-1            ``make prove-grade``, with the edits         passed, lemma 20 s, miter 1 s
+grade-unedited-1            the same flow without the edits              lemma equal in 16 s, the miter fails at
+                                                                         step 1 on ``divisor_2``
+grade-unedited-outputs-1    BMC of the outputs alone from zero, depth    ``in_value`` 0x3FFFFF88: release 1.3.1
+                            18, without the edits                        gives ``y`` 0x20000, ``e`` 29, release 2.0
+                                                                         ``y`` 0x40000, ``e`` 30 (step 15)
+==========================  ===========================================  ===========================================
+
+Both results of the last run stand for 2^-30, the first truncated and the
+second rounded. The six broken copies of section 9.6.3 still end in
+counterexamples on the release 2.0 RTL (run regression-2.0-1).
 
 9.7 Sign-off of the grade at 0.795 ns
 -------------------------------------
