@@ -1984,8 +1984,8 @@ failed in the same three runs. ``design_1g25.json`` does not list the two new
 cases.
 
 The targets outside ``make regression`` that the change touches gave the
-results of the following table (runs mutants-2.0, skip-2.0 and
-recip-case-2.0). ``skip-test`` and ``recip-case`` fail in their runs on the
+results of the following table (runs mutants-2.0, mutants-check-2.0,
+skip-2.0 and recip-case-2.0). ``skip-test`` and ``recip-case`` fail in their runs on the
 RTL, the first for the reason of section 4.7.3 and the second in the loop
 checks of the testbench, and both still fail on their mutant.
 
@@ -2009,6 +2009,15 @@ Target                        Result
                               ``fe36f97bfc5e048a``, got ``fe35f97cfc5e048a``),
                               as in section 4.7.2. The model gives 5 weight
                               parts and 82 beams that the mutant changes. 13 min.
+``make prove-mutants-check``  failed. Mutant 0 ends in a counterexample at step
+                              0 of the proof flow in 1 s, and mutant 3 at step
+                              87 of the BMC after reset in 266 s. The BMC of
+                              mutant 0 after reset spent its budget of 1800 s,
+                              where ``runs/mutant_proofs.rst`` records step 132
+                              in 189 s. The same search with smtbmc and z3
+                              reached step 95 in 12 min and was stopped. The
+                              cause was not established, and the check stays
+                              failing.
 ============================  ==================================================
 
 4.9.4 Validity of the earlier figures
