@@ -1236,3 +1236,52 @@ Power at the workload               37.54 mW at 1.1 GHz, against 37.89 mW
 The view check, the abstract check, the pin check, the SDC check and the
 clock reports passed at both grades, and the read-in of four instances
 passed every rule in both modes at 909 ps and at 800 ps.
+
+18. Release 2.0
+===============
+
+Release 2.0 changes the arithmetic of the weights and of three narrowings
+(specification, sections 5 to 7). Each beam's weights carry an exponent in
+place of saturation, so a beam steered at a strong user keeps unit gain
+toward it, and the reciprocal's normalisation, the forgetting term and the
+reseed load round half to even. The block was synthesized and laid out
+again on the same floorplan, die and pins.
+
+18.1 What changes for the top
+-----------------------------
+
+What the top sees of release 2.0 against release 1.5 is given in the
+following table. The figures are from the hand-off and read-in of the
+layout of run layout-2.0 (runs handoff-2.0, readin-15 and readin-1g25-5),
+which the clean sign-off run of release 2.0 rebuilt byte for byte, and the
+views of release 1.5 were written again from its layout for the comparison
+(run handoff-1.5-b).
+
+==================================  ==========================================
+Item                                Release 2.0 against release 1.5
+==================================  ==========================================
+Abstract (``libourne_bf.lef``)      byte for byte that of release 1.5; the
+                                    pin check holds it to the pin list of
+                                    release 1.1
+Ports of the netlists               the same names, directions and widths
+Register map and interrupt          the same
+Beam values                         different wherever a weight of release
+                                    1.5 saturated or one of the three
+                                    narrowings rounds up
+Scan chains                         the same eight chains, 12,429 flops,
+                                    stitched again; the 94 spare flops are on
+                                    no chain
+Functional and shift views          every port's arcs moved, by up to
+                                    164.1 ps at SS (``apb_pwdata[3]``
+                                    setup); 680 functional arcs at SS and 644
+                                    at FF moved by more than 1.0 ps
+Clock tree                          ``clk_core`` insertion 255.2 ps and skew
+                                    29.9 ps at SS, against 255.4 ps and
+                                    31.4 ps
+Power at the workload               37.73 mW at 1.1 GHz, against 37.54 mW
+==================================  ==========================================
+
+The clock taps and the ``scan_en`` figures of sections 4.1 and 9.3 are
+those of this layout. The view check, the abstract check, the pin check,
+the SDC check and the clock reports passed at both grades, and the read-in
+of four instances passed every rule in both modes at 909 ps and at 800 ps.
