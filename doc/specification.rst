@@ -1038,7 +1038,11 @@ be made in the metal layers alone. Synthesis merges and renames
 combinational logic, so a net that such a change must tap can vanish from
 the netlist. Synthesis therefore keeps the nets of ``flow/kept_nets.txt`` by
 name with a do-not-touch, with no change of the RTL, and stops if a name
-matches no net. A change of the register map needs the APB decode, a change
+matches no net. Timing repair in placement can fold an inverter pair in the
+same way, so the layout holds the same nets do-not-touch from global
+placement to the end of detailed placement (``flow/kept_nets.tcl``). It
+releases them before the clock tree is built, because clock gates and
+buffers of the later stages must still connect to them. A change of the register map needs the APB decode, a change
 of a flag needs its set term and the clear, and a new status bit needs the
 two selects of the status channel. The nets are given in the following
 table.
