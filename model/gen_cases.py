@@ -93,6 +93,7 @@ class Case:
         self.expect = []
         self.in_group = False
         self.last_tick_sample = None
+        self.applied = []
 
     @property
     def core(self):
@@ -112,6 +113,8 @@ class Case:
         if output is None:
             return False
         self.expect.append(output)
+        core = self.core
+        self.applied.append((sample, core.weight_memory[core.active_half] if core.weights_valid else None))
         if self.core.ticks != ticks:
             self.last_tick_sample = self.core.samples - 1
         return True
@@ -579,10 +582,7 @@ def add_recip_weights(case):
 SKIP_SNAPSHOTS = REPOSITORY / "formal" / "skip_snapshots.txt"
 
 
-def play_skip_snapshots(case):
-    """Reseed at D = 16 with the m and LOAD_MIN of SKIP_SNAPSHOTS, then one
-    snapshot a tick from it, zero samples between. The last update has d
-    below 2^11 and is skipped."""
+def read_skip_snapshots():
     settings = {}
     snapshots = []
     for line in SKIP_SNAPSHOTS.read_text().splitlines():
@@ -594,7 +594,14 @@ def play_skip_snapshots(case):
             snapshots.append((values[:ANTENNAS], values[ANTENNAS:]))
         else:
             settings[words[0]] = int(words[1])
+    return settings, snapshots
 
+
+def play_skip_snapshots(case):
+    """Reseed at D = 16 with the m and LOAD_MIN of SKIP_SNAPSHOTS, then one
+    snapshot a tick from it, zero samples between. The last update has d
+    below 2^11 and is skipped."""
+    settings, snapshots = read_skip_snapshots()
     zero = ([0] * ANTENNAS, [0] * ANTENNAS)
     updates, skips = case.core.updates, case.core.skips
     case.commit(config=config_word(15, settings["forget"], 63), load_shift=8,
@@ -981,6 +988,266 @@ samples are at full scale.
     return case
 
 
+# ----------------------------------------------------------------------------
+# Weight exponents
+# ----------------------------------------------------------------------------
+
+# With a positive definite inverse the exponent stays below about 12, since
+# |u|^2 <= lambda_max q and lambda_max of M' is below 2^21. The case therefore
+# drives M' indefinite first.
+EXPONENT_GROWTH = 3
+EXPONENT_MIN_HIGH = 17
+EXPONENT_TRIALS = 20000
+EXPONENT_STEPS = 1000
+EXPONENT_DRAWS = 200
+CARRY_REACH = 64
+
+
+def update_denominator(inverse, sample, forget):
+    """d of an update with this snapshot, and its k, leaving the inverse."""
+    scalar = model.forgetting(min(inverse.scalar << inverse.shift, model.SCALAR_MAX), forget)
+    _, _, k_real, k_imag = inverse.matrix_vector(*sample)
+    alpha = model.rne(sum(x * k for x, k in zip(sample[0] + sample[1], k_real + k_imag)), 15)
+    return scalar + 256 * alpha, (k_real, k_imag)
+
+
+def along(direction, amplitude):
+    largest = max(map(abs, direction[0] + direction[1]))
+    return tuple([round(amplitude * value / largest) for value in part] for part in direction)
+
+
+def mixture(first, second, weight, amplitude):
+    scale_first = (1.0 - weight) / max(map(abs, first[0] + first[1]))
+    scale_second = weight / max(map(abs, second[0] + second[1]))
+    return along(tuple([a * scale_first + b * scale_second for a, b in zip(*parts)]
+                       for parts in zip(first, second)), amplitude)
+
+
+def narrow_sample(inverse, direction, forget):
+    """The snapshot along direction whose d is least at or above 2^11."""
+    best = None
+    amplitude = 32767.0
+    while amplitude > 16.0:
+        sample = along(direction, amplitude)
+        denominator, k = update_denominator(inverse, sample, forget)
+        if denominator >= model.D_MIN and (best is None or denominator < best[0]):
+            best = (denominator, sample, k)
+        amplitude *= 0.999
+    return best
+
+
+def exponent_vectors(inverse, negative, source, generator):
+    """Steering vectors by exponent, found between a vector of positive q
+    and the direction negative, whose q is negative."""
+    found = {}
+
+    def record(vector):
+        weights = inverse.beam_weights(*vector)
+        if weights.q > 0:
+            found.setdefault(weights.exponent, vector)
+        return weights.q > 0
+
+    positive = [vector for vector in (source() for _ in range(EXPONENT_DRAWS)) if record(vector)][0]
+    for amplitude in (32767, 8192, 2048):
+        assert not record(mixture(positive, negative, 1.0, amplitude))
+        low, high = 0.0, 1.0
+        for _ in range(60):
+            middle = (low + high) / 2
+            if record(mixture(positive, negative, middle, amplitude)):
+                low = middle
+            else:
+                high = middle
+        for step in range(EXPONENT_STEPS):
+            record(mixture(positive, negative, low * step / EXPONENT_STEPS, amplitude))
+
+        # One LSB of a moves q by far more than 1 near the boundary, so the
+        # highest exponents come from small changes of a few parts
+        base = mixture(positive, negative, low, amplitude)
+        for _ in range(EXPONENT_TRIALS):
+            vector = (list(base[0]), list(base[1]))
+            for _ in range(generator.randint(1, 3)):
+                part = generator.randrange(2 * ANTENNAS)
+                values = vector[part // ANTENNAS]
+                values[part % ANTENNAS] = max(-(1 << 15), min((1 << 15) - 1,
+                                              values[part % ANTENNAS] + generator.randint(-4, 4)))
+            record(vector)
+    return found
+
+
+def beam_coefficients(weights, part):
+    """Factors of (x_I, x_Q) in the sum of the I (part 0) or Q (part 1) output."""
+    if part == 0:
+        return weights.real + weights.imag
+    return [-value for value in weights.imag] + weights.real
+
+
+def beam_sum(weights, part, sample):
+    return sum(c * x for c, x in zip(beam_coefficients(weights, part), sample[0] + sample[1]))
+
+
+def rounding_event(weights, total):
+    """'even' or 'odd' for a tie by the quotient's parity, 'carry' where
+    0x7FFF rounds up into saturation, else None."""
+    shift = 16 - weights.exponent
+    if shift <= 0:
+        return None
+    quotient = total >> shift
+    if quotient < -(1 << 15) or quotient > (1 << 15) - 1:
+        return None
+    guard = total >> (shift - 1) & 1
+    if guard and quotient == (1 << 15) - 1:
+        return "carry"
+    if guard and total & ((1 << (shift - 1)) - 1) == 0:
+        return "odd" if quotient & 1 else "even"
+    return None
+
+
+def single_part(part, value):
+    sample = ([0] * ANTENNAS, [0] * ANTENNAS)
+    sample[part // ANTENNAS][part % ANTENNAS] = value
+    return sample
+
+
+def tie_sample(weights, part, parity):
+    """One part of x set so that the output part ends on a tie."""
+    if not 0 < 16 - weights.exponent <= 8:
+        return None
+    coefficients = beam_coefficients(weights, part)
+    for size in range(1, 1 << (18 - weights.exponent)):
+        for index, coefficient in enumerate(coefficients):
+            for value in (size, -size):
+                if rounding_event(weights, coefficient * value) == parity:
+                    return single_part(index, value)
+    return None
+
+
+def carry_sample(weights, part):
+    """x whose output part is 0x7FFF before the round-up, from the largest
+    factors down to the smallest."""
+    shift = 16 - weights.exponent
+    if shift <= 0:
+        return None
+    target = ((1 << 16) - 1 << (shift - 1)) + ((1 << (shift - 1)) >> 1)
+    coefficients = beam_coefficients(weights, part)
+    values = [0] * (2 * ANTENNAS)
+    residual = target
+    for index in sorted(range(2 * ANTENNAS), key=lambda index: -abs(coefficients[index])):
+        if coefficients[index]:
+            values[index] = max(-(1 << 15), min((1 << 15) - 1, round(residual / coefficients[index])))
+            residual = target - sum(c * v for c, v in zip(coefficients, values))
+    # The last step can leave a residual near the smallest factor, which
+    # two parts then close
+    order = sorted((index for index in range(2 * ANTENNAS) if coefficients[index]),
+                   key=lambda index: abs(coefficients[index]))
+    for first in order:
+        for change in sorted(range(-CARRY_REACH, CARRY_REACH + 1), key=abs):
+            for second in order:
+                trial = list(values)
+                trial[first] += change
+                rest = target - sum(c * v for c, v in zip(coefficients, trial))
+                trial[second] += round(rest / coefficients[second])
+                if max(trial) > (1 << 15) - 1 or min(trial) < -(1 << 15):
+                    continue
+                sample = (trial[:ANTENNAS], trial[ANTENNAS:])
+                if rounding_event(weights, beam_sum(weights, part, sample)) == "carry":
+                    return sample
+    return None
+
+
+def fitting_sample(weights, source, generator):
+    """A sample whose beam fits 16 bits, one LSB on the part with the
+    smallest factor when E is 16 or more."""
+    if weights.exponent < 16:
+        size = 1 << max(0, 11 - weights.exponent)
+        return [value % (2 * size + 1) - size for value in source()[0]], \
+            [value % (2 * size + 1) - size for value in source()[1]]
+    coefficients = beam_coefficients(weights, 0)
+    index = min((index for index in range(2 * ANTENNAS) if coefficients[index]),
+                key=lambda index: abs(coefficients[index]))
+    return single_part(index, generator.choice((1, -1)))
+
+
+def case_exponent():
+    case = Case("exponent", """
+Weight exponents from 0 to 19. The snapshots of formal/skip_snapshots.txt
+and three updates whose d lies just above 2^11 leave an indefinite inverse,
+which tick snapshots that skip their update then hold. Steering vectors near
+the boundary of positive q give one job of each exponent found. The other
+samples put beam parts on rounding ties at exponents of 8 to 15, both
+parities, and on 0x7FFF with a round-up that saturates.
+""")
+    generator = random.Random(1201)
+    loud = random_source(1202)
+    edges = on_ticks(case)
+    forget = read_skip_snapshots()[0]["forget"]
+
+    # Indefinite inverse
+    play_skip_snapshots(case)
+    direction = read_skip_snapshots()[1][-1]
+    for _ in range(EXPONENT_GROWTH):
+        _, sample, direction = narrow_sample(case.core.inverse, direction, forget)
+        case.stream(lambda: ZERO, 15)
+        updates = case.core.updates
+        case.beat(sample)
+        assert case.core.updates == updates + 1
+    hold = along(direction, 32767)
+    assert update_denominator(case.core.inverse, hold, forget)[0] < model.D_MIN
+
+    # Steering pairs, two exponents each
+    vectors = exponent_vectors(case.core.inverse, direction, loud, generator)
+    exponents = sorted(vectors)
+    assert any(8 <= value <= 15 for value in exponents) and 16 in exponents
+    assert any(value >= EXPONENT_MIN_HIGH for value in exponents)
+    if len(exponents) % 2:
+        exponents.append(exponents[0])
+    pairs = [(vectors[first], vectors[second]) for first, second in zip(exponents[0::2], exponents[1::2])]
+
+    def pick(slot):
+        if not case.core.weights_valid:
+            return loud()
+        beams = case.core.weight_memory[case.core.active_half]
+        plans = [
+            lambda: tie_sample(beams[0], 0, "even"),
+            lambda: tie_sample(beams[0], 0, "odd"),
+            lambda: tie_sample(beams[1], 0, "even"),
+            lambda: tie_sample(beams[1], 0, "odd"),
+            lambda: tie_sample(beams[0], 1, "even"),
+            lambda: tie_sample(beams[1], 1, "even"),
+            lambda: carry_sample(beams[0], 0),
+            lambda: carry_sample(beams[1], 0),
+            lambda: fitting_sample(beams[0], loud, generator),
+            lambda: fitting_sample(beams[1], loud, generator),
+        ]
+        sample = plans[slot]() if slot < len(plans) else None
+        return sample or loud()
+
+    # Weights of each job in use for the period after the next tick
+    for steer in pairs + [None, None]:
+        if steer:
+            case.commit(steer0=steer[0], steer1=steer[1])
+        assert case.offset_from_tick() == 1
+        for slot in range(case.core.active.decimation - 1):
+            case.beat(pick(slot), edges())
+        skips = case.core.skips
+        case.beat(hold, edges())
+        assert case.core.skips == skips + 1
+    case.read_all(MIRRORS)
+    return case
+
+
+def rounding_events(case):
+    """Ties and saturating round-ups of the case's output parts, by kind
+    and exponent."""
+    events = {}
+    for sample, beams in case.applied:
+        for weights in beams or ():
+            for part in (0, 1):
+                event = rounding_event(weights, beam_sum(weights, part, sample))
+                if event:
+                    events[event, weights.exponent] = events.get((event, weights.exponent), 0) + 1
+    return events
+
+
 CASES = {
     "workload": case_workload,
     "swap_edges": case_swap_edges,
@@ -992,6 +1259,7 @@ CASES = {
     "commits": case_commits,
     "strong_user": case_strong_user,
     "rounding": case_rounding,
+    "exponent": case_exponent,
 }
 
 
@@ -1014,10 +1282,25 @@ def main():
         parser.error("unknown case " + ", ".join(unknown))
 
     print(f"{'case':<12} {'beats':>7} {'ops':>5} {'expected':>9} {'cycles':>9}")
-    for case in generate(arguments.output, arguments.names):
+    cases = generate(arguments.output, arguments.names)
+    for case in cases:
         cycles = sum(gap for gap, _, _ in case.beats) + 600 * len({op[0] for op in case.ops})
         print(f"{case.name:<12} {len(case.beats):>7} {len(case.ops):>5} "
               f"{len(case.expect):>9} {cycles:>9}")
+
+    # Beam rounding at high exponents
+    for case in cases:
+        if case.name == "exponent":
+            jobs = {}
+            for _, job in case.core.jobs:
+                for weights in job:
+                    if weights.q > 0:
+                        jobs[weights.exponent] = jobs.get(weights.exponent, 0) + 1
+            events = rounding_events(case)
+            print("exponent: jobs by E " + " ".join(f"{key}:{jobs[key]}" for key in sorted(jobs)))
+            for kind in ("even", "odd", "carry"):
+                print(f"exponent: {kind} by E " + " ".join(
+                    f"{exponent}:{count}" for (name, exponent), count in sorted(events.items()) if name == kind))
 
 
 if __name__ == "__main__":

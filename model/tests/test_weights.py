@@ -164,3 +164,54 @@ def test_strong_user_probes(strong_user):
             failures.append(f"beat {index} beam {beam_index}: {output} over {bound:.1f} from 16384")
     assert len(strong_user.probes) == 2 * (gen_cases.STRONG_TICKS - 2)
     assert not failures, f"{len(failures)} probes, first " + "; ".join(failures[:3])
+
+
+# ----------------------------------------------------------------------------
+# Exponents of case exponent
+# ----------------------------------------------------------------------------
+
+def rounding_misses(case):
+    """What the case lacks as a test of the beam rounding at high exponents."""
+    exponents = {weights.exponent for _, job in case.core.jobs for weights in job if weights.q > 0}
+    events = gen_cases.rounding_events(case)
+    misses = []
+    for name, low, high in [("8 to 15", 8, 15), ("16", 16, 16), ("17 to 24", 17, 24)]:
+        if not any(low <= value <= high for value in exponents):
+            misses.append(f"no job with E of {name}")
+    for kind in ("even", "odd"):
+        if not any(count for (name, exponent), count in events.items() if name == kind and exponent >= 8):
+            misses.append(f"no {kind} tie at E of 8 or more")
+    if not any(name == "carry" for name, _ in events):
+        misses.append("no round-up from 0x7FFF")
+    return misses
+
+
+@pytest.fixture(scope="module")
+def exponent_case():
+    return gen_cases.case_exponent()
+
+
+def test_exponent_case_covers_rounding(exponent_case):
+    assert rounding_misses(exponent_case) == []
+    exponents = sorted({weights.exponent for _, job in exponent_case.core.jobs for weights in job})
+    assert exponents == list(range(20))
+
+
+def test_rounding_misses_on_low_exponents():
+    assert len(rounding_misses(gen_cases.case_rounding())) == 6
+
+
+def test_exponent_case_events_agree_with_beam(exponent_case):
+    """Every event is one the model's beam output shows."""
+    for sample, beams in exponent_case.applied:
+        for weights in beams or ():
+            outputs = beam(weights, *sample)
+            for part in (0, 1):
+                total = gen_cases.beam_sum(weights, part, sample)
+                event = gen_cases.rounding_event(weights, total)
+                shift = 16 - weights.exponent
+                if event == "carry":
+                    assert outputs[part] == 32767 and rne(total, shift) == 32768
+                elif event:
+                    assert total % (1 << shift) == 1 << (shift - 1)
+                    assert (rne(total, shift) == total >> shift) == (event == "even")
