@@ -160,7 +160,8 @@ Plusargs                            Case         Content
                                                  ``strong_user`` with its probe check (section
                                                  10.1)
 ``+test=saturation``                saturation   the case, the ``irq`` mask probe, beats at 15,
-                                                 16 and 17 cycles, the probe again
+                                                 16 and 17 cycles, the probe again, then after
+                                                 both resets case ``exponent`` (section 10.6)
 ``+test=commits``                   commits      readback of every RW register, the case, the
                                                  ``irq`` mask probe, the commit probe, the
                                                  handshake sweep (section 2.7), the register
@@ -3610,14 +3611,15 @@ sign-off, like the sweeps, run without cell delays.
 Release 2.0 gives the weights of each beam an exponent of their own in place
 of saturation, and rounds half to even at the reciprocal's normalisation,
 the forgetting term and the reseed load (specification, sections 5 to 7).
-Two cases cover the change, each played after both resets at the end of a
+Three cases cover the change, each played after both resets at the end of a
 run of section 2, because sign-off allows twelve runs. Run ``silent`` ends
 with case ``strong_user``, played bit for bit with the gain of both beams
 checked on probe beats (section 10.1). Run ``reseed`` ends with the
 reciprocal unit checked at its own ports (section 10.2) and case
-``rounding``, played bit for bit. ``+test=strong_user`` and
-``+test=rounding`` run either part alone. The case file description (Testbench case files,
-sections 6 and 7) gives both cases.
+``rounding``, played bit for bit. Run ``saturation`` ends with case
+``exponent`` (section 10.6). ``+test=strong_user``, ``+test=rounding`` and
+``+test=exponent`` run each part alone. The case file description (Testbench
+case files, sections 6 to 8) gives the cases.
 
 10.1 Probe beats
 ----------------
@@ -3821,3 +3823,33 @@ Reciprocal unit in gate-level runs    taken from the RTL, because the netlist is
                                       flat. Gate-level runs, coverage and mutants
                                       were not run with the new checks
 ====================================  ===============================================
+
+10.6 Beam exponents of 8 and above
+----------------------------------
+
+The other cases give the beams exponents of 0 to 4 only. The mutation run
+of sign-off therefore left a mutant alive in the round stage of
+``lbf_beam.sv``, bit 3 of the beam exponent held at 0 where the sticky
+selects are decoded, and the branch where the round-up carries 0x7FFF into
+saturation was never reached. Case ``exponent`` closes both. Its weight
+jobs have every exponent from 0 to 19, with ties of both parities at
+exponents of 8 to 15 and one round-up from 0x7FFF at each exponent from 0
+to 15 (Testbench case files, section 8). The testbench plays it bit for bit
+like any case and adds no check of its own.
+
+The mutant and the branch were run on copies of ``lbf_beam.sv`` in the build
+folder, with run ``saturation`` at 0.909 ns, as the following table gives.
+
+=====================================  ==================================================
+Copy                                   Result
+=====================================  ==================================================
+RTL unchanged                          ``BENCH PASS``
+sticky selects decoded from            ``BENCH FAIL 17 errors``, all in case ``exponent``,
+``{E[4], 0, E[2:0]}``                  the first ``output beat: expected tvalid 1 tuser 0
+                                       tdata e3b30c89f4340532, got tvalid 1 tuser 0 tdata
+                                       e3b30c89f4340533``
+``$display`` in the carry branch       ``BENCH PASS``, the branch reached 18 times, all
+                                       in case ``exponent``, 16 of them on the sums built
+                                       for one round-up at each exponent from 0 to 15
+=====================================  ==================================================
+
