@@ -71,8 +71,10 @@ fourstate-netlist:
 POWER_DIR       ?= build/power
 POWER_PERIOD_NS  = $(shell awk 'BEGIN { print $(CORE_PERIOD_PS) / 1000 }')
 
+# The testbench holds a unit instance of the reciprocal beside the block, so
+# its RTL is compiled with the flattened design
 power-enables-sim:
-	@timeout 900 $(CHECKS_SIM) --top lbf_tb --top power_probe -I tb rtl/lbf_pkg.sv tb/lbf_tb_pkg.sv tb/lbf_tb.sv \
+	@timeout 900 $(CHECKS_SIM) --top lbf_tb --top power_probe -I tb rtl/lbf_pkg.sv rtl/lbf_recip.sv tb/lbf_tb_pkg.sv tb/lbf_tb.sv \
 	  $(POWER_DIR)/dut.v $(MACRO_MODELS) tb/cells/icg_model.sv $(POWER_DIR)/probe.sv \
 	  +test=workload +period_ns=$(POWER_PERIOD_NS) \
 	  > $(POWER_DIR)/enables_sim.log 2>&1 || { tail -n 20 $(POWER_DIR)/enables_sim.log; exit 1; }
