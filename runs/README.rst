@@ -310,20 +310,60 @@ drc-1.5-sN        e7cf457        16 DRC draws beyond the default on the      drc
                                  of 216 windows with the default draw
 ci-1.5            b0351b3        ``make ci`` on a clean clone with an        release_1.5.rst
                                  empty HOME: passed in 8 min 40 s
+layout-2.0-a      a480c2d        first layout of the release 2.0 RTL: the    release_2.0.rst
+                                 floorplan check failed on the kept net
+                                 ``u_sched.clear_q``, removed in placement
+layout-2.0        0cc91b0        the layout with the kept nets held          release_2.0.rst,
+                                 through placement: every project check      spares.txt
+                                 passed; the hashes of
+                                 ``layout_identity_release-2.0.txt``
+bench-2.0,        c6ba34f        ``--only lock,design,bench`` at both        testbench.rst
+bench-2.0-1g25                   periods: twelve runs passed
+equiv-2.0,        0cc91b0        ``make equiv`` of the synthesized netlist   tools/README.rst
+equiv-gplace-2.0                 and of global placement: equivalent
+pre-2.0           71e9147        whole sign-off at 1.1 GHz on the build of   release_2.0.rst
+                                 layout-2.0: every check but ``record``
+                                 passed; mutant 24 survived
+record-2.0,       8e71081        ``--record --only timing,layout,size`` of   signoff.csv
+record-2.0-1g25                  each configuration on that build
+handoff-2.0,      6a5d62a        hand-off views of both grades, their        integration.rst
+readin-15,                       read-in and the integration figures on the
+readin-1g25-5,                   build of layout-2.0: every check passed
+figures-2.0
+handoff-1.5-b     7afb583        the hand-off views of release 1.5 written   integration.rst
+                                 again from its layout, for the comparison
+                                 of views
+release-2.0       949a218        ``make signoff SIGNOFF_ARGS=--release`` on  release_2.0.rst
+                                 a clean checkout, 95 min: every project
+                                 check passed; SIGNOFF PASS with 29 checks
+                                 in each configuration, release runs
+power-2.0,        949a218        ``make power-baseline`` and                 power.rst,
+power-2.0-1g25                   ``make power-release`` from the runs of     power_release-2.0.tsv
+                                 release-2.0
+drc-2.0-sN        71e9147        four DRC draws beyond the default on the    drc_release-2.0.txt
+                                 build of layout-2.0: all passed, 142 of
+                                 216 windows with the default draw
+ci-2.0            0c44a80        ``make ci`` on a clean clone with an        release_2.0.rst
+                                 empty HOME: passed in 6 min 12 s
 ================  =============  ==========================================  ==================
 
 3. Excerpts
 ===========
 
-``signoff_release-1.5.txt`` holds the project's own checks, the verdict
-lines and the figures of release-1.5 at 1.1 GHz, whose sign-off run was a
-release run, and ``signoff_1g25_release-1.5.txt`` those of its 1.25 GHz
+``signoff_release-2.0.txt`` holds the project's own checks, the verdict
+lines and the figures of release-2.0 at 1.1 GHz, whose sign-off run was a
+release run, and ``signoff_1g25_release-2.0.txt`` those of its 1.25 GHz
 part at 0.795 ns. ``libourne_bf_worst_paths.txt`` and
-``libourne_bf_1g25_worst_paths.txt`` hold the worst paths of release-1.5 at
+``libourne_bf_1g25_worst_paths.txt`` hold the worst paths of release-2.0 at
 both periods, ``spares.txt`` and ``libourne_bf_spares.png`` the spare
-clusters of its layout, and ``drc_release-1.5.txt`` its DRC draws with the
-windows checked and those left. ``layout_identity_release-1.5.txt`` holds
-the hashes that ``make layout-identity`` compares with.
+clusters of its layout, ``drc_release-2.0.txt`` its DRC draws with the
+windows checked and those left, and ``power.rst`` and
+``power_release-2.0.tsv`` its power by group.
+``layout_identity_release-2.0.txt`` holds the hashes that ``make
+layout-identity`` compares with. ``signoff_release-1.5.txt`` and
+``signoff_1g25_release-1.5.txt`` hold the same excerpts of release-1.5,
+``drc_release-1.5.txt`` its DRC draws and
+``layout_identity_release-1.5.txt`` the hashes of its layout.
 ``signoff_release-1.4.1.txt`` holds the project's own checks, the verdict
 lines and the figures of release-1.4.1 at 1.1 GHz with its release run,
 ``signoff_1g25_release-1.4.1.txt`` those of its 1.25 GHz part at 0.795 ns,
