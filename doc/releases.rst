@@ -12,10 +12,24 @@ Libourne-BF releases
 Libourne-BF is hardened as one flat ASAP7 block (``libourne_bf``) at 1.1 GHz
 and, from release 1.4, at 1.25 GHz at the slow corner, one layout serving
 both speed grades. The block holds five register-file macros and about
-58,000 standard cells on a die of 179.82 um by 119.88 um. It draws 37.5 mW at
-its workload at 1.1 GHz and 41.2 mW at 0.795 ns, the period at which the
+59,000 standard cells on a die of 179.82 um by 119.88 um. It draws 37.7 mW at
+its workload at 1.1 GHz and 41.5 mW at 0.795 ns, the period at which the
 1.25 GHz grade is signed off. Each release is signed off by ``make signoff``
 on a clean checkout of its sources.
+
+Release 2.0 changes the arithmetic. Each beam's weights carry an exponent in
+place of Q2.16 saturation, so a beam steered at a strong user or along a
+small steering vector stays distortionless, and the reciprocal's
+normalisation, the forgetting term and the reseed load round half to even
+(specification, sections 5 to 7). The latency, the sample spacing and the
+schedule are unchanged. The block was synthesized and laid out again on the
+floorplan, die, pins and spares of release 1.5, and the abstract is byte for
+byte that of release 1.5. One clean ``make signoff`` of commit ``949a218``
+with ``SIGNOFF_ARGS=--release`` (run release-2.0) passed every project
+check, the layout identity and ``make regression`` among them, and ended
+SIGNOFF PASS with 29 checks in each configuration, each marked a release
+run. The run record is ``runs/release_2.0.rst``. The metal-only change that
+release 1.5 prepared (ECO 2, once planned as release 1.6) is not made.
 
 Release 1.5 builds the block of release 1.4.1 again with 47 clusters of
 spare cells, placed before global placement, and with the nets that a later
@@ -112,6 +126,12 @@ table.
 |         |             | same function, pins and abstract as 1.4.1                |
 |         |             | (``runs/release_1.5.rst``, ``doc/integration.rst``,      |
 |         |             | section 17).                                             |
++---------+-------------+----------------------------------------------------------+
+| 2.0     | ``949a218`` | Signed off at 1.1 GHz and at 1.25 GHz. Weight exponent   |
+|         |             | in place of saturation and rounding half to even at      |
+|         |             | three narrowings, laid out again with the same pins and  |
+|         |             | abstract as 1.5 (``runs/release_2.0.rst``,               |
+|         |             | ``doc/integration.rst``, section 18).                    |
 +---------+-------------+----------------------------------------------------------+
 
 2.2 Runs of each release
@@ -259,6 +279,37 @@ run table (``runs/README.rst``) gives their commits and records.
 +--------------------------+---------+---------------------------------+------------------------+
 | ci-1.5-fast, ci-1.5      | 1.5     | ``make ci``                     | passed in 8 min 40 s   |
 +--------------------------+---------+---------------------------------+------------------------+
+| layout-2.0-a, layout-2.0 | 2.0     | ``make eco gds``                | the first failed the   |
+|                          |         |                                 | kept-net rule, the     |
+|                          |         |                                 | second passed every    |
+|                          |         |                                 | project check          |
++--------------------------+---------+---------------------------------+------------------------+
+| bench-2.0,               | 2.0     | ``signoff run ... --only        | twelve runs passed at  |
+| bench-2.0-1g25           |         | lock,design,bench``             | each period            |
++--------------------------+---------+---------------------------------+------------------------+
+| pre-2.0, record-2.0,     | 2.0     | whole sign-off at 1.1 GHz, then | every check but        |
+| record-2.0-1g25          |         | ``--record``                    | ``record`` passed,     |
+|                          |         |                                 | then recorded          |
++--------------------------+---------+---------------------------------+------------------------+
+| handoff-2.0, readin-15,  | 2.0     | ``make handoff-grades``, ``make | every check passed     |
+| readin-1g25-5,           |         | readin``, ``make readin-1g25``, |                        |
+| figures-2.0              |         | ``make integration-figures``    |                        |
++--------------------------+---------+---------------------------------+------------------------+
+| equiv-2.0,               | 2.0     | ``make equiv``                  | equivalent to the RTL  |
+| equiv-gplace-2.0         |         |                                 |                        |
++--------------------------+---------+---------------------------------+------------------------+
+| release-2.0              | 2.0     | ``make signoff                  | SIGNOFF PASS at both   |
+|                          |         | SIGNOFF_ARGS=--release``        | grades, release runs,  |
+|                          |         |                                 | layout identity and    |
+|                          |         |                                 | regression passed      |
++--------------------------+---------+---------------------------------+------------------------+
+| drc-2.0-sN               | 2.0     | DRC draws beyond the default    | all passed             |
++--------------------------+---------+---------------------------------+------------------------+
+| power-2.0,               | 2.0     | ``make power-baseline``, ``make | figures in             |
+| power-2.0-1g25           |         | power-release``                 | ``runs/power.rst``     |
++--------------------------+---------+---------------------------------+------------------------+
+| ci-2.0                   | 2.0     | ``make ci``                     | passed in 6 min 12 s   |
++--------------------------+---------+---------------------------------+------------------------+
 
 3. Rebuilding a release
 =======================
@@ -295,6 +346,11 @@ the following table.
 |         |                                           | the rebuild with the release 1.5   |
 |         |                                           | layout.                            |
 +---------+-------------------------------------------+------------------------------------+
+| 2.0     | ``git checkout 949a218 && make signoff    | The command of run release-2.0.    |
+|         | SIGNOFF_ARGS=--release``                  | The layout identity check compares |
+|         |                                           | the rebuild with the release 2.0   |
+|         |                                           | layout.                            |
++---------+-------------------------------------------+------------------------------------+
 
 The sign-off lock of the project holds different files from release to
 release, as the following table shows.
@@ -316,6 +372,8 @@ release, as the following table shows.
 +--------------------------+----------------------------------------------------------+
 | 1.5                      | the limits file, the testbench of release 1.3.1 and its  |
 |                          | cases, and ``rtl/`` of release 1.4.1                     |
++--------------------------+----------------------------------------------------------+
+| 2.0                      | the limits file alone                                    |
 +--------------------------+----------------------------------------------------------+
 
 4. RTL freeze and later changes
@@ -353,34 +411,34 @@ to their release 1.3.1 forms (``make prove-grade``).
 5. Sources of the figures
 =========================
 
-The README's table of targets gives the figures of the release 1.5 layout.
-Unless a row names another run, they come from run release-1.5 of the run
+The README's table of targets gives the figures of the release 2.0 layout.
+Unless a row names another run, they come from run release-2.0 of the run
 table (``runs/README.rst``), one ``make signoff`` on a clean checkout of
-commit ``d51b72a``. That run signs the layout off at 0.909 ns
+commit ``949a218``. That run signs the layout off at 0.909 ns
 (``signoff/libourne_bf.toml``) and, for the 1.25 GHz grade, at 0.795 ns
-(``signoff/libourne_bf_1g25.toml``). The figures of release 1.4.1 stand
-beside those of release 1.5 in ``runs/release_1.5.rst``, section 2.
+(``signoff/libourne_bf_1g25.toml``). The figures of release 1.5 stand
+beside those of release 2.0 in ``runs/release_2.0.rst``, section 2.
 
 In the table's Check column, ``signoff`` marks a check of the sign-off
 command. A ``make`` target marks a check of the project, which the same
 ``make signoff`` runs on the same layout. The files that hold the sign-off
-figures of run release-1.5 are listed in the following table.
+figures of run release-2.0 are listed in the following table.
 
 +--------------------------------------------+------------------------------------------+
 | File                                       | Contents                                 |
 +============================================+==========================================+
 | ``runs/signoff.csv``                       | recorded figures of the sign-off checks  |
 +--------------------------------------------+------------------------------------------+
-| ``runs/signoff_release-1.5.txt``           | excerpt of the run at 1.1 GHz            |
+| ``runs/signoff_release-2.0.txt``           | excerpt of the run at 1.1 GHz            |
 +--------------------------------------------+------------------------------------------+
-| ``runs/signoff_1g25_release-1.5.txt``      | excerpt of the run of the 1.25 GHz grade |
+| ``runs/signoff_1g25_release-2.0.txt``      | excerpt of the run of the 1.25 GHz grade |
 +--------------------------------------------+------------------------------------------+
 | ``runs/libourne_bf_worst_paths.txt``       | worst paths at 1.1 GHz                   |
 +--------------------------------------------+------------------------------------------+
 | ``runs/libourne_bf_1g25_worst_paths.txt``  | worst paths of the 1.25 GHz grade        |
 +--------------------------------------------+------------------------------------------+
 
-The records that give further figures of releases 1.4 to 1.5 are listed
+The records that give further figures of releases 1.4 to 2.0 are listed
 in the following table.
 
 +-----------------------------+---------------------------------------------------------+
@@ -396,12 +454,16 @@ in the following table.
 |                             | nets, figures at both grades, identity, equivalence     |
 |                             | and DRC draws                                           |
 +-----------------------------+---------------------------------------------------------+
-| ``runs/spares.txt``         | the spare clusters of release 1.5 and their distances,  |
+| ``runs/release_2.0.rst``    | the run record of release 2.0: the weight exponent and  |
+|                             | the roundings, their cost, figures at both grades,      |
+|                             | identity, equivalence and DRC draws                     |
++-----------------------------+---------------------------------------------------------+
+| ``runs/spares.txt``         | the spare clusters of release 2.0 and their distances,  |
 |                             | generated by ``make spares-report``                     |
 +-----------------------------+---------------------------------------------------------+
-| ``runs/power.rst``          | the power at the workload of release 1.5 by group at    |
-|                             | 1.1 GHz and at 0.795 ns, beside release 1.4.1,          |
-|                             | generated by ``make power-baseline``                    |
+| ``runs/power.rst``          | the power at the workload of release 2.0 by group at    |
+|                             | 1.1 GHz and at 0.795 ns, generated by ``make            |
+|                             | power-baseline``                                        |
 +-----------------------------+---------------------------------------------------------+
 | ``runs/clock_gates.rst``    | the clock gates, their copies and the tree levels of    |
 |                             | release 1.4 beside release 1.3.1, generated by ``make   |
@@ -412,7 +474,10 @@ in the following table.
 ----------------
 
 The sign-off DRC runs the kit's deck on 44 of the die's 216 windows, drawn
-by the command with a weight on signal wire. On the release 1.5 layout the
+by the command with a weight on signal wire. On the release 2.0 layout the
+default draw of release-2.0 and four more draws (seeds 2, 8, 4 and 35, runs
+drc-2.0-s2 to drc-2.0-s35) all passed and checked 142 of the 216 windows
+(``runs/drc_release-2.0.txt``). On the release 1.5 layout the
 default draw of release-1.5 and 16 more draws (``--seed N --only drc``, runs
 drc-1.5-s1 to drc-1.5-s35) all passed. Together they checked 203 of the 216
 windows, every window that a seed of 0 to 35 draws, and 77 of the 80 that
@@ -468,6 +533,10 @@ Every make target of the project is listed in the following table.
 +--------------------------------+------------------------------------------------------+
 | ``make views-diff              | the port arcs of the views against those of an       |
 | VIEWS_BEFORE=DIR``             | earlier hand-off                                     |
++--------------------------------+------------------------------------------------------+
+| ``make integration-figures``   | the clock taps and the ``scan_en`` tree of the       |
+|                                | hand-off views, as the integration notes give them   |
+|                                | in sections 4.1 and 9.3                              |
 +--------------------------------+------------------------------------------------------+
 | ``make readin``                | the hand-off views read into a test top of four      |
 |                                | instances and checked, timed in both modes at SS and |
@@ -581,7 +650,7 @@ Every make target of the project is listed in the following table.
 7. Open items and weaknesses
 ============================
 
-The open items and known weaknesses of release 1.5 are given in the
+The open items and known weaknesses of release 2.0 are given in the
 following table.
 
 +-------------------+------------------------------------------------------------------+
@@ -593,12 +662,10 @@ following table.
 |                   | empty cells.                                                     |
 +-------------------+------------------------------------------------------------------+
 | DRC coverage      | The sign-off deck runs on 44 of the die's 216 windows a draw. On |
-|                   | the release 1.5 layout 17 passing draws checked 203 windows,     |
-|                   | every window that a seed of 0 to 35 draws                        |
-|                   | (``runs/drc_release-1.5.txt``). The 13 left, three of them with  |
-|                   | spare cells, were in no draw. The whole die was not checked by   |
-|                   | the deck at once. The router's check of the ``routing`` group    |
-|                   | covers it.                                                       |
+|                   | the release 2.0 layout five passing draws checked 142 windows    |
+|                   | (``runs/drc_release-2.0.txt``), and the other 74 were in no      |
+|                   | draw. The whole die was not checked by the deck at once. The     |
+|                   | router's check of the ``routing`` group covers it.               |
 +-------------------+------------------------------------------------------------------+
 | Spares and kept   | The 14 ps of setup slack lost in release 1.5 were not traced     |
 | nets              | between the fixed clusters and the kept nets. The floorplan      |
@@ -606,7 +673,23 @@ following table.
 |                   | plan and layout wrong in the same way would pass. ECO 2 is not   |
 |                   | made, and the review's findings R3 to R6 and R9 and the plan's   |
 |                   | S1, S4 and S5 wait for it (``doc/design_review.rst``, section    |
-|                   | 6).                                                              |
+|                   | 6). The kept nets are held through placement only. A later stage |
+|                   | that removed one would be found by the floorplan check of the    |
+|                   | routed DEF, not prevented.                                       |
++-------------------+------------------------------------------------------------------+
+| Weight exponent   | The probe check of case ``strong_user`` takes the largest        |
+| checks            | exponent and the least ``q`` of each beam from the case's own    |
+|                   | figures, because the testbench cannot see the weights, and a     |
+|                   | regenerated case needs them again. Exponents above 19 are        |
+|                   | reached by no case, and exponents of 16 and more only on an      |
+|                   | inverse made indefinite on purpose (``doc/testbench.rst``,       |
+|                   | section 10).                                                     |
++-------------------+------------------------------------------------------------------+
+| Proofs of release | ``make prove-mutants-check`` fails: its reset search for mutant  |
+| 2.0               | 0 used its whole 1,800 s without an answer, where release 1.5    |
+|                   | found it at step 132 in 189 s. The cause was not found. The      |
+|                   | target is not part of ``make regression``                        |
+|                   | (``doc/testbench.rst``, section 4.9).                            |
 +-------------------+------------------------------------------------------------------+
 | Clock trunk rule  | Double spacing only, because M5 to M7 have no double-width rule. |
 +-------------------+------------------------------------------------------------------+
@@ -620,7 +703,7 @@ following table.
 |                   | 4.6).                                                            |
 +-------------------+------------------------------------------------------------------+
 | Update skip       | The diagonal leakage does not keep the inverse positive definite |
-|                   | against every input. 18 chosen snapshots after a reseed drive    |
+|                   | against every input. 17 chosen snapshots after a reseed drive    |
 |                   | ``d`` negative. The block then skips the update and sets         |
 |                   | ``UPDATE_SKIPPED``, as specified. With ``AUTO_RESEED`` set it    |
 |                   | reseeds in the next slot by itself, and with it clear, software  |
